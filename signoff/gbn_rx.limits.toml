@@ -1,0 +1,84 @@
+# gbn_rx, top level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 20000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeram7_2048x39 = 2.0
+
+[timing]
+max_delay_ns = 1.25
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.port]]
+name = ["lane0_*", "lane1_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "resp_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[goal]]
+figure = "bench_headers_per_cycle"
+min = 1.98
+
+[[goal]]
+figure = "bench_slice_headers_per_cycle"
+min = 0.99
+
+[[goal]]
+figure = "bench_nak_latency_cycles"
+max = 13
