@@ -1,0 +1,218 @@
+=========================
+gbn_rx timing constraints
+=========================
+
+gbn_rx runs on two clocks. ``core_clk`` (1.25 ns) clocks the lanes, the four slices, the
+merge, the output queue and the core end of the register port. ``reg_clk`` (5.0 ns) is
+asynchronous to it and clocks only the register side of the four-phase handshake. Each
+level has one SDC for each sign-off mode and one for the implementation flow, all in
+``constraints/``. Times are in ps and loads in fF, the units of the ASAP7 Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - File
+     - Level
+     - Read by
+   * - ``gbn_rx_func.sdc``
+     - gbn_rx
+     - sign-off, mode ``func``
+   * - ``gbn_rx_shift.sdc``
+     - gbn_rx
+     - sign-off, mode ``shift``
+   * - ``gbn_rx_flow.sdc``
+     - gbn_rx
+     - placement, clock tree and repair
+   * - ``gbn_slice_func.sdc``
+     - gbn_slice
+     - sign-off, mode ``func``
+   * - ``gbn_slice_shift.sdc``
+     - gbn_slice
+     - sign-off, mode ``shift``
+   * - ``gbn_slice_flow.sdc``
+     - gbn_slice
+     - placement, clock tree and repair
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Level
+     - ``func``
+     - ``shift``
+     - Uncertainty (setup, hold)
+   * - ``core_clk``
+     - both
+     - 1250
+     - 10000
+     - 38, 8
+   * - ``reg_clk``
+     - gbn_rx
+     - 5000
+     - 10000
+     - 38, 8
+
+In ``func`` the case analysis holds ``scan_en`` at 0. In ``shift`` it holds ``scan_en``
+at 1, and at the top it also holds ``core_rst_n`` and ``reg_rst_n`` at 1, because the
+tester keeps both resets released while it shifts. The reset paths are therefore timed
+in ``func`` only.
+
+Every cell and net delay is derated by 5% early and late. The RAM macros have a typical
+Liberty view only, so their own delays get 10% instead: ``fakeram7_2048x39`` and
+``fakeram_256x128`` at the top, ``fakeregfile_128x64`` and ``fakeram7_256x34`` in the
+slice. Every input is driven by a ``BUFx4_ASAP7_75t_L``, clock ports included.
+
+Port delays count from the mean clock arrival at the registers of the level. Each SDC
+sources ``/opt/signoff/sdc.tcl`` and takes its ``-clock`` and ``-reference_pin`` words
+from ``at_mean_arrival``. Before the clock tree is built this gives ``-clock`` alone.
+Once ``clock_tree_built`` is set, the SDC propagates the clocks and picks the register
+nearest the mean as reference, so the insertion delay of the tree does not come out of
+the budget. Every minimum delay is 0.
+
+Budgets of gbn_rx
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 10
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+     - Load
+   * - ``lane0_valid``, ``lane0_data``, ``lane1_valid``, ``lane1_data`` (in)
+     - ``core_clk``
+     - 560
+     - 4000
+     -
+   * - ``lane0_ready``, ``lane1_ready`` (out)
+     - ``core_clk``
+     - 560
+     - 4000
+     - 10
+   * - ``resp_ready`` (in)
+     - ``core_clk``
+     - 625
+     - 4000
+     -
+   * - ``resp_valid``, ``resp_data`` (out)
+     - ``core_clk``
+     - 625
+     - 4000
+     - 20
+   * - ``reg_rst_n`` (in)
+     - ``reg_clk``
+     - 2000
+     - held at 1
+     -
+   * - ``reg_ack``, ``reg_rdata`` (out)
+     - ``reg_clk``
+     - 2000
+     - 4000
+     - 10
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in)
+     - ``reg_clk``
+     - 0, bounded to 1250
+     - 0, bounded to 1250
+     -
+   * - ``core_rst_n`` (in)
+     - ``core_clk``
+     - 0, bounded to 1250
+     - held at 1
+     -
+   * - ``scan_in[7:0]`` (in), ``scan_out[7:0]`` (out)
+     - ``core_clk``
+     - 625
+     - 4000
+     - 10
+   * - ``scan_in[8]`` (in), ``scan_out[8]`` (out)
+     - ``reg_clk``
+     - 625
+     - 4000
+     - 10
+   * - ``scan_en`` (in)
+     -
+     - held at 0
+     - held at 1
+     -
+
+Note that the register request fields and ``core_rst_n`` carry an input delay of 0.
+They are sampled only by ``core_clk`` logic, to which they are asynchronous, so their
+real constraint is the 1250 ps bound below. A ``set_max_delay`` counts the input delay
+into the path, and the longest bound allowed is 1250 ps, so the 2.0 ns of the register
+port can't be carried into these paths.
+
+Budgets of gbn_slice
+====================
+
+Every slice signal port has 500 ps of input or output delay on ``core_clk``, in both
+modes. That includes ``core_rst_n``, which the top has already synchronised, so it is an
+ordinary synchronous input here, and the scan ports. The budget is derived in the gbn_rx
+specification, section Slice port budgets. It stands for the top register, the wiring
+and the margin between the top and slice trees, none of which changes with the clock
+period, so ``shift`` keeps it. Every output has a 10 fF load. The slice SDCs contain
+no exception apart from the case analysis on ``scan_en``.
+
+Exceptions of gbn_rx
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Paths
+     - Exception
+     - Reason
+   * - from ``core_rst_n``
+     - ``set_max_delay 1250 -ignore_clock_latency``, hold cut
+     - The reset asserts at any time and reaches the ``core_clk`` reset synchroniser and
+       the gates on lane ``ready`` and ``resp_valid``. Its release is resynchronised, so
+       only a bound is needed. The gate paths get 1250 - 560 = 690 ps (lanes) and
+       1250 - 625 = 625 ps (``resp_valid``), because the output delay counts in.
+   * - from ``reg_rst_n`` to ``core_clk`` (the core-end copy of its reset synchroniser)
+     - ``set_multicycle_path -setup 4 -end``, hold cut, ``func`` only
+     - ``reg_rst_n`` must be a 2.0 ns ``reg_clk`` input, since its gate on ``reg_ack``
+       is a normal ``reg_clk`` path with a 2.0 ns output delay, which no bound of
+       1250 ps could meet. Its release into ``core_clk`` then gets one ``reg_clk``
+       period (four ``core_clk`` cycles) in place of a max delay.
+   * - from ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``set_max_delay 1250 -ignore_clock_latency``, hold cut
+     - The requester holds the fields while ``reg_req`` is high, and the core samples
+       them at least two ``core_clk`` edges after the request reaches its two-flop
+       synchroniser. A bound of one period keeps the fields ahead of the synchronised
+       request with one cycle to spare.
+   * - from ``core_clk`` to ``reg_clk``
+     - ``set_max_delay 1250 -ignore_clock_latency``, hold cut
+     - These are the acknowledge flop into its ``reg_clk`` synchroniser and the
+       read-data register, which ``reg_clk`` loads only after the synchronised
+       acknowledge has risen. The clocks are never cut apart by clock groups, so an
+       unexpected crossing still shows as a bounded path.
+
+Every exception in the files has its reason in a comment right above it. No path inside
+one clock has a false path or a multicycle. The multicycle on ``reg_rst_n`` is the only
+one, and it ends at the asynchronous pins of a synchroniser. Its function rests on the
+reset tests of the testbench (``test=reset_reg``, ``test=reset_min``), which release
+``reg_rst_n`` in each cycle of a register transfer.
+
+Flow SDC
+========
+
+The flow closes both modes with one SDC for each level. ``gbn_rx_flow.sdc`` and
+``gbn_slice_flow.sdc`` source the level's ``func`` SDC and then release ``scan_en`` from
+its case analysis, with the level's usual input budget on ``core_clk`` (625 ps at the
+top, 500 ps in the slice). With ``scan_en`` free, the scan paths and the scan enable net
+itself are timed, so they get setup and hold repair in the flow. A separate shift SDC
+in the flow is not needed. The functional periods and budgets are tighter than the
+shift ones for setup, and hold does not depend on the period, so a design that closes
+under the flow SDC should close in ``shift`` too, which sign-off then checks. At the top ``scan_en`` enters the
+``reg_clk`` chain and clock gates through the ``core_clk`` to ``reg_clk`` bound, which
+gives it 625 ps there.
+
+The flow sources the SDC again after the clock tree is built, with
+``clock_tree_built`` set, so that the port delays pick up their reference pins.

@@ -1,0 +1,182 @@
+=====================
+gbn_rx design review
+=====================
+
+The architecture of gbn_rx was reviewed against its requirements before design work
+started. Each finding was shown with a concrete failing case, worked step by step
+through the architecture, and the gbn_rx specification carries its fix. Findings R1 to
+R14 come from the first round, and S1 to S4 from a second round on the revised
+architecture. The last column names the test or run for the finding. Where it has not
+run yet, it says so, and the result is entered when it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - One connection back to back with a coalescing count of 2. Odd headers arm and
+       even headers disarm, and both wrote the timer RAM. With the scan taking one slot
+       in eight, the port needed nine accesses in eight cycles and the slice fell to
+       7/8 header per cycle.
+     - high
+     - The timer RAM is written only to arm. A disarm clears the armed bit of the state
+       and of an armed flop array beside the scan, and a leftover word does not become an
+       event. Arms that meet the slot wait in a two-entry buffer, and the scan yields
+       its slot while the buffer is full, at most eight slots in a row.
+     - bench run test=review (count 2 back to back, at least 0.99 header per cycle,
+       and the rate with alternating early and expected packets), to be run
+   * - R2
+     - A coalescing event waits behind 32 headers. Meanwhile the count sends the ACK
+       and a new packet rearms with a new tag. The stale event then issued and its
+       disarm write erased the live timer. The new packet was not acknowledged.
+       The NAK timer failed the same way.
+     - high
+     - A stale event (tag or kind differs from the armed timer of the state) writes
+       nothing.
+     - bench run test=review (that sequence, the new timer must fire), to be run.
+       Assertion that a stale event writes nothing.
+   * - R3
+     - Staleness was judged on the SRAM word at the read register. An event issued one
+       cycle after a rearming header, or a second event for the same lapsed word read
+       on a later pass while the response port was held off for 300 cycles, was taken
+       as live. A live timer was erased, or a gap got a second NAK.
+     - high
+     - The loop judges events on the forwarded state. The scan skips rows whose event
+       is still queued.
+     - bench run test=review (event one cycle behind a rearming header) and bench run
+       test=backpressure (``resp_ready`` low for 300 cycles with a NAK outstanding),
+       to be run. Assertion of one NAK per gap. Pipeline model with timer events.
+   * - R4
+     - Lane ``ready`` fell at fewer than eight free entries, with exactly eight headers
+       in flight from two lanes. One repeater register on the lane or status path let
+       ten headers into eight entries.
+     - high
+     - Credit counters per slice at the top. ``ready`` needs two credits in each
+       slice, and added latency costs throughput only.
+     - bench run test=lanes (both lanes to one slice with ``resp_ready`` low), to be
+       run. Assertion of no input queue overflow.
+   * - R5
+     - A square slice of about 80 x 80 um fits only four of its eight macros facing the
+       middle. The others would have to be turned, and the M4 stripes of a turned macro
+       run parallel to the M5 straps of the slice, with no higher layer to cross them.
+     - high
+     - Macros are mirrored only. A column of three register files and a timer RAM on
+       each side (142.8 um) gives a tall slice of about 145 x 44 um, and the four
+       slices stand in one row.
+     - slice floorplan through global placement, floorplan check of macro orientation
+       in CI, sign-off grid check, to be run
+   * - R6
+     - ``core_rst_n`` asserted while the acknowledgment of a register read crosses.
+       The reset cleared the acknowledge and read-data registers of the core under the
+       register side, which gave a wrong read or a metastable acknowledgment.
+     - high
+     - The core end of the crossing is reset by ``reg_rst_n`` through a synchroniser,
+       not by ``core_rst_n``. The outcome of each reset alone is specified.
+     - bench runs test=reset_core and test=reset_reg (each reset in each cycle of a
+       register read and write) and test=reset_min, to be run
+   * - R7
+     - With synchronous resets, lane ``ready``, ``resp_valid`` and ``reg_ack`` stayed
+       high until the edge after the reset was asserted, and a transfer completed while
+       the logic behind the port was in reset.
+     - high
+     - The three outputs are ANDed with the raw reset of their domain, a path bounded
+       by a maximum delay.
+     - bench runs test=reset_core and test=reset_reg (reset asserted between edges in
+       mid-traffic), to be run. Assertion that no transfer completes in reset.
+   * - R8
+     - Eight scan ports with one kept for the ``reg_clk`` flops leave seven for eight
+       slice chains plus the top, so the chains could not be balanced within 10%.
+     - medium
+     - Nine scan ports, with eight ``core_clk`` chains of a slice chain plus top flops
+       each and one short ``reg_clk`` chain outside the balance.
+     - scan shift simulation through every chain and chain-length check in CI, to be
+       run
+   * - R9
+     - Each duplicate was answered with an ACK, and a go-back-N resend of many packets
+       asked for one record per header on two slices at once, against one record per
+       cycle out.
+     - medium
+     - Only the first duplicate after an accept is answered, marked by a state bit.
+     - bench run test=review (a resend of 64 accepted packets gives one ACK), to be run
+   * - R10
+     - An acknowledge-request header field was used that the header of the parser does
+       not have.
+     - medium
+     - The flag is bit 7 of the opcode.
+     - gbn_rx interface, section Opcode. Bench run test=random (all opcodes), to be
+       run.
+   * - R11
+     - Macro power was taken as about 45 mW, while the figures give 44 mW in the slices
+       and 5 mW at the top, 49 mW in all.
+     - medium
+     - Corrected, and the top grid is sized for the 5 mW of its macros.
+     - sign-off power and IR drop at each level, to be run
+   * - R12
+     - Each lapsed timer takes an issue slot. A slice at one header per cycle over many
+       connections whose ACKs come by timer needs about 1.6 slots a header and falls to
+       about 0.6 header per cycle.
+     - medium
+     - None within the fixed macros short of a second issue path. The requirement is
+       met for headers, and at the full rate each slice averages half a header per
+       cycle. The scan limits events to 0.25 per cycle, which keeps the rate at about
+       0.75 header per cycle or more in steady state. The cost is measured and stated
+       in the gbn_rx specification, section Timer events at full load.
+     - bench run test=timers (timer-heavy traffic in one slice, rate reported), to be
+       run
+   * - R13
+     - Choosing ``NAK_TRACKER_ENTRIES`` by cell count could read as logic added to
+       reach a size.
+     - low
+     - Kept. The accepted range is 16 to 48, and each entry holds an undelivered NAK
+       under back-pressure. The specification states how often NAKs are deferred at
+       the chosen size.
+     - bench run test=backpressure (deferred NAKs counted), to be run
+   * - R14
+     - The basis of the 51% outline and the 56% ceiling was not defined.
+     - low
+     - Routed standard-cell area, with taps, clock tree and repair buffers included and
+       fill and decap excluded, over the core area less the macro area.
+     - utilization check at each landing, to be run
+   * - S1
+     - The ACK that answers the first duplicate is lost in the network. The
+       duplicate-answered bit stays set, later resends are dropped silently, and
+       the connection hangs.
+     - high
+     - The duplicate ACK arms a duplicate-hold timer. Its lapse clears duplicate
+       answered without a record, and the next resend is answered again.
+     - bench run test=review (the duplicate ACK lost twice, each later resend answered
+       after the hold lapses), to be run. Message model with lost ACKs.
+   * - S2
+     - A coalescing arm with tag 7 meets a scan slot and is buffered, and a NAK arm of
+       the same connection with tag 8 goes straight to the RAM in the next cycle. The
+       buffer drains later and writes tag 7 over tag 8, the live NAK timer does not lapse,
+       and a lost NAK is not resent.
+     - high
+     - Every arm write, including one that goes straight to the RAM, cancels any
+       buffered write to its row.
+     - bench run test=review (that sequence with the NAK lost, the NAK must be resent),
+       to be run. Pipeline model with the tag 7 and tag 8 case.
+   * - S3
+     - ``reg_rst_n`` is pulsed while a sampled connection open waits behind
+       back-pressure. After the reset the requester starts access B. The old access
+       then finishes and its acknowledgment completes B, and a read returns the wrong
+       data.
+     - high
+     - Abandoned-access rule. An access sampled before a register reset still takes
+       effect but sets no acknowledgment, and the core samples no new request until it
+       has finished.
+     - bench run test=reset_reg (``reg_rst_n`` at its minimum length during the open,
+       then access B must be performed and acknowledged with its own data), to be run
+   * - S4
+     - The A0 slice, frozen at RTL freeze, had no pins for the congestion echo of B0,
+       so B0 could not keep the outlines and pins of A0.
+     - high
+     - The slice ports include both congestion marks, the echo threshold and an 8-bit
+       echo count output. In A0 the inputs are not read and the output is 0.
+     - gbn_rx interface, section Ports of gbn_slice. B0 sign-off in the A0 outline and
+       pins, to be run.

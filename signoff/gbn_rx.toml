@@ -1,0 +1,64 @@
+# gbn_rx, the top level: implementation side of its sign-off
+include = "signoff/gbn_rx.limits.toml"
+design = "designs/gbn_rx.json"
+patience = 4
+
+[files]
+synth = "build/gbn_rx/1_synth.v"
+odb = "build/gbn_rx/6_final.odb"
+gds = "build/gbn_rx/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbn_rx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbn_rx_shift.sdc"]
+
+[[macro]]
+name = "gbn_slice"
+lef = "build/gbn_slice/gbn_slice.lef"
+gds = "build/gbn_slice/6_final.gds"
+lib = { slow = "build/gbn_slice/gbn_slice_slow.lib", typical = "build/gbn_slice/gbn_slice_typical.lib", fast = "build/gbn_slice/gbn_slice_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["macros/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops and stitched into the chains by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronously asserted resets, released through a two-flop synchroniser in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "four-phase request into core_clk through a two-flop synchroniser"
+
+[[allow]]
+what = "unread_input"
+names = ["lane0_data", "lane1_data"]
+reason = "header bits outside PSN, opcode position and acknowledge request, connection index and congestion mark are reserved and unread"
+
+[power]
+workload = "test=workload"
