@@ -110,4 +110,76 @@ package gbn_pkg;
   localparam logic [7:0] NAK_DEFER_RESET = 8'd2;
   localparam logic [7:0] DUP_HOLD_RESET = 8'd16;
 
+  // Slice pipeline
+  localparam int INPUT_QUEUE_DEPTH = 16;
+  localparam int RECORD_QUEUE_DEPTH = 8;
+  localparam int COUNTERS = 8;
+  localparam int COUNTER_BITS = 32;
+
+  typedef enum logic [2:0] {
+    OP_HEADER = 3'd0,
+    OP_EVENT = 3'd1,
+    OP_OPEN = 3'd2,
+    OP_SETTINGS = 3'd3,
+    OP_READ_STATE = 3'd4
+  } op_kind_t;
+
+  typedef struct packed {
+    logic [SLICE_CONN_BITS-1:0] conn;
+    logic [PSN_BITS-1:0] psn;
+    logic last;
+    logic ack_req;
+  } header_t;
+
+  typedef struct packed {
+    logic valid;
+    op_kind_t kind;
+    logic [SLICE_CONN_BITS-1:0] conn;
+    logic [PSN_BITS-1:0] psn;
+    logic last;
+    logic ack_req;
+    logic timer_kind;
+    logic [TAG_BITS-1:0] timer_tag;
+  } slice_op_t;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [SLICE_CONN_BITS-1:0] conn;
+    logic [PSN_BITS-1:0] psn;
+    logic [MSN_BITS-1:0] msn;
+    logic [TRACKER_TAG_BITS-1:0] tag;
+  } record_t;
+
+  typedef struct packed {
+    logic valid;
+    op_kind_t kind;
+    logic [SLICE_CONN_BITS-1:0] conn;
+    state_t state;
+    logic [MSN_BITS-1:0] msn;
+    logic state_write;
+    logic ack_write;
+    logic record_valid;
+    logic record_nak;
+    logic [TRACKER_TAG_BITS-1:0] record_tag;
+    logic arm_valid;
+    logic arm_kind;
+    logic [TICK_BITS-1:0] arm_deadline;
+    logic [COUNTERS-1:0] count;
+  } loop_result_t;
+
+  // Top record path
+  typedef struct packed {
+    logic [TRACKER_TAG_BITS-1:0] tag;
+    logic [7:0] echo;
+    logic [MSN_BITS-1:0] msn;
+    logic [PSN_BITS-1:0] psn;
+    logic [SLICE_CONN_BITS-1:0] conn;
+    logic [1:0] kind;
+  } landing_record_t;
+
+  typedef struct packed {
+    logic [TRACKER_TAG_BITS-1:0] tag;
+    logic [95:0] record;
+  } queue_word_t;
+
 endpackage
