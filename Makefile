@@ -10,6 +10,7 @@ all: place-top
 
 include flow/flow.mk
 include tb/bench.mk
+include scripts/checks.mk
 
 # Murphi models, outside CI
 model:

@@ -20,7 +20,7 @@ sdc = ["constraints/gbn_rx_shift.sdc"]
 name = "gbn_slice"
 lef = "build/gbn_slice/gbn_slice.lef"
 gds = "build/gbn_slice/6_final.gds"
-lib = { slow = "build/gbn_slice/gbn_slice_slow.lib", typical = "build/gbn_slice/gbn_slice_typical.lib", fast = "build/gbn_slice/gbn_slice_fast.lib" }
+lib = { slow = "build/gbn_slice/gbn_slice_ss.lib", typical = "build/gbn_slice/gbn_slice_tt.lib", fast = "build/gbn_slice/gbn_slice_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

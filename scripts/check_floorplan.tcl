@@ -1,0 +1,443 @@
+# Floorplan and scan targets of a placed database, run by openroad
+#
+# Settings come from the environment (flow/flow.mk sets them): CHECK_DB, LEVEL (slice or
+# top), UTILIZATION and UTILIZATION_WINDOW in percent, MACRO_HALO in um,
+# MAX_ROUTING_LAYER, and for the top SLICE_SCAN_CHAINS, the slice's chain report.
+
+set failures 0
+
+proc verdict {name ok detail} {
+  global failures
+  puts [format "%-4s  %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "setting $name is missing"
+  }
+  return $::env($name)
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc layer_number {name} {
+  if {![regexp {^M([0-9])$} $name -> number]} {
+    error "not a metal layer: $name"
+  }
+  return $number
+}
+
+# Utilization
+proc check_utilization {block} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set free [expr {[um [$core dx]] * [um [$core dy]] - $macros}]
+  set value [expr {100.0 * $cells / $free}]
+  set target [setting UTILIZATION]
+  set window [setting UTILIZATION_WINDOW]
+  verdict utilization [expr {abs($value - $target) <= $window}] \
+    [format "%.1f%% against %s +- %s%%" $value $target $window]
+}
+
+# Macro side that carries the signal pins
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set distances [list \
+      west [expr {abs([$pin xMin] - [$box xMin])}] east [expr {abs([$box xMax] - [$pin xMax])}] \
+      south [expr {abs([$pin yMin] - [$box yMin])}] north [expr {abs([$box yMax] - [$pin yMax])}]]
+    set best ""
+    foreach {side distance} $distances {
+      if {$best eq "" || $distance < $least} {
+        set best $side
+        set least $distance
+      }
+    }
+    return $best
+  }
+  error "macro [$inst getName] has no signal pin"
+}
+
+proc check_macros {block level} {
+  set halo_width [expr {round([setting MACRO_HALO] * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    incr count
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set master_name [$master getName]
+    # At the top the M6 straps cross an SRAM's M4 stripes in either direction, so any
+    # orientation serves; a slice keeps its M5 straps upright.
+    if {$level eq "slice"} {
+      set allowed {R0 MY}
+    } elseif {[string match fake* $master_name]} {
+      set allowed {R0 MY MX R180 R90 R270 MXR90 MYR90}
+    } else {
+      set allowed {R0 MY MX R180}
+    }
+    verdict orientation [expr {$orient in $allowed}] "$name $orient, allowed $allowed"
+
+    if {$master_name eq "gbn_slice"} {
+      continue
+    }
+    set side [pin_side $inst]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      verdict halo 0 "$name has no halo"
+      continue
+    }
+    # The halo is kept in the master's frame.
+    set widths [dict create west [$halo xMin] south [$halo yMin] east [$halo xMax] north [$halo yMax]]
+    if {$orient in {MY R180 MXR90 R270}} {
+      set widths [dict create west [$halo xMax] south [dict get $widths south] east [$halo xMin] north [dict get $widths north]]
+    }
+    if {$orient in {MX R180 MYR90 R270}} {
+      set widths [dict create west [dict get $widths west] south [$halo yMax] east [dict get $widths east] north [$halo yMin]]
+    }
+    set width [dict get $widths $side]
+    verdict halo [expr {$width >= $halo_width}] \
+      [format "%s %.2f um on its %s (pin) side" $name [um $width] $side]
+
+    # No row may reach into the keep-out in front of the pins.
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    switch $side {
+      west {set x0 [expr {$x0 - $width}]}
+      east {set x1 [expr {$x1 + $width}]}
+      south {set y0 [expr {$y0 - $width}]}
+      north {set y1 [expr {$y1 + $width}]}
+    }
+    set intruding 0
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      if {[$r xMin] < $x1 && $x0 < [$r xMax] && [$r yMin] < $y1 && $y0 < [$r yMax]} {
+        incr intruding
+      }
+    }
+    verdict keep_out [expr {$intruding == 0}] "$name: $intruding rows inside the keep-out"
+  }
+  verdict macros_found [expr {$count > 0}] "$count macros"
+}
+
+# Pins
+proc pin_edge {block bterm} {
+  set die [$block getDieArea]
+  set edges {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] >= [$die yMax]} {
+        lappend edges north
+      } elseif {[$box yMin] <= [$die yMin]} {
+        lappend edges south
+      } elseif {[$box xMin] <= [$die xMin]} {
+        lappend edges west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        lappend edges east
+      } else {
+        lappend edges inside
+      }
+      lappend edges [[$box getTechLayer] getName]
+    }
+  }
+  return $edges
+}
+
+proc check_pins {block level} {
+  if {$level eq "slice"} {
+    set rules {
+      {^hdr[01]_} north {^rec_} south {^ctl_} south {^nak_sent_} south
+    }
+    set layers {M5}
+  } else {
+    set rules {
+      {^lane[01]_} north {^core_clk$} north {^core_rst_n$} north {^resp_} south
+      {^reg_} west {^scan_} east
+    }
+    set layers {M4 M5 M6 M7}
+  }
+  set checked 0
+  set wrong {}
+  set placed 1
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set found [pin_edge $block $bterm]
+    if {[llength $found] == 0} {
+      set placed 0
+      lappend wrong "$name unplaced"
+      continue
+    }
+    lassign $found edge layer
+    if {$layer ni $layers} {
+      lappend wrong "$name on $layer"
+    }
+    foreach {pattern side} $rules {
+      if {[regexp $pattern $name]} {
+        incr checked
+        if {$edge ne $side} {
+          lappend wrong "$name on the $edge edge, wanted $side"
+        }
+        break
+      }
+    }
+  }
+  verdict pins_placed $placed "every port has a pin shape"
+  verdict pin_sides [expr {[llength $wrong] == 0 && $checked > 0}] \
+    "$checked ports with a required edge; [llength $wrong] wrong: [lrange $wrong 0 5]"
+}
+
+# Scan chains
+proc clock_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set inst [$other getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master_name]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV|CLKBUF)} $master_name]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return "unknown"
+}
+
+proc read_slice_chains {file} {
+  set lengths {}
+  set in [open $file r]
+  while {[gets $in line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] < 6 || ![string is integer -strict [lindex $fields 1]]} {
+      error "unreadable line in $file: $line"
+    }
+    dict set lengths [lindex $fields 0] [lindex $fields 1]
+  }
+  close $in
+  return $lengths
+}
+
+proc is_synchroniser {name} {
+  return [regexp -nocase {(^|[./])[^./]*sync[^./]*[./]} $name]
+}
+
+# Scan loads reached from a net, through any buffers and inverters that repair added:
+# a list of {kind instance chain inverted}, where kind is flop, slice or port.
+proc scan_loads {net end_port {inverted 0} {depth 0}} {
+  set found {}
+  if {$net eq "NULL" || $depth > 8} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $end_port} {
+      lappend found [list port $bterm "" $inverted]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list flop $inst "" $inverted]
+    } elseif {$master_name eq "gbn_slice" && [regexp {^scan_in\[([01])\]$} $pin -> chain]} {
+      lappend found [list slice $inst $chain $inverted]
+    } elseif {[regexp {^(BUF|HB|INV)} $master_name] && $pin eq "A"} {
+      set flip [expr {[string match INV* $master_name] ? !$inverted : $inverted}]
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet] $end_port $flip [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+proc trace_chain {block index slice_lengths} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL"} {
+    return [list status "no port scan_in\[$index\]"]
+  }
+  set net [$bterm getNet]
+  set length 0
+  set inversions 0
+  set clocks {}
+  set last ""
+  set end "scan_out\[$index\]"
+  for {set step 0} {$step < 100000} {incr step} {
+    set loads [scan_loads $net $end]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $ports] > 0} {
+      set inversions [expr {$inversions + [lindex $ports 0 3]}]
+      return [list status closed length $length clocks [lsort -unique $clocks] last $last \
+        inverts [expr {($length + $inversions) % 2}]]
+    }
+    if {[llength $loads] != 1} {
+      return [list status "[llength $loads] scan loads after $length flops" length $length]
+    }
+    lassign [lindex $loads 0] kind inst chain inverted
+    incr inversions $inverted
+    if {$kind eq "flop"} {
+      incr length
+      lappend clocks [clock_of [$inst findITerm CLK]]
+      set last [$inst getName]
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      if {![dict exists $slice_lengths $chain]} {
+        return [list status "no slice chain $chain in the slice report" length $length]
+      }
+      incr length [dict get $slice_lengths $chain]
+      lappend clocks [clock_of [$inst findITerm core_clk]]
+      set last "[$inst getName]/chain$chain"
+      set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    }
+  }
+  return [list status "no end within the step limit" length $length]
+}
+
+proc check_chains {block level} {
+  if {$level eq "slice"} {
+    set count 2
+    set slice_lengths {}
+  } else {
+    set count 9
+    set slice_lengths [read_slice_chains [setting SLICE_SCAN_CHAINS]]
+  }
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} {
+      incr ports
+    }
+  }
+  verdict chain_count [expr {$ports == $count}] "$ports scan inputs, $count chains wanted"
+
+  set balanced {}
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [trace_chain $block $index $slice_lengths]
+    set status [dict get $chain status]
+    verdict chain_closes [expr {$status eq "closed"}] "chain $index: $status"
+    if {$status ne "closed"} {
+      continue
+    }
+    set length [dict get $chain length]
+    set clocks [dict get $chain clocks]
+    set last [dict get $chain last]
+    verdict chain_clock [expr {[llength $clocks] == 1 && $clocks ne "unknown"}] \
+      "chain $index: $length flops on [join $clocks {, }], inverting [expr {[dict get $chain inverts] ? "yes" : "no"}]"
+    verdict chain_end [expr {$last ne "" && ![is_synchroniser $last]}] "chain $index ends on $last"
+    if {$level eq "slice" || $index < 8} {
+      lappend balanced $length
+    }
+  }
+  if {[llength $balanced] == $count || ($level ne "slice" && [llength $balanced] == 8)} {
+    set longest [tcl::mathfunc::max {*}$balanced]
+    set shortest [tcl::mathfunc::min {*}$balanced]
+    set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
+    verdict chain_balance [expr {$spread <= 10.0}] [format "lengths %s, spread %.1f%%" $balanced $spread]
+  }
+
+  # No synchroniser or asynchronous flop may sit on any chain.
+  set bad {}
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si ne "NULL" && [$si getNet] ne "NULL" && [is_synchroniser [$inst getName]]} {
+      lappend bad [$inst getName]
+    }
+  }
+  verdict synchronisers_off [expr {[llength $bad] == 0}] "[llength $bad] synchroniser flops stitched"
+}
+
+# Routing layers
+proc check_layers {block level} {
+  set limit [expr {$level eq "slice" ? 5 : 7}]
+  set setting [layer_number [setting MAX_ROUTING_LAYER]]
+  verdict routing_setting [expr {$setting <= $limit}] "flow routes to M$setting, limit M$limit"
+  set highest 0
+  set routed 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [regexp {^M([0-9])$} [$layer getName] -> number]} {
+          set highest [expr {max($highest, $number)}]
+        }
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  verdict signal_wires [expr {$routed == 0}] \
+    "$routed routed nets; this check reads placed databases only"
+
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set highest [expr {max($highest, [layer_number [[$box getTechLayer] getName]])}]
+      }
+    }
+  }
+  verdict routing_layers [expr {$highest <= $limit}] "highest metal in use M$highest"
+}
+
+if {[catch {
+  set level [setting LEVEL]
+  if {$level ni {slice top}} {
+    error "LEVEL must be slice or top"
+  }
+  read_db [setting CHECK_DB]
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    error "no block in [setting CHECK_DB]"
+  }
+  check_utilization $block
+  check_macros $block $level
+  check_pins $block $level
+  check_chains $block $level
+  check_layers $block $level
+} message]} {
+  puts "FAIL  check_floorplan        cannot complete: $message"
+  exit 2
+}
+
+puts "check_floorplan: $failures failed"
+if {$failures > 0} {
+  exit 1
+}

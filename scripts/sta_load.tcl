@@ -1,0 +1,72 @@
+# One corner and one mode of a level's final netlist and parasitics, sourced by the sta checks
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "setting $name is missing"
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    error "no file $path"
+  }
+  return $path
+}
+
+set corner [setting STA_CORNER]
+set work [setting STA_WORK]
+file mkdir $work
+
+# Kit cells of the corner
+# OpenSTA reads the clock gate's falling arc condition as disabling its default arc, so a
+# gate held open by scan_en passes no rising edge. We read a copy of the sequential
+# library without that condition, so gated registers stay timed in shift mode.
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach {part stem} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
+    read_liberty [need_file $library_dir/asap7sc7p5t_${part}_${vt}_${corner}_nldm_$stem]
+  }
+  set sequential [need_file $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+  set stream [open $sequential r]
+  set text [read $stream]
+  close $stream
+  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count == 0} {
+    error "the clock gate arc condition was not found in $sequential"
+  }
+  set copy $work/[file tail $sequential]
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+  read_liberty $copy
+}
+
+# Macros, typical view only
+foreach macro {fakeregfile_128x64 fakeram7_256x34 fakeram7_2048x39 fakeram_256x128} {
+  read_liberty [need_file $library_dir/$macro.lib]
+}
+
+# Netlists and parasitics
+set top [setting STA_TOP]
+foreach netlist [setting STA_NETLISTS] {
+  read_verilog [need_file $netlist]
+}
+link_design $top
+read_spef [need_file [setting STA_SPEF]]
+if {[info exists ::env(STA_BLOCK_SPEF)] && $::env(STA_BLOCK_SPEF) ne ""} {
+  set block_instances [setting STA_BLOCK_INSTANCES]
+  foreach instance $block_instances {
+    if {[get_cells -quiet $instance] eq ""} {
+      error "no instance $instance in $top"
+    }
+    read_spef -path $instance [need_file $::env(STA_BLOCK_SPEF)]
+  }
+}
+
+# Constraints with the built tree
+set ::clock_tree_built 1
+set sdc_files [setting STA_SDC]
+foreach sdc $sdc_files {
+  read_sdc [need_file $sdc]
+}
