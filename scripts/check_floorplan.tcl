@@ -1,8 +1,4 @@
 # Floorplan and scan targets of a placed database, run by openroad
-#
-# Settings come from the environment (flow/flow.mk sets them): CHECK_DB, LEVEL (slice or
-# top), UTILIZATION and UTILIZATION_WINDOW in percent, MACRO_HALO in um,
-# MAX_ROUTING_LAYER, and for the top SLICE_SCAN_CHAINS, the slice's chain report.
 
 set failures 0
 
