@@ -14,7 +14,7 @@ include scripts/checks.mk
 
 # Murphi models, outside CI
 model:
-	$(MAKE) -C model
+	$(MAKE) -C model MODEL_BUILD=$(CURDIR)/build/model
 
 # Committed test cases from the reference model
 cases:
