@@ -81,9 +81,9 @@
       "+test=review +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_reg +seed=9",
-      "+test=reset_min +seed=10",
+      "+test=reset_min +seed=10 +reg_period_ns=5.04",
       "+test=lanes +seed=11",
-      "+test=reset_min +seed=12 +reg_period_ns=5.04"
+      "+test=connections +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

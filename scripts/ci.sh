@@ -1,51 +1,77 @@
 #!/usr/bin/env bash
-# The landing checks: sign-off of the sources at both levels, the slice through global
-# placement with its floorplan check, and the early constraint checks at both levels.
-set -euo pipefail
+# The landing checks: the sign-off tool's source checks at both levels (beside the flow),
+# the slice through global placement with its floorplan check, and the early
+# constraint checks at both levels.
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-4}
-status=0
+logs=build/ci
+mkdir -p "$logs"
+failed=()
 
-step() {
+# signoff exits 0 on PARTIAL and OPEN; its last line names the verdict.
+signoff_step() {
   local name=$1
   shift
-  echo "== $name"
-  if "$@"; then
+  signoff run "$@" > "$logs/$name.log" 2>&1
+  local code=$?
+  tail -n 1 "$logs/$name.log" | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)" && [ $code -eq 0 ]
+}
+
+make_step() {
+  local name=$1
+  shift
+  make NUM_CORES="$cores" "$@" > "$logs/$name.log" 2>&1
+}
+
+report() {
+  local name=$1
+  local code=$2
+  if [ "$code" -eq 0 ]; then
     echo "== $name: pass"
   else
-    echo "== $name: FAIL"
-    status=1
+    echo "== $name: FAIL (last lines of $logs/$name.log below)"
+    tail -n 25 "$logs/$name.log"
+    failed+=("$name")
   fi
 }
 
-verdict() {
-  # signoff exits 0 on PARTIAL and OPEN as well; the last line names the verdict
-  local log=$1
-  tail -n 1 "$log" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
-}
+# Source checks, in the background
+signoff_step slice_function signoff/gbn_slice.toml -j 4 --only lock,design,bench,mutants \
+  --out build/signoff/ci_slice_function &
+slice_function=$!
+signoff_step top_function signoff/gbn_rx.toml -j 4 --only lock,design,bench,mutants \
+  --out build/signoff/ci_top_function &
+top_function=$!
 
-run_signoff() {
-  local log=$1
-  shift
-  signoff run "$@" 2>&1 | tee "$log"
-  verdict "$log"
-}
+# Slice through global placement, its floorplan check, and its early checks
+make_step slice_flow flow-ci
+report slice_flow $?
+make_step slice_floorplan check-floorplan-slice
+report slice_floorplan $?
+signoff_step slice_early signoff/gbn_slice.toml -j 2 --early build/gbn_slice/3_3_place_gp.odb \
+  --out build/signoff/ci_slice_early
+report slice_early $?
 
-mkdir -p build/ci
+# Top synthesis on the placed slice's views, and its early checks
+make_step top_synthesis abstract-slice synth-top
+report top_synthesis $?
+signoff_step top_early signoff/gbn_rx.toml -j 2 -D slice_views=build/gbn_slice/abstract \
+  --early build/gbn_rx/1_synth.v --out build/signoff/ci_top_early
+report top_early $?
 
-step "slice sources" run_signoff build/ci/slice_function.log \
-  signoff/gbn_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
-step "top sources" run_signoff build/ci/top_function.log \
-  signoff/gbn_rx.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+wait $slice_function
+report slice_function $?
+wait $top_function
+report top_function $?
 
-step "slice through global placement" make NUM_CORES="$cores" flow-ci
-step "slice floorplan and scan targets" make NUM_CORES="$cores" check-floorplan-slice
+for name in slice_function top_function slice_early top_early; do
+  grep -E "^(PASS|FAIL|OPEN|N/A) " "$logs/$name.log" | sed "s/^/   $name: /"
+done
 
-step "slice early" run_signoff build/ci/slice_early.log \
-  signoff/gbn_slice.toml --early build/gbn_slice/3_3_place_gp.odb --out build/signoff/ci_slice_early
-step "top synthesis" make NUM_CORES="$cores" synth-top
-step "top early" run_signoff build/ci/top_early.log \
-  signoff/gbn_rx.toml --early build/gbn_rx/1_synth.v --out build/signoff/ci_top_early
-
-exit $status
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "CI FAIL: ${failed[*]}"
+  exit 1
+fi
+echo "CI PASS"

@@ -3,6 +3,11 @@ include = "signoff/gbn_rx.limits.toml"
 design = "designs/gbn_rx.json"
 patience = 4
 
+# The slice views for the top: the routed hand-off views by default; CI points this at the
+# views of the placed slice.
+[vars]
+slice_views = "build/gbn_slice"
+
 [files]
 synth = "build/gbn_rx/1_synth.v"
 odb = "build/gbn_rx/6_final.odb"
@@ -18,9 +23,9 @@ sdc = ["constraints/gbn_rx_shift.sdc"]
 
 [[macro]]
 name = "gbn_slice"
-lef = "build/gbn_slice/gbn_slice.lef"
+lef = "$slice_views/gbn_slice.lef"
 gds = "build/gbn_slice/6_final.gds"
-lib = { slow = "build/gbn_slice/gbn_slice_ss.lib", typical = "build/gbn_slice/gbn_slice_tt.lib", fast = "build/gbn_slice/gbn_slice_ff.lib" }
+lib = { slow = "$slice_views/gbn_slice_ss.lib", typical = "$slice_views/gbn_slice_tt.lib", fast = "$slice_views/gbn_slice_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -35,6 +35,11 @@ what = "unread_input"
 names = ["hdr0_mark", "hdr1_mark", "echo_threshold"]
 reason = "pins reserved for the congestion-mark echo of B0, so that B0 keeps the A0 slice pins"
 
+[[allow]]
+what = "constant_output"
+names = ["rec_echo"]
+reason = "the congestion-mark echo count is zero in A0; B0 drives it from the loop"
+
 [power]
 workload = "test=workload"
 

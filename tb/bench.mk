@@ -1,0 +1,55 @@
+# Local testbench runs with Verilator (make bench)
+
+BENCH_BUILD ?= build/bench
+BENCH_JOBS ?= 4
+BENCH_RTL = rtl/gbn_pkg.sv $(filter-out rtl/gbn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS = $(sort $(wildcard macros/*.v)) tb/models/icg.sv
+BENCH_FILES = tb/gbn_tb_pkg.sv tb/gbn_rx_tb.sv
+BENCH_RUNS = \
+	"+test=workload +seed=1" \
+	"+test=random +seed=2" \
+	"+test=backpressure +seed=3" \
+	"+test=timers +seed=4" \
+	"+test=registers +seed=5" \
+	"+test=wrap +seed=6" \
+	"+test=review +seed=7" \
+	"+test=reset_core +seed=8" \
+	"+test=reset_reg +seed=9" \
+	"+test=reset_min +seed=10 +reg_period_ns=5.04" \
+	"+test=lanes +seed=11" \
+	"+test=connections +seed=12"
+
+BENCH_FLAGS = --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	-Wno-TIMESCALEMOD -Wno-MODDUP --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	-Wno-UNOPTFLAT --top-module gbn_rx_tb --output-split-cfuncs 1000 --output-groups $(BENCH_JOBS) \
+	--MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BUILD)/gbn_rx_tb
+
+$(BENCH_BUILD)/gbn_rx_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
+	mkdir -p $(BENCH_BUILD)
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_BUILD)/obj -o ../gbn_rx_tb \
+		$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+		|| (tail -40 $(BENCH_BUILD)/build.log; exit 1)
+
+# Each run gets the core_clk period last, as the sign-off tool appends it
+bench: bench-build
+	@failed=0; number=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+		number=$$((number + 1)); \
+		log=$(BENCH_BUILD)/run$$number.log; \
+		timeout 300 $(BENCH_BUILD)/gbn_rx_tb +verilator+seed+1 $$run +period_ns=1.25 > $$log 2>&1; \
+		code=$$?; \
+		last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^[[:space:]]*$$' | tail -1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+			verdict=PASS; \
+		else \
+			verdict=FAIL; failed=1; \
+		fi; \
+		echo "$$verdict $$run ($$(grep -m1 -o 'cpu [0-9.]* s' $$log))"; \
+		grep '^FIGURE ' $$log || true; \
+	done; \
+	echo "all runs: $$(echo "$$(date +%s.%N) - $$start" | bc) s wall"; \
+	exit $$failed

@@ -1,0 +1,2354 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of gbn_rx
+module gbn_rx_tb;
+
+  import gbn_tb_pkg::*;
+
+  localparam logic [12:0] REG_CONFIG = 13'h0000;
+  localparam logic [12:0] REG_CONN = 13'h0800;
+  localparam logic [12:0] REG_TICK_PRESCALE = 13'h1000;
+  localparam logic [12:0] REG_TIMERS = 13'h1001;
+  localparam logic [12:0] REG_ECHO = 13'h1002;
+  localparam logic [12:0] REG_TICK = 13'h1003;
+  localparam logic [12:0] REG_STATUS = 13'h1100;
+
+  localparam logic [1:0] ACK = 2'b01;
+  localparam logic [1:0] NAK = 2'b10;
+
+  localparam int SWEEP_CYCLES = 256;
+  localparam int SCAN_PASS = 2048;
+  localparam int REG_TIMEOUT = 6000;
+  localparam int QUIET_PRESCALE = 16'hFFFF;
+
+  // Run settings
+  string test_name;
+  int seed;
+  real core_period;
+  real reg_period;
+  real reg_phase;
+  logic clocks_on = 1'b0;
+
+  // Clocks
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(reg_phase);
+    forever begin
+      #(reg_period / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // Device under test
+  logic        core_rst_n = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        lane0_valid = 1'b0;
+  logic [95:0] lane0_data = '0;
+  logic        lane0_ready;
+  logic        lane1_valid = 1'b0;
+  logic [95:0] lane1_data = '0;
+  logic        lane1_ready;
+  logic        resp_valid;
+  logic [95:0] resp_data;
+  logic        resp_ready = 1'b0;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [12:0] reg_addr = '0;
+  logic [63:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [63:0] reg_rdata;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  gbn_rx dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .lane0_valid (lane0_valid),
+    .lane0_data  (lane0_data),
+    .lane0_ready (lane0_ready),
+    .lane1_valid (lane1_valid),
+    .lane1_data  (lane1_data),
+    .lane1_ready (lane1_ready),
+    .resp_valid  (resp_valid),
+    .resp_data   (resp_data),
+    .resp_ready  (resp_ready),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Error reporting
+  int error_count = 0;
+  logic checks_on = 1'b0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 60) begin
+      $display("MISMATCH at core cycle %0d: %s", core_cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // Scoreboard state, one entry per connection
+  logic [38:0] config_entry [CONNECTIONS];
+  logic        state_open [CONNECTIONS];
+  logic [23:0] state_expected [CONNECTIONS];
+  logic [23:0] state_msn [CONNECTIONS];
+  logic        state_nak [CONNECTIONS];
+  logic        state_duplicate [CONNECTIONS];
+  logic        state_armed [CONNECTIONS];
+  logic        state_nak_timer [CONNECTIONS];
+  logic [3:0]  state_pending [CONNECTIONS];
+  logic [3:0]  state_count [CONNECTIONS];
+  logic [3:0]  state_timer [CONNECTIONS];
+  logic        loose [CONNECTIONS];
+  logic [23:0] open_psn [CONNECTIONS];
+  logic [23:0] last_distance [CONNECTIONS];
+  logic [23:0] last_ack_psn [CONNECTIONS];
+  logic        resend_valid [CONNECTIONS];
+  logic [23:0] resend_psn [CONNECTIONS];
+  logic [23:0] resend_msn [CONNECTIONS];
+  int unsigned resend_limit [CONNECTIONS];
+  int unsigned predicted [CONNECTIONS];
+  int unsigned matched [CONNECTIONS];
+  int unsigned resend_count [CONNECTIONS];
+  int unsigned nak_seen [CONNECTIONS];
+  int unsigned ack_seen [CONNECTIONS];
+  longint      last_nak_cycle [CONNECTIONS];
+  longint      last_record_cycle [CONNECTIONS];
+  longint      min_resend_gap [CONNECTIONS];
+  logic [23:0] tx_psn [CONNECTIONS];
+
+  typedef logic [95:0] record_queue_t [$];
+  record_queue_t expect_q [CONNECTIONS];
+
+  logic [23:0] history_msn [logic [34:0]];
+  longint      accept_cycle [logic [34:0]];
+  longint      oldest_unacked [CONNECTIONS];
+  logic        latency_on = 1'b0;
+  int          latency_bound = 4096;
+  longint      latency_worst = 0;
+  logic        gap_psns [logic [34:0]];
+  logic        required_acks [logic [34:0]];
+
+  int unsigned model_count [SLICES][8];
+  int unsigned resend_per_slice [SLICES];
+  int          outstanding = 0;
+  logic        allow_nak_resend = 1'b0;
+  logic        replay_mode = 1'b0;
+
+  // Global registers as the model sees them
+  logic [15:0] model_prescale;
+  logic [7:0]  model_retry;
+  logic [7:0]  model_defer;
+  logic [7:0]  model_hold;
+
+  function automatic logic [95:0] make_record(logic [1:0] kind, logic [10:0] conn);
+    logic [38:0] entry;
+    entry = config_entry[conn];
+    return {8'd0, entry[26:24], entry[23:0], state_msn[conn], state_expected[conn], conn, kind};
+  endfunction
+
+  function automatic void push_expect(logic [10:0] conn, logic [95:0] record);
+    expect_q[conn].push_back(record);
+    predicted[conn]++;
+    outstanding++;
+  endfunction
+
+  function automatic void predict(logic [1:0] kind, logic [10:0] conn);
+    int slice_index;
+    slice_index = slice_of(conn);
+    if (kind == ACK) begin
+      model_count[slice_index][ACK_RECORDS]++;
+    end else begin
+      model_count[slice_index][NAK_RECORDS]++;
+    end
+    if (!loose[conn]) begin
+      push_expect(conn, make_record(kind, conn));
+    end
+  endfunction
+
+  function automatic void model_clear_connection(logic [10:0] conn);
+    state_open[conn] = 1'b0;
+    state_nak[conn] = 1'b0;
+    state_duplicate[conn] = 1'b0;
+    state_armed[conn] = 1'b0;
+    state_nak_timer[conn] = 1'b0;
+    state_pending[conn] = '0;
+    resend_valid[conn] = 1'b0;
+    outstanding -= expect_q[conn].size();
+    expect_q[conn].delete();
+    predicted[conn] = 0;
+    matched[conn] = 0;
+  endfunction
+
+  function automatic void model_core_reset();
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      model_clear_connection(11'(conn));
+      loose[conn] = 1'b0;
+      oldest_unacked[conn] = 0;
+      resend_count[conn] = 0;
+      nak_seen[conn] = 0;
+      ack_seen[conn] = 0;
+    end
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      for (int counter = 0; counter < 8; counter++) begin
+        model_count[slice_index][counter] = 0;
+      end
+      resend_per_slice[slice_index] = 0;
+    end
+    history_msn.delete();
+    accept_cycle.delete();
+    gap_psns.delete();
+    required_acks.delete();
+    outstanding = 0;
+    model_prescale = 16'h00FF;
+    model_retry = 8'd64;
+    model_defer = 8'd2;
+    model_hold = 8'd16;
+  endfunction
+
+  function automatic void model_config(logic [10:0] conn, logic [38:0] entry);
+    config_entry[conn] = {3'b000, entry[35:0]};
+    state_count[conn] = entry[30:27];
+    state_timer[conn] = entry[34:31];
+    if (!entry[35]) begin
+      state_open[conn] = 1'b0;
+      state_armed[conn] = 1'b0;
+    end
+  endfunction
+
+  function automatic void model_open(logic [10:0] conn, logic [23:0] psn, logic [23:0] msn);
+    model_clear_connection(conn);
+    state_open[conn] = 1'b1;
+    state_expected[conn] = psn;
+    state_msn[conn] = msn;
+    state_count[conn] = config_entry[conn][30:27];
+    state_timer[conn] = config_entry[conn][34:31];
+    open_psn[conn] = psn;
+    last_distance[conn] = '0;
+    last_ack_psn[conn] = psn;
+    tx_psn[conn] = psn;
+    last_nak_cycle[conn] = 0;
+    min_resend_gap[conn] = 64'h7FFFFFFF;
+    history_msn[{conn, psn}] = msn;
+  endfunction
+
+  function automatic logic [63:0] model_state_word(logic [10:0] conn);
+    return {8'd0, state_pending[conn], state_armed[conn], state_duplicate[conn], state_nak[conn], state_open[conn],
+            state_msn[conn], state_expected[conn]};
+  endfunction
+
+  // Loop decision of one header, in lane order
+  function automatic void model_header(logic [95:0] data);
+    logic [10:0] conn;
+    logic [23:0] psn;
+    logic [7:0] opcode;
+    logic [23:0] diff;
+    int slice_index;
+    int threshold;
+
+    conn = header_conn(data);
+    psn = header_psn(data);
+    opcode = header_opcode(data);
+    slice_index = slice_of(conn);
+    if (!state_open[conn]) begin
+      model_count[slice_index][CLOSED]++;
+      return;
+    end
+
+    diff = psn - state_expected[conn];
+    threshold = (state_count[conn] == 0) ? 1 : int'(state_count[conn]);
+    if (diff == 0) begin
+      model_count[slice_index][ACCEPTED]++;
+      state_expected[conn] = state_expected[conn] + 24'd1;
+      if (opcode[1]) begin
+        state_msn[conn] = state_msn[conn] + 24'd1;
+      end
+      state_duplicate[conn] = 1'b0;
+      if (state_nak[conn]) begin
+        state_nak[conn] = 1'b0;
+        state_armed[conn] = 1'b0;
+        resend_limit[conn] = predicted[conn];
+      end
+      state_pending[conn] = state_pending[conn] + 4'd1;
+      history_msn[{conn, state_expected[conn]}] = state_msn[conn];
+      if (loose[conn]) begin
+        accept_cycle[{conn, psn}] = core_cycle;
+        if (oldest_unacked[conn] == 0) begin
+          oldest_unacked[conn] = core_cycle;
+        end
+      end
+      if (int'(state_pending[conn]) >= threshold || opcode[7]) begin
+        predict(ACK, conn);
+        if (loose[conn] && opcode[7]) begin
+          required_acks[{conn, state_expected[conn]}] = 1'b1;
+        end
+        state_pending[conn] = '0;
+        state_armed[conn] = 1'b0;
+      end else if (state_pending[conn] == 4'd1) begin
+        state_armed[conn] = (state_timer[conn] != 0);
+        state_nak_timer[conn] = 1'b0;
+      end
+    end else if (!diff[23]) begin
+      model_count[slice_index][EARLY]++;
+      if (!state_nak[conn]) begin
+        state_nak[conn] = 1'b1;
+        state_pending[conn] = '0;
+        state_armed[conn] = 1'b1;
+        state_nak_timer[conn] = 1'b1;
+        gap_psns[{conn, state_expected[conn]}] = 1'b1;
+        resend_valid[conn] = 1'b1;
+        resend_psn[conn] = state_expected[conn];
+        resend_msn[conn] = state_msn[conn];
+        resend_limit[conn] = 32'hFFFFFFFF;
+        predict(NAK, conn);
+      end
+    end else begin
+      model_count[slice_index][DUPLICATE]++;
+      if (!state_nak[conn] && !state_duplicate[conn]) begin
+        predict(ACK, conn);
+        state_duplicate[conn] = 1'b1;
+        state_pending[conn] = '0;
+        state_armed[conn] = 1'b1;
+        state_nak_timer[conn] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Coalescing timer lapse on a quiet connection
+  function automatic void model_coalesce_lapse(logic [10:0] conn);
+    if (!(state_open[conn] && state_armed[conn] && !state_nak_timer[conn])) begin
+      return;
+    end
+    model_count[slice_of(conn)][EVENTS]++;
+    if (state_pending[conn] != 0) begin
+      predict(ACK, conn);
+      state_pending[conn] = '0;
+    end
+    state_duplicate[conn] = 1'b0;
+    state_armed[conn] = 1'b0;
+  endfunction
+
+  // Record check at the response port
+  function automatic void check_record(logic [95:0] record);
+    logic [10:0] conn;
+    logic [23:0] psn;
+    logic [23:0] msn;
+    logic [23:0] distance;
+    logic [34:0] key;
+    logic [38:0] entry;
+
+    conn = record_conn(record);
+    psn = record_psn(record);
+    msn = record_msn(record);
+    key = {conn, psn};
+    entry = config_entry[conn];
+    last_record_cycle[conn] = core_cycle;
+    if (record_kind(record) == NAK) begin
+      nak_seen[conn]++;
+    end else begin
+      ack_seen[conn]++;
+      last_ack_psn[conn] = psn;
+    end
+
+    if (replay_mode || !loose[conn]) begin
+      if (expect_q[conn].size() != 0 && expect_q[conn][0] == record) begin
+        void'(expect_q[conn].pop_front());
+        matched[conn]++;
+        outstanding--;
+        return;
+      end
+      if (allow_nak_resend && record_kind(record) == NAK && resend_valid[conn]
+          && psn == resend_psn[conn] && msn == resend_msn[conn]
+          && record[95:61] == {8'd0, entry[26:24], entry[23:0]} && matched[conn] <= resend_limit[conn]) begin
+        resend_count[conn]++;
+        resend_per_slice[slice_of(conn)]++;
+        if (last_nak_cycle[conn] != 0 && core_cycle - last_nak_cycle[conn] < min_resend_gap[conn]) begin
+          min_resend_gap[conn] = core_cycle - last_nak_cycle[conn];
+        end
+        last_nak_cycle[conn] = core_cycle;
+        return;
+      end
+      if (expect_q[conn].size() != 0) begin
+        fail($sformatf("record %s, expected %s", record_text(record), record_text(expect_q[conn][0])));
+      end else begin
+        fail($sformatf("unexpected record %s", record_text(record)));
+      end
+      return;
+    end
+
+    // Timers may move the ACKs of a loose connection, so only its state history is checked
+    if (record[95:61] != {8'd0, entry[26:24], entry[23:0]}) begin
+      fail($sformatf("record fields from configuration wrong: %s", record_text(record)));
+    end
+    if (!history_msn.exists(key)) begin
+      fail($sformatf("record PSN never reached by the connection: %s", record_text(record)));
+    end else if (history_msn[key] != msn) begin
+      fail($sformatf("record MSN %06h, the state had %06h: %s", msn, history_msn[key], record_text(record)));
+    end
+    if (record_kind(record) == NAK && !gap_psns.exists(key)) begin
+      fail($sformatf("NAK at a PSN where no gap was opened: %s", record_text(record)));
+    end
+    distance = psn - open_psn[conn];
+    if (distance < last_distance[conn]) begin
+      fail($sformatf("record PSN went backwards: %s", record_text(record)));
+    end
+    last_distance[conn] = distance;
+    if (record_kind(record) == ACK && required_acks.exists(key)) begin
+      required_acks.delete(key);
+    end
+    if (psn == state_expected[conn]) begin
+      oldest_unacked[conn] = 0;
+    end else if (accept_cycle.exists(key)) begin
+      oldest_unacked[conn] = accept_cycle[key];
+    end
+    if (record_kind(record) == NAK) begin
+      last_nak_cycle[conn] = core_cycle;
+    end
+  endfunction
+
+  // Core clock edge, sampled before the drive
+  longint      core_cycle = 0;
+  longint      since_core_release = 0;
+  longint      headers_accepted = 0;
+  longint      records_seen = 0;
+  logic [199:0] beat_q [$];
+  logic        driver_on = 1'b0;
+  logic        beat_held = 1'b0;
+  int          idle_percent = 0;
+  int          resp_percent = 100;
+  logic        resp_hold = 1'b0;
+  logic        probe_on = 1'b0;
+  logic [10:0] probe_conn;
+  logic [23:0] probe_psn;
+  longint      probe_accept = 0;
+  longint      probe_nak = 0;
+
+  int trace_conn = -1;
+
+  function automatic void on_header(logic [95:0] data);
+    headers_accepted++;
+    if (int'(header_conn(data)) == trace_conn) begin
+      $display("trace cycle %0d: header psn %06h opcode %02h", core_cycle, header_psn(data), header_opcode(data));
+    end
+    if (probe_on && header_conn(data) == probe_conn && header_psn(data) == probe_psn) begin
+      probe_accept = core_cycle;
+    end
+    if (!replay_mode) begin
+      model_header(data);
+    end
+  endfunction
+
+  function automatic void on_record(logic [95:0] data);
+    records_seen++;
+    if (int'(record_conn(data)) == trace_conn) begin
+      $display("trace cycle %0d: record %s", core_cycle, record_text(data));
+    end
+    if (probe_on && record_kind(data) == NAK && record_conn(data) == probe_conn && probe_nak == 0) begin
+      probe_nak = core_cycle;
+    end
+    check_record(data);
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n) begin
+      since_core_release = 0;
+    end else begin
+      since_core_release++;
+    end
+
+    if (checks_on) begin
+      if (!core_rst_n && (lane0_ready || lane1_ready)) begin
+        fail("lane ready is high while core_rst_n is asserted");
+      end
+      if (!core_rst_n && resp_valid) begin
+        fail("resp_valid is high while core_rst_n is asserted");
+      end
+      if (lane0_ready !== lane1_ready) begin
+        fail("lane0_ready and lane1_ready differ");
+      end
+      if (core_rst_n && lane0_ready && since_core_release < SWEEP_CYCLES) begin
+        fail($sformatf("lane ready %0d cycles after core_rst_n release, before the table sweep", since_core_release));
+      end
+      if (resp_valid && (resp_data[1:0] == 2'b00 || resp_data[1:0] == 2'b11)) begin
+        fail($sformatf("record with undefined kind: %s", record_text(resp_data)));
+      end
+    end
+
+    if (checks_on && lane0_valid && lane0_ready) begin
+      on_header(lane0_data);
+    end
+    if (checks_on && lane1_valid && lane1_ready) begin
+      on_header(lane1_data);
+    end
+    if ((lane0_valid || lane1_valid) && lane0_ready) begin
+      beat_held = 1'b0;
+    end
+    if (checks_on && resp_valid && resp_ready) begin
+      on_record(resp_data);
+    end
+
+    #(core_period * 0.2);
+    drive_lanes();
+    drive_resp_ready();
+  end
+
+  function automatic void drive_lanes();
+    logic [199:0] beat;
+    if (!core_rst_n || !driver_on) begin
+      lane0_valid = 1'b0;
+      lane1_valid = 1'b0;
+      beat_held = 1'b0;
+      return;
+    end
+    if (beat_held) begin
+      return;
+    end
+    if (beat_q.size() == 0 || ($urandom_range(99) < idle_percent)) begin
+      lane0_valid = 1'b0;
+      lane1_valid = 1'b0;
+      lane0_data = {$urandom(), $urandom(), $urandom()};
+      lane1_data = {$urandom(), $urandom(), $urandom()};
+      return;
+    end
+    beat = beat_q.pop_front();
+    lane0_valid = beat[96];
+    lane0_data = beat[95:0];
+    lane1_valid = beat[196];
+    lane1_data = beat[195:100];
+    beat_held = 1'b1;
+  endfunction
+
+  function automatic void drive_resp_ready();
+    if (resp_hold) begin
+      resp_ready = 1'b0;
+    end else begin
+      resp_ready = ($urandom_range(99) < resp_percent);
+    end
+  endfunction
+
+  // Acknowledgment wait of loose connections
+  always @(posedge core_clk) begin
+    if (latency_on && core_cycle % 64 == 0) begin
+      for (int conn = 0; conn < CONNECTIONS; conn++) begin
+        if (loose[conn] && oldest_unacked[conn] != 0 && core_cycle - oldest_unacked[conn] > latency_worst) begin
+          latency_worst = core_cycle - oldest_unacked[conn];
+        end
+        if (loose[conn] && oldest_unacked[conn] != 0 && core_cycle - oldest_unacked[conn] > latency_bound) begin
+          fail($sformatf("connection %0d has a packet unacknowledged for %0d cycles", conn,
+                         core_cycle - oldest_unacked[conn]));
+          oldest_unacked[conn] = 0;
+        end
+      end
+    end
+  end
+
+  // Four-phase order at reg_clk edges
+  logic        previous_req = 1'b0;
+  logic        previous_ack = 1'b0;
+  logic [63:0] previous_rdata = '0;
+  int          reg_reset_count = 0;
+  longint      reg_cycle = 0;
+
+  always @(posedge reg_clk) begin
+    reg_cycle++;
+    if (checks_on) begin
+      if (!reg_rst_n && reg_ack) begin
+        fail("reg_ack is high while reg_rst_n is asserted");
+      end
+      if (reg_rst_n && reg_ack && !previous_ack && !previous_req) begin
+        fail("reg_ack rose with no request");
+      end
+      if (reg_rst_n && !reg_ack && previous_ack && previous_req) begin
+        fail("reg_ack fell while reg_req was still high");
+      end
+      if (reg_ack && previous_ack && !reg_write && reg_rdata != previous_rdata) begin
+        fail("reg_rdata changed while reg_ack was high after a read");
+      end
+    end
+    previous_req = reg_req;
+    previous_ack = reg_ack && reg_rst_n;
+    previous_rdata = reg_rdata;
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_reset_count++;
+    reg_req = 1'b0;
+  end
+
+  // Four-phase requester, done stays 0 when reg_rst_n cuts the access short
+  logic requester_busy = 1'b0;
+
+  task automatic reg_access(input logic write, input logic [12:0] address, input logic [63:0] data,
+                            output logic [63:0] read_data, output logic done);
+    while (requester_busy) begin
+      @(posedge reg_clk);
+    end
+    requester_busy = 1'b1;
+    reg_handshake(write, address, data, read_data, done);
+    requester_busy = 1'b0;
+  endtask
+
+  task automatic reg_handshake(input logic write, input logic [12:0] address, input logic [63:0] data,
+                               output logic [63:0] read_data, output logic done);
+    int waited;
+    int resets;
+    done = 1'b0;
+    read_data = '0;
+    @(posedge reg_clk);
+    #(reg_period * 0.2);
+    if (!reg_rst_n) begin
+      return;
+    end
+    resets = reg_reset_count;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    waited = 0;
+    while (1) begin
+      @(posedge reg_clk);
+      if (reg_reset_count != resets || !reg_rst_n) begin
+        return;
+      end
+      if (reg_ack) begin
+        break;
+      end
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("no reg_ack for %s of %04h", write ? "write" : "read", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    #(reg_period * 0.2);
+    reg_req = 1'b0;
+
+    waited = 0;
+    while (1) begin
+      @(posedge reg_clk);
+      if (reg_reset_count != resets || !reg_rst_n) begin
+        return;
+      end
+      if (!reg_ack) begin
+        break;
+      end
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("reg_ack stuck high after %s of %04h", write ? "write" : "read", address));
+        return;
+      end
+    end
+    reg_write = $urandom_range(1);
+    reg_addr = 13'($urandom());
+    reg_wdata = {$urandom(), $urandom()};
+    done = 1'b1;
+  endtask
+
+  task automatic reg_write_checked(input logic [12:0] address, input logic [63:0] data);
+    logic [63:0] unused;
+    logic done;
+    reg_access(1'b1, address, data, unused, done);
+    if (!done) begin
+      fail($sformatf("write of %04h did not complete", address));
+    end
+  endtask
+
+  task automatic reg_read_checked(input logic [12:0] address, output logic [63:0] data);
+    logic done;
+    reg_access(1'b0, address, '0, data, done);
+    if (!done) begin
+      fail($sformatf("read of %04h did not complete", address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [12:0] address, input logic [63:0] value, input string what);
+    logic [63:0] data;
+    reg_read_checked(address, data);
+    if (data !== value) begin
+      fail($sformatf("%s: read %016h from %04h, expected %016h", what, data, address, value));
+    end
+  endtask
+
+  // Configuration and connection set-up through the register port
+  task automatic write_config(input logic [10:0] conn, input logic [38:0] entry);
+    reg_write_checked(REG_CONFIG + 13'(conn), {25'd0, entry});
+    model_config(conn, entry);
+  endtask
+
+  task automatic open_connection(input logic [10:0] conn, input logic [38:0] entry,
+                                 input logic [23:0] psn, input logic [23:0] msn);
+    write_config(conn, entry);
+    reg_write_checked(REG_CONN + 13'(conn), {16'd0, msn, psn});
+    model_open(conn, psn, msn);
+  endtask
+
+  task automatic open_simple(input logic [10:0] conn, input int count, input int timer);
+    open_connection(conn, config_word(24'($urandom()), 3'($urandom()), 4'(count), 4'(timer), 1'b1),
+                    24'($urandom()), 24'($urandom()));
+  endtask
+
+  task automatic set_prescale(input logic [15:0] value);
+    reg_write_checked(REG_TICK_PRESCALE, {48'd0, value});
+    model_prescale = value;
+  endtask
+
+  task automatic set_timers(input logic [7:0] retry, input logic [7:0] defer, input logic [7:0] hold);
+    reg_write_checked(REG_TIMERS, {40'd0, hold, defer, retry});
+    model_retry = retry;
+    model_defer = defer;
+    model_hold = hold;
+  endtask
+
+  function automatic int ticks_to_cycles(logic [7:0] ticks);
+    return int'(ticks) * (int'(model_prescale) + 1);
+  endfunction
+
+  task automatic check_state(input logic [10:0] conn, input string what);
+    reg_expect(REG_CONN + 13'(conn), model_state_word(conn), $sformatf("%s, state of connection %0d", what, conn));
+  endtask
+
+  // STATUS counters against the model
+  task automatic check_status(input logic [7:0] mask, input string what);
+    logic [63:0] data;
+    int unsigned want;
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      for (int counter = 0; counter < 8; counter++) begin
+        if (mask[counter]) begin
+          reg_read_checked(REG_STATUS + 13'(slice_index * 8 + counter), data);
+          want = model_count[slice_index][counter];
+          if (counter == NAK_RECORDS) begin
+            want += resend_per_slice[slice_index];
+          end
+          if (data !== {32'd0, want}) begin
+            fail($sformatf("%s: STATUS slice %0d counter %0d is %0d, expected %0d", what, slice_index, counter,
+                           data, want));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Header stream helpers
+  function automatic logic [95:0] make_header(logic [10:0] conn, logic [23:0] psn, logic [1:0] position,
+                                              logic ack_req);
+    logic [95:0] word;
+    word = {$urandom(), $urandom(), $urandom()};
+    word[23:0] = psn;
+    word[25:24] = position;
+    word[31] = ack_req;
+    word[42:32] = conn;
+    return word;
+  endfunction
+
+  function automatic logic [95:0] next_header(logic [10:0] conn, logic ack_req);
+    logic [95:0] word;
+    word = make_header(conn, tx_psn[conn], 2'($urandom()), ack_req);
+    tx_psn[conn] = tx_psn[conn] + 24'd1;
+    return word;
+  endfunction
+
+  function automatic void push_one(logic [95:0] header);
+    if ($urandom_range(1) == 0) begin
+      beat_q.push_back({4'b0000, 96'($urandom()), 4'b0001, header});
+    end else begin
+      beat_q.push_back({4'b0001, header, 4'b0000, 96'($urandom())});
+    end
+  endfunction
+
+  function automatic void push_lane0(logic [95:0] header);
+    beat_q.push_back({4'b0000, 96'($urandom()), 4'b0001, header});
+  endfunction
+
+  function automatic void push_two(logic [95:0] header0, logic [95:0] header1);
+    beat_q.push_back({4'b0001, header1, 4'b0001, header0});
+  endfunction
+
+  // Next packets of two connections on both lanes, evaluated in lane order
+  function automatic void push_next_two(logic [10:0] conn0, logic [10:0] conn1);
+    logic [95:0] first;
+    logic [95:0] second;
+    first = next_header(conn0, 1'b0);
+    second = next_header(conn1, 1'b0);
+    push_two(first, second);
+  endfunction
+
+  // In-order packets on one connection, on either lane, paired at random
+  function automatic void send_in_order(logic [10:0] conn, int count, logic ack_req_last);
+    logic [95:0] first;
+    logic [95:0] second;
+    int left;
+    left = count;
+    while (left > 0) begin
+      if (left >= 2 && $urandom_range(2) == 0) begin
+        first = next_header(conn, 1'b0);
+        second = next_header(conn, ack_req_last && left == 2);
+        push_two(first, second);
+        left -= 2;
+      end else begin
+        push_one(next_header(conn, ack_req_last && left == 1));
+        left -= 1;
+      end
+    end
+  endfunction
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_lanes_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (beat_q.size() != 0 || beat_held) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("lanes still busy after %0d cycles, %0d beats left", limit, beat_q.size()));
+        beat_q.delete();
+        return;
+      end
+    end
+  endtask
+
+  // Wait for every expected record, listing what never came
+  task automatic wait_drained(input int limit, input string what);
+    int waited;
+    wait_lanes_idle(limit);
+    waited = 0;
+    while (outstanding != 0 || required_acks.size() != 0) begin
+      wait_core(8);
+      waited += 8;
+      if (waited > limit) begin
+        report_missing(what);
+        return;
+      end
+    end
+    wait_core(24);
+  endtask
+
+  task automatic report_missing(input string what);
+    int shown;
+    shown = 0;
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      if (expect_q[conn].size() != 0) begin
+        if (shown < 8) begin
+          fail($sformatf("%s: %0d records of connection %0d never arrived, first %s", what, expect_q[conn].size(),
+                         conn, record_text(expect_q[conn][0])));
+        end
+        shown++;
+        outstanding -= expect_q[conn].size();
+        expect_q[conn].delete();
+      end
+    end
+    foreach (required_acks[key]) begin
+      fail($sformatf("%s: no ACK of connection %0d at PSN %06h after its acknowledge request", what, key[34:24],
+                     key[23:0]));
+    end
+    required_acks.delete();
+    outstanding = 0;
+  endtask
+
+  task automatic wait_lane_ready(input int limit);
+    int waited;
+    waited = 0;
+    while (!(core_rst_n && lane0_ready)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("lane ready did not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Reset of both domains with the time base made quiet
+  task automatic start_run();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    resp_hold = 1'b0;
+    resp_percent = 100;
+    wait_core(6);
+    checks_on = 1'b1;
+    model_core_reset();
+    #(core_period * 0.37);
+    core_rst_n = 1'b1;
+    #(reg_period * 0.61);
+    reg_rst_n = 1'b1;
+    driver_on = 1'b1;
+    wait_lane_ready(4 * SWEEP_CYCLES);
+    set_prescale(QUIET_PRESCALE);
+  endtask
+
+  // core_rst_n pulse between edges
+  task automatic pulse_core_reset(input real length_ns);
+    @(posedge core_clk);
+    #(core_period * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
+    core_rst_n = 1'b0;
+    beat_q.delete();
+    model_core_reset();
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(input real length_ns);
+    @(posedge reg_clk);
+    #(reg_period * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
+    reg_rst_n = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Connection sets
+  logic [10:0] set_a [$];
+
+  function automatic logic [10:0] spread_conn(int index);
+    return conn_of(index % SLICES, (index / SLICES) * 37 % 512);
+  endfunction
+
+  task automatic open_set(input int count, input int count_low, input int count_high);
+    set_a.delete();
+    for (int index = 0; index < count; index++) begin
+      set_a.push_back(spread_conn(index + 3));
+      open_simple(set_a[index], $urandom_range(count_high, count_low), 0);
+    end
+  endtask
+
+  // Background traffic on set_a, in order, a few beats ahead of the lanes
+  logic traffic_on = 1'b0;
+
+  task automatic traffic_process();
+    logic [10:0] conn;
+    while (1) begin
+      @(posedge core_clk);
+      if (traffic_on && core_rst_n && beat_q.size() < 8 && set_a.size() != 0) begin
+        conn = set_a[$urandom_range(set_a.size() - 1)];
+        if (state_open[conn]) begin
+          send_in_order(conn, $urandom_range(3, 1), $urandom_range(7) == 0);
+        end
+      end
+    end
+  endtask
+
+  // Workload figures and activity for power
+  task automatic test_workload();
+    logic [10:0] slice_conns [SLICES][$];
+    logic [10:0] conn;
+    logic [10:0] single;
+    longint start_cycle;
+    longint start_headers;
+    longint start_records;
+    real rate;
+    real record_rate;
+    longint latency;
+    longint worst;
+
+    start_run();
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      for (int index = 0; index < 12; index++) begin
+        conn = conn_of(slice_index, index * 41 % 512);
+        slice_conns[slice_index].push_back(conn);
+        open_simple(conn, $urandom_range(8, 4), 0);
+      end
+    end
+
+    // Both lanes, spread over the slices
+    for (int beat = 0; beat < 2600; beat++) begin
+      push_next_two(slice_conns[(2 * beat) % SLICES][$urandom_range(11)],
+                    slice_conns[(2 * beat + 1) % SLICES][$urandom_range(11)]);
+    end
+    wait_core(300);
+    start_cycle = core_cycle;
+    start_headers = headers_accepted;
+    start_records = records_seen;
+    wait_core(2000);
+    rate = real'(headers_accepted - start_headers) / real'(core_cycle - start_cycle);
+    record_rate = real'(records_seen - start_records) / real'(core_cycle - start_cycle);
+    $display("FIGURE headers_per_cycle %0.4f", rate);
+    $display("workload records per cycle at resp_: %0.4f", record_rate);
+    if (rate < 1.98) begin
+      fail($sformatf("headers per cycle over both lanes %0.4f, below 1.98", rate));
+    end
+    if (record_rate >= 1.0) begin
+      fail("workload records reached one per cycle");
+    end
+    wait_drained(20000, "workload both lanes");
+
+    // One connection back to back on one slice
+    single = slice_conns[1][0];
+    for (int beat = 0; beat < 1300; beat++) begin
+      push_next_two(single, single);
+    end
+    wait_core(200);
+    start_cycle = core_cycle;
+    start_headers = headers_accepted;
+    wait_core(1000);
+    rate = real'(headers_accepted - start_headers) / real'(core_cycle - start_cycle);
+    $display("FIGURE slice_headers_per_cycle %0.4f", rate);
+    if (rate < 0.99) begin
+      fail($sformatf("headers per cycle of one connection %0.4f, below 0.99", rate));
+    end
+    wait_drained(20000, "workload one connection");
+
+    // NAK latency, one probe per slice with nothing else in flight
+    worst = 0;
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      conn = slice_conns[slice_index][5];
+      wait_core(40);
+      probe_conn = conn;
+      probe_psn = tx_psn[conn] + 24'd3;
+      probe_accept = 0;
+      probe_nak = 0;
+      probe_on = 1'b1;
+      push_lane0(make_header(conn, probe_psn, 2'd3, 1'b0));
+      wait_drained(2000, "NAK latency probe");
+      probe_on = 1'b0;
+      latency = probe_nak - probe_accept - 1;
+      if (probe_nak == 0 || probe_accept == 0) begin
+        fail("NAK latency probe saw no NAK");
+      end else if (latency > worst) begin
+        worst = latency;
+      end
+      send_in_order(conn, 4, 1'b1);
+      wait_drained(2000, "NAK latency gap close");
+    end
+    $display("FIGURE nak_latency_cycles %0d", worst);
+    if (worst > 13) begin
+      fail($sformatf("NAK latency %0d cycles, above 13", worst));
+    end
+    check_status(8'hFF, "workload");
+  endtask
+
+  // Committed cases from the reference model
+  logic [127:0] case_config [0:255];
+  logic [199:0] case_beats [0:16383];
+  logic [95:0]  case_records [0:8191];
+  logic [31:0]  case_counters [0:31];
+
+  task automatic run_case(input string name, input int limit);
+    logic [127:0] line;
+    logic [10:0] conn;
+    int beats;
+    int records;
+
+    for (int index = 0; index < 256; index++) begin
+      case_config[index] = '0;
+    end
+    for (int index = 0; index < 16384; index++) begin
+      case_beats[index] = '0;
+    end
+    for (int index = 0; index < 8192; index++) begin
+      case_records[index] = '0;
+    end
+    for (int index = 0; index < 32; index++) begin
+      case_counters[index] = 32'hFFFFFFFF;
+    end
+    $readmemh($sformatf("tests/cases/%s.config.hex", name), case_config);
+    $readmemh($sformatf("tests/cases/%s.beats.hex", name), case_beats);
+    $readmemh($sformatf("tests/cases/%s.records.hex", name), case_records);
+    $readmemh($sformatf("tests/cases/%s.counters.hex", name), case_counters);
+
+    if (!case_config[0][127] || case_beats[0] == '0 || case_records[0] == '0
+        || case_counters[31] === 32'hFFFFFFFF) begin
+      fail($sformatf("case %s is missing or empty", name));
+      return;
+    end
+
+    for (int index = 0; index < 256 && case_config[index][127]; index++) begin
+      line = case_config[index];
+      conn = line[98:88];
+      open_connection(conn, line[86:48], line[23:0], line[47:24]);
+    end
+
+    replay_mode = 1'b1;
+    records = 0;
+    for (int index = 0; index < 8192 && case_records[index] != '0; index++) begin
+      push_expect(record_conn(case_records[index]), case_records[index]);
+      records++;
+    end
+    beats = 0;
+    for (int index = 0; index < 16384 && case_beats[index] != '0; index++) begin
+      beat_q.push_back(case_beats[index]);
+      beats++;
+    end
+    $display("case %s: %0d beats, %0d records expected", name, beats, records);
+    wait_drained(limit, $sformatf("case %s", name));
+    replay_mode = 1'b0;
+
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      for (int counter = 0; counter < 6; counter++) begin
+        logic [63:0] data;
+        reg_read_checked(REG_STATUS + 13'(slice_index * 8 + counter), data);
+        if (data[31:0] != case_counters[slice_index * 8 + counter] + model_count[slice_index][counter]) begin
+          fail($sformatf("case %s: STATUS slice %0d counter %0d is %0d, expected %0d", name, slice_index, counter,
+                         data[31:0], case_counters[slice_index * 8 + counter] + model_count[slice_index][counter]));
+        end
+      end
+      for (int counter = 0; counter < 8; counter++) begin
+        model_count[slice_index][counter] += case_counters[slice_index * 8 + counter];
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    start_run();
+    idle_percent = 15;
+    run_case("mixed", 40000);
+    idle_percent = 0;
+  endtask
+
+  // Random and long stalls on resp_ready
+  logic stall_on = 1'b0;
+
+  task automatic stall_process();
+    while (1) begin
+      @(posedge core_clk);
+      if (stall_on && $urandom_range(399) == 0) begin
+        resp_hold = 1'b1;
+        wait_core($urandom_range(600, 60));
+        resp_hold = 1'b0;
+      end
+    end
+  endtask
+
+  // Early headers that open one gap per connection, two a cycle into one slice at a time, so
+  // that each slice takes tracker entries in consecutive cycles
+  function automatic void push_gap_bursts(ref logic [10:0] gaps [$], input int ahead);
+    logic [10:0] first;
+    logic [10:0] second;
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      first = 11'h7FF;
+      foreach (gaps[index]) begin
+        if (slice_of(gaps[index]) == slice_index) begin
+          if (first == 11'h7FF) begin
+            first = gaps[index];
+          end else begin
+            second = gaps[index];
+            push_two(make_header(first, tx_psn[first] + 24'(ahead), 2'd3, 1'b0),
+                     make_header(second, tx_psn[second] + 24'(ahead), 2'd3, 1'b0));
+            first = 11'h7FF;
+          end
+        end
+      end
+      if (first != 11'h7FF) begin
+        push_one(make_header(first, tx_psn[first] + 24'(ahead), 2'd3, 1'b0));
+      end
+    end
+  endfunction
+
+  // Traffic that fills the output path of one slice, one record per header
+  function automatic void push_heavy(ref logic [10:0] heavy [$], input int beats);
+    for (int beat = 0; beat < beats; beat++) begin
+      push_next_two(heavy[$urandom_range(heavy.size() - 1)], heavy[$urandom_range(heavy.size() - 1)]);
+    end
+  endfunction
+
+  task automatic open_heavy(ref logic [10:0] heavy [$], input int slice_index, input int first_local);
+    heavy.delete();
+    for (int index = 0; index < 8; index++) begin
+      heavy.push_back(conn_of(slice_index, first_local + index * 3));
+      open_simple(heavy[index], 1, 0);
+    end
+  endtask
+
+  function automatic int nak_seen_total(ref logic [10:0] conns [$]);
+    int total;
+    total = 0;
+    foreach (conns[index]) begin
+      total += int'(nak_seen[conns[index]]);
+    end
+    return total;
+  endfunction
+
+  // NAK records counted by one slice's STATUS, less those that the model predicted
+  task automatic read_nak_count(input int slice_index, output int count, output int events);
+    logic [63:0] data;
+    reg_read_checked(REG_STATUS + 13'(slice_index * 8 + NAK_RECORDS), data);
+    count = int'(data[31:0]) - int'(model_count[slice_index][NAK_RECORDS] + resend_per_slice[slice_index]);
+    reg_read_checked(REG_STATUS + 13'(slice_index * 8 + EVENTS), data);
+    events = int'(data[31:0]);
+  endtask
+
+  task automatic test_backpressure();
+    logic [10:0] heavy [$];
+    logic [10:0] gaps [$];
+    logic [10:0] conn;
+    int unsigned nak_before [48];
+    int nak_count;
+    int event_count;
+    logic [63:0] data;
+    logic [63:0] naks_before [SLICES];
+    logic [63:0] deferred_before [SLICES];
+    int naks [SLICES];
+    int deferred [SLICES];
+    int held;
+    int taken;
+
+    start_run();
+
+    // Committed case with random and long stalls
+    resp_percent = 55;
+    stall_on = 1'b1;
+    idle_percent = 10;
+    run_case("stall", 60000);
+    stall_on = 1'b0;
+    resp_percent = 100;
+    idle_percent = 0;
+    wait_core(50);
+
+    // Gaps held in the output path while their NAK timers lapse. Every NAK is still queued when
+    // STATUS is read, so any NAK record beyond the first of each gap is a second NAK of one gap.
+    open_heavy(heavy, 0, 100);
+    allow_nak_resend = 1'b1;
+    for (int index = 0; index < 48; index++) begin
+      conn = conn_of(index % SLICES, ((index / SLICES) * 21) % 256 + ((index / SLICES) % 2) * 256);
+      gaps.push_back(conn);
+      open_simple(conn, 2, 0);
+    end
+    for (int round = 0; round < 3; round++) begin
+      // Round 0 holds the port for 300 cycles with timers lapsing every scan pass. Rounds 1 and 2
+      // hold it for longer than a retry interval plus a pass, with retries too long to fire again
+      // during the drain. Round 1 also fills the output path from slice 0, whose STATUS then
+      // waits, so slice 0 is checked in round 2 only.
+      if (round == 0) begin
+        set_prescale(16'd0);
+        set_timers(8'd4, 8'd2, 8'd200);
+      end else begin
+        set_prescale(16'd15);
+        set_timers(8'd200, 8'd2, 8'd200);
+      end
+      resp_hold = 1'b1;
+      push_gap_bursts(gaps, 2);
+      if (round == 1) begin
+        push_heavy(heavy, 400);
+      end
+      wait_core(round == 0 ? 300 : 200 * 16 + SCAN_PASS + 300);
+      for (int slice_index = (round == 1 ? 1 : 0); slice_index < SLICES; slice_index++) begin
+        read_nak_count(slice_index, nak_count, event_count);
+        $display("NAK stall %0d, slice %0d: %0d NAK records beyond one per gap, %0d live timer events", round,
+                 slice_index, nak_count, event_count);
+        if (nak_count != 0) begin
+          fail($sformatf("NAK stall %0d, slice %0d: %0d NAK records beyond one per gap held in the output path",
+                         round, slice_index, nak_count));
+        end
+      end
+      $display("NAK stall %0d: %0d records held", round, outstanding);
+      foreach (gaps[index]) begin
+        nak_before[index] = nak_seen[gaps[index]];
+      end
+      resp_hold = 1'b0;
+      wait_drained(20000, "NAK stall");
+      if (round != 0) begin
+        foreach (gaps[index]) begin
+          if (nak_seen[gaps[index]] - nak_before[index] != 1 && (round == 2 || slice_of(gaps[index]) != 0)) begin
+            fail($sformatf("NAK stall %0d: %0d NAKs of connection %0d in the drain", round,
+                           nak_seen[gaps[index]] - nak_before[index], gaps[index]));
+          end
+        end
+      end
+      foreach (gaps[index]) begin
+        send_in_order(gaps[index], 1, 1'b1);
+      end
+      wait_drained(20000, "NAK stall gap close");
+      wait_core(64);
+    end
+    allow_nak_resend = 1'b0;
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd64, 8'd2, 8'd16);
+    check_status(8'h3F, "after the stalls");
+
+    // Tracker full with 52 gaps in every slice and resp_ready low. All slices have the same
+    // number of entries, so each must take the same number of NAKs before it defers.
+    gaps.delete();
+    for (int index = 0; index < 52 * SLICES; index++) begin
+      gaps.push_back(conn_of(index % SLICES, 3 + (index / SLICES) * 9));
+      open_simple(gaps[index], 1, 0);
+      loose[gaps[index]] = 1'b1;
+    end
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      reg_read_checked(REG_STATUS + 13'(slice_index * 8 + NAK_RECORDS), naks_before[slice_index]);
+      reg_read_checked(REG_STATUS + 13'(slice_index * 8 + DEFERRED), deferred_before[slice_index]);
+    end
+    resp_hold = 1'b1;
+    taken = int'(records_seen);
+    push_gap_bursts(gaps, 1);
+    wait_core(400);
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      reg_read_checked(REG_STATUS + 13'(slice_index * 8 + NAK_RECORDS), data);
+      naks[slice_index] = int'(data[31:0] - naks_before[slice_index][31:0]);
+      reg_read_checked(REG_STATUS + 13'(slice_index * 8 + DEFERRED), data);
+      deferred[slice_index] = int'(data[31:0] - deferred_before[slice_index][31:0]);
+      $display("tracker, slice %0d: %0d NAK records and %0d deferred NAKs for 52 gaps, %0.1f%% deferred", slice_index,
+               naks[slice_index], deferred[slice_index], 100.0 * real'(deferred[slice_index]) / 52.0);
+      if (naks[slice_index] + deferred[slice_index] != 52) begin
+        fail($sformatf("slice %0d: NAK records %0d plus deferred %0d is not 52", slice_index, naks[slice_index],
+                       deferred[slice_index]));
+      end
+      if (naks[slice_index] < 16 || naks[slice_index] > 48 || naks[slice_index] != naks[0]) begin
+        fail($sformatf("slice %0d: tracker took %0d entries, slice 0 took %0d", slice_index, naks[slice_index],
+                       naks[0]));
+      end
+    end
+    if (int'(records_seen) != taken) begin
+      fail("records left with resp_ready low");
+    end
+
+    // Defer timers lapse while the trackers are still full
+    set_prescale(16'd15);
+    wait_core(ticks_to_cycles(model_defer) + SCAN_PASS + 400);
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      reg_read_checked(REG_STATUS + 13'(slice_index * 8 + NAK_RECORDS), data);
+      if (int'(data[31:0] - naks_before[slice_index][31:0]) != naks[slice_index]) begin
+        fail($sformatf("slice %0d: NAK records built with the tracker full", slice_index));
+      end
+      reg_read_checked(REG_STATUS + 13'(slice_index * 8 + DEFERRED), data);
+      held = int'(data[31:0] - deferred_before[slice_index][31:0]);
+      $display("tracker held full, slice %0d: %0d deferrals counted for %0d deferred gaps", slice_index, held,
+               deferred[slice_index]);
+      if (held < 2 * deferred[slice_index]) begin
+        fail($sformatf("slice %0d: deferrals of lapsed defer timers not counted, %0d in all for %0d gaps",
+                       slice_index, held, deferred[slice_index]));
+      end
+    end
+    resp_hold = 1'b0;
+    wait_core(500);
+    if (nak_seen_total(gaps) < naks[0] * SLICES) begin
+      fail($sformatf("%0d NAK records left the port, STATUS counted %0d", nak_seen_total(gaps), naks[0] * SLICES));
+    end
+
+    // Deferred NAKs go out once an entry is free
+    wait_core(ticks_to_cycles(model_defer) + SCAN_PASS + 400);
+    foreach (gaps[index]) begin
+      if (nak_seen[gaps[index]] == 0) begin
+        fail($sformatf("deferred NAK of connection %0d never sent", gaps[index]));
+      end
+    end
+    foreach (gaps[index]) begin
+      send_in_order(gaps[index], 1, 1'b1);
+    end
+    wait_drained(8000, "tracker gap close");
+    set_prescale(QUIET_PRESCALE);
+    wait_core(100);
+    foreach (gaps[index]) begin
+      if (last_ack_psn[gaps[index]] != state_expected[gaps[index]]) begin
+        fail($sformatf("connection %0d not acknowledged after its gap closed", gaps[index]));
+      end
+    end
+  endtask
+
+  // Both lanes on one connection, both lanes into one slice
+  task automatic test_lanes();
+    logic [63:0] busy_state;
+    logic [23:0] before_psn;
+    logic [10:0] heavy [$];
+    logic [10:0] conn;
+    logic [10:0] quiet;
+    logic [38:0] entry;
+    longint held_headers;
+
+    start_run();
+
+    // Lane 0 goes first, in both PSN orders
+    conn = conn_of(0, 5);
+    open_simple(conn, 1, 0);
+    for (int beat = 0; beat < 40; beat++) begin
+      if ($urandom_range(1) == 0) begin
+        push_two(make_header(conn, tx_psn[conn], 2'd3, 1'b0), make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0));
+      end else begin
+        push_two(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0), make_header(conn, tx_psn[conn], 2'd3, 1'b0));
+      end
+      tx_psn[conn] = tx_psn[conn] + 24'd2;
+    end
+    wait_drained(2000, "lane order");
+    check_state(conn, "after lane order");
+
+    // Both lanes into one slice with the response port held off, in every slice. Single-lane
+    // beats are mixed in, so that each queue entry is written by either lane.
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      open_heavy(heavy, slice_index, 100);
+      resp_hold = 1'b1;
+      for (int beat = 0; beat < 420; beat++) begin
+        if ($urandom_range(2) == 0) begin
+          push_one(next_header(heavy[$urandom_range(7)], 1'b0));
+        end else begin
+          push_next_two(heavy[$urandom_range(7)], heavy[$urandom_range(7)]);
+        end
+      end
+      wait_core(1500);
+      held_headers = headers_accepted;
+      wait_core(200);
+      if (headers_accepted != held_headers) begin
+        fail("lanes kept accepting with the output path full");
+      end
+      $display("slice %0d, records held with resp_ready low: %0d", slice_index, outstanding);
+      if (outstanding < 512) begin
+        fail($sformatf("lanes stopped with %0d records held, less than the 512-word output queue", outstanding));
+      end
+      resp_hold = 1'b0;
+      wait_drained(20000, "one slice held off");
+    end
+
+    // Register commands into a slice that both lanes keep busy
+    open_heavy(heavy, 1, 100);
+    quiet = conn_of(1, 200);
+    open_simple(quiet, 3, 0);
+    push_heavy(heavy, 600);
+    wait_core(100);
+    entry = config_entry[quiet];
+    entry[30:27] = 4'd1;
+    write_config(quiet, entry);
+    send_in_order(quiet, 3, 1'b0);
+    wait_core(50);
+    conn = conn_of(1, 201);
+    open_simple(conn, 2, 0);
+    send_in_order(conn, 5, 1'b1);
+    // Headers already queued issue after the command, so the read may lag the lanes by a queue
+    before_psn = state_expected[heavy[0]] - 24'd32;
+    reg_read_checked(REG_CONN + 13'(heavy[0]), busy_state);
+    if (!busy_state[48] || busy_state[23:0] - before_psn > state_expected[heavy[0]] - before_psn) begin
+      fail($sformatf("read of a busy connection: expected PSN %06h outside %06h to %06h", busy_state[23:0],
+                     before_psn, state_expected[heavy[0]]));
+    end
+    wait_drained(20000, "commands into a busy slice");
+    check_state(quiet, "after a settings command into a busy slice");
+    check_state(conn, "after an open into a busy slice");
+    check_status(8'hBF, "lanes");
+  endtask
+
+  // Coalescing, NAK re-send and timer load
+  task automatic expect_lapse_window(input logic [10:0] conn, input longint armed_at, input int ticks,
+                                     input string what);
+    longint earliest;
+    longint latest;
+    earliest = armed_at + longint'(ticks - 1) * longint'(model_prescale + 1);
+    latest = armed_at + longint'(ticks) * longint'(model_prescale + 1) + SCAN_PASS + 200;
+    while (outstanding != 0 && core_cycle < latest) begin
+      wait_core(4);
+    end
+    if (outstanding != 0) begin
+      report_missing(what);
+    end else if (last_record_cycle[conn] < earliest) begin
+      fail($sformatf("%s: timer record at cycle %0d, before the deadline at %0d", what, last_record_cycle[conn],
+                     earliest));
+    end
+  endtask
+
+  task automatic test_timers();
+    logic [63:0] events_before;
+    logic [63:0] events_after;
+    logic [10:0] conn;
+    logic [10:0] heavy [$];
+    longint armed_at;
+    longint start_cycle;
+    longint start_headers;
+    real rate;
+    int hold;
+
+    start_run();
+    set_prescale(16'd15);
+    set_timers(8'd4, 8'd2, 8'd3);
+
+    // Count and acknowledge request
+    conn = conn_of(2, 17);
+    open_simple(conn, 3, 0);
+    send_in_order(conn, 7, 1'b0);
+    wait_drained(2000, "count coalescing");
+    send_in_order(conn, 1, 1'b1);
+    wait_drained(2000, "acknowledge request");
+    check_state(conn, "after the acknowledge request");
+
+    // Timer, armed by the first pending packet
+    conn = conn_of(1, 300);
+    open_simple(conn, 8, 3);
+    send_in_order(conn, 1, 1'b0);
+    wait_lanes_idle(100);
+    armed_at = core_cycle;
+    send_in_order(conn, 1, 1'b0);
+    wait_lanes_idle(100);
+    model_coalesce_lapse(conn);
+    expect_lapse_window(conn, armed_at, 3, "coalescing timer");
+    check_state(conn, "after the coalescing timer");
+
+    // Duplicate hold lapses without a record
+    send_in_order(conn, 1, 1'b1);
+    wait_drained(2000, "before the duplicate");
+    push_one(make_header(conn, tx_psn[conn] - 24'd1, 2'd0, 1'b0));
+    wait_drained(2000, "duplicate answered");
+    check_state(conn, "with the duplicate answered");
+    model_coalesce_lapse(conn);
+    wait_core(ticks_to_cycles(model_hold) + SCAN_PASS + 200);
+    check_state(conn, "after the duplicate hold");
+
+    // NAK re-send by timer, then the gap closes
+    allow_nak_resend = 1'b1;
+    conn = conn_of(3, 77);
+    open_simple(conn, 1, 0);
+    push_one(make_header(conn, tx_psn[conn] + 24'd5, 2'd0, 1'b0));
+    wait_drained(1000, "first NAK");
+    wait_core(3 * (ticks_to_cycles(model_retry) + SCAN_PASS));
+    if (resend_count[conn] < 2) begin
+      fail($sformatf("NAK re-sent %0d times in three timer periods", resend_count[conn]));
+    end
+    if (min_resend_gap[conn] < ticks_to_cycles(model_retry - 8'd1) - 4) begin
+      fail($sformatf("NAK re-sent after %0d cycles, before its retry time", min_resend_gap[conn]));
+    end
+    send_in_order(conn, 2, 1'b1);
+    wait_drained(2000, "NAK gap close");
+    hold = resend_count[conn];
+    wait_core(SCAN_PASS + 300);
+    if (resend_count[conn] != hold) begin
+      fail("NAK re-sent after the gap closed");
+    end
+    check_state(conn, "after the NAK gap closed");
+    allow_nak_resend = 1'b0;
+    check_status(8'h7F, "timers");
+
+    // R12 timer-heavy traffic in one slice. Each of 480 connections with a one-tick coalescing
+    // timer sees one header in about 480, so nearly every header arms a timer that lapses.
+    set_prescale(16'd0);
+    set_timers(8'd64, 8'd2, 8'd2);
+    for (int index = 0; index < 480; index++) begin
+      conn = conn_of(2, 32 + index);
+      heavy.push_back(conn);
+      open_simple(conn, 15, 1);
+      loose[conn] = 1'b1;
+    end
+    // The event queue holds the scan while it is full, and its head may wait 32 cycles behind
+    // headers, so a pass can stretch to about 512 x 33 cycles. Two such passes bound the wait.
+    latency_on = 1'b1;
+    latency_bound = 2 * 512 * 33;
+    latency_worst = 0;
+    for (int beat = 0; beat < 3400; beat++) begin
+      push_next_two(heavy[(2 * beat) % 480], heavy[(2 * beat + 1) % 480]);
+    end
+    wait_core(SCAN_PASS);
+    reg_read_checked(REG_STATUS + 13'(2 * 8 + EVENTS), events_before);
+    start_cycle = core_cycle;
+    start_headers = headers_accepted;
+    wait_core(2 * SCAN_PASS);
+    rate = real'(headers_accepted - start_headers) / real'(core_cycle - start_cycle);
+    reg_read_checked(REG_STATUS + 13'(2 * 8 + EVENTS), events_after);
+    $display("R12 timer-heavy traffic in one slice: %0.4f headers per cycle, %0.4f live timer events per cycle",
+             rate, real'(events_after[31:0] - events_before[31:0]) / real'(core_cycle - start_cycle));
+    wait_drained(40000, "R12");
+    wait_core(SCAN_PASS + 400);
+    latency_on = 1'b0;
+    $display("R12 longest wait of an accepted packet for its ACK: %0d cycles", latency_worst);
+    foreach (heavy[index]) begin
+      if (last_ack_psn[heavy[index]] != state_expected[heavy[index]]) begin
+        fail($sformatf("R12: connection %0d last ACK %06h, state %06h", heavy[index], last_ack_psn[heavy[index]],
+                       state_expected[heavy[index]]));
+      end
+    end
+    set_prescale(QUIET_PRESCALE);
+  endtask
+
+  // Directed cases of the design review
+  task automatic test_review();
+    logic [10:0] conn;
+    logic [10:0] stress [$];
+    logic [10:0] filler [$];
+    logic [10:0] pairs [$];
+    longint base_cycle;
+    longint start_cycle;
+    longint start_headers;
+    real rate;
+
+    start_run();
+
+    // R1 back to back at count 2
+    conn = conn_of(2, 9);
+    open_simple(conn, 2, 15);
+    for (int beat = 0; beat < 900; beat++) begin
+      push_next_two(conn, conn);
+    end
+    wait_core(150);
+    start_cycle = core_cycle;
+    start_headers = headers_accepted;
+    wait_core(1200);
+    rate = real'(headers_accepted - start_headers) / real'(core_cycle - start_cycle);
+    $display("R1 count 2 back to back: %0.4f headers per cycle", rate);
+    if (rate < 0.99) begin
+      fail($sformatf("R1: %0.4f headers per cycle with coalescing count 2, below 0.99", rate));
+    end
+    wait_drained(10000, "R1 back to back");
+
+    // R1 alternating early and expected packets
+    conn = conn_of(3, 33);
+    open_simple(conn, 2, 15);
+    for (int beat = 0; beat < 600; beat++) begin
+      push_two(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0), make_header(conn, tx_psn[conn], 2'd3, 1'b0));
+      tx_psn[conn] = tx_psn[conn] + 24'd1;
+    end
+    wait_core(100);
+    start_cycle = core_cycle;
+    start_headers = headers_accepted;
+    wait_core(800);
+    rate = real'(headers_accepted - start_headers) / real'(core_cycle - start_cycle);
+    $display("R1 alternating early and expected: %0.4f headers per cycle", rate);
+    send_in_order(conn, 1, 1'b1);
+    wait_drained(10000, "R1 alternating");
+
+    // R9 resend of 64 accepted packets
+    conn = conn_of(1, 64);
+    open_simple(conn, 15, 0);
+    send_in_order(conn, 64, 1'b1);
+    wait_drained(2000, "R9 first pass");
+    tx_psn[conn] = tx_psn[conn] - 24'd64;
+    send_in_order(conn, 64, 1'b0);
+    wait_drained(2000, "R9 resend");
+    if (ack_seen[conn] != 2 + 64 / 15) begin
+      fail($sformatf("R9: %0d ACKs for 64 packets and their resend", ack_seen[conn]));
+    end
+    check_status(8'h7F, "R1 and R9");
+
+    set_prescale(16'd15);
+    set_timers(8'd4, 8'd2, 8'd3);
+    allow_nak_resend = 1'b1;
+
+    // S1 duplicate ACK lost twice
+    conn = conn_of(0, 401);
+    open_simple(conn, 1, 0);
+    send_in_order(conn, 6, 1'b0);
+    wait_drained(2000, "S1 set-up");
+    for (int round = 0; round < 3; round++) begin
+      push_one(make_header(conn, tx_psn[conn] - 24'd3, 2'd1, 1'b0));
+      push_one(make_header(conn, tx_psn[conn] - 24'd2, 2'd1, 1'b0));
+      wait_drained(2000, "S1 duplicate answered");
+      model_coalesce_lapse(conn);
+      wait_core(ticks_to_cycles(model_hold) + SCAN_PASS + 200);
+    end
+    check_state(conn, "S1 after the duplicate holds");
+
+    // S2 coalescing arm and NAK arm in consecutive cycles. Pair starts 41 cycles apart walk
+    // through all eight residues of the scan slot counter, for each timer RAM.
+    for (int index = 0; index < 16; index++) begin
+      conn = conn_of(1, 3 + index * 5 + (index / 8) * 256);
+      pairs.push_back(conn);
+      open_simple(conn, 4, 8);
+    end
+    wait_lanes_idle(100);
+    base_cycle = core_cycle + 8;
+    foreach (pairs[index]) begin
+      while (core_cycle < base_cycle + 41 * index) begin
+        @(posedge core_clk);
+      end
+      push_lane0(make_header(pairs[index], tx_psn[pairs[index]], 2'd1, 1'b0));
+      push_lane0(make_header(pairs[index], tx_psn[pairs[index]] + 24'd2, 2'd1, 1'b0));
+      tx_psn[pairs[index]] = tx_psn[pairs[index]] + 24'd1;
+    end
+    wait_drained(2000, "S2 arm pairs");
+    wait_core(ticks_to_cycles(model_retry) + SCAN_PASS + 300);
+    foreach (pairs[index]) begin
+      if (resend_count[pairs[index]] == 0) begin
+        fail($sformatf("S2: NAK of connection %0d never re-sent after a coalescing arm one cycle ahead",
+                       pairs[index]));
+      end
+      send_in_order(pairs[index], 1, 1'b1);
+    end
+    wait_drained(4000, "S2 gap close");
+
+    // R2 and R3 stale and late events. The slice is kept saturated, so events wait behind
+    // headers and meet rearms of their own connection.
+    set_prescale(16'd0);
+    set_timers(8'd3, 8'd2, 8'd2);
+    for (int index = 0; index < 6; index++) begin
+      conn = conn_of(2, 40 + index);
+      filler.push_back(conn);
+      open_simple(conn, 6, 0);
+    end
+    for (int index = 0; index < 16; index++) begin
+      conn = conn_of(2, 100 + index * 25);
+      stress.push_back(conn);
+      open_simple(conn, index % 2 == 0 ? 2 : 15, 1);
+      loose[conn] = 1'b1;
+    end
+    latency_on = 1'b1;
+    latency_bound = 2 * 512 * 33;
+    latency_worst = 0;
+    for (int step = 0; step < 1400; step++) begin
+      push_next_two(filler[$urandom_range(5)], filler[$urandom_range(5)]);
+      conn = stress[$urandom_range(15)];
+      case ($urandom_range(7))
+        0, 1: push_next_two(conn, filler[$urandom_range(5)]);
+        2: begin
+          push_two(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0), make_header(conn, tx_psn[conn], 2'd3, 1'b0));
+          tx_psn[conn] = tx_psn[conn] + 24'd1;
+        end
+        3: begin
+          push_one(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0));
+          push_one(next_header(conn, 1'b0));
+        end
+        default: begin
+        end
+      endcase
+    end
+    foreach (stress[index]) begin
+      push_one(next_header(stress[index], 1'b0));
+    end
+    wait_drained(40000, "R2 and R3 stale events");
+    wait_core(SCAN_PASS + 400);
+    latency_on = 1'b0;
+    $display("R2 and R3 longest wait of an accepted packet for its ACK: %0d cycles", latency_worst);
+    foreach (stress[index]) begin
+      conn = stress[index];
+      if (last_ack_psn[conn] != state_expected[conn]) begin
+        fail($sformatf("R2: connection %0d last ACK at %06h, state at %06h; a live timer was lost", conn,
+                       last_ack_psn[conn], state_expected[conn]));
+      end
+      reg_expect(REG_CONN + 13'(conn), {8'd0, 4'd0, 1'b0, 1'b0, 1'b0, 1'b1, state_msn[conn], state_expected[conn]},
+                 "R2 state after the last timer");
+    end
+    allow_nak_resend = 1'b0;
+    set_prescale(QUIET_PRESCALE);
+  endtask
+
+  // Every connection once through its state, acknowledgment, timer and configuration words
+  task automatic test_connections();
+    logic [10:0] conn;
+    logic [10:0] other;
+    int missing;
+
+    start_run();
+    for (int index = 0; index < CONNECTIONS; index++) begin
+      open_simple(11'(index), 2, 2);
+    end
+
+    // A coalescing timer ACK on every connection, armed while the time base stands still. One
+    // slice and one timer RAM at a time take an arm in every cycle, so the write buffer fills.
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      for (int local_index = 0; local_index < 512; local_index += 2) begin
+        push_next_two(conn_of(slice_index, local_index), conn_of(slice_index, local_index + 1));
+      end
+    end
+    wait_lanes_idle(10000);
+    wait_core(20);
+    for (int index = 0; index < CONNECTIONS; index++) begin
+      model_coalesce_lapse(11'(index));
+    end
+    set_prescale(16'd3);
+    wait_drained(6 * SCAN_PASS, "coalescing timer of every connection");
+
+    // A NAK and its timer re-send on every connection
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd8, 8'd2, 8'd2);
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      for (int local_index = 0; local_index < 512; local_index += 2) begin
+        conn = conn_of(slice_index, local_index);
+        other = conn_of(slice_index, local_index + 1);
+        push_two(make_header(conn, tx_psn[conn] + 24'd1, 2'($urandom()), 1'b0),
+                 make_header(other, tx_psn[other] + 24'd1, 2'($urandom()), 1'b0));
+      end
+    end
+    wait_drained(20000, "NAK of every connection");
+    allow_nak_resend = 1'b1;
+    set_prescale(16'd3);
+    wait_core(3 * SCAN_PASS);
+    missing = 0;
+    for (int index = 0; index < CONNECTIONS; index++) begin
+      if (resend_count[index] == 0) begin
+        if (missing < 8) begin
+          fail($sformatf("NAK of connection %0d never re-sent", index));
+        end
+        missing++;
+      end
+    end
+    for (int index = 0; index < CONNECTIONS; index += 2) begin
+      push_two(make_header(11'(index), tx_psn[index], 2'd3, 1'b1), make_header(11'(index + 1), tx_psn[index + 1], 2'd3,
+                                                                                 1'b1));
+      tx_psn[index] = tx_psn[index] + 24'd1;
+      tx_psn[index + 1] = tx_psn[index + 1] + 24'd1;
+    end
+    wait_drained(20000, "gap close on every connection");
+    allow_nak_resend = 1'b0;
+    set_prescale(QUIET_PRESCALE);
+    check_status(8'h3F, "every connection");
+  endtask
+
+  // Register map, connection open and configuration in mid-traffic
+  task automatic test_registers();
+    logic [63:0] data;
+    logic [63:0] value;
+    logic [63:0] first_tick;
+    logic [63:0] second_tick;
+    longint first_cycle;
+    longint second_cycle;
+    logic [10:0] conn;
+    logic [10:0] late [$];
+    logic [38:0] entry;
+    int expected_ticks;
+
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_core(6);
+    checks_on = 1'b1;
+    model_core_reset();
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    driver_on = 1'b1;
+    wait_lane_ready(4 * SWEEP_CYCLES);
+
+    // Values after reset
+    reg_read_checked(REG_TICK, data);
+    if (data > 64'((since_core_release + 255) / 256)) begin
+      fail($sformatf("TICK %0d, %0d cycles after reset at prescale 255", data, since_core_release));
+    end
+    reg_expect(REG_TICK_PRESCALE, 64'h00FF, "TICK_PRESCALE after reset");
+    reg_expect(REG_TIMERS, 64'h100240, "TIMERS after reset");
+    reg_expect(REG_ECHO, 64'h0, "ECHO_THRESHOLD");
+    check_status(8'hFF, "STATUS after reset");
+
+    // Global registers read back
+    value = {$urandom(), $urandom()};
+    reg_write_checked(REG_TIMERS, value);
+    reg_expect(REG_TIMERS, {40'd0, value[23:0]}, "TIMERS read back");
+    reg_write_checked(REG_ECHO, 64'hFFFF_FFFF_FFFF_FFFF);
+    reg_expect(REG_ECHO, 64'h0, "ECHO_THRESHOLD after a write");
+    value = {$urandom(), $urandom()};
+    reg_write_checked(REG_TICK_PRESCALE, value);
+    reg_expect(REG_TICK_PRESCALE, {48'd0, value[15:0]}, "TICK_PRESCALE read back");
+    set_timers(8'd64, 8'd2, 8'd16);
+
+    // Time base
+    set_prescale(16'd3);
+    reg_read_checked(REG_TICK, first_tick);
+    first_cycle = core_cycle;
+    wait_core(800);
+    reg_read_checked(REG_TICK, second_tick);
+    second_cycle = core_cycle;
+    expected_ticks = int'((second_cycle - first_cycle) / 4);
+    if (first_tick[63:16] != 0 || int'(16'(second_tick[15:0] - first_tick[15:0])) < expected_ticks - 16
+        || int'(16'(second_tick[15:0] - first_tick[15:0])) > expected_ticks + 16) begin
+      fail($sformatf("TICK moved by %0d in %0d cycles at prescale 3", 16'(second_tick[15:0] - first_tick[15:0]),
+                     second_cycle - first_cycle));
+    end
+    set_prescale(QUIET_PRESCALE);
+
+    // Unmapped addresses
+    reg_write_checked(13'h1004, 64'hDEAD_BEEF_0000_0001);
+    reg_expect(13'h1004, 64'h0, "unmapped 1004");
+    reg_expect(13'h10FF, 64'h0, "unmapped 10ff");
+    reg_expect(13'h1120, 64'h0, "unmapped 1120");
+    reg_write_checked(13'h1FFF, 64'hFFFF_FFFF_FFFF_FFFF);
+    reg_expect(13'h1FFF, 64'h0, "unmapped 1fff");
+    reg_expect(REG_TIMERS, 64'h100240, "TIMERS after unmapped writes");
+
+    // CONFIG read back
+    for (int index = 0; index < 12; index++) begin
+      conn = 11'($urandom());
+      value = {$urandom(), $urandom()};
+      reg_write_checked(REG_CONFIG + 13'(conn), value);
+      model_config(conn, value[38:0]);
+      reg_expect(REG_CONFIG + 13'(conn), {28'd0, value[35:0]}, $sformatf("CONFIG %0d read back", conn));
+      reg_expect(REG_CONN + 13'(conn), 64'h0, $sformatf("state of closed connection %0d", conn));
+    end
+
+    // Traffic on a set while more connections open
+    open_set(16, 1, 6);
+    traffic_on = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      conn = conn_of(index % SLICES, 480 + index);
+      open_simple(conn, $urandom_range(5, 1), 0);
+      late.push_back(conn);
+      set_a.push_back(conn);
+    end
+    wait_core(2000);
+    traffic_on = 1'b0;
+    wait_drained(10000, "open in mid-traffic");
+    foreach (set_a[index]) begin
+      check_state(set_a[index], "after traffic");
+    end
+    check_status(8'hFF, "after traffic");
+
+    // Peer queue and class follow a configuration write
+    conn = late[2];
+    entry = config_entry[conn];
+    entry[26:0] = {3'($urandom()), 24'($urandom())};
+    write_config(conn, entry);
+    send_in_order(conn, 1, 1'b1);
+    wait_drained(2000, "configuration rewrite");
+
+    // New coalescing count takes effect on an open connection
+    entry[30:27] = 4'd1;
+    write_config(conn, entry);
+    send_in_order(conn, 3, 1'b0);
+    wait_drained(2000, "coalescing count rewrite");
+    check_state(conn, "after a coalescing count rewrite");
+
+    // Enable 0 closes the connection
+    entry[35] = 1'b0;
+    write_config(conn, entry);
+    send_in_order(conn, 4, 1'b1);
+    wait_drained(2000, "disabled connection");
+    check_state(conn, "after disable");
+    entry[35] = 1'b1;
+    open_connection(conn, entry, 24'hFFFFFE, 24'h0);
+    send_in_order(conn, 4, 1'b1);
+    wait_drained(2000, "reopened connection");
+
+    // An open does not look at the enable bit
+    conn = late[5];
+    entry = config_entry[conn];
+    entry[35] = 1'b0;
+    write_config(conn, entry);
+    reg_write_checked(REG_CONN + 13'(conn), {16'd0, 24'h000777, 24'h123456});
+    model_open(conn, 24'h123456, 24'h000777);
+    check_state(conn, "open with enable 0");
+    send_in_order(conn, 2, 1'b1);
+    wait_drained(2000, "traffic after an open with enable 0");
+    check_status(8'hFF, "after disable and reopen");
+  endtask
+
+  // PSN wrap and the modular compare boundary
+  task automatic test_wrap();
+    logic [10:0] conn;
+    logic [23:0] base;
+
+    start_run();
+
+    // Wrap of PSN and MSN
+    conn = conn_of(0, 12);
+    open_connection(conn, config_word(24'h00ABCD, 3'd5, 4'd1, 4'd0, 1'b1), 24'hFFFFFC, 24'hFFFFFE);
+    for (int index = 0; index < 10; index++) begin
+      push_one(next_header(conn, 1'b0));
+    end
+    wait_drained(2000, "PSN wrap");
+    check_state(conn, "after the wrap");
+
+    // 2^23 - 1 ahead is early, 2^23 ahead is a duplicate, at several expected values
+    for (int index = 0; index < 4; index++) begin
+      case (index)
+        0: base = 24'h000010;
+        1: base = 24'h7FFFF8;
+        2: base = 24'hFFFFF0;
+        default: base = 24'($urandom());
+      endcase
+      conn = conn_of(index, 300 + index);
+      open_connection(conn, config_word(24'($urandom()), 3'd1, 4'd1, 4'd0, 1'b1), base, 24'($urandom()));
+      push_one(make_header(conn, base + 24'h7FFFFF, 2'd3, 1'b0));
+      wait_drained(500, "diff 2^23-1");
+      push_one(make_header(conn, base, 2'd3, 1'b0));
+      tx_psn[conn] = base + 24'd1;
+      wait_drained(500, "gap close");
+      push_one(make_header(conn, base + 24'd1 + 24'h800000, 2'd3, 1'b0));
+      push_one(make_header(conn, base + 24'd1 + 24'h800001, 2'd3, 1'b0));
+      push_one(make_header(conn, base + 24'd1 + 24'hFFFFFF, 2'd3, 1'b0));
+      wait_drained(500, "diff 2^23");
+      push_one(make_header(conn, base + 24'd1 + 24'h7FFFFF, 2'd3, 1'b0));
+      push_one(make_header(conn, base + 24'd1 + 24'h800000, 2'd3, 1'b0));
+      push_one(make_header(conn, base + 24'd1, 2'd3, 1'b0));
+      tx_psn[conn] = base + 24'd2;
+      send_in_order(conn, 3, 1'b1);
+      wait_drained(1000, "boundary");
+      check_state(conn, "after the boundary");
+    end
+    check_status(8'h3F, "wrap");
+  endtask
+
+  // Background register accesses on a scratch CONFIG entry
+  logic        background_on = 1'b0;
+  logic        background_busy = 1'b0;
+  logic [10:0] scratch_conn = 11'd2047;
+  logic [38:0] scratch_value;
+  logic [38:0] scratch_older;
+  logic        scratch_unsure = 1'b0;
+
+  task automatic background_process();
+    logic [63:0] data;
+    logic done;
+    logic [38:0] value;
+    while (1) begin
+      @(posedge reg_clk);
+      if (background_on && reg_rst_n) begin
+        background_busy = 1'b1;
+        if ($urandom_range(1) == 0) begin
+          value = {3'b000, 36'({$urandom(), $urandom()})};
+          scratch_older = scratch_value;
+          reg_access(1'b1, REG_CONFIG + 13'(scratch_conn), {25'd0, value}, data, done);
+          scratch_value = value;
+          scratch_unsure = !done;
+        end else begin
+          reg_access(1'b0, REG_CONFIG + 13'(scratch_conn), '0, data, done);
+          if (done && scratch_unsure && (data[38:0] == scratch_value || data[38:0] == scratch_older)) begin
+            scratch_value = data[38:0];
+            scratch_unsure = 1'b0;
+          end else if (done && data[38:0] != scratch_value) begin
+            fail($sformatf("CONFIG read %010h, the last write was %010h", data[38:0], scratch_value));
+          end
+        end
+        background_busy = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic pause_background();
+    background_on = 1'b0;
+    while (background_busy) begin
+      @(posedge reg_clk);
+    end
+  endtask
+
+  // Scratch entry read back, either of the last two writes after a cut access
+  task automatic check_scratch(input string what);
+    logic [63:0] data;
+    logic done;
+    reg_access(1'b0, REG_CONFIG + 13'(scratch_conn), '0, data, done);
+    if (!done) begin
+      fail($sformatf("%s: read did not complete", what));
+    end else if (data[38:0] == scratch_value || (scratch_unsure && data[38:0] == scratch_older)) begin
+      scratch_value = data[38:0];
+      scratch_unsure = 1'b0;
+    end else begin
+      fail($sformatf("%s: CONFIG read %010h, expected %010h", what, data[38:0], scratch_value));
+    end
+  endtask
+
+  task automatic reopen_set();
+    foreach (set_a[index]) begin
+      reg_write_checked(REG_CONN + 13'(set_a[index]), {16'd0, tx_psn[set_a[index]], tx_psn[set_a[index]]});
+      model_open(set_a[index], tx_psn[set_a[index]], tx_psn[set_a[index]]);
+    end
+    set_prescale(QUIET_PRESCALE);
+  endtask
+
+  // Resets in each cycle of a register handshake
+  logic [63:0] async_data;
+  logic        async_done;
+  logic        async_finished = 1'b1;
+
+  task automatic start_access(input logic write, input logic [12:0] address, input logic [63:0] data);
+    async_finished = 1'b0;
+    fork
+      begin
+        logic [63:0] read_data;
+        logic done;
+        reg_access(write, address, data, read_data, done);
+        async_data = read_data;
+        async_done = done;
+        async_finished = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Length of a plain CONFIG read, from the rise of reg_req to the fall of reg_ack
+  task automatic measure_handshake(output int core_length, output int reg_length);
+    longint core_start;
+    longint reg_start;
+    start_access(1'b0, REG_CONFIG + 13'(scratch_conn), '0);
+    wait (reg_req);
+    core_start = core_cycle;
+    reg_start = reg_cycle;
+    wait (async_finished);
+    core_length = int'(core_cycle - core_start);
+    reg_length = int'(reg_cycle - reg_start);
+  endtask
+
+  // Traffic and register accesses running, ready for a reset
+  task automatic start_reset_run();
+    start_run();
+    scratch_value = config_word(24'h5A5A5A, 3'd2, 4'd3, 4'd0, 1'b0);
+    scratch_unsure = 1'b0;
+    reg_write_checked(REG_CONFIG + 13'(scratch_conn), {25'd0, scratch_value});
+    open_set(16, 1, 6);
+    traffic_on = 1'b1;
+    background_on = 1'b1;
+    wait_core(400);
+  endtask
+
+  task automatic recover_from_core_reset();
+    wait_lane_ready(4 * SWEEP_CYCLES);
+    pause_background();
+    reopen_set();
+    background_on = 1'b1;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic finish_reset_run(input string what);
+    traffic_on = 1'b0;
+    pause_background();
+    wait_drained(10000, what);
+    foreach (set_a[index]) begin
+      check_state(set_a[index], what);
+    end
+    check_status(8'h3F, what);
+  endtask
+
+  // core_rst_n alone
+  task automatic test_reset_core();
+    logic [63:0] value;
+    real core_minimum;
+    int core_length;
+    int reg_length;
+
+    start_reset_run();
+    core_minimum = 2.0 * core_period;
+
+    for (int round = 0; round < 3; round++) begin
+      traffic_on = 1'b0;
+      pulse_core_reset(round == 0 ? core_minimum : core_period * real'($urandom_range(12, 3)));
+      recover_from_core_reset();
+      wait_core(300);
+    end
+
+    // An access in the first reg_clk cycle after the release
+    pause_background();
+    traffic_on = 1'b0;
+    pulse_core_reset(core_minimum);
+    check_scratch("access right after core_rst_n");
+    recover_from_core_reset();
+    wait_core(300);
+
+    // In each core cycle of a read and of a write, from the rise of reg_req to the fall of reg_ack
+    traffic_on = 1'b0;
+    pause_background();
+    measure_handshake(core_length, reg_length);
+    $display("register handshake: %0d core_clk cycles, %0d reg_clk cycles", core_length, reg_length);
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset <= core_length + 2; offset++) begin
+        value = {25'd0, 3'b000, 36'({$urandom(), $urandom()})};
+        start_access(write[0], REG_CONFIG + 13'(scratch_conn), value);
+        wait (reg_req);
+        wait_core(offset);
+        #(core_period * 0.5);
+        core_rst_n = 1'b0;
+        beat_q.delete();
+        model_core_reset();
+        #(core_minimum);
+        core_rst_n = 1'b1;
+        wait (async_finished);
+        if (!async_done) begin
+          fail($sformatf("access cut by core_rst_n at offset %0d never completed", offset));
+        end else if (write == 0 && async_data[38:0] != scratch_value) begin
+          fail($sformatf("read with core_rst_n at offset %0d returned %010h, expected %010h", offset,
+                         async_data[38:0], scratch_value));
+        end
+        if (write == 1) begin
+          scratch_value = value[38:0];
+        end
+        check_scratch($sformatf("after core_rst_n at offset %0d", offset));
+      end
+    end
+    recover_from_core_reset();
+    wait_core(300);
+    finish_reset_run("after core_rst_n");
+  endtask
+
+  // reg_rst_n alone
+  task automatic test_reset_reg();
+    logic [63:0] value;
+    int core_length;
+    int reg_length;
+    logic [10:0] other;
+    logic [10:0] late;
+    logic [10:0] heavy [$];
+    real reg_minimum;
+
+    start_reset_run();
+    reg_minimum = 2.0 * reg_period;
+    other = 11'd2046;
+    reg_write_checked(REG_CONFIG + 13'(other), 64'h0_0000_0777_1234);
+
+    for (int round = 0; round < 3; round++) begin
+      pulse_reg_reset(round == 0 ? reg_minimum : reg_period * real'($urandom_range(6, 2)));
+      wait_core(200);
+    end
+
+    // An access in the first reg_clk cycle after the release
+    pause_background();
+    pulse_reg_reset(reg_minimum);
+    check_scratch("access right after reg_rst_n");
+
+    // In each reg_clk cycle of a read and of a write, with the lanes busy
+    measure_handshake(core_length, reg_length);
+    $display("register handshake: %0d core_clk cycles, %0d reg_clk cycles", core_length, reg_length);
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset <= reg_length + 1; offset++) begin
+        value = {25'd0, 3'b000, 36'({$urandom(), $urandom()})};
+        scratch_older = scratch_value;
+        start_access(write[0], REG_CONFIG + 13'(scratch_conn), value);
+        wait (reg_req);
+        repeat (offset) @(posedge reg_clk);
+        #(reg_period * 0.3);
+        reg_rst_n = 1'b0;
+        #(reg_minimum);
+        reg_rst_n = 1'b1;
+        wait (async_finished);
+        if (write == 1) begin
+          scratch_value = value[38:0];
+          scratch_unsure = !async_done;
+        end
+        reg_expect(REG_CONFIG + 13'(other), 64'h0_0000_0777_1234,
+                   $sformatf("access after reg_rst_n at offset %0d", offset));
+        check_scratch($sformatf("after reg_rst_n at offset %0d", offset));
+      end
+    end
+    finish_reset_run("after reg_rst_n");
+
+    // S3 reg_rst_n while a sampled open waits behind back-pressure
+    open_heavy(heavy, 1, 60);
+    late = conn_of(1, 77);
+    write_config(late, config_word(24'h000042, 3'd3, 4'd1, 4'd0, 1'b1));
+    resp_hold = 1'b1;
+    push_heavy(heavy, 400);
+    wait_core(1200);
+    start_access(1'b1, REG_CONN + 13'(late), {16'd0, 24'h000100, 24'h000500});
+    wait (reg_req);
+    wait_core(40);
+    pulse_reg_reset(reg_minimum);
+    wait (async_finished);
+    start_access(1'b0, REG_CONFIG + 13'(other), '0);
+    wait_core(300);
+    if (async_finished) begin
+      fail("S3: an access completed while the abandoned open still waited");
+    end
+    resp_hold = 1'b0;
+    wait (async_finished);
+    if (!async_done || async_data !== 64'h0_0000_0777_1234) begin
+      fail($sformatf("S3: access after an abandoned open returned %016h (done %0d)", async_data, async_done));
+    end
+    model_open(late, 24'h000500, 24'h000100);
+    wait_drained(20000, "S3 abandoned open");
+    check_state(late, "S3 after the abandoned open");
+    send_in_order(late, 2, 1'b1);
+    wait_drained(2000, "S3 traffic on the abandoned open");
+  endtask
+
+  // Both resets at minimum length, alone and overlapping, from random points in traffic
+  task automatic test_reset_min();
+    real core_minimum;
+    real reg_minimum;
+    int choice;
+
+    start_reset_run();
+    core_minimum = 2.0 * core_period;
+    reg_minimum = 2.0 * reg_period;
+
+    for (int round = 0; round < 9; round++) begin
+      wait_core($urandom_range(300));
+      choice = round % 3;
+      if (choice == 0) begin
+        pulse_reg_reset(reg_minimum);
+        pause_background();
+        check_scratch("after reg_rst_n at minimum length");
+        background_on = 1'b1;
+      end else begin
+        traffic_on = 1'b0;
+        if (choice == 1) begin
+          pulse_core_reset(core_minimum);
+        end else begin
+          fork
+            begin
+              #(real'($urandom_range(2000)) / 1000.0 * reg_period);
+              pulse_core_reset(core_minimum);
+            end
+            begin
+              #(real'($urandom_range(2000)) / 1000.0 * reg_period);
+              pulse_reg_reset(reg_minimum);
+            end
+          join
+        end
+        wait_lane_ready(4 * SWEEP_CYCLES);
+        pause_background();
+        check_scratch("after the resets");
+        reopen_set();
+        background_on = 1'b1;
+        traffic_on = 1'b1;
+      end
+      wait_core(200);
+    end
+    finish_reset_run("after minimum-length resets");
+  endtask
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.25;
+    end
+    if (!$value$plusargs("trace_conn=%d", trace_conn)) begin
+      trace_conn = -1;
+    end
+    if (!$value$plusargs("reg_period_ns=%f", reg_period)) begin
+      reg_period = 5.0;
+    end
+    void'($urandom(seed));
+    reg_phase = reg_period * real'($urandom_range(999)) / 1000.0;
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      config_entry[conn] = '0;
+      tx_psn[conn] = '0;
+      last_record_cycle[conn] = 0;
+    end
+    model_core_reset();
+    $display("test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, core_period, reg_period);
+    clocks_on = 1'b1;
+
+    fork
+      traffic_process();
+      stall_process();
+      background_process();
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "timers": test_timers();
+      "registers": test_registers();
+      "wrap": test_wrap();
+      "review": test_review();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_min": test_reset_min();
+      "lanes": test_lanes();
+      "connections": test_connections();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    wait (clocks_on);
+    #(core_period * 400000.0);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+endmodule
