@@ -6,8 +6,12 @@ The architecture of gbn_rx was reviewed against its requirements before design w
 started. Each finding was shown with a concrete failing case, worked step by step
 through the architecture, and the gbn_rx specification carries its fix. Findings R1 to
 R14 come from the first round, and S1 to S4 from a second round on the revised
-architecture. The last column names the test or run for the finding. Where it has not
-run yet, it says so, and the result is entered when it has.
+architecture. S5 was found later by the pipeline model. The last column names the test
+or run for the finding and its result. Where it has not run yet, it says so.
+
+The bench runs are those of the top-level testbench on the RTL of commit 1f74882, and
+every one of them ends with ``BENCH PASS``. Their seeds are given in the gbn_rx test
+plan, section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +32,8 @@ run yet, it says so, and the result is entered when it has.
        and of an armed flop array beside the scan, and a leftover word does not become an
        event. Arms that meet the slot wait in a two-entry buffer, and the scan yields
        its slot while the buffer is full, at most eight slots in a row.
-     - bench run test=review (count 2 back to back, at least 0.99 header per cycle,
-       and the rate with alternating early and expected packets), to be run
+     - bench run test=review, passed. Count 2 back to back gives 1.0 header per cycle
+       (at least 0.99 required), and alternating early and expected packets 1.0.
    * - R2
      - A coalescing event waits behind 32 headers. Meanwhile the count sends the ACK
        and a new packet rearms with a new tag. The stale event then issued and its
@@ -38,7 +42,7 @@ run yet, it says so, and the result is entered when it has.
      - high
      - A stale event (tag or kind differs from the armed timer of the state) writes
        nothing.
-     - bench run test=review (that sequence, the new timer must fire), to be run.
+     - bench run test=review (that sequence, the new timer must fire), passed.
        Assertion that a stale event writes nothing.
    * - R3
      - Staleness was judged on the SRAM word at the read register. An event issued one
@@ -50,7 +54,8 @@ run yet, it says so, and the result is entered when it has.
        is still queued.
      - bench run test=review (event one cycle behind a rearming header) and bench run
        test=backpressure (``resp_ready`` low for 300 cycles with a NAK outstanding),
-       to be run. Assertion of one NAK per gap. Pipeline model with timer events.
+       both passed. Assertion of one NAK per gap. Pipeline model with timer events, no
+       error.
    * - R4
      - Lane ``ready`` fell at fewer than eight free entries, with exactly eight headers
        in flight from two lanes. One repeater register on the lane or status path let
@@ -58,8 +63,9 @@ run yet, it says so, and the result is entered when it has.
      - high
      - Credit counters per slice at the top. ``ready`` needs two credits in each
        slice, and added latency costs throughput only.
-     - bench run test=lanes (both lanes to one slice with ``resp_ready`` low), to be
-       run. Assertion of no input queue overflow.
+     - bench run test=lanes (both lanes to one slice with ``resp_ready`` low), passed.
+       The lanes stop with 537 to 538 records held. Assertion of no input queue
+       overflow.
    * - R5
      - A square slice of about 80 x 80 um fits only four of its eight macros facing the
        middle. The others would have to be turned, and the M4 stripes of a turned macro
@@ -68,8 +74,9 @@ run yet, it says so, and the result is entered when it has.
      - Macros are mirrored only. A column of three register files and a timer RAM on
        each side (142.8 um) gives a tall slice of about 145 x 44 um, and the four
        slices stand in one row.
-     - slice floorplan through global placement, floorplan check of macro orientation
-       in CI, sign-off grid check, to be run
+     - slice and top placed on this floorplan (placement runs run02, run03 and run04 in the run
+       record First placement of both levels). Floorplan check of macro orientation in
+       CI. Sign-off grid check, to be run.
    * - R6
      - ``core_rst_n`` asserted while the acknowledgment of a register read crosses.
        The reset cleared the acknowledge and read-data registers of the core under the
@@ -78,7 +85,7 @@ run yet, it says so, and the result is entered when it has.
      - The core end of the crossing is reset by ``reg_rst_n`` through a synchroniser,
        not by ``core_rst_n``. The outcome of each reset alone is specified.
      - bench runs test=reset_core and test=reset_reg (each reset in each cycle of a
-       register read and write) and test=reset_min, to be run
+       register read and write) and test=reset_min, passed
    * - R7
      - With synchronous resets, lane ``ready``, ``resp_valid`` and ``reg_ack`` stayed
        high until the edge after the reset was asserted, and a transfer completed while
@@ -87,7 +94,7 @@ run yet, it says so, and the result is entered when it has.
      - The three outputs are ANDed with the raw reset of their domain, a path bounded
        by a maximum delay.
      - bench runs test=reset_core and test=reset_reg (reset asserted between edges in
-       mid-traffic), to be run. Assertion that no transfer completes in reset.
+       mid-traffic), passed. Assertion that no transfer completes in reset.
    * - R8
      - Eight scan ports with one kept for the ``reg_clk`` flops leave seven for eight
        slice chains plus the top, so the chains could not be balanced within 10%.
@@ -102,14 +109,14 @@ run yet, it says so, and the result is entered when it has.
        cycle out.
      - medium
      - Only the first duplicate after an accept is answered, marked by a state bit.
-     - bench run test=review (a resend of 64 accepted packets gives one ACK), to be run
+     - bench run test=review (a resend of 64 accepted packets gives one ACK), passed
    * - R10
      - An acknowledge-request header field was used that the header of the parser does
        not have.
      - medium
      - The flag is bit 7 of the opcode.
-     - gbn_rx interface, section Opcode. Bench run test=random (all opcodes), to be
-       run.
+     - gbn_rx interface, section Opcode. Bench run test=random (all opcodes),
+       passed.
    * - R11
      - Macro power was taken as about 45 mW, while the figures give 44 mW in the slices
        and 5 mW at the top, 49 mW in all.
@@ -126,8 +133,12 @@ run yet, it says so, and the result is entered when it has.
        cycle. The scan limits events to 0.25 per cycle, which keeps the rate at about
        0.75 header per cycle or more in steady state. The cost is measured and stated
        in the gbn_rx specification, section Timer events at full load.
-     - bench run test=timers (timer-heavy traffic in one slice, rate reported), to be
-       run
+     - bench run test=timers (one slice saturated with timer-acknowledged
+       connections), passed. On commit 1f74882, where an event aged only at the head of
+       the queue, 0.9695 headers and 0.0303 live events per cycle, and a packet waited
+       up to 7721 cycles for its ACK. With each event aged from the cycle it was queued
+       (the RTL change after that commit), 0.7897 headers and 0.2106 live events per
+       cycle, and at most 2319 cycles.
    * - R13
      - Choosing ``NAK_TRACKER_ENTRIES`` by cell count could read as logic added to
        reach a size.
@@ -135,13 +146,16 @@ run yet, it says so, and the result is entered when it has.
      - Kept. The accepted range is 16 to 48, and each entry holds an undelivered NAK
        under back-pressure. The specification states how often NAKs are deferred at
        the chosen size.
-     - bench run test=backpressure (deferred NAKs counted), to be run
+     - bench run test=backpressure (deferred NAKs counted), passed. At 48 entries with
+       52 gaps held at once, 4 NAKs per slice (7.7%) are deferred.
    * - R14
      - The basis of the 51% outline and the 56% ceiling was not defined.
      - low
      - Routed standard-cell area, with taps, clock tree and repair buffers included and
        fill and decap excluded, over the core area less the macro area.
-     - utilization check at each landing, to be run
+     - utilization check at each landing, to be run. Placed utilization of the slice
+       is 47.6% and 48.1% in placement runs R1 and R3 (32 tracker entries), which is not
+       yet the routed figure of the definition.
    * - S1
      - The ACK that answers the first duplicate is lost in the network. The
        duplicate-answered bit stays set, later resends are dropped silently, and
@@ -150,7 +164,8 @@ run yet, it says so, and the result is entered when it has.
      - The duplicate ACK arms a duplicate-hold timer. Its lapse clears duplicate
        answered without a record, and the next resend is answered again.
      - bench run test=review (the duplicate ACK lost twice, each later resend answered
-       after the hold lapses), to be run. Message model with lost ACKs.
+       after the hold lapses), passed. Message model with lost ACKs, no error and
+       liveness ``sender completes`` proved.
    * - S2
      - A coalescing arm with tag 7 meets a scan slot and is buffered, and a NAK arm of
        the same connection with tag 8 goes straight to the RAM in the next cycle. The
@@ -160,7 +175,7 @@ run yet, it says so, and the result is entered when it has.
      - Every arm write, including one that goes straight to the RAM, cancels any
        buffered write to its row.
      - bench run test=review (that sequence with the NAK lost, the NAK must be resent),
-       to be run. Pipeline model with the tag 7 and tag 8 case.
+       passed. Pipeline model with the tag 7 and tag 8 case, no error.
    * - S3
      - ``reg_rst_n`` is pulsed while a sampled connection open waits behind
        back-pressure. After the reset the requester starts access B. The old access
@@ -171,12 +186,26 @@ run yet, it says so, and the result is entered when it has.
        effect but sets no acknowledgment, and the core samples no new request until it
        has finished.
      - bench run test=reset_reg (``reg_rst_n`` at its minimum length during the open,
-       then access B must be performed and acknowledged with its own data), to be run
+       then access B must be performed and acknowledged with its own data), passed
    * - S4
      - The A0 slice, frozen at RTL freeze, had no pins for the congestion echo of B0,
        so B0 could not keep the outlines and pins of A0.
      - high
      - The slice ports include both congestion marks, the echo threshold and an 8-bit
        echo count output. In A0 the inputs are not read and the output is 0.
-     - gbn_rx interface, section Ports of gbn_slice. B0 sign-off in the A0 outline and
-       pins, to be run.
+     - gbn_rx interface, section Ports of gbn_slice. The ``gbn_slice`` RTL carries
+       both marks, the threshold and the 8-bit count, which is 0 in A0. B0 sign-off in
+       the A0 outline and pins, to be run.
+   * - S5
+     - The scan reads only the timer RAM. An arm waiting in the two-entry write buffer
+       drained only in a free cycle or in a slot yielded to a full buffer. With direct
+       arms to other rows in every cycle outside the slot, a buffered arm could wait
+       without bound and its lapse could be missed.
+     - medium
+     - A buffer entry that has waited 8 cycles makes the scan yield its next slot,
+       within the limit of 8 yields in a row. A buffered arm reaches its RAM within 16
+       cycles. After the sweep the buffer holds at most one entry, so its second entry
+       is reached only by arms during the sweep.
+     - assertion in the timer unit (a buffered arm reaches its RAM within 16 cycles).
+       Pipeline model, which reaches a scan read of a row whose newest arm is still
+       buffered. The bench runs above are on commit 1f74882, before this fix.

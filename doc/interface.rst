@@ -690,7 +690,9 @@ The requester must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable fro
 rise of ``reg_req`` until ``reg_ack`` is 1, and must not raise ``reg_req`` again before
 ``reg_ack`` is 0. After a read, ``reg_rdata`` is valid while ``reg_ack`` is 1. After a
 write it carries no defined value. Accesses are performed one at a time in the order
-they are made.
+they are made. A ``CONFIG`` read takes 35 ``core_clk`` cycles (8 ``reg_clk`` cycles) from
+the rise of ``reg_req`` to the fall of ``reg_ack`` in the testbench runs test=reset_core
+and test=reset_reg.
 
 A ``CONFIG`` write and each ``CONN`` access send a command to a slice, and a ``STATUS``
 read can do so too. A slice issues no command while its record queue is short of room,
@@ -803,9 +805,10 @@ can be seen and both outcomes are correct.
    * - an arm write and a scan slot on one timer RAM
      - The write waits in the two-entry buffer. A newer arm of the same row replaces it,
        and an arm of the same row that goes straight to the RAM cancels it. The RAM
-       ends with the newest arm.
+       ends with the newest arm, and a buffered arm reaches the RAM within 16 cycles.
    * - a lapsed timer whose event is still queued
-     - The scan skips the row, and a connection has at most one queued event.
+     - The scan skips the row, and a connection has at most one queued event. An event
+       that has issued does not count, and a second event for the same word is stale.
    * - a write and a read on one output queue bank
      - The flop buffers hold one of them for a cycle. Not visible at the port.
    * - a tracker take and a tracker free in one cycle

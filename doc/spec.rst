@@ -41,10 +41,10 @@ Levels, clocks and modes
    * - Item
      - Value
    * - Top level
-     - ``gbn_rx``, about 10,000 cells and 3 macros, routed to M7
+     - ``gbn_rx``, 7,356 cells at synthesis (estimate 10,000) and 3 macros, routed to M7
    * - Hardened partition
      - ``gbn_slice``, instances ``u_slice0`` to ``u_slice3`` from one abstract, about
-       20,000 cells and 8 macros each, routed to M5
+       17,500 cells and 8 macros each, routed to M5
    * - Core clock
      - ``core_clk``, 1.25 ns (800 MHz)
    * - Register clock
@@ -62,7 +62,7 @@ Levels, clocks and modes
      - ``core_rst_n`` and ``reg_rst_n``, active low, asserted asynchronously and
        released through a two-flop synchroniser in each domain
    * - Parameter
-     - ``NAK_TRACKER_ENTRIES`` of ``gbn_slice``, 16 to 48, default 32
+     - ``NAK_TRACKER_ENTRIES`` of ``gbn_slice``, 16 to 48, set to 48
 
 Every register resets synchronously from the synchronised reset of its domain,
 because no ASAP7 scan flop has an asynchronous reset. Only the synchroniser flops are
@@ -96,7 +96,7 @@ column the other half. Each macro keeps a routing halo on its pin side.
 
 The outline is tall and narrow. Its height follows from the column plus margins, about
 145 um. Its width follows from the synthesised cell area at the utilization target of
-51%. With 20,000 cells the estimate is 44 um:
+51%. With the planned 20,000 cells the estimate is 44 um:
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,12 @@ The outline is tall and narrow. Its height follows from the column plus margins,
      - 3944 um²
    * - Standard-cell area at 51%
      - 2011 um², about 0.10 um² a cell
+
+The first synthesis gave 16,384 cells at 32 tracker entries, and each entry adds about
+62 cells. At 48 entries, the bound nearest the planned 20,000, the slice is about 17,500
+cells, which is about 2,500 under the estimate. We correct the planned size to that
+figure rather than pad the logic. The first placements at 32 entries (runs run02 and run03 in the run
+record First placement of both levels) reached 47.6% and 48.1% placed utilization.
 
 Header pins (``hdr0_*``, ``hdr1_*``) and the credit and ready outputs (``hdr_dequeue``,
 ``slice_ready``) are on the north edge, because the lane registers and the credit
@@ -212,11 +218,13 @@ A NAK therefore leaves in cycle 10 when nothing contends for the path, against t
 limit of 13 cycles. We keep the three spare cycles for repeater registers on long top
 wires in case placement asks for them. The testbench measures the latency from the edge
 at which the header that opens a gap is accepted to the edge after which its NAK is
-valid on ``resp_`` (figure from run R?).
+valid on ``resp_``, and test=workload gives 10 cycles.
 
 The issue arbiter takes one operation a cycle in this order of priority: a control
-command from the register port, a timer event that has waited 32 cycles, a header (head
-of the input queue, or bypass), then any other timer event. Nothing waits after issue.
+command from the register port, a timer event that has waited 32 cycles since it was
+queued, a header (head of the input queue, or bypass), then any other timer event. Each
+queue entry keeps its own age from the cycle it was queued, not from the cycle it reached
+the head of the queue (see Timer events at full load). Nothing waits after issue.
 The arbiter issues only when the record queue has room for every operation in flight
 plus the new one (see Flow control).
 
@@ -273,7 +281,9 @@ The loop takes ``diff = (psn - expected) mod 2^24`` and classifies the header:
      - 2^23 to 2^24 - 1
      - dropped, answered by one ACK unless already answered or a NAK is outstanding
 
-A header for a connection that is not open is dropped and counted, with no record and
+The modular compare is correct only while no packet lives in the network for longer
+than half the PSN space (2^23 PSNs), because an older packet would be taken for an early
+one. A header for a connection that is not open is dropped and counted, with no record and
 no state change.
 
 Accept
@@ -295,8 +305,9 @@ An early packet is dropped. If no NAK is outstanding, the slice sets NAK outstan
 clears the pending count (a NAK acknowledges all packets before it), arms the NAK
 timer with the NAK retry interval and builds a NAK for the expected PSN. When the NAK
 tracker is full, no NAK record is built. The timer is armed with the shorter defer
-interval instead, and the NAK goes out when that timer lapses (see NAK tracker). A later
-early packet in the same gap is dropped silently.
+interval instead, and the NAK goes out on that defer event (see NAK tracker). Either way
+this early packet is the one NAK decision of the gap, and a later early packet in the
+same gap is dropped silently.
 
 For example, with expected PSN 0xFFFFFE, a header with PSN 0x000001 gives ``diff = 3``
 and is early. At the 2^23 boundary, ``diff = 2^23 - 1`` is early and ``diff = 2^23`` is
@@ -414,9 +425,10 @@ The timer RAMs are written only to arm a timer, whole words with no read-modify-
 Arming bumps the tag in the state word, sets its armed bit and writes
 ``{armed = 1, kind, deadline = tick + interval, tag}``. Disarming clears the armed bit
 in the state word and writes nothing to the RAM. A flop array beside the scan holds one
-armed bit per connection (512 bits), set and cleared by the loop together with the state
-word. The scan raises an event only for a lapsed word whose armed bit is set in this
-array. A word left behind by a disarm therefore does not become an event.
+armed bit per connection (512 bits), set and cleared by the loop at the table-write
+edge (edge 6), together with the state word. The scan raises an event only for a lapsed
+word whose armed bit is set in this array. A word left behind by a disarm therefore does
+not become an event.
 
 We arm only because the RAM port is shared with the scan. With a coalescing count of 2
 on one connection back to back, odd headers arm and even headers disarm, and writing
@@ -436,14 +448,18 @@ scan becomes an event when all of these hold:
 - no event of the same connection is queued,
 - the event queue has room.
 
+Only the event queue counts for the fourth condition. An event that has already issued
+does not block the row, so the scan can queue a second event for the same word. The
+loop judges that event stale, because the first one rearmed or disarmed the timer.
+
 If the event queue is full, the row pointer does not advance. The tick is a 16-bit count
 from the prescaler at the top, one step every ``TICK_PRESCALE + 1`` core cycles (256 at
 reset). A timer armed with ``n`` ticks therefore lapses between ``n - 1`` and ``n`` ticks
 after it was armed, and its event is queued within one pass after that while the event
-queue has room. At the reset
-prescale a pass is 8 ticks. A coalescing timer of 4 ticks then gives its ACK between 3 and
-12 ticks (about 1 to 4 us) after the first pending packet, plus the wait for an issue
-slot (at most 32 cycles once the event heads the queue).
+queue has room. At the reset prescale a pass is 8 ticks. A coalescing timer of 4 ticks
+then gives its ACK between 3 and 12 ticks (about 1 to 4 us) after the first pending
+packet, plus the wait for an issue slot (about 32 cycles after it was queued, plus one
+cycle for each aged event ahead of it).
 
 Write buffer
 ------------
@@ -455,9 +471,10 @@ meets the slot waits in a two-entry buffer for that RAM, with these rules:
 - every arm write, including one that goes straight to the RAM, cancels any buffered
   write to the same row,
 - the buffer drains in a cycle with no slot and no direct write,
-- while the buffer is full, the scan gives its slot to the buffer, for at most eight
-  slots in a row, after which the scan takes its slot and the issue arbiter does not
-  issue in the cycle that would put an arm write on that slot.
+- while the buffer is full, or while an entry has waited 8 cycles, the scan gives its
+  next slot to the buffer, for at most eight slots in a row, after which the scan takes
+  its slot and the issue arbiter does not issue in the cycle that would put an arm write
+  on that slot.
 
 The cancel rule matters when two arms of one connection land on each side of a slot.
 Say a coalescing arm with tag 7 meets the slot and is buffered, and a NAK arm with tag 8
@@ -465,9 +482,20 @@ goes straight to the RAM in the next cycle. Without the cancel rule the buffer w
 drain later and put tag 7 back over tag 8, and the live NAK timer would not lapse.
 With the rule the RAM keeps tag 8.
 
-Only a connection that arms on each header can fill the buffer, for example with
-alternating early and expected packets. The testbench reports the header rate in that
-case (figure from run R?).
+Arms meet the slot most often on a connection that arms on each header, for example
+with alternating early and expected packets. In test=review that case runs at 1.0
+header per cycle, the same as one connection back to back at a coalescing count of 2.
+
+The age rule is needed because the scan reads only the RAM. Without it, a buffered arm
+drains only in a free cycle or in a slot yielded to a full buffer. With direct arms to
+other rows in every cycle outside the slot, it could wait without bound, and its lapse
+would be missed (gbn_rx design review, finding S5). With the rule a buffered arm reaches
+its RAM within 16 cycles, and an assertion in the timer unit holds that bound. After the
+sweep the buffer therefore holds at most one entry, and its second entry is used only by
+arms during the sweep.
+
+The issue hold is sound because the slot period of one RAM (8 cycles) is at least the
+distance from issue to the arm write (4 cycles).
 
 Event queue and staleness
 -------------------------
@@ -478,7 +506,10 @@ state, not on the SRAM word, to see a rearm by the operation just ahead. An
 event is live only when the connection is open, its armed bit is set, the tag matches
 the state tag and the kind matches the NAK-outstanding bit. A stale event is dropped and
 writes nothing at all (no state write, no RAM write, no change to the armed array),
-because the RAM already holds, or is about to hold, the live timer.
+because the RAM already holds, or is about to hold, the live timer. It still passes
+through the loop like any other operation. The loop register keeps the forwarded state
+unchanged, and the operations behind it forward from that result as usual. Only its
+writes are turned off.
 
 A live coalescing event builds an ACK if the pending count is nonzero, clears the
 pending count and duplicate answered, and disarms. With a pending count of 0 it is the
@@ -507,7 +538,9 @@ The tracker has ``NAK_TRACKER_ENTRIES`` entries. The loop takes the lowest free 
 when it builds a NAK record, and the entry index leaves with the record as its tag. The
 top reports the tag back when that NAK leaves the response port, and the entry is freed.
 The lookup (a hit is any valid entry of the connection, full is no free entry) is made
-at the read register stage and forwarded into the loop like the tables.
+at the read register stage. For the operation just ahead, the loop register forwards its
+hit bit and the mask of the entry it took. A free that happens between the lookup and
+the loop is not seen. That can only suppress or defer a NAK once more.
 
 A live NAK event for a connection that still has a NAK in the output path is suppressed.
 The timer is rearmed with the retry interval and no record is built. Back-pressure
@@ -519,9 +552,10 @@ is counted in the NAKs-deferred counter.
 Without back-pressure an entry is held from its take at edge 5 until the report of the
 sent NAK reaches the slice about seven cycles later. Since a slice builds at most one
 NAK a cycle, about seven entries cover a slice at full rate, and the remaining entries
-hold NAKs that wait in the output queue under back-pressure. The size is set within the
-accepted range of 16 to 48 at the first synthesis (default 32). The share of NAKs that
-are deferred at the chosen size, in the back-pressure run, is (figure from run R?).
+hold NAKs that wait in the output queue under back-pressure. The size was set within
+the accepted range of 16 to 48 at the first synthesis, and it is 48, the bound nearest
+the planned slice size (see Floorplan). In test=backpressure, with 52 gaps held open at
+once in each slice against the 48 entries, 4 NAKs per slice (7.7%) are deferred.
 
 Flow control
 ============
@@ -570,7 +604,8 @@ entries sustain one record per cycle from one slice.
 The merge takes a record only when the output path has room for the records in flight
 in the merge, configuration and record registers plus this one. Back-pressure on
 ``resp_ready`` therefore reaches the slices, then the input queues and the lanes,
-without dropping a record.
+without dropping a record. In test=lanes, with ``resp_ready`` held low, the lanes stop
+with 537 to 538 records held.
 
 Output queue
 ------------
@@ -783,8 +818,31 @@ them wait in the RAM, and further packets join their pending runs meanwhile, whi
 lowers ``e``. We therefore expect about 0.75 header per cycle in steady state, less the
 cycles that the write buffer takes from the arbiter, which is above the estimate of the
 design review. Bursts can be lower, because up to eight aged events can take consecutive
-slots. The testbench measures the rate with timer-heavy traffic in one slice (figure
-from run R?).
+slots.
+
+test=timers saturates one slice with headers of connections whose ACKs come by timer.
+The table compares two forms of the event age. On the RTL of commit 1f74882 an event
+aged only while it was at the head of the queue. Headers then kept nearly every slot,
+and a packet could wait 7721 cycles for its ACK. With each event aged from the cycle it
+was queued, which is the rule of this specification, the rate comes close to the
+estimate above and the longest wait is 2319 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Event age
+     - Headers per cycle
+     - Live events per cycle
+     - Longest wait for an ACK (cycles)
+   * - from the head of the queue (commit 1f74882)
+     - 0.9695
+     - 0.0303
+     - 7721
+   * - from the cycle it was queued
+     - 0.7897
+     - 0.2106
+     - 2319
 
 The requirement of one header per cycle per slice is met for headers, including one
 connection back to back. At the full rate of two headers per cycle spread over four
@@ -804,14 +862,17 @@ CHI, Cache State Management), and bind assertions on them in the RTL:
 - no input queue, record queue, landing buffer or output queue overflows,
 - a tracker entry is never taken twice or freed while free,
 - no arm write is lost between the loop, the write buffer and the RAM,
+- a buffered arm reaches its RAM within 16 cycles,
 - no transfer completes on a port while its domain is in reset.
 
 The Go-back-N rules are model-checked with two Murphi models at the smallest sizes at
 which requests collide. The message model contains a sender, a channel that loses,
 reorders and duplicates, and this receiver with its NAK, coalescing and duplicate-hold
 timers. The pipeline model follows the slice cycle by cycle with its tables, write
-buffer, scan slot, armed array, event queue, forwarding and tracker. Their sizes,
-results and what they leave out are given with the models (result from model run M?).
+buffer, scan slot, armed array, event queue, forwarding and tracker. Both run without
+error, with every cover hit and their liveness property proved, and each of six rule
+mutants is caught. Their sizes, results and what they leave out are given in gbn_rx
+protocol models, section Results.
 
 B0
 ==

@@ -10,71 +10,106 @@ rules are checked by assertions in the testbench, and the RTL carries the invari
 assertions listed in the gbn_rx specification, section Invariants and models. A run
 passes when its last line is ``BENCH PASS``.
 
-Everything in this plan is planned and has not been run yet. Results are entered per
-run as they come in.
+The twelve bench runs below were made on the RTL of commit 1f74882 with the plusargs
+given. All twelve pass, in 7.4 s in all. The sign-off and physical checks are still planned, and their status is entered as
+they run.
 
 Runs
 ====
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 65 15
+   :widths: 22 58 20
 
    * - Run
      - Contents
      - Status
-   * - test=workload
+   * - ``+test=workload +seed=1``
      - Sustained traffic on both lanes over connections of all four slices, with
        coalescing count 4 or more. Prints ``FIGURE headers_per_cycle`` (at least 1.98),
        ``FIGURE slice_headers_per_cycle`` for one connection back to back (at least
        0.99) and ``FIGURE nak_latency_cycles`` without contention (at most 13). Gives
        the activity for power.
-     - planned
-   * - test=random
+     - passed, 2.0 headers per cycle, 1.0 in one slice, NAK latency 10 cycles, 0.35
+       records per cycle in the window
+   * - ``+test=random +seed=2``
      - Random traffic with loss, reordering and duplicates against the committed cases
        of the reference model. All opcode positions and the acknowledge request.
        Headers of closed connections.
-     - planned
-   * - test=backpressure
+     - passed
+   * - ``+test=backpressure +seed=3``
      - Random and long stalls of ``resp_ready``. ``resp_ready`` low for 300 cycles with
        a NAK outstanding. The tracker filled so that NAKs are deferred, with the
        deferrals read from the status counters.
-     - planned
-   * - test=timers
+     - passed, 52 gaps against 48 entries give 4 deferred NAKs per slice (7.7%)
+   * - ``+test=timers +seed=4``
      - Coalescing by timer, NAK resend by timer, duplicate-hold lapse, a short
-       ``TICK_PRESCALE``. Timer-heavy traffic in one slice with the header rate
-       reported.
-     - planned
-   * - test=registers
+       ``TICK_PRESCALE``. One slice saturated with headers of timer-acknowledged
+       connections, with the header rate, the live event rate and the longest wait of a
+       packet for its ACK reported.
+     - passed, 0.9695 headers and 0.0303 events per cycle, longest wait 7721 cycles
+       (0.7897, 0.2106 and 2319 cycles with the per-entry event age)
+   * - ``+test=registers +seed=5``
      - ``CONFIG`` read back, ``TIMERS``, ``TICK_PRESCALE``, ``TICK``, ``ECHO_THRESHOLD``,
        ``STATUS`` and unmapped addresses. Connection open, configuration write and
        enable 0 in mid-traffic.
-     - planned
-   * - test=wrap
+     - passed
+   * - ``+test=wrap +seed=6``
      - PSN and MSN wrap at 2^24. The compare boundary, where ``diff = 2^23 - 1`` is
        early and ``diff = 2^23`` is a duplicate.
-     - planned
-   * - test=review
+     - passed
+   * - ``+test=review +seed=7``
      - The directed cases of the gbn_rx design review (R1, R2, R3, R9, S1, S2).
-     - planned
-   * - test=reset_core
+     - passed, R1 at 1.0 header per cycle for count 2 back to back and 1.0 for
+       alternating early and expected packets
+   * - ``+test=reset_core +seed=8``
      - ``core_rst_n`` alone in mid-traffic, asserted between edges, in each cycle of a
        register read and write, and an access in the first cycle after it ends.
-     - planned
-   * - test=reset_reg
+     - passed, a ``CONFIG`` read takes 35 ``core_clk`` cycles (8 ``reg_clk``)
+   * - ``+test=reset_reg +seed=9``
      - ``reg_rst_n`` alone in mid-traffic, in each cycle of a register read and write,
        during a sampled open held by back-pressure (S3), and an access in the first
        cycle after it ends.
-     - planned
-   * - test=reset_min
+     - passed
+   * - ``+test=reset_min +seed=10 +reg_period_ns=5.04``
      - Both resets at their minimum lengths (2 ``core_clk`` cycles, 2 ``reg_clk``
        cycles), alone and together, from a random start, with ``core_clk`` at 1.25 ns
-       and ``reg_clk`` at 5.0 ns.
-     - planned
-   * - test=lanes
+       and ``reg_clk`` at 5.04 ns, 0.8% above its nominal period.
+     - passed
+   * - ``+test=lanes +seed=11``
      - Both lanes on one connection in one cycle in both PSN orders. Both lanes to one
        slice with ``resp_ready`` low. Both lanes and a register command into one slice.
-     - planned
+     - passed, the lanes stop with 537 to 538 records held
+   * - ``+test=connections +seed=12``
+     - Every one of the 2048 connections gets a timer ACK, a NAK and a timer resend.
+     - passed
+
+The test=timers figures in parentheses come from the same run on the RTL change that ages
+each event from the cycle it was queued, which is the rule of the gbn_rx specification,
+section Pipeline. The other figures are from commit 1f74882.
+
+Mutants and coverage
+====================
+
+The sign-off tool ran its mutants and coverage at the top level with an earlier version
+of the testbench. The mutant check is open, because the survivors have not yet been
+killed or explained, and it still fails its bar over all modules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Mutants
+     - Caught
+     - Bar
+   * - all modules
+     - 25 of 30
+     - 26
+   * - control logic
+     - 15 of 20
+     - 14
+
+The same run gave 99.05% line coverage and 98.4% branch coverage.
 
 Requirements
 ============
@@ -88,53 +123,53 @@ Requirements
      - Status
    * - Accept only the expected PSN, drop early packets
      - test=random, test=wrap
-     - planned
+     - passed
    * - One NAK per gap, resent only when its timer lapses
      - test=random, test=timers, test=backpressure, assertion
-     - planned
+     - passed
    * - ACKs coalesce by count, by timer or by acknowledge request
      - test=random, test=timers
-     - planned
+     - passed
    * - Duplicate ACK suppression by the NAK tracker, 16 to 48 entries
      - test=backpressure
-     - planned
+     - passed
    * - Steering to four slices and merge of their records
      - test=random, test=workload
-     - planned
+     - passed
    * - Configuration read per record (peer queue number, traffic class)
      - test=registers, test=random
-     - planned
+     - passed
    * - Output queue in two banks without loss under back-pressure
      - test=backpressure
-     - planned
+     - passed
    * - Register port programs the configuration
      - test=registers
-     - planned
+     - passed
    * - Two headers per cycle across the slices
      - test=workload (``headers_per_cycle``)
-     - planned
+     - passed
    * - One header per cycle per slice, same connection back to back
      - test=workload (``slice_headers_per_cycle``), test=review
-     - planned
+     - passed
    * - NAK within 13 cycles of its header without contention
      - test=workload (``nak_latency_cycles``)
-     - planned
+     - passed
    * - Sequence advances only on an in-order accept
      - assertion in every run
-     - planned
+     - held in all twelve runs
    * - No port accepts a transfer while its domain is in reset
      - test=reset_core, test=reset_reg, test=reset_min, assertion
-     - planned
+     - passed
    * - Each reset alone in mid-traffic, and an access in the first cycle after it ends
      - test=reset_core, test=reset_reg
-     - planned
+     - passed
    * - Resets at minimum length, alone and together, from a random start and in each
        cycle of a transfer between clocks
      - test=reset_min, test=reset_core, test=reset_reg
-     - planned
+     - passed
    * - Both clock periods applied within 1%
      - test=reset_min
-     - planned
+     - passed
    * - Timing at SS with OCV, hold at SS and FF, both modes
      - sign-off timing at each level
      - planned
@@ -143,7 +178,7 @@ Requirements
      - planned
    * - SLVT on at most 28% of cells
      - placement report at each level
-     - planned
+     - placement only, 4.6% and 5.9% in slice placement runs run02 and run03
    * - Slices routed to M5, top to M7, channels of at most 10 um
      - floorplan check in CI, sign-off routing
      - planned
@@ -152,7 +187,7 @@ Requirements
      - planned
    * - Utilization 51% for A0, at most 56% for B0
      - utilization check at each landing
-     - planned
+     - planned, placed slice at 47.6% and 48.1% in placement runs run02 and run03
    * - Scan shift through every chain
      - scan shift simulation
      - planned
@@ -178,20 +213,20 @@ Review findings
      - one connection back to back at coalescing count 2, at least 0.99 header per
        cycle, and the rate with alternating early and expected packets
      - test=review
-     - planned
+     - passed
    * - R2
      - stale coalescing event after the count ACK and a rearm, the new timer fires
      - test=review
-     - planned
+     - passed
    * - R3
      - event one cycle behind a rearming header, and ``resp_ready`` low for 300 cycles
        with a NAK outstanding
      - test=review, test=backpressure
-     - planned
+     - passed
    * - R4
      - both lanes to one slice with ``resp_ready`` low, no queue overflow
      - test=lanes
-     - planned
+     - passed
    * - R5
      - slice macros mirrored only
      - floorplan check in CI
@@ -199,11 +234,11 @@ Review findings
    * - R6
      - each reset in each cycle of a register read and write
      - test=reset_core, test=reset_reg, test=reset_min
-     - planned
+     - passed
    * - R7
      - reset asserted between edges in mid-traffic
      - test=reset_core, test=reset_reg
-     - planned
+     - passed
    * - R8
      - nine chains, eight balanced within 10%
      - scan shift simulation, chain check in CI
@@ -211,11 +246,11 @@ Review findings
    * - R9
      - resend of 64 accepted packets gives one ACK
      - test=review
-     - planned
+     - passed
    * - R10
      - acknowledge request from the opcode, all opcodes
      - test=random
-     - planned
+     - passed
    * - R11
      - macro power per level
      - sign-off power and IR drop
@@ -223,11 +258,11 @@ Review findings
    * - R12
      - header rate with timer-heavy traffic in one slice
      - test=timers
-     - planned
+     - passed
    * - R13
      - deferred NAKs counted under back-pressure
      - test=backpressure
-     - planned
+     - passed
    * - R14
      - utilization by its definition
      - utilization check
@@ -235,21 +270,25 @@ Review findings
    * - S1
      - duplicate ACK lost twice, each later resend answered after the hold lapses
      - test=review
-     - planned
+     - passed
    * - S2
      - buffered coalescing arm and a direct NAK arm of one connection, the NAK lost and
        resent
      - test=review
-     - planned
+     - passed
    * - S3
      - ``reg_rst_n`` at minimum length during a sampled open, then access B gets its
        own acknowledgment and data
      - test=reset_reg
-     - planned
+     - passed
    * - S4
      - B0 pins present in A0
      - B0 sign-off
      - planned
+   * - S5
+     - a buffered arm reaches its RAM within 16 cycles while other rows take direct arms
+     - assertion in the timer unit, pipeline model
+     - assertion not yet in a bench run, pipeline model without error
 
 Collision cases
 ===============
@@ -263,49 +302,49 @@ Collision cases
      - Status
    * - both lanes, one connection, one cycle (lane 0 first)
      - test=lanes
-     - planned
+     - passed
    * - both lanes, different connections
      - test=workload, test=random
-     - planned
+     - passed
    * - a header and a timer event of one connection (either order)
      - test=review, test=timers
-     - planned
+     - passed
    * - a ``CONFIG`` write and records of that connection
      - test=registers
-     - planned
+     - passed
    * - a ``CONFIG`` write and the coalescing of that connection
      - test=registers
-     - planned
+     - passed
    * - a ``CONN`` open and traffic or timers of that connection
      - test=registers
-     - planned
+     - passed
    * - a ``CONFIG`` write with enable 0 and traffic of that connection
      - test=registers
-     - planned
+     - passed
    * - the two lanes and the register port into one slice
      - test=lanes
-     - planned
+     - passed
    * - a register access and the merge on the configuration macro
      - test=registers
-     - planned
+     - passed
    * - ``resp_ready`` low for a long time
      - test=backpressure
-     - planned
+     - passed
    * - NAK tracker full
      - test=backpressure
-     - planned
+     - passed
    * - an arm write and a scan slot on one timer RAM
      - test=review
-     - planned
+     - passed
    * - a lapsed timer whose event is still queued
      - test=backpressure
-     - planned
+     - passed
    * - ``core_rst_n`` during traffic or an access
      - test=reset_core, test=reset_min
-     - planned
+     - passed
    * - ``reg_rst_n`` during an access
      - test=reset_reg, test=reset_min
-     - planned
+     - passed
 
 The output queue bank conflict and the tracker take and free in one cycle are not
 visible at the ports. They are exercised by test=workload and test=backpressure and

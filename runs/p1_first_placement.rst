@@ -1,13 +1,13 @@
 First placement of both levels
 ==============================
 
-Runs R0 to R3 (slice) and T4 (top), flow through ORFS synthesis and the project's
+Runs run01 to run03 (slice) and run04 (top), flow through ORFS synthesis and the project's
 floorplan, scan and placement stages, NUM_CORES = 4, tracker at 32 entries.
 
 Slice
 -----
 
-R0 stopped in detailed placement::
+Run run01 stopped in detailed placement::
 
   [ERROR DPL-0033] detailed placement failed on ...
 
@@ -15,9 +15,9 @@ The floorplan had 50% density strips in front of the macro pins, and the detaile
 placer treats their sites as blocked. The strips were removed; the pin-side halos
 stay.
 
-R1 to R3 placed the slice on its column floorplan (three register files and a timer
+Runs run02 and run03 placed the slice on its column floorplan (three register files and a timer
 RAM on each side, west column mirrored, pins facing the loop logic). Each run took
-about three minutes through placement. R3 is the latest RTL of the first RTL pass.
+about three minutes through placement. Run run03 had the latest RTL of the first RTL pass.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ about three minutes through placement. R3 is the latest RTL of the first RTL pas
      - Hold, ideal clock (ps)
      - Utilization
      - SLVT
-   * - R1
+   * - run02
      - 16,384 (first synthesis)
      - 16,376
      - +146.7
@@ -38,7 +38,7 @@ about three minutes through placement. R3 is the latest RTL of the first RTL pas
      - +11.6
      - 47.6%
      - 4.6%
-   * - R3
+   * - run03
      - 16,904
      - 17,037
      - -5.5
@@ -47,7 +47,7 @@ about three minutes through placement. R3 is the latest RTL of the first RTL pas
      - 48.1%
      - 5.9%
 
-Every R3 path under +229 ps starts at scan_en. The flow SDC had released scan_en with
+Every path of run03 under +229 ps starts at scan_en. The flow SDC had released scan_en with
 the 500 ps functional input budget, and it drives about 3,600 scan-enable pins::
 
   Startpoint: scan_en (input port clocked by core_clk)
@@ -74,7 +74,7 @@ that bound, so the planned slice size is corrected to about 17,500 cells, not pa
 Top
 ---
 
-T4 placed the top with slice views from R1: die 228.1 x 205.2 um, four slices in one
+Run run04 placed the top with slice views from run02: die 228.1 x 205.2 um, four slices in one
 row with 2.16 um channels, the configuration macro turned R270 over the two queue
 banks turned R90. Synthesis gave 7,356 cells (1,942 flops, 18 clock gates), against an
 estimate of 10,000.

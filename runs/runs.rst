@@ -18,7 +18,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - DRC
      - Cell area (um2)
      - Record
-   * - R0
+   * - run01
      - gbn_slice
      - before 3961cdf
      - detailed placement, failed (DPL-0033)
@@ -29,7 +29,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 
      - p1_first_placement
-   * - R1
+   * - run02
      - gbn_slice
      - before 3961cdf
      - placement
@@ -40,7 +40,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 
      - p1_first_placement
-   * - R3
+   * - run03
      - gbn_slice
      - 3961cdf
      - placement
@@ -51,7 +51,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 2,660
      - p1_first_placement
-   * - T4
+   * - run04
      - gbn_rx
      - 3961cdf
      - placement (global placement at 15% overflow)

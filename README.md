@@ -17,9 +17,9 @@ connection's configuration and queues the records for the response port.
 | headers per cycle, both lanes | at least 1.98 | 2.0 | bench test=workload, 4a5a4a9 + slice RTL 3961cdf |
 | headers per cycle, one connection | at least 0.99 | 1.0 | bench test=workload |
 | NAK latency | at most 13 cycles | 10 | bench test=workload |
-| slice placed WNS at SS | no worse than -62 ps | -5.5 ps (scan_en, since fixed) | R3 |
-| top placed WNS at SS | no worse than -62 ps | -419.6 ps (scan_en, since fixed) | T4 |
-| SLVT share | at most 28% | slice 5.9%, top 8.4% | R3, T4 |
+| slice placed WNS at SS | no worse than -62 ps | -5.5 ps (scan_en, since fixed) | run03 |
+| top placed WNS at SS | no worse than -62 ps | -419.6 ps (scan_en, since fixed) | run04 |
+| SLVT share | at most 28% | slice 5.9%, top 8.4% | run03, run04 |
 
 ## State
 
