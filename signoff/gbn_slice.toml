@@ -24,6 +24,15 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeram7_256x34"
 model = ["macros/fakeram7_256x34.v"]
 
+# The slice is tested where it stands, in the top's bench, which needs the top's macros too
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -39,6 +48,27 @@ reason = "pins reserved for the congestion-mark echo of B0, so that B0 keeps the
 what = "constant_output"
 names = ["rec_echo"]
 reason = "the congestion-mark echo count is zero in A0; B0 drives it from the loop"
+
+# Coverage exclusions: code that no input reaches
+[[coverage.exclude]]
+module = "gbn_state_loop"
+text = ["default: other_decision = DECISION_INVALID;"]
+reason = "the arbiter issues only OP_HEADER, OP_EVENT and the control kinds OP_OPEN, OP_SETTINGS and OP_READ_STATE, so op-kind codes 5 to 7 never reach the loop"
+
+[[coverage.exclude]]
+module = "gbn_state_loop"
+text = ["default: begin"]
+reason = "the outcome case lists every decision except DECISION_INVALID, which only the unreachable op-kind default produces"
+
+[[coverage.exclude]]
+module = "gbn_timer_buffer"
+text = ["assign drain_index = full ? oldest : !entry_valid[0];"]
+reason = "arms are buffered only in a slot, and an entry that has waited 8 cycles claims the next slot, where it drains before a new arm is buffered; no arm is issued into a forced slot, so the buffer never holds two entries and is never full"
+
+[[coverage.exclude]]
+module = "gbn_timer_buffer"
+text = ["else if (load[0] && kept[1])", "else if (load[1] && kept[0])"]
+reason = "the drain order matters only with both entries valid, which the slot claim of an entry that has waited 8 cycles rules out"
 
 [power]
 workload = "test=workload"

@@ -51,8 +51,8 @@ module gbn_rx_tb;
   end
 
   // Device under test
-  logic        core_rst_n = 1'b0;
-  logic        reg_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        reg_rst_n = 1'b1;
   logic        lane0_valid = 1'b0;
   logic [95:0] lane0_data = '0;
   logic        lane0_ready;
@@ -447,6 +447,7 @@ module gbn_rx_tb;
   int          idle_percent = 0;
   int          resp_percent = 100;
   logic        resp_hold = 1'b0;
+  int          resp_grants = 0;
   logic        probe_on = 1'b0;
   logic [10:0] probe_conn;
   logic [23:0] probe_psn;
@@ -549,9 +550,13 @@ module gbn_rx_tb;
     beat_held = 1'b1;
   endfunction
 
+  // While the port is held off, each grant lets exactly one record through
   function automatic void drive_resp_ready();
     if (resp_hold) begin
-      resp_ready = 1'b0;
+      resp_ready = resp_grants > 0 && resp_valid;
+      if (resp_ready) begin
+        resp_grants--;
+      end
     end else begin
       resp_ready = ($urandom_range(99) < resp_percent);
     end
@@ -1367,6 +1372,32 @@ module gbn_rx_tb;
     end
   endtask
 
+  task automatic read_counter(input int slice_index, input int counter, output int value);
+    logic [63:0] data;
+    reg_read_checked(REG_STATUS + 13'(slice_index * 8 + counter), data);
+    value = int'(data[31:0]);
+  endtask
+
+  // One header at a time with at least gap idle cycles before the next, until the lanes have
+  // taken nothing for 300 cycles
+  task automatic feed_spaced(ref logic [10:0] conns [$], input int gap);
+    longint last_count;
+    longint last_accept;
+    last_count = headers_accepted;
+    last_accept = core_cycle;
+    while (core_cycle - last_accept < 300) begin
+      if (beat_q.size() == 0 && !beat_held) begin
+        wait_core(gap);
+        push_one(next_header(conns[$urandom_range(conns.size() - 1)], 1'b0));
+      end
+      @(posedge core_clk);
+      if (headers_accepted != last_count) begin
+        last_count = headers_accepted;
+        last_accept = core_cycle;
+      end
+    end
+  endtask
+
   // Both lanes on one connection, both lanes into one slice
   task automatic test_lanes();
     logic [63:0] busy_state;
@@ -1376,6 +1407,9 @@ module gbn_rx_tb;
     logic [10:0] quiet;
     logic [38:0] entry;
     longint held_headers;
+    int accepted_before;
+    int accepted_after;
+    int packed_built [SLICES];
 
     start_run();
 
@@ -1397,6 +1431,7 @@ module gbn_rx_tb;
     // beats are mixed in, so that each queue entry is written by either lane.
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       open_heavy(heavy, slice_index, 100);
+      read_counter(slice_index, ACCEPTED, accepted_before);
       resp_hold = 1'b1;
       for (int beat = 0; beat < 420; beat++) begin
         if ($urandom_range(2) == 0) begin
@@ -1415,8 +1450,36 @@ module gbn_rx_tb;
       if (outstanding < 512) begin
         fail($sformatf("lanes stopped with %0d records held, less than the 512-word output queue", outstanding));
       end
+      read_counter(slice_index, ACCEPTED, accepted_after);
+      packed_built[slice_index] = accepted_after - accepted_before;
+
+      // One record at a time leaves, and each lets one more header in, so the write pointer of
+      // the full input queue steps through all 16 entries
+      for (int step = 0; step < 48; step++) begin
+        resp_grants = 1;
+        wait_core(24);
+      end
       resp_hold = 1'b0;
       wait_drained(20000, "one slice held off");
+    end
+
+    // Headers spaced apart must fill the output path as far as back-to-back ones. The arbiter
+    // fills the record queue to all 8 entries in either case, because it counts only the
+    // headers and events in flight, not an empty issue register.
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      open_heavy(heavy, slice_index, 100);
+      read_counter(slice_index, ACCEPTED, accepted_before);
+      resp_hold = 1'b1;
+      feed_spaced(heavy, 4);
+      read_counter(slice_index, ACCEPTED, accepted_after);
+      $display("slice %0d, records built with resp_ready low: %0d back to back, %0d spaced", slice_index,
+               packed_built[slice_index], accepted_after - accepted_before);
+      if (accepted_after - accepted_before != packed_built[slice_index]) begin
+        fail($sformatf("slice %0d built %0d records with spaced headers and %0d back to back before the lanes stopped",
+                       slice_index, accepted_after - accepted_before, packed_built[slice_index]));
+      end
+      resp_hold = 1'b0;
+      wait_drained(20000, "spaced headers held off");
     end
 
     // Register commands into a slice that both lanes keep busy
@@ -1473,6 +1536,7 @@ module gbn_rx_tb;
     longint start_cycle;
     longint start_headers;
     real rate;
+    real event_rate;
     int hold;
 
     start_run();
@@ -1559,8 +1623,18 @@ module gbn_rx_tb;
     wait_core(2 * SCAN_PASS);
     rate = real'(headers_accepted - start_headers) / real'(core_cycle - start_cycle);
     reg_read_checked(REG_STATUS + 13'(2 * 8 + EVENTS), events_after);
+    event_rate = real'(events_after[31:0] - events_before[31:0]) / real'(core_cycle - start_cycle);
     $display("R12 timer-heavy traffic in one slice: %0.4f headers per cycle, %0.4f live timer events per cycle",
-             rate, real'(events_after[31:0] - events_before[31:0]) / real'(core_cycle - start_cycle));
+             rate, event_rate);
+
+    // The scan reads two timer words in eight cycles, so at most 0.25 events a cycle take
+    // slots once aged and at least 0.75 of the slots are left for headers
+    if (rate < 0.75) begin
+      fail($sformatf("R12: %0.4f headers per cycle in a saturated slice, below 0.75", rate));
+    end
+    if (event_rate > 0.25) begin
+      fail($sformatf("R12: %0.4f live timer events per cycle, above the scan rate of 0.25", event_rate));
+    end
     wait_drained(40000, "R12");
     wait_core(SCAN_PASS + 400);
     latency_on = 1'b0;
@@ -1739,6 +1813,13 @@ module gbn_rx_tb;
     logic [10:0] conn;
     logic [10:0] other;
     int missing;
+    longint start_cycle;
+    longint start_headers;
+    longint taken;
+    longint armed_at;
+    logic [10:0] timed [$];
+    int armed;
+    int waiting;
 
     start_run();
     for (int index = 0; index < CONNECTIONS; index++) begin
@@ -1793,6 +1874,78 @@ module gbn_rx_tb;
     wait_drained(20000, "gap close on every connection");
     allow_nak_resend = 1'b0;
     set_prescale(QUIET_PRESCALE);
+
+    // The gap close disarmed every timer and left a lapsed word in every timer RAM row. Such a
+    // word must raise no event, so one connection back to back keeps its slice at one header
+    // a cycle over four scan passes, with no issue slot lost to an event.
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      conn = conn_of(slice_index, 509);
+      open_connection(conn, config_word(24'($urandom()), 3'($urandom()), 4'd15, 4'd0, 1'b1), 24'($urandom()),
+                      24'($urandom()));
+      timed.delete();
+      for (int row = 0; row < 6; row++) begin
+        timed.push_back(conn_of(slice_index, 200 + row));
+        timed.push_back(conn_of(slice_index, 456 + row));
+      end
+      foreach (timed[index]) begin
+        open_connection(timed[index], config_word(24'($urandom()), 3'($urandom()), 4'd15, 4'd1, 1'b1),
+                        24'($urandom()), 24'($urandom()));
+      end
+      for (int beat = 0; beat < 2 * SCAN_PASS + 300; beat++) begin
+        push_next_two(conn, conn);
+      end
+      for (int index = 0; index < 12; index += 2) begin
+        push_next_two(timed[index], timed[index + 1]);
+      end
+      for (int beat = 0; beat < SCAN_PASS + 600; beat++) begin
+        push_next_two(conn, conn);
+      end
+      wait_core(200);
+      start_cycle = core_cycle;
+      start_headers = headers_accepted;
+      wait_core(4 * SCAN_PASS);
+      taken = headers_accepted - start_headers;
+      $display("slice %0d over disarmed timer words: %0d headers in %0d cycles", slice_index, taken,
+               core_cycle - start_cycle);
+      if (taken < core_cycle - start_cycle - 1) begin
+        fail($sformatf("slice %0d took %0d headers in %0d cycles over disarmed timer words", slice_index, taken,
+                       core_cycle - start_cycle));
+      end
+
+      // Then twelve coalescing timers of one tick in neighbouring rows of both RAMs lapse
+      // together, and their events queue up behind the headers. Each must still take its
+      // slot once it has waited 32 cycles, so every ACK comes within a pass and the queue
+      // wait of the twelve, long before the headers stop.
+      set_prescale(16'd0);
+      armed = 0;
+      while (armed < 12 && core_cycle - start_cycle < 8 * SCAN_PASS) begin
+        @(posedge core_clk);
+        armed = 0;
+        foreach (timed[index]) begin
+          armed += int'(state_pending[timed[index]] != 0);
+        end
+      end
+      armed_at = core_cycle;
+      foreach (timed[index]) begin
+        model_coalesce_lapse(timed[index]);
+      end
+      waiting = 12;
+      while (waiting != 0 && core_cycle - armed_at < SCAN_PASS + 640) begin
+        @(posedge core_clk);
+        waiting = 0;
+        foreach (timed[index]) begin
+          waiting += expect_q[timed[index]].size();
+        end
+      end
+      $display("slice %0d, timers behind saturating headers: %0d ACKs missing after %0d cycles, %0d beats left",
+               slice_index, waiting, core_cycle - armed_at, beat_q.size());
+      if (armed != 12 || waiting != 0 || beat_q.size() == 0) begin
+        fail($sformatf("slice %0d: %0d of 12 coalescing timers armed, %0d ACKs missing after %0d cycles", slice_index,
+                       armed, waiting, core_cycle - armed_at));
+      end
+      set_prescale(QUIET_PRESCALE);
+      wait_drained(20000, "timers behind saturating headers");
+    end
     check_status(8'h3F, "every connection");
   endtask
 
@@ -2317,6 +2470,12 @@ module gbn_rx_tb;
     end
     model_core_reset();
     $display("test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, core_period, reg_period);
+
+    // Both resets fall after time 0, so that the synchronisers see an asserting edge from
+    // whatever state the flops start in
+    #(1.0);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     clocks_on = 1'b1;
 
     fork
