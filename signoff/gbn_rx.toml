@@ -92,4 +92,4 @@ text = ["default: begin"]
 reason = "the access state resets to S_IDLE and every transition names one of the five defined states, so codes 5 to 7 never occur"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -71,7 +71,7 @@ text = ["else if (load[0] && kept[1])", "else if (load[1] && kept[0])"]
 reason = "the drain order matters only with both entries valid, which the slot claim of an entry that has waited 8 cycles rules out"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # Slice port budgets, derived in the gbn_rx specification (section Slice port budgets)
 [[timing.port]]

@@ -1370,12 +1370,200 @@ module gbn_rx_tb;
         fail($sformatf("connection %0d not acknowledged after its gap closed", gaps[index]));
       end
     end
+
+    test_tracker_entries();
   endtask
 
   task automatic read_counter(input int slice_index, input int counter, output int value);
     logic [63:0] data;
     reg_read_checked(REG_STATUS + 13'(slice_index * 8 + counter), data);
     value = int'(data[31:0]);
+  endtask
+
+  // Slice 0 tracker filled by its own gaps
+  task automatic read_slice_naks(output int naks, output int deferred);
+    read_counter(0, NAK_RECORDS, naks);
+    read_counter(0, DEFERRED, deferred);
+  endtask
+
+  task automatic test_tracker_entries();
+    logic [10:0] gaps [$];
+    logic [10:0] late;
+    int unsigned resent [48];
+    int unsigned late_naks;
+    int naks_before;
+    int deferred_before;
+    int naks;
+    int deferred;
+    longint records_before;
+    longint armed_at;
+    longint earliest;
+    longint latest;
+    int missing;
+
+    wait_drained(20000, "before the slice 0 tracker");
+    set_prescale(16'd0);
+    set_timers(8'd8, 8'd40, 8'd200);
+
+    // Gap k takes tracker entry k. Every local index has bit 2 clear, so a connection bit
+    // stuck at 1 in any entry breaks the lookup of its gap.
+    for (int index = 0; index < 48; index++) begin
+      gaps.push_back(conn_of(0, 8 * index + 1));
+      open_simple(gaps[index], 1, 0);
+      loose[gaps[index]] = 1'b0;
+    end
+    late = conn_of(0, 390);
+    open_simple(late, 1, 0);
+    loose[late] = 1'b0;
+    allow_nak_resend = 1'b1;
+    read_slice_naks(naks_before, deferred_before);
+    records_before = records_seen;
+    resp_hold = 1'b1;
+    resp_grants = 0;
+    foreach (gaps[index]) begin
+      push_lane0(make_header(gaps[index], tx_psn[gaps[index]] + 24'd2, 2'd3, 1'b0));
+    end
+    wait_lanes_idle(1000);
+
+    // Retry lapses with every entry held must all be suppressed, never deferred or re-sent
+    wait_core(2 * SCAN_PASS + 300);
+    read_slice_naks(naks, deferred);
+    $display("slice 0 tracker full of its own gaps: %0d NAK records, %0d deferred", naks - naks_before,
+             deferred - deferred_before);
+    if (naks - naks_before != 48 || deferred != deferred_before) begin
+      fail($sformatf("48 gaps held in slice 0: %0d NAK records and %0d deferrals, expected 48 and 0",
+                     naks - naks_before, deferred - deferred_before));
+    end
+
+    // One NAK leaves and frees entry 0, so the next lapse of its gap re-sends into entry 0
+    resp_grants = 1;
+    wait_core(2 * SCAN_PASS + 300);
+    read_slice_naks(naks, deferred);
+    $display("slice 0 tracker after one NAK left: %0d NAK records, %0d deferred, %0d records out", naks - naks_before,
+             deferred - deferred_before, records_seen - records_before);
+    if (naks - naks_before != 49 || deferred != deferred_before || records_seen - records_before != 1) begin
+      fail($sformatf("one NAK let out of 48: %0d NAK records, %0d deferrals and %0d records out, expected 49, 0 and 1",
+                     naks - naks_before, deferred - deferred_before, records_seen - records_before));
+    end
+
+    // A new gap while the tracker is full is deferred by the defer interval (40 ticks of 128 cycles)
+    set_prescale(16'd127);
+    late_naks = nak_seen[late];
+    push_lane0(make_header(late, tx_psn[late] + 24'd2, 2'd3, 1'b0));
+    wait_lanes_idle(1000);
+    armed_at = core_cycle;
+    wait_core(40);
+    read_slice_naks(naks, deferred);
+    if (deferred - deferred_before != 1) begin
+      fail($sformatf("gap with the slice 0 tracker full: %0d deferrals, expected 1", deferred - deferred_before));
+    end
+    resp_hold = 1'b0;
+    earliest = armed_at + 39 * 128 - 16;
+    latest = armed_at + 40 * 128 + SCAN_PASS + 200;
+    while (nak_seen[late] == late_naks && core_cycle < latest) begin
+      @(posedge core_clk);
+    end
+    $display("deferred NAK sent %0d cycles after its gap, window %0d to %0d", core_cycle - armed_at,
+             earliest - armed_at, latest - armed_at);
+    if (nak_seen[late] == late_naks || core_cycle < earliest) begin
+      fail($sformatf("deferred NAK at cycle %0d, outside %0d to %0d", core_cycle, earliest, latest));
+    end
+
+    // Every entry is freed as its NAK leaves, so every gap is re-sent by its retry timer
+    wait_drained(20000, "slice 0 tracker drain");
+    foreach (gaps[index]) begin
+      resent[index] = resend_count[gaps[index]];
+    end
+    wait_core(ticks_to_cycles(model_retry) + 2 * SCAN_PASS + 300);
+    missing = 0;
+    foreach (gaps[index]) begin
+      if (resend_count[gaps[index]] == resent[index]) begin
+        fail($sformatf("NAK of connection %0d (tracker entry %0d) not re-sent after its entry was freed",
+                       gaps[index], index));
+        missing++;
+      end
+    end
+    $display("slice 0 tracker drained: %0d of 48 gaps not re-sent", missing);
+
+    // Close the gaps
+    foreach (gaps[index]) begin
+      send_in_order(gaps[index], 1, 1'b1);
+    end
+    send_in_order(late, 1, 1'b1);
+    wait_drained(20000, "slice 0 tracker gap close");
+    wait_core(64);
+    allow_nak_resend = 1'b0;
+    set_prescale(QUIET_PRESCALE);
+  endtask
+
+  // NAK retry spacing with a deadline that uses bit 11 of the tick
+  task automatic test_nak_spacing();
+    logic [10:0] conn;
+    logic [63:0] data;
+    longint sent [3];
+    longint armed_at;
+    longint earliest;
+    longint latest;
+    int count;
+
+    conn = conn_of(0, 433);
+    open_simple(conn, 1, 0);
+    loose[conn] = 1'b0;
+    set_timers(8'd200, 8'd40, 8'd200);
+
+    // Run the tick at one per cycle until it sits near 2300 modulo 4096, then slow it to 16 cycles
+    set_prescale(16'd0);
+    reg_read_checked(REG_TICK, data);
+    wait_core(int'((16'd2300 - data[15:0]) % 16'd4096));
+    set_prescale(16'd15);
+    reg_read_checked(REG_TICK, data);
+    $display("NAK spacing: gap opened near tick %0d", data[15:0]);
+
+    allow_nak_resend = 1'b1;
+    count = int'(nak_seen[conn]);
+    push_lane0(make_header(conn, tx_psn[conn] + 24'd3, 2'd3, 1'b0));
+    latest = core_cycle + 3 * (200 * 16 + SCAN_PASS + 200);
+    for (int index = 0; index < 3; index++) begin
+      while (int'(nak_seen[conn]) == count + index && core_cycle < latest) begin
+        @(posedge core_clk);
+      end
+      sent[index] = core_cycle;
+    end
+    if (int'(nak_seen[conn]) < count + 3) begin
+      fail($sformatf("NAK spacing: %0d NAKs of connection %0d, expected a NAK and two re-sends",
+                     int'(nak_seen[conn]) - count, conn));
+    end else begin
+      earliest = 199 * 16 - 16;
+      latest = 200 * 16 + SCAN_PASS + 200;
+      for (int index = 1; index < 3; index++) begin
+        $display("NAK spacing: re-send %0d after %0d cycles, window %0d to %0d", index, sent[index] - sent[index - 1],
+                 earliest, latest);
+        if (sent[index] - sent[index - 1] < earliest || sent[index] - sent[index - 1] > latest) begin
+          fail($sformatf("NAK re-send %0d of connection %0d after %0d cycles, outside %0d to %0d", index, conn,
+                         sent[index] - sent[index - 1], earliest, latest));
+        end
+      end
+    end
+
+    send_in_order(conn, 1, 1'b1);
+    wait_drained(4000, "NAK spacing gap close");
+    allow_nak_resend = 1'b0;
+
+    // A SETTINGS command with the enable set leaves an armed coalescing timer live
+    conn = conn_of(0, 437);
+    open_simple(conn, 15, 15);
+    loose[conn] = 1'b0;
+    set_prescale(16'd63);
+    send_in_order(conn, 1, 1'b0);
+    wait_lanes_idle(100);
+    armed_at = core_cycle;
+    write_config(conn, config_entry[conn]);
+    model_coalesce_lapse(conn);
+    expect_lapse_window(conn, armed_at, 15, "coalescing timer across a SETTINGS command");
+    check_state(conn, "after a coalescing timer across a SETTINGS command");
+
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd64, 8'd2, 8'd16);
   endtask
 
   // One header at a time with at least gap idle cycles before the next, until the lanes have
@@ -1646,6 +1834,8 @@ module gbn_rx_tb;
       end
     end
     set_prescale(QUIET_PRESCALE);
+
+    test_nak_spacing();
   endtask
 
   // Directed cases of the design review
