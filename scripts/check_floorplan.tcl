@@ -50,6 +50,77 @@ proc check_utilization {block} {
     [format "%.1f%% against %s +- %s%%" $value $target $window]
 }
 
+# Outline of the top
+# The slice row sets the width and the macro stack the height of its side region, so
+# only the three bands are free. Each band may be no taller than its halos plus the
+# rows that the cells placed in it need at the ceiling density, with a few rows to
+# spare, and the core no wider than the row.
+proc check_outline {block} {
+  set ceiling [setting CEILING_DENSITY]
+  set spare_rows [setting SPARE_ROWS]
+  set halo [expr {round([setting MACRO_HALO] * [$block getDbUnitsPerMicron])}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set spare [expr {$spare_rows * $row_height}]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+
+  set row {}
+  set stack {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set kind [expr {[$master getName] eq "gbn_slice" ? "row" : "stack"}]
+    if {[llength [set $kind]] == 0} {
+      set $kind $edges
+    } else {
+      lassign [set $kind] x0 y0 x1 y1
+      set $kind [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  if {[llength $row] == 0 || [llength $stack] == 0} {
+    error "no slice row or no macro stack in the database"
+  }
+  lassign $row row_x0 row_y0 row_x1 row_y1
+  lassign $stack stack_x0 stack_y0 stack_x1 stack_y1
+
+  set extra_width [expr {[$core dx] - ($row_x1 - $row_x0)}]
+  verdict outline_width [expr {$extra_width <= $spare}] \
+    [format "core %.2f um wide, slice row %.2f um" [um [$core dx]] [um [expr {$row_x1 - $row_x0}]]]
+  set margin [expr {max([$core xMin] - [$die xMin], [$die xMax] - [$core xMax],
+                        [$core yMin] - [$die yMin], [$die yMax] - [$core yMax])}]
+  verdict outline_margin [expr {$margin <= $spare}] [format "widest die margin %.2f um" [um $margin]]
+
+  set bands [list \
+    lane_band [$core yMax] $row_y1 1 \
+    merge_band $row_y0 $stack_y1 2 \
+    response_band $stack_y0 [$core yMin] 1]
+  foreach {name top bottom halos} $bands {
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y > $bottom && $y < $top} {
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+    set rows [expr {int(ceil($area / $ceiling / ([um [$core dx]] * [um $row_height])))}]
+    set needed [expr {$halos * $halo + $rows * $row_height}]
+    set height [expr {$top - $bottom}]
+    verdict outline_$name [expr {$height <= $needed + $spare}] \
+      [format "%.2f um tall; %.1f um2 of cells need %d rows at %.0f%%, so %.2f um with %d rows to spare" \
+        [um $height] $area $rows [expr {100 * $ceiling}] [um [expr {$needed + $spare}]] $spare_rows]
+  }
+}
+
 # Macro side that carries the signal pins
 proc pin_side {inst} {
   set box [$inst getBBox]
@@ -423,7 +494,11 @@ if {[catch {
   if {$block eq "NULL"} {
     error "no block in [setting CHECK_DB]"
   }
-  check_utilization $block
+  if {$level eq "slice"} {
+    check_utilization $block
+  } else {
+    check_outline $block
+  }
   check_macros $block $level
   check_pins $block $level
   check_chains $block $level

@@ -12,7 +12,8 @@ proc vt_of_library {name} {
   return ""
 }
 
-proc read_libraries {corner} {
+# With a scene name the views go to that STA corner, for sessions with several corners.
+proc read_libraries {corner {scene ""}} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
   set flavours {}
@@ -25,6 +26,7 @@ proc read_libraries {corner} {
   if {[llength $flavours] == 0} {
     error "no standard-cell library in the database"
   }
+  set corner_option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $flavours {
     foreach file [list \
         asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
@@ -32,12 +34,16 @@ proc read_libraries {corner} {
         asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
         asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
         asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
-      read_liberty $lib_dir/$file
+      read_liberty {*}$corner_option $lib_dir/$file
     }
   }
 
   # The SRAM views are typical only and serve every corner.
+  # EXTRA_LIBS_<corner> (the top's slice views) wins over EXTRA_LIBS for that corner.
   set extra [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}]
+  if {[info exists ::env(EXTRA_LIBS_$corner)]} {
+    set extra $::env(EXTRA_LIBS_$corner)
+  }
   set done {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -47,15 +53,23 @@ proc read_libraries {corner} {
     }
     lappend done $name
     if {[file exists $lib_dir/$name.lib]} {
-      read_liberty $lib_dir/$name.lib
+      read_liberty {*}$corner_option $lib_dir/$name.lib
     } elseif {[lsearch -glob $extra "*${name}*"] < 0} {
       error "no Liberty view for macro $name"
     }
   }
   foreach file $extra {
-    read_liberty $file
+    read_liberty {*}$corner_option $file
   }
   return $flavours
+}
+
+# Slow and fast corners for repair after the clock tree. The macros have typical views
+# only, which serve both, and the SDC derates them by 10%.
+proc read_repair_corners {} {
+  define_corners slow fast
+  read_libraries SS slow
+  read_libraries FF fast
 }
 
 proc set_flow_dont_use {} {

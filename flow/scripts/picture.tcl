@@ -1,7 +1,9 @@
-# Placement picture
+# Layout picture
 
-read_db $::env(BUILD_LEVEL_DIR)/3_place.odb
+set database [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "3_place.odb"}]
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$::env(BUILD_LEVEL_DIR)/reports/3_place.png"}]
+read_db $::env(BUILD_LEVEL_DIR)/$database
 save_image -width 1200 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $::env(BUILD_LEVEL_DIR)/reports/3_place.png
+  $picture

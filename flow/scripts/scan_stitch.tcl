@@ -61,8 +61,10 @@ proc serpentine_order {flops} {
     set along [expr {$band % 2 == 0 ? $x : -$x}]
     lappend keyed [list $band $along $inst]
   }
+  # lsort is stable, so sorting along the band first and by band last orders the flops
+  # band by band.
   set ordered {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $entry 2]
   }
   return $ordered

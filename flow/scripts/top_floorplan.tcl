@@ -1,12 +1,14 @@
 # gbn_rx floorplan: slice row, bands, response-path macros, pins, taps and power grid
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/top_pins.tcl
 
 read_db $::env(BUILD_LEVEL_DIR)/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [find_site asap7sc7p5t]
 set row_height [$site getHeight]
+set site_width [$site getWidth]
 
 proc snap_up {value step} {
   return [expr {int(ceil(double($value) / $step)) * $step}]
@@ -33,8 +35,7 @@ set slice_master [[lindex $slices 0] getMaster]
 set slice_width [$slice_master getWidth]
 set slice_height [$slice_master getHeight]
 
-# Turned macros swap their sides: the configuration macro lies along the row with its
-# pins facing north to the merge band, the queue banks below it face the response band.
+# The SRAMs lie on their sides, so width and height swap.
 set config_width [[$config_ram getMaster] getHeight]
 set config_height [[$config_ram getMaster] getWidth]
 set bank_width [[$queue_bank0 getMaster] getHeight]
@@ -45,46 +46,92 @@ set bank_height [[$queue_bank0 getMaster] getWidth]
 # multiple of both the site and the M5 pitch, so every copy's pins stay on track.
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set channel [snap_up [expr {round($::env(CHANNEL) * $dbu)}] 432]
-set core_width [expr {4 * $slice_width + 3 * $channel}]
-
-# Bands from the cell area
-# The logic gathers along the slice pins, so the bands, not the rows beside the
-# macros, are sized for it: the merge band takes 80% of the expected cell area, the
-# response band and the lane band 10% each, at the target utilization over the
-# core width, plus the halo of every macro edge that it meets.
-set cell_area [standard_cell_area $block]
-set scan_area [scan_swap_area $block]
-set expected_area [expr {($cell_area + $scan_area) * $::env(AREA_GROWTH)}]
-set free_area [expr {$expected_area / ($::env(UTILIZATION) / 100.0)}]
-set minimum_band [expr {round($::env(MIN_BAND) * $dbu)}]
-proc band_height {share edges} {
-  global free_area core_width halo minimum_band row_height dbu
-  set height [expr {$share * $free_area / [um $core_width] * $dbu + $edges * $halo}]
-  return [snap_up [expr {max($minimum_band, $height)}] $row_height]
+set row_width [expr {4 * $slice_width + 3 * $channel}]
+set stack_width [expr {max($config_width, 2 * $bank_width)}]
+if {$stack_width + $halo > $row_width} {
+  error "the macro stack is wider than the slice row"
 }
-set lane_band [band_height 0.10 1]
-set merge_band [band_height 0.80 2]
-set response_band [band_height 0.10 1]
-puts [format "cells %.1f um2, scan swap %.1f um2, expected %.1f um2, free area wanted %.1f um2" \
-  $cell_area $scan_area $expected_area $free_area]
-puts [format "bands: lane %.2f, merge %.2f, response %.2f um" \
-  [um $lane_band] [um $merge_band] [um $response_band]]
 
+# Cells by destination
+# Registers carry their module's name, so a band's share of the logic is taken from
+# its registers' area, and the unnamed gates are shared out in the same proportion.
+# The lane band holds the lane registers and credits. The landing buffers, the merge
+# and record registers, the register port, the tick and the output queue are placed
+# beside the macro stack and in the response band under it. Every landing entry feeds
+# the merge multiplexer, so buffers gathered there take half the wires across the
+# merge band that buffers under their slices would.
+set named {lane 0.0 rest 0.0}
+set unnamed 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set name [$inst getName]
+  if {[string match u_lanes.* $name]} {
+    dict set named lane [expr {[dict get $named lane] + $area}]
+  } elseif {[regexp {^u_[a-z_]+\.} $name]} {
+    dict set named rest [expr {[dict get $named rest] + $area}]
+  } else {
+    set unnamed [expr {$unnamed + $area}]
+  }
+}
+set named_total [tcl::mathop::+ {*}[dict values $named]]
+set growth [expr {(1.0 + [scan_swap_area $block] / [standard_cell_area $block]) * $::env(AREA_GROWTH)}]
+set density $::env(BAND_DENSITY)
+set minimum_rows $::env(MIN_BAND_ROWS)
+set row_area [expr {[um $row_width] * [um $row_height]}]
+
+proc expected_area {group} {
+  global named named_total unnamed growth
+  set share [dict get $named $group]
+  return [expr {($share + $unnamed * $share / $named_total) * $growth}]
+}
+
+proc rows_for {area} {
+  global density row_area
+  return [expr {int(ceil($area / $density / $row_area))}]
+}
+
+# Bands
+# Each band is a halo on every macro edge that it meets plus the rows for its logic.
+# The lane band keeps LANE_BAND_ROWS at least: its registers are clocked about 45 ps
+# after the mean arrival that the lane budget counts from, so after the clock tree
+# every lane input takes a few hold buffers, which must stand beside its pin.
+# The merge band carries the slices' record and control wires to the region beside the
+# stack and keeps the fewest rows. That region has the size that the stack and the row
+# leave, and the response band grows only for the logic that it can't take.
 set macro_stack [snap_up [expr {$bank_height + $config_height}] $row_height]
-set core_height [expr {$response_band + $macro_stack + $merge_band + $slice_height + $lane_band}]
+set side_area [expr {[um [expr {$row_width - $stack_width - $halo}]] * [um $macro_stack]}]
+set lane_rows [expr {max($::env(LANE_BAND_ROWS), [rows_for [expected_area lane]])}]
+set merge_rows $minimum_rows
+set excess [expr {max(0.0, [expected_area rest] - $density * $side_area)}]
+set response_rows [expr {max($minimum_rows, [rows_for $excess])}]
+puts [format "expected logic: lane %.1f, beside the stack %.1f um2 (%.1f um2 there)" \
+  [expected_area lane] [expected_area rest] $side_area]
 
-set margin_x [expr {10 * [$site getWidth]}]
-set margin_y [expr {8 * $row_height}]
+set lane_band [snap_up [expr {$halo + $lane_rows * $row_height}] $row_height]
+set merge_band [snap_up [expr {2 * $halo + $merge_rows * $row_height}] $row_height]
+set response_band [snap_up [expr {$halo + $response_rows * $row_height}] $row_height]
+set core_height [expr {$response_band + $macro_stack + $merge_band + $slice_height + $lane_band}]
+puts [format "bands: lane %.2f, merge %.2f, macro stack %.2f, response %.2f um" \
+  [um $lane_band] [um $merge_band] [um $macro_stack] [um $response_band]]
+
+set margin_x [expr {10 * $site_width}]
+set margin_y [expr {2 * $row_height}]
 set core_x0 $margin_x
 set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
+set core_x1 [expr {$core_x0 + $row_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $margin_x}]
+set die_y1 [expr {$core_y1 + $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [um [expr {$core_x1 + $margin_x}]] [um [expr {$core_y1 + $margin_y}]]] \
+  -die_area [list 0 0 [um $die_x1] [um $die_y1]] \
   -core_area [list [um $core_x0] [um $core_y0] [um $core_x1] [um $core_y1]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Placement of the slices, west to east in index order
+# Slices, west to east in index order
 set row_y [expr {$core_y1 - $lane_band - $slice_height}]
 set x $core_x0
 foreach slice $slices {
@@ -93,16 +140,60 @@ foreach slice $slices {
   set x [expr {$x + $slice_width + $channel}]
 }
 
-# Response-path macros, flush with the west edge of the core
+# Response-path macros
+# The stack stands flush with the east edge, so the region beside it adjoins the
+# register port's pins on the west edge. The configuration macro faces the merge band
+# with its read data at its west end, beside the record build and the register port,
+# and its address pins at the east end. The banks below face the response band as
+# copies, each with its read data at its west end, so that bank 0's read port adjoins
+# the output queue beside the stack.
+set stack_x [expr {$core_x1 - $stack_width}]
 set bank_y [expr {$core_y0 + $response_band}]
-place_macro -macro_name [$queue_bank0 getName] -orientation R90 \
-  -location [list [um $core_x0] [um $bank_y]]
-place_macro -macro_name [$queue_bank1 getName] -orientation R90 \
-  -location [list [um [expr {$core_x0 + $bank_width}]] [um $bank_y]]
+set config_y [expr {$core_y0 + $response_band + $macro_stack - $config_height}]
+place_macro -macro_name [$queue_bank0 getName] -orientation MXR90 \
+  -location [list [um $stack_x] [um $bank_y]]
+place_macro -macro_name [$queue_bank1 getName] -orientation MXR90 \
+  -location [list [um [expr {$stack_x + $bank_width}]] [um $bank_y]]
 place_macro -macro_name [$config_ram getName] -orientation R270 \
-  -location [list [um $core_x0] [um [expr {$bank_y + $bank_height}]]]
+  -location [list [um [expr {$core_x1 - $config_width}]] [um $config_y]]
+
+# The placer can't snap a turned macro to the tracks, so each one is moved west and up
+# until its M4 pins sit on an M5 column and an M4 row. That is at most one pitch, and
+# the stack has a fraction of a row to spare in height.
+proc snap_to_tracks {inst} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set m4 [$block findTrackGrid [$tech findLayer M4]]
+  set m5 [$block findTrackGrid [$tech findLayer M5]]
+  lassign [$m5 getGridPatternX 0] x_origin x_count x_step
+  lassign [$m4 getGridPatternY 0] y_origin y_count y_step
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set dx [expr {-(($pin_x - $x_origin) % $x_step)}]
+  set dy [expr {($y_origin - $pin_y) % $y_step}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus FIRM
+}
+
 foreach inst [list $config_ram $queue_bank0 $queue_bank1] {
+  snap_to_tracks $inst
   odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# Placement blockages
+# No cell may land on a macro. The placer otherwise drags cells that join the bands
+# across the macro stack and leaves them there when it stops.
+foreach inst [concat $slices [list $config_ram $queue_bank0 $queue_bank1]] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # Rows and taps
@@ -142,21 +233,8 @@ add_pdn_connect -grid srams -layers {M4 M6}
 pdngen
 
 # Pins
-# Lanes enter along the north edge over the lane band, the clock and reset at its
-# centre; records leave south from the response band; the register port is on the
-# west side of the merge band and the scan ports east, both on M6 above the macros.
-set die_x1 [expr {$core_x1 + $margin_x}]
-set centre [um [expr {$die_x1 / 2}]]
-set merge_y0 [um [expr {$row_y - $merge_band}]]
-set merge_y1 [um $row_y]
-set_io_pin_constraint -pin_names [port_names $block {^core_clk$ ^core_rst_n$}] \
-  -region top:[expr {$centre - 5}]-[expr {$centre + 5}]
-set_io_pin_constraint -pin_names [port_names $block {^lane[01]_}] -region top:*
-set_io_pin_constraint -pin_names [port_names $block {^resp_}] -region bottom:*
-set_io_pin_constraint -pin_names [port_names $block {^reg_}] \
-  -region left:[um $core_y0]-$merge_y1
-set_io_pin_constraint -pin_names [port_names $block {^scan_}] -region right:*
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Placement moves each pin beside its cells within the same regions.
+place_top_pins $block
 
 report_floorplan_utilization $block
 write_db $::env(BUILD_LEVEL_DIR)/2_floorplan.odb

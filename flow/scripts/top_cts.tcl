@@ -1,0 +1,228 @@
+# gbn_rx clock tree: the register tree, the slices hung on its root, repair at both corners
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/stage_reports.tcl
+
+read_db $::env(BUILD_LEVEL_DIR)/3_place.odb
+set block [ord::get_db_block]
+read_repair_corners
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_flow_dont_use
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# The platform's clock wire estimate is 51 ohm/um, and the tree is routed on M4 and M5
+# at about 20, so the tree is sized with the upper layer's values.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# Macro clock pins off the tree
+# The tree builder would give the SRAMs a tree of their own, balanced apart from the
+# registers, so their clock pins are taken off the net here and hung on the nearest
+# register leaf after the tree is built. The slices' clock pins are taken off as well.
+# Balanced by their insertion delay, the builder delays the register branch instead,
+# with hundreds of delay buffers in the lane band that the detailed placer can't fit.
+set macro_clock_pins {}
+set slice_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[regexp {^[rw]?clk$} $pin]} {
+      lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    } elseif {[[$inst getMaster] getName] eq "gbn_slice" && $pin eq "core_clk"} {
+      lappend slice_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clock_pins], slice clock pins: [llength $slice_clock_pins]"
+
+# Tree
+# With two corners loaded the builder finds no layout for the inverter that it picks
+# as a dummy load (CTS-0118), so the leaves are balanced without dummy loads.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+
+# A clock buffer made in the database, placed at a point and driving the given pins;
+# insert_buffer stops here on the parasitics that the tree step leaves (EST-0104).
+proc add_clock_buffer {master_name net loads x y name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# Macro clock pins on the register tree
+# An SRAM input needs 50 ps of hold at every corner, and its pins lie up to 190 um
+# from the nearest register leaf, whose long wire would clock the SRAM later still.
+# Each SRAM is therefore hung on the net of the register tree whose edge, with about
+# 0.3 ps/um of wire to the SRAM, comes SRAM_CLOCK_LEAD ahead of the median register.
+# That covers the hold of its inputs without buffers, at the cost of the same time
+# from the setup slack of its write paths, which have several hundred picoseconds.
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "clock tree deeper than 64 levels at [$net getName]"
+}
+
+proc tree_nets {block root} {
+  set found {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_} [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+          && [tree_root $net] eq $root} {
+        lappend found [list $net [$iterm getInst]]
+      }
+    }
+  }
+  return $found
+}
+
+proc median_register_arrival {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set target [expr {[median_register_arrival] - $::env(SRAM_CLOCK_LEAD)}]
+set macro_leaves {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach candidate [tree_nets $block $root] {
+    lassign $candidate net buffer
+    lassign [$buffer getLocation] x y
+    set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+    set error [expr {abs($arrival + 0.3 * $distance - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_arrival $arrival
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register tree net of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  dict lappend macro_leaves [[$iterm getInst] getName] [list $iterm $best]
+  puts [format "%s/%s on %s, %.1f um from its buffer, edge at %.1f ps against %.1f ps wanted" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance \
+    $best_arrival $target]
+}
+
+# A macro clock pin loads 25 fF, so each macro gets a buffer of its own at its pins,
+# which keeps the slew of the shared net within the limit.
+set macro_buffer [lindex $::env(CLOCK_BUFFERS) end]
+set index 0
+dict for {name pins} $macro_leaves {
+  set loads {}
+  foreach pin $pins {
+    lappend loads [lindex $pin 0]
+  }
+  lassign [[lindex $pins 0 0] getAvgXY] found pin_x pin_y
+  add_clock_buffer $macro_buffer [lindex $pins 0 1] $loads $pin_x $pin_y macro_clock_$index
+  incr index
+}
+
+# Slice clock pins
+# Each slice gets a buffer of its own at its clock pin, and one trunk buffer beside the
+# clock port drives the four across the lane band, so a slice pin sees the edge two
+# buffers after the port with a sharp slew. The slice's Liberty adds its insertion
+# delay (the max_clock_tree_path arc), and the register tree of the top is about that
+# much longer, which the report after this step shows.
+set slice_buffer [lindex $::env(CLOCK_BUFFERS) end]
+set row_height [[find_site asap7sc7p5t] getHeight]
+set index 0
+set slice_buffer_pins {}
+foreach entry $slice_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set buffer [add_clock_buffer $slice_buffer [$block findNet $root] [list $iterm] $pin_x \
+    [expr {$pin_y + $row_height}] slice_clock_$index]
+  lappend slice_buffer_pins [$buffer findITerm A]
+  incr index
+}
+if {[llength $slice_clock_pins] > 0} {
+  set root [lindex $slice_clock_pins 0 1]
+  set port_box [[lindex [[$block findBTerm $root] getBPins] 0] getBBox]
+  add_clock_buffer $slice_buffer [$block findNet $root] $slice_buffer_pins [$port_box xMin] \
+    [expr {[$port_box yMin] - 2 * $row_height}] slice_clock_trunk
+}
+
+# Legalization of the tree
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+detailed_placement
+estimate_parasitics -placement
+puts [format "median register clock arrival at the slow corner %.1f ps" [median_register_arrival]]
+foreach inst {u_config_ram.u_macro u_queue_bank0.u_macro u_queue_bank1.u_macro} {
+  puts [format "%s/clk arrival at the slow corner %.1f ps" $inst [get_property [get_pins $inst/clk] arrival_max_rise]]
+}
+foreach entry $slice_clock_pins {
+  set name [[[lindex $entry 0] getInst] getName]
+  puts [format "%s/core_clk arrival at the slow corner %.1f ps" $name \
+    [get_property [get_pins $name/core_clk] arrival_max_rise]]
+}
+
+# Constraints from the built tree
+# The port budgets count from the mean register arrival, which is known only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+write_stage_reports $block 4_cts_before_repair
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Most hold repair is on the scan links, flop to flop with no logic between, so the
+# resizer's default budget of buffers (a fifth of the instances) runs out (RSZ-0060).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Reports
+write_stage_reports $block 4_cts
+write_clock_reports 4_cts
+
+write_db $::env(BUILD_LEVEL_DIR)/4_cts.odb
