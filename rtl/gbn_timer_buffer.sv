@@ -2,7 +2,8 @@
 // scan's slot read and a slot that the scan gives to the buffer keep an arm write off
 // the port, and it then waits in the buffer, replacing a waiting write of the same row.
 // In every other cycle the arm write goes straight to the RAM, and a cycle without one,
-// like a slot given up by the scan, drains the older buffered write.
+// like a slot given up by the scan, drains the older buffered write. The buffer asks
+// for the next slot when it is full or an entry has waited a whole slot period.
 module gbn_timer_buffer
   import gbn_pkg::*;
 (
@@ -23,6 +24,7 @@ module gbn_timer_buffer
   input  logic [15:0] arm_tag,
 
   output logic        full,
+  output logic        overdue,
 
   output logic        ram_enable,
   output logic        ram_write,
@@ -36,6 +38,9 @@ module gbn_timer_buffer
     logic [15:0] deadline;
     logic [15:0] tag;
   } pending_t;
+
+  localparam logic [4:0] WAIT_CLAIM = 5'd8;
+  localparam logic [4:0] WAIT_LIMIT = 5'd16;
 
   pending_t [1:0] entry;
   logic [1:0] entry_valid;
@@ -56,6 +61,8 @@ module gbn_timer_buffer
   logic drain;
   logic drain_index;
   logic lost;
+  logic [1:0][4:0] age;
+  logic [1:0] waited;
 
   assign arm_entry.row = arm_row;
   assign arm_entry.kind = arm_kind;
@@ -121,6 +128,27 @@ module gbn_timer_buffer
     end
   end
 
+  // Entry age
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      age <= '0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (load[index])
+          age[index] <= 5'd1;
+        else if (age[index] != 5'd31)
+          age[index] <= age[index] + 5'd1;
+      end
+    end
+  end
+
+  // A write that meets its slot would otherwise wait for a free cycle, which steady
+  // direct arms to other rows can withhold for as long as they last. So an entry that
+  // has waited 8 cycles, one slot period, claims the next slot as a full buffer does.
+  assign waited[0] = entry_valid[0] && age[0] >= WAIT_CLAIM;
+  assign waited[1] = entry_valid[1] && age[1] >= WAIT_CLAIM;
+  assign overdue = |waited;
+
   // Drain order
   assign kept = entry_valid & ~drained;
 
@@ -149,5 +177,17 @@ module gbn_timer_buffer
 
   assert property (@(posedge core_clk) disable iff (!rst_n) !lost)
     else $error("timer arm write lost: RAM busy and write buffer full");
+
+  // Arms enter only in a slot, none meets a forced slot, and a waiting entry claims every
+  // later slot, so after the sweep the buffer holds at most one entry. Its next slot
+  // comes 8 cycles on and can be a forced scan read at most, and forced slots never
+  // follow each other, so the entry drains within 16 cycles of its arm write.
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(entry_valid[0] && age[0] > WAIT_LIMIT))
+    else $error("timer write buffer entry 0 waited more than 16 cycles");
+
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(entry_valid[1] && age[1] > WAIT_LIMIT))
+    else $error("timer write buffer entry 1 waited more than 16 cycles");
 
 endmodule

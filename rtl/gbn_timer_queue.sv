@@ -1,7 +1,8 @@
 // Eight-entry queue of lapsed timers waiting for an issue slot. Entries are written
 // in a ring through their own clock gates and leave from the head when the arbiter
 // pops them. A lookup port tells the scan whether a connection is already waiting,
-// and the head's age counter flags an event that has been at the head for 32 cycles.
+// and each entry's age counter flags an event that has waited 32 cycles since it was
+// queued, so that the arbiter lets it ahead of headers.
 module gbn_timer_queue (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -38,7 +39,7 @@ module gbn_timer_queue (
   logic [ENTRIES-1:0] entry_hit;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
-  logic [5:0] head_age;
+  logic [ENTRIES-1:0][5:0] entry_age;
   event_t push_entry;
 
   assign push_entry.conn = push_conn;
@@ -98,15 +99,17 @@ module gbn_timer_queue (
   assign event_kind = entry[read_pointer].kind;
   assign event_tag = entry[read_pointer].tag;
 
-  // Head age, saturating at 32
-  always_ff @(posedge core_clk) begin
-    if (!rst_n || event_pop || !event_valid)
-      head_age <= '0;
-    else if (!head_age[5])
-      head_age <= head_age + 6'd1;
+  // Entry ages, saturating at 32
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_age
+    always_ff @(posedge core_clk) begin
+      if (!rst_n || (push_valid && write_pointer == 3'(index)))
+        entry_age[index] <= '0;
+      else if (entry_valid[index] && !entry_age[index][5])
+        entry_age[index] <= entry_age[index] + 6'd1;
+    end
   end
 
-  assign event_aged = head_age[5];
+  assign event_aged = event_valid && entry_age[read_pointer][5];
 
   // Checks
   assert property (@(posedge core_clk) disable iff (!rst_n) !(push_valid && full))

@@ -2,7 +2,8 @@
 // count 0 and RAM 1 at count 4, and on its slot each RAM's row pointer reads the next
 // of its 256 rows. The word is compared with the tick in the next cycle and queued as
 // an event when it has lapsed, and the pointer holds while the queue is full. A RAM
-// whose write buffer is full gives the slot to the buffer, for at most 8 slots in a row.
+// whose write buffer is full or holds an overdue entry gives the slot to the buffer,
+// for at most 8 slots in a row.
 module gbn_timer_scan
   import gbn_pkg::*;
 (
@@ -12,6 +13,7 @@ module gbn_timer_scan
   input  logic              sweep_done,
 
   input  logic [1:0]        buffer_full,
+  input  logic [1:0]        buffer_overdue,
   output logic [1:0]        scan_read,
   output logic [1:0]        scan_yield,
   output logic [1:0][7:0]   scan_row,
@@ -37,6 +39,7 @@ module gbn_timer_scan
   logic [1:0][3:0] yield_count;
   logic [1:0] slot;
   logic [1:0] forced;
+  logic [1:0] claimed;
   logic read_valid;
   logic [8:0] read_conn;
   timer_word_t word;
@@ -58,7 +61,8 @@ module gbn_timer_scan
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     assign forced[bank] = yield_count[bank] == YIELD_LIMIT;
-    assign scan_read[bank] = slot[bank] && (!buffer_full[bank] || forced[bank]);
+    assign claimed[bank] = buffer_full[bank] || buffer_overdue[bank];
+    assign scan_read[bank] = slot[bank] && (!claimed[bank] || forced[bank]);
     assign scan_yield[bank] = slot[bank] && !scan_read[bank];
 
     always_ff @(posedge core_clk) begin

@@ -34,6 +34,7 @@ module gbn_timers
   logic sweep_active;
   logic [7:0] sweep_row;
   logic [1:0] buffer_full;
+  logic [1:0] buffer_overdue;
   logic [1:0] scan_read;
   logic [1:0] scan_yield;
   logic [1:0][7:0] scan_row;
@@ -60,24 +61,25 @@ module gbn_timers
   );
 
   gbn_timer_scan u_scan (
-    .core_clk    (core_clk),
-    .rst_n       (rst_n),
-    .tick        (tick),
-    .sweep_done  (sweep_done),
-    .buffer_full (buffer_full),
-    .scan_read   (scan_read),
-    .scan_yield  (scan_yield),
-    .scan_row    (scan_row),
-    .read_data   (read_data),
-    .lookup_conn (lookup_conn),
-    .armed_bit   (armed_bit),
-    .queued      (queued),
-    .queue_full  (queue_full),
-    .push_valid  (push_valid),
-    .push_conn   (push_conn),
-    .push_kind   (push_kind),
-    .push_tag    (push_tag),
-    .issue_hold  (issue_hold)
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .tick           (tick),
+    .sweep_done     (sweep_done),
+    .buffer_full    (buffer_full),
+    .buffer_overdue (buffer_overdue),
+    .scan_read      (scan_read),
+    .scan_yield     (scan_yield),
+    .scan_row       (scan_row),
+    .read_data      (read_data),
+    .lookup_conn    (lookup_conn),
+    .armed_bit      (armed_bit),
+    .queued         (queued),
+    .queue_full     (queue_full),
+    .push_valid     (push_valid),
+    .push_conn      (push_conn),
+    .push_kind      (push_kind),
+    .push_tag       (push_tag),
+    .issue_hold     (issue_hold)
   );
 
   // RAM 0, connections 0 to 255
@@ -96,6 +98,7 @@ module gbn_timers
     .arm_deadline   (arm_deadline),
     .arm_tag        (arm_tag),
     .full           (buffer_full[0]),
+    .overdue        (buffer_overdue[0]),
     .ram_enable     (ram_enable[0]),
     .ram_write      (ram_write[0]),
     .ram_addr       (ram_addr[0]),
@@ -127,6 +130,7 @@ module gbn_timers
     .arm_deadline   (arm_deadline),
     .arm_tag        (arm_tag),
     .full           (buffer_full[1]),
+    .overdue        (buffer_overdue[1]),
     .ram_enable     (ram_enable[1]),
     .ram_write      (ram_write[1]),
     .ram_addr       (ram_addr[1]),
