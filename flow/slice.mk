@@ -32,7 +32,9 @@ $(SLICE_DIR)/1_synth.odb: $(SLICE_STAMPS)/synth | $(SLICE_DIR)/orfs_flow.sdc
 
 # Slice floorplan
 SLICE_UTILIZATION ?= 51
-SLICE_AREA_GROWTH ?= 1.10
+# Standard-cell area grew by 1.17 from synthesis with scan flops to the routed slice
+# (run09: 2,560 um2 synthesised and swapped, 3,001 um2 routed), mostly hold buffers on scan links.
+SLICE_AREA_GROWTH ?= 1.17
 SLICE_CORE_WIDTH ?=
 SLICE_MACRO_HALO ?= 2.0
 SLICE_FLOORPLAN_ENV = UTILIZATION=$(SLICE_UTILIZATION) AREA_GROWTH=$(SLICE_AREA_GROWTH) \

@@ -55,7 +55,7 @@ signoff_step slice_early signoff/gbn_slice.toml -j 2 --early build/gbn_slice/3_3
 report slice_early $?
 
 # Top synthesis on the placed slice's views, and its early checks
-make_step top_synthesis abstract-slice synth-top
+make_step top_synthesis abstract-slice synth-top TOP_SLICE_VIEWS="$(pwd)/build/gbn_slice/abstract"
 report top_synthesis $?
 signoff_step top_early signoff/gbn_rx.toml -j 2 -D slice_views=build/gbn_slice/abstract \
   --early build/gbn_rx/1_synth.v --out build/signoff/ci_top_early
