@@ -4,7 +4,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all ci bench model cases signoff-bench signoff-early check-floorplan clean
+.PHONY: all ci bench model cases signoff clean
 
 all: place-top
 
@@ -23,6 +23,14 @@ cases:
 # The checks that CI runs on every landing
 ci:
 	scripts/ci.sh
+
+# Every level to GDS, the sign-off command at each level, then the project's own
+# scripts. It takes hours and runs outside CI.
+signoff: views-slice gds-slice gds-top
+	signoff run signoff/gbn_slice.toml -j $(NUM_CORES) --out build/signoff/gbn_slice; slice=$$?; \
+	signoff run signoff/gbn_rx.toml -j $(NUM_CORES) --out build/signoff/gbn_rx; top=$$?; \
+	$(MAKE) signoff-own; own=$$?; \
+	exit $$(( slice || top || own ))
 
 clean:
 	rm -rf build/*

@@ -219,7 +219,7 @@ $(SLICE_DIR)/gbn_slice_%.lib: $(SLICE_VIEWS)/gbn_slice_%.lib
 # Landing checks
 # The slice runs through global placement; the SDC, macros, supplies, floorplan and
 # scan chains of that database are then checked.
-SLICE_CHECK_ENV = LEVEL=slice UTILIZATION=$(SLICE_UTILIZATION) UTILIZATION_WINDOW=5 \
+SLICE_CHECK_ENV = LEVEL=slice UTILIZATION=$(SLICE_UTILIZATION) AREA_GROWTH=$(SLICE_AREA_GROWTH) UTILIZATION_WINDOW=5 \
 	MACRO_HALO=$(SLICE_MACRO_HALO) MAX_ROUTING_LAYER=M5
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 

@@ -38,14 +38,18 @@ $(TOP_DIR)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_DIR)/orfs_flow.sdc
 
 # Top floorplan
 # Each band is sized for its logic at BAND_DENSITY, and never below MIN_BAND_ROWS rows.
+# The column between the SRAMs' pin edges is never narrower than TOP_COLUMN_MIN_WIDTH.
 TOP_AREA_GROWTH ?= 1.10
 TOP_BAND_DENSITY ?= 0.60
 TOP_MIN_BAND_ROWS ?= 4
-TOP_LANE_BAND_ROWS ?= 6
+TOP_LANE_BAND_ROWS ?= 14
 TOP_CHANNEL ?= 2.16
 TOP_MACRO_HALO ?= 1.08
+TOP_COLUMN_MIN_WIDTH ?= 8
+TOP_REGISTER_PIN_REACH ?= 6
 TOP_FLOORPLAN_ENV = AREA_GROWTH=$(TOP_AREA_GROWTH) BAND_DENSITY=$(TOP_BAND_DENSITY) \
 	MIN_BAND_ROWS=$(TOP_MIN_BAND_ROWS) LANE_BAND_ROWS=$(TOP_LANE_BAND_ROWS) CHANNEL=$(TOP_CHANNEL) MACRO_HALO=$(TOP_MACRO_HALO) \
+	COLUMN_MIN_WIDTH=$(TOP_COLUMN_MIN_WIDTH) REGISTER_PIN_REACH=$(TOP_REGISTER_PIN_REACH) \
 	EXTRA_LIBS=$(TOP_SLICE_VIEWS)/gbn_slice_ss.lib
 
 floorplan-top: $(TOP_DIR)/2_scan.odb
@@ -69,7 +73,7 @@ $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_STAMPS)/scan
 # placer then moves the cells by a fraction of a row.
 TOP_PLACE_DENSITY ?= 0.60
 TOP_PLACE_OVERFLOW ?= 0.15
-TOP_PLACE_ENV = LEVEL=top SDC_FILE=$(TOP_FLOW_SDC) MAX_ROUTING_LAYER=M7 \
+TOP_PLACE_ENV = LEVEL=top SDC_FILE=$(TOP_FLOW_SDC) MAX_ROUTING_LAYER=M7 REGISTER_PIN_REACH=$(TOP_REGISTER_PIN_REACH) \
 	PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) CELL_PAD=1 \
 	EXTRA_LIBS=$(TOP_SLICE_VIEWS)/gbn_slice_ss.lib SLICE_SCAN_CHAINS=$(SLICE_DIR)/scan_chains.txt
 
@@ -99,17 +103,20 @@ $(TOP_DIR)/reports/3_place.png: $(TOP_DIR)/3_place.odb $(TOP_STAMPS)/picture
 
 # Outline and floorplan check
 # The slice's utilization window does not apply at the top, whose outline is set by
-# the slice row and the macro stack. The check holds each band to its halos plus the
-# rows that its placed cells need at TOP_CEILING_DENSITY, with TOP_SPARE_ROWS to spare.
+# the slice row and the SRAM column. The check holds each band and the logic column to
+# its halos plus what its placed cells need at TOP_CEILING_DENSITY, with TOP_SPARE_ROWS
+# to spare.
 TOP_CEILING_DENSITY ?= 0.70
 TOP_SPARE_ROWS ?= 4
 TOP_CHECK_ENV = LEVEL=top CEILING_DENSITY=$(TOP_CEILING_DENSITY) SPARE_ROWS=$(TOP_SPARE_ROWS) \
-	MACRO_HALO=$(TOP_MACRO_HALO) MAX_ROUTING_LAYER=M7 SLICE_SCAN_CHAINS=$(SLICE_DIR)/scan_chains.txt
+	MACRO_HALO=$(TOP_MACRO_HALO) LANE_BAND_ROWS=$(TOP_LANE_BAND_ROWS) COLUMN_MIN_WIDTH=$(TOP_COLUMN_MIN_WIDTH) MAX_ROUTING_LAYER=M7 \
+	SLICE_SCAN_CHAINS=$(SLICE_DIR)/scan_chains.txt
 
 check-floorplan-top: $(TOP_DIR)/3_place.odb
 	$(TOP_CHECK_ENV) CHECK_DB=$< $(CHECK_FLOORPLAN)
 
-# The outline check must fail on the placed top with ten empty rows over the lane band.
+# The check must fail on the placed top with ten empty rows over the lane band, and
+# on the placed top with an SRAM turned on its side.
 TOP_SELFTEST_DIR := $(TOP_DIR)/selftest
 
 check-floorplan-top-selftest: $(TOP_DIR)/3_place.odb
@@ -122,6 +129,14 @@ check-floorplan-top-selftest: $(TOP_DIR)/3_place.odb
 	if [ $$status -ne 1 ]; then echo "check_floorplan exited $$status on the grown outline, expected 1"; exit 1; fi; \
 	grep -q '^FAIL  outline_lane_band' $(TOP_SELFTEST_DIR)/check.log || { echo "no lane band failure reported"; exit 1; }; \
 	echo "check_floorplan rejects the grown outline as it should"
+	CHECK_DB=$< BAD_DB=$(TOP_SELFTEST_DIR)/turned_macro.odb $(RUN_STAGE) $(PROJECT_DIR)/scripts/turn_macro.tcl \
+		> $(TOP_SELFTEST_DIR)/turn_macro.log 2>&1 || (tail -20 $(TOP_SELFTEST_DIR)/turn_macro.log; exit 1)
+	$(TOP_CHECK_ENV) CHECK_DB=$(TOP_SELFTEST_DIR)/turned_macro.odb $(CHECK_FLOORPLAN) \
+		> $(TOP_SELFTEST_DIR)/check_turned.log 2>&1; status=$$?; \
+	grep -E '^FAIL' $(TOP_SELFTEST_DIR)/check_turned.log; \
+	if [ $$status -ne 1 ]; then echo "check_floorplan exited $$status on the turned SRAM, expected 1"; exit 1; fi; \
+	grep -q '^FAIL  orientation' $(TOP_SELFTEST_DIR)/check_turned.log || { echo "no orientation failure reported"; exit 1; }; \
+	echo "check_floorplan rejects the turned SRAM as it should"
 
 # Clock tree
 # One core_clk tree reaches the slices' clock pins, the top's registers and the SRAMs.
@@ -159,11 +174,11 @@ TOP_ROUTE_ENV = $(TOP_CTS_ENV) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)"
 route-top: $(TOP_DIR)/5_2_route.odb
 
 $(TOP_STAMPS)/global_route: flow-settings
-	$(call input_stamp,$@,$(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
+	$(call input_stamp,$@,$(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
 		$(TOP_SDC_FILES),$(TOP_ROUTE_ENV))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_STAMPS)/global_route
-	$(call run_stage,global_route.tcl,$@,$(TOP_ROUTE_ENV))
+	$(call run_stage,top_global_route.tcl,$@,$(TOP_ROUTE_ENV))
 
 $(TOP_STAMPS)/detail_route: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/detail_route.tcl $(TOP_COMMON),$(TOP_ROUTE_ENV))

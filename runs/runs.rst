@@ -62,3 +62,80 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 1,334
      - p1_first_placement
+   * - run05
+     - gbn_rx
+     - 1b12c20
+     - placement (P5, outline check passes)
+     - +23.7
+     - 0
+     - +7.3
+     - 
+     - 
+     - 1,356
+     - p2_top_floorplan
+   * - run06
+     - gbn_rx
+     - 1b12c20
+     - clock tree (C10, slice views from the slice's tree)
+     - -55.7
+     - -2,700
+     - +16.2 (FF)
+     - 
+     - 
+     - 1,600
+     - p2_top_floorplan
+   * - run07
+     - gbn_rx
+     - 1b12c20
+     - global route, stopped (DRT-0073 pin access on turned macros)
+     - 
+     - 
+     - 
+     - 7,621 (trial without pin access)
+     - 
+     - 
+     - p2_top_floorplan
+   * - run08
+     - gbn_slice
+     - e5b754d
+     - placement
+     - +221.1
+     - 0
+     - +11.7
+     - 
+     - 
+     - 2,695
+     - p3_slice_route
+   * - run09
+     - gbn_slice
+     - def51eb
+     - GDS, sign-off FAIL (routing, power config, mutants, record)
+     - +67.1 (+70.4 sign-off)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 2 router markers, 0 DRC
+     - 3,001
+     - p3_slice_route
+   * - run10
+     - gbn_slice
+     - e5b754d
+     - detailed placement, failed (DPL-0033, stack gap)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - p3_slice_route
+   * - run11
+     - gbn_rx
+     - e5b754d
+     - global route, overflow 0 (upright macros)
+     - -62.4 (scan_en); core_clk +0.7
+     - -2,610
+     - +0.9 (FF)
+     - 0
+     - 
+     - 1,747
+     - p4_top_upright

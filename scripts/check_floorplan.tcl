@@ -44,21 +44,55 @@ proc check_utilization {block} {
   set core [$block getCoreArea]
   set free [expr {[um [$core dx]] * [um [$core dy]] - $macros}]
   set value [expr {100.0 * $cells / $free}]
+  # The floorplan sizes the core so that the routed slice reaches UTILIZATION after its
+  # cell area grows by AREA_GROWTH, so an unrouted database is held to the quotient.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
   set target [setting UTILIZATION]
+  if {!$routed} {
+    set target [format "%.1f" [expr {$target / [setting AREA_GROWTH]}]]
+  }
   set window [setting UTILIZATION_WINDOW]
   verdict utilization [expr {abs($value - $target) <= $window}] \
     [format "%.1f%% against %s +- %s%%" $value $target $window]
 }
 
 # Outline of the top
-# The slice row sets the width and the macro stack the height of its side region, so
-# only the three bands are free. Each band may be no taller than its halos plus the
-# rows that the cells placed in it need at the ceiling density, with a few rows to
-# spare, and the core no wider than the row.
+# The slice row and the SRAM column set the outline, so only the bands and the logic
+# column between the SRAMs' pin edges are free. Each may be no larger than its halos
+# plus what its placed cells need at the ceiling density, with a few rows to spare.
+# The lane band keeps the rows that the flow reserves for its hold buffers, and the
+# column the minimum width that the flow gives it for its wires. The merge band may be
+# taller where the SRAM column, not the band, sets the core height.
+proc cell_area_in {block x0 y0 x1 y1} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
 proc check_outline {block} {
   set ceiling [setting CEILING_DENSITY]
   set spare_rows [setting SPARE_ROWS]
-  set halo [expr {round([setting MACRO_HALO] * [$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round([setting MACRO_HALO] * $dbu)}]
+  set column_minimum [expr {round([setting COLUMN_MIN_WIDTH] * $dbu)}]
+  set lane_minimum [setting LANE_BAND_ROWS]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set spare [expr {$spare_rows * $row_height}]
   set core [$block getCoreArea]
@@ -66,6 +100,7 @@ proc check_outline {block} {
 
   set row {}
   set stack {}
+  set srams {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -73,7 +108,12 @@ proc check_outline {block} {
     }
     set box [$inst getBBox]
     set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set kind [expr {[$master getName] eq "gbn_slice" ? "row" : "stack"}]
+    if {[$master getName] eq "gbn_slice"} {
+      set kind row
+    } else {
+      set kind stack
+      lappend srams $edges
+    }
     if {[llength [set $kind]] == 0} {
       set $kind $edges
     } else {
@@ -83,41 +123,57 @@ proc check_outline {block} {
     }
   }
   if {[llength $row] == 0 || [llength $stack] == 0} {
-    error "no slice row or no macro stack in the database"
+    error "no slice row or no SRAM column in the database"
   }
   lassign $row row_x0 row_y0 row_x1 row_y1
   lassign $stack stack_x0 stack_y0 stack_x1 stack_y1
+  verdict sram_column [expr {$stack_x0 >= $row_x1}] \
+    [format "SRAMs from x %.2f um, slice row to x %.2f um" [um $stack_x0] [um $row_x1]]
 
-  set extra_width [expr {[$core dx] - ($row_x1 - $row_x0)}]
-  verdict outline_width [expr {$extra_width <= $spare}] \
-    [format "core %.2f um wide, slice row %.2f um" [um [$core dx]] [um [expr {$row_x1 - $row_x0}]]]
+  set used [expr {($row_x1 - $row_x0) + 2 * $halo + ($stack_x1 - $stack_x0)}]
+  verdict outline_width [expr {[$core dx] - $used <= $spare}] \
+    [format "core %.2f um wide, slice row, channel and SRAM column %.2f um" [um [$core dx]] [um $used]]
   set margin [expr {max([$core xMin] - [$die xMin], [$die xMax] - [$core xMax],
                         [$core yMin] - [$die yMin], [$die yMax] - [$core yMax])}]
   verdict outline_margin [expr {$margin <= $spare}] [format "widest die margin %.2f um" [um $margin]]
 
+  # Bands under and over the row
+  set band_width [expr {$stack_x0 - [$core xMin]}]
   set bands [list \
     lane_band [$core yMax] $row_y1 1 \
-    merge_band $row_y0 $stack_y1 2 \
-    response_band $stack_y0 [$core yMin] 1]
+    merge_band $row_y0 [$core yMin] 2]
   foreach {name top bottom halos} $bands {
-    set area 0.0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$y > $bottom && $y < $top} {
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-      }
-    }
-    set rows [expr {int(ceil($area / $ceiling / ([um [$core dx]] * [um $row_height])))}]
-    set needed [expr {$halos * $halo + $rows * $row_height}]
+    set area [cell_area_in $block [$core xMin] $bottom $stack_x0 $top]
+    set rows [expr {int(ceil($area / $ceiling / ([um $band_width] * [um $row_height])))}]
+    set kept [expr {$name eq "lane_band" ? max($rows, $lane_minimum) : $rows}]
+    set needed [expr {$halos * $halo + $kept * $row_height}]
     set height [expr {$top - $bottom}]
-    verdict outline_$name [expr {$height <= $needed + $spare}] \
-      [format "%.2f um tall; %.1f um2 of cells need %d rows at %.0f%%, so %.2f um with %d rows to spare" \
-        [um $height] $area $rows [expr {100 * $ceiling}] [um [expr {$needed + $spare}]] $spare_rows]
+    set detail [format "%.2f um tall; %.1f um2 of cells need %d rows at %.0f%%, %d kept, so %.2f um with %d rows to spare" \
+      [um $height] $area $rows [expr {100 * $ceiling}] $kept [um [expr {$needed + $spare}]] $spare_rows]
+    set ok [expr {$height <= $needed + $spare}]
+    if {!$ok && $name eq "merge_band" && [$core dy] <= $stack_y1 - $stack_y0 + $spare} {
+      set ok 1
+      append detail [format "; the SRAM column (%.2f um) sets the core height" [um [expr {$stack_y1 - $stack_y0}]]]
+    }
+    verdict outline_$name $ok $detail
+  }
+
+  # Logic column between the SRAMs
+  set west_x1 ""
+  set east_x0 ""
+  foreach edges $srams {
+    lassign $edges x0 y0 x1 y1
+    set west_x1 [expr {$west_x1 eq "" ? $x1 : min($west_x1, $x1)}]
+    set east_x0 [expr {$east_x0 eq "" ? $x0 : max($east_x0, $x0)}]
+  }
+  if {$east_x0 > $west_x1} {
+    set area [cell_area_in $block $west_x1 $stack_y0 $east_x0 $stack_y1]
+    set logic [expr {round($area / $ceiling / [um [expr {$stack_y1 - $stack_y0}]] * $dbu)}]
+    set needed [expr {2 * $halo + max($logic, $column_minimum)}]
+    verdict outline_column [expr {$east_x0 - $west_x1 <= $needed + $spare}] \
+      [format "%.2f um wide; %.1f um2 of cells need %.2f um at %.0f%%, at least %.2f, so %.2f um with %d rows to spare" \
+        [um [expr {$east_x0 - $west_x1}]] $area [um $logic] [expr {100 * $ceiling}] [um $column_minimum] \
+        [um [expr {$needed + $spare}]] $spare_rows]
   }
 }
 
@@ -156,12 +212,10 @@ proc check_macros {block level} {
     set name [$inst getName]
     set orient [$inst getOrient]
     set master_name [$master getName]
-    # At the top the M6 straps cross an SRAM's M4 stripes in either direction, so any
-    # orientation serves; a slice keeps its M5 straps upright.
-    if {$level eq "slice"} {
+    # An SRAM turned on its side can't be reached on its M4 pins past its supply
+    # stripe, so every SRAM stands upright, at the top as in the slice.
+    if {$level eq "slice" || [string match fake* $master_name]} {
       set allowed {R0 MY}
-    } elseif {[string match fake* $master_name]} {
-      set allowed {R0 MY MX R180 R90 R270 MXR90 MYR90}
     } else {
       set allowed {R0 MY MX R180}
     }

@@ -23,15 +23,11 @@ set east_column {
 set west_macros [find_macros $block $west_column]
 set east_macros [find_macros $block $east_column]
 
-# Stacked macros stand 0.48 um apart (ten M4 pitches, so pins stay on track). A pin on a
-# macro's bottom edge is otherwise routed on M4 within spacing of the obstruction of the
-# macro below it, which left two M4 spacing markers in the first routed slice.
-set stack_gap [expr {round(0.48 * $dbu)}]
-set column_height [expr {-$stack_gap}]
+set column_height 0
 set column_width 0
 foreach inst $west_macros {
   set master [$inst getMaster]
-  set column_height [expr {$column_height + [$master getHeight] + $stack_gap}]
+  set column_height [expr {$column_height + [$master getHeight]}]
   set column_width [expr {max($column_width, [$master getWidth])}]
 }
 set macro_area 0.0
@@ -94,7 +90,7 @@ foreach inst [lreverse $west_macros] {
   place_macro -macro_name [$inst getName] -orientation MY -exact \
     -location [list [expr {$core_x0 / double($dbu)}] [expr {$y / double($dbu)}]]
   odb::dbBox_create $inst $halo 0 $halo 0
-  set y [expr {$y + [$master getHeight] + $stack_gap}]
+  set y [expr {$y + [$master getHeight]}]
 }
 set y $core_y0
 foreach inst [lreverse $east_macros] {
@@ -102,7 +98,7 @@ foreach inst [lreverse $east_macros] {
   place_macro -macro_name [$inst getName] -orientation R0 -exact \
     -location [list [expr {($core_x1 - [$master getWidth]) / double($dbu)}] [expr {$y / double($dbu)}]]
   odb::dbBox_create $inst $halo 0 $halo 0
-  set y [expr {$y + [$master getHeight] + $stack_gap}]
+  set y [expr {$y + [$master getHeight]}]
 }
 
 # Rows and taps

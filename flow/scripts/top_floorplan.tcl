@@ -1,4 +1,4 @@
-# gbn_rx floorplan: slice row, bands, response-path macros, pins, taps and power grid
+# gbn_rx floorplan: slice row, bands, macro column, pins, taps and power grid
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/top_pins.tcl
@@ -34,12 +34,10 @@ lassign [find_macros $block {
 set slice_master [[lindex $slices 0] getMaster]
 set slice_width [$slice_master getWidth]
 set slice_height [$slice_master getHeight]
-
-# The SRAMs lie on their sides, so width and height swap.
-set config_width [[$config_ram getMaster] getHeight]
-set config_height [[$config_ram getMaster] getWidth]
-set bank_width [[$queue_bank0 getMaster] getHeight]
-set bank_height [[$queue_bank0 getMaster] getWidth]
+set config_width [[$config_ram getMaster] getWidth]
+set config_height [[$config_ram getMaster] getHeight]
+set bank_width [[$queue_bank0 getMaster] getWidth]
+set bank_height [[$queue_bank0 getMaster] getHeight]
 
 # Row of slices
 # A channel of twice the halo leaves no row between two slices. Its width is a
@@ -47,20 +45,15 @@ set bank_height [[$queue_bank0 getMaster] getWidth]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set channel [snap_up [expr {round($::env(CHANNEL) * $dbu)}] 432]
 set row_width [expr {4 * $slice_width + 3 * $channel}]
-set stack_width [expr {max($config_width, 2 * $bank_width)}]
-if {$stack_width + $halo > $row_width} {
-  error "the macro stack is wider than the slice row"
-}
 
 # Cells by destination
-# Registers carry their module's name, so a band's share of the logic is taken from
+# Registers carry their module's name, so a region's share of the logic is taken from
 # its registers' area, and the unnamed gates are shared out in the same proportion.
-# The lane band holds the lane registers and credits. The landing buffers, the merge
-# and record registers, the register port, the tick and the output queue are placed
-# beside the macro stack and in the response band under it. Every landing entry feeds
-# the merge multiplexer, so buffers gathered there take half the wires across the
-# merge band that buffers under their slices would.
-set named {lane 0.0 rest 0.0}
+# The lane band holds the lane registers and credits. The record build, the output
+# queue and the NAK-sent report go to the column between the SRAMs' pin edges, and
+# the merge band under the row takes the landing buffers, the merge, the register
+# port and the tick.
+set named {lane 0.0 column 0.0 merge 0.0}
 set unnamed 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -71,8 +64,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match u_lanes.* $name]} {
     dict set named lane [expr {[dict get $named lane] + $area}]
+  } elseif {[regexp {^u_(out_queue|record_build|nak_report)\.} $name]} {
+    dict set named column [expr {[dict get $named column] + $area}]
   } elseif {[regexp {^u_[a-z_]+\.} $name]} {
-    dict set named rest [expr {[dict get $named rest] + $area}]
+    dict set named merge [expr {[dict get $named merge] + $area}]
   } else {
     set unnamed [expr {$unnamed + $area}]
   }
@@ -94,35 +89,44 @@ proc rows_for {area} {
   return [expr {int(ceil($area / $density / $row_area))}]
 }
 
+# Macro column
+# The SRAMs stand upright at the east end of the row, because a turned one can't be
+# reached on its M4 pins past its supply stripe. The configuration macro is mirrored
+# so that its pins face east, and the two banks stand on each other with their pins
+# facing west, across a column that holds the record build and the output queue.
+# The column is sized for its logic over the height of the bank stack, and never
+# narrower than COLUMN_MIN_WIDTH, which the banks' data wires need on M3 to M7.
+set stack_height [expr {max(2 * $bank_height, $config_height)}]
+set column_logic [expr {[expected_area column] / $density / [um $stack_height]}]
+set column [snap_up [expr {round(max($column_logic, $::env(COLUMN_MIN_WIDTH)) * $dbu) + 2 * $halo}] $site_width]
+set column_width [expr {$config_width + $column + $bank_width}]
+
 # Bands
-# Each band is a halo on every macro edge that it meets plus the rows for its logic.
 # The lane band keeps LANE_BAND_ROWS at least: its registers are clocked about 45 ps
 # after the mean arrival that the lane budget counts from, so after the clock tree
-# every lane input takes a few hold buffers, which must stand beside its pin.
-# The merge band carries the slices' record and control wires to the region beside the
-# stack and keeps the fewest rows. That region has the size that the stack and the row
-# leave, and the response band grows only for the logic that it can't take.
-set macro_stack [snap_up [expr {$bank_height + $config_height}] $row_height]
-set side_area [expr {[um [expr {$row_width - $stack_width - $halo}]] * [um $macro_stack]}]
+# every lane input takes a few hold buffers, which must stand beside its pin. Six rows
+# could not hold them (DPL-0036 after hold repair). While the SRAM column sets the core
+# height, the band's rows are taken from the merge band and cost no area.
+# The merge band gets the rows for its logic, unless the macro column is taller than
+# the row and its bands, in which case the column sets the height. The extra pitch on
+# the column leaves room to put the SRAM pins on track.
 set lane_rows [expr {max($::env(LANE_BAND_ROWS), [rows_for [expected_area lane]])}]
-set merge_rows $minimum_rows
-set excess [expr {max(0.0, [expected_area rest] - $density * $side_area)}]
-set response_rows [expr {max($minimum_rows, [rows_for $excess])}]
-puts [format "expected logic: lane %.1f, beside the stack %.1f um2 (%.1f um2 there)" \
-  [expected_area lane] [expected_area rest] $side_area]
+set merge_rows [expr {max($minimum_rows, [rows_for [expected_area merge]])}]
+puts [format "expected logic: lane %.1f, merge band %.1f, macro column %.1f um2" \
+  [expected_area lane] [expected_area merge] [expected_area column]]
 
 set lane_band [snap_up [expr {$halo + $lane_rows * $row_height}] $row_height]
 set merge_band [snap_up [expr {2 * $halo + $merge_rows * $row_height}] $row_height]
-set response_band [snap_up [expr {$halo + $response_rows * $row_height}] $row_height]
-set core_height [expr {$response_band + $macro_stack + $merge_band + $slice_height + $lane_band}]
-puts [format "bands: lane %.2f, merge %.2f, macro stack %.2f, response %.2f um" \
-  [um $lane_band] [um $merge_band] [um $macro_stack] [um $response_band]]
+set core_height [snap_up [expr {max($stack_height + 48, $merge_band + $slice_height + $lane_band)}] $row_height]
+set merge_band [expr {$core_height - $slice_height - $lane_band}]
+puts [format "bands: lane %.2f, merge %.2f um; column %.2f um wide, stack %.2f um" \
+  [um $lane_band] [um $merge_band] [um $column] [um $stack_height]]
 
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set core_x0 $margin_x
 set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $row_width}]
+set core_x1 [expr {$core_x0 + [snap_up [expr {$row_width + $channel + $column_width}] $site_width]}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $margin_x}]
 set die_y1 [expr {$core_y1 + $margin_y}]
@@ -141,25 +145,20 @@ foreach slice $slices {
 }
 
 # Response-path macros
-# The stack stands flush with the east edge, so the region beside it adjoins the
-# register port's pins on the west edge. The configuration macro faces the merge band
-# with its read data at its west end, beside the record build and the register port,
-# and its address pins at the east end. The banks below face the response band as
-# copies, each with its read data at its west end, so that bank 0's read port adjoins
-# the output queue beside the stack.
-set stack_x [expr {$core_x1 - $stack_width}]
-set bank_y [expr {$core_y0 + $response_band}]
-set config_y [expr {$core_y0 + $response_band + $macro_stack - $config_height}]
-place_macro -macro_name [$queue_bank0 getName] -orientation MXR90 \
-  -location [list [um $stack_x] [um $bank_y]]
-place_macro -macro_name [$queue_bank1 getName] -orientation MXR90 \
-  -location [list [um [expr {$stack_x + $bank_width}]] [um $bank_y]]
-place_macro -macro_name [$config_ram getName] -orientation R270 \
-  -location [list [um [expr {$core_x1 - $config_width}]] [um $config_y]]
+# Every SRAM stands on the south edge of the core, so the read data at the foot of its
+# pin edge adjoins the record register and the response register at the column's foot.
+set config_x [expr {$core_x0 + $row_width + $channel}]
+set bank_x [expr {$core_x1 - $bank_width}]
+place_macro -macro_name [$config_ram getName] -orientation MY -exact \
+  -location [list [um $config_x] [um $core_y0]]
+place_macro -macro_name [$queue_bank0 getName] -orientation R0 -exact \
+  -location [list [um $bank_x] [um $core_y0]]
+place_macro -macro_name [$queue_bank1 getName] -orientation R0 -exact \
+  -location [list [um $bank_x] [um [expr {$core_y0 + $bank_height}]]]
 
-# The placer can't snap a turned macro to the tracks, so each one is moved west and up
-# until its M4 pins sit on an M5 column and an M4 row. That is at most one pitch, and
-# the stack has a fraction of a row to spare in height.
+# Each SRAM is moved west and up by less than a pitch until its M4 pins sit on an M4
+# row and an M5 column. The bank height is a whole number of M4 pitches, so the two
+# banks move alike and stay abutted.
 proc snap_to_tracks {inst} {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
@@ -226,10 +225,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells gbn_slice -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M5 M6}
 
-# The turned SRAMs have vertical M4 stripes, which only the M6 straps cross.
+# The SRAMs' supply pins are horizontal M4 stripes, which the core grid's M5 straps cross.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeram_256x128} \
   -halo {0 0 0 0}
-add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 
 # Pins

@@ -16,8 +16,8 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROU
 # The quadratic start puts many cells inside the slices and over the SRAMs, where the
 # density field is flat and the placer can't push them out, so it stalls near 14%
 # overflow. The placement is stopped at 30%, and each cell still inside a macro is
-# moved to just outside the nearest edge that faces a band (north or south of a slice;
-# north, south or west of an SRAM) before the placement goes on.
+# moved to just outside the nearest edge that faces logic (north or south of a slice,
+# the pin side of an SRAM) before the placement goes on.
 global_placement -skip_io -density $::env(PLACE_DENSITY) -overflow 0.30 \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
@@ -39,10 +39,13 @@ foreach inst [$block getInsts] {
     if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
       continue
     }
-    set exits [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}] \
-                    [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]]
-    if {[[$macro getMaster] getName] ne "gbn_slice"} {
-      lappend exits [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y
+    if {[[$macro getMaster] getName] eq "gbn_slice"} {
+      set exits [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}] \
+                      [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]]
+    } elseif {[$macro getOrient] eq "MY"} {
+      set exits [list 0 [expr {[$box xMax] + $margin}] $y]
+    } else {
+      set exits [list 0 [expr {[$box xMin] - $margin}] $y]
     }
     set best ""
     foreach {distance new_x new_y} $exits {
