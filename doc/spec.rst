@@ -128,18 +128,25 @@ Top
 ---
 
 The four slices stand in one row across the upper part of the die, with plain
-channels of at most 10 um between them. The row is 4 x 44 + 3 x 10 = 206 um wide.
+channels of at most 10 um between them. The row is about 4 x 56.8 + 3 x 2.16 = 234 um wide with the placed slice outline.
 
 The lane registers and credit counters are placed in a band along the north edge, so
 each lane reaches the north edge of all four slices directly and no top wire crosses a
 slice. Under the row is the merge band, with the register port logic at its west end
-next to the ``reg_*`` pins. The three top macros are placed between the merge band and
-the south edge. The configuration macro ``u_config_ram`` (``fakeram7_2048x39``,
-20.33 x 166.6 um) lies in the response path, and the queue banks ``u_queue_bank0`` and
-``u_queue_bank1`` (``fakeram_256x128``, 16.72 x 84.0 um) sit next to the response
-registers. Turned on their side these macros fit along the 206 um row, with 166.6 um
-for the configuration macro and 2 x 84.0 = 168.0 um for the two banks. A turned macro
-has vertical M4 stripes, which the M6 straps of the top cross with stacked vias.
+next to the ``reg_*`` pins. The three top macros stand upright in one column east of
+the row: the configuration macro ``u_config_ram`` (``fakeram7_2048x39``, 20.33 x
+166.6 um) mirrored with its pins facing east, and the queue banks ``u_queue_bank0`` and
+``u_queue_bank1`` (``fakeram_256x128``, 16.72 x 84.0 um, stacked) with their pins facing
+west. The record build, the output queue and the NAK-sent report sit in a narrow column
+between those pin edges, with the response register at its foot next to the
+``resp_*`` pins.
+
+The macros are not turned on their side, although that would lay them along the south
+edge of the row. A fakeram's M4 supply stripe starts 48 nm inside its pin edge, and on a
+turned macro M4 runs along that edge, so many pins can only be reached by a via whose
+M4 cover breaks the spacing to the stripe: the router found no access point for them
+(run run07 in the run records). The upright column costs 5.9% more die area than the
+turned stack (run run11).
 
 The outline of the top is the slice row plus these bands and macros, with no spare
 area. Lane pins are on the north edge with ``core_clk`` and ``core_rst_n`` at its
