@@ -91,25 +91,43 @@ section Pipeline. The other figures are from commit 1f74882.
 Mutants and coverage
 ====================
 
-The sign-off tool ran its mutants and coverage at the top level with an earlier version
-of the testbench. The mutant check is open, because the survivors have not yet been
-killed or explained, and it still fails its bar over all modules.
+The sign-off tool's mutant check passes at both levels on the RTL of commit e5b754d,
+in CI. The slice's draw is over the slice's modules only, and the bench tests the slice
+where it stands in the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Mutants
-     - Caught
+   * - Draw
+     - Top level
+     - Slice
      - Bar
    * - all modules
-     - 25 of 30
+     - 28 of 30
+     - 27 of 30
      - 26
    * - control logic
-     - 15 of 20
+     - 18 of 20
+     - 18 of 20
      - 14
 
-The same run gave 99.05% line coverage and 98.4% branch coverage.
+Coverage at the top level is 98.8% of lines and 98.1% of branches, with the exclusions
+and their reasons in the sign-off configurations. The survivors that no port shows are
+these, and no test is planned for them:
+
+- the armed flop array's reset terms: after a reset the timer sweep zeroes every timer
+  word before any operation issues, and every later arm sets the connection's armed bit
+  with its state write, so a wrong armed bit is only read for words that are not armed;
+- the clock gate of the timer write buffer's second entry, which only arms during the
+  sweep could reach, and none issue then;
+- the reg_clk reset synchroniser released one edge early, which the specification
+  allows to show only as an acknowledgment one reg_clk cycle sooner;
+- the arbiter counting a control command in the access stage as a record, the forced
+  scan slot after four yields instead of eight, and events counted as aged after 24
+  cycles: each changes only timing that the specification leaves free;
+- an event queue entry matched twice by the scan lookup, which only issues a stale
+  event.
 
 Requirements
 ============
