@@ -123,9 +123,11 @@ these, and no test is planned for them:
   sweep could reach, and none issue then;
 - the reg_clk reset synchroniser released one edge early, which the specification
   allows to show only as an acknowledgment one reg_clk cycle sooner;
-- the arbiter counting a control command in the access stage as a record, the forced
-  scan slot after four yields instead of eight, and events counted as aged after 24
-  cycles: each changes only timing that the specification leaves free;
+- the arbiter counting a control command in the access stage as a record, and the
+  forced scan slot after four yields instead of eight: each changes only timing that
+  the specification leaves free;
+- events counted as aged after 24 cycles instead of 32: a test would have to time one
+  event's ACK in an idle slice against a saturated one, and it is not written yet;
 - an event queue entry matched twice by the scan lookup, which only issues a stale
   event.
 
