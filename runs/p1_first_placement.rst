@@ -68,7 +68,7 @@ Tracker size
 The first synthesis gave 16,384 cells at 32 tracker entries, against a planned
 20,000. Yosys counts of the slice RTL alone were 12,228, 13,412 and 14,395 cells at 16,
 32 and 48 entries, about 62 cells an entry. NAK_TRACKER_ENTRIES is therefore set to 48,
-the bound nearest the plan. The slice stays about 2,500 cells under its estimate at
+the bound nearest the planned 20,000 cells. The slice stays about 2,500 cells under its estimate at
 that bound, so the planned slice size is corrected to about 17,500 cells, not padded.
 
 Top
