@@ -4,7 +4,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all ci bench model cases signoff clean
+.PHONY: all ci bench model cases handoff signoff clean
 
 all: place-top
 
@@ -24,9 +24,12 @@ cases:
 ci:
 	scripts/ci.sh
 
+# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+handoff: gds-slice views-slice gds-top views-top
+
 # Every level to GDS, the sign-off command at each level, then the project's own
 # scripts. It takes hours and runs outside CI.
-signoff: views-slice gds-slice gds-top
+signoff: handoff
 	signoff run signoff/gbn_slice.toml -j $(NUM_CORES) --out build/signoff/gbn_slice; slice=$$?; \
 	signoff run signoff/gbn_rx.toml -j $(NUM_CORES) --out build/signoff/gbn_rx; top=$$?; \
 	$(MAKE) signoff-own; own=$$?; \

@@ -15,3 +15,8 @@ set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 # without being sized for a 1.25 ns path that no mode has. The sign-off SDCs carry no such exception.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+# The crossing bound from core_clk to reg_clk also takes the scan enable's paths to the reg_clk flops, and it outranks
+# the multicycle above. Those paths have 6 ns in shift mode and none in func, so they get the same four core_clk cycles
+# here by a more specific bound.
+set_max_delay 5000 -from [get_ports scan_en] -to [get_clocks reg_clk]

@@ -32,9 +32,11 @@ $(SLICE_DIR)/1_synth.odb: $(SLICE_STAMPS)/synth | $(SLICE_DIR)/orfs_flow.sdc
 
 # Slice floorplan
 SLICE_UTILIZATION ?= 51
-# Standard-cell area grew by 1.17 from synthesis with scan flops to the routed slice
-# (run09: 2,560 um2 synthesised and swapped, 3,001 um2 routed), mostly hold buffers on scan links.
-SLICE_AREA_GROWTH ?= 1.17
+# Standard-cell area grows by about 1.21 from synthesis with scan flops to the routed
+# slice, mostly in hold buffers on scan links. With the 12 ps hold margin, run12 had
+# 2,602.6 um2 synthesised and swapped and 3,127.0 um2 at global route (1.20); routing
+# added 0.2% in run09.
+SLICE_AREA_GROWTH ?= 1.21
 SLICE_CORE_WIDTH ?=
 SLICE_MACRO_HALO ?= 2.0
 SLICE_FLOORPLAN_ENV = UTILIZATION=$(SLICE_UTILIZATION) AREA_GROWTH=$(SLICE_AREA_GROWTH) \
@@ -107,9 +109,10 @@ $(SLICE_EARLY_VIEWS)/gbn_slice_ff.lib: $(SLICE_EARLY_VIEWS)/gbn_slice_tt.lib
 	$(call run_stage,abstract.tcl,$(SLICE_EARLY_VIEWS)/abstract_ff,$(SLICE_ABSTRACT_ENV) CORNER=FF)
 
 # Clock tree
-# Hold is repaired with a margin because hold inside the slice reads a few picoseconds
-# worse when the top is timed flat than when the slice is timed alone.
-SLICE_HOLD_MARGIN ?= 6
+# Hold is repaired with a margin because hold inside the slice reads 4 to 6 ps
+# worse when the top is timed flat than when the slice is timed alone, and routing took
+# another 2 ps from the 6 ps margin of run09 (FF hold +4.1 ps after routing).
+SLICE_HOLD_MARGIN ?= 12
 SLICE_SETUP_MARGIN ?= 0
 SLICE_CLOCK_WIRE_LAYER ?= M5
 SLICE_CLOCK_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -226,3 +226,25 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_STAMPS)/gds
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/6_gds.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1)
 	mv $@.new $@
+
+# Hand-off views
+# As for the slice, each corner is written in a session of its own, with that corner's
+# slice view, from an SDC read without set_driving_cell.
+.PHONY: views-top
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_ENV = $(TOP_ROUTE_ENV) SDC_FILE=$(TOP_FLOW_SDC) VIEWS_DIR=$(TOP_VIEWS) ABSTRACT_DB=$(TOP_DIR)/6_final.odb \
+	EXTRA_LIBS_TT=$(TOP_SLICE_VIEWS)/gbn_slice_tt.lib
+
+views-top: $(TOP_VIEWS)/gbn_rx.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/gbn_rx_$(corner).lib)
+
+$(TOP_STAMPS)/views: flow-settings
+	$(call input_stamp,$@,$(FLOW_SCRIPTS)/abstract.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(SLICE_LIBS),$(TOP_VIEW_ENV))
+
+$(TOP_VIEWS)/gbn_rx_ss.lib $(TOP_VIEWS)/gbn_rx.lef &: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/views
+	$(call run_stage,abstract.tcl,$(TOP_VIEWS)/views_ss,$(TOP_VIEW_ENV) CORNER=SS)
+
+$(TOP_VIEWS)/gbn_rx_tt.lib: $(TOP_VIEWS)/gbn_rx_ss.lib
+	$(call run_stage,abstract.tcl,$(TOP_VIEWS)/views_tt,$(TOP_VIEW_ENV) CORNER=TT)
+
+$(TOP_VIEWS)/gbn_rx_ff.lib: $(TOP_VIEWS)/gbn_rx_tt.lib
+	$(call run_stage,abstract.tcl,$(TOP_VIEWS)/views_ff,$(TOP_VIEW_ENV) CORNER=FF)

@@ -23,7 +23,11 @@ set east_column {
 set west_macros [find_macros $block $west_column]
 set east_macros [find_macros $block $east_column]
 
-set column_height 0
+# Stacked macros stand one M4 pitch apart. A macro's lowest pin (rdata_out[0], rd_out[0])
+# lies 48 nm above its bottom edge, and the M4 obstruction of the macro below, being wide
+# metal, needs 72 nm to it; abutted, the router left a spacing marker at each such pin.
+set stack_gap [expr {round(0.048 * $dbu)}]
+set column_height [expr {([llength $west_macros] - 1) * $stack_gap}]
 set column_width 0
 foreach inst $west_macros {
   set master [$inst getMaster]
@@ -90,7 +94,7 @@ foreach inst [lreverse $west_macros] {
   place_macro -macro_name [$inst getName] -orientation MY -exact \
     -location [list [expr {$core_x0 / double($dbu)}] [expr {$y / double($dbu)}]]
   odb::dbBox_create $inst $halo 0 $halo 0
-  set y [expr {$y + [$master getHeight]}]
+  set y [expr {$y + [$master getHeight] + $stack_gap}]
 }
 set y $core_y0
 foreach inst [lreverse $east_macros] {
@@ -98,7 +102,7 @@ foreach inst [lreverse $east_macros] {
   place_macro -macro_name [$inst getName] -orientation R0 -exact \
     -location [list [expr {($core_x1 - [$master getWidth]) / double($dbu)}] [expr {$y / double($dbu)}]]
   odb::dbBox_create $inst $halo 0 $halo 0
-  set y [expr {$y + [$master getHeight]}]
+  set y [expr {$y + [$master getHeight] + $stack_gap}]
 }
 
 # Rows and taps

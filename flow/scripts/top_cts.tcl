@@ -213,9 +213,15 @@ write_stage_reports $block 4_cts_before_repair
 # Repair
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-# Most hold repair is on the scan links, flop to flop with no logic between, so the
-# resizer's default budget of buffers (a fifth of the instances) runs out (RSZ-0060).
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+# Most hold repair is on the scan links, flop to flop with no logic between, and on
+# the lane inputs, whose registers are clocked up to 70 ps after the mean arrival that
+# the lane budget counts from. The resizer's budget of buffers (RSZ-0060 at 40% of the
+# instances, 3,985 buffers) is therefore raised, and the HB delay cells, which the
+# platform bars with the other small cells, are freed for hold repair only, because
+# they give more delay for their area than the smallest buffer.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 70
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 global_connect

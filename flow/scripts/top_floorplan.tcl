@@ -39,6 +39,11 @@ set config_height [[$config_ram getMaster] getHeight]
 set bank_width [[$queue_bank0 getMaster] getWidth]
 set bank_height [[$queue_bank0 getMaster] getHeight]
 
+# The upper queue bank stands one M4 pitch above the lower one. Its lowest pin
+# (rd_out[0]) lies 48 nm above its bottom edge, and the lower bank's M4 obstruction,
+# being wide metal, needs 72 nm to it.
+set stack_gap [expr {round(0.048 * $dbu)}]
+
 # Row of slices
 # A channel of twice the halo leaves no row between two slices. Its width is a
 # multiple of both the site and the M5 pitch, so every copy's pins stay on track.
@@ -96,7 +101,7 @@ proc rows_for {area} {
 # facing west, across a column that holds the record build and the output queue.
 # The column is sized for its logic over the height of the bank stack, and never
 # narrower than COLUMN_MIN_WIDTH, which the banks' data wires need on M3 to M7.
-set stack_height [expr {max(2 * $bank_height, $config_height)}]
+set stack_height [expr {max(2 * $bank_height + $stack_gap, $config_height)}]
 set column_logic [expr {[expected_area column] / $density / [um $stack_height]}]
 set column [snap_up [expr {round(max($column_logic, $::env(COLUMN_MIN_WIDTH)) * $dbu) + 2 * $halo}] $site_width]
 set column_width [expr {$config_width + $column + $bank_width}]
@@ -154,11 +159,11 @@ place_macro -macro_name [$config_ram getName] -orientation MY -exact \
 place_macro -macro_name [$queue_bank0 getName] -orientation R0 -exact \
   -location [list [um $bank_x] [um $core_y0]]
 place_macro -macro_name [$queue_bank1 getName] -orientation R0 -exact \
-  -location [list [um $bank_x] [um [expr {$core_y0 + $bank_height}]]]
+  -location [list [um $bank_x] [um [expr {$core_y0 + $bank_height + $stack_gap}]]]
 
 # Each SRAM is moved west and up by less than a pitch until its M4 pins sit on an M4
 # row and an M5 column. The bank height is a whole number of M4 pitches, so the two
-# banks move alike and stay abutted.
+# banks move alike and keep their gap.
 proc snap_to_tracks {inst} {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
