@@ -87,8 +87,12 @@ vertical M5 straps can cross those stripes only while the macro keeps its origin
 orientation. A macro is therefore mirrored, never turned.
 
 The macros stand in two columns, one on each long side of the slice, with the loop
-logic between them. Each column holds three register files and one timer RAM, which
-gives a column height of 3 x 33.6 + 42.0 = 142.8 um. The west column is mirrored (MY)
+logic between them. Each column holds three register files and one timer RAM, stacked
+one M4 pitch (48 nm) apart, which gives a column height of 3 x 33.6 + 42.0 + 3 x 0.048 =
+142.944 um. The gap is there because a macro's lowest pin lies 48 nm above its bottom
+edge, and the M4 obstruction of the macro below is wide metal, which needs 72 nm of
+spacing. With abutted macros the router left a spacing marker at each such pin (run
+run09). The west column is mirrored (MY)
 so that its pins face east, and the east column is unmirrored (R0) with its pins facing
 west. The west column holds the half of the connections with ``c[8] = 0``
 (``u_state_bank0``, ``u_state_bank1``, ``u_ack_bank0``, ``u_timer_bank0``), the east

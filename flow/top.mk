@@ -222,10 +222,10 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_STAMPS)/gds
 		--output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
 	GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=gbn_rx \
 		-rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= \
-		-rd out_file=$@.new -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+		-rd out_file=$(TOP_DIR)/6_final.partial.gds -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/6_gds.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1)
-	mv $@.new $@
+	mv $(TOP_DIR)/6_final.partial.gds $@
 
 # Hand-off views
 # As for the slice, each corner is written in a session of its own, with that corner's

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The landing checks: the sign-off tool's source checks at both levels (beside the flow),
+# The landing checks: the sign-off tool's source checks and coverage at both levels (beside the flow),
 # the slice through global placement with its floorplan check, and the early
 # constraint checks at both levels.
 set -uo pipefail
@@ -38,10 +38,10 @@ report() {
 }
 
 # Source checks, in the background
-signoff_step slice_function signoff/gbn_slice.toml -j 4 --only lock,design,bench,mutants \
+signoff_step slice_function signoff/gbn_slice.toml -j 4 --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_slice_function &
 slice_function=$!
-signoff_step top_function signoff/gbn_rx.toml -j 4 --only lock,design,bench,mutants \
+signoff_step top_function signoff/gbn_rx.toml -j 4 --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_top_function &
 top_function=$!
 

@@ -1715,6 +1715,78 @@ module gbn_rx_tb;
     end
   endtask
 
+  // Headers go ahead of a timer event until it has waited 32 cycles. Each slice gets one
+  // coalescing timer armed twice, a whole number of scan passes apart and on the same tick
+  // phase, so that the scan queues both events in the same cycle of its pass. The first
+  // event meets an idle slice and issues at once, the second meets a flood of headers of a
+  // closed connection, and its ACK must come 32 cycles later than the first.
+  localparam int EVENT_AGE = 32;
+
+  task automatic wait_until_cycle(input longint target);
+    while (core_cycle < target) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic test_event_age();
+    logic [10:0] conn;
+    logic [10:0] closed;
+    longint armed_at;
+    longint idle_delay;
+    longint busy_delay;
+    longint flood_at;
+    longint passes;
+
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      conn = conn_of(slice_index, 120 + 100 * slice_index);
+      closed = conn_of(slice_index, 509);
+      if (state_open[closed]) begin
+        fail($sformatf("event age: connection %0d must be closed for the flood", closed));
+      end
+      open_simple(conn, 15, 4);
+      wait_drained(2000, "event age set-up");
+
+      // Idle slice
+      armed_at = core_cycle + 8;
+      wait_until_cycle(armed_at);
+      push_lane0(next_header(conn, 1'b0));
+      wait_lanes_idle(100);
+      model_coalesce_lapse(conn);
+      while (outstanding != 0 && core_cycle < armed_at + ticks_to_cycles(8'd4) + SCAN_PASS + 200) begin
+        @(posedge core_clk);
+      end
+      if (outstanding != 0) begin
+        report_missing("event age, idle slice");
+        continue;
+      end
+      idle_delay = last_record_cycle[conn] - armed_at;
+
+      // Saturated slice, same phase of the scan and of the tick
+      passes = (idle_delay + 200) / SCAN_PASS + 1;
+      armed_at = armed_at + passes * SCAN_PASS;
+      wait_until_cycle(armed_at);
+      push_lane0(next_header(conn, 1'b0));
+      wait_lanes_idle(100);
+      model_coalesce_lapse(conn);
+      flood_at = armed_at + idle_delay - 150;
+      if (flood_at < armed_at + 4) begin
+        flood_at = armed_at + 4;
+      end
+      wait_until_cycle(flood_at);
+      for (int beat = 0; beat < 250; beat++) begin
+        push_two(make_header(closed, 24'($urandom()), 2'd3, 1'b0), make_header(closed, 24'($urandom()), 2'd3, 1'b0));
+      end
+      wait_drained(4000, "event age, saturated slice");
+      busy_delay = last_record_cycle[conn] - armed_at;
+      $display("event age, slice %0d: timer ACK %0d cycles after the arm in an idle slice, %0d with headers waiting",
+               slice_index, idle_delay, busy_delay);
+      if (busy_delay - idle_delay < EVENT_AGE - 1 || busy_delay - idle_delay > EVENT_AGE + 2) begin
+        fail($sformatf("event age, slice %0d: the event waited %0d cycles behind headers, expected %0d",
+                       slice_index, busy_delay - idle_delay, EVENT_AGE));
+      end
+    end
+  endtask
+
   task automatic test_timers();
     logic [63:0] events_before;
     logic [63:0] events_after;
@@ -1786,6 +1858,9 @@ module gbn_rx_tb;
     allow_nak_resend = 1'b0;
     check_status(8'h7F, "timers");
 
+    test_event_age();
+    check_status(8'h7F, "event age");
+
     // R12 timer-heavy traffic in one slice. Each of 480 connections with a one-tick coalescing
     // timer sees one header in about 480, so nearly every header arms a timer that lapses.
     set_prescale(16'd0);
@@ -1838,6 +1913,68 @@ module gbn_rx_tb;
     test_nak_spacing();
   endtask
 
+  // Forced scan slot. Sixteen connections on one timer RAM alternate early and expected
+  // packets, so that every header arms a timer on a different row of that RAM. Every slot then
+  // meets an arm write and every buffered write has waited a slot period by the next slot, so
+  // the scan gives up eight slots in a row and takes the ninth, and the arbiter holds one
+  // issue cycle for it. In a window of 1440 cycles that is 20 lost cycles, and a scan that took
+  // its slot back sooner would lose more.
+  localparam int YIELD_SLOTS = 8;
+  localparam int SLOT_PERIOD = 8;
+  localparam int YIELD_WINDOW = 1440;
+
+  task automatic test_yield_limit();
+    logic [10:0] conns [$];
+    longint start_cycle;
+    longint start_headers;
+    int lost;
+    int allowed;
+
+    allowed = YIELD_WINDOW / ((YIELD_SLOTS + 1) * SLOT_PERIOD) + 3;
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        conns.delete();
+        for (int index = 0; index < 16; index++) begin
+          conns.push_back(conn_of(slice_index, bank * 256 + 180 + 4 * index));
+          open_simple(conns[index], 2, 15);
+        end
+        wait_drained(2000, "forced slot set-up");
+
+        for (int round = 0; round < 56; round++) begin
+          for (int index = 0; index < 16; index += 2) begin
+            push_two(make_header(conns[index], tx_psn[conns[index]] + 24'd1, 2'd3, 1'b0),
+                     make_header(conns[index + 1], tx_psn[conns[index + 1]] + 24'd1, 2'd3, 1'b0));
+          end
+          for (int index = 0; index < 16; index += 2) begin
+            push_two(make_header(conns[index], tx_psn[conns[index]], 2'd3, 1'b0),
+                     make_header(conns[index + 1], tx_psn[conns[index + 1]], 2'd3, 1'b0));
+            tx_psn[conns[index]] = tx_psn[conns[index]] + 24'd1;
+            tx_psn[conns[index + 1]] = tx_psn[conns[index + 1]] + 24'd1;
+          end
+        end
+        wait_core(150);
+        start_cycle = core_cycle;
+        start_headers = headers_accepted;
+        wait_core(YIELD_WINDOW);
+        lost = YIELD_WINDOW - int'(headers_accepted - start_headers);
+        $display("forced slot, slice %0d RAM %0d: %0d of %0d issue cycles lost with every slot claimed",
+                 slice_index, bank, lost, YIELD_WINDOW);
+        if (beat_q.size() == 0) begin
+          fail("forced slot: the header stream ended inside the window");
+        end
+        if (lost > allowed) begin
+          fail($sformatf("forced slot, slice %0d RAM %0d: %0d issue cycles lost in %0d, at most %0d allowed",
+                         slice_index, bank, lost, YIELD_WINDOW, allowed));
+        end
+        wait_lanes_idle(4000);
+        foreach (conns[index]) begin
+          send_in_order(conns[index], 1, 1'b1);
+        end
+        wait_drained(4000, "forced slot");
+      end
+    end
+  endtask
+
   // Directed cases of the design review
   task automatic test_review();
     logic [10:0] conn;
@@ -1883,6 +2020,8 @@ module gbn_rx_tb;
     $display("R1 alternating early and expected: %0.4f headers per cycle", rate);
     send_in_order(conn, 1, 1'b1);
     wait_drained(10000, "R1 alternating");
+
+    test_yield_limit();
 
     // R9 resend of 64 accepted packets
     conn = conn_of(1, 64);
@@ -2509,6 +2648,70 @@ module gbn_rx_tb;
   endtask
 
   // reg_rst_n alone
+  // Earliest reg_ack after reg_rst_n. The release passes the two-flop reset synchroniser, the
+  // acknowledgment then passes its own two-flop synchroniser and reg_ack is a flop behind it,
+  // so reg_ack can be seen no sooner than after the fifth reg_clk edge following the release.
+  // The request rises right after the release and reads a global register, so that the core
+  // has acknowledged well before the register side can see it.
+  localparam int RESET_SYNC_EDGES = 2;
+  localparam int ACK_SYNC_EDGES = 2;
+
+  task automatic test_ack_after_reg_reset();
+    int edges;
+    int earliest;
+
+    earliest = 1000;
+    while (requester_busy) begin
+      @(posedge reg_clk);
+    end
+    requester_busy = 1'b1;
+    for (int trial = 0; trial < 8; trial++) begin
+      @(posedge reg_clk);
+      #(reg_period * 0.1);
+      reg_rst_n = 1'b0;
+      repeat (2) @(posedge reg_clk);
+      #(reg_period * (0.05 + 0.1 * real'(trial)));
+      reg_rst_n = 1'b1;
+      #(reg_period * 0.02);
+      reg_write = 1'b0;
+      reg_addr = REG_TICK_PRESCALE;
+      reg_req = 1'b1;
+      edges = 0;
+      while (1) begin
+        @(posedge reg_clk);
+        edges++;
+        #(reg_period * 0.1);
+        if (reg_ack) begin
+          break;
+        end
+        if (edges > REG_TIMEOUT) begin
+          fail("no reg_ack for a read right after reg_rst_n");
+          break;
+        end
+      end
+      if (edges < earliest) begin
+        earliest = edges;
+      end
+      if (edges < RESET_SYNC_EDGES + ACK_SYNC_EDGES + 1) begin
+        fail($sformatf("reg_ack after %0d reg_clk edges from the release of reg_rst_n, the synchronisers need %0d",
+                       edges, RESET_SYNC_EDGES + ACK_SYNC_EDGES + 1));
+      end
+      if (reg_rdata[15:0] !== model_prescale) begin
+        fail($sformatf("TICK_PRESCALE read %04h right after reg_rst_n, expected %04h", reg_rdata[15:0],
+                       model_prescale));
+      end
+      reg_req = 1'b0;
+      edges = 0;
+      while (reg_ack && edges <= REG_TIMEOUT) begin
+        @(posedge reg_clk);
+        edges++;
+        #(reg_period * 0.1);
+      end
+    end
+    requester_busy = 1'b0;
+    $display("earliest reg_ack after the release of reg_rst_n: %0d reg_clk edges", earliest);
+  endtask
+
   task automatic test_reset_reg();
     logic [63:0] value;
     int core_length;
@@ -2532,6 +2735,7 @@ module gbn_rx_tb;
     pause_background();
     pulse_reg_reset(reg_minimum);
     check_scratch("access right after reg_rst_n");
+    test_ack_after_reg_reset();
 
     // In each reg_clk cycle of a read and of a write, with the lanes busy
     measure_handshake(core_length, reg_length);
