@@ -117,6 +117,12 @@ The outline is tall and narrow. Its height follows from the column plus margins,
    * - Standard-cell area at 51%
      - 2011 um², about 0.10 um² a cell
 
+At RTL freeze (the RTL of commit e5b754d) the slice outline is 61.290 x 147.420 um
+(9,035.4 um²) with a core of 60.210 x 143.100 um, which puts the routed A0 slice at
+50.6% (run run13 in the run record First full pass of both levels). The width follows
+from the synthesised and scan-swapped cell area (2,602.6 um²) times a growth of 1.21
+through repair, clock tree and hold buffers, at 51%. B0 keeps this outline.
+
 The first synthesis gave 16,384 cells at 32 tracker entries, and each entry adds about
 62 cells. At 48 entries, the bound nearest the planned 20,000, the slice is about 17,500
 cells, which is about 2,500 under the estimate. We correct the planned size to that
@@ -132,7 +138,8 @@ Top
 ---
 
 The four slices stand in one row across the upper part of the die, with plain
-channels of at most 10 um between them. The row is about 4 x 56.8 + 3 x 2.16 = 234 um wide with the placed slice outline.
+channels of at most 10 um between them. With the frozen slice outline the row is 4 x
+61.29 + 3 x 2.16 = 251.6 um wide, and the top die is 302.184 x 169.290 um (run run14).
 
 The lane registers and credit counters are placed in a band along the north edge, so
 each lane reaches the north edge of all four slices directly and no top wire crosses a

@@ -46,7 +46,10 @@ Runs
      - Coalescing by timer, NAK resend by timer, duplicate-hold lapse, a short
        ``TICK_PRESCALE``. One slice saturated with headers of timer-acknowledged
        connections, with the header rate, the live event rate and the longest wait of a
-       packet for its ACK reported.
+       packet for its ACK reported. In each slice a coalescing event is queued twice at
+       the same scan point, once into an idle slice and once into a flood of headers
+       of a closed connection, and its ACK must come 32 cycles (31 to 34) later in the
+       flood.
      - passed, 0.9695 headers and 0.0303 events per cycle, longest wait 7721 cycles
        (0.7897, 0.2106 and 2319 cycles with the per-entry event age)
    * - ``+test=registers +seed=5``
@@ -59,7 +62,10 @@ Runs
        early and ``diff = 2^23`` is a duplicate.
      - passed
    * - ``+test=review +seed=7``
-     - The directed cases of the gbn_rx design review (R1, R2, R3, R9, S1, S2).
+     - The directed cases of the gbn_rx design review (R1, R2, R3, R9, S1, S2). Sixteen
+       connections on one timer RAM alternating early and expected packets, so that
+       every slot is claimed, with at most 1440/72 + 3 = 23 issue cycles lost in 1440,
+       on both RAMs of every slice.
      - passed, R1 at 1.0 header per cycle for count 2 back to back and 1.0 for
        alternating early and expected packets
    * - ``+test=reset_core +seed=8``
@@ -69,7 +75,9 @@ Runs
    * - ``+test=reset_reg +seed=9``
      - ``reg_rst_n`` alone in mid-traffic, in each cycle of a register read and write,
        during a sampled open held by back-pressure (S3), and an access in the first
-       cycle after it ends.
+       cycle after it ends. A read started right after the release, at eight phases,
+       is acknowledged no sooner than edge 5 (two synchroniser edges for the reset,
+       two for the request, one for the acknowledge register).
      - passed
    * - ``+test=reset_min +seed=10 +reg_period_ns=5.04``
      - Both resets at their minimum lengths (2 ``core_clk`` cycles, 2 ``reg_clk``
@@ -91,9 +99,9 @@ section Pipeline. The other figures are from commit 1f74882.
 Mutants and coverage
 ====================
 
-The sign-off tool's mutant check passes at both levels on the RTL of commit e5b754d,
-in CI. The slice's draw is over the slice's modules only, and the bench tests the slice
-where it stands in the top.
+The sign-off tool's mutant and coverage checks pass at both levels in CI. The figures
+below are from the CI run of commit 91ddc58 (RTL of e5b754d). The slice's draw is over
+the slice's modules only, and the bench tests the slice where it stands in the top.
 
 .. list-table::
    :header-rows: 1
@@ -104,32 +112,43 @@ where it stands in the top.
      - Slice
      - Bar
    * - all modules
-     - 28 of 30
+     - 29 of 30
      - 27 of 30
      - 26
    * - control logic
-     - 18 of 20
+     - 19 of 20
      - 18 of 20
      - 14
+   * - coverage (lines and branches)
+     - 100% / 100%
+     - 100% / 100%
+     - 90%
 
-Coverage at the top level is 98.8% of lines and 98.1% of branches, with the exclusions
-and their reasons in the sign-off configurations. The survivors that no port shows are
-these, and no test is planned for them:
+The event age test, the forced-slot count and the acknowledgment after ``reg_rst_n``
+caught the forced scan slot after four yields and the early release of the ``reg_clk``
+reset synchroniser, which survived before (28 and 27 of 30 at the top and slice). The
+survivors, and what answers them:
 
-- the armed flop array's reset terms: after a reset the timer sweep zeroes every timer
-  word before any operation issues, and every later arm sets the connection's armed bit
-  with its state write, so a wrong armed bit is only read for words that are not armed;
-- the clock gate of the timer write buffer's second entry, which only arms during the
-  sweep could reach, and none issue then;
-- the reg_clk reset synchroniser released one edge early, which the specification
-  allows to show only as an acknowledgment one reg_clk cycle sooner;
-- the arbiter counting a control command in the access stage as a record, and the
-  forced scan slot after four yields instead of eight: each changes only timing that
-  the specification leaves free;
-- events counted as aged after 24 cycles instead of 32: a test would have to time one
-  event's ACK in an idle slice against a saturated one, and it is not written yet;
-- an event queue entry matched twice by the scan lookup, which only issues a stale
-  event.
+- The event age increment with bit 3 inverted (top, control draw) still survives the
+  event age test, which expects the flooded ACK 32 cycles after the idle one. The
+  mutated count never reaches 32, so the event should wait for the flood to end. Why
+  the test passes on it is not found yet, and the miss stays listed.
+- The arbiter counting a control command in the access stage as a record (top). The
+  gbn_rx specification, section Flow control, asks for room for every operation in
+  flight, which the mutant also meets, so the RTL is the looser reading and the only
+  effect is a header issued one cycle later under back-pressure. No test is written
+  until the specification states which one is meant.
+- The armed flop array's reset terms (slice, three mutants). An event needs the armed
+  bit of both the RAM word and the array. The sweep zeroes every word after reset, and
+  a word is armed only by an arm that also sets the array bit, so no legal input reads
+  a wrong array bit on an armed word.
+- The clock gate of the timer write buffer's second entry (slice). The arbiter issues
+  only after the sweep, and after it the buffer holds at most one entry, as the
+  coverage exclusion in the slice's sign-off configuration states. No legal input
+  reaches the second entry.
+- An event queue entry matched twice by the scan lookup (slice). It shows at the ports
+  only when a header rearms a connection between the scan's read and the RAM write and
+  back-pressure then holds for more than one scan pass. That test is not written yet.
 
 Requirements
 ============

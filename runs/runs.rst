@@ -139,3 +139,36 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 1,747
      - p4_top_upright
+   * - run12
+     - gbn_slice
+     - e5b754d
+     - detailed route, stopped (outline at growth 1.17 gave 52.4%)
+     - +99.6 (global route)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 
+     - 3,127
+     - p5_first_full_pass
+   * - run13
+     - gbn_slice
+     - e5b754d
+     - GDS and views, sign-off PASS
+     - +123.1 (+123.3 sign-off)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 markers, 0 DRC
+     - 3,129.5 (50.6%)
+     - p5_first_full_pass
+   * - run14
+     - gbn_rx
+     - e5b754d
+     - GDS and views, sign-off FAIL (clocks, slack, electrical, parasitics, netlist name clash; stopped before drc and mutants)
+     - 
+     - 0
+     - -101.0 (FF, lane registers)
+     - 0
+     - 0 markers
+     - 1,631
+     - p5_first_full_pass

@@ -53,10 +53,12 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 
 # A clock buffer made in the database, placed at a point and driving the given pins;
 # insert_buffer stops here on the parasitics that the tree step leaves (EST-0104).
+# The buffer and its output net must not share a name, because the netlist reader of
+# the gate-level simulation rejects it.
 proc add_clock_buffer {master_name net loads x y name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]

@@ -1,0 +1,130 @@
+First full pass of both levels
+==============================
+
+Runs run12 and run13 (the slice from synthesis to its hand-off views) and run14 (the top
+from synthesis against run13's views to GDS), all on the RTL of commit e5b754d, with the
+flow of commit 7aeab0c (run14's GDS step as fixed in 91ddc58). NUM_CORES = 8 for the
+slice and 6 for the top.
+
+Slice
+-----
+
+Two changes went into the slice before this pass. The macros of each column now stand one
+M4 pitch (48 nm) apart. A macro's lowest pin (``rdata_out[0]``, ``rd_out[0]``) lies 48 nm
+above its bottom edge, and the M4 obstruction of the macro below is wide metal, which the
+technology LEF holds to 72 nm::
+
+  SPACINGTABLE
+   PARALLELRUNLENGTH 0.0
+   WIDTH 0.0 0.024
+   WIDTH 0.025 0.072 ;
+
+Abutted, the router left a marker at each such pin (run09). A gap of one pitch keeps
+every pin on its track, and no row fits in it, so the detailed placer's padding check
+(DPL-0033 in run10, with a 0.48 um gap) has nothing to find. The hold margin went from
+6 to 12 ps, since routing took 2 ps of run09's margin and flat timing is known to lose
+another 4 to 6.
+
+Run12 used the growth factor of 1.17 from run09 and reached 52.4% at global route, with
+3,127.0 um2 of cells against 2,602.6 um2 synthesised and swapped (1.20 with the larger
+hold margin). It was stopped in detailed routing, and run13 sized the outline with 1.21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run13)
+     - SS setup (ps)
+     - Hold SS / FF (ps)
+     - Utilization
+   * - placed, ideal clock
+     - +217.2
+     - +11.4 /
+     - 43.2% (placed)
+   * - clock tree
+     - +113.5
+     - +29.6 / +12.0
+     -
+   * - global route, overflow 0
+     - +99.6
+     - +30.0 / +12.0
+     - 50.6%
+   * - routed, filled, extracted
+     - +123.1
+     - +29.6 / +9.3
+     - 50.6%
+
+Detailed routing went from 6,217 violations to none in four iterations and 27 minutes
+(run09 needed 64 iterations and 75 minutes on 4 threads). The whole slice took 33
+minutes from synthesis to views. Die 61.290 x 147.420 um, core 60.210 x 143.100 um,
+3,129.5 um2 of standard cells over 8,616.1 um2 of core less 2,435.5 um2 of macros.
+
+``signoff run signoff/gbn_slice.toml -j 6 --record`` passed every check but two, and
+both failures were the pending rows of run09, under which nothing failed any more
+(routing and record). The rows were removed. Figures::
+
+  setup_slack_ns 0.123   hold_slack_ns 0.009   synth_cells 17293
+  die_area_um2 9035.4    cell_area_um2 3090.9  wire_length_um 131794
+  power_mw 46.87 (estimate: typical-only macro views)
+
+The worst paths: at SS, ``core_rst_n`` into a counter's clock-gate enable (+123.1 ps);
+at FF, an issue register into ``u_state_bank1``'s write port (+9.3 ps hold), where the
+SRAM's clock pin hangs on a leaf about 80 ps after the registers; at SS hold, two input
+queue entries on a scan link (+29.6 ps).
+
+.. image:: images/slice_run13_routed.png
+   :width: 150
+
+Top
+---
+
+The top's flow SDC bound every path from ``core_clk`` to ``reg_clk`` to one core
+period, and that bound outranks the scan enable's multicycle, so the scan enable's paths
+to the ``reg_clk`` flops missed by 62 ps in run11. A more specific bound of four core
+periods now covers them. The top's first clock-tree step on this database stopped in
+hold repair (RSZ-0060, 3,985 buffers inserted and 1,847 endpoints still below the
+margin). With the HB delay cells freed for hold repair, as in the slice, 1,160 cells
+served.
+
+Run14 routed with no marker in 18 minutes (3,598 violations after the first pass) and
+went to GDS and views. Die 302.184 x 169.290 um. The sign-off run was stopped before
+its drc and mutants checks, once the netlist error below was clear. Seven checks (rtl,
+structure, crossings, equiv, power, ir and the final gate-level simulation) could not
+run, because the tree script gave the buffers that it makes the names of their output
+nets, and the netlist reader rejects an instance and a net of one name::
+
+  ERROR: Cannot add cell `\macro_clock_0' because a signal with the same name was
+  already created at .../layout/final.v:9026.7-9026.20!
+
+The buffers are now named with a ``_buffer`` suffix (run15). Four checks failed on their
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - clocks, port skew at SS, TT and FF
+     - 160 ps at SS against 62.5, on all 101 lane registers
+     - the lane band's leaves hang on a branch whose node the tree placed at the south
+       edge, 150 um away across the slice row, so they are clocked 160 ps after the mean
+   * - clocks, clock-pin slew at TT
+     - 74.2 ps against 60, on 7 pins of ``u_reg_map``
+     - a leaf with a long wire
+   * - slack, hold in both modes
+     - -101 ps at FF, 97 endpoints, all lane registers (scan input or lane data)
+     - the same late lane clock; hold repair after routing was not run
+   * - electrical, slew
+     - 101 pins over at SS, worst 454 ps against 320
+     - long signal nets that repair at global route sized for its estimate
+   * - parasitics
+     - 8 nets with no or partial parasitics
+     - the clock nets that the tree script creates for the SRAM and slice clock
+       pins, whose buffers carried the same names
+
+Routing, LVS, grid, placement, macros, corners, sdc, constrained, exceptions, bench and
+coverage passed. The lane registers need a branch of their own near the clock port with
+the latency of the mean, which is the next change to the top's tree script.
+
+.. image:: images/top_run15_routed.png
+   :width: 400
