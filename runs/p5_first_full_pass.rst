@@ -95,8 +95,10 @@ nets, and the netlist reader rejects an instance and a net of one name::
   ERROR: Cannot add cell `\macro_clock_0' because a signal with the same name was
   already created at .../layout/final.v:9026.7-9026.20!
 
-The buffers are now named with a ``_buffer`` suffix (run15). Four checks failed on their
-figures:
+The buffers are now named with a ``_buffer`` suffix, and run15 repeated the top from
+the clock tree with that change only. Its routing, placement and timing are those of
+run14. Its sign-off run (``signoff run signoff/gbn_rx.toml -j 8 --record``) failed on
+these checks, which signoff/pending lists:
 
 .. list-table::
    :header-rows: 1
@@ -117,14 +119,59 @@ figures:
    * - electrical, slew
      - 101 pins over at SS, worst 454 ps against 320
      - long signal nets that repair at global route sized for its estimate
-   * - parasitics
-     - 8 nets with no or partial parasitics
-     - the clock nets that the tree script creates for the SRAM and slice clock
-       pins, whose buffers carried the same names
+   * - ir
+     - VDD 57.9% at ``slice_clock_3_buffer``, VSS 3.3% at ``u_slice1``, against 2%
+     - the buffers at the slice clock pins stand where their supply does not reach the
+       grid; the VSS figure is the slices' drop seen from the top's M7 pins
+   * - equiv, rtl
+     - 8 slice inputs differ (``u_slice*/scan_in``)
+     - the flow joins the slices' scan inputs to the top's chains after synthesis, and
+       ``[[inserted]]`` names ports only
+   * - structure, crossings
+     - ``reg_wdata[63:48]`` unread; the register port's held data and the
+       acknowledgment had no ``[[crossing]]`` entry
+     - configuration: both now listed with their reasons, and a run of these checks
+       alone passes (``--only structure,crossings``)
 
-Routing, LVS, grid, placement, macros, corners, sdc, constrained, exceptions, bench and
-coverage passed. The lane registers need a branch of their own near the clock port with
+Routing, LVS, grid, placement, macros, parasitics, corners, sdc, constrained,
+exceptions, bench, coverage, power and the gate-level simulation passed. The lane registers need a branch of their own near the clock port with
 the latency of the mean, which is the next change to the top's tree script.
 
 .. image:: images/top_run15_routed.png
    :width: 400
+
+Own scripts
+-----------
+
+``make signoff-own`` on the sign-off outputs of run13 and run15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scan shift
+     - pass: both slice chains (1,840 flops) and all nine top chains (2,074 to 2,075 flops
+       on core_clk, 65 on reg_clk) shift without a wrong bit
+   * - four-state simulation
+     - fail: Icarus rejects ``entry_age[read_pointer][5]`` in a continuous assignment
+       (``rtl/gbn_timer_queue.sv`` line 112, "Array index expressions must be constant
+       here"), so the check could not run on the RTL of e5b754d
+   * - utilization
+     - pass: 50.64% of the slice (target 51%, ceiling 56%)
+   * - SLVT share
+     - pass: slice 6.88%, top without slices 6.49%, whole design 6.84% of 91,517 cells
+   * - flat timing
+     - fail: setup +2.6 ps at SS, hold -65.1 ps at SS and -101.0 ps at FF, the lane
+       registers as in the top's own run
+   * - combined IR drop
+     - fail: the script held the sign-off figure to its rounded item exactly; its
+       tolerance now allows the item's last digit, and the top's own drop fails anyway
+   * - clock tree
+     - see signoff/pending
+
+Flat timing finds the worst setup path between the levels, from ``u_slice0``'s record
+queue (``u_records.out_valid``) into the merge register ``u_merge.merge_record[39]``, at
++2.6 ps at SS. Each level alone meets setup (+123.3 ps in the slice), so the slice's
+output budget and the top's merge are nearly spent together, and that path is the first
+to read after the lane clock branch.

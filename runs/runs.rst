@@ -172,3 +172,14 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,631
      - p5_first_full_pass
+   * - run15
+     - gbn_rx
+     - a141e03
+     - GDS and views, sign-off FAIL (clocks, slack, electrical, ir, equiv, rtl; structure and crossings since configured)
+     - +2.6 (flat timing, SS)
+     - 0
+     - -101.0 (FF, lane registers)
+     - 0
+     - 0 markers
+     - 1,631
+     - p5_first_full_pass

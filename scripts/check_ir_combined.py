@@ -31,7 +31,8 @@ def drops(report):
         rails[name.removeprefix("drop/")] = float(value.group(1))
     if not rails:
         raise CheckError(f"{report} lists no drop/RAIL item under the ir check")
-    if abs(max(rails.values()) - figure) > 1e-6 * max(1.0, figure):
+    # The items give five significant digits, so the figure may differ in the last one.
+    if abs(max(rails.values()) - figure) > 1e-4 * max(1.0, figure):
         raise CheckError(f"{report}: ir_drop_pct {figure} is not the worst rail {max(rails.values())}")
     return rails, figure
 

@@ -60,6 +60,26 @@ scheme = "synchroniser"
 from = ["reg_req"]
 reason = "four-phase request into core_clk through a two-flop synchroniser"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_crossing.acknowledge"]
+reason = "the core's acknowledgment of the four-phase handshake into reg_clk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held stable by the requester while reg_req is high, and loaded into the core only once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.core_rdata"]
+reason = "held by the core until the handshake ends, and loaded into reg_rdata only once the synchronised acknowledgment is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[48]", "reg_wdata[49]", "reg_wdata[50]", "reg_wdata[51]", "reg_wdata[52]", "reg_wdata[53]", "reg_wdata[54]", "reg_wdata[55]", "reg_wdata[56]", "reg_wdata[57]", "reg_wdata[58]", "reg_wdata[59]", "reg_wdata[60]", "reg_wdata[61]", "reg_wdata[62]", "reg_wdata[63]"]
+reason = "no register is wider than 48 bits, and unused bits of a register are ignored on a write"
+
 [[allow]]
 what = "unread_input"
 names = ["lane0_data", "lane1_data"]

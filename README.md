@@ -8,7 +8,7 @@ Four hardened slices (`gbn_slice`, 512 connections and eight SRAM macros each) s
 under the top level (`gbn_rx`), which steers headers, merges records, adds each
 connection's configuration and queues the records for the response port.
 
-![placed top, run11](runs/images/top_run11_placed.png)
+![routed top, run15](runs/images/top_run15_routed.png)
 
 The design is described in doc/spec.rst (the gbn_rx specification), its ports and
 registers in doc/interface.rst, the design review in doc/design_review.rst and the
@@ -21,33 +21,54 @@ runs in runs/runs.rst.
 | headers per cycle, both lanes | at least 1.98 | 2.0 | bench test=workload, e5b754d |
 | headers per cycle, one connection | at least 0.99 | 1.0 | bench test=workload, e5b754d |
 | NAK latency | at most 13 cycles | 10 | bench test=workload, e5b754d |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 28 / 18 | signoff mutants, e5b754d with bench 82b363d |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 27 / 18 | signoff mutants, e5b754d with bench 736fd5e |
-| coverage, top (lines / branches) | 90% / 90% | 98.8% / 98.1% | signoff coverage, e5b754d |
-| slice placed WNS at SS | no worse than -62 ps | +221.1 ps | run08, e5b754d |
-| top placed WNS at SS | no worse than -62 ps | +36.4 ps | run11, e5b754d |
-| slice routed setup / hold (sign-off) | 0 / 0 | +70.4 ps SS / +4.1 ps FF | run09, def51eb |
-| slice IR drop | 1% | 0.43% (estimate, typical-only macro views) | run09 with the workload named, def51eb |
-| SLVT share | at most 28% | slice 5.1% (run09), top 6.6% (run06) | |
-| slice utilization (routed) | 51% at freeze, 56% ceiling | 54.3% | run09 |
-| slice and top routed to M5 / M7 | | slice routed; top through global route only | run09, run11 |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | CI on 91ddc58 |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 27 / 18 | CI on 91ddc58 |
+| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% | CI on 91ddc58 |
+| slice setup / hold, every mode (sign-off) | 0 / 0 | +123.3 ps SS / +9.3 ps FF | run13, e5b754d |
+| slice IR drop | 1% | 0.48% (estimate, typical-only macro views) | run13 |
+| slice utilization (routed) | 51% at freeze, 56% ceiling | 50.6% | run13 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | run13 |
+| top hold (sign-off) | 0 | -101 ps at FF on the lane registers | run15, a141e03 |
+| top port-register skew | 62.5 ps | 160 ps (lane registers) | run15 |
+| top IR drop | 2% | 57.9% VDD at the slice clock buffers, 3.3% VSS | run15 |
+| slice and top routed to M5 / M7 | | both routed with no router marker | run13, run15 |
 
 ## State
 
-Not signed off. The full sign-off run of the slice (run09, on the RTL before commit
-e5b754d) passed 23 checks, among them timing at every mode and corner, DRC and LVS,
-and failed on two M4 spacing markers, the power workload's name (since fixed),
-mutants (since caught by better tests) and the missing sign-off record. signoff/pending
-lists what is still open. The top has not been routed in detail, and its full sign-off
-run has not been made. The RTL is not frozen yet: the slice outline still follows the
-RTL.
+Not signed off. The slice passes its full sign-off run (run13, SIGNOFF PASS) in the
+outline frozen below. The top is routed and through GDS and hand-off views (run15),
+and its full sign-off run fails on the lane registers' clock branch (port skew, hold),
+on the supply of the buffers at the slice clock pins and the VSS drop, on the slew of
+long nets, and on the slices' scan inputs, which the flow joins to the chains after
+synthesis. signoff/pending lists each miss with its figure and cause, and
+runs/p5_first_full_pass.rst has the diagnosis.
+
+Of the project's own scripts (`make signoff-own`), scan shift through all eleven
+chains, utilization and the SLVT share pass. Flat timing fails on the same lane hold
+and finds +2.6 ps of setup between a slice's record queue and the merge. The four-state
+simulation could not run, because Icarus rejects one expression of the frozen RTL
+(`rtl/gbn_timer_queue.sv` line 112), and the combined IR drop fails on the top's own
+drop.
+
+## RTL freeze
+
+The RTL is frozen at commit e5b754d. From here an RTL change needs a reason from a
+report, a review finding or a failing test.
+
+| level | cells at synthesis | placed cells (taps and macros excluded) | die (um) | die area (um²) | core (um) |
+|---|---|---|---|---|---|
+| gbn_slice | 17,293 | 20,273 | 61.290 x 147.420 | 9,035.4 | 60.210 x 143.100 |
+| gbn_rx | 7,356 | 10,425 | 302.184 x 169.290 | 51,156.7 | 301.104 x 168.210 |
+
+The slice outline puts the routed A0 slice at 50.6% of the core less the macros
+(run13), and B0 keeps it.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. It
-runs the sign-off tool's source checks (lock, design, bench, mutants) at both levels,
-the slice through global placement with its floorplan and scan check, and the early
-constraint checks of both levels.
+runs the sign-off tool's source checks (lock, design, bench, mutants, coverage) at both
+levels, the slice through global placement with its floorplan and scan check, and the
+early constraint checks of both levels.
 
 The project needs these tools: `signoff` (the sign-off command, which judges every
 level), OpenROAD-flow-scripts ($FLOW_HOME) with its ASAP7 platform, OpenROAD, Yosys,
@@ -57,6 +78,7 @@ Verilator, Icarus Verilog, KLayout, and rumur from Debian's packages for `make m
 |---|---|
 | `make ci` | the landing checks |
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, routing, hand-off views into build/ |
+| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels |
 | `make place-top`, `make cts-top`, `make route-top` | the same for the top |
 | `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own scripts (hours, outside CI) |
 | `make bench` | every bench run locally with Verilator |
