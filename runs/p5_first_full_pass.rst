@@ -98,7 +98,8 @@ nets, and the netlist reader rejects an instance and a net of one name::
 The buffers are now named with a ``_buffer`` suffix, and run15 repeated the top from
 the clock tree with that change only. Its routing, placement and timing are those of
 run14. Its sign-off run (``signoff run signoff/gbn_rx.toml -j 8 --record``) failed on
-these checks, which signoff/pending lists:
+these checks, which signoff/pending lists (21 checks passed, drc and mutants among
+them; setup +89.3 ps at SS):
 
 .. list-table::
    :header-rows: 1
@@ -165,10 +166,13 @@ Own scripts
      - fail: setup +2.6 ps at SS, hold -65.1 ps at SS and -101.0 ps at FF, the lane
        registers as in the top's own run
    * - combined IR drop
-     - fail: the script held the sign-off figure to its rounded item exactly; its
-       tolerance now allows the item's last digit, and the top's own drop fails anyway
+     - fail: VDD 0.21% + 57.85% and VSS 0.48% + 3.34% against 3%. The first try failed
+       in the script, which held the sign-off figure to its rounded item exactly; it
+       now allows the item's last digit
    * - clock tree
-     - see signoff/pending
+     - slice: pass at both modes and every corner, worst clock slew 41.2 ps at SS (the
+       SDC sets no clock-path limit); top: OpenSTA exits on signal 11 in each flat
+       session after counting the registers, so the check fails there
 
 Flat timing finds the worst setup path between the levels, from ``u_slice0``'s record
 queue (``u_records.out_valid``) into the merge register ``u_merge.merge_record[39]``, at

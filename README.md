@@ -28,7 +28,7 @@ runs in runs/runs.rst.
 | slice IR drop | 1% | 0.48% (estimate, typical-only macro views) | run13 |
 | slice utilization (routed) | 51% at freeze, 56% ceiling | 50.6% | run13 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS | run13 |
-| top hold (sign-off) | 0 | -101 ps at FF on the lane registers | run15, a141e03 |
+| top setup / hold (sign-off) | 0 / 0 | +89.3 ps SS / -101 ps FF on the lane registers | run15, a141e03 |
 | top port-register skew | 62.5 ps | 160 ps (lane registers) | run15 |
 | top IR drop | 2% | 57.9% VDD at the slice clock buffers, 3.3% VSS | run15 |
 | slice and top routed to M5 / M7 | | both routed with no router marker | run13, run15 |
@@ -47,8 +47,8 @@ Of the project's own scripts (`make signoff-own`), scan shift through all eleven
 chains, utilization and the SLVT share pass. Flat timing fails on the same lane hold
 and finds +2.6 ps of setup between a slice's record queue and the merge. The four-state
 simulation could not run, because Icarus rejects one expression of the frozen RTL
-(`rtl/gbn_timer_queue.sv` line 112), and the combined IR drop fails on the top's own
-drop.
+(`rtl/gbn_timer_queue.sv` line 112). The combined IR drop fails on the top's own
+drop, and the clock-tree script passes the slice but crashes OpenSTA on the flat top.
 
 ## RTL freeze
 
