@@ -80,8 +80,8 @@ Top
 The top's flow SDC bound every path from ``core_clk`` to ``reg_clk`` to one core
 period, and that bound outranks the scan enable's multicycle, so the scan enable's paths
 to the ``reg_clk`` flops missed by 62 ps in run11. A more specific bound of four core
-periods now covers them. The top's first clock-tree step on this database stopped in
-hold repair (RSZ-0060, 3,985 buffers inserted and 1,847 endpoints still below the
+periods now covers them. A trial of the top's clock tree on run09's slice views stopped
+in hold repair (RSZ-0060, 3,985 buffers inserted and 1,847 endpoints still below the
 margin). With the HB delay cells freed for hold repair, as in the slice, 1,160 cells
 served.
 
@@ -96,8 +96,8 @@ nets, and the netlist reader rejects an instance and a net of one name::
   already created at .../layout/final.v:9026.7-9026.20!
 
 The buffers are now named with a ``_buffer`` suffix, and run15 repeated the top from
-the clock tree with that change only. Its routing, placement and timing are those of
-run14. Its sign-off run (``signoff run signoff/gbn_rx.toml -j 8 --record``) failed on
+the clock tree with that change only. Its routing went through the same violation
+counts as run14's. Its sign-off run (``signoff run signoff/gbn_rx.toml -j 8 --record``) failed on
 these checks, which signoff/pending lists (21 checks passed, drc and mutants among
 them; setup +89.3 ps at SS):
 
