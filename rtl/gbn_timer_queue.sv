@@ -40,6 +40,7 @@ module gbn_timer_queue (
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [ENTRIES-1:0][5:0] entry_age;
+  logic [5:0] head_age;
   event_t push_entry;
 
   assign push_entry.conn = push_conn;
@@ -109,7 +110,9 @@ module gbn_timer_queue (
     end
   end
 
-  assign event_aged = event_valid && entry_age[read_pointer][5];
+  // Icarus accepts no bit select after a variable index in a continuous assignment.
+  assign head_age = entry_age[read_pointer];
+  assign event_aged = event_valid && head_age[5];
 
   // Checks
   assert property (@(posedge core_clk) disable iff (!rst_n) !(push_valid && full))

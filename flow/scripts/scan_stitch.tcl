@@ -235,8 +235,10 @@ proc read_chain_lengths {file} {
   return $lengths
 }
 
-# Eight core_clk chains, each an eighth of the top's flops followed by one slice chain,
-# sized so that the totals are balanced; the reg_clk flops form the ninth chain.
+# Eight core_clk chains, each one slice chain followed by an eighth of the top's flops,
+# sized so that the totals are balanced; the reg_clk flops form the ninth chain. The
+# slices' scan inputs stay on the scan_in ports as the RTL joins them, so only the
+# scan_out ports move to the end of the top's flops.
 proc stitch_top {block report_dir slice_report slice_pattern} {
   set groups [scan_flops_by_clock $block]
   foreach clock [dict keys $groups] {
@@ -271,25 +273,25 @@ proc stitch_top {block report_dir slice_report slice_pattern} {
   set k 0
   foreach group [split_sizes $core_flops $sizes] {
     set slice [lindex $slices [expr {$k / 2}]]
-    set slice_in [$slice findITerm "scan_in\[[expr {$k % 2}]\]"]
-    set slice_out [$slice findITerm "scan_out\[[expr {$k % 2}]\]"]
-    set start [port_net $block "scan_in\[$k\]"]
-    $slice_in disconnect
+    set slice_chain [expr {$k % 2}]
+    set slice_in [$slice findITerm "scan_in\[$slice_chain\]"]
+    set slice_out [$slice findITerm "scan_out\[$slice_chain\]"]
+    if {[$slice_in getNet] ne [port_net $block "scan_in\[$k\]"]} {
+      error "[$slice getName]/scan_in\[$slice_chain\] is not on the port scan_in\[$k\]"
+    }
     set ordered [serpentine_order $group]
-    set last [link_chain $block $start $ordered]
-    $slice_in connect $last
-    drive_port $block "scan_out\[$k\]" [net_of_output $block $slice_out]
+    set last [link_chain $block [net_of_output $block $slice_out] $ordered]
+    drive_port $block "scan_out\[$k\]" $last
 
-    set names {}
+    set slice_length [dict get $slice_lengths $slice_chain]
+    set names [list "[$slice getName]/chain$slice_chain:$slice_length"]
     foreach inst $ordered {
       lappend names [$inst getName]
     }
-    set slice_length [dict get $slice_lengths [expr {$k % 2}]]
-    lappend names "[$slice getName]/chain[expr {$k % 2}]:$slice_length"
-    set first [expr {[llength $ordered] ? [lindex $names 0] : [lindex $names end]}]
+    set last_name [expr {[llength $ordered] ? [lindex $names end] : "[$slice getName]/scan_out\[$slice_chain\]"}]
     lappend chains [dict create index $k length [expr {[llength $ordered] + $slice_length}] \
-      clock core_clk first $first last "[$slice getName]/scan_out\[[expr {$k % 2}]\]" \
-      segments "top [llength $ordered], [$slice getName] chain [expr {$k % 2}] $slice_length" \
+      clock core_clk first "[$slice getName]/scan_in\[$slice_chain\]" last $last_name \
+      segments "[$slice getName] chain $slice_chain $slice_length, top [llength $ordered]" \
       order $names]
     incr k
   }
