@@ -37,7 +37,9 @@ SLICE_UTILIZATION ?= 51
 # 2,602.6 um2 synthesised and swapped and 3,127.0 um2 at global route (1.20); routing
 # added 0.2% in run09.
 SLICE_AREA_GROWTH ?= 1.21
-SLICE_CORE_WIDTH ?=
+# The outline was frozen with the RTL at this core width (run13), so that a later
+# netlist, which synthesis sizes a few cells apart, keeps the same outline and pins.
+SLICE_CORE_WIDTH ?= 60.210
 SLICE_MACRO_HALO ?= 2.0
 SLICE_FLOORPLAN_ENV = UTILIZATION=$(SLICE_UTILIZATION) AREA_GROWTH=$(SLICE_AREA_GROWTH) \
 	CORE_WIDTH=$(SLICE_CORE_WIDTH) MACRO_HALO=$(SLICE_MACRO_HALO)

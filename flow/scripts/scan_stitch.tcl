@@ -154,6 +154,23 @@ proc drive_port {block name net} {
   }
 }
 
+# The net ahead of any buffers that the placer's repair put on a net.
+proc buffered_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 # Link the flops in order from a start net; returns the net of the last QN.
 proc link_chain {block start_net flops} {
   set net $start_net
@@ -276,8 +293,10 @@ proc stitch_top {block report_dir slice_report slice_pattern} {
     set slice_chain [expr {$k % 2}]
     set slice_in [$slice findITerm "scan_in\[$slice_chain\]"]
     set slice_out [$slice findITerm "scan_out\[$slice_chain\]"]
-    if {[$slice_in getNet] ne [port_net $block "scan_in\[$k\]"]} {
-      error "[$slice getName]/scan_in\[$slice_chain\] is not on the port scan_in\[$k\]"
+    set port [port_net $block "scan_in\[$k\]"]
+    set source [buffered_source [$slice_in getNet]]
+    if {$source eq "NULL" || [$source getId] != [$port getId]} {
+      error "[$slice getName]/scan_in\[$slice_chain\] is not driven from the port scan_in\[$k\]"
     }
     set ordered [serpentine_order $group]
     set last [link_chain $block [net_of_output $block $slice_out] $ordered]

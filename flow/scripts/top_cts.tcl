@@ -44,13 +44,6 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins], slice clock pins: [llength $slice_clock_pins]"
 
-# Tree
-# With two corners loaded the builder finds no layout for the inverter that it picks
-# as a dummy load (CTS-0118), so the leaves are balanced without dummy loads.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
-
 # A clock buffer made in the database, placed at a point and driving the given pins;
 # insert_buffer stops here on the parasitics that the tree step leaves (EST-0104).
 # The buffer and its output net must not share a name, because the netlist reader of
@@ -67,10 +60,56 @@ proc add_clock_buffer {master_name net loads x y name} {
     $iterm disconnect
     $iterm connect $output
   }
-  [$buffer findITerm A] connect $net
+  if {$net ne ""} {
+    [$buffer findITerm A] connect $net
+  }
   [$buffer findITerm Y] connect $output
   return $buffer
 }
+
+# Lane band off the tree
+# The lane registers stand in the band above the slice row. The tree builder reached
+# them from its nodes in the merge band, across the row, 160 ps after the mean arrival
+# that the lane budgets count from. So they are taken off the tree here and get a tree
+# of their own from the clock port once the main tree is built.
+set slice_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gbn_slice"} {
+    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
+  }
+}
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "core_clk"
+      && [lindex [$inst getLocation] 1] > $slice_top} {
+    lappend lane_pins $iterm
+  }
+}
+set row_height [[find_site asap7sc7p5t] getHeight]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set lane_root [add_clock_buffer $::env(LANE_BRANCH_BUFFER) "" $lane_pins [$port_box xMin] \
+  [expr {[$port_box yMin] - 3 * $row_height}] lane_clock]
+puts "lane band registers taken off the tree: [llength $lane_pins]"
+
+# Tree
+# With two corners loaded the builder finds no layout for the inverter that it picks
+# as a dummy load (CTS-0118), so the leaves are balanced without dummy loads.
+# With its obstruction handling on, the builder put every buffer of the merge band in
+# the core's bottom row, up to 80 um from its registers, so that is turned off. The
+# few upper nodes that it then aims at the slice row are legalized into the merge band,
+# 40 um away at most, and their siblings move alike.
+# The clock gates are clustered within CLOCK_GATE_DIAMETER, and branches are buffered
+# every CLOCK_BUFFER_DISTANCE, because a queue bank's slot gate beside its SRAM was
+# otherwise reached by 150 um of unbuffered wire (80 ps of slew at its clock pin).
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware \
+  -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+  -macro_clustering_size 4 -macro_clustering_max_diameter $::env(CLOCK_GATE_DIAMETER) \
+  -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE)
 
 # Macro clock pins on the register tree
 # An SRAM input needs 50 ps of hold at every corner, and its pins lie up to 190 um
@@ -174,7 +213,6 @@ dict for {name pins} $macro_leaves {
 # delay (the max_clock_tree_path arc), and the register tree of the top is about that
 # much longer, which the report after this step shows.
 set slice_buffer [lindex $::env(CLOCK_BUFFERS) end]
-set row_height [[find_site asap7sc7p5t] getHeight]
 set index 0
 set slice_buffer_pins {}
 foreach entry $slice_clock_pins {
@@ -187,10 +225,114 @@ foreach entry $slice_clock_pins {
 }
 if {[llength $slice_clock_pins] > 0} {
   set root [lindex $slice_clock_pins 0 1]
-  set port_box [[lindex [[$block findBTerm $root] getBPins] 0] getBBox]
   add_clock_buffer $slice_buffer [$block findNet $root] $slice_buffer_pins [$port_box xMin] \
     [expr {[$port_box yMin] - 2 * $row_height}] slice_clock_trunk
 }
+
+# Lane band tree
+# The lane registers are split by x into groups of LANE_LEAF_SIZE, each with a leaf
+# buffer at its centre, and the leaves into groups of four under branch buffers, all
+# driven by the root beside the clock port. The band is one register deep, so the
+# groups need no clustering in y.
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc buffer_groups {master_name net loads size prefix} {
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [iterm_centre $iterm] 0] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set count [expr {int(ceil([llength $sorted] / double($size)))}]
+  set inputs {}
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {([llength $sorted] * $k) / $count}]
+    set last [expr {([llength $sorted] * ($k + 1)) / $count - 1}]
+    set group [lrange $sorted $first $last]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [iterm_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [add_clock_buffer $master_name $net $group [expr {$sum_x / [llength $group]}] \
+      [expr {$sum_y / [llength $group]}] ${prefix}_$k]
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+
+set lane_net [$block findNet lane_clock]
+set leaves [buffer_groups $::env(LANE_LEAF_BUFFER) $lane_net $lane_pins $::env(LANE_LEAF_SIZE) lane_clock_leaf]
+buffer_groups $::env(LANE_BRANCH_BUFFER) $lane_net $leaves 4 lane_clock_branch
+[$lane_root findITerm A] connect [$block findNet core_clk]
+
+# Lane band delay
+# The lane tree is about three buffers deep against the main tree's eight, so delay
+# buffers go ahead of its root, one at a time, until the lane registers' mean arrival
+# at the slow corner is within half a buffer of the other core_clk registers' mean.
+proc lane_and_other_means {} {
+  set lane 0.0
+  set lane_count 0
+  set other 0.0
+  set other_count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne "core_clk"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {[string match lane_clock_leaf_* $driver]} {
+      set lane [expr {$lane + $arrival}]
+      incr lane_count
+    } else {
+      set other [expr {$other + $arrival}]
+      incr other_count
+    }
+  }
+  if {$lane_count == 0 || $other_count == 0} {
+    error "no lane or other core_clk registers found on the tree"
+  }
+  return [list [expr {$lane / $lane_count}] [expr {$other / $other_count}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [lane_and_other_means] lane_mean other_mean
+puts [format "lane tree: lane registers %.1f ps, other registers %.1f ps" $lane_mean $other_mean]
+set step 0.0
+set delay_count 0
+while {$lane_mean + $step / 2 < $other_mean} {
+  if {$delay_count == $::env(LANE_DELAY_LIMIT)} {
+    error "the lane registers are still [format %.1f [expr {$other_mean - $lane_mean}]] ps early after $delay_count delay buffers"
+  }
+  set input [$lane_root findITerm A]
+  set lane_root [add_clock_buffer $::env(LANE_DELAY_BUFFER) [$input getNet] [list $input] \
+    [expr {[$port_box xMin] + ($delay_count + 1) * 4 * [[find_site asap7sc7p5t] getWidth]}] \
+    [expr {[$port_box yMin] - 5 * $row_height}] lane_clock_delay_$delay_count]
+  incr delay_count
+  estimate_parasitics -placement
+  lassign [lane_and_other_means] new_mean other_mean
+  set step [expr {$new_mean - $lane_mean}]
+  set lane_mean $new_mean
+}
+puts [format "lane tree: %d delay buffers, lane registers %.1f ps, other registers %.1f ps" \
+  $delay_count $lane_mean $other_mean]
 
 # Legalization of the tree
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)

@@ -141,11 +141,15 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Slices, west to east in index order
+# The grid stops its M5 straps at a macro's halo, and a strap ending on the first rail
+# above or below a slice has no room for its via there. In y the halo is therefore two
+# rows short of the rows' gap, which the tap cells keep on their own.
+set grid_halo [expr {$halo - 2 * [[find_site asap7sc7p5t] getHeight]}]
 set row_y [expr {$core_y1 - $lane_band - $slice_height}]
 set x $core_x0
 foreach slice $slices {
   place_macro -macro_name [$slice getName] -orientation R0 -location [list [um $x] [um $row_y]]
-  odb::dbBox_create $slice $halo $halo $halo $halo
+  odb::dbBox_create $slice $halo $grid_halo $halo $grid_halo
   set x [expr {$x + $slice_width + $channel}]
 }
 
@@ -215,11 +219,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M6 and M7 carry the grid across the slices and macros. The M6-M7 cut pitch keeps the
 # V6 spacing that the default via arrays break.
+# The IR analysis joins each of a slice's full-height supply straps to the grid at the
+# strap's middle, so a slice's whole current enters the top at its mid-height. One M6
+# pair is centred on that line to take it straight to M7. pdngen counts the offset from
+# the core's bottom edge to the centre of the first strap, which is VSS.
+set slice_pins [[$slice_master findMTerm VSS] getBBox]
+set slice_middle [expr {$row_y + ([$slice_pins yMin] + [$slice_pins yMax]) / 2}]
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset [format %.3f [expr {fmod([um [expr {$slice_middle - $core_y0}]] - ($m6_width + $m6_spacing) / 2, $m6_pitch)}]]
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.952 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
