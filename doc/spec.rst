@@ -174,6 +174,17 @@ clock pins are balanced with the flop clock pins on the same tree rather than on
 separate macro tree. A small ``reg_clk`` tree serves the register port flops at the
 west end of the merge band.
 
+The lane registers stand in the band above the slice row, away from every other top
+register, and the tree builder reached them from its nodes in the merge band across the
+row, 160 ps after the mean arrival that the lane budgets count from (run15). They
+therefore have a tree of their own from the clock port: a root beside the port, branch
+buffers along the band and one leaf buffer for every eight registers. Delay buffers
+ahead of its root bring its mean arrival to that of the other registers. Once routed,
+the branches behind clock gates came out about 60 ps later than the ungated registers
+(run17), because the tree is balanced on estimated wires, so the repair stage on the
+routed top adds delay buffers at the clock port ahead of the ungated branch and of the
+lane tree until their means meet the gated registers' mean at the slow corner.
+
 Clock gates are ICG cells (``ICGx1_ASAP7_75t_L``) behind the ``gbn_clock_gate``
 wrapper, with the test enable tied to ``scan_en``. They gate wide register banks that
 load rarely, such as queue entries, the tracker, the counters and the armed flop array.
@@ -607,6 +618,12 @@ operations in flight plus the new one, that is five entries. With 8 entries the 
 keeps issuing while up to three records wait for the merge, which covers the short
 waits of the round robin. The record queue is bypassed when empty.
 
+A control command (connection open, configuration update or state read) builds no
+record, so once issued it is not counted among the operations in flight, and a header
+behind it issues as soon as the room for the records really in flight allows. With six
+records queued and nothing in flight, for example, a command and two headers issue in
+three consecutive cycles.
+
 Slice to merge
 --------------
 
@@ -814,6 +831,15 @@ slice grid spans only its 145 um height on dense M5 straps. The top therefore ge
 larger share. The
 slice grid uses M1 rails and M2 to M5, with M5 straps crossing the M4 stripes of the
 macros. The top grid adds M6 and M7 and joins each slice on M5.
+
+The static IR analysis joins each full-height supply strap of a slice to the grid at
+the strap's middle, so the whole current of a slice (about 67 mA a rail) enters the top
+grid at the slice's mid-height. With the M6 straps placed from the core edge, the
+nearest pair stood 2.7 um away and the slices read 3.3% (run15). One M6 pair is now
+centred on that line, which gave 1.5% in a study on run15's database. The rows above
+and below a slice end at its halo, where the grid could not place the via from the
+edge rail to the M5 straps, so for the grid the slices' halo is two rows shorter in y
+than the gap that the rows keep.
 
 Timer events at full load
 =========================

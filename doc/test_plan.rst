@@ -99,9 +99,12 @@ section Pipeline. The other figures are from commit 1f74882.
 Mutants and coverage
 ====================
 
-The sign-off tool's mutant and coverage checks pass at both levels in CI. The figures
-below are from the CI run of commit 91ddc58 (RTL of e5b754d). The slice's draw is over
-the slice's modules only, and the bench tests the slice where it stands in the top.
+The sign-off tool's mutant and coverage checks pass at both levels. The figures below
+are from ``signoff run --only bench,mutants,coverage`` at each level, three threads, on
+the RTL of commit 16bb151 with the bench of this section (11.4 minutes at the top, 9.6
+at the slice). Before the event age and command room tests below, the top stood at 29
+of 30 and 19 of 20. The slice's draw is over the slice's modules only, and the bench
+tests the slice where it stands in the top.
 
 .. list-table::
    :header-rows: 1
@@ -112,11 +115,11 @@ the slice's modules only, and the bench tests the slice where it stands in the t
      - Slice
      - Bar
    * - all modules
-     - 29 of 30
+     - 30 of 30
      - 27 of 30
      - 26
    * - control logic
-     - 19 of 20
+     - 20 of 20
      - 18 of 20
      - 14
    * - coverage (lines and branches)
@@ -124,20 +127,31 @@ the slice's modules only, and the bench tests the slice where it stands in the t
      - 100% / 100%
      - 90%
 
-The event age test, the forced-slot count and the acknowledgment after ``reg_rst_n``
-caught the forced scan slot after four yields and the early release of the ``reg_clk``
-reset synchroniser, which survived before (28 and 27 of 30 at the top and slice). The
-survivors, and what answers them:
+The two top survivors of the earlier run, and what caught them, then the slice
+survivors that remain:
 
-- The event age increment with bit 3 inverted (top, control draw) still survives the
-  event age test, which expects the flooded ACK 32 cycles after the idle one. The
-  mutated count never reaches 32, so the event should wait for the flood to end. Why
-  the test passes on it is not found yet, and the miss stays listed.
-- The arbiter counting a control command in the access stage as a record (top). The
-  gbn_rx specification, section Flow control, asks for room for every operation in
-  flight, which the mutant also meets, so the RTL is the looser reading and the only
-  effect is a header issued one cycle later under back-pressure. No test is written
-  until the specification states which one is meant.
+- The event age increment with bit 3 inverted (top, control draw, u_slice1). The mutant
+  sits in the age counter of one of the eight event queue entries, and with it that entry
+  is flagged after 24 cycles instead of 32. The event age test used one entry per slice,
+  and on this mutant the bench's slice 1 event still waited 32 cycles behind the headers,
+  so its event went to another entry. The test now arms eight timers per slice on rows 60
+  to 63 of both timer RAMs, so that the scan queues eight events four cycles apart and
+  every entry is used once, and each ACK must come 31 to 34 cycles later in the flood than
+  in the idle slice. It passes on the RTL (all 32 ACKs 32 cycles later) and catches the
+  mutant.
+- The arbiter counting a control command in the access stage as a record (top, u_slice2).
+  The gbn_rx specification, section Record queue, now states that a command holds no
+  record queue room once issued. test=backpressure fills the output path of each slice
+  with ``resp_ready`` low, lets two records through in consecutive cycles, and measures
+  when the lanes restart, once without a command and once each with a ``CONN`` read and a
+  ``CONFIG`` write waiting in the slice. The lanes must restart exactly one cycle later
+  with the command, and the mutant makes it two. It passes on the RTL (7 cycles without
+  a command, 8 with either command, in every slice) and catches the mutant.
+- An event queue entry missed by the scan lookup (slice, entry 0), so that a connection
+  already queued can be queued again. It shows at the ports only when a header rearms a
+  connection between the scan's read and the RAM write, and back-pressure then holds the
+  stale event for more than one scan pass, so that the live timer's event issues right
+  after the release instead of at the row's next scan read. That test is not written yet.
 - The armed flop array's reset terms (slice, three mutants). An event needs the armed
   bit of both the RAM word and the array. The sweep zeroes every word after reset, and
   a word is armed only by an arm that also sets the array bit, so no legal input reads
@@ -146,9 +160,6 @@ survivors, and what answers them:
   only after the sweep, and after it the buffer holds at most one entry, as the
   coverage exclusion in the slice's sign-off configuration states. No legal input
   reaches the second entry.
-- An event queue entry matched twice by the scan lookup (slice). It shows at the ports
-  only when a header rearms a connection between the scan's read and the RAM write and
-  back-pressure then holds for more than one scan pass. That test is not written yet.
 
 Requirements
 ============

@@ -143,7 +143,7 @@ check-floorplan-top-selftest: $(TOP_DIR)/3_place.odb
 # The tree builder balances each slice pin by the insertion delay that the slice's
 # Liberty gives, and the SRAM clock pins are hung on the register leaves. Repair runs
 # at the slow and fast corners, each with its own slice view.
-.PHONY: cts-top route-top final-top gds-top
+.PHONY: cts-top route-top repair-top final-top gds-top
 
 TOP_HOLD_MARGIN ?= 10
 TOP_SETUP_MARGIN ?= 0
@@ -179,7 +179,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_STAMPS)/cts
 
 # Routing
 TOP_LAYER_ADJUSTMENTS ?= M2 0.30 M3 0.30 M4 0.20 M5 0.20 M6 0.10 M7 0.10
-TOP_ROUTE_ENV = $(TOP_CTS_ENV) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)"
+TOP_SLEW_MARGIN ?= 15
+TOP_ROUTE_ENV = $(TOP_CTS_ENV) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" SLEW_MARGIN=$(TOP_SLEW_MARGIN)
 
 route-top: $(TOP_DIR)/5_2_route.odb
 
@@ -196,6 +197,19 @@ $(TOP_STAMPS)/detail_route: flow-settings
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_STAMPS)/detail_route
 	$(call run_stage,detail_route.tcl,$@,$(TOP_ROUTE_ENV))
 
+# Repair on the routed top
+# Slew, capacitance and hold are repaired on extracted parasitics at both corners. The
+# new and resized cells are legalized around the others, and every signal net is
+# routed again along its guides, which are renewed for the changed nets.
+repair-top: $(TOP_DIR)/5_3_repair.odb
+
+$(TOP_STAMPS)/route_repair: flow-settings
+	$(call input_stamp,$@,$(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
+		$(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib,$(TOP_ROUTE_ENV))
+
+$(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_STAMPS)/route_repair
+	$(call run_stage,route_repair.tcl,$@,$(TOP_ROUTE_ENV))
+
 # Fill, final database and reports
 final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/reports/6_final.png
 
@@ -203,8 +217,8 @@ $(TOP_STAMPS)/final: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
 		$(TOP_SDC_FILES),$(TOP_ROUTE_ENV))
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_2_route.odb $(TOP_STAMPS)/final
-	$(call run_stage,final.tcl,$(TOP_DIR)/6_final.odb,$(TOP_ROUTE_ENV))
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_3_repair.odb $(TOP_STAMPS)/final
+	$(call run_stage,final.tcl,$(TOP_DIR)/6_final.odb,$(TOP_ROUTE_ENV) ROUTED_DB=5_3_repair.odb)
 
 $(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen BUILD_LEVEL_DIR=$(TOP_DIR)/ PICTURE_DB=6_final.odb PICTURE_FILE=$@ \

@@ -27,7 +27,19 @@ foreach sdc $sdc_files {
 puts "LIMIT [expr {$limit eq "" ? "none" : $limit}]"
 
 # Slew at every pin of the clock network
-set pins [get_pins -hierarchical -filter "is_clock==1"]
+# The pins are taken cell by cell, since OpenSTA stops on signal 11 when the is_clock
+# filter of get_pins meets the slices' hierarchical pins in a flat session of the top.
+set pins {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[sta::is_clock $pin]} {
+      lappend pins $pin
+    }
+  }
+}
 set worst 0.0
 set worst_pin ""
 set over 0

@@ -1371,7 +1371,116 @@ module gbn_rx_tb;
       end
     end
 
+    test_command_room();
     test_tracker_entries();
+  endtask
+
+  // Record queue room with a control command in flight. One connection with a coalescing count
+  // of 1 fills the output path of its slice with resp_ready low, until the slice's record queue
+  // and input queue are full and the lanes stop with headers still offered. Two records are then
+  // let through on consecutive cycles, which makes room for exactly two operations, one cycle
+  // apart. Without a command the two headers at the head of the input queue take those cycles,
+  // and the lanes restart once their credits are back. With a command waiting, the command takes
+  // the first cycle and the headers the next two. The command builds no record, so it holds no
+  // room once issued, and the lanes restart exactly one cycle later than without it.
+  logic        room_access_busy = 1'b0;
+  logic        room_access_done;
+  logic [63:0] room_access_data;
+
+  task automatic release_two(output int restart);
+    @(posedge core_clk);
+    resp_grants = 2;
+    restart = 0;
+    while (!lane0_ready && restart < 400) begin
+      @(posedge core_clk);
+      restart++;
+    end
+    if (!lane0_ready) begin
+      fail("command room: the lanes did not restart after two records left");
+    end
+    wait_core(200);
+    if (lane0_ready || resp_grants != 0 || beat_q.size() == 0) begin
+      fail("command room: the output path did not stop again");
+    end
+  endtask
+
+  // Register access of the room test, made beside the main sequence
+  logic        room_request = 1'b0;
+  logic [10:0] room_conn;
+  int          room_kind;
+
+  always begin
+    wait (room_request);
+    room_access_busy = 1'b1;
+    if (room_kind == 0) begin
+      reg_access(1'b0, REG_CONN + 13'(room_conn), '0, room_access_data, room_access_done);
+    end else begin
+      reg_access(1'b1, REG_CONFIG + 13'(room_conn), {25'd0, config_entry[room_conn]}, room_access_data,
+                 room_access_done);
+    end
+    room_access_busy = 1'b0;
+    room_request = 1'b0;
+  end
+
+  task automatic test_command_room();
+    logic [10:0] conn;
+    logic [23:0] opened_at;
+    logic [95:0] first;
+    int plain;
+    int with_command;
+    string name;
+
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      conn = conn_of(slice_index, 200);
+      open_simple(conn, 1, 0);
+      wait_drained(2000, "command room set-up");
+      opened_at = state_expected[conn];
+
+      resp_hold = 1'b1;
+      resp_grants = 0;
+      for (int beat = 0; beat < 300; beat++) begin
+        first = next_header(conn, 1'b0);
+        push_two(first, next_header(conn, 1'b0));
+      end
+      wait_core(1000);
+      if (lane0_ready) begin
+        fail($sformatf("command room, slice %0d: the lanes did not stop", slice_index));
+      end
+      release_two(plain);
+
+      for (int kind = 0; kind < 2; kind++) begin
+        name = (kind == 0) ? "CONN read" : "CONFIG write";
+        room_access_done = 1'b0;
+        room_conn = conn;
+        room_kind = kind;
+        room_request = 1'b1;
+        wait_core(400);
+        if (room_access_done) begin
+          fail($sformatf("command room, slice %0d: %s done while the record queue had no room", slice_index, name));
+        end
+        release_two(with_command);
+        $display("command room, slice %0d: lanes restart %0d cycles after two records leave, %0d with a %s waiting",
+                 slice_index, plain, with_command, name);
+        if (with_command != plain + 1) begin
+          fail($sformatf("command room, slice %0d: lanes restart after %0d cycles with a %s waiting, expected %0d",
+                         slice_index, with_command, name, plain + 1));
+        end
+        while (room_request) begin
+          @(posedge reg_clk);
+        end
+        if (!room_access_done) begin
+          fail($sformatf("command room, slice %0d: %s did not complete", slice_index, name));
+        end else if (kind == 0 && (!room_access_data[48] || room_access_data[23:0] - opened_at >
+                                   state_expected[conn] - opened_at)) begin
+          fail($sformatf("command room, slice %0d: state read %016h outside the accepted PSNs", slice_index,
+                         room_access_data));
+        end
+      end
+
+      resp_hold = 1'b0;
+      wait_drained(20000, "command room");
+      check_state(conn, "after the command room test");
+    end
   endtask
 
   task automatic read_counter(input int slice_index, input int counter, output int value);
@@ -1715,12 +1824,15 @@ module gbn_rx_tb;
     end
   endtask
 
-  // Headers go ahead of a timer event until it has waited 32 cycles. Each slice gets one
-  // coalescing timer armed twice, a whole number of scan passes apart and on the same tick
-  // phase, so that the scan queues both events in the same cycle of its pass. The first
-  // event meets an idle slice and issues at once, the second meets a flood of headers of a
-  // closed connection, and its ACK must come 32 cycles later than the first.
+  // Headers go ahead of a timer event until it has waited 32 cycles. Each slice gets eight
+  // coalescing timers, on rows 60 to 63 of both timer RAMs, armed twice a whole number of scan
+  // passes apart and on the same tick phase. The scan then queues the eight events in the same
+  // cycles of its pass both times, four cycles apart, and they fill all eight entries of the
+  // event queue, each entry with its own age. The first time they meet an idle slice and issue
+  // at once. The second time they meet a flood of headers of a closed connection, and each ACK
+  // must come 32 cycles later than the first time.
   localparam int EVENT_AGE = 32;
+  localparam int AGE_TIMERS = 8;
 
   task automatic wait_until_cycle(input longint target);
     while (core_cycle < target) begin
@@ -1728,30 +1840,46 @@ module gbn_rx_tb;
     end
   endtask
 
+  task automatic arm_age_timers(ref logic [10:0] conns [$], input longint armed_at);
+    wait_until_cycle(armed_at);
+    for (int index = 0; index < AGE_TIMERS; index += 2) begin
+      push_two(next_header(conns[index], 1'b0), next_header(conns[index + 1], 1'b0));
+    end
+    wait_lanes_idle(100);
+    foreach (conns[index]) begin
+      model_coalesce_lapse(conns[index]);
+    end
+  endtask
+
   task automatic test_event_age();
-    logic [10:0] conn;
+    logic [10:0] conns [$];
     logic [10:0] closed;
     longint armed_at;
-    longint idle_delay;
+    longint idle_delay [AGE_TIMERS];
     longint busy_delay;
+    longint first_idle;
+    longint last_idle;
     longint flood_at;
     longint passes;
 
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
-      conn = conn_of(slice_index, 120 + 100 * slice_index);
+      conns.delete();
+      for (int row = 60; row < 64; row++) begin
+        conns.push_back(conn_of(slice_index, row));
+        conns.push_back(conn_of(slice_index, 256 + row));
+      end
       closed = conn_of(slice_index, 509);
       if (state_open[closed]) begin
         fail($sformatf("event age: connection %0d must be closed for the flood", closed));
       end
-      open_simple(conn, 15, 4);
+      foreach (conns[index]) begin
+        open_simple(conns[index], 15, 4);
+      end
       wait_drained(2000, "event age set-up");
 
       // Idle slice
       armed_at = core_cycle + 8;
-      wait_until_cycle(armed_at);
-      push_lane0(next_header(conn, 1'b0));
-      wait_lanes_idle(100);
-      model_coalesce_lapse(conn);
+      arm_age_timers(conns, armed_at);
       while (outstanding != 0 && core_cycle < armed_at + ticks_to_cycles(8'd4) + SCAN_PASS + 200) begin
         @(posedge core_clk);
       end
@@ -1759,30 +1887,35 @@ module gbn_rx_tb;
         report_missing("event age, idle slice");
         continue;
       end
-      idle_delay = last_record_cycle[conn] - armed_at;
+      first_idle = 64'h7FFFFFFF;
+      last_idle = 0;
+      foreach (conns[index]) begin
+        idle_delay[index] = last_record_cycle[conns[index]] - armed_at;
+        first_idle = (idle_delay[index] < first_idle) ? idle_delay[index] : first_idle;
+        last_idle = (idle_delay[index] > last_idle) ? idle_delay[index] : last_idle;
+      end
 
       // Saturated slice, same phase of the scan and of the tick
-      passes = (idle_delay + 200) / SCAN_PASS + 1;
+      passes = (last_idle + 200) / SCAN_PASS + 1;
       armed_at = armed_at + passes * SCAN_PASS;
-      wait_until_cycle(armed_at);
-      push_lane0(next_header(conn, 1'b0));
-      wait_lanes_idle(100);
-      model_coalesce_lapse(conn);
-      flood_at = armed_at + idle_delay - 150;
-      if (flood_at < armed_at + 4) begin
-        flood_at = armed_at + 4;
+      arm_age_timers(conns, armed_at);
+      flood_at = armed_at + first_idle - 150;
+      if (flood_at < armed_at + 12) begin
+        flood_at = armed_at + 12;
       end
       wait_until_cycle(flood_at);
       for (int beat = 0; beat < 250; beat++) begin
         push_two(make_header(closed, 24'($urandom()), 2'd3, 1'b0), make_header(closed, 24'($urandom()), 2'd3, 1'b0));
       end
       wait_drained(4000, "event age, saturated slice");
-      busy_delay = last_record_cycle[conn] - armed_at;
-      $display("event age, slice %0d: timer ACK %0d cycles after the arm in an idle slice, %0d with headers waiting",
-               slice_index, idle_delay, busy_delay);
-      if (busy_delay - idle_delay < EVENT_AGE - 1 || busy_delay - idle_delay > EVENT_AGE + 2) begin
-        fail($sformatf("event age, slice %0d: the event waited %0d cycles behind headers, expected %0d",
-                       slice_index, busy_delay - idle_delay, EVENT_AGE));
+      foreach (conns[index]) begin
+        busy_delay = last_record_cycle[conns[index]] - armed_at;
+        $display("event age, slice %0d connection %0d: timer ACK %0d cycles after the arm when idle, %0d in a flood",
+                 slice_index, conns[index], idle_delay[index], busy_delay);
+        if (busy_delay - idle_delay[index] < EVENT_AGE - 1 || busy_delay - idle_delay[index] > EVENT_AGE + 2) begin
+          fail($sformatf("event age, slice %0d connection %0d: the event waited %0d cycles in a flood, expected %0d",
+                         slice_index, conns[index], busy_delay - idle_delay[index], EVENT_AGE));
+        end
       end
     end
   endtask

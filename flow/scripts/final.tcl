@@ -3,7 +3,9 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/stage_reports.tcl
 
-read_db $::env(BUILD_LEVEL_DIR)/5_2_route.odb
+# The top reads its repaired database (ROUTED_DB), the slice its detailed route.
+set routed_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "5_2_route.odb"}]
+read_db $::env(BUILD_LEVEL_DIR)/$routed_db
 set block [ord::get_db_block]
 
 # Fill

@@ -5,7 +5,7 @@ proc corner_slack {corner side} {
   if {[llength $paths] == 0} {
     return 0.0
   }
-  return [get_property [lindex $paths 0] slack]
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
 }
 
 proc corner_tns {corner side} {

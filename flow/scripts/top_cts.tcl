@@ -177,6 +177,7 @@ foreach entry $macro_clock_pins {
     set error [expr {abs($arrival + 0.3 * $distance - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best $net
+      set best_buffer $buffer
       set best_error $error
       set best_arrival $arrival
       set best_distance $distance
@@ -186,15 +187,18 @@ foreach entry $macro_clock_pins {
     error "no register tree net of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   $iterm connect $best
-  dict lappend macro_leaves [[$iterm getInst] getName] [list $iterm $best]
+  dict lappend macro_leaves [[$iterm getInst] getName] [list $iterm $best $best_buffer]
   puts [format "%s/%s on %s, %.1f um from its buffer, edge at %.1f ps against %.1f ps wanted" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance \
     $best_arrival $target]
 }
 
-# A macro clock pin loads 25 fF, so each macro gets a buffer of its own at its pins,
-# which keeps the slew of the shared net within the limit.
+# A macro clock pin loads 25 fF, so each macro gets a buffer of its own at its pins.
+# The chosen net's buffer lies up to 220 um away, along the merge band and up the
+# column, so repeaters stand on that path every CLOCK_BUFFER_DISTANCE. Unrepeated, the
+# wire gave the pin buffers 445 ps of slew (run17), over the 320 ps limit.
 set macro_buffer [lindex $::env(CLOCK_BUFFERS) end]
+set spacing [expr {round($::env(CLOCK_BUFFER_DISTANCE) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set index 0
 dict for {name pins} $macro_leaves {
   set loads {}
@@ -202,7 +206,25 @@ dict for {name pins} $macro_leaves {
     lappend loads [lindex $pin 0]
   }
   lassign [[lindex $pins 0 0] getAvgXY] found pin_x pin_y
-  add_clock_buffer $macro_buffer [lindex $pins 0 1] $loads $pin_x $pin_y macro_clock_$index
+  lassign [[lindex $pins 0 2] getLocation] source_x source_y
+  set across [expr {$pin_x - $source_x}]
+  set up [expr {$pin_y - $source_y}]
+  set length [expr {abs($across) + abs($up)}]
+  set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  set net [lindex $pins 0 1]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    if {$along <= abs($across)} {
+      set x [expr {$source_x + ($across < 0 ? -$along : $along)}]
+      set y $source_y
+    } else {
+      set x $pin_x
+      set y [expr {$source_y + ($up < 0 ? -1 : 1) * ($along - abs($across))}]
+    }
+    add_clock_buffer $macro_buffer $net {} $x $y macro_clock_${index}_$stage
+    set net [$block findNet macro_clock_${index}_$stage]
+  }
+  add_clock_buffer $macro_buffer $net $loads $pin_x $pin_y macro_clock_$index
   incr index
 }
 

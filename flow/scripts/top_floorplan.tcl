@@ -141,15 +141,11 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Slices, west to east in index order
-# The grid stops its M5 straps at a macro's halo, and a strap ending on the first rail
-# above or below a slice has no room for its via there. In y the halo is therefore two
-# rows short of the rows' gap, which the tap cells keep on their own.
-set grid_halo [expr {$halo - 2 * [[find_site asap7sc7p5t] getHeight]}]
 set row_y [expr {$core_y1 - $lane_band - $slice_height}]
 set x $core_x0
 foreach slice $slices {
   place_macro -macro_name [$slice getName] -orientation R0 -location [list [um $x] [um $row_y]]
-  odb::dbBox_create $slice $halo $grid_halo $halo $grid_halo
+  odb::dbBox_create $slice $halo $halo $halo $halo
   set x [expr {$x + $slice_width + $channel}]
 }
 
@@ -212,6 +208,15 @@ tapcell -distance 25 \
   -halo_width_y $::env(MACRO_HALO)
 
 # Power grid
+# The grid stops its M5 straps one rail short of a macro's halo, because a via on the
+# rail at the halo's edge would reach into it. That rail is the edge of the rows above
+# and below a slice, whose cells then had no supply (run15 and run17). The slices' halo
+# in y is therefore made two rows shorter for the grid, once the rows are cut.
+set grid_halo [expr {$halo - 2 * [[find_site asap7sc7p5t] getHeight]}]
+foreach slice $slices {
+  odb::dbBox_destroy [$slice getHalo]
+  odb::dbBox_create $slice $halo $grid_halo $halo $grid_halo
+}
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

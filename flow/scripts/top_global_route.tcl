@@ -33,8 +33,12 @@ estimate_parasitics -global_routing
 write_stage_reports $block 5_1_grt_before_repair
 
 # Repair
+# The top is routed again in full after the repair, and its long nets then came out
+# slower than the incremental routes that the repair saw (101 pins over the slew limit
+# in run15), so slew is repaired with a margin, and again after the hold buffers have
+# loaded their nets.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
 # The platform bars the HB delay cells with the other small cells. Hold repair may use
@@ -42,6 +46,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells HB*]
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 detailed_placement
 check_placement -verbose
