@@ -183,3 +183,36 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,631
      - p5_first_full_pass
+   * - run16
+     - gbn_slice
+     - 16bb151
+     - GDS and views, SIGNOFF PASS; the core grew to 60.372 um with the new netlist
+     - +105.2
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 3,097
+     - p6_top_closure
+   * - run17
+     - gbn_rx
+     - 8b50de8 (run16's views)
+     - GDS and views, partial sign-off FAIL (port skew, ir, electrical)
+     - +20.8
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 markers
+     - 1,674
+     - p6_top_closure
+   * - run18
+     - gbn_slice
+     - 8b50de8
+     - GDS and views in the frozen outline, SIGNOFF PASS
+     - +155.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 markers
+     - 3,101
+     - p6_top_closure

@@ -63,6 +63,15 @@ foreach corner [sta::scenes] {
 write_stage_reports $block 5_3_repair_before
 set clean [repair_figures "before repair"]
 
+# Cells before each round, to count what the repair changed
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
 # Clock balance
 # The tree is balanced at placement on estimated wires. Routed, the branches behind
 # clock gates came out 60 ps later than the ungated registers and the lane band (run17),
@@ -164,17 +173,9 @@ proc balance_clock {block} {
   }
 }
 
+set cells_before [cell_states $block]
 balance_clock $block
 set clean 0
-
-# Cells before each round, to count what the repair changed
-proc cell_states {block} {
-  set states {}
-  foreach inst [$block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
 
 proc signal_nets {block} {
   set nets {}
@@ -190,7 +191,9 @@ proc signal_nets {block} {
 # A second round is run only if the first leaves a violation. Hold misses that come
 # from the clock tree itself can remain after both.
 for {set round 1} {!$clean && $round <= 2} {incr round} {
-  set cells_before [cell_states $block]
+  if {$round > 1} {
+    set cells_before [cell_states $block]
+  }
 
   global_route -start_incremental
 
