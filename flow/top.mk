@@ -210,6 +210,15 @@ $(TOP_STAMPS)/route_repair: flow-settings
 $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_STAMPS)/route_repair
 	$(call run_stage,route_repair.tcl,$@,$(TOP_ROUTE_ENV))
 
+# Threshold swap of the drivers left over the slew limit
+$(TOP_STAMPS)/slew_swap: flow-settings
+	$(call input_stamp,$@,$(FLOW_SCRIPTS)/slew_swap.tcl $(FLOW_SCRIPTS)/apply_edits.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
+		$(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib,$(TOP_ROUTE_ENV))
+
+$(TOP_DIR)/5_4_swap.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_STAMPS)/slew_swap
+	$(call run_stage,slew_swap.tcl,$(TOP_DIR)/5_4_swap_edits.txt,$(TOP_ROUTE_ENV))
+	$(call run_stage,apply_edits.tcl,$@,$(TOP_ROUTE_ENV))
+
 # Fill, final database and reports
 final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/reports/6_final.png
 
@@ -217,8 +226,8 @@ $(TOP_STAMPS)/final: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
 		$(TOP_SDC_FILES),$(TOP_ROUTE_ENV))
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_3_repair.odb $(TOP_STAMPS)/final
-	$(call run_stage,final.tcl,$(TOP_DIR)/6_final.odb,$(TOP_ROUTE_ENV) ROUTED_DB=5_3_repair.odb)
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_4_swap.odb $(TOP_STAMPS)/final
+	$(call run_stage,final.tcl,$(TOP_DIR)/6_final.odb,$(TOP_ROUTE_ENV) ROUTED_DB=5_4_swap.odb)
 
 $(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen BUILD_LEVEL_DIR=$(TOP_DIR)/ PICTURE_DB=6_final.odb PICTURE_FILE=$@ \

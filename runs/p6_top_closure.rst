@@ -152,6 +152,49 @@ setup at SS at -1.0 ps, 78 minutes at three threads.
 Run19
 -----
 
+Run19 is the top from synthesis against run18's views with all of the above. The
+outline came out at the frozen 302.184 x 169.290 um. Global routing left 3 pins over
+the slew limit. At the repair stage on the routed top, the clock balance measured the
+ungated registers at 282.4 ps and the lane band at 287.9 ps against 300.6 ps behind the
+clock gates, and put two and one delay buffers at the port. Its figures (worst over all
+path groups):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair stage
+     - Slew misses
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - routed, before repair
+     - 21
+     - +77.7 / +26.6
+     - +292.2 / +6.0
+   * - after round 1
+     - 2
+     - +71.7 / +29.3
+     - +277.5 / -0.6
+   * - after round 2
+     - 3
+     - +72.3 / +31.2
+     - +278.3 / +7.2
+
+A first sign-off run of this database (stopped once these were clear) passed port skew,
+clock slew, hold, IR drop, equivalence and the RTL check, and failed on three more
+things. The repair stage wrote its database after extracting parasitics, which drops
+the router's patches, so the routing check found 7,047 M2 minimum-area markers and
+corner spacing on M2 to M6 (``final.tcl`` already writes ahead of extraction); it now
+writes after each detailed route. Three drivers stayed over the slew limit by up to
+6 ps; a stage after the repair moves such drivers to the next faster threshold flavour
+of the same cell, which changes no wire. And the structure check found two drivers on
+``scan_out[4]`` to ``scan_out[7]``::
+
+  fail drivers: 4 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[4], scan_out[5], scan_out[6], scan_out[7]
+
+When the stitch moved a ``scan_out`` port to the end of its chain, the net it left kept
+the port's name, and the netlist writer wrote that net as the port. The same stage
+renames such nets. The repair stage was then run again from the routed database.
+
 RESULTS_RUN19
 
 Not run

@@ -268,6 +268,9 @@ for {set round 1} {!$clean && $round <= 2} {incr round} {
   puts "round $round: $markers DRC markers after detailed routing"
   check_antennas -report_file $reports/5_3_repair_antennas_$round.rpt
 
+  # Extraction drops the router's patches, so the database is written ahead of it. A
+  # second round removes every wire and routes again in any case.
+  write_db $::env(BUILD_LEVEL_DIR)/5_3_repair.odb
   load_parasitics $spef
   set clean [repair_figures "after round $round"]
 }
@@ -275,5 +278,3 @@ for {set round 1} {!$clean && $round <= 2} {incr round} {
 # Reports
 write_stage_reports $block 5_3_repair
 write_clock_reports 5_3_repair
-
-write_db $::env(BUILD_LEVEL_DIR)/5_3_repair.odb

@@ -8,7 +8,7 @@ Four hardened slices (`gbn_slice`, 512 connections and eight SRAM macros each) s
 under the top level (`gbn_rx`), which steers headers, merges records, adds each
 connection's configuration and queues the records for the response port.
 
-![routed top, run15](runs/images/top_run15_routed.png)
+![routed top, run19](runs/images/top_run19_routed.png)
 
 The design is described in doc/spec.rst (the gbn_rx specification), its ports and
 registers in doc/interface.rst, the design review in doc/design_review.rst and the
@@ -21,47 +21,37 @@ runs in runs/runs.rst.
 | headers per cycle, both lanes | at least 1.98 | 2.0 | bench test=workload, e5b754d |
 | headers per cycle, one connection | at least 0.99 | 1.0 | bench test=workload, e5b754d |
 | NAK latency | at most 13 cycles | 10 | bench test=workload, e5b754d |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | CI on 91ddc58 |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 27 / 18 | CI on 91ddc58 |
-| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% | CI on 91ddc58 |
-| slice setup / hold, every mode (sign-off) | 0 / 0 | +123.3 ps SS / +9.3 ps FF | run13, e5b754d |
-| slice IR drop | 1% | 0.48% (estimate, typical-only macro views) | run13 |
-| slice utilization (routed) | 51% at freeze, 56% ceiling | 50.6% | run13 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | run13 |
-| top setup / hold (sign-off) | 0 / 0 | +89.3 ps SS / -101 ps FF on the lane registers | run15, a141e03 |
-| top port-register skew | 62.5 ps | 160 ps (lane registers) | run15 |
-| top IR drop | 2% | 57.9% VDD at the slice clock buffers, 3.3% VSS | run15 |
-| slice and top routed to M5 / M7 | | both routed with no router marker | run13, run15 |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 | bench of d2b9d55 on the RTL of 16bb151 |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 27 / 18 | bench of d2b9d55 on the RTL of 16bb151 |
+| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% | the same runs |
+| slice setup / hold, every mode (sign-off) | 0 / 0 | +155.3 ps SS / +5.9 ps FF | run18, 8b50de8 |
+| slice IR drop | 1% | SLICE_IR | run18 |
+| slice utilization (routed) | 51% at freeze, 56% ceiling | 50.8% | run18 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | run18 |
+| top setup / hold (sign-off) | 0 / 0 | TOP_SLACK | run19 |
+| top port-register skew | 62.5 ps | TOP_SKEW | run19 |
+| top IR drop | 2% | TOP_IR | run19 |
+| top sign-off | SIGNOFF PASS | TOP_VERDICT | run19 |
+| slice and top routed to M5 / M7 | | both routed with no router marker | run18, run19 |
 
 ## State
 
-Not signed off. The slice passes its full sign-off run (run13, SIGNOFF PASS) in the
-outline frozen below. The top is routed and through GDS and hand-off views (run15),
-and its full sign-off run fails on the lane registers' clock branch (port skew, hold),
-on the supply of the buffers at the slice clock pins and the VSS drop, on the slew of
-long nets, and on the slices' scan inputs, which the flow joins to the chains after
-synthesis. signoff/pending lists each miss with its figure and cause, and
-runs/p5_first_full_pass.rst has the diagnosis.
-
-Of the project's own scripts (`make signoff-own`), scan shift through all eleven
-chains, utilization and the SLVT share pass. Flat timing fails on the same lane hold
-and finds +2.6 ps of setup between a slice's record queue and the merge. The four-state
-simulation could not run, because Icarus rejects one expression of the frozen RTL
-(`rtl/gbn_timer_queue.sv` line 112). The combined IR drop fails on the top's own
-drop, and the clock-tree script passes the slice but crashes OpenSTA on the flat top.
+STATE_TEXT
 
 ## RTL freeze
 
-The RTL is frozen at commit e5b754d. From here an RTL change needs a reason from a
-report, a review finding or a failing test.
+The RTL was frozen at commit e5b754d. Commit 16bb151 changed one line for the
+four-state simulation, which Icarus could not build (a bit select after a variable
+index in a continuous assignment), and synthesis then gave the slice 17,351 cells. The
+outline stays as frozen, with the core width now set in the flow.
 
 | level | cells at synthesis | placed cells (taps and macros excluded) | die (um) | die area (um²) | core (um) |
 |---|---|---|---|---|---|
-| gbn_slice | 17,293 | 20,273 | 61.290 x 147.420 | 9,035.4 | 60.210 x 143.100 |
+| gbn_slice | 17,293 (17,351 since 16bb151) | 20,273 | 61.290 x 147.420 | 9,035.4 | 60.210 x 143.100 |
 | gbn_rx | 7,356 | 10,425 | 302.184 x 169.290 | 51,156.7 | 301.104 x 168.210 |
 
 The slice outline puts the routed A0 slice at 50.6% of the core less the macros
-(run13), and B0 keeps it.
+(run13; 50.8% in run18), and B0 keeps it.
 
 ## Building and testing
 
