@@ -195,10 +195,50 @@ When the stitch moved a ``scan_out`` port to the end of its chain, the net it le
 the port's name, and the netlist writer wrote that net as the port. The same stage
 renames such nets. The repair stage was then run again from the routed database.
 
-RESULTS_RUN19
+The full sign-off run of run19 (``signoff run signoff/gbn_rx.toml -j 12 --record``,
+flow of commit 3031992, run18's slice views) gives SIGNOFF PASS with 29 checks passed::
+
+  setup_slack_ns=0.074985 hold_slack_ns=0.007212 port_skew_ns 0.0377 clock_slew_ps 28.1
+  drop/VDD 1.4964 % (at most 2), 10.5 mV at u_slice1 (94.548, 90.18)
+  drop/VSS 1.4649 % (at most 2), 10.3 mV at u_slice3 (221.238, 90.18)
+  synth_cells=7349 die_area_um2=51157 cell_area_um2=1513.5 power_mw=201.75
+
+The slice's run (run18, ``signoff run signoff/gbn_slice.toml -j 6 --record``) gives
+SIGNOFF PASS with setup +155.3 ps at SS, hold +5.9 ps at FF and 0.44% IR drop. The
+project's own scripts, run on these two results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scan shift
+     - all eleven chains pass (two in the slice, nine at the top)
+   * - four-state simulation
+     - no unknown control output, RTL and synthesised netlists of both levels
+   * - utilization
+     - 50.80% of the slice
+   * - SLVT share
+     - 4.83% slice, 6.84% top alone, 5.04% overall
+   * - flat timing
+     - setup +49.3 ps at SS, hold +5.9 ps at FF, both modes
+   * - combined IR drop
+     - VDD 0.21% + 1.50% = 1.70%, VSS 0.44% + 1.46% = 1.90%
+   * - clock tree
+     - no clock-path limit in the SDC; worst clock slew 154.6 ps at SS, at the top's root
+       buffer input, and 60.5 ps in the slice
+
+.. image:: images/top_run19_routed.png
+   :width: 500
+
+.. image:: images/slice_run18_routed.png
+   :width: 150
 
 Not run
 -------
 
 The antenna check has no rules to apply in this kit. The bench was not rerun on the
-netlists of run19 outside the sign-off run.
+netlists of run19 outside the sign-off run. The repair stage routes every signal net
+again in each round (about 15 minutes at ten threads), because the incremental route
+failed on the routed database. The M7 change of the grid study was not taken. The lane
+tree's delay chain and the clock balance buffers are sized on the slow corner only.

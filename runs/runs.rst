@@ -216,3 +216,14 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 3,101
      - p6_top_closure
+   * - run19
+     - gbn_rx
+     - 3031992 (run18's views)
+     - GDS and views, SIGNOFF PASS
+     - +75.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 markers
+     - 1,514
+     - p6_top_closure

@@ -2,20 +2,20 @@ name,figure,value
 gbn_rx,bench_headers_per_cycle,2
 gbn_rx,bench_nak_latency_cycles,10
 gbn_rx,bench_slice_headers_per_cycle,1
-gbn_rx,cell_area_um2,1580.28
+gbn_rx,cell_area_um2,1513.54
 gbn_rx,core_area_um2,50648.7
 gbn_rx,die_area_um2,51156.7
 gbn_rx,excepted_endpoints,526
 gbn_rx,exceptions,17
-gbn_rx,hold_slack_ns,-0.100961
+gbn_rx,hold_slack_ns,0.007212
 gbn_rx,max_delays_ns,1.25
 gbn_rx,multicycles,4
 gbn_rx,period_ns,1.25
-gbn_rx,power_mw,202.078
-gbn_rx,setup_slack_ns,0.089256
+gbn_rx,power_mw,201.75
+gbn_rx,setup_slack_ns,0.074985
 gbn_rx,synth_cells,7349
 gbn_rx,timed_endpoints,10124
-gbn_rx,wire_length_um,194918
+gbn_rx,wire_length_um,192373
 gbn_slice,bench_headers_per_cycle,2
 gbn_slice,bench_nak_latency_cycles,10
 gbn_slice,bench_slice_headers_per_cycle,1

@@ -25,18 +25,25 @@ runs in runs/runs.rst.
 | mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 27 / 18 | bench of d2b9d55 on the RTL of 16bb151 |
 | coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% | the same runs |
 | slice setup / hold, every mode (sign-off) | 0 / 0 | +155.3 ps SS / +5.9 ps FF | run18, 8b50de8 |
-| slice IR drop | 1% | SLICE_IR | run18 |
+| slice IR drop | 1% | 0.44% (estimate, typical-only macro views) | run18 |
 | slice utilization (routed) | 51% at freeze, 56% ceiling | 50.8% | run18 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS | run18 |
-| top setup / hold (sign-off) | 0 / 0 | TOP_SLACK | run19 |
-| top port-register skew | 62.5 ps | TOP_SKEW | run19 |
-| top IR drop | 2% | TOP_IR | run19 |
-| top sign-off | SIGNOFF PASS | TOP_VERDICT | run19 |
+| top setup / hold (sign-off) | 0 / 0 | +75.0 ps SS / +7.2 ps FF | run19, 3031992 |
+| top port-register skew | 62.5 ps | 37.7 ps | run19 |
+| top IR drop | 2% | 1.50% VDD, 1.46% VSS; with the slice 1.94% (at most 3%) | run19, run18 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run19 |
+| flat timing across the hierarchy | 0 / 0 | +49.3 ps SS / +5.9 ps FF | run18 and run19 |
 | slice and top routed to M5 / M7 | | both routed with no router marker | run18, run19 |
 
 ## State
 
-STATE_TEXT
+A0 is signed off at both levels. The slice passes its full sign-off run in the frozen
+outline (run18, SIGNOFF PASS) and the top on run18's views (run19, SIGNOFF PASS, flow of
+commit 3031992). The project's own scripts (`make signoff-own`) pass on those results:
+scan shift through all eleven chains, the four-state simulation of RTL and netlists,
+utilization (50.80%), the SLVT share (5.04% overall), flat timing, the combined IR drop
+and the clock-tree slews. signoff/pending lists nothing. runs/p6_top_closure.rst has
+the work that closed the top. The congestion-mark echo (B0) is not started.
 
 ## RTL freeze
 
