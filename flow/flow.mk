@@ -20,7 +20,11 @@ SLICE_MODEL_SDC ?= $(SLICE_FLOW_SDC)
 SLICE_SDC_FILES = $(sort $(SLICE_FLOW_SDC) $(wildcard $(dir $(SLICE_FLOW_SDC))gbn_slice_*.sdc))
 TOP_SDC_FILES = $(TOP_FLOW_SDC) $(wildcard $(dir $(TOP_FLOW_SDC))gbn_rx_*.sdc)
 
-RTL_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# An ECO builds from a patched copy of the RTL. The design configs name rtl/, so the
+# copy's files are given to ORFS on its command line.
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+ORFS_RTL := $(if $(filter $(PROJECT_DIR)/rtl,$(RTL_DIR)),,VERILOG_FILES="$(RTL_FILES)")
 FLOW_SCRIPTS := $(FLOW_DIR)/scripts
 
 # The platform assigns DONT_USE_CELLS with '=', so only the command line can extend it.
@@ -28,7 +32,7 @@ FLOW_SCRIPTS := $(FLOW_DIR)/scripts
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_RTL)
 
 STAGE_ENV = FLOW_SCRIPTS=$(FLOW_SCRIPTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"

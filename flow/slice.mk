@@ -49,8 +49,18 @@ floorplan-slice: $(SLICE_DIR)/2_scan.odb
 $(SLICE_STAMPS)/floorplan: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/slice_floorplan.tcl $(SLICE_COMMON),$(SLICE_FLOORPLAN_ENV))
 
+# An ECO (SLICE_START_DB set) takes the floorplan, grid and pins of a signed-off
+# database in place of a new one.
+ifeq ($(SLICE_START_DB),)
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/1_synth.odb $(SLICE_STAMPS)/floorplan
 	$(call run_stage,slice_floorplan.tcl,$@,$(SLICE_FLOORPLAN_ENV))
+else
+$(SLICE_STAMPS)/eco_floorplan: flow-settings
+	$(call input_stamp,$@,$(FLOW_SCRIPTS)/eco_floorplan.tcl $(SLICE_COMMON) $(SLICE_START_DB),)
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/1_synth.odb $(SLICE_STAMPS)/eco_floorplan
+	$(call run_stage,eco_floorplan.tcl,$@,START_DB=$(SLICE_START_DB))
+endif
 
 $(SLICE_STAMPS)/scan: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/scan_swap.tcl $(SLICE_COMMON),)

@@ -57,8 +57,18 @@ floorplan-top: $(TOP_DIR)/2_scan.odb
 $(TOP_STAMPS)/floorplan: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/top_floorplan.tcl $(FLOW_SCRIPTS)/top_pins.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_ENV))
 
+# An ECO (TOP_START_DB set) takes the floorplan, grid and pins of a signed-off
+# database in place of a new one, and puts its pins back after global placement.
+ifeq ($(TOP_START_DB),)
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.odb $(TOP_STAMPS)/floorplan
 	$(call run_stage,top_floorplan.tcl,$@,$(TOP_FLOORPLAN_ENV))
+else
+$(TOP_STAMPS)/eco_floorplan: flow-settings
+	$(call input_stamp,$@,$(FLOW_SCRIPTS)/eco_floorplan.tcl $(FLOW_SCRIPTS)/eco_pins.tcl $(TOP_COMMON) $(TOP_START_DB),)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.odb $(TOP_STAMPS)/eco_floorplan
+	$(call run_stage,eco_floorplan.tcl,$@,START_DB=$(TOP_START_DB))
+endif
 
 $(TOP_STAMPS)/scan: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/scan_swap.tcl $(TOP_COMMON),)
@@ -86,6 +96,7 @@ $(TOP_STAMPS)/global_place: flow-settings
 
 $(TOP_DIR)/3_3_place_gp.odb: $(TOP_DIR)/2_scan.odb $(TOP_STAMPS)/global_place
 	$(call run_stage,top_global_place.tcl,$@,$(TOP_PLACE_ENV))
+	$(if $(TOP_START_DB),$(call run_stage,eco_pins.tcl,$(TOP_DIR)/3_3_eco_pins,START_DB=$(TOP_START_DB) ECO_DB=$@))
 
 $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/3_3_place_gp.odb
 

@@ -59,9 +59,12 @@ check-scan-shift-selftest:
 SLICE_SYNTH ?= $(CHECKS_BUILD)/gbn_slice/1_synth.v
 TOP_SYNTH ?= $(CHECKS_BUILD)/gbn_rx/1_synth.v
 
+# B0 reads its patched RTL through its own design files (DESIGN_VARIANT=_b0).
+DESIGN_VARIANT ?=
+
 check-xprop:
-	python3 $(CHECK_SCRIPTS)/xprop.py --top gbn_slice --work $(CHECKS_DIR)/xprop/gbn_slice_rtl
-	python3 $(CHECK_SCRIPTS)/xprop.py --top gbn_rx --work $(CHECKS_DIR)/xprop/gbn_rx_rtl
+	python3 $(CHECK_SCRIPTS)/xprop.py --top gbn_slice --variant "$(DESIGN_VARIANT)" --work $(CHECKS_DIR)/xprop/gbn_slice_rtl
+	python3 $(CHECK_SCRIPTS)/xprop.py --top gbn_rx --variant "$(DESIGN_VARIANT)" --work $(CHECKS_DIR)/xprop/gbn_rx_rtl
 	python3 $(CHECK_SCRIPTS)/xprop.py --top gbn_slice --netlist $(SLICE_SYNTH) --work $(CHECKS_DIR)/xprop/gbn_slice_netlist
 	python3 $(CHECK_SCRIPTS)/xprop.py --top gbn_rx --netlist $(TOP_SYNTH) --netlist $(SLICE_SYNTH) \
 		--work $(CHECKS_DIR)/xprop/gbn_rx_netlist

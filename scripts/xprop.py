@@ -16,7 +16,7 @@ MACRO_MODELS = ["fakeregfile_128x64.v", "fakeram7_256x34.v", "fakeram7_2048x39.v
 
 def sources(args, work):
     if not args.netlist:
-        design = json.loads((PROJECT / "designs" / f"{args.top}.json").read_text())
+        design = json.loads((PROJECT / "designs" / f"{args.top}{args.variant}.json").read_text())
         files = [PROJECT / name for name in design["files"]]
         # The RTL instantiates the clock gate cell, and read_liberty gives no model of it.
         _, gates = cell_models(work, args.timeout)
@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--top", choices=sorted(BENCHES), required=True)
     parser.add_argument("--netlist", action="append", help="simulate these netlists (the level's first) in place of the RTL")
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--variant", default="", help="suffix of the design file, such as _b0")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
     what = "netlist" if args.netlist else "RTL"

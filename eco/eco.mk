@@ -1,0 +1,63 @@
+# B0, the congestion-mark echo, built as an ECO on the A0 databases
+
+B0_DIR := $(PROJECT_DIR)/build/b0
+B0_SRC := $(B0_DIR)/src
+B0_PATCH := $(PROJECT_DIR)/eco/b0.patch
+B0_SOURCES := rtl tb tests model
+
+.PHONY: b0-src b0-synth b0-synth-ci b0-handoff b0-signoff check-eco-floorplan check-eco-floorplan-selftest
+
+# Patched sources
+# The A0 sources stay as they are; B0 builds from a copy with the patch applied. The
+# copy is replaced only when its content changes, so that runs reading it are left alone.
+b0-src:
+	rm -rf $(B0_SRC).new
+	mkdir -p $(B0_SRC).new
+	cd $(PROJECT_DIR) && cp -r $(B0_SOURCES) $(B0_SRC).new/
+	patch -d $(B0_SRC).new -p1 --no-backup-if-mismatch --quiet < $(B0_PATCH)
+	if diff -r -q $(B0_SRC).new $(B0_SRC) > /dev/null 2>&1; then rm -rf $(B0_SRC).new; \
+	else rm -rf $(B0_SRC) && mv $(B0_SRC).new $(B0_SRC); fi
+
+# Flow
+# Both levels start from the routed A0 databases, whose floorplan, grid and pins they keep.
+B0_FLOW = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile BUILD_DIR=$(B0_DIR) RTL_DIR=$(B0_SRC)/rtl \
+	SLICE_START_DB=$(SLICE_DIR)/6_final.odb TOP_START_DB=$(TOP_DIR)/6_final.odb
+
+b0-synth: b0-src
+	$(B0_FLOW) synth-slice
+
+# For CI: the top is synthesised against the placed A0 slice's views.
+b0-synth-ci: b0-src abstract-slice
+	$(B0_FLOW) synth-slice synth-top TOP_SLICE_VIEWS=$(SLICE_DIR)/abstract
+
+b0-handoff: handoff b0-src
+	$(B0_FLOW) handoff
+
+# Sign-off of B0 at both levels, then the project's own scripts on its results
+b0-signoff: b0-handoff
+	signoff run signoff/gbn_slice_b0.toml -j $(NUM_CORES) --out $(B0_DIR)/signoff/gbn_slice; slice=$$?; \
+	signoff run signoff/gbn_rx_b0.toml -j $(NUM_CORES) --out $(B0_DIR)/signoff/gbn_rx; top=$$?; \
+	$(MAKE) signoff-own CHECKS_BUILD=$(B0_DIR) DESIGN_VARIANT=_b0 UTILIZATION_TARGET= UTILIZATION_WINDOW=; own=$$?; \
+	$(MAKE) check-eco-floorplan; floorplan=$$?; \
+	exit $$(( slice || top || own || floorplan ))
+
+# Floorplan against A0
+# Die, core, rows and macro places of each B0 level must equal A0's. The check must fail
+# on a B0 slice with one macro moved.
+CHECK_ECO_FLOORPLAN = $(OPENROAD) -no_init -no_splash -threads 1 -exit $(PROJECT_DIR)/scripts/check_eco_floorplan.tcl
+
+check-eco-floorplan:
+	START_DB=$(SLICE_DIR)/6_final.odb ECO_DB=$(B0_DIR)/gbn_slice/6_final.odb $(CHECK_ECO_FLOORPLAN)
+	START_DB=$(TOP_DIR)/6_final.odb ECO_DB=$(B0_DIR)/gbn_rx/6_final.odb $(CHECK_ECO_FLOORPLAN)
+
+check-eco-floorplan-selftest:
+	mkdir -p $(B0_DIR)/selftest
+	CHECK_DB=$(B0_DIR)/gbn_slice/6_final.odb BAD_DB=$(B0_DIR)/selftest/moved_macro.odb \
+		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_DIR)/scripts/shift_macro.tcl > $(B0_DIR)/selftest/shift_macro.log 2>&1 \
+		|| (tail -5 $(B0_DIR)/selftest/shift_macro.log; exit 1)
+	START_DB=$(SLICE_DIR)/6_final.odb ECO_DB=$(B0_DIR)/selftest/moved_macro.odb $(CHECK_ECO_FLOORPLAN) \
+		> $(B0_DIR)/selftest/check.log 2>&1; status=$$?; \
+	cat $(B0_DIR)/selftest/check.log; \
+	if [ $$status -ne 1 ]; then echo "check_eco_floorplan exited $$status on the moved macro, expected 1"; exit 1; fi; \
+	grep -q '^FAIL  macro ' $(B0_DIR)/selftest/check.log || { echo "the moved macro was not reported"; exit 1; }; \
+	echo "check_eco_floorplan rejects the moved macro as it should"
