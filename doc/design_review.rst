@@ -6,7 +6,9 @@ The architecture of gbn_rx was reviewed against its requirements before design w
 started. Each finding was shown with a concrete failing case, worked step by step
 through the architecture, and the gbn_rx specification carries its fix. Findings R1 to
 R14 come from the first round, and S1 to S4 from a second round on the revised
-architecture. S5 was found later by the pipeline model. The last column names the test
+architecture. S5 was found later by the pipeline model. E1 to E6 come from a review of
+the B0 echo rules, on the requirements and the B0 section of the specification alone,
+before the B0 RTL was run. The last column names the test
 or run for the finding and its result. Where it has not run yet, it says so.
 
 The bench runs are those of the top-level testbench on the RTL of commit 1f74882, and
@@ -209,3 +211,47 @@ plan, section Runs.
      - assertion in the timer unit (a buffered arm reaches its RAM within 16 cycles).
        Pipeline model, which reaches a scan read of a row whose newest arm is still
        buffered. The bench runs above are on commit 1f74882, before this fix.
+   * - E1
+     - After reset a marked accept, with ``ECHO_THRESHOLD`` read as 0 from the
+       interface document and 255 from the specification, either forces an ACK or does
+       not. With 0, marked traffic on both lanes asks for two records a cycle.
+     - high
+     - ``ECHO_THRESHOLD`` is read and write with reset value 0xFF in the interface
+       document, which now carries the echo rules and the slice pin's source.
+     - bench run test=registers (reset value and read back) and test=echo
+   * - E2
+     - A threshold write while marked headers of one connection flow. Nothing at the
+       ports said which headers see the new value.
+     - medium
+     - Ordering row in the interface document. Headers accepted after ``reg_ack``
+       rose are judged against the new threshold, earlier ones against either.
+     - bench run test=echo (threshold change during traffic)
+   * - E3
+     - PSN 104 is lost, and 105 to 168 arrive marked and are dropped as early. Their
+       resends arrive unmarked, and a count of accepted marks echoes 0 although 64
+       marked packets arrived.
+     - medium
+     - Every marked header of an open connection is counted, accepted, early or
+       duplicate. Only a marked accept can force an ACK.
+     - bench run test=echo (marked early packets, unmarked resends)
+   * - E4
+     - The specification derived the B0 budget from 51% and counted repair buffers
+       twice, while A0 routed at 50.80%.
+     - low
+     - Derived again from the measured 50.80%: 8% more cells give 54.9%, and the
+       outline takes up to 10% growth.
+     - B0 sign-off utilization, and the B0 slice run record
+   * - E5
+     - "New count above the threshold" read as a compare after the increment lengthens
+       the loop, and a compare of the old count forces wrongly at a count and a
+       threshold of 255.
+     - low
+     - The loop compares the count before the header (``count >= threshold``) with
+       255 excluded, on both of its state sources, and the specification says so.
+     - bench run test=echo (saturated count at thresholds 255 and 254)
+   * - E6
+     - Closing a connection with a count of 3 either keeps or clears it, and a ``CONN``
+       read shows 3 or 0.
+     - low
+     - Closing keeps the count and opening clears it.
+     - bench run test=echo (read after a close)

@@ -251,7 +251,7 @@ are placed on the edge where their route to the top logic is shortest.
      - 1
      - ``core_clk``
      - 0.50 ns
-     - congestion mark, not read in A0
+     - congestion mark (B0), not read in A0
    * - ``hdr_dequeue``
      - north
      - out
@@ -307,7 +307,7 @@ are placed on the edge where their route to the top logic is shortest.
      - 8
      - ``core_clk``
      - 0.50 ns
-     - congestion echo count, 0 in A0
+     - congestion echo count (B0), 0 in A0
    * - ``rec_tag``
      - south
      - out
@@ -412,7 +412,8 @@ are placed on the edge where their route to the top logic is shortest.
      - 8
      - ``core_clk``
      - 0.50 ns
-     - B0 echo threshold, not read in A0 and driven with 0 by the top
+     - echo threshold from ``ECHO_THRESHOLD`` (B0). In A0 it is not read and the top
+       drives it with 0
 
 The slice holds a credit counter for its landing buffer at the top, reset to 2, and
 loads ``rec_valid`` only when the counter plus a ``rec_credit`` pulse in the same cycle
@@ -484,11 +485,19 @@ Record
    * - [87:85]
      - traffic class from the configuration
    * - [95:88]
-     - congestion echo count, 0 in A0 (reserved for B0)
+     - congestion echo count (B0), 0 in A0 and in every NAK
 
 The record is 96 bits in A0 and B0. The peer queue number and traffic class are read
 from the configuration when the record is merged at the top, not when the connection is
 opened.
+
+In B0 the echo field of an ACK carries the number of marked headers (lane bit 48) of
+that connection since its previous ACK, counted over accepted, early and duplicate
+headers while the connection is open, including the header that builds the ACK, and
+saturating at 255. Every ACK clears the count. A NAK carries 0 and keeps the count. An
+accepted marked header whose count becomes greater than ``ECHO_THRESHOLD`` builds an
+ACK at once, as an acknowledge request does. The rules and an example are given in the
+gbn_rx specification, section B0.
 
 Configuration entry
 -------------------
@@ -540,7 +549,7 @@ A read of ``CONN[c]`` returns the state of the connection.
    * - [55:52]
      - pending count
    * - [63:56]
-     - spare state bits, 0 in A0 (congestion count in B0)
+     - congestion count (B0), 0 in A0
 
 Slice commands
 --------------
@@ -606,9 +615,10 @@ ignored on a write.
        (16), in ticks
    * - 0x1002
      - ``ECHO_THRESHOLD``
-     - R
-     - 0
-     - reserved in A0, reads 0 and ignores writes (B0: ``[7:0]`` threshold)
+     - RW
+     - 0xFF
+     - ``[7:0]`` congestion count above which a marked accept forces an ACK (B0). In
+       A0 the register reads 0 and ignores writes
    * - 0x1003
      - ``TICK``
      - R
@@ -785,6 +795,9 @@ can be seen and both outcomes are correct.
        stale, because the open clears the armed bit. Records built before the open
        still leave. At the port, headers accepted after ``reg_ack`` rose are judged on
        the new state, and headers accepted earlier may be judged on either.
+   * - an ``ECHO_THRESHOLD`` write and marked traffic (B0)
+     - Headers accepted after ``reg_ack`` rose are judged against the new threshold,
+       and headers accepted earlier against either.
    * - a ``CONFIG`` write with enable 0 and traffic of that connection
      - Headers issued after the SETTINGS command are dropped and counted as
        closed-connection drops, and the armed timer is disarmed. Records built before

@@ -801,8 +801,9 @@ Utilization, power and IR drop
 Utilization is the standard-cell area of the routed design, with tap cells, clock tree
 and repair buffers included and fill and decap cells excluded, divided by the core area
 less the macro area. The slice outline is fixed at RTL freeze so that A0 sits at 51%.
-B0 must stay at or below 56% in the same outline. The added logic of B0 is about 8%, and
-51% x 1.08 = 55.1%, which leaves about one point for repair buffers after the change.
+B0 must stay at or below 56% in the same outline. A0 routed at 50.80% (run18), and 8%
+more cells of the same mix give 50.80% x 1.08 = 54.9%, so the outline takes up to 10%
+growth of the routed cell area.
 
 Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x34 and
 2.0 mW for the 2048x39 (estimates):
@@ -922,19 +923,70 @@ B0
 ==
 
 B0 adds the congestion-mark echo. Each slice counts the marked packets of a connection
-in the spare bits ``[63:56]`` of its state word, returns the count in the next ACK
-(record bits ``[95:88]``) and clears it, and forces an immediate ACK once the count
-passes a programmed threshold (register ``ECHO_THRESHOLD``). This is about 8% more
-logic, most of it in the acknowledgment decision of the loop.
+in the spare bits of its state word, returns the count in the next ACK and clears it,
+and forces an immediate ACK once the count passes a programmed threshold. It is about 8%
+more logic, most of it in the acknowledgment decision of the loop.
 
 The slice pins for B0 are already present in A0, and B0 keeps the outlines, pins and
 macro positions of A0 (gbn_rx design review, finding S4). The pins are ``hdr0_mark``,
 ``hdr1_mark``, ``echo_threshold`` (8 bits) and ``rec_echo`` (8 bits). In A0 the marks
 and the threshold are not read, the top drives the threshold with 0, and ``rec_echo``
-is 0. The ports are listed in the gbn_rx interface document.
+is 0.
 
-B0 is built as an ECO on the A0 database. The A0 RTL and scripts stay as they are, the
-RTL change is a patch that the build applies to a copy, and B0 is signed off under its
-own configuration with the same limits. The echo rules (which packets are counted, the
-saturation of the count and the exact threshold compare) are fixed with the
-congestion-control scheme and reviewed before the ECO is written.
+Echo rules
+----------
+
+The congestion mark is lane bit 48. The slice counts every header of an open
+connection whose mark is set, whether it is accepted, early or a duplicate. A switch
+marks each transmission on its own, so the resent copy of a dropped packet need not
+carry the mark again, and a mark is therefore counted where it arrives. Headers of a
+closed connection are not counted. The count is held in state bits ``[63:56]`` and
+saturates at 255. Opening the connection clears it, and closing it keeps it.
+
+Every ACK carries the count in record bits ``[95:88]`` and clears it. That holds for an
+ACK by count, by request, by the coalescing timer, for the answer to a duplicate and for
+a forced ACK, and the count includes the header that builds the ACK. A NAK carries 0 and
+leaves the count alone, so the next ACK reports the marks accepted before the gap. A
+coalescing event that finds no pending packet builds no record and keeps the count.
+
+An accepted header with its mark set forces an ACK when its new count is above the
+threshold (``count > ECHO_THRESHOLD``). Early and duplicate headers never force one. The forced ACK is built like one by request: it
+clears the pending count and disarms the timer. Because the count saturates at 255, a
+threshold of 255 is never passed and turns forcing off, which is the reset value. A
+threshold of 0 acknowledges every marked packet at once.
+
+For example, with a threshold of 2 and a coalescing count of 8, the accepted packets
+marked, plain, marked, marked give counts 1, 1, 2 and 3, and the fourth packet builds an
+ACK with echo 3 while the pending count is 4. The next accepted packet starts again from
+a count of 0.
+
+The threshold is the register ``ECHO_THRESHOLD`` (``[7:0]``, read and write) of the
+register map. The top drives it to all four slices, and each slice registers it at its
+input. A write is seen by the loop two core cycles after the register takes it, well
+before the access is acknowledged on the register port, so every header that reaches
+the loop after the acknowledgment is judged against the new value.
+
+Cost and timing
+---------------
+
+The mark travels with the header through the input queue and the pipeline (one bit a
+stage), the count is forwarded with the rest of the state word, and each record carries
+the 8-bit echo through the record queue. In the loop the compare of the count
+with the threshold is made on both of the loop's state sources (the read register and
+the loop register) beside the PSN compare, and only the select of the result joins the
+ACK decision. Because the count before the header is compared (``count >= threshold``,
+with 255 excluded), no increment lies on that path. The increment is formed beside it
+and does not depend on the PSN compare.
+
+Build
+-----
+
+B0 is built as an ECO on the A0 database. The A0 RTL and scripts stay as they are, and
+the RTL and testbench change is a patch that the build applies to a copy of the
+sources. B0 is synthesised from that copy and placed and routed in the floorplan of the
+A0 slice and top: the die, rows, pins and macros are taken from the A0 routed database,
+and the standard cells are placed again. The cells of the change are spread through the
+loop, which is the slice's critical logic, so the whole slice is placed again rather
+than patched cone by cone. B0 is signed off under its own configuration with the same
+limits, and its frozen check compares ports, pins and outline with A0's routed
+database.
