@@ -146,7 +146,8 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_STAMPS)/cts
 # Routing
 # Layer adjustments are read from the congestion at global route (see the run records).
 SLICE_LAYER_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25
-SLICE_ROUTE_ENV = $(SLICE_CTS_ENV) LAYER_ADJUSTMENTS="$(SLICE_LAYER_ADJUSTMENTS)"
+SLICE_SLEW_MARGIN ?= 0
+SLICE_ROUTE_ENV = $(SLICE_CTS_ENV) LAYER_ADJUSTMENTS="$(SLICE_LAYER_ADJUSTMENTS)" SLEW_MARGIN=$(SLICE_SLEW_MARGIN)
 
 route-slice: $(SLICE_DIR)/5_2_route.odb
 

@@ -33,8 +33,10 @@ estimate_parasitics -global_routing
 write_stage_reports $block 5_1_grt_before_repair
 
 # Repair
+# Slews on the detailed routes can read above their estimate here (B0's input queue
+# select, 95 loads, came out 25 ps over the limit), so a margin can be asked for.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
 # The platform bars the HB delay cells with the other small cells. Hold repair may use

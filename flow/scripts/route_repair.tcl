@@ -177,6 +177,51 @@ set cells_before [cell_states $block]
 balance_clock $block
 set clean 0
 
+# The incremental global route gave no guide to a net whose two pins stand a few
+# nanometres apart in one gcell (the clock balance buffer abutting the root buffer in
+# the B0 top), and the detailed router then left that net open. Such a net gets guides
+# on M1 to M3 over the gcells of its pins.
+proc guide_local_nets {block} {
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set guided {}
+  foreach net [signal_nets $block] {
+    set terms [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $terms] < 2 || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    set x0 ""
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    if {$x0 eq "" || [llength [$net getBTerms]] > 0} {
+      error "net [$net getName] has no guide and is not local to its cells"
+    }
+    set gx0 [lindex $grid_x [expr {max(0, [lsearch -integer -sorted -bisect $grid_x $x0])}]]
+    set gy0 [lindex $grid_y [expr {max(0, [lsearch -integer -sorted -bisect $grid_y $y0])}]]
+    set gx1 [lindex $grid_x [expr {min([llength $grid_x] - 1, [lsearch -integer -sorted -bisect $grid_x $x1] + 1)}]]
+    set gy1 [lindex $grid_y [expr {min([llength $grid_y] - 1, [lsearch -integer -sorted -bisect $grid_y $y1] + 1)}]]
+    set box [odb::new_Rect $gx0 $gy0 $gx1 $gy1]
+    foreach {layer above} {M1 M2 M2 M3 M3 M4} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $above] $box 0
+    }
+    lappend guided [$net getName]
+  }
+  if {[llength $guided] > 0} {
+    puts "guides set over the gcells of [llength $guided] local nets: $guided"
+  }
+}
+
 proc signal_nets {block} {
   set nets {}
   foreach net [$block getNets] {
@@ -257,6 +302,7 @@ for {set round 1} {!$clean && $round <= 2} {incr round} {
 
   # Routing
   global_route -end_incremental
+  guide_local_nets $block
   set drc_file $reports/5_3_repair_drc_$round.rpt
   detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
   set markers "no report, so unknown"
@@ -273,6 +319,17 @@ for {set round 1} {!$clean && $round <= 2} {incr round} {
   write_db $::env(BUILD_LEVEL_DIR)/5_3_repair.odb
   load_parasitics $spef
   set clean [repair_figures "after round $round"]
+}
+
+# Open nets
+set open_nets {}
+foreach net [signal_nets $block] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "[llength $open_nets] nets left without wires: [lrange $open_nets 0 9]"
 }
 
 # Reports
