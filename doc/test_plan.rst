@@ -10,6 +10,12 @@ rules are checked by assertions in the testbench, and the RTL carries the invari
 assertions listed in the gbn_rx specification, section Invariants and models. A run
 passes when its last line is ``BENCH PASS``.
 
+In B0 every header that the testbench makes carries the congestion mark at random (one
+header in two), each run sets its own ``ECHO_THRESHOLD``, and the echo field of every
+record is compared with the model. test=echo is the directed run of B0. The sign-off
+bench takes at most twelve runs, so in B0 it follows test=registers in one run
+(``+test=registers_echo +seed=5``), from a reset of its own.
+
 The twelve bench runs below were made on the RTL of commit 1f74882 with the plusargs
 given. All twelve pass, in 7.4 s in all. The sign-off and physical checks are still planned, and their status is entered as
 they run.
@@ -35,7 +41,8 @@ Runs
    * - ``+test=random +seed=2``
      - Random traffic with loss, reordering and duplicates against the committed cases
        of the reference model. All opcode positions and the acknowledge request.
-       Headers of closed connections.
+       Headers of closed connections. In B0 the cases carry marks (40% in ``mixed`` at
+       threshold 3, 70% in ``stall`` at threshold 12), and their records the echo.
      - passed
    * - ``+test=backpressure +seed=3``
      - Random and long stalls of ``resp_ready``. ``resp_ready`` low for 300 cycles with
@@ -53,7 +60,8 @@ Runs
      - passed, 0.9695 headers and 0.0303 events per cycle, longest wait 7721 cycles
        (0.7897, 0.2106 and 2319 cycles with the per-entry event age)
    * - ``+test=registers +seed=5``
-     - ``CONFIG`` read back, ``TIMERS``, ``TICK_PRESCALE``, ``TICK``, ``ECHO_THRESHOLD``,
+     - ``CONFIG`` read back, ``TIMERS``, ``TICK_PRESCALE``, ``TICK``, ``ECHO_THRESHOLD``
+       (in B0 reset value 0xFF, eight bits read back, upper bits read 0),
        ``STATUS`` and unmapped addresses. Connection open, configuration write and
        enable 0 in mid-traffic.
      - passed
@@ -91,10 +99,108 @@ Runs
    * - ``+test=connections +seed=12``
      - Every one of the 2048 connections gets a timer ACK, a NAK and a timer resend.
      - passed
+   * - ``+test=echo`` (B0, within ``+test=registers_echo +seed=5``)
+     - B0 only. In every slice: the worked example of the specification (threshold 2,
+       coalescing count 8), thresholds 0, 1, 254 and 255, the echo of each ACK kind
+       (count, request, coalescing timer, duplicate answer, forced) and its clear, a NAK
+       with echo 0 that leaves the count, a duplicate-hold lapse with nothing pending
+       that keeps the count, marked early and duplicate headers that are
+       counted but never force, marked headers of a closed connection that are not
+       counted, saturation at 255 across 18 gaps with the records held in the output
+       queue, both lanes of one connection and of two connections in
+       one cycle, one connection back to back and spaced, OPEN clearing the count, a
+       forced ACK that disarms the coalescing timer, a threshold write applied to the
+       first header after ``reg_ack`` rises, and ``ECHO_THRESHOLD`` through
+       ``reg_rst_n`` (kept) and ``core_rst_n`` (back to 0xFF).
+     - see B0 runs
 
 The test=timers figures in parentheses come from the same run on the RTL change that ages
 each event from the cycle it was queued, which is the rule of the gbn_rx specification,
 section Pipeline. The other figures are from commit 1f74882.
+
+B0 runs
+=======
+
+Each run sets a threshold that leaves its own purpose intact. A single header must not
+force in test=connections, because every connection there needs its coalescing timer,
+and test=timers keeps the reset value so that its R12 figures stay comparable with A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - ``ECHO_THRESHOLD``
+   * - workload
+     - random, 1 to 6
+   * - random, backpressure
+     - from the committed case, 3 (``mixed``) and 12 (``stall``)
+   * - timers
+     - 255 (reset value)
+   * - registers
+     - 2 for the traffic
+   * - wrap, lanes
+     - random, 0 to 3
+   * - review
+     - 255, then random 1 to 3 for R2 and R3
+   * - reset_core, reset_reg, reset_min
+     - 2, and 255 after each ``core_rst_n``
+   * - connections
+     - 1
+   * - echo
+     - 0, 1, 2, 3, 254 and 255 in turn
+
+The ACKs of a connection whose timing rests on timers (R2, R3, R12 and the full tracker)
+cannot be predicted one by one. For those the testbench keeps the running total of marks
+counted on the connection and its range while the connection expected each PSN. The
+total at the previous ACK plus the echo must fall in the range of the ACK's PSN, since
+the ACK was built while the connection expected that PSN.
+
+Hand-made mutants of the echo logic were applied one at a time to the B0 RTL, and each
+made test=echo fail. Where the loop's assertion on the echo count stopped the run first,
+the mutant was run again with that assertion removed, and the testbench caught it on
+its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Mutant
+     - First failure in test=echo
+   * - forcing compare off by one (``>`` for ``>=`` on the old count, and ``>=`` on the
+       new count), on both forwarding sources together and on each alone
+     - forced ACK missing, late or early in the record order
+   * - no saturation at 255
+     - count read back as 0 after the 256th mark
+   * - threshold 255 forces at the saturated count
+     - count held at 255
+   * - forcing without the mark
+     - forced ACK on an unmarked packet
+   * - count not cleared by an ACK by count or request, by a coalescing-timer ACK, or
+       by a duplicate answer
+     - state read back after that ACK
+   * - ACK echo without the header that builds it, for an accept and for a duplicate
+     - echo 14 where 15 is due, echo 2 where 3 is due
+   * - mark of an early packet not counted, with and without a NAK, and of a dropped
+       duplicate
+     - state read back after the NAK or the drop
+   * - count of a closed connection, count cleared by SETTINGS, by a NAK, or by a
+       duplicate-hold lapse with nothing pending
+     - the loop's assertion on the count, and without it the state read back
+   * - NAK carries the count
+     - NAK echo 1
+   * - OPEN keeps the count
+     - state read back after the OPEN
+   * - lane 1 takes the mark of lane 0, and the reverse
+     - count after 14 marked packets
+   * - ``CONN`` read without the count
+     - count after 14 marked packets
+   * - slice 2 given threshold 255
+     - no forced ACK in slice 2
+   * - record echo bit 7 stuck at 0
+     - echo 127 where 255 is due
+   * - ``ECHO_THRESHOLD`` reset value 0xFE, read as 0
+     - register read after reset
 
 Mutants and coverage
 ====================
@@ -244,6 +350,10 @@ Requirements
    * - No control output unknown after reset
      - four-state simulation
      - planned
+   * - B0 congestion-mark echo: count of the marked headers of an open connection, saturation at 255,
+       echo in every ACK, forced ACK above ``ECHO_THRESHOLD``
+     - test=echo, the echo field of every record in every run
+     - see B0 runs
    * - B0 in the A0 outlines, pins and macro positions
      - B0 sign-off
      - planned

@@ -5,7 +5,7 @@ B0_SRC := $(B0_DIR)/src
 B0_PATCH := $(PROJECT_DIR)/eco/b0.patch
 B0_SOURCES := rtl tb tests model
 
-.PHONY: b0-src b0-synth b0-synth-ci b0-handoff b0-signoff check-eco-floorplan check-eco-floorplan-selftest
+.PHONY: b0-src b0-synth b0-top-synth-ci b0-handoff b0-signoff check-eco-floorplan check-eco-floorplan-selftest
 
 # Patched sources
 # The A0 sources stay as they are; B0 builds from a copy with the patch applied. The
@@ -20,15 +20,18 @@ b0-src:
 
 # Flow
 # Both levels start from the routed A0 databases, whose floorplan, grid and pins they keep.
+# The slice repairs slew with a margin at global route, because one net of B0 (the
+# input queue's select, 95 loads) routed 25 ps over the limit without it (run20).
 B0_FLOW = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile BUILD_DIR=$(B0_DIR) RTL_DIR=$(B0_SRC)/rtl \
-	SLICE_START_DB=$(SLICE_DIR)/6_final.odb TOP_START_DB=$(TOP_DIR)/6_final.odb
+	SLICE_START_DB=$(SLICE_DIR)/6_final.odb TOP_START_DB=$(TOP_DIR)/6_final.odb SLICE_SLEW_MARGIN=15
 
 b0-synth: b0-src
 	$(B0_FLOW) synth-slice
 
-# For CI: the top is synthesised against the placed A0 slice's views.
-b0-synth-ci: b0-src abstract-slice
-	$(B0_FLOW) synth-slice synth-top TOP_SLICE_VIEWS=$(SLICE_DIR)/abstract
+# For CI: the top is synthesised against the placed A0 slice's views, which CI has
+# built before (abstract-slice), since B0 keeps the slice's outline and pins.
+b0-top-synth-ci:
+	$(B0_FLOW) synth-top TOP_SLICE_VIEWS=$(SLICE_DIR)/abstract
 
 b0-handoff: handoff b0-src
 	$(B0_FLOW) handoff

@@ -37,13 +37,32 @@ report() {
   fi
 }
 
-# Source checks, in the background
-signoff_step slice_function signoff/gbn_slice.toml -j 4 --only lock,design,bench,mutants,coverage \
+# B0 sources: the A0 sources with the ECO patch applied
+make_step b0_sources b0-src
+report b0_sources $?
+
+# B0 slice synthesis and its early checks, in the background
+b0_slice_chain() {
+  make_step b0_slice_synthesis b0-synth || return 1
+  signoff_step b0_slice_early signoff/gbn_slice_b0.toml -j 2 --early build/b0/gbn_slice/1_synth.v \
+    --out build/signoff/ci_b0_slice_early
+}
+b0_slice_chain &
+b0_slice_chain_job=$!
+
+# Source checks of A0 and B0, in the background
+signoff_step slice_function signoff/gbn_slice.toml -j 3 --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_slice_function &
 slice_function=$!
-signoff_step top_function signoff/gbn_rx.toml -j 4 --only lock,design,bench,mutants,coverage \
+signoff_step top_function signoff/gbn_rx.toml -j 3 --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_top_function &
 top_function=$!
+signoff_step b0_slice_function signoff/gbn_slice_b0.toml -j 3 --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci_b0_slice_function &
+b0_slice_function=$!
+signoff_step b0_top_function signoff/gbn_rx_b0.toml -j 3 --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci_b0_top_function &
+b0_top_function=$!
 
 # Slice through global placement, its floorplan check, and its early checks
 make_step slice_flow flow-ci
@@ -61,12 +80,33 @@ signoff_step top_early signoff/gbn_rx.toml -j 2 -D slice_views=build/gbn_slice/a
   --early build/gbn_rx/1_synth.v --out build/signoff/ci_top_early
 report top_early $?
 
+# B0 top synthesis on the placed A0 slice's views, whose outline and pins B0 keeps, and
+# its early checks
+wait $b0_slice_chain_job
+code=$?
+if [ -s "$logs/b0_slice_early.log" ]; then
+  report b0_slice_synthesis 0
+  report b0_slice_early $code
+else
+  report b0_slice_synthesis 1
+fi
+make_step b0_top_synthesis b0-top-synth-ci
+report b0_top_synthesis $?
+signoff_step b0_top_early signoff/gbn_rx_b0.toml -j 2 -D slice_views=build/gbn_slice/abstract \
+  --early build/b0/gbn_rx/1_synth.v --out build/signoff/ci_b0_top_early
+report b0_top_early $?
+
 wait $slice_function
 report slice_function $?
 wait $top_function
 report top_function $?
+wait $b0_slice_function
+report b0_slice_function $?
+wait $b0_top_function
+report b0_top_function $?
 
-for name in slice_function top_function slice_early top_early; do
+for name in slice_function top_function slice_early top_early b0_slice_function b0_top_function \
+  b0_slice_early b0_top_early; do
   grep -E "^(PASS|FAIL|OPEN|N/A) " "$logs/$name.log" | sed "s/^/   $name: /"
 done
 

@@ -1,0 +1,26 @@
+# gbn_rx B0, the congestion-mark echo as an ECO on the signed-off A0 top
+include = ["signoff/gbn_rx.limits.toml", "signoff/gbn_rx.common.toml"]
+name = "gbn_rx-b0"
+design = "designs/gbn_rx_b0.json"
+patience = 4
+
+# The slice views for the top: the routed B0 hand-off views by default; CI points this
+# at the views of the placed A0 slice, whose outline and pins B0 keeps.
+[vars]
+slice_views = "build/b0/gbn_slice"
+
+[files]
+synth = "build/b0/gbn_rx/1_synth.v"
+odb = "build/b0/gbn_rx/6_final.odb"
+gds = "build/b0/gbn_rx/6_final.gds"
+
+[[macro]]
+name = "gbn_slice"
+lef = "$slice_views/gbn_slice.lef"
+gds = "build/b0/gbn_slice/6_final.gds"
+lib = { slow = "$slice_views/gbn_slice_ss.lib", typical = "$slice_views/gbn_slice_tt.lib", fast = "$slice_views/gbn_slice_ff.lib" }
+
+[frozen]
+start = "build/gbn_rx/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "B0 keeps the die, core and pins of the signed-off A0 top; its logic changes and its cells are placed again"
