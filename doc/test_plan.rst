@@ -355,8 +355,9 @@ Requirements
      - test=echo, the echo field of every record in every run
      - see B0 runs
    * - B0 in the A0 outlines, pins and macro positions
-     - B0 sign-off
-     - planned
+     - B0 sign-off (frozen check of ports, pins, pin order and outline) and the
+       project's check of rows and macro places against A0
+     - passed, run22 and run23
 
 Review findings
 ===============

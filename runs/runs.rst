@@ -227,3 +227,47 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,514
      - p6_top_closure
+   * - run20
+     - gbn_slice (B0)
+     - bde4c9e
+     - GDS and views in A0's floorplan, sign-off FAIL (slew, 22 pins up to 25 ps over)
+     - +23.9
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 markers
+     - 3,152
+     - p7_b0_eco
+   * - run21
+     - gbn_rx (B0)
+     - bde4c9e (run20's views)
+     - GDS and views, timing sign-off FAIL (one net left unrouted)
+     - +21.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 markers
+     - 
+     - p7_b0_eco
+   * - run22
+     - gbn_slice (B0)
+     - 2c6cf5f
+     - GDS and views in A0's floorplan, SIGNOFF PASS
+     - +23.2
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 markers
+     - 3,153
+     - p7_b0_eco
+   * - run23
+     - gbn_rx (B0)
+     - 2c6cf5f (run22's views)
+     - GDS and views, SIGNOFF PASS
+     - +18.1
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 markers
+     - 1,512
+     - p7_b0_eco

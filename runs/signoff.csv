@@ -16,6 +16,23 @@ gbn_rx,setup_slack_ns,0.074985
 gbn_rx,synth_cells,7349
 gbn_rx,timed_endpoints,10124
 gbn_rx,wire_length_um,192373
+gbn_rx-b0,bench_headers_per_cycle,2
+gbn_rx-b0,bench_nak_latency_cycles,10
+gbn_rx-b0,bench_slice_headers_per_cycle,1
+gbn_rx-b0,cell_area_um2,1511.84
+gbn_rx-b0,core_area_um2,50648.7
+gbn_rx-b0,die_area_um2,51156.7
+gbn_rx-b0,excepted_endpoints,526
+gbn_rx-b0,exceptions,17
+gbn_rx-b0,hold_slack_ns,0.009498
+gbn_rx-b0,max_delays_ns,1.25
+gbn_rx-b0,multicycles,4
+gbn_rx-b0,period_ns,1.25
+gbn_rx-b0,power_mw,202.13
+gbn_rx-b0,setup_slack_ns,0.018108
+gbn_rx-b0,synth_cells,7443
+gbn_rx-b0,timed_endpoints,10236
+gbn_rx-b0,wire_length_um,192334
 gbn_slice,bench_headers_per_cycle,2
 gbn_slice,bench_nak_latency_cycles,10
 gbn_slice,bench_slice_headers_per_cycle,1
@@ -31,3 +48,18 @@ gbn_slice,setup_slack_ns,0.155307
 gbn_slice,synth_cells,17351
 gbn_slice,timed_endpoints,16538
 gbn_slice,wire_length_um,133230
+gbn_slice-b0,bench_headers_per_cycle,2
+gbn_slice-b0,bench_nak_latency_cycles,10
+gbn_slice-b0,bench_slice_headers_per_cycle,1
+gbn_slice-b0,cell_area_um2,3152.68
+gbn_slice-b0,core_area_um2,8616.05
+gbn_slice-b0,die_area_um2,9035.37
+gbn_slice-b0,excepted_endpoints,0
+gbn_slice-b0,exceptions,2
+gbn_slice-b0,hold_slack_ns,0.004168
+gbn_slice-b0,period_ns,1.25
+gbn_slice-b0,power_mw,46.9382
+gbn_slice-b0,setup_slack_ns,0.023246
+gbn_slice-b0,synth_cells,17787
+gbn_slice-b0,timed_endpoints,16990
+gbn_slice-b0,wire_length_um,133818

@@ -6,13 +6,16 @@ two 96-bit lanes, decides for each header whether it is the next packet its conn
 expects, and sends ACK and NAK records to the transmit scheduler on one 96-bit stream.
 Four hardened slices (`gbn_slice`, 512 connections and eight SRAM macros each) sit
 under the top level (`gbn_rx`), which steers headers, merges records, adds each
-connection's configuration and queues the records for the response port.
+connection's configuration and queues the records for the response port. A0 is the
+base design. B0 adds the congestion-mark echo as an ECO in the same outlines and pins:
+each slice counts the marked headers of a connection, returns the count in its next
+ACK, and forces an ACK once the count passes a programmed threshold.
 
 ![routed top, run19](runs/images/top_run19_routed.png)
 
-The design is described in doc/spec.rst (the gbn_rx specification), its ports and
-registers in doc/interface.rst, the design review in doc/design_review.rst and the
-runs in runs/runs.rst.
+The design is described in doc/spec.rst (the gbn_rx specification, with B0 in its
+section B0), its ports and registers in doc/interface.rst, the design review in
+doc/design_review.rst and the runs in runs/runs.rst.
 
 ## Targets and results
 
@@ -35,6 +38,38 @@ runs in runs/runs.rst.
 | flat timing across the hierarchy | 0 / 0 | +49.3 ps SS / +5.9 ps FF | run18 and run19 |
 | slice and top routed to M5 / M7 | | both routed with no router marker | run18, run19 |
 
+### A0 and B0
+
+B0 is signed off under its own configurations (signoff/gbn_slice_b0.toml,
+signoff/gbn_rx_b0.toml), which include the same locked limits and a frozen check of
+ports, pins, pin order and outline against A0's routed databases. Die and core sizes
+are A0's at both levels, and the project's own check finds the rows and every macro
+where A0 has them.
+
+| figure | A0 | B0 |
+|---|---|---|
+| slice cells at synthesis | 17,351 | 17,787 |
+| slice placed cells | 20,338 | 20,800 |
+| slice standard-cell area (sign-off) | 3,100.9 um² | 3,152.7 um² |
+| slice utilization (plan's definition) | 50.80% | 51.64% (at most 56%) |
+| slice worst setup (SS) / hold (FF) | +155.3 ps / +5.9 ps | +23.2 ps / +4.2 ps |
+| slice IR drop | 0.44% | 0.45% |
+| top cells at synthesis | 7,349 | 7,443 |
+| top standard-cell area (sign-off) | 1,513.5 um² | 1,511.8 um² |
+| top worst setup (SS) / hold (FF) | +75.0 ps / +7.2 ps | +18.1 ps / +9.5 ps |
+| die area, slice / top | 9,035.4 / 51,156.7 um² | 9,035.4 / 51,156.7 um² |
+| sign-off | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22), SIGNOFF PASS (run23) |
+| top IR drop | 1.50% | 1.50% |
+| top port-register skew | 37.7 ps | 28.6 ps |
+| mutants caught, slice (all / control) | 27 / 18 | 28 / 18 |
+| mutants caught, top (all / control) | 30 / 20 | 29 / 20 |
+| coverage, both levels (lines / branches) | 100% / 100% | 100% / 100% |
+
+Both B0 worst setup paths are port budgets, not the echo logic: the slice's runs from
+``core_rst_n`` (0.5 ns input budget) through the reset fan-out to a timer clock gate,
+and the top's from ``resp_ready`` (625 ps input budget) through a hold buffer to an
+output-queue clock gate.
+
 ## State
 
 A0 is signed off at both levels. The slice passes its full sign-off run in the frozen
@@ -43,7 +78,20 @@ commit 3031992). The project's own scripts (`make signoff-own`) pass on those re
 scan shift through all eleven chains, the four-state simulation of RTL and netlists,
 utilization (50.80%), the SLVT share (5.04% overall), flat timing, the combined IR drop
 and the clock-tree slews. signoff/pending lists nothing. runs/p6_top_closure.rst has
-the work that closed the top. The congestion-mark echo (B0) is not started.
+the work that closed the top.
+
+B0 is built as an ECO on the A0 databases (eco/b0.patch on a copy of the sources, and
+a floorplan stage that keeps A0's outline, rows, pins, macros, taps and grid). The
+slice passes its full sign-off run (run22, SIGNOFF PASS) and the top its own (run23, SIGNOFF PASS), so both levels of B0 pass in the outlines and pins of A0.
+runs/p7_b0_eco.rst has the B0 runs. The top of run23 was placed and clock-built on the
+first B0 slice views (run20) and repaired, routed and signed off on run22's. The
+project's own scripts on B0 pass (scan shift through all eleven chains, the four-state
+simulation, utilization 51.64%, SLVT 5.89% overall, combined IR drop 1.95%, clock-tree
+slews, rows and macro places against A0) except flat timing: the func mode at SS misses
+by 20.4 ps on the top's `resp_ready` input budget path, which the top alone meets by
+18.1 ps. It stands in signoff/pending, so B0 is not signed off in full. CI ran 21.9
+minutes on its last landing run, over the 20 minutes aimed at, while it shared the
+machine with a sign-off run.
 
 ## RTL freeze
 
@@ -64,8 +112,9 @@ The slice outline puts the routed A0 slice at 50.6% of the core less the macros
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. It
 runs the sign-off tool's source checks (lock, design, bench, mutants, coverage) at both
-levels, the slice through global placement with its floorplan and scan check, and the
-early constraint checks of both levels.
+levels of A0 and of B0, the A0 slice through global placement with its floorplan and
+scan check, and the early constraint checks of both levels of A0 and B0 (B0 on its
+synthesised netlists).
 
 The project needs these tools: `signoff` (the sign-off command, which judges every
 level), OpenROAD-flow-scripts ($FLOW_HOME) with its ASAP7 platform, OpenROAD, Yosys,
@@ -77,11 +126,14 @@ Verilator, Icarus Verilog, KLayout, and rumur from Debian's packages for `make m
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, routing, hand-off views into build/ |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels |
 | `make place-top`, `make cts-top`, `make route-top` | the same for the top |
-| `make signoff` | both levels to GDS, `signoff run` at each level, and the project's own scripts (hours, outside CI) |
+| `make signoff` | both levels of A0 and B0 to GDS, `signoff run` at each level, and the project's own scripts (hours, outside CI) |
 | `make bench` | every bench run locally with Verilator |
 | `make model` | the Murphi models of the messages and of the slice pipeline |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make signoff-own` | the project's own scripts: scan shift, four-state simulation, utilization, Vt share, flat timing, combined IR drop, clock tree |
+| `make b0-src` | the B0 sources: a copy of rtl/, tb/, tests/ and model/ with eco/b0.patch applied, in build/b0/src |
+| `make b0-handoff` | B0 at both levels from the routed A0 databases to GDS and views, in build/b0 |
+| `make b0-signoff` | B0's sign-off runs, the own scripts on them, and the check of rows and macro places against A0 |
 
 build/ holds every result and is never committed; each stage is redone when the
 content of its inputs changes.
