@@ -29,13 +29,36 @@ ci:
 handoff: gds-slice views-slice gds-top views-top
 
 # Every level of A0 and B0 to GDS, the sign-off command at each level, then the
-# project's own scripts. It takes hours and runs outside CI.
-signoff: handoff
-	signoff run signoff/gbn_slice.toml -j $(NUM_CORES) --out build/signoff/gbn_slice; slice=$$?; \
-	signoff run signoff/gbn_rx.toml -j $(NUM_CORES) --out build/signoff/gbn_rx; top=$$?; \
-	$(MAKE) signoff-own; own=$$?; \
-	$(MAKE) b0-signoff; b0=$$?; \
-	exit $$(( slice || top || own || b0 ))
+# project's own scripts. It takes hours and runs outside CI. Each step writes its exit
+# status and the steps after it run regardless; the last one fails if a step failed or
+# left no status. With make -j3 the B0 slice is built beside the A0 top.
+SIGNOFF_STATUS := $(CURDIR)/build/signoff_status
+SIGNOFF_STEPS := signoff-slice signoff-top signoff-a0-own b0-signoff-slice b0-signoff-top \
+	b0-signoff-own b0-floorplan
+.PHONY: signoff-status signoff-slice signoff-top signoff-a0-own
+
+signoff: signoff-a0-own b0-signoff-own
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo none); \
+		echo "$$step: exit status $$status"; \
+		[ "$$status" = 0 ] || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-status:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+
+signoff-slice: gds-slice views-slice | signoff-status
+	signoff run signoff/gbn_slice.toml -j $(NUM_CORES) --out build/signoff/gbn_slice; echo $$? > $(SIGNOFF_STATUS)/$@
+
+signoff-top: handoff | signoff-status
+	signoff run signoff/gbn_rx.toml -j $(NUM_CORES) --out build/signoff/gbn_rx; echo $$? > $(SIGNOFF_STATUS)/$@
+
+signoff-a0-own: signoff-slice signoff-top
+	$(MAKE) signoff-own; echo $$? > $(SIGNOFF_STATUS)/$@
 
 clean:
 	rm -rf build/*

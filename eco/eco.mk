@@ -5,7 +5,8 @@ B0_SRC := $(B0_DIR)/src
 B0_PATCH := $(PROJECT_DIR)/eco/b0.patch
 B0_SOURCES := rtl tb tests model
 
-.PHONY: b0-src b0-synth b0-top-synth-ci b0-handoff b0-signoff check-eco-floorplan check-eco-floorplan-selftest
+.PHONY: b0-src b0-synth b0-top-synth-ci b0-handoff b0-handoff-slice b0-handoff-top
+.PHONY: b0-signoff b0-signoff-slice b0-signoff-top b0-signoff-own check-eco-floorplan check-eco-floorplan-selftest
 
 # Patched sources
 # The A0 sources stay as they are; B0 builds from a copy with the patch applied. The
@@ -33,16 +34,37 @@ b0-synth: b0-src
 b0-top-synth-ci:
 	$(B0_FLOW) synth-top TOP_SLICE_VIEWS=$(SLICE_DIR)/abstract
 
-b0-handoff: handoff b0-src
-	$(B0_FLOW) handoff
+# The B0 slice needs only the A0 slice, so it can be built beside the A0 top.
+b0-handoff-slice: gds-slice b0-src
+	$(B0_FLOW) gds-slice views-slice
 
-# Sign-off of B0 at both levels, then the project's own scripts on its results
-b0-signoff: b0-handoff
-	signoff run signoff/gbn_slice_b0.toml -j $(NUM_CORES) --out $(B0_DIR)/signoff/gbn_slice; slice=$$?; \
-	signoff run signoff/gbn_rx_b0.toml -j $(NUM_CORES) --out $(B0_DIR)/signoff/gbn_rx; top=$$?; \
-	$(MAKE) signoff-own CHECKS_BUILD=$(B0_DIR) DESIGN_VARIANT=_b0 UTILIZATION_TARGET= UTILIZATION_WINDOW=; own=$$?; \
-	$(MAKE) check-eco-floorplan; floorplan=$$?; \
-	exit $$(( slice || top || own || floorplan ))
+b0-handoff-top: b0-handoff-slice handoff
+	$(B0_FLOW) gds-top views-top
+
+b0-handoff: b0-handoff-top
+
+# Sign-off of B0 at both levels, then the project's own scripts on its results. The
+# steps write their status as those of 'make signoff' do.
+b0-signoff-slice: b0-handoff-slice | signoff-status
+	signoff run signoff/gbn_slice_b0.toml -j $(NUM_CORES) --out $(B0_DIR)/signoff/gbn_slice; echo $$? > $(SIGNOFF_STATUS)/$@
+
+b0-signoff-top: b0-handoff-top | signoff-status
+	signoff run signoff/gbn_rx_b0.toml -j $(NUM_CORES) --out $(B0_DIR)/signoff/gbn_rx; echo $$? > $(SIGNOFF_STATUS)/$@
+
+b0-signoff-own: b0-signoff-slice b0-signoff-top
+	$(MAKE) signoff-own CHECKS_BUILD=$(B0_DIR) DESIGN_VARIANT=_b0 UTILIZATION_TARGET= UTILIZATION_WINDOW=; \
+		echo $$? > $(SIGNOFF_STATUS)/$@
+	$(MAKE) check-eco-floorplan; echo $$? > $(SIGNOFF_STATUS)/b0-floorplan
+
+b0-signoff: b0-signoff-own
+	@failed=""; \
+	for step in b0-signoff-slice b0-signoff-top b0-signoff-own b0-floorplan; do \
+		status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo none); \
+		echo "$$step: exit status $$status"; \
+		[ "$$status" = 0 ] || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "B0 signoff FAILED:$$failed"; exit 1; fi; \
+	echo "B0 signoff: every step passed"
 
 # Floorplan against A0
 # Die, core, rows and macro places of each B0 level must equal A0's. The check must fail

@@ -221,14 +221,20 @@ $(TOP_STAMPS)/route_repair: flow-settings
 $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_STAMPS)/route_repair
 	$(call run_stage,route_repair.tcl,$@,$(TOP_ROUTE_ENV))
 
-# Threshold swap of the drivers left over the slew limit
+# Threshold swap of the drivers left over the slew limit, and of the cells on input
+# paths with less than TOP_PORT_GUARD of setup slack. Flat timing counts the input
+# budgets from a clock arrival 41 ps later than the top alone does (run23), and the
+# guard leaves 9 ps beyond that.
+TOP_PORT_GUARD ?= 50
+TOP_SWAP_ENV = $(TOP_ROUTE_ENV) PORT_GUARD=$(TOP_PORT_GUARD)
+
 $(TOP_STAMPS)/slew_swap: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/slew_swap.tcl $(FLOW_SCRIPTS)/apply_edits.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
-		$(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib,$(TOP_ROUTE_ENV))
+		$(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib,$(TOP_SWAP_ENV))
 
 $(TOP_DIR)/5_4_swap.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_STAMPS)/slew_swap
-	$(call run_stage,slew_swap.tcl,$(TOP_DIR)/5_4_swap_edits.txt,$(TOP_ROUTE_ENV))
-	$(call run_stage,apply_edits.tcl,$@,$(TOP_ROUTE_ENV))
+	$(call run_stage,slew_swap.tcl,$(TOP_DIR)/5_4_swap_edits.txt,$(TOP_SWAP_ENV))
+	$(call run_stage,apply_edits.tcl,$@,$(TOP_SWAP_ENV))
 
 # Fill, final database and reports
 final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/reports/6_final.png

@@ -83,6 +83,90 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 }
 
+# Input budgets
+# Flat timing counts the port budgets from the mean clock arrival over every register,
+# the slices' flops included. Those sit at the ends of the slice trees, so the flat mean
+# comes later than the top's own (339 against 298 ps at SS in run23), and an input path
+# has that much less time there than here. Input paths with less than PORT_GUARD of
+# setup slack at the slow corner therefore get faster cells, one flavour step at a time
+# from the port, and a step is kept only while the hold slack through the cell at the
+# fast corner stays at HOLD_MARGIN or more.
+proc worst_slack {args} {
+  set paths [find_timing_paths {*}$args -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] ni [lmap known $cells {get_full_name $known}]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+set inputs [all_inputs -no_clocks]
+set guard $::env(PORT_GUARD)
+set hold_margin $::env(HOLD_MARGIN)
+set refused {}
+for {set step 1} {$step <= 50} {incr step} {
+  set paths [find_timing_paths -from $inputs -path_delay max -scenes slow -sort_by_slack -group_path_count 1]
+  set path [lindex $paths 0]
+  if {$path eq "" || [get_property $path slack] >= $guard} {
+    break
+  }
+
+  # A new parasitics read drops the timer's paths, so the path is kept by its figures.
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set swapped 0
+  foreach cell [path_cells $path] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getName] in $refused} {
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    set new [faster_master $old]
+    if {$new eq ""} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    foreach corner [sta::scenes] {
+      read_spef -corner $corner $spef
+    }
+    set hold [worst_slack -through [get_pins -of_objects $cell] -path_delay min -scenes fast]
+    if {$hold < $hold_margin} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      foreach corner [sta::scenes] {
+        read_spef -corner $corner $spef
+      }
+      lappend refused [$inst getName]
+      puts [format "input swap: %s (%s) kept, hold through it would be %.1f ps" [$inst getName] $old $hold]
+      continue
+    }
+    lappend edits [list swap [$inst getName] $new]
+    puts [format "input swap, step %d: %s %s to %s, path slack was %.1f ps, hold through it %.1f ps" \
+      $step [$inst getName] $old $new $slack $hold]
+    set swapped 1
+    break
+  }
+  if {!$swapped} {
+    puts [format "input swap: no cell left to swap on the path to %s (%.1f ps)" $endpoint $slack]
+    break
+  }
+}
+puts [format "worst input path after the swaps: %.1f ps at the slow corner" \
+  [worst_slack -from $inputs -path_delay max -scenes slow]]
+
 # Port names
 # The scan stitch moves each scan_out port to the end of its chain, and the net that it
 # leaves keeps the port's name. The netlist writer then writes that net as the port, so
