@@ -55,7 +55,7 @@ ifeq ($(SLICE_START_DB),)
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/1_synth.odb $(SLICE_STAMPS)/floorplan
 	$(call run_stage,slice_floorplan.tcl,$@,$(SLICE_FLOORPLAN_ENV))
 else
-$(SLICE_STAMPS)/eco_floorplan: flow-settings
+$(SLICE_STAMPS)/eco_floorplan: flow-settings $(SLICE_START_DB)
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/eco_floorplan.tcl $(SLICE_COMMON) $(SLICE_START_DB),)
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/1_synth.odb $(SLICE_STAMPS)/eco_floorplan

@@ -9,18 +9,21 @@ TOP_COMMON := $(FLOW_SCRIPTS)/common.tcl
 TOP_SLICE_VIEWS ?= $(SLICE_DIR)
 
 # Top synthesis against the slice abstract
+# A stamp that hashes a slice result names it as a prerequisite too, so that make -j
+# builds the slice first.
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/gbn_rx/config.mk SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	WORK_HOME=$(TOP_DIR)/orfs SDC_FILE=$(TOP_DIR)/orfs_flow.sdc $(TOP_ORFS_ARGS)
 TOP_ORFS_RESULTS := $(TOP_DIR)/orfs/results/asap7/gbn_rx/base
 SLICE_ABSTRACT := $(TOP_SLICE_VIEWS)/gbn_slice.lef $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib
 SLICE_LIBS := $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/gbn_slice_$(corner).lib)
+TOP_SLICE_FAST_SLOW := $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib
 
 synth-top: $(TOP_DIR)/1_synth.odb
 
 $(TOP_DIR)/orfs_flow.sdc: flow-settings
 	$(call settings_file,$@,source $(abspath $(TOP_FLOW_SDC)))
 
-$(TOP_STAMPS)/synth: flow-settings
+$(TOP_STAMPS)/synth: flow-settings $(SLICE_ABSTRACT)
 	$(call input_stamp,$@,$(RTL_FILES) $(FLOW_DIR)/gbn_rx/config.mk $(TOP_SDC_FILES) $(SLICE_ABSTRACT),$(DONT_USE_CELLS) $(TOP_ORFS_ARGS))
 
 # Yosys writes the slice instances with the RTL parameter, which OpenSTA's netlist
@@ -63,7 +66,7 @@ ifeq ($(TOP_START_DB),)
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.odb $(TOP_STAMPS)/floorplan
 	$(call run_stage,top_floorplan.tcl,$@,$(TOP_FLOORPLAN_ENV))
 else
-$(TOP_STAMPS)/eco_floorplan: flow-settings
+$(TOP_STAMPS)/eco_floorplan: flow-settings $(TOP_START_DB)
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/eco_floorplan.tcl $(FLOW_SCRIPTS)/eco_pins.tcl $(TOP_COMMON) $(TOP_START_DB),)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.odb $(TOP_STAMPS)/eco_floorplan
@@ -89,7 +92,7 @@ TOP_PLACE_ENV = LEVEL=top SDC_FILE=$(TOP_FLOW_SDC) MAX_ROUTING_LAYER=M7 REGISTER
 
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place.png
 
-$(TOP_STAMPS)/global_place: flow-settings
+$(TOP_STAMPS)/global_place: flow-settings $(SLICE_DIR)/scan_chains.txt $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/top_global_place.tcl $(FLOW_SCRIPTS)/top_pins.tcl \
 		$(FLOW_SCRIPTS)/scan_stitch.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(SLICE_DIR)/scan_chains.txt \
 		$(TOP_SLICE_VIEWS)/gbn_slice_ss.lib,$(TOP_PLACE_ENV))
@@ -100,7 +103,7 @@ $(TOP_DIR)/3_3_place_gp.odb: $(TOP_DIR)/2_scan.odb $(TOP_STAMPS)/global_place
 
 $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/3_3_place_gp.odb
 
-$(TOP_STAMPS)/place: flow-settings
+$(TOP_STAMPS)/place: flow-settings $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/place.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib,$(TOP_PLACE_ENV))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_3_place_gp.odb $(TOP_STAMPS)/place
@@ -181,7 +184,7 @@ TOP_CTS_ENV = $(TOP_PLACE_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP
 
 cts-top: $(TOP_DIR)/4_cts.odb
 
-$(TOP_STAMPS)/cts: flow-settings
+$(TOP_STAMPS)/cts: flow-settings $(TOP_SLICE_FAST_SLOW)
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/top_cts.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
 		$(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib,$(TOP_CTS_ENV))
 
@@ -214,7 +217,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_STAMPS)/detail_route
 # routed again along its guides, which are renewed for the changed nets.
 repair-top: $(TOP_DIR)/5_3_repair.odb
 
-$(TOP_STAMPS)/route_repair: flow-settings
+$(TOP_STAMPS)/route_repair: flow-settings $(TOP_SLICE_FAST_SLOW)
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
 		$(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib,$(TOP_ROUTE_ENV))
 
@@ -228,7 +231,7 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_STAMPS)/route_repair
 TOP_PORT_GUARD ?= 50
 TOP_SWAP_ENV = $(TOP_ROUTE_ENV) PORT_GUARD=$(TOP_PORT_GUARD)
 
-$(TOP_STAMPS)/slew_swap: flow-settings
+$(TOP_STAMPS)/slew_swap: flow-settings $(TOP_SLICE_FAST_SLOW)
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/slew_swap.tcl $(FLOW_SCRIPTS)/apply_edits.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
 		$(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib,$(TOP_SWAP_ENV))
 
@@ -264,7 +267,7 @@ TOP_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 
 gds-top: $(TOP_DIR)/6_final.gds
 
-$(TOP_STAMPS)/gds: flow-settings
+$(TOP_STAMPS)/gds: flow-settings $(SLICE_DIR)/6_final.gds
 	$(call input_stamp,$@,$(SLICE_DIR)/6_final.gds,$(TOP_GDS_ALLOW_EMPTY) $(TOP_LEFS) $(TOP_GDS_FILES))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_STAMPS)/gds
@@ -287,7 +290,7 @@ TOP_VIEW_ENV = $(TOP_ROUTE_ENV) SDC_FILE=$(TOP_FLOW_SDC) VIEWS_DIR=$(TOP_VIEWS) 
 
 views-top: $(TOP_VIEWS)/gbn_rx.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/gbn_rx_$(corner).lib)
 
-$(TOP_STAMPS)/views: flow-settings
+$(TOP_STAMPS)/views: flow-settings $(SLICE_LIBS)
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/abstract.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(SLICE_LIBS),$(TOP_VIEW_ENV))
 
 $(TOP_VIEWS)/gbn_rx_ss.lib $(TOP_VIEWS)/gbn_rx.lef &: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/views
