@@ -51,11 +51,19 @@ signoff-status:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 
+# The command exits 0 on PARTIAL and OPEN too, so a step passes only on the verdict
+# SIGNOFF PASS in its last line.
+# $(call signoff_step,STEP,CONFIG,OUT)
+define signoff_step
+	signoff run $(2) -j $(NUM_CORES) --out $(3) 2>&1 | tee $(SIGNOFF_STATUS)/$(1).log; \
+	tail -n 1 $(SIGNOFF_STATUS)/$(1).log | grep -q '^SIGNOFF PASS'; echo $$? > $(SIGNOFF_STATUS)/$(1)
+endef
+
 signoff-slice: gds-slice views-slice | signoff-status
-	signoff run signoff/gbn_slice.toml -j $(NUM_CORES) --out build/signoff/gbn_slice; echo $$? > $(SIGNOFF_STATUS)/$@
+	$(call signoff_step,$@,signoff/gbn_slice.toml,build/signoff/gbn_slice)
 
 signoff-top: handoff | signoff-status
-	signoff run signoff/gbn_rx.toml -j $(NUM_CORES) --out build/signoff/gbn_rx; echo $$? > $(SIGNOFF_STATUS)/$@
+	$(call signoff_step,$@,signoff/gbn_rx.toml,build/signoff/gbn_rx)
 
 signoff-a0-own: signoff-slice signoff-top
 	$(MAKE) signoff-own; echo $$? > $(SIGNOFF_STATUS)/$@

@@ -74,6 +74,15 @@ Once ``clock_tree_built`` is set, the SDC propagates the clocks and picks the re
 nearest the mean as reference, so the insertion delay of the tree does not come out of
 the budget. Every minimum delay is 0.
 
+Note that the mean depends on what is read. The top alone sees only its own registers,
+because each slice is a timing view. Flat timing reads the slices' netlists too, and
+their flops, reached through the slice trees, move the mean later: in B0 (run23) the
+reference register's clock arrived at 339 ps flat against 298 ps for the top alone at
+SS. An input of the top has that much less time in flat timing, and an output that much
+more. The top's swap stage therefore moves the cells of any input path with less than
+50 ps of setup slack to faster threshold flavours, as long as hold through them keeps
+its margin.
+
 Budgets of gbn_rx
 =================
 

@@ -46,10 +46,10 @@ b0-handoff: b0-handoff-top
 # Sign-off of B0 at both levels, then the project's own scripts on its results. The
 # steps write their status as those of 'make signoff' do.
 b0-signoff-slice: b0-handoff-slice | signoff-status
-	signoff run signoff/gbn_slice_b0.toml -j $(NUM_CORES) --out $(B0_DIR)/signoff/gbn_slice; echo $$? > $(SIGNOFF_STATUS)/$@
+	$(call signoff_step,$@,signoff/gbn_slice_b0.toml,$(B0_DIR)/signoff/gbn_slice)
 
 b0-signoff-top: b0-handoff-top | signoff-status
-	signoff run signoff/gbn_rx_b0.toml -j $(NUM_CORES) --out $(B0_DIR)/signoff/gbn_rx; echo $$? > $(SIGNOFF_STATUS)/$@
+	$(call signoff_step,$@,signoff/gbn_rx_b0.toml,$(B0_DIR)/signoff/gbn_rx)
 
 b0-signoff-own: b0-signoff-slice b0-signoff-top
 	$(MAKE) signoff-own CHECKS_BUILD=$(B0_DIR) DESIGN_VARIANT=_b0 UTILIZATION_TARGET= UTILIZATION_WINDOW=; \

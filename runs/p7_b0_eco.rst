@@ -1,7 +1,7 @@
 B0, the congestion-mark echo
 ============================
 
-Runs run20 to run23. B0 adds the congestion-mark echo to the signed-off A0 design and
+Runs run20 to run24. B0 adds the congestion-mark echo to the signed-off A0 design and
 must keep its outlines, pins and macro positions. The change is a patch to the RTL,
 testbench and reference model (``eco/b0.patch``), applied by ``make b0-src`` to a copy
 of the sources, and both levels are built from the routed A0 databases.
@@ -147,10 +147,69 @@ timing fails in one session::
 
 The endpoint is the top's path from ``resp_ready`` to an output-queue slot gate. Flat
 timing counts the 625 ps input budget from a clock arrival of 339 ps, where the top's
-own run counts it from 297 ps, and the path carries a 104 ps hold buffer (HB4xp67) at
+own run counts it from 298 ps, and the path carries a 104 ps hold buffer (HB4xp67) at
 the port. In A0 the same path type lost 26 ps from the top's figure to the flat one and
-kept +49.3 ps. The miss stands in signoff/pending. A threshold swap of the path's cells
-on the routed top, as the slew-swap stage does, is the next fix to try.
+kept +49.3 ps.
+
+Run24: input paths swapped on the routed top
+--------------------------------------------
+
+The reference register for the port budgets is the one nearest the mean clock arrival
+over the registers that the session reads. The top alone reads the slices as timing
+views, so only its own 1,960 flops count. Flat timing reads the slice netlists too, and
+their flops, at the ends of the slice trees, pull the mean later. So an input of the top
+has about 40 ps less in flat timing than at the top alone, which no run of the top can
+see. The swap stage (``slew_swap.tcl``, after the routed repair) now also takes every
+input path with less than 50 ps of setup slack at SS, the 41 ps of run23 and 9 ps to
+spare, and moves its cells to the next faster threshold flavour, one step at a time
+from the port. A step is kept only if the FF hold slack through the cell stays at the
+10 ps hold margin. The flavours share footprint and pins, so no wire changes. In run24
+the stage made two steps on one cell::
+
+  input swap, step 1: hold7243 HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L, path slack was 20.7 ps, hold through it 38.8 ps
+  input swap, step 2: hold7243 HB4xp67_ASAP7_75t_L to HB4xp67_ASAP7_75t_SL, path slack was 49.5 ps, hold through it 35.9 ps
+  worst input path after the swaps: 65.0 ps at the slow corner
+
+Run24 is the B0 top built again by ``make`` from the committed files of 13130bc (the
+synthesis stamp had changed, because run23's placement was made on run20's slice
+views). It came out equal to run23 at every stage up to the routed repair (global route
++2.5 ps and -1.1 ps hold at FF, after repair +24.7 ps and +9.5 ps), so run23's own
+figures and pictures stand for its layout. The sign-off run then gave every check a
+pass but ``record``, whose recorded setup slack was run23's (0.018108 against 0.062402
+ns). With the row updated, the full run was repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run23
+     - run24
+   * - top setup (SS) / hold (FF), sign-off
+     - +18.1 / +9.5 ps
+     - +62.4 / +9.5 ps
+   * - flat timing func SS / FF
+     - -20.4 / +4.2 ps
+     - +23.9 / +4.2 ps
+   * - flat timing shift SS / FF
+     - +894.2 / +4.2 ps
+     - +894.2 / +4.2 ps
+   * - SLVT cells at the top
+     - 727
+     - 728
+
+``make check-flat-timing CHECKS_BUILD=build/b0 DESIGN_VARIANT=_b0`` on run22 and run24::
+
+  mode   corner  setup WNS   setup TNS  hold WNS   hold TNS  (ps)
+  func   SS           23.9         0.0      29.8        0.0  PASS
+  func   FF          257.4         0.0       4.2        0.0  PASS
+  shift  SS          894.2         0.0      29.8        0.0  PASS
+  shift  FF         1011.1         0.0       4.2        0.0  PASS
+
+The worst flat path is still the same ``resp_ready`` path, now +23.9 ps, and the next
+is ``resp_ready`` to ``u_nak_report.nak_sent_valid[0]`` at +56.0 ps.
+
+.. image:: images/top_run24_routed.png
+   :width: 500
 
 Not run
 -------

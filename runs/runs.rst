@@ -271,3 +271,14 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,512
      - p7_b0_eco
+   * - run24
+     - gbn_rx (B0)
+     - 13130bc (run22's views)
+     - GDS and views, input paths swapped, SIGNOFF PASS
+     - +62.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 markers
+     - 1,512
+     - p7_b0_eco

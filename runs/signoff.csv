@@ -29,7 +29,7 @@ gbn_rx-b0,max_delays_ns,1.25
 gbn_rx-b0,multicycles,4
 gbn_rx-b0,period_ns,1.25
 gbn_rx-b0,power_mw,202.13
-gbn_rx-b0,setup_slack_ns,0.018108
+gbn_rx-b0,setup_slack_ns,0.062402
 gbn_rx-b0,synth_cells,7443
 gbn_rx-b0,timed_endpoints,10236
 gbn_rx-b0,wire_length_um,192334

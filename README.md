@@ -56,19 +56,21 @@ where A0 has them.
 | slice IR drop | 0.44% | 0.45% |
 | top cells at synthesis | 7,349 | 7,443 |
 | top standard-cell area (sign-off) | 1,513.5 um² | 1,511.8 um² |
-| top worst setup (SS) / hold (FF) | +75.0 ps / +7.2 ps | +18.1 ps / +9.5 ps |
+| top worst setup (SS) / hold (FF) | +75.0 ps / +7.2 ps | +62.4 ps / +9.5 ps |
 | die area, slice / top | 9,035.4 / 51,156.7 um² | 9,035.4 / 51,156.7 um² |
-| sign-off | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22), SIGNOFF PASS (run23) |
+| sign-off | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22, run24) |
 | top IR drop | 1.50% | 1.50% |
 | top port-register skew | 37.7 ps | 28.6 ps |
+| flat timing, func SS / FF | +49.3 ps / +5.9 ps | +23.9 ps / +4.2 ps |
 | mutants caught, slice (all / control) | 27 / 18 | 28 / 18 |
 | mutants caught, top (all / control) | 30 / 20 | 29 / 20 |
 | coverage, both levels (lines / branches) | 100% / 100% | 100% / 100% |
 
 Both B0 worst setup paths are port budgets, not the echo logic: the slice's runs from
 ``core_rst_n`` (0.5 ns input budget) through the reset fan-out to a timer clock gate,
-and the top's from ``resp_ready`` (625 ps input budget) through a hold buffer to an
-output-queue clock gate.
+and the top's from ``resp_ready`` (625 ps input budget) to an output-queue clock gate.
+The top's figures are run24's, which is run23's layout with the hold buffer on
+``resp_ready`` moved to the SLVT flavour (runs/p7_b0_eco.rst).
 
 ## State
 
@@ -77,21 +79,20 @@ outline (run18, SIGNOFF PASS) and the top on run18's views (run19, SIGNOFF PASS,
 commit 3031992). The project's own scripts (`make signoff-own`) pass on those results:
 scan shift through all eleven chains, the four-state simulation of RTL and netlists,
 utilization (50.80%), the SLVT share (5.04% overall), flat timing, the combined IR drop
-and the clock-tree slews. signoff/pending lists nothing. runs/p6_top_closure.rst has
+and the clock-tree slews. runs/p6_top_closure.rst has
 the work that closed the top.
 
 B0 is built as an ECO on the A0 databases (eco/b0.patch on a copy of the sources, and
 a floorplan stage that keeps A0's outline, rows, pins, macros, taps and grid). The
-slice passes its full sign-off run (run22, SIGNOFF PASS) and the top its own (run23, SIGNOFF PASS), so both levels of B0 pass in the outlines and pins of A0.
-runs/p7_b0_eco.rst has the B0 runs. The top of run23 was placed and clock-built on the
-first B0 slice views (run20) and repaired, routed and signed off on run22's. The
-project's own scripts on B0 pass (scan shift through all eleven chains, the four-state
+slice passes its full sign-off run (run22, SIGNOFF PASS) and the top its own (run24,
+SIGNOFF PASS), so both levels of B0 pass in the outlines and pins of A0. The project's
+own scripts on B0 pass: scan shift through all eleven chains, the four-state
 simulation, utilization 51.64%, SLVT 5.89% overall, combined IR drop 1.95%, clock-tree
-slews, rows and macro places against A0) except flat timing: the func mode at SS misses
-by 20.4 ps on the top's `resp_ready` input budget path, which the top alone meets by
-18.1 ps. It stands in signoff/pending, so B0 is not signed off in full. CI ran 21.9
-minutes on its last landing run, over the 20 minutes aimed at, while it shared the
-machine with a sign-off run.
+slews, rows and macro places against A0, and flat timing (+23.9 ps at SS, +4.2 ps at
+FF). Flat timing had missed by 20.4 ps in run23, because it counts the top's input
+budgets from a clock arrival about 40 ps later than the top alone does. The top's swap
+stage now keeps 50 ps on every input path. signoff/pending lists nothing.
+runs/p7_b0_eco.rst has the B0 runs.
 
 ## RTL freeze
 
@@ -126,7 +127,7 @@ Verilator, Icarus Verilog, KLayout, and rumur from Debian's packages for `make m
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, routing, hand-off views into build/ |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels |
 | `make place-top`, `make cts-top`, `make route-top` | the same for the top |
-| `make signoff` | both levels of A0 and B0 to GDS, `signoff run` at each level, and the project's own scripts (hours, outside CI) |
+| `make -j3 signoff` | both levels of A0 and B0 to GDS, `signoff run` at each level, and the project's own scripts (hours, outside CI). Each step's status is kept in build/signoff_status |
 | `make bench` | every bench run locally with Verilator |
 | `make model` | the Murphi models of the messages and of the slice pipeline |
 | `make cases` | regenerates tests/cases from the reference model |
@@ -135,5 +136,5 @@ Verilator, Icarus Verilog, KLayout, and rumur from Debian's packages for `make m
 | `make b0-handoff` | B0 at both levels from the routed A0 databases to GDS and views, in build/b0 |
 | `make b0-signoff` | B0's sign-off runs, the own scripts on them, and the check of rows and macro places against A0 |
 
-build/ holds every result and is never committed; each stage is redone when the
+build/ holds every result and is never committed. Each stage is redone when the
 content of its inputs changes.
