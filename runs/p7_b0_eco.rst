@@ -206,7 +206,10 @@ ns). With the row updated, the full run was repeated.
   shift  FF         1011.1         0.0       4.2        0.0  PASS
 
 The worst flat path is still the same ``resp_ready`` path, now +23.9 ps, and the next
-is ``resp_ready`` to ``u_nak_report.nak_sent_valid[0]`` at +56.0 ps.
+is ``resp_ready`` to ``u_nak_report.nak_sent_valid[0]`` at +56.0 ps. The other own
+scripts and the check of rows and macros against A0 pass on run22 and run24 as they
+did on run23 (SLVT 7.43% at the top alone and 5.89% overall, combined IR drop 1.945%,
+worst clock slew 106.2 ps at the top's root buffer at SS).
 
 .. image:: images/top_run24_routed.png
    :width: 500

@@ -282,3 +282,36 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,512
      - p7_b0_eco
+   * - run25
+     - gbn_slice
+     - 6873938, clean checkout
+     - GDS and views, SIGNOFF PASS, equal to run18
+     - +155.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 markers
+     - 3,101
+     - p8_clean_rebuild
+   * - run26
+     - gbn_rx
+     - 6873938, clean checkout
+     - GDS and views, SIGNOFF PASS, equal to run19
+     - +75.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 markers
+     - 1,514
+     - p8_clean_rebuild
+   * - run27
+     - gbn_slice (B0)
+     - 6873938, clean checkout
+     - GDS and views in A0's floorplan, SIGNOFF PASS, equal to run22
+     - +23.2
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 markers
+     - 3,153
+     - p8_clean_rebuild
