@@ -1,12 +1,12 @@
 Rebuild from a clean checkout
 =============================
 
-Runs run25 to run28. Every result so far was built step by step in one working
-checkout, with stages redone as their inputs changed. Here the whole design was built
+Runs run25 to run28. Until these runs every result was built step by step in one
+working checkout, with stages redone as their inputs changed. Here the whole design was built
 once from a fresh clone with an empty build folder and an empty HOME, by
 ``make -j3 signoff NUM_CORES=4``: A0 at both levels, B0 from A0's routed databases, the
 sign-off command at each of the four levels, and the project's own scripts. The clone
-was made at 6873938. It was moved to 687dc29 at 07:10, before the B0 top was built,
+was made at 6873938. It was moved to 687dc29 just before the B0 top began (07:11),
 because that commit carries run24's recorded figures, which the ``record`` check of the
 B0 top compares. The commits between them change records, documents and the verdict
 test of ``make signoff``, not the flow.
@@ -61,19 +61,67 @@ Results
      - run22
    * - run28
      - gbn_rx (B0)
-     - from 07:11
-     - 
-     - 
-     - 
-     - 
+     - 07:11 to 08:37, sign-off 09:07
+     - +62.4 / +9.5 ps
+     - 1,511.8 um²
+     - SIGNOFF PASS
+     - run24
 
 Every figure that the sign-off command records came out as in the earlier run of the
 same level, and the routed repair of the A0 top went through the same two rounds
 (42 and 53 cells) with the same slack after each. The flow therefore repeats exactly
 from the committed files at four threads.
 
-The project's own scripts on run25 and run26 (``make signoff-own``) pass with A0's
-figures: scan shift through all eleven chains, the four-state simulation of RTL and
-netlists, utilization 50.80%, SLVT 5.04% overall, flat timing (+49.3 ps at SS and
-+5.9 ps at FF in func, +909.5 ps and +5.9 ps in shift), combined IR drop 1.936% and the
-clock-tree slews.
+The B0 top took the same two input-swap steps on ``hold7243`` as run24. The project's
+own scripts pass on both designs with the figures of the earlier runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - A0 (run25, run26)
+     - B0 (run27, run28)
+   * - scan shift, eleven chains
+     - pass
+     - pass
+   * - four-state simulation, RTL and netlists
+     - pass
+     - pass
+   * - slice utilization
+     - 50.80%
+     - 51.64%
+   * - SLVT share, overall
+     - 5.04%
+     - 5.89%
+   * - flat timing, func SS / FF
+     - +49.3 / +5.9 ps
+     - +23.9 / +4.2 ps
+   * - flat timing, shift SS / FF
+     - +909.5 / +5.9 ps
+     - +894.2 / +4.2 ps
+   * - combined IR drop, worst rail
+     - 1.936%
+     - 1.945%
+   * - clock-tree slews
+     - pass
+     - pass
+   * - rows and macros against A0
+     -
+     - pass
+
+The run ended at 09:19 with every step's status 0::
+
+  signoff-slice: exit status 0
+  signoff-top: exit status 0
+  signoff-a0-own: exit status 0
+  b0-signoff-slice: exit status 0
+  b0-signoff-top: exit status 0
+  b0-signoff-own: exit status 0
+  b0-floorplan: exit status 0
+  signoff: every step passed
+
+This clone ran the status test of 6873938, which read the command's exit status. Each
+of the four sign-off logs ends in SIGNOFF PASS, which the test of 687dc29 requires. The
+whole run took 4 hours 40 minutes on four threads a job, with three jobs at a time. The
+routed repairs of the tops (57 minutes for A0, 53 for B0) and the detailed routing of
+the slices (51 and 55 minutes) were the longest stages.

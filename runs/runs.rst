@@ -315,3 +315,14 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 3,153
      - p8_clean_rebuild
+   * - run28
+     - gbn_rx (B0)
+     - 687dc29, clean checkout
+     - GDS and views, input paths swapped, SIGNOFF PASS, equal to run24
+     - +62.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 markers
+     - 1,512
+     - p8_clean_rebuild

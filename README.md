@@ -95,9 +95,10 @@ stage now keeps 50 ps on every input path. signoff/pending lists nothing.
 runs/p7_b0_eco.rst has the B0 runs.
 
 The whole design was also built once from a fresh clone with an empty build folder, by
-`make -j3 signoff` (runs run25 to run28, runs/p8_clean_rebuild.rst). The A0 slice and
-top and the B0 slice came out equal to run18, run19 and run22 in every recorded figure,
-each with SIGNOFF PASS, and the project's own scripts passed on A0.
+`make -j3 signoff` (runs run25 to run28, runs/p8_clean_rebuild.rst, 4 hours 40 minutes).
+Every level came out equal to run18, run19, run22 and run24 in every recorded figure,
+each with SIGNOFF PASS, and the project's own scripts passed on A0 and B0. That run is
+the sign-off of both designs.
 
 ## RTL freeze
 
