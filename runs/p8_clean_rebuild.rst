@@ -125,3 +125,14 @@ of the four sign-off logs ends in SIGNOFF PASS, which the test of 687dc29 requir
 whole run took 4 hours 40 minutes on four threads a job, with three jobs at a time. The
 routed repairs of the tops (57 minutes for A0, 53 for B0) and the detailed routing of
 the slices (51 and 55 minutes) were the longest stages.
+
+The routed layouts are those of the runs they repeat. The B0 top (run28, as run24):
+
+.. image:: images/top_run24_routed.png
+   :width: 500
+
+Not run
+-------
+
+No other thread count was tried for the clean rebuild. The targets that are not part of
+``make signoff``, such as ``make model`` and ``make bench``, were not run here.
