@@ -82,3 +82,12 @@ min = 0.99
 [[goal]]
 figure = "bench_nak_latency_cycles"
 max = 13
+
+# One header per cycle per slice while timers lapse: one slice offered one header per
+# cycle (both lanes) spread uniformly over its 512 open connections, every header in
+# order, coalescing count at its largest value so that ACKs come by timer, coalescing
+# timer 1 tick, tick prescaler at its reset value; headers accepted per cycle in that
+# slice over at least 20,000 cycles after the first ACK by timer.
+[[goal]]
+figure = "bench_slice_headers_per_cycle_timers"
+min = 0.99

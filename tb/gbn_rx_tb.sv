@@ -456,6 +456,11 @@ module gbn_rx_tb;
 
   int trace_conn = -1;
 
+  // First ACK of one slice during the timer load, which no count or request can build
+  logic        timer_ack_watch = 1'b0;
+  int          timer_ack_slice = 0;
+  longint      timer_ack_cycle = 0;
+
   function automatic void on_header(logic [95:0] data);
     headers_accepted++;
     if (int'(header_conn(data)) == trace_conn) begin
@@ -478,6 +483,10 @@ module gbn_rx_tb;
       probe_nak = core_cycle;
     end
     check_record(data);
+    if (timer_ack_watch && timer_ack_cycle == 0 && record_kind(data) == ACK &&
+        int'(record_conn(data)) % SLICES == timer_ack_slice) begin
+      timer_ack_cycle = core_cycle;
+    end
   endfunction
 
   always @(posedge core_clk) begin
@@ -2043,7 +2052,82 @@ module gbn_rx_tb;
     end
     set_prescale(QUIET_PRESCALE);
 
+    test_timer_load();
     test_nak_spacing();
+  endtask
+
+  // Timer load as the limits define it. All 512 connections of slice 2 have the largest
+  // coalescing count (15) and a one-tick coalescing timer, the prescaler is at its reset
+  // value, and one in-order header a cycle is offered, lanes alternating, each to a
+  // connection drawn uniformly. A connection then sees about four headers a scan pass, so
+  // every ACK comes by timer. The window starts at the slice's first ACK.
+  localparam int TIMER_LOAD_SLICE = 2;
+  localparam int TIMER_LOAD_WINDOW = 20480;
+  localparam int TIMER_LOAD_BEATS = 27000;
+  localparam logic [15:0] PRESCALE_AT_RESET = 16'h00FF;
+
+  task automatic test_timer_load();
+    logic [10:0] conn;
+    logic [10:0] load_conns [$];
+    longint start_cycle;
+    longint start_headers;
+    int waited;
+    real rate;
+
+    set_prescale(PRESCALE_AT_RESET);
+    for (int index = 0; index < 512; index++) begin
+      conn = conn_of(TIMER_LOAD_SLICE, index);
+      load_conns.push_back(conn);
+      open_simple(conn, 15, 1);
+      loose[conn] = 1'b1;
+    end
+    wait_drained(4000, "timer load set-up");
+
+    timer_ack_slice = TIMER_LOAD_SLICE;
+    timer_ack_cycle = 0;
+    timer_ack_watch = 1'b1;
+    latency_on = 1'b1;
+    latency_bound = 4 * 512 * 33;
+    latency_worst = 0;
+    for (int beat = 0; beat < TIMER_LOAD_BEATS; beat++) begin
+      conn = load_conns[$urandom_range(511)];
+      if (beat % 2 == 0) begin
+        beat_q.push_back({4'b0000, 96'($urandom()), 4'b0001, next_header(conn, 1'b0)});
+      end else begin
+        beat_q.push_back({4'b0001, next_header(conn, 1'b0), 4'b0000, 96'($urandom())});
+      end
+    end
+    waited = 0;
+    while (timer_ack_cycle == 0 && waited < 4 * SCAN_PASS) begin
+      wait_core(1);
+      waited++;
+    end
+    if (timer_ack_cycle == 0) begin
+      fail("timer load: no ACK by timer");
+    end
+    start_cycle = core_cycle;
+    start_headers = headers_accepted;
+    wait_core(TIMER_LOAD_WINDOW);
+    rate = real'(headers_accepted - start_headers) / real'(core_cycle - start_cycle);
+    if (beat_q.size() == 0) begin
+      fail("timer load: the offered headers ran out inside the window");
+    end
+    $display("FIGURE slice_headers_per_cycle_timers %0.4f", rate);
+    $display("timer load: first ACK by timer %0d cycles after the first header, %0d beats left",
+             waited, beat_q.size());
+    timer_ack_watch = 1'b0;
+
+    wait_drained(60000, "timer load");
+    wait_core(SCAN_PASS * 2 + 400);
+    latency_on = 1'b0;
+    $display("timer load: longest wait of an accepted packet for its ACK %0d cycles", latency_worst);
+    foreach (load_conns[index]) begin
+      if (last_ack_psn[load_conns[index]] != state_expected[load_conns[index]]) begin
+        fail($sformatf("timer load: connection %0d last ACK %06h, state %06h", load_conns[index],
+                       last_ack_psn[load_conns[index]], state_expected[load_conns[index]]));
+      end
+    end
+    set_prescale(QUIET_PRESCALE);
   endtask
 
   // Forced scan slot. Sixteen connections on one timer RAM alternate early and expected
