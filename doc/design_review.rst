@@ -129,18 +129,21 @@ plan, section Runs.
      - Each lapsed timer takes an issue slot. A slice at one header per cycle over many
        connections whose ACKs come by timer needs about 1.6 slots a header and falls to
        about 0.6 header per cycle.
-     - medium
-     - None within the fixed macros short of a second issue path. The requirement is
-       met for headers, and at the full rate each slice averages half a header per
-       cycle. The scan limits events to 0.25 per cycle, which keeps the rate at about
-       0.75 header per cycle or more in steady state. The cost is measured and stated
-       in the gbn_rx specification, section Timer events at full load.
+     - high
+     - The first resolution stated the cost (about 0.75 header per cycle or more, with
+       the scan limiting events to 0.25 per cycle) and took the requirement as met for
+       headers. That eased the requirement and is withdrawn, since one header per cycle
+       per slice has no exception for timer traffic. The fix is a second issue path on
+       which a timer event issues beside a header that shares no macro with it. Until
+       it lands the miss is open (gbn_rx specification, section Timer events at full
+       load).
      - bench run test=timers (one slice saturated with timer-acknowledged
        connections), passed. On commit 1f74882, where an event aged only at the head of
        the queue, 0.9695 headers and 0.0303 live events per cycle, and a packet waited
        up to 7721 cycles for its ACK. With each event aged from the cycle it was queued
        (the RTL change after that commit), 0.7897 headers and 0.2106 live events per
-       cycle, and at most 2319 cycles.
+       cycle, and at most 2319 cycles. The timer load of the specification's limits
+       (test=timers, commit 02fe73f): 0.7857 header per cycle against 0.99, missed.
    * - R13
      - Choosing ``NAK_TRACKER_ENTRIES`` by cell count could read as logic added to
        reach a size.

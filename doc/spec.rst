@@ -889,10 +889,16 @@ estimate above and the longest wait is 2319 cycles.
      - 0.2106
      - 2319
 
-The requirement of one header per cycle per slice is met for headers, including one
-connection back to back. At the full rate of two headers per cycle spread over four
-slices, each slice averages half a header per cycle, which leaves room for one event per
-header.
+The requirement of one header per cycle per slice has no exception for timer traffic,
+and this design misses it. The specification's limits measure it with one slice offered
+one in-order header per cycle on both lanes, spread uniformly over its 512 open
+connections, each with a coalescing count of 15 and a one-tick coalescing timer, the
+prescaler at its reset value, and the headers accepted per cycle in that slice counted
+over 20,480 cycles from the slice's first ACK by timer. The limit is 0.99. test=timers
+gives 0.7857 on commit 02fe73f, 0.20 short, because every lapsed timer takes an issue
+slot of its own. Until events issue beside headers on a second issue path, gbn_rx is
+not signed off against this limit, and the miss stands in the sign-off's list of open
+items.
 
 Invariants and models
 =====================

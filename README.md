@@ -23,6 +23,7 @@ doc/design_review.rst and the runs in runs/runs.rst.
 |---|---|---|---|
 | headers per cycle, both lanes | at least 1.98 | 2.0 | bench test=workload, e5b754d |
 | headers per cycle, one connection | at least 0.99 | 1.0 | bench test=workload, e5b754d |
+| headers per cycle in one slice while timers lapse | at least 0.99 | 0.7857, missed | bench test=timers, 02fe73f |
 | NAK latency | at most 13 cycles | 10 | bench test=workload, e5b754d |
 | mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 | bench of d2b9d55 on the RTL of 16bb151 |
 | mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 27 / 18 | bench of d2b9d55 on the RTL of 16bb151 |
@@ -74,6 +75,15 @@ The top's figures are run24's, which is run23's layout with the hold buffer on
 
 ## State
 
+gbn_rx misses one limit of its specification and is not signed off against the present
+limits (SIGNOFF OPEN). One slice offered one header per cycle over its 512 connections,
+with every ACK coming by coalescing timer, accepts 0.7857 header per cycle in test=timers
+(commit 02fe73f), against at least 0.99. Every lapsed timer takes an issue slot of its
+own, so the events take about a fifth of the slots. The fix is a second issue path in
+the slice, on which a timer event issues beside a header that shares none of its
+macros. Until it lands the miss stands in signoff/pending. The sign-off runs described
+below passed before this limit was added.
+
 A0 is signed off at both levels. The slice passes its full sign-off run in the frozen
 outline (run18, SIGNOFF PASS) and the top on run18's views (run19, SIGNOFF PASS, flow of
 commit 3031992). The project's own scripts (`make signoff-own`) pass on those results:
@@ -97,8 +107,9 @@ runs/p7_b0_eco.rst has the B0 runs.
 The whole design was also built once from a fresh clone with an empty build folder, by
 `make -j3 signoff` (runs run25 to run28, runs/p8_clean_rebuild.rst, 4 hours 40 minutes).
 Every level came out equal to run18, run19, run22 and run24 in every recorded figure,
-each with SIGNOFF PASS, and the project's own scripts passed on A0 and B0. That run is
-the sign-off of both designs.
+each with SIGNOFF PASS, and the project's own scripts passed on A0 and B0. That run
+signed off both designs under the limits of that time, which did not yet hold the
+timer-load goal.
 
 ## RTL freeze
 
