@@ -13,10 +13,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable is held low in this mode, so every scan flop captures its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
-# The A0 slice ties rec_echo low, since the field carries the congestion-mark echo only in B0. Its timing view
-# therefore has no arc for it, and the top registers that capture it are constant in A0.
-set_case_analysis 0 [get_pins {u_slice*/rec_echo[*]}]
-
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

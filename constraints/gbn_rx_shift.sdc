@@ -13,10 +13,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable is held high in this mode, so every scan flop captures its scan input and the clock gates stay open.
 set_case_analysis 1 [get_ports scan_en]
 
-# The A0 slice ties rec_echo low, since the field carries the congestion-mark echo only in B0. Its timing view
-# therefore has no arc for it, and the top registers that capture it are constant in A0.
-set_case_analysis 0 [get_pins {u_slice*/rec_echo[*]}]
-
 # Shift runs with both resets released, as the test protocol requires, so the asynchronous reset paths and the reset gates
 # on lane ready, resp_valid and reg_ack are timed in functional mode only.
 set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]

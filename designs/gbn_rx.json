@@ -99,7 +99,7 @@
   "flow": {
     "config": "flow/gbn_rx/config.mk",
     "sdc": [
-      "constraints/gbn_rx_flow.sdc"
+      "constraints/gbn_rx_a0_flow.sdc"
     ]
   },
   "goal": {

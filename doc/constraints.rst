@@ -17,13 +17,19 @@ level has one SDC for each sign-off mode and one for the implementation flow, al
      - Read by
    * - ``gbn_rx_func.sdc``
      - gbn_rx
-     - sign-off, mode ``func``
+     - sign-off, mode ``func`` (A0 and B0)
    * - ``gbn_rx_shift.sdc``
      - gbn_rx
-     - sign-off, mode ``shift``
+     - sign-off, mode ``shift`` (A0 and B0)
+   * - ``gbn_rx_a0.sdc``
+     - gbn_rx
+     - A0 only, after the mode's SDC in sign-off, flow and flat timing
    * - ``gbn_rx_flow.sdc``
      - gbn_rx
-     - placement, clock tree and repair
+     - placement, clock tree and repair of B0
+   * - ``gbn_rx_a0_flow.sdc``
+     - gbn_rx
+     - placement, clock tree and repair of A0 (``gbn_rx_flow.sdc`` and ``gbn_rx_a0.sdc``)
    * - ``gbn_slice_func.sdc``
      - gbn_slice
      - sign-off, mode ``func``
@@ -61,6 +67,23 @@ In ``func`` the case analysis holds ``scan_en`` at 0. In ``shift`` it holds ``sc
 at 1, and at the top it also holds ``core_rst_n`` and ``reg_rst_n`` at 1, because the
 tester keeps both resets released while it shifts. The reset paths are therefore timed
 in ``func`` only.
+
+The A0 slice ties its ``rec_echo`` outputs low, so its timing view has no arc to them.
+``gbn_rx_a0.sdc`` holds those pins at 0 in both modes, and only A0 reads it: its
+sign-off configuration lists it after each mode's SDC, its flow SDC sources it, and
+flat timing takes the SDCs of each mode from the sign-off configuration of the design.
+The B0 slices drive ``rec_echo`` from their record register, and B0's modes read the
+mode SDCs alone, so the echo paths into the top's record register are placed for,
+repaired and timed. Before this split the case analysis was in the mode SDCs that B0
+read too, and the B0 top of run24 was built and signed off without those paths. On
+run24's routed databases, timed flat with the SDCs of B0, the worst echo path has
++625.2 ps of setup slack at SS and +20.0 ps of hold slack at FF, so the layout
+met them without having been built for them.
+
+CI guards the split. On the synthesised B0 netlists of both levels, sta lifts each case
+analysis of B0's SDCs in turn and fails where a timed path then runs through the pin.
+The same check with A0's SDCs fails on the 32 ``rec_echo`` pins (the CI step
+``b0_case_analysis_selftest``).
 
 Every cell and net delay is derated by 5% early and late. The RAM macros have a typical
 Liberty view only, so their own delays get 10% instead: ``fakeram7_2048x39`` and
@@ -212,7 +235,8 @@ reset tests of the testbench (``test=reset_reg``, ``test=reset_min``), which rel
 Flow SDC
 ========
 
-The flow closes both modes with one SDC for each level. ``gbn_rx_flow.sdc`` and
+The flow closes both modes with one SDC for each level (at the top of A0,
+``gbn_rx_a0_flow.sdc``, which adds A0's case analysis). ``gbn_rx_flow.sdc`` and
 ``gbn_slice_flow.sdc`` source the level's ``func`` SDC and then release ``scan_en`` from
 its case analysis, with the level's usual input budget on ``core_clk`` (625 ps at the
 top, 500 ps in the slice). With ``scan_en`` free, the scan paths and the scan enable net

@@ -7,6 +7,7 @@ B0_SOURCES := rtl tb tests model
 
 .PHONY: b0-src b0-synth b0-top-synth-ci b0-handoff b0-handoff-slice b0-handoff-top
 .PHONY: b0-signoff b0-signoff-slice b0-signoff-top b0-signoff-own check-eco-floorplan check-eco-floorplan-selftest
+.PHONY: check-case-analysis-b0 check-case-analysis-b0-selftest
 
 # Patched sources
 # The A0 sources stay as they are; B0 builds from a copy with the patch applied. The
@@ -21,10 +22,12 @@ b0-src:
 
 # Flow
 # Both levels start from the routed A0 databases, whose floorplan, grid and pins they keep.
+# The top reads the SDCs without A0's case analysis on rec_echo, which B0's slices drive.
 # The slice repairs slew with a margin at global route, because one net of B0 (the
 # input queue's select, 95 loads) routed 25 ps over the limit without it (run20).
 B0_FLOW = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile BUILD_DIR=$(B0_DIR) RTL_DIR=$(B0_SRC)/rtl \
-	SLICE_START_DB=$(SLICE_DIR)/6_final.odb TOP_START_DB=$(TOP_DIR)/6_final.odb SLICE_SLEW_MARGIN=15
+	SLICE_START_DB=$(SLICE_DIR)/6_final.odb TOP_START_DB=$(TOP_DIR)/6_final.odb SLICE_SLEW_MARGIN=15 \
+	TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/gbn_rx_flow.sdc
 
 b0-synth: b0-src
 	$(B0_FLOW) synth-slice
@@ -86,3 +89,24 @@ check-eco-floorplan-selftest:
 	if [ $$status -ne 1 ]; then echo "check_eco_floorplan exited $$status on the moved macro, expected 1"; exit 1; fi; \
 	grep -q '^FAIL  macro ' $(B0_DIR)/selftest/check.log || { echo "the moved macro was not reported"; exit 1; }; \
 	echo "check_eco_floorplan rejects the moved macro as it should"
+
+# Case analysis in B0's SDCs on pins that the B0 netlists drive, for CI
+B0_CASE_NETLISTS = $(B0_DIR)/gbn_rx/1_synth.v $(B0_DIR)/gbn_slice/1_synth.v
+B0_CASE_WORK = $(B0_DIR)/checks/case_analysis
+
+check-case-analysis-b0:
+	python3 $(PROJECT_DIR)/scripts/sta_checks.py case-analysis --variant _b0 --work $(B0_CASE_WORK)/b0 \
+		--netlists $(B0_CASE_NETLISTS)
+
+# A0's functional SDCs hold rec_echo at 0, which the B0 slices drive, so they must fail here.
+check-case-analysis-b0-selftest:
+	mkdir -p $(B0_CASE_WORK)/selftest
+	cat $(PROJECT_DIR)/constraints/gbn_rx_func.sdc $(PROJECT_DIR)/constraints/gbn_rx_a0.sdc > $(B0_CASE_WORK)/selftest/a0_func.sdc
+	python3 $(PROJECT_DIR)/scripts/sta_checks.py case-analysis --variant _b0 --modes func --work $(B0_CASE_WORK)/selftest \
+		--netlists $(B0_CASE_NETLISTS) --sdc gbn_rx:func=$(B0_CASE_WORK)/selftest/a0_func.sdc \
+		> $(B0_CASE_WORK)/selftest/check.log 2>&1; status=$$?; \
+	cat $(B0_CASE_WORK)/selftest/check.log; \
+	if [ $$status -ne 1 ]; then echo "the case analysis check exited $$status on A0's SDCs, expected 1"; exit 1; fi; \
+	grep -qE '^FAIL  func: [0-9]+ objects under case analysis, 32 driven' $(B0_CASE_WORK)/selftest/check.log \
+		|| { echo "the 32 rec_echo pins were not reported"; exit 1; }; \
+	echo "the case analysis check rejects A0's SDCs on B0 as it should"

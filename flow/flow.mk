@@ -13,12 +13,12 @@ SLICE_DIR := $(BUILD_DIR)/gbn_slice
 TOP_DIR := $(BUILD_DIR)/gbn_rx
 
 SLICE_FLOW_SDC ?= $(PROJECT_DIR)/constraints/gbn_slice_flow.sdc
-TOP_FLOW_SDC ?= $(PROJECT_DIR)/constraints/gbn_rx_flow.sdc
+TOP_FLOW_SDC ?= $(PROJECT_DIR)/constraints/gbn_rx_a0_flow.sdc
 SLICE_MODEL_SDC ?= $(SLICE_FLOW_SDC)
 
 # The flow SDCs source the functional ones, so every SDC of a level is an input.
 SLICE_SDC_FILES = $(sort $(SLICE_FLOW_SDC) $(wildcard $(dir $(SLICE_FLOW_SDC))gbn_slice_*.sdc))
-TOP_SDC_FILES = $(TOP_FLOW_SDC) $(wildcard $(dir $(TOP_FLOW_SDC))gbn_rx_*.sdc)
+TOP_SDC_FILES = $(sort $(TOP_FLOW_SDC) $(wildcard $(dir $(TOP_FLOW_SDC))gbn_rx_*.sdc))
 
 # An ECO builds from a patched copy of the RTL. The design configs name rtl/, so the
 # copy's files are given to ORFS on its command line.

@@ -118,7 +118,7 @@ check-vt-selftest:
 	echo "check_vt rejects the SLVT slice as it should"
 
 # Flat timing
-STA_CHECKS = python3 $(CHECK_SCRIPTS)/sta_checks.py
+STA_CHECKS = python3 $(CHECK_SCRIPTS)/sta_checks.py --variant "$(DESIGN_VARIANT)"
 
 check-flat-timing:
 	$(STA_CHECKS) flat-timing --signoff $(SIGNOFF_OUT) --work $(CHECKS_DIR)/flat_timing --jobs $(CHECK_JOBS)

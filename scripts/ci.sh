@@ -96,6 +96,12 @@ signoff_step b0_top_early signoff/gbn_rx_b0.toml -j 2 -D slice_views=build/gbn_s
   --early build/b0/gbn_rx/1_synth.v --out build/signoff/ci_b0_top_early
 report b0_top_early $?
 
+# B0's SDCs hold no pin constant that the B0 netlists drive, and A0's would
+make_step b0_case_analysis check-case-analysis-b0
+report b0_case_analysis $?
+make_step b0_case_analysis_selftest check-case-analysis-b0-selftest
+report b0_case_analysis_selftest $?
+
 wait $slice_function
 report slice_function $?
 wait $top_function

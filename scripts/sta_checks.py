@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -27,12 +28,29 @@ def level_files(args, level):
             "STA_BLOCK_INSTANCES": " ".join(SLICES)}
 
 
+def mode_sdcs(level, mode, variant):
+    """The SDCs of one mode, as the level's sign-off configuration and its includes list them."""
+    pending = [PROJECT / "signoff" / f"{level}{variant}.toml"]
+    found = []
+    while pending:
+        path = pending.pop(0)
+        with open(path, "rb") as stream:
+            config = tomllib.load(stream)
+        included = config.get("include", [])
+        pending += [PROJECT / name for name in ([included] if isinstance(included, str) else included)]
+        found += [entry["sdc"] for entry in config.get("mode", []) if entry.get("name") == mode]
+    if len(found) != 1:
+        raise SystemExit(f"{level}{variant}: {len(found)} definitions of mode {mode}, expected 1")
+    return [PROJECT / name for name in found[0]]
+
+
 def session(args, script, level, mode, corner):
     files = level_files(args, level)
     work = args.work / level / mode / corner
     work.mkdir(parents=True, exist_ok=True)
-    sdc = args.sdc.get(f"{level}:{mode}") or PROJECT / "constraints" / f"{level}_{mode}.sdc"
-    environment = dict(os.environ, STA_CORNER=corner, STA_WORK=str(work), STA_SDC=str(sdc),
+    override = args.sdc.get(f"{level}:{mode}")
+    sdc = " ".join(str(path) for path in ([override] if override else mode_sdcs(level, mode, args.variant)))
+    environment = dict(os.environ, STA_CORNER=corner, STA_WORK=str(work), STA_SDC=sdc,
                        STA_TOP=files["STA_TOP"], STA_NETLISTS=files["STA_NETLISTS"],
                        STA_SPEF=str(files["spef"] / f"{corner}.spef"))
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
@@ -115,20 +133,61 @@ def clock_tree(args):
     return failed
 
 
+def case_analysis(args):
+    """Fails where a mode's SDCs hold constant a pin that the netlists drive."""
+    failed = 0
+    for mode in args.modes:
+        work = args.work / mode
+        work.mkdir(parents=True, exist_ok=True)
+        override = args.sdc.get(f"gbn_rx:{mode}")
+        sdc = " ".join(str(path) for path in ([override] if override else mode_sdcs("gbn_rx", mode, args.variant)))
+        environment = dict(os.environ, STA_CORNER="SS", STA_WORK=str(work), STA_SDC=sdc, STA_TOP="gbn_rx",
+                           STA_NETLISTS=" ".join(str(path) for path in args.netlists), STA_SPEF="none")
+        environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+        log = work / "sta.log"
+        command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(PROJECT / "scripts" / "case_analysis.tcl")]
+        with open(log, "w") as stream:
+            try:
+                result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
+                                        timeout=args.timeout)
+                status = f"sta exited {result.returncode}" if result.returncode else ""
+            except FileNotFoundError:
+                status = "sta is not installed"
+            except subprocess.TimeoutExpired:
+                status = f"sta timed out after {args.timeout} s"
+        text = log.read_text()
+        errors = re.findall(r"^(?:Error|ERROR|\[ERROR).*$", text, re.M)
+        found = re.search(r"^RESULT checked (\d+) driven (\d+)$", text, re.M)
+        if status or errors or not found:
+            failed += 1
+            print(f"FAIL  {mode}: {status or (errors[0] if errors else 'no result line')}; see {log}")
+            continue
+        checked, driven = (int(value) for value in found.groups())
+        for line in re.findall(r"^DRIVEN (.*)$", text, re.M):
+            print(f"      {mode}: {line}")
+        ok = driven == 0 and checked > 0
+        failed += not ok
+        print(f"{'PASS' if ok else 'FAIL'}  {mode}: {checked} objects under case analysis, {driven} driven by the netlist")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("command", choices=["flat-timing", "clock-tree"])
+    parser.add_argument("command", choices=["flat-timing", "clock-tree", "case-analysis"])
     parser.add_argument("--signoff", type=Path, default=PROJECT / "build" / "signoff", help="the sign-off tool's output folders")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--levels", nargs="+", default=["gbn_slice", "gbn_rx"])
-    parser.add_argument("--sdc", action="append", default=[], help="LEVEL:MODE=FILE in place of the committed SDC")
+    parser.add_argument("--sdc", action="append", default=[], help="LEVEL:MODE=FILE in place of the mode's SDCs")
+    parser.add_argument("--variant", default="", help="suffix of the sign-off configuration that lists the modes (_b0)")
+    parser.add_argument("--netlists", type=Path, nargs="+", default=[], help="case-analysis: the top's and the slice's netlists")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     args.sdc = dict(entry.split("=", 1) for entry in args.sdc)
-    failed = flat_timing(args) if args.command == "flat-timing" else clock_tree(args)
+    commands = {"flat-timing": flat_timing, "clock-tree": clock_tree, "case-analysis": case_analysis}
+    failed = commands[args.command](args)
     print(f"{'FAIL' if failed else 'PASS'}  {args.command}: {failed} sessions failed")
     return 1 if failed else 0
 

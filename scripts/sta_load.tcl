@@ -53,7 +53,12 @@ foreach netlist [setting STA_NETLISTS] {
   read_verilog [need_file $netlist]
 }
 link_design $top
-read_spef [need_file [setting STA_SPEF]]
+
+# A synthesised netlist is read with STA_SPEF=none, for checks of structure only
+set spef [setting STA_SPEF]
+if {$spef ne "none"} {
+  read_spef [need_file $spef]
+}
 if {[info exists ::env(STA_BLOCK_SPEF)] && $::env(STA_BLOCK_SPEF) ne ""} {
   set block_instances [setting STA_BLOCK_INSTANCES]
   foreach instance $block_instances {

@@ -1,13 +1,5 @@
 # gbn_rx sign-off settings shared by A0 and B0
 
-[[mode]]
-name = "func"
-sdc = ["constraints/gbn_rx_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gbn_rx_shift.sdc"]
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]

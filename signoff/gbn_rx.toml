@@ -8,6 +8,15 @@ patience = 4
 [vars]
 slice_views = "build/gbn_slice"
 
+# A0's slices tie rec_echo low, and gbn_rx_a0.sdc holds those pins at 0
+[[mode]]
+name = "func"
+sdc = ["constraints/gbn_rx_func.sdc", "constraints/gbn_rx_a0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbn_rx_shift.sdc", "constraints/gbn_rx_a0.sdc"]
+
 [files]
 synth = "build/gbn_rx/1_synth.v"
 odb = "build/gbn_rx/6_final.odb"

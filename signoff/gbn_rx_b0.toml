@@ -9,6 +9,15 @@ patience = 4
 [vars]
 slice_views = "build/b0/gbn_slice"
 
+# B0's slices drive rec_echo, so its modes read no A0 case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/gbn_rx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbn_rx_shift.sdc"]
+
 [files]
 synth = "build/b0/gbn_rx/1_synth.v"
 odb = "build/b0/gbn_rx/6_final.odb"
