@@ -200,7 +200,8 @@ plan, section Runs.
        echo count output. In A0 the inputs are not read and the output is 0.
      - gbn_rx interface, section Ports of gbn_slice. The ``gbn_slice`` RTL carries
        both marks, the threshold and the 8-bit count, which is 0 in A0. B0 sign-off in
-       the A0 outline and pins, SIGNOFF PASS at both levels (run22, run23).
+       the A0 outline and pins, SIGNOFF PASS at both levels (run22 for the slice, run24
+       for the top, and again run27 and run28 from a clean checkout).
    * - S5
      - The scan reads only the timer RAM. An arm waiting in the two-entry write buffer
        drained only in a free cycle or in a slot yielded to a full buffer. With direct

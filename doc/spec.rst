@@ -732,9 +732,12 @@ that it resets.
    while the register still holds 1 and the logic behind it is in reset. The assertion
    reaches the flops through the clear of the synchroniser and its output net, and
    this delay must stay below one period (1.25 ns, the bound set on the reset input).
-   The next edge comes at most one period later, which gives 1.25 + 1.25 = 2.5 ns. The
-   routed delay of the assertion path is (figure from run R?), and its distance to the
-   bound is the hold margin at that edge.
+   The next edge comes at most one period later, which gives 1.25 + 1.25 = 2.5 ns. In
+   run19, timed flat at SS with run18's slices, ``core_rst_n`` reaches the clear pins
+   of the synchroniser 454 ps after the port (816 ps inside the bound) and the gates on
+   lane ``ready`` and ``resp_valid`` at most 573 ps after it. The synchroniser's clear
+   to output arc is not a timed path through the flop, so the rest of the way, from its
+   output to the registers, is checked as an ordinary ``core_clk`` path.
 #. The pipeline needs only that one edge, because all registers reset in parallel.
 #. After release the synchroniser holds the reset for two more edges and the sweep runs
    from there. That time is not part of the length that the driver must give.
@@ -821,8 +824,12 @@ Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x
    * - all, 4 x 11 + 5
      - 49 mW
 
-The standard-cell power comes from the activity of the workload run (figure from
-run R?).
+The standard-cell power comes from the activity of the workload run. At TT, on
+test=workload, the sign-off gave 46.85 mW for the slice, of which 42.17 mW is the
+macros' and 4.68 mW the standard cells' (run18), and 201.75 mW for the top, of which
+199.24 mW is macros (the four slices as macros and the top's own three) and 2.51 mW the
+top's standard cells (run19). The macro figures come from the macros' own Liberty
+views and the estimates above, so they are estimates.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because the drop
 of the top grid and the drop inside a slice add along the path to a slice cell. The

@@ -223,7 +223,8 @@ project's own scripts, run on these two results:
    * - flat timing
      - setup +49.3 ps at SS, hold +5.9 ps at FF, both modes
    * - combined IR drop
-     - VDD 0.21% + 1.50% = 1.70%, VSS 0.44% + 1.46% = 1.90%
+     - VDD 0.21% + 1.50% = 1.70%, VSS 0.44% + 1.46% = 1.90%; the worst rail of each
+       level added, 0.44% + 1.50% = 1.94% (1.936%)
    * - clock tree
      - no clock-path limit in the SDC; worst clock slew 154.6 ps at SS, at the top's root
        buffer input, and 60.5 ps in the slice

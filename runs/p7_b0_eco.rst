@@ -137,7 +137,7 @@ Own scripts
 ``make signoff-own CHECKS_BUILD=build/b0 DESIGN_VARIANT=_b0 UTILIZATION_TARGET= UTILIZATION_WINDOW=``
 and ``make check-eco-floorplan`` on run22 and run23: scan shift (eleven chains),
 four-state simulation (RTL and netlists), utilization 51.64% (at most 56%), SLVT 5.71%
-slice and 5.89% overall, combined IR drop 1.95%, clock-tree slews (worst 76.3 ps at SS
+slice and 5.89% overall, combined IR drop 1.91% on VSS (1.95% adding each level's worst rail), clock-tree slews (worst 76.3 ps at SS
 in the slice, no clock-path limit) and the rows and macro places against A0 pass. Flat
 timing fails in one session::
 

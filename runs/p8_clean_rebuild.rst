@@ -99,7 +99,10 @@ own scripts pass on both designs with the figures of the earlier runs:
    * - flat timing, shift SS / FF
      - +909.5 / +5.9 ps
      - +894.2 / +4.2 ps
-   * - combined IR drop, worst rail
+   * - combined IR drop, VDD / VSS
+     - 1.703% / 1.904%
+     - 1.737% / 1.913%
+   * - combined IR drop, worst rail of each level added
      - 1.936%
      - 1.945%
    * - clock-tree slews

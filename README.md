@@ -34,7 +34,7 @@ doc/design_review.rst and the runs in runs/runs.rst.
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS | run18 |
 | top setup / hold (sign-off) | 0 / 0 | +75.0 ps SS / +7.2 ps FF | run19, 3031992 |
 | top port-register skew | 62.5 ps | 37.7 ps | run19 |
-| top IR drop | 2% | 1.50% VDD, 1.46% VSS; with the slice 1.94% (at most 3%) | run19, run18 |
+| top IR drop | 2% | 1.50% VDD, 1.46% VSS; with the slice 1.70% VDD, 1.90% VSS, 1.94% adding each level's worst rail (at most 3%) | run19, run18 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | run19 |
 | flat timing across the hierarchy | 0 / 0 | +49.3 ps SS / +5.9 ps FF | run18 and run19 |
 | slice and top routed to M5 / M7 | | both routed with no router marker | run18, run19 |
@@ -97,7 +97,8 @@ a floorplan stage that keeps A0's outline, rows, pins, macros, taps and grid). T
 slice passes its full sign-off run (run22, SIGNOFF PASS) and the top its own (run24,
 SIGNOFF PASS), so both levels of B0 pass in the outlines and pins of A0. The project's
 own scripts on B0 pass: scan shift through all eleven chains, the four-state
-simulation, utilization 51.64%, SLVT 5.89% overall, combined IR drop 1.95%, clock-tree
+simulation, utilization 51.64%, SLVT 5.89% overall, combined IR drop 1.91% (VSS; 1.95% adding
+each level's worst rail), clock-tree
 slews, rows and macro places against A0, and flat timing (+23.9 ps at SS, +4.2 ps at
 FF). Flat timing had missed by 20.4 ps in run23, because it counts the top's input
 budgets from a clock arrival about 40 ps later than the top alone does. The top's swap
