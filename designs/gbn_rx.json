@@ -9,6 +9,7 @@
     "rtl/gbn_issue_arbiter.sv",
     "rtl/gbn_tables.sv",
     "rtl/gbn_state_loop.sv",
+    "rtl/gbn_event_loop.sv",
     "rtl/gbn_nak_tracker.sv",
     "rtl/gbn_record_queue.sv",
     "rtl/gbn_control.sv",

@@ -1,7 +1,9 @@
-// The NAK tracker holds one entry for every NAK record between the loop and the response
-// port. An entry is taken at the lowest free index when the loop builds a NAK record and
-// freed when the top reports the record sent. The lookup runs while the operation is in
-// the access stage, and the loop stage corrects it for the entry taken just ahead.
+// The NAK tracker holds one entry for every NAK record between the loops and the response
+// port. The loops decide on a count of free entries, less the entries that the loop
+// registers take in the same cycle. Entries are then given out from the loop registers at
+// the lowest free index, the header's first, and freed when the top reports the record
+// sent. The connection lookup for the event path runs in its access stage, and the loop
+// stage adds the entries taken just ahead.
 module gbn_nak_tracker
   import gbn_pkg::*;
 #(
@@ -11,44 +13,59 @@ module gbn_nak_tracker
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  input  logic [SLICE_CONN_BITS-1:0]    access_conn,
+  input  logic [SLICE_CONN_BITS-1:0]    lookup_conn,
+  input  logic                          event_same_as_loop,
+  input  logic                          event_same_as_event,
+  input  logic                          event_beside_header,
+  output logic                          event_hit,
+  output logic                          event_full,
+  output logic                          header_full,
 
-  input  logic                          read_same_as_loop,
-  output logic                          hit,
-  output logic                          full,
-  output logic [TRACKER_TAG_BITS-1:0]   free_index,
-
-  input  logic                          take,
-  input  logic [TRACKER_TAG_BITS-1:0]   take_index,
-  input  logic [SLICE_CONN_BITS-1:0]    take_conn,
+  input  logic                          header_take,
+  input  logic [SLICE_CONN_BITS-1:0]    header_conn,
+  output logic [TRACKER_TAG_BITS-1:0]   header_tag,
+  input  logic                          event_take,
+  input  logic [SLICE_CONN_BITS-1:0]    event_conn,
+  output logic [TRACKER_TAG_BITS-1:0]   event_tag,
 
   input  logic                          nak_sent_valid,
   input  logic [TRACKER_TAG_BITS-1:0]   nak_sent_tag
 );
 
-  logic [ENTRIES-1:0] entry_valid;
+  localparam int FREE_BITS = $clog2(ENTRIES + 1);
 
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] first_free;
+  logic [ENTRIES-1:0] rest_free;
+  logic [ENTRIES-1:0] second_free;
+  logic [ENTRIES-1:0] header_select;
+  logic [ENTRIES-1:0] event_select;
   logic [ENTRIES-1:0] take_select;
   logic [ENTRIES-1:0] free_select;
-  logic [ENTRIES-1:0] occupied;
   logic [ENTRIES-1:0] conn_match;
-  logic [ENTRIES-1:0] first_free;
-  logic [ENTRIES-1:0] second_free;
-  logic lookup_hit;
 
+  logic [FREE_BITS-1:0] free_count;
+  logic [FREE_BITS-1:0] available;
+  logic lookup_hit;
   logic hit_ahead;
-  logic ahead_took_first;
-  logic one_free;
-  logic two_free;
-  logic [TRACKER_TAG_BITS-1:0] first_index;
-  logic [TRACKER_TAG_BITS-1:0] second_index;
+
+  // Lowest two free entries
+  assign first_free = ~entry_valid & (entry_valid + 1'b1);
+  assign rest_free = entry_valid | first_free;
+  assign second_free = ~rest_free & (rest_free + 1'b1);
+
+  assign header_select = header_take ? first_free : '0;
+  assign event_select = event_take ? (header_take ? second_free : first_free) : '0;
+  assign take_select = header_select | event_select;
+
+  assign header_tag = index_of(first_free);
+  assign event_tag = header_take ? index_of(second_free) : index_of(first_free);
 
   // Entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic entry_clk;
     logic [SLICE_CONN_BITS-1:0] conn;
 
-    assign take_select[i] = take && take_index == TRACKER_TAG_BITS'(i);
     assign free_select[i] = nak_sent_valid && nak_sent_tag == TRACKER_TAG_BITS'(i);
 
     always_ff @(posedge core_clk) begin
@@ -69,32 +86,35 @@ module gbn_nak_tracker
     );
 
     always_ff @(posedge entry_clk) begin
-      conn <= take_conn;
+      conn <= header_select[i] ? header_conn : event_conn;
     end
 
-    assign conn_match[i] = entry_valid[i] && conn == access_conn;
+    assign conn_match[i] = entry_valid[i] && conn == lookup_conn;
   end
 
-  // Lookup, counting the entry that the loop register is about to take
-  assign occupied = entry_valid | take_select;
-  assign lookup_hit = |conn_match || (take && take_conn == access_conn);
-  assign first_free = ~occupied & (occupied + 1'b1);
-  assign second_free = ~(occupied | first_free) & ((occupied | first_free) + 1'b1);
+  // Free entries
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      free_count <= FREE_BITS'(ENTRIES);
+    end else begin
+      free_count <= free_count - FREE_BITS'(header_take) - FREE_BITS'(event_take) + FREE_BITS'(nak_sent_valid);
+    end
+  end
+
+  // A free in this cycle is not counted, which can only defer or suppress a NAK once more
+  assign available = free_count - FREE_BITS'(header_take) - FREE_BITS'(event_take);
+  assign header_full = available == '0;
+  assign event_full = available < (event_beside_header ? FREE_BITS'(2) : FREE_BITS'(1));
+
+  // Connection lookup, counting the entries that the loop registers are about to take
+  assign lookup_hit = |conn_match || (header_take && header_conn == lookup_conn)
+                      || (event_take && event_conn == lookup_conn);
 
   always_ff @(posedge core_clk) begin
     hit_ahead <= lookup_hit;
-    one_free <= |first_free;
-    two_free <= |second_free;
-    first_index <= index_of(first_free);
-    second_index <= index_of(second_free);
   end
 
-  // Correction for the operation just ahead. Its entry is compared by index and not
-  // assumed to be the first free one, because a free in between can move the first.
-  assign ahead_took_first = take && take_index == first_index;
-  assign hit = hit_ahead || (take && read_same_as_loop);
-  assign full = ahead_took_first ? !two_free : !one_free;
-  assign free_index = ahead_took_first ? second_index : first_index;
+  assign event_hit = hit_ahead || (header_take && event_same_as_loop) || (event_take && event_same_as_event);
 
   function automatic logic [TRACKER_TAG_BITS-1:0] index_of(input logic [ENTRIES-1:0] one_hot);
     logic [TRACKER_TAG_BITS-1:0] index;
@@ -105,12 +125,19 @@ module gbn_nak_tracker
     return index;
   endfunction
 
-  // Entry taken twice
-  assert property (@(posedge core_clk) disable iff (!rst_n) !take || (take_select & ~entry_valid) != '0)
-    else $error("NAK tracker: entry %0d taken while in use or out of range", take_index);
+  // Entry taken while none is free
+  assert property (@(posedge core_clk) disable iff (!rst_n) !header_take || first_free != '0)
+    else $error("NAK tracker: header NAK with no free entry");
+
+  assert property (@(posedge core_clk) disable iff (!rst_n) !event_take || (header_take ? second_free : first_free) != '0)
+    else $error("NAK tracker: event NAK with no free entry");
 
   // Entry freed when free
   assert property (@(posedge core_clk) disable iff (!rst_n) !nak_sent_valid || (free_select & entry_valid) != '0)
     else $error("NAK tracker: entry %0d freed while free or out of range", nak_sent_tag);
+
+  // Free count
+  assert property (@(posedge core_clk) disable iff (!rst_n) 32'(free_count) == ENTRIES - $countones(entry_valid))
+    else $error("NAK tracker: free count %0d does not match the entries", free_count);
 
 endmodule

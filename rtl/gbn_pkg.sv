@@ -131,6 +131,7 @@ package gbn_pkg;
     logic ack_req;
   } header_t;
 
+  // Operation on the header path: a header or a control command
   typedef struct packed {
     logic valid;
     op_kind_t kind;
@@ -138,9 +139,15 @@ package gbn_pkg;
     logic [PSN_BITS-1:0] psn;
     logic last;
     logic ack_req;
-    logic timer_kind;
-    logic [TAG_BITS-1:0] timer_tag;
   } slice_op_t;
+
+  // Operation on the event path: a lapsed timer
+  typedef struct packed {
+    logic valid;
+    logic [SLICE_CONN_BITS-1:0] conn;
+    logic kind;
+    logic [TAG_BITS-1:0] tag;
+  } event_op_t;
 
   typedef struct packed {
     logic [1:0] kind;
@@ -160,7 +167,6 @@ package gbn_pkg;
     logic ack_write;
     logic record_valid;
     logic record_nak;
-    logic [TRACKER_TAG_BITS-1:0] record_tag;
     logic arm_valid;
     logic arm_kind;
     logic [TICK_BITS-1:0] arm_deadline;

@@ -1,7 +1,8 @@
-// The record queue holds up to 8 records for the slice output register. A record goes
-// straight to the output register when the queue is empty and the top's two-entry landing
-// buffer has a credit. A credit returned in a cycle can be spent in that same cycle, which
-// sustains one record a cycle.
+// The record queue holds up to 8 records for the slice output register. It takes the
+// records of both loops in a cycle, the header path's first, and sends one a cycle. A record
+// goes straight to the output register when the queue is empty and the top's two-entry
+// landing buffer has a credit. A credit returned in a cycle can be spent in that same
+// cycle, which sustains one record a cycle.
 module gbn_record_queue
   import gbn_pkg::*;
 (
@@ -9,8 +10,10 @@ module gbn_record_queue
   input  logic          rst_n,
   input  logic          scan_en,
 
-  input  logic          in_valid,
-  input  record_t       in_record,
+  input  logic          header_valid,
+  input  record_t       header_record,
+  input  logic          event_valid,
+  input  record_t       event_record,
 
   input  logic          rec_credit,
   output logic          out_valid,
@@ -24,8 +27,11 @@ module gbn_record_queue
 
   record_t entries [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] second_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [1:0] credits;
+  logic [1:0] arrivals;
+  record_t first_record;
 
   logic queue_empty;
   logic credit_available;
@@ -33,27 +39,37 @@ module gbn_record_queue
   logic output_clk;
   record_t send_record;
 
+  // Arrivals in order
+  assign arrivals = 2'(header_valid) + 2'(event_valid);
+  assign first_record = header_valid ? header_record : event_record;
+  assign second_pointer = write_pointer + 1'b1;
+
   // Send from the queue head, or bypass when the queue is empty
   assign queue_empty = count == '0;
   assign credit_available = credits != '0 || rec_credit;
-  assign send = credit_available && (!queue_empty || in_valid);
-  assign send_record = queue_empty ? in_record : entries[read_pointer];
+  assign send = credit_available && (!queue_empty || arrivals != '0);
+  assign send_record = queue_empty ? first_record : entries[read_pointer];
 
   // Every record is written, also one that bypasses, to keep rec_credit off the entry
   // clock gates. A bypassed record is written at the read pointer and passed over at once.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic write_first;
+    logic write_second;
     logic entry_clk;
     record_t entry;
 
+    assign write_first = arrivals != '0 && write_pointer == POINTER_BITS'(i);
+    assign write_second = arrivals == 2'd2 && second_pointer == POINTER_BITS'(i);
+
     gbn_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (in_valid && write_pointer == POINTER_BITS'(i)),
+      .enable      (write_first || write_second),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= in_record;
+      entry <= write_first ? first_record : event_record;
     end
 
     assign entries[i] = entry;
@@ -67,9 +83,9 @@ module gbn_record_queue
       count <= '0;
       credits <= 2'd2;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(in_valid);
+      write_pointer <= write_pointer + POINTER_BITS'(arrivals);
       read_pointer <= read_pointer + POINTER_BITS'(send);
-      count <= count + 4'(in_valid) - 4'(send);
+      count <= count + 4'(arrivals) - 4'(send);
       credits <= credits + 2'(rec_credit) - 2'(send);
     end
   end
@@ -95,7 +111,7 @@ module gbn_record_queue
   end
 
   // Record queue overflow
-  assert property (@(posedge core_clk) disable iff (!rst_n) count + 4'(in_valid) - 4'(send) <= 4'(DEPTH))
+  assert property (@(posedge core_clk) disable iff (!rst_n) count + 4'(arrivals) - 4'(send) <= 4'(DEPTH))
     else $error("record queue overflow: more than %0d records held", DEPTH);
 
   // Landing buffer credits

@@ -90,17 +90,32 @@ module gbn_slice
   // verilator lint_on UNUSEDSIGNAL
   slice_op_t read_op;
   logic read_same_as_loop;
+  logic read_same_as_event;
   state_t read_state;
   logic [MSN_BITS-1:0] read_msn;
 
+  event_op_t issue_event;
+  // verilator lint_off UNUSEDSIGNAL
+  event_op_t access_event;
+  // verilator lint_on UNUSEDSIGNAL
+  event_op_t read_event;
+  logic event_same_as_loop;
+  logic event_same_as_event;
+  state_t event_state;
+  logic [MSN_BITS-1:0] event_msn;
+
   logic tracker_hit;
-  logic tracker_full;
-  logic [TRACKER_TAG_BITS-1:0] tracker_index;
+  logic header_tracker_full;
+  logic event_tracker_full;
+  logic header_nak;
+  logic event_nak;
+  logic [TRACKER_TAG_BITS-1:0] header_tag;
+  logic [TRACKER_TAG_BITS-1:0] event_tag_taken;
 
   loop_result_t loop_result;
-  logic loop_record;
-  logic nak_take;
+  loop_result_t event_result;
   record_t loop_record_word;
+  record_t event_record_word;
   record_t out_record;
   logic [3:0] record_queue_count;
 
@@ -199,110 +214,160 @@ module gbn_slice
     .header_valid       (header_valid),
     .header             (header),
     .header_take        (header_take),
-    .access_may_record  (access_op.valid && (access_op.kind == OP_HEADER || access_op.kind == OP_EVENT)),
-    .read_may_record    (read_op.valid && (read_op.kind == OP_HEADER || read_op.kind == OP_EVENT)),
-    .loop_record        (loop_record),
+    .access_may_record  (access_op.valid && access_op.kind == OP_HEADER),
+    .read_may_record    (read_op.valid && read_op.kind == OP_HEADER),
+    .loop_record        (loop_result.record_valid),
+    .event_access_valid (access_event.valid),
+    .event_read_valid   (read_event.valid),
+    .event_loop_record  (event_result.record_valid),
     .record_queue_count (record_queue_count),
-    .issue_op           (issue_op)
+    .issue_op           (issue_op),
+    .issue_event        (issue_event)
   );
 
   // Tables and forwarding
   gbn_tables u_tables (
-    .core_clk          (core_clk),
-    .rst_n             (core_rst_n),
-    .issue_op          (issue_op),
-    .loop_result       (loop_result),
-    .sweep_active      (sweep_active),
-    .sweep_row         (sweep_row),
-    .access_op         (access_op),
-    .read_op           (read_op),
-    .read_same_as_loop   (read_same_as_loop),
-    .read_register_state (read_state),
-    .read_register_msn   (read_msn)
+    .core_clk             (core_clk),
+    .rst_n                (core_rst_n),
+    .issue_op             (issue_op),
+    .issue_event          (issue_event),
+    .loop_result          (loop_result),
+    .event_result         (event_result),
+    .sweep_active         (sweep_active),
+    .sweep_row            (sweep_row),
+    .access_op            (access_op),
+    .read_op              (read_op),
+    .read_same_as_loop    (read_same_as_loop),
+    .read_same_as_event   (read_same_as_event),
+    .read_register_state  (read_state),
+    .read_register_msn    (read_msn),
+    .access_event         (access_event),
+    .read_event           (read_event),
+    .event_same_as_loop   (event_same_as_loop),
+    .event_same_as_event  (event_same_as_event),
+    .event_register_state (event_state),
+    .event_register_msn   (event_msn)
   );
 
   // NAK tracker
-  assign nak_take = loop_result.record_valid && loop_result.record_nak;
+  assign header_nak = loop_result.record_valid && loop_result.record_nak;
+  assign event_nak = event_result.record_valid && event_result.record_nak;
 
   gbn_nak_tracker #(
     .ENTRIES (NAK_TRACKER_ENTRIES)
   ) u_tracker (
-    .core_clk          (core_clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .access_conn       (access_op.conn),
-    .read_same_as_loop (read_same_as_loop),
-    .hit               (tracker_hit),
-    .full              (tracker_full),
-    .free_index        (tracker_index),
-    .take              (nak_take),
-    .take_index        (loop_result.record_tag),
-    .take_conn         (loop_result.conn),
-    .nak_sent_valid    (nak_sent_valid),
-    .nak_sent_tag      (nak_sent_tag)
+    .core_clk            (core_clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .lookup_conn         (access_event.conn),
+    .event_same_as_loop  (event_same_as_loop),
+    .event_same_as_event (event_same_as_event),
+    .event_beside_header (read_op.valid && read_op.kind == OP_HEADER),
+    .event_hit           (tracker_hit),
+    .event_full          (event_tracker_full),
+    .header_full         (header_tracker_full),
+    .header_take         (header_nak),
+    .header_conn         (loop_result.conn),
+    .header_tag          (header_tag),
+    .event_take          (event_nak),
+    .event_conn          (event_result.conn),
+    .event_tag           (event_tag_taken),
+    .nak_sent_valid      (nak_sent_valid),
+    .nak_sent_tag        (nak_sent_tag)
   );
 
-  // State loop
+  // Header loop
   gbn_state_loop u_loop (
-    .core_clk        (core_clk),
-    .rst_n           (core_rst_n),
-    .read_op           (read_op),
-    .read_same_as_loop (read_same_as_loop),
-    .read_state        (read_state),
-    .read_msn          (read_msn),
-    .tracker_hit     (tracker_hit),
-    .tracker_full    (tracker_full),
-    .tracker_index   (tracker_index),
-    .tick            (tick_held),
-    .nak_retry_ticks (retry_held),
-    .nak_defer_ticks (defer_held),
-    .dup_hold_ticks  (hold_held),
-    .ctl_data        (ctl_data_held),
-    .loop_result     (loop_result)
+    .core_clk           (core_clk),
+    .rst_n              (core_rst_n),
+    .read_op            (read_op),
+    .read_same_as_loop  (read_same_as_loop),
+    .read_same_as_event (read_same_as_event),
+    .read_state         (read_state),
+    .read_msn           (read_msn),
+    .event_result       (event_result),
+    .tracker_full       (header_tracker_full),
+    .tick               (tick_held),
+    .nak_retry_ticks    (retry_held),
+    .nak_defer_ticks    (defer_held),
+    .dup_hold_ticks     (hold_held),
+    .ctl_data           (ctl_data_held),
+    .loop_result        (loop_result)
+  );
+
+  // Event loop
+  gbn_event_loop u_event_loop (
+    .core_clk            (core_clk),
+    .rst_n               (core_rst_n),
+    .read_event          (read_event),
+    .event_same_as_loop  (event_same_as_loop),
+    .event_same_as_event (event_same_as_event),
+    .read_state          (event_state),
+    .read_msn            (event_msn),
+    .loop_result         (loop_result),
+    .tracker_hit         (tracker_hit),
+    .tracker_full        (event_tracker_full),
+    .tick                (tick_held),
+    .nak_retry_ticks     (retry_held),
+    .nak_defer_ticks     (defer_held),
+    .event_result        (event_result)
   );
 
   // Timers
   gbn_timers u_timers (
-    .core_clk           (core_clk),
-    .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
-    .tick               (tick_held),
-    .arm_valid          (loop_result.arm_valid),
-    .arm_conn           (loop_result.conn),
-    .arm_kind           (loop_result.arm_kind),
-    .arm_deadline       (loop_result.arm_deadline),
-    .arm_tag            (loop_result.state.timer_tag),
-    .armed_update_valid (loop_result.state_write),
-    .armed_update_conn  (loop_result.conn),
-    .armed_update_value (loop_result.state.timer_armed),
-    .event_valid        (event_valid),
-    .event_conn         (event_conn),
-    .event_kind         (event_kind),
-    .event_tag          (event_tag),
-    .event_aged         (event_aged),
-    .event_pop          (event_pop),
-    .issue_hold         (issue_hold),
-    .sweep_done         (timers_swept)
+    .core_clk            (core_clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .tick                (tick_held),
+    .header_arm_valid    (loop_result.arm_valid),
+    .header_loop_conn    (loop_result.conn),
+    .header_arm_kind     (loop_result.arm_kind),
+    .header_arm_deadline (loop_result.arm_deadline),
+    .header_arm_tag      (loop_result.state.timer_tag),
+    .header_update_valid (loop_result.state_write),
+    .header_update_value (loop_result.state.timer_armed),
+    .event_arm_valid     (event_result.arm_valid),
+    .event_loop_conn     (event_result.conn),
+    .event_arm_kind      (event_result.arm_kind),
+    .event_arm_deadline  (event_result.arm_deadline),
+    .event_arm_tag       (event_result.state.timer_tag),
+    .event_update_valid  (event_result.state_write),
+    .event_update_value  (event_result.state.timer_armed),
+    .event_valid         (event_valid),
+    .event_conn          (event_conn),
+    .event_kind          (event_kind),
+    .event_tag           (event_tag),
+    .event_aged          (event_aged),
+    .event_pop           (event_pop),
+    .issue_hold          (issue_hold),
+    .sweep_done          (timers_swept)
   );
 
   // Records
-  assign loop_record = loop_result.record_valid;
   assign loop_record_word.kind = loop_result.record_nak ? KIND_NAK : KIND_ACK;
   assign loop_record_word.conn = loop_result.conn;
   assign loop_record_word.psn = loop_result.state.expected;
   assign loop_record_word.msn = loop_result.msn;
-  assign loop_record_word.tag = loop_result.record_tag;
+  assign loop_record_word.tag = loop_result.record_nak ? header_tag : '0;
+
+  assign event_record_word.kind = event_result.record_nak ? KIND_NAK : KIND_ACK;
+  assign event_record_word.conn = event_result.conn;
+  assign event_record_word.psn = event_result.state.expected;
+  assign event_record_word.msn = event_result.msn;
+  assign event_record_word.tag = event_result.record_nak ? event_tag_taken : '0;
 
   gbn_record_queue u_records (
-    .core_clk   (core_clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .in_valid   (loop_record),
-    .in_record  (loop_record_word),
-    .rec_credit (rec_credit),
-    .out_valid  (rec_valid),
-    .out_record (out_record),
-    .count      (record_queue_count)
+    .core_clk      (core_clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .header_valid  (loop_result.record_valid),
+    .header_record (loop_record_word),
+    .event_valid   (event_result.record_valid),
+    .event_record  (event_record_word),
+    .rec_credit    (rec_credit),
+    .out_valid     (rec_valid),
+    .out_record    (out_record),
+    .count         (record_queue_count)
   );
 
   assign rec_kind = out_record.kind;
@@ -314,12 +379,13 @@ module gbn_slice
 
   // Status counters
   gbn_status_counters u_counters (
-    .core_clk   (core_clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .increment  (loop_result.count),
-    .read_index (counter_index),
-    .read_value (counter_value)
+    .core_clk         (core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .header_increment (loop_result.count),
+    .event_increment  (event_result.count),
+    .read_index       (counter_index),
+    .read_value       (counter_value)
   );
 
 endmodule

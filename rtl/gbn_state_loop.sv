@@ -1,7 +1,10 @@
-// The Go-back-N loop decides one operation a cycle and forms its next state, record and
-// timer arm. The state comes from the read register or, when the operation just ahead had
-// the same connection, from the loop register itself. The outcomes of an accept, an early
-// packet and a duplicate are formed beside the 24-bit PSN compare, which only picks one.
+// The Go-back-N loop of the header path decides one header or control command a cycle and
+// forms its next state, record and timer arm. The state comes from the read register or,
+// when the operation just ahead had the same connection, from the loop register itself.
+// An event just ahead on the event path can only have changed the pending count, the
+// duplicate-answered bit and the timer, so only those fields take the event loop register.
+// The outcomes of an accept, an early packet and a duplicate are formed beside the 24-bit
+// PSN compare, which only picks one.
 module gbn_state_loop
   import gbn_pkg::*;
 (
@@ -10,12 +13,14 @@ module gbn_state_loop
 
   input  slice_op_t                     read_op,
   input  logic                          read_same_as_loop,
+  input  logic                          read_same_as_event,
   input  state_t                        read_state,
   input  logic [MSN_BITS-1:0]           read_msn,
+  // verilator lint_off UNUSEDSIGNAL
+  input  loop_result_t                  event_result,
+  // verilator lint_on UNUSEDSIGNAL
 
-  input  logic                          tracker_hit,
   input  logic                          tracker_full,
-  input  logic [TRACKER_TAG_BITS-1:0]   tracker_index,
 
   input  logic [TICK_BITS-1:0]          tick,
   input  logic [7:0]                    nak_retry_ticks,
@@ -38,12 +43,6 @@ module gbn_state_loop
     DECISION_EARLY_DROP,
     DECISION_DUPLICATE_ACK,
     DECISION_DUPLICATE_DROP,
-    DECISION_EVENT_STALE,
-    DECISION_COALESCE_ACK,
-    DECISION_COALESCE_CLEAR,
-    DECISION_NAK_SEND,
-    DECISION_NAK_SUPPRESS,
-    DECISION_NAK_DEFER,
     DECISION_OPEN,
     DECISION_SETTINGS,
     DECISION_READ_STATE,
@@ -55,6 +54,7 @@ module gbn_state_loop
     loop_result_t result;
   } outcome_t;
 
+  state_t header_state;
   state_t state;
   logic [MSN_BITS-1:0] msn;
   logic [PSN_BITS-1:0] difference_read;
@@ -65,9 +65,6 @@ module gbn_state_loop
   logic [COUNT_BITS:0] pending_next;
   logic [COUNT_BITS-1:0] threshold;
   logic ack_due;
-  logic live_read;
-  logic live_loop;
-  logic timer_live;
 
   logic [PSN_BITS-1:0] expected_next;
   logic [MSN_BITS-1:0] msn_next;
@@ -89,8 +86,18 @@ module gbn_state_loop
   loop_result_t next;
 
   // Forwarded state
-  assign state = read_same_as_loop ? loop_result.state : read_state;
+  assign header_state = read_same_as_loop ? loop_result.state : read_state;
   assign msn = read_same_as_loop ? loop_result.msn : read_msn;
+
+  always_comb begin
+    state = header_state;
+    if (read_same_as_event) begin
+      state.pending = event_result.state.pending;
+      state.dup_answered = event_result.state.dup_answered;
+      state.timer_armed = event_result.state.timer_armed;
+      state.timer_tag = event_result.state.timer_tag;
+    end
+  end
 
   // Compare against both sources, then select
   assign difference_read = read_op.psn - read_state.expected;
@@ -108,11 +115,6 @@ module gbn_state_loop
   // A coalescing count of 0 acknowledges every packet, as 1 does
   assign threshold = state.coalesce_count == '0 ? COUNT_BITS'(1) : state.coalesce_count;
   assign ack_due = read_op.ack_req || pending_next >= {1'b0, threshold};
-
-  // Timer match, also against both sources
-  assign live_read = read_state.open && read_state.timer_armed && read_op.timer_tag == read_state.timer_tag && read_op.timer_kind == read_state.nak_outstanding;
-  assign live_loop = loop_result.state.open && loop_result.state.timer_armed && read_op.timer_tag == loop_result.state.timer_tag && read_op.timer_kind == loop_result.state.nak_outstanding;
-  assign timer_live = read_same_as_loop ? live_loop : live_read;
 
   // Deadlines
   assign coalesce_deadline = tick + TICK_BITS'(state.coalesce_timer);
@@ -157,23 +159,6 @@ module gbn_state_loop
         OP_HEADER: begin
           other_decision = DECISION_CLOSED;
         end
-        OP_EVENT: begin
-          if (!timer_live) begin
-            other_decision = DECISION_EVENT_STALE;
-          end else if (read_op.timer_kind == TIMER_COALESCE) begin
-            if (state.pending != '0) begin
-              other_decision = DECISION_COALESCE_ACK;
-            end else begin
-              other_decision = DECISION_COALESCE_CLEAR;
-            end
-          end else if (tracker_hit) begin
-            other_decision = DECISION_NAK_SUPPRESS;
-          end else if (tracker_full) begin
-            other_decision = DECISION_NAK_DEFER;
-          end else begin
-            other_decision = DECISION_NAK_SEND;
-          end
-        end
         OP_OPEN: other_decision = DECISION_OPEN;
         OP_SETTINGS: other_decision = DECISION_SETTINGS;
         OP_READ_STATE: other_decision = DECISION_READ_STATE;
@@ -193,11 +178,9 @@ module gbn_state_loop
     result.conn = read_op.conn;
     result.state = state;
     result.msn = msn;
-    result.record_tag = tracker_index;
 
     unique case (choice)
       DECISION_IDLE,
-      DECISION_EVENT_STALE,
       DECISION_READ_STATE: begin
       end
 
@@ -278,32 +261,6 @@ module gbn_state_loop
         result.count[COUNTER_DUPLICATE] = 1'b1;
       end
 
-      DECISION_COALESCE_ACK,
-      DECISION_COALESCE_CLEAR: begin
-        result.state_write = 1'b1;
-        result.state.pending = '0;
-        result.state.dup_answered = 1'b0;
-        result.state.timer_armed = 1'b0;
-        result.record_valid = choice == DECISION_COALESCE_ACK;
-        result.count[COUNTER_ACK] = choice == DECISION_COALESCE_ACK;
-        result.count[COUNTER_EVENT] = 1'b1;
-      end
-
-      DECISION_NAK_SEND,
-      DECISION_NAK_SUPPRESS,
-      DECISION_NAK_DEFER: begin
-        result.state_write = 1'b1;
-        result.state.timer_tag = tag_next;
-        result.arm_valid = 1'b1;
-        result.arm_kind = TIMER_NAK;
-        result.arm_deadline = choice == DECISION_NAK_DEFER ? defer_deadline : retry_deadline;
-        result.record_valid = choice == DECISION_NAK_SEND;
-        result.record_nak = choice == DECISION_NAK_SEND;
-        result.count[COUNTER_NAK] = choice == DECISION_NAK_SEND;
-        result.count[COUNTER_DEFERRED] = choice == DECISION_NAK_DEFER;
-        result.count[COUNTER_EVENT] = 1'b1;
-      end
-
       // The timer tag survives an OPEN, so that an event queued before it stays stale
       DECISION_OPEN: begin
         result.state_write = 1'b1;
@@ -332,9 +289,6 @@ module gbn_state_loop
       end
     endcase
 
-    if (!result.record_nak) begin
-      result.record_tag = '0;
-    end
     return {undefined, result};
   endfunction
 
@@ -386,14 +340,12 @@ module gbn_state_loop
   // One NAK per gap
   assert property (@(posedge core_clk) disable iff (!rst_n)
       !(next.record_valid && next.record_nak)
-      || (read_op.kind == OP_HEADER && !state.nak_outstanding && next.state.nak_outstanding)
-      || (read_op.kind == OP_EVENT && timer_live && read_op.timer_kind == TIMER_NAK))
-    else $error("state loop: NAK record for connection %0d without a new gap or a live NAK timer", read_op.conn);
+      || (read_op.kind == OP_HEADER && !state.nak_outstanding && next.state.nak_outstanding))
+    else $error("state loop: NAK record for connection %0d without a new gap", read_op.conn);
 
-  // Stale events write nothing
+  // One forwarding source a cycle
   assert property (@(posedge core_clk) disable iff (!rst_n)
-      !(read_op.valid && read_op.kind == OP_EVENT && !timer_live)
-      || !(next.state_write || next.ack_write || next.arm_valid || next.record_valid))
-    else $error("state loop: stale timer event for connection %0d wrote state or timer", read_op.conn);
+      !(read_op.valid && read_same_as_loop && read_same_as_event))
+    else $error("state loop: connection %0d forwarded from both loop registers", read_op.conn);
 
 endmodule

@@ -6,7 +6,8 @@ module gbn_status_counters
   input  logic                       rst_n,
   input  logic                       scan_en,
 
-  input  logic [COUNTERS-1:0]        increment,
+  input  logic [COUNTERS-1:0]        header_increment,
+  input  logic [COUNTERS-1:0]        event_increment,
 
   input  logic [2:0]                 read_index,
   output logic [COUNTER_BITS-1:0]    read_value
@@ -17,11 +18,15 @@ module gbn_status_counters
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic counter_clk;
     logic [COUNTER_BITS-1:0] value;
+    logic [1:0] step;
+
+    // Both loops can bump one counter in a cycle
+    assign step = 2'(header_increment[i]) + 2'(event_increment[i]);
 
     // Reset opens the gate so that the synchronous clear reaches the register
     gbn_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (increment[i] || !rst_n),
+      .enable      (step != '0 || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
@@ -30,7 +35,7 @@ module gbn_status_counters
       if (!rst_n) begin
         value <= '0;
       end else begin
-        value <= value + 1'b1;
+        value <= value + COUNTER_BITS'(step);
       end
     end
 

@@ -1,8 +1,8 @@
 // Timer scan over both RAMs. A free-running cycle counter gives RAM 0 a read slot at
 // count 0 and RAM 1 at count 4, and on its slot each RAM's row pointer reads the next
-// of its 256 rows. The word is compared with the tick in the next cycle and queued as
-// an event when it has lapsed, and the pointer holds while the queue is full. A RAM
-// whose write buffer is full or holds an overdue entry gives the slot to the buffer,
+// of its 256 rows, which is connection {row, RAM}. The word is compared with the tick in
+// the next cycle and queued as an event when it has lapsed, and the pointer holds while
+// the queue is full. A RAM whose write buffer holds a write gives the slot to the buffer,
 // for at most 8 slots in a row.
 module gbn_timer_scan
   import gbn_pkg::*;
@@ -13,7 +13,6 @@ module gbn_timer_scan
   input  logic              sweep_done,
 
   input  logic [1:0]        buffer_full,
-  input  logic [1:0]        buffer_overdue,
   output logic [1:0]        scan_read,
   output logic [1:0]        scan_yield,
   output logic [1:0][7:0]   scan_row,
@@ -39,7 +38,6 @@ module gbn_timer_scan
   logic [1:0][3:0] yield_count;
   logic [1:0] slot;
   logic [1:0] forced;
-  logic [1:0] claimed;
   logic read_valid;
   logic [8:0] read_conn;
   timer_word_t word;
@@ -61,8 +59,7 @@ module gbn_timer_scan
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     assign forced[bank] = yield_count[bank] == YIELD_LIMIT;
-    assign claimed[bank] = buffer_full[bank] || buffer_overdue[bank];
-    assign scan_read[bank] = slot[bank] && (!claimed[bank] || forced[bank]);
+    assign scan_read[bank] = slot[bank] && (!buffer_full[bank] || forced[bank]);
     assign scan_yield[bank] = slot[bank] && !scan_read[bank];
 
     always_ff @(posedge core_clk) begin
@@ -84,14 +81,14 @@ module gbn_timer_scan
       read_conn <= '0;
     end else begin
       read_valid <= |scan_read;
-      read_conn <= scan_read[1] ? {1'b1, row_pointer[1]} : {1'b0, row_pointer[0]};
+      read_conn <= scan_read[1] ? {row_pointer[1], 1'b1} : {row_pointer[0], 1'b0};
     end
   end
 
   assign lookup_conn = read_conn;
 
   // Lapse compare
-  assign word = read_data[read_conn[8]];
+  assign word = read_data[read_conn[0]];
   assign elapsed = tick - word.deadline;
   assign due = word.armed && elapsed < 16'h8000;
   assign candidate = read_valid && due && armed_bit && !queued;
@@ -107,7 +104,7 @@ module gbn_timer_scan
     if (!rst_n)
       row_pointer <= '0;
     else if (read_valid && !stall)
-      row_pointer[read_conn[8]] <= row_pointer[read_conn[8]] + 8'd1;
+      row_pointer[read_conn[0]] <= row_pointer[read_conn[0]] + 8'd1;
   end
 
   // An op issued at edge u+1 puts its arm write on the RAM pins in cycle u+4, so

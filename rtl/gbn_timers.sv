@@ -1,7 +1,9 @@
-// Timer unit of the slice. Arm writes from the loop go to two single-port timer RAMs
-// (RAM c[8], row c[7:0]), through a small write buffer when they meet the scan's read
-// slot. The scan reads every row in turn and queues an event for each lapsed word whose
-// armed flag is still set, and the head of that queue is offered to the issue arbiter.
+// Timer unit of the slice. Arm writes from the two loops go to two single-port timer RAMs
+// (RAM c[0], row c[8:1]), through a one-entry write buffer when they meet the scan's read
+// slot. The loops arm connections of different c[0] in one cycle, so each RAM takes at most
+// one arm a cycle. The scan reads every row in turn and queues an event for each lapsed
+// word whose armed flag is still set, and the head of that queue is offered to the issue
+// arbiter.
 module gbn_timers
   import gbn_pkg::*;
 (
@@ -10,15 +12,21 @@ module gbn_timers
   input  logic        scan_en,
   input  logic [15:0] tick,
 
-  input  logic        arm_valid,
-  input  logic [8:0]  arm_conn,
-  input  logic        arm_kind,
-  input  logic [15:0] arm_deadline,
-  input  logic [15:0] arm_tag,
+  input  logic        header_arm_valid,
+  input  logic [8:0]  header_loop_conn,
+  input  logic        header_arm_kind,
+  input  logic [15:0] header_arm_deadline,
+  input  logic [15:0] header_arm_tag,
+  input  logic        header_update_valid,
+  input  logic        header_update_value,
 
-  input  logic        armed_update_valid,
-  input  logic [8:0]  armed_update_conn,
-  input  logic        armed_update_value,
+  input  logic        event_arm_valid,
+  input  logic [8:0]  event_loop_conn,
+  input  logic        event_arm_kind,
+  input  logic [15:0] event_arm_deadline,
+  input  logic [15:0] event_arm_tag,
+  input  logic        event_update_valid,
+  input  logic        event_update_value,
 
   output logic        event_valid,
   output logic [8:0]  event_conn,
@@ -34,7 +42,11 @@ module gbn_timers
   logic sweep_active;
   logic [7:0] sweep_row;
   logic [1:0] buffer_full;
-  logic [1:0] buffer_overdue;
+  logic [1:0] arm_valid;
+  logic [1:0][7:0] arm_row;
+  logic [1:0] arm_kind;
+  logic [1:0][15:0] arm_deadline;
+  logic [1:0][15:0] arm_tag;
   logic [1:0] scan_read;
   logic [1:0] scan_yield;
   logic [1:0][7:0] scan_row;
@@ -66,7 +78,6 @@ module gbn_timers
     .tick           (tick),
     .sweep_done     (sweep_done),
     .buffer_full    (buffer_full),
-    .buffer_overdue (buffer_overdue),
     .scan_read      (scan_read),
     .scan_yield     (scan_yield),
     .scan_row       (scan_row),
@@ -82,7 +93,19 @@ module gbn_timers
     .issue_hold     (issue_hold)
   );
 
-  // RAM 0, connections 0 to 255
+  // Arm writes by RAM
+  for (genvar bank = 0; bank < 2; bank++) begin : g_arm
+    logic header_owns;
+
+    assign header_owns = header_arm_valid && header_loop_conn[0] == 1'(bank);
+    assign arm_valid[bank] = header_owns || (event_arm_valid && event_loop_conn[0] == 1'(bank));
+    assign arm_row[bank] = header_owns ? header_loop_conn[8:1] : event_loop_conn[8:1];
+    assign arm_kind[bank] = header_owns ? header_arm_kind : event_arm_kind;
+    assign arm_deadline[bank] = header_owns ? header_arm_deadline : event_arm_deadline;
+    assign arm_tag[bank] = header_owns ? header_arm_tag : event_arm_tag;
+  end
+
+  // RAM 0, connections with c[0] = 0
   gbn_timer_buffer u_buffer0 (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
@@ -92,13 +115,12 @@ module gbn_timers
     .scan_read      (scan_read[0]),
     .scan_yield     (scan_yield[0]),
     .scan_row       (scan_row[0]),
-    .arm_valid      (arm_valid && !arm_conn[8]),
-    .arm_row        (arm_conn[7:0]),
-    .arm_kind       (arm_kind),
-    .arm_deadline   (arm_deadline),
-    .arm_tag        (arm_tag),
+    .arm_valid      (arm_valid[0]),
+    .arm_row        (arm_row[0]),
+    .arm_kind       (arm_kind[0]),
+    .arm_deadline   (arm_deadline[0]),
+    .arm_tag        (arm_tag[0]),
     .full           (buffer_full[0]),
-    .overdue        (buffer_overdue[0]),
     .ram_enable     (ram_enable[0]),
     .ram_write      (ram_write[0]),
     .ram_addr       (ram_addr[0]),
@@ -114,7 +136,7 @@ module gbn_timers
     .read_data  (read_data[0])
   );
 
-  // RAM 1, connections 256 to 511
+  // RAM 1, connections with c[0] = 1
   gbn_timer_buffer u_buffer1 (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
@@ -124,13 +146,12 @@ module gbn_timers
     .scan_read      (scan_read[1]),
     .scan_yield     (scan_yield[1]),
     .scan_row       (scan_row[1]),
-    .arm_valid      (arm_valid && arm_conn[8]),
-    .arm_row        (arm_conn[7:0]),
-    .arm_kind       (arm_kind),
-    .arm_deadline   (arm_deadline),
-    .arm_tag        (arm_tag),
+    .arm_valid      (arm_valid[1]),
+    .arm_row        (arm_row[1]),
+    .arm_kind       (arm_kind[1]),
+    .arm_deadline   (arm_deadline[1]),
+    .arm_tag        (arm_tag[1]),
     .full           (buffer_full[1]),
-    .overdue        (buffer_overdue[1]),
     .ram_enable     (ram_enable[1]),
     .ram_write      (ram_write[1]),
     .ram_addr       (ram_addr[1]),
@@ -150,9 +171,12 @@ module gbn_timers
     .core_clk     (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .update_valid (armed_update_valid),
-    .update_conn  (armed_update_conn),
-    .update_value (armed_update_value),
+    .header_valid (header_update_valid),
+    .header_conn  (header_loop_conn),
+    .header_value (header_update_value),
+    .event_valid  (event_update_valid),
+    .event_conn   (event_loop_conn),
+    .event_value  (event_update_value),
     .read_conn    (lookup_conn),
     .read_value   (armed_bit)
   );
@@ -175,5 +199,10 @@ module gbn_timers
     .event_aged  (event_aged),
     .event_pop   (event_pop)
   );
+
+  // One arm a RAM
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+      !(header_arm_valid && event_arm_valid && header_loop_conn[0] == event_loop_conn[0]))
+    else $error("timers: two arm writes to one timer RAM in a cycle");
 
 endmodule

@@ -70,22 +70,12 @@ reason = "header bits outside PSN, opcode position and acknowledge request, conn
 [[coverage.exclude]]
 module = "gbn_state_loop"
 text = ["default: other_decision = DECISION_INVALID;"]
-reason = "the arbiter issues only OP_HEADER, OP_EVENT and the control kinds OP_OPEN, OP_SETTINGS and OP_READ_STATE, so op-kind codes 5 to 7 never reach the loop"
+reason = "the header path carries only OP_HEADER and the control kinds OP_OPEN, OP_SETTINGS and OP_READ_STATE, so OP_EVENT and op-kind codes 5 to 7 never reach the header loop"
 
 [[coverage.exclude]]
 module = "gbn_state_loop"
 text = ["default: begin"]
 reason = "the outcome case lists every decision except DECISION_INVALID, which only the unreachable op-kind default produces"
-
-[[coverage.exclude]]
-module = "gbn_timer_buffer"
-text = ["assign drain_index = full ? oldest : !entry_valid[0];"]
-reason = "arms are buffered only in a slot, and an entry that has waited 8 cycles claims the next slot, where it drains before a new arm is buffered; no arm is issued into a forced slot, so the buffer never holds two entries and is never full"
-
-[[coverage.exclude]]
-module = "gbn_timer_buffer"
-text = ["else if (load[0] && kept[1])", "else if (load[1] && kept[0])"]
-reason = "the drain order matters only with both entries valid, which the slot claim of an entry that has waited 8 cycles rules out"
 
 [[coverage.exclude]]
 module = "gbn_reg_map"

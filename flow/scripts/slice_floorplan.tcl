@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Macro columns
-# Each column holds the half of the tables with one value of c[8], listed from north to south.
+# Each column holds the macros of one value of c[0], listed from north to south.
 set west_column {
   fakeregfile_128x64 u_state_bank0
   fakeregfile_128x64 u_ack_bank0
