@@ -814,11 +814,13 @@ can be seen and both outcomes are correct.
        however long the stall.
    * - NAK tracker full
      - The NAK is deferred and sent on the defer timer once an entry is free, and the
-       NAKs-deferred counter rises. No second NAK of the gap is queued.
+       NAKs-deferred counter rises. No second NAK of the gap is queued. A timer event
+       that issues beside a header sees the tracker full already when one entry is
+       left.
    * - an arm write and a scan slot on one timer RAM
-     - The write waits in the two-entry buffer. A newer arm of the same row replaces it,
-       and an arm of the same row that goes straight to the RAM cancels it. The RAM
-       ends with the newest arm, and a buffered arm reaches the RAM within 16 cycles.
+     - The write waits in the one-entry buffer of that RAM. An arm of the same row that
+       goes straight to the RAM cancels it. The RAM ends with the newest arm, and a
+       buffered arm reaches the RAM within 16 cycles.
    * - a lapsed timer whose event is still queued
      - The scan skips the row, and a connection has at most one queued event. An event
        that has issued does not count, and a second event for the same word is stale.

@@ -43,8 +43,8 @@ Levels, clocks and modes
    * - Top level
      - ``gbn_rx``, 7,356 cells at synthesis (estimate 10,000) and 3 macros, routed to M7
    * - Hardened partition
-     - ``gbn_slice``, instances ``u_slice0`` to ``u_slice3`` from one abstract, about
-       17,500 cells and 8 macros each, routed to M5
+     - ``gbn_slice``, instances ``u_slice0`` to ``u_slice3`` from one abstract, 22,157
+       cells at synthesis and 8 macros each, routed to M5
    * - Core clock
      - ``core_clk``, 1.25 ns (800 MHz)
    * - Register clock
@@ -94,9 +94,10 @@ edge, and the M4 obstruction of the macro below is wide metal, which needs 72 nm
 spacing. With abutted macros the router left a spacing marker at each such pin (run
 run09). The west column is mirrored (MY)
 so that its pins face east, and the east column is unmirrored (R0) with its pins facing
-west. The west column holds the half of the connections with ``c[8] = 0``
+west. The west column holds the macros of the connections with ``c[0] = 0``
 (``u_state_bank0``, ``u_state_bank1``, ``u_ack_bank0``, ``u_timer_bank0``), the east
-column the other half. Each macro keeps a routing halo on its pin side.
+column those with ``c[0] = 1`` (see Tables), so the two operations of an issue pair use
+one column each. Each macro keeps a routing halo on its pin side.
 
 The outline is tall and narrow. Its height follows from the column plus margins, about
 145 um. Its width follows from the synthesised cell area at the utilization target of
@@ -128,6 +129,10 @@ The first synthesis gave 16,384 cells at 32 tracker entries, and each entry adds
 cells, which is about 2,500 under the estimate. We correct the planned size to that
 figure rather than pad the logic. The first placements at 32 entries (runs run02 and run03 in the run
 record First placement of both levels) reached 47.6% and 48.1% placed utilization.
+
+The event path (see Issue) grows the slice from 17,359 to 22,157 cells at synthesis
+(``make synth-slice`` on commits 1fa93c4 and cca2e2a, 48 tracker entries), so the
+outline above no longer holds and is to be derived again for the new netlist.
 
 Header pins (``hdr0_*``, ``hdr1_*``) and the credit and ready outputs (``hdr_dequeue``,
 ``slice_ready``) are on the north edge, because the lane registers and the credit
@@ -216,20 +221,22 @@ Cycle numbers count from the edge at which a header is accepted at its lane port
      - the top decodes the slice from ``conn[1:0]`` and drives both lanes to all
        slices, each slice seeing only its headers
    * - 2
-     - slice issue register
-     - input queue or bypass, issue arbiter, table read addresses leave
+     - slice issue registers
+     - input queue or bypass, issue arbiter loads the header path and the event path,
+       table read addresses leave
    * - 3
      - slice macros
      - state and acknowledgment tables read
    * - 4
-     - slice read register
-     - read data registered, forwarding selects and tracker lookup registered
+     - slice read registers
+     - read data registered with older results folded in, forwarding selects and
+       tracker lookup registered
    * - 5
-     - slice loop register
-     - state loop (decision and next state)
+     - slice loop registers
+     - header loop and event loop (decision and next state)
    * - 6
      - slice macros and output
-     - tables written, record registered at the slice output
+     - tables written, tracker entries taken, record registered at the slice output
    * - 7
      - top merge register
      - round robin over the four slices, one record a cycle
@@ -244,49 +251,93 @@ Cycle numbers count from the edge at which a header is accepted at its lane port
      - output queue bypassed when empty
 
 A NAK therefore leaves in cycle 10 when nothing contends for the path, against the
-limit of 13 cycles. We keep the three spare cycles for repeater registers on long top
-wires in case placement asks for them. The testbench measures the latency from the edge
-at which the header that opens a gap is accepted to the edge after which its NAK is
-valid on ``resp_``, and test=workload gives 10 cycles.
+limit of 13 cycles. Event records queued ahead of it in its slice can hold it for two
+more cycles at most (see Record queue). We keep the spare cycles for repeater registers
+on long top wires in case placement asks for them. The testbench measures the latency
+from the edge at which the header that opens a gap is accepted to the edge after which
+its NAK is valid on ``resp_``, and test=workload gives 10 cycles.
 
-The issue arbiter takes one operation a cycle in this order of priority: a control
-command from the register port, a timer event that has waited 32 cycles since it was
-queued, a header (head of the input queue, or bypass), then any other timer event. Each
-queue entry keeps its own age from the cycle it was queued, not from the cycle it reached
-the head of the queue (see Timer events at full load). Nothing waits after issue.
-The arbiter issues only when the record queue has room for every operation in flight
-plus the new one (see Flow control).
+Issue
+-----
+
+A slice has two issue paths through the same pipeline. The header path carries headers
+and control commands into the header loop, and the event path carries timer events into
+the event loop beside it. Each cycle the issue arbiter loads both issue registers in this
+order of priority:
+
+- a control command from the register port, alone,
+- a timer event that has waited 32 cycles since it was queued, beside the waiting header
+  if the two can pair, else alone,
+- a header (head of the input queue, or bypass), with the event at the head of the event
+  queue beside it if the two can pair,
+- a timer event, alone, when no header is waiting.
+
+A header and an event can pair when their connections differ in ``c[0]``. Their state
+macro, acknowledgment macro and timer RAM then all differ (see Tables), so every macro
+still sees at most one read and one write a cycle. An event also pairs only while the
+record queue is empty and at most one other event is in flight between issue and the
+record queue, which bounds the wait of a NAK behind event records (see Record queue).
+The event queue offers only its head, and each entry keeps its own age from the cycle it
+was queued, not from the cycle it reached the head of the queue (see Timer events at
+full load).
+
+Nothing waits after issue. The arbiter issues only when the record queue has room for
+every operation in flight plus the new ones (see Flow control), and in the one cycle that
+the write buffer rule reserves it issues on neither path (see Write buffer).
 
 The state loop
 ==============
 
-The state loop is the critical path of the slice. In one cycle the loop must select the
-forwarded state, compare the incoming PSN with the expected PSN, decide and
-form the next state.
+The state loop is the critical path of the slice. In one cycle the header loop must
+select the forwarded state, compare the incoming PSN with the expected PSN, decide and
+form the next state. The event loop beside it judges one timer event a cycle and has no
+PSN compare.
 
 The state and acknowledgment tables are written at edge 6 of an operation, one edge
 after its loop register, and a register file read returns the old word when a read and
 a write meet on one row at the same edge. An operation that reads at edge 3 therefore
-misses the results of the three operations just ahead of it. Those three results are
-held in the loop register and in two write-back registers behind it, and the loop
-selects among them and the SRAM word:
+misses the results of the three issue cycles just ahead of it, on both paths. Those
+results are forwarded in two steps:
 
-- the result of the operation one ahead (loop register),
-- the result of the operation two ahead (first write-back register),
-- the result of the operation three ahead (second write-back register),
-- the word read from the table.
+- the results two and three cycles ahead (the loop registers and the write-back
+  registers behind them, of both paths) are folded into the read register at edge 4 in
+  place of the table word,
+- the result one cycle ahead is taken by the loop from the loop registers themselves.
 
-The youngest matching result wins. The selects are one-hot registers compared one cycle
-ahead at the read register stage. The loop path is then a 4:1 mux, a 24-bit subtract, the
-decision and the next-state mux. The increments of the expected PSN and of the MSN are
-computed beside the compare, not after it. The same forwarding covers the acknowledgment
-table and the NAK tracker, where an entry taken by the operation just ahead must be
-seen.
+The youngest matching result wins. The two operations of one issue cycle differ in
+``c[0]``, so at most one result of each cycle can match. The selects are one-hot
+registers compared one cycle ahead. The same forwarding covers the acknowledgment table
+and the NAK tracker, where an entry taken by an operation just ahead must be seen.
+
+An event never changes the expected PSN or the MSN. It can change only the pending
+count, the duplicate-answered bit, the armed bit and the timer tag. The header loop
+therefore takes the expected PSN and the MSN from its own loop register or its read
+register, and only those four fields also take the event loop register when the event
+one cycle ahead had the same connection. The loop path is then a 2:1 mux, a 24-bit
+subtract, the decision and the next-state mux, and no signal of the event path enters
+the subtract or its select. The increments of the expected PSN and of the MSN are
+computed beside the compare, not after it.
 
 As an example, take one connection receiving PSN 7, 8 and 9 on three consecutive
-cycles. When 9 reaches the loop, 8 is in the loop register and 7 in the first write-back
-register, and neither had reached the table when 9 was read. The select points at the loop
-register, the loop sees expected PSN 9, and 9 is accepted one cycle after 8.
+cycles. When 9 reaches the loop, 8 is in the header loop register and 7 has already been
+folded into the read register of 9, since neither had reached the table when 9 was read.
+The select points at the loop register, the loop sees expected PSN 9, and 9 is accepted
+one cycle after 8.
+
+Event path
+----------
+
+The event loop takes its state from the event read register, or from either loop
+register when the operation one cycle ahead on that path had the same connection. It
+takes whole words from both paths, because an event writes back the whole state word.
+It judges liveness by tag and kind, builds the ACK or the NAK record, and disarms or
+rearms the timer (see Event queue and staleness). It writes no acknowledgment entry.
+
+For example, a coalescing event of connection 12 builds its ACK and clears the pending
+count, and a header of connection 12 issues one cycle later. The header loop takes the
+expected PSN from its read register, which the event has not changed, and the pending
+count and the armed bit from the event loop register. The accept then starts a new
+pending run at 1 and arms a new coalescing timer with the next tag.
 
 Decisions
 =========
@@ -375,10 +426,15 @@ then the 5 is accepted and closes the gap.
 Tables
 ======
 
-The slice-local connection index ``c`` is nine bits (global index bits ``[10:2]``). As
-an example, global connection 0x2A7 belongs to slice 3 with ``c = 169``. Its state word
-is row 41 of ``u_state_bank1``, its acknowledgment entry is the upper half of row 84 of
-``u_ack_bank0``, and its timer word is row 169 of ``u_timer_bank0``.
+The slice-local connection index ``c`` is nine bits (global index bits ``[10:2]``). The
+macros are interleaved on its low bits. The acknowledgment macro and the timer RAM are
+chosen by ``c[0]`` and the state macro by ``c[1:0]``, so a header and an event whose
+``c[0]`` differ never share a macro and can issue in one cycle. Consecutive connections,
+which software tends to open from 0 upward, then alternate between the macro columns.
+As an example, global connection 0x2A7 belongs to slice 3 with ``c = 169`` (binary
+0_1010_1001). Its state word is row 42 of ``u_state_bank2``, its acknowledgment entry is
+the lower half of row 42 of ``u_ack_bank1``, and its timer word is row 84 of
+``u_timer_bank1``.
 
 .. list-table::
    :header-rows: 1
@@ -390,16 +446,25 @@ is row 41 of ``u_state_bank1``, its acknowledgment entry is the upper half of ro
      - Access
    * - state
      - 4 x ``fakeregfile_128x64`` (two-port)
-     - macro ``c[8:7]``, row ``c[6:0]``
-     - read and written by the loop every cycle
+     - ``u_state_bank`` number ``{c[0], c[1]}``, row ``c[8:2]``
+     - read and written by both loops every cycle
    * - acknowledgment
      - 2 x ``fakeregfile_128x64`` (two-port)
-     - macro ``c[8]``, row ``c[7:1]``, half ``c[0]`` by write mask
-     - read and written by the loop every cycle
+     - macro ``c[0]``, row ``c[8:2]``, half ``c[1]`` by write mask
+     - read by both loops, written by the header loop
    * - timers
      - 2 x ``fakeram7_256x34`` (single-port)
-     - macro ``c[8]``, row ``c[7:0]``
-     - written by the loop to arm, read by the timer scan
+     - macro ``c[0]``, row ``c[8:1]``
+     - written by both loops to arm, read by the timer scan
+
+The state bank numbers keep banks 0 and 1 in the west column with the other ``c[0] = 0``
+macros: ``u_state_bank0`` holds ``c[1:0] = 00``, ``u_state_bank1`` holds ``10``,
+``u_state_bank2`` holds ``01`` and ``u_state_bank3`` holds ``11``.
+
+Because pairs are made on ``c[0]``, a slice whose busy connections all share ``c[0]``
+never pairs (see Timer events at full load). No mapping avoids such a set of
+connections, since the two operations of a pair must use different acknowledgment
+macros and there are two of them.
 
 The state word has 64 bits for one connection.
 
@@ -454,10 +519,13 @@ The timer RAMs are written only to arm a timer, whole words with no read-modify-
 Arming bumps the tag in the state word, sets its armed bit and writes
 ``{armed = 1, kind, deadline = tick + interval, tag}``. Disarming clears the armed bit
 in the state word and writes nothing to the RAM. A flop array beside the scan holds one
-armed bit per connection (512 bits), set and cleared by the loop at the table-write
+armed bit per connection (512 bits), set and cleared by the loops at the table-write
 edge (edge 6), together with the state word. The scan raises an event only for a lapsed
 word whose armed bit is set in this array. A word left behind by a disarm therefore does
-not become an event.
+not become an event. The array is split into two halves by ``c[0]``, and each half takes
+the update of the loop whose connection has its ``c[0]``. The two updates of one cycle,
+for example a paired coalescing event that disarms while the header beside it arms,
+therefore never meet in one half.
 
 We arm only because the RAM port is shared with the scan. With a coalescing count of 2
 on one connection back to back, odd headers arm and even headers disarm, and writing
@@ -468,8 +536,9 @@ Scan
 
 The scan walks both RAMs side by side. A cycle counter modulo 8 gives RAM 0 its scan
 slot at 0 and RAM 1 at 4. In its slot a RAM is read at the row pointer, which walks rows
-0 to 255. One pass over the 512 connections takes 2048 cycles. A word read by the
-scan becomes an event when all of these hold:
+0 to 255, and row ``r`` of RAM ``k`` holds connection ``c = 2r + k``. One pass over the
+512 connections takes 2048 cycles. A word read by the scan becomes an event when all of
+these hold:
 
 - the word has its armed bit set,
 - the armed flop array has the bit of its connection set,
@@ -487,23 +556,23 @@ reset). A timer armed with ``n`` ticks therefore lapses between ``n - 1`` and ``
 after it was armed, and its event is queued within one pass after that while the event
 queue has room. At the reset prescale a pass is 8 ticks. A coalescing timer of 4 ticks
 then gives its ACK between 3 and 12 ticks (about 1 to 4 us) after the first pending
-packet, plus the wait for an issue slot (about 32 cycles after it was queued, plus one
-cycle for each aged event ahead of it).
+packet, plus the wait for an issue slot. Beside headers that is a cycle or two, and an
+event that finds no partner issues alone once it has waited 32 cycles, plus one cycle
+for each aged event ahead of it.
 
 Write buffer
 ------------
 
-Outside its slot, a RAM takes the arm write of the loop at edge 6. An arm write that
-meets the slot waits in a two-entry buffer for that RAM, with these rules:
+Outside its slot, a RAM takes the arm write of the loops at edge 6. The two loops arm
+connections of different ``c[0]`` in one cycle, so each RAM takes at most one arm a
+cycle, as it did with one issue path. An arm write that meets the slot waits in a
+one-entry buffer for that RAM, with these rules:
 
-- a newer arm write to a row already in the buffer replaces the buffered one,
-- every arm write, including one that goes straight to the RAM, cancels any buffered
-  write to the same row,
+- an arm write that goes straight to the RAM cancels a buffered write to the same row,
 - the buffer drains in a cycle with no slot and no direct write,
-- while the buffer is full, or while an entry has waited 8 cycles, the scan gives its
-  next slot to the buffer, for at most eight slots in a row, after which the scan takes
-  its slot and the issue arbiter does not issue in the cycle that would put an arm write
-  on that slot.
+- while the buffer holds a write, the scan gives its next slot to the buffer, for at
+  most eight slots in a row, after which the scan takes its slot and the issue arbiter
+  does not issue in the cycle that would put an arm write on that slot.
 
 The cancel rule matters when two arms of one connection land on each side of a slot.
 Say a coalescing arm with tag 7 meets the slot and is buffered, and a NAK arm with tag 8
@@ -511,34 +580,41 @@ goes straight to the RAM in the next cycle. Without the cancel rule the buffer w
 drain later and put tag 7 back over tag 8, and the live NAK timer would not lapse.
 With the rule the RAM keeps tag 8.
 
+One entry is enough, because no input can present a second buffered write while the
+first still waits. An arm meets a busy port only in a slot of its RAM, since the slices
+issue nothing until the sweep is done. The next slot of that RAM comes eight cycles
+later. The scan gives it to the buffer, which drains in it while a newer arm can take the
+entry in the same cycle, or the scan takes it back by force, and then the arbiter has
+issued nothing that arms in it. An assertion in the timer unit fires if an arm is
+buffered while the entry holds a write that does not drain in that cycle.
+
 Arms meet the slot most often on a connection that arms on each header, for example
 with alternating early and expected packets. In test=review that case runs at 1.0
 header per cycle, the same as one connection back to back at a coalescing count of 2.
 
-The age rule is needed because the scan reads only the RAM. Without it, a buffered arm
-drains only in a free cycle or in a slot yielded to a full buffer. With direct arms to
-other rows in every cycle outside the slot, it could wait without bound, and its lapse
-would be missed (gbn_rx design review, finding S5). With the rule a buffered arm reaches
-its RAM within 16 cycles, and an assertion in the timer unit holds that bound. After the
-sweep the buffer therefore holds at most one entry, and its second entry is used only by
-arms during the sweep.
+The slot claim is needed because the scan reads only the RAM. Without it, a buffered arm
+would drain only in a free cycle, and with direct arms to other rows in every cycle
+outside the slot it could wait without bound, so its lapse would be missed (gbn_rx
+design review, finding S5). With the claim a buffered arm reaches its RAM within 16
+cycles, and a second assertion in the timer unit holds that bound.
 
 The issue hold is sound because the slot period of one RAM (8 cycles) is at least the
-distance from issue to the arm write (4 cycles).
+distance from issue to the arm write (4 cycles). It stops both issue paths, whose arms
+reach the RAMs at the same edge.
 
 Event queue and staleness
 -------------------------
 
 A lapsed word becomes an event ``{conn, kind, tag}`` in an eight-entry queue. Events
-enter the loop through the issue arbiter. The loop judges an event on the forwarded
-state, not on the SRAM word, to see a rearm by the operation just ahead. An
-event is live only when the connection is open, its armed bit is set, the tag matches
-the state tag and the kind matches the NAK-outstanding bit. A stale event is dropped and
-writes nothing at all (no state write, no RAM write, no change to the armed array),
-because the RAM already holds, or is about to hold, the live timer. It still passes
-through the loop like any other operation. The loop register keeps the forwarded state
-unchanged, and the operations behind it forward from that result as usual. Only its
-writes are turned off.
+enter the event loop through the issue arbiter. The loop judges an event on the
+forwarded state, not on the SRAM word, to see a rearm by an operation just ahead on
+either path. An event is live only when the connection is open, its armed bit is set,
+the tag matches the state tag and the kind matches the NAK-outstanding bit. A stale
+event is dropped and writes nothing at all (no state write, no RAM write, no change to
+the armed array), because the RAM already holds, or is about to hold, the live timer. It
+still passes through the event loop like any other operation. The loop register keeps
+the forwarded state unchanged, and the operations behind it on both paths forward from
+that result as usual. Only its writes are turned off.
 
 A live coalescing event builds an ACK if the pending count is nonzero, clears the
 pending count and duplicate answered, and disarms. With a pending count of 0 it is the
@@ -563,13 +639,24 @@ back-pressure of more than 10 ms.
 NAK tracker
 ===========
 
-The tracker has ``NAK_TRACKER_ENTRIES`` entries. The loop takes the lowest free entry
-when it builds a NAK record, and the entry index leaves with the record as its tag. The
+The tracker has ``NAK_TRACKER_ENTRIES`` entries and a register that counts the free
+ones. A loop decides on that count less the entries that the two loop registers take in
+the same cycle. The header loop sees the tracker full when no entry is left. The event
+loop sees it full when no entry is left or, with a header beside it, when fewer than two
+are left, because the header's claim is decided in the same cycle. An event NAK beside
+a header can therefore be deferred while one entry is still free. A free in the cycle of
+the decision is not counted either. Both can only defer or suppress a NAK once more.
+
+Entries are given out one edge later, at edge 6, from the loop registers. A NAK record
+of a loop register takes the lowest free entry, the header's first, so at most two
+entries are taken in a cycle, and the entry index leaves with the record as its tag. The
 top reports the tag back when that NAK leaves the response port, and the entry is freed.
-The lookup (a hit is any valid entry of the connection, full is no free entry) is made
-at the read register stage. For the operation just ahead, the loop register forwards its
-hit bit and the mask of the entry it took. A free that happens between the lookup and
-the loop is not seen. That can only suppress or defer a NAK once more.
+
+Only the event loop asks whether a connection has a NAK in the tracker (a hit is any
+valid entry of the connection). The lookup is made in the event path's access stage
+against the entries and the takes of the loop registers, and registered at the read
+register stage. The event loop then adds the take of either loop register whose
+operation, one cycle ahead, had the same connection.
 
 A live NAK event for a connection that still has a NAK in the output path is suppressed.
 The timer is rearmed with the retry interval and no record is built. Back-pressure
@@ -578,9 +665,9 @@ gap is recorded in the state word, the timer is armed with the defer interval (2
 at reset) and the NAK goes out on that event, if an entry is free by then. Each deferral
 is counted in the NAKs-deferred counter.
 
-Without back-pressure an entry is held from its take at edge 5 until the report of the
-sent NAK reaches the slice about seven cycles later. Since a slice builds at most one
-NAK a cycle, about seven entries cover a slice at full rate, and the remaining entries
+Without back-pressure an entry is held from its take at edge 6 until the report of the
+sent NAK reaches the slice about six cycles later. Since records leave a slice at most
+one a cycle, about seven entries cover a slice at full rate, and the remaining entries
 hold NAKs that wait in the output queue under back-pressure. The size was set within
 the accepted range of 16 to 48 at the first synthesis, and it is 48, the bound nearest
 the planned slice size (see Floorplan). In test=backpressure, with 52 gaps held open at
@@ -611,12 +698,24 @@ lanes feed one slice.
 Record queue
 ------------
 
-Each operation in the loop makes at most one record, and nothing stalls after issue.
-Four operations can be in flight between the issue register and the slice output (edges
-2 to 5). The arbiter issues only when the 8-entry record queue has room for all
-operations in flight plus the new one, that is five entries. With 8 entries the slice
-keeps issuing while up to three records wait for the merge, which covers the short
-waits of the round robin. The record queue is bypassed when empty.
+Each operation in the loops makes at most one record, so the record queue takes up to
+two records a cycle, the header path's first, and sends one a cycle. Nothing stalls
+after issue. Four issue cycles can be in flight between the issue registers and the
+slice output (edges 2 to 5). The arbiter issues only when the 8-entry record queue has
+room for every header and event in flight plus the new operations. With headers alone
+that is five entries, and with 8 entries the slice keeps issuing while up to three
+records wait for the merge, which covers the short waits of the round robin. The record
+queue is bypassed when empty. When two records reach an empty queue, the header's
+record bypasses it and the event's record waits.
+
+An event beside a header adds a record to a queue that drains one a cycle. An event
+therefore pairs only while the record queue is empty and at most one other event is in
+flight between issue and the record queue. A pair issued into an empty queue then
+leaves at most two event records in it beyond the one a cycle that headers bring, its
+own and that of the other event in flight, and no later pair issues until the queue is
+empty again. An event that issues alone takes the cycle of a header and adds nothing.
+So while the merge takes one record a cycle from the slice, a header's NAK waits at
+most two cycles behind event records, and it leaves by edge 12 against the limit of 13.
 
 A control command (connection open, configuration update or state read) builds no
 record, so once issued it is not counted among the operations in flight, and a header
@@ -845,60 +944,58 @@ than the gap that the rows keep.
 Timer events at full load
 =========================
 
-Each lapsed timer takes one issue slot, the same as a header. A slice offered one header
-per cycle over many connections whose ACKs come by timer therefore gives up header
-slots to events (gbn_rx design review, finding R12). There is no small fix short of a
-second issue path through the fixed macros.
+Each lapsed timer becomes an event that must pass through a loop. With one issue path
+every event took an issue slot of its own, and a slice offered one header per cycle over
+many connections whose ACKs come by timer gave up header slots to events (gbn_rx design
+review, finding R12). Events now issue on the event path beside headers (see Issue), so
+they cost a header slot only when they find no partner.
 
-If ``e`` is the number of lapsed timers per header, the header rate of the slice is
-``h = 1 / (1 + e)``. When the connections are touched so rarely that each header finds
-nothing pending, each header arms a timer and later causes one event, and ``e``
-approaches 1. The design review estimates about 1.6 slots a header for this traffic
-(``e`` of about 0.6), which gives about 0.6 header per cycle.
+The scan reads two timer words in eight cycles, so a slice produces at most 0.25 events
+per cycle, about one every four cycles. The event queue offers only its head. A header
+pairs with it when their ``c[0]`` differ, which is half of all cycles when the busy
+connections are spread evenly over ``c[0]``. An event then waits about two cycles for a
+partner and rarely comes near the age of 32 cycles at which it issues alone. The record
+queue rule holds an event back only while another event record is in flight, and under
+this traffic headers build no records, so the queue is nearly always empty.
 
-The scan limits the events. It reads two timer words in eight cycles, and a slice
-therefore produces at most 0.25 events per cycle. With ``h x e <= 0.25`` and ``h = 1 / (1 + e)``
-we get ``e <= 1/3`` and ``h >= 0.75``. Timers that lapse faster than the scan can find
-them wait in the RAM, and further packets join their pending runs meanwhile, which
-lowers ``e``. We therefore expect about 0.75 header per cycle in steady state, less the
-cycles that the write buffer takes from the arbiter, which is above the estimate of the
-design review. Bursts can be lower, because up to eight aged events can take consecutive
-slots.
-
-test=timers saturates one slice with headers of connections whose ACKs come by timer.
-The table compares two forms of the event age. On the RTL of commit 1f74882 an event
-aged only while it was at the head of the queue. Headers then kept nearly every slot,
-and a packet could wait 7721 cycles for its ACK. With each event aged from the cycle it
-was queued, which is the rule of this specification, the rate comes close to the
-estimate above and the longest wait is 2319 cycles.
+The specification's limits measure the timer load with one slice offered one in-order
+header per cycle on both lanes, spread uniformly over its 512 open connections, each with
+a coalescing count of 15 and a one-tick coalescing timer, the prescaler at its reset
+value, and the headers accepted per cycle in that slice counted over 20,480 cycles from
+the slice's first ACK by timer. The limit is 0.99. The table gives test=timers for this
+case and for its heavier case, in which 480 connections have one-tick timers at a
+prescale of 0 and the scan finds events at its full rate.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Event age
+   * - RTL
+     - Case
      - Headers per cycle
      - Live events per cycle
-     - Longest wait for an ACK (cycles)
-   * - from the head of the queue (commit 1f74882)
-     - 0.9695
-     - 0.0303
-     - 7721
-   * - from the cycle it was queued
-     - 0.7897
-     - 0.2106
-     - 2319
+   * - one issue path (commit 02fe73f)
+     - limits
+     - 0.7857
+     -
+   * - event path (commit cca2e2a)
+     - limits
+     - 1.0000
+     -
+   * - event path (commit cca2e2a)
+     - heavier
+     - 1.0002
+     - 0.2345
 
-The requirement of one header per cycle per slice has no exception for timer traffic,
-and this design misses it. The specification's limits measure it with one slice offered
-one in-order header per cycle on both lanes, spread uniformly over its 512 open
-connections, each with a coalescing count of 15 and a one-tick coalescing timer, the
-prescaler at its reset value, and the headers accepted per cycle in that slice counted
-over 20,480 cycles from the slice's first ACK by timer. The limit is 0.99. test=timers
-gives 0.7857 on commit 02fe73f, 0.20 short, because every lapsed timer takes an issue
-slot of its own. Until events issue beside headers on a second issue path, gbn_rx is
-not signed off against this limit, and the miss stands in the sign-off's list of open
-items.
+A slice whose busy connections all share ``c[0]`` never pairs. Each event then takes an
+issue slot alone, as on one issue path, and the slice falls back to about 0.8 header
+per cycle while timers lapse (an estimate from the one-path figure above). No bench run
+measures this case yet.
+
+An event that finds no partner ages from the cycle it was queued, not from the cycle it
+reached the head of the queue. On one issue path (commit 1f74882) aging from the head
+let headers keep nearly every slot, and a packet could wait 7721 cycles for its ACK,
+against 2319 cycles with the age taken from the queue.
 
 Invariants and models
 =====================
@@ -906,13 +1003,19 @@ Invariants and models
 We treat faults of the state tables as broken invariants, as in Common State Bugs (AMBA
 CHI, Cache State Management), and bind assertions on them in the RTL:
 
-- the expected PSN changes only on an in-order accept or an open,
+- the expected PSN changes only on an in-order accept or an open, and an event never
+  changes the expected PSN or the MSN,
 - a NAK record is built only when NAK outstanding goes from 0 to 1 or on a live NAK
   timer event, so a gap has at most one NAK in the output path,
 - a stale timer event writes no state, no timer word and no armed bit,
+- the two operations of an issue cycle never share a macro, and the two loops never
+  write one macro column, arm one timer RAM or update one half of the armed array in a
+  cycle,
 - no input queue, record queue, landing buffer or output queue overflows,
-- a tracker entry is never taken twice or freed while free,
-- no arm write is lost between the loop, the write buffer and the RAM,
+- a tracker entry is taken only while free and never freed while free, and the free
+  count matches the entries,
+- an arm is buffered only while the write buffer is free or draining, so no arm write
+  is lost between the loops, the write buffer and the RAM,
 - a buffered arm reaches its RAM within 16 cycles,
 - no transfer completes on a port while its domain is in reset.
 

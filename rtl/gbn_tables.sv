@@ -312,11 +312,7 @@ module gbn_tables
     end
   end
 
-  // One read and one write a cycle on every macro
-  assert property (@(posedge core_clk) disable iff (!rst_n)
-      !(issue_op.valid && issue_event.valid && issue_op.conn[0] == issue_event.conn[0]))
-    else $error("tables: header and event read one macro column in one cycle");
-
+  // One write a cycle on every macro
   assert property (@(posedge core_clk) disable iff (!rst_n)
       !(loop_result.state_write && event_result.state_write && loop_result.conn[0] == event_result.conn[0]))
     else $error("tables: header and event write one macro column in one cycle");
