@@ -1246,7 +1246,7 @@ module gbn_rx_tb;
     open_heavy(heavy, 0, 100);
     allow_nak_resend = 1'b1;
     for (int index = 0; index < 48; index++) begin
-      conn = conn_of(index % SLICES, ((index / SLICES) * 21) % 256 + ((index / SLICES) % 2) * 256);
+      conn = timer_conn(index % SLICES, (index / SLICES) % 2, ((index / SLICES) * 21) % 256);
       gaps.push_back(conn);
       open_simple(conn, 2, 0);
     end
@@ -1834,12 +1834,13 @@ module gbn_rx_tb;
   endtask
 
   // Headers go ahead of a timer event until it has waited 32 cycles. Each slice gets eight
-  // coalescing timers, on rows 60 to 63 of both timer RAMs, armed twice a whole number of scan
+  // coalescing timers, on rows 60 to 67 of timer RAM 0, armed twice a whole number of scan
   // passes apart and on the same tick phase. The scan then queues the eight events in the same
-  // cycles of its pass both times, four cycles apart, and they fill all eight entries of the
-  // event queue, each entry with its own age. The first time they meet an idle slice and issue
-  // at once. The second time they meet a flood of headers of a closed connection, and each ACK
-  // must come 32 cycles later than the first time.
+  // cycles of its pass both times, eight cycles apart, one in each entry of the event queue,
+  // each entry with its own age. The first time they meet an idle slice and issue at once. The
+  // second time they meet a flood of headers of a closed connection on the same timer RAM, so
+  // that no event can issue beside a header, and each ACK must come 32 cycles later than the
+  // first time.
   localparam int EVENT_AGE = 32;
   localparam int AGE_TIMERS = 8;
 
@@ -1873,11 +1874,10 @@ module gbn_rx_tb;
 
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       conns.delete();
-      for (int row = 60; row < 64; row++) begin
-        conns.push_back(conn_of(slice_index, row));
-        conns.push_back(conn_of(slice_index, 256 + row));
+      for (int row = 60; row < 68; row++) begin
+        conns.push_back(timer_conn(slice_index, 0, row));
       end
-      closed = conn_of(slice_index, 509);
+      closed = timer_conn(slice_index, 0, 254);
       if (state_open[closed]) begin
         fail($sformatf("event age: connection %0d must be closed for the flood", closed));
       end
@@ -2152,7 +2152,7 @@ module gbn_rx_tb;
       for (int bank = 0; bank < 2; bank++) begin
         conns.delete();
         for (int index = 0; index < 16; index++) begin
-          conns.push_back(conn_of(slice_index, bank * 256 + 180 + 4 * index));
+          conns.push_back(timer_conn(slice_index, bank, 180 + 4 * index));
           open_simple(conns[index], 2, 15);
         end
         wait_drained(2000, "forced slot set-up");
@@ -2189,6 +2189,49 @@ module gbn_rx_tb;
         end
         wait_drained(4000, "forced slot");
       end
+    end
+  endtask
+
+  // Saturating traffic in slice 2 in which timer events of the stress connections meet rearms
+  task automatic stale_event_traffic(ref logic [10:0] filler [$], ref logic [10:0] stress [$], input int steps,
+                                     input string what);
+    logic [10:0] conn;
+    latency_on = 1'b1;
+    latency_bound = 2 * 512 * 33;
+    latency_worst = 0;
+    for (int step = 0; step < steps; step++) begin
+      push_next_two(filler[$urandom_range(5)], filler[$urandom_range(5)]);
+      conn = stress[$urandom_range(15)];
+      case ($urandom_range(7))
+        0, 1: push_next_two(conn, filler[$urandom_range(5)]);
+        2: begin
+          push_two(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0), make_header(conn, tx_psn[conn], 2'd3, 1'b0));
+          tx_psn[conn] = tx_psn[conn] + 24'd1;
+        end
+        3: begin
+          push_one(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0));
+          push_one(next_header(conn, 1'b0));
+        end
+        default: begin
+        end
+      endcase
+    end
+    foreach (stress[index]) begin
+      push_one(next_header(stress[index], 1'b0));
+    end
+    wait_drained(40000, what);
+    wait_core(SCAN_PASS + 400);
+    latency_on = 1'b0;
+    $display("%s: longest wait of an accepted packet for its ACK, lane port to resp_: %0d cycles", what,
+             latency_worst);
+    foreach (stress[index]) begin
+      conn = stress[index];
+      if (last_ack_psn[conn] != state_expected[conn]) begin
+        fail($sformatf("%s: connection %0d last ACK at %06h, state at %06h; a live timer was lost", what, conn,
+                       last_ack_psn[conn], state_expected[conn]));
+      end
+      reg_expect(REG_CONN + 13'(conn), {8'd0, 4'd0, 1'b0, 1'b0, 1'b0, 1'b1, state_msn[conn], state_expected[conn]},
+                 $sformatf("%s, state after the last timer", what));
     end
   endtask
 
@@ -2274,7 +2317,7 @@ module gbn_rx_tb;
     // S2 coalescing arm and NAK arm in consecutive cycles. Pair starts 41 cycles apart walk
     // through all eight residues of the scan slot counter, for each timer RAM.
     for (int index = 0; index < 16; index++) begin
-      conn = conn_of(1, 3 + index * 5 + (index / 8) * 256);
+      conn = timer_conn(1, index / 8, 3 + index * 5);
       pairs.push_back(conn);
       open_simple(conn, 4, 8);
     end
@@ -2300,55 +2343,27 @@ module gbn_rx_tb;
     wait_drained(4000, "S2 gap close");
 
     // R2 and R3 stale and late events. The slice is kept saturated, so events wait behind
-    // headers and meet rearms of their own connection.
+    // headers and meet rearms of their own connection. In the first half every connection is on
+    // timer RAM 0, so no event can issue beside a header and each waits up to 32 cycles. In the
+    // second half the connections are on both timer RAMs, and an event can also issue beside a
+    // header of the other RAM one cycle after a rearm of its own connection.
     set_prescale(16'd0);
     set_timers(8'd3, 8'd2, 8'd2);
-    for (int index = 0; index < 6; index++) begin
-      conn = conn_of(2, 40 + index);
-      filler.push_back(conn);
-      open_simple(conn, 6, 0);
-    end
-    for (int index = 0; index < 16; index++) begin
-      conn = conn_of(2, 100 + index * 25);
-      stress.push_back(conn);
-      open_simple(conn, index % 2 == 0 ? 2 : 15, 1);
-      loose[conn] = 1'b1;
-    end
-    latency_on = 1'b1;
-    latency_bound = 2 * 512 * 33;
-    latency_worst = 0;
-    for (int step = 0; step < 1400; step++) begin
-      push_next_two(filler[$urandom_range(5)], filler[$urandom_range(5)]);
-      conn = stress[$urandom_range(15)];
-      case ($urandom_range(7))
-        0, 1: push_next_two(conn, filler[$urandom_range(5)]);
-        2: begin
-          push_two(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0), make_header(conn, tx_psn[conn], 2'd3, 1'b0));
-          tx_psn[conn] = tx_psn[conn] + 24'd1;
-        end
-        3: begin
-          push_one(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0));
-          push_one(next_header(conn, 1'b0));
-        end
-        default: begin
-        end
-      endcase
-    end
-    foreach (stress[index]) begin
-      push_one(next_header(stress[index], 1'b0));
-    end
-    wait_drained(40000, "R2 and R3 stale events");
-    wait_core(SCAN_PASS + 400);
-    latency_on = 1'b0;
-    $display("R2 and R3 longest wait of an accepted packet for its ACK: %0d cycles", latency_worst);
-    foreach (stress[index]) begin
-      conn = stress[index];
-      if (last_ack_psn[conn] != state_expected[conn]) begin
-        fail($sformatf("R2: connection %0d last ACK at %06h, state at %06h; a live timer was lost", conn,
-                       last_ack_psn[conn], state_expected[conn]));
+    for (int half = 0; half < 2; half++) begin
+      filler.delete();
+      stress.delete();
+      for (int index = 0; index < 6; index++) begin
+        conn = (half == 0) ? timer_conn(2, 0, 20 + index) : timer_conn(2, index % 2, 30 + index);
+        filler.push_back(conn);
+        open_simple(conn, 6, 0);
       end
-      reg_expect(REG_CONN + 13'(conn), {8'd0, 4'd0, 1'b0, 1'b0, 1'b0, 1'b1, state_msn[conn], state_expected[conn]},
-                 "R2 state after the last timer");
+      for (int index = 0; index < 16; index++) begin
+        conn = (half == 0) ? timer_conn(2, 0, 50 + 12 * index) : timer_conn(2, index % 2, 56 + 12 * index);
+        stress.push_back(conn);
+        open_simple(conn, (index / 2) % 2 == 0 ? 2 : 15, 1);
+        loose[conn] = 1'b1;
+      end
+      stale_event_traffic(filler, stress, 700, half == 0 ? "R2 and R3, one timer RAM" : "R2 and R3, both timer RAMs");
     end
     allow_nak_resend = 1'b0;
     set_prescale(QUIET_PRESCALE);
@@ -2375,8 +2390,10 @@ module gbn_rx_tb;
     // A coalescing timer ACK on every connection, armed while the time base stands still. One
     // slice and one timer RAM at a time take an arm in every cycle, so the write buffer fills.
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
-      for (int local_index = 0; local_index < 512; local_index += 2) begin
-        push_next_two(conn_of(slice_index, local_index), conn_of(slice_index, local_index + 1));
+      for (int ram = 0; ram < 2; ram++) begin
+        for (int row = 0; row < 256; row += 2) begin
+          push_next_two(timer_conn(slice_index, ram, row), timer_conn(slice_index, ram, row + 1));
+        end
       end
     end
     wait_lanes_idle(10000);
@@ -2422,29 +2439,37 @@ module gbn_rx_tb;
     set_prescale(QUIET_PRESCALE);
 
     // The gap close disarmed every timer and left a lapsed word in every timer RAM row. Such a
-    // word must raise no event, so one connection back to back keeps its slice at one header
-    // a cycle over four scan passes, with no issue slot lost to an event.
+    // word must raise no event, so the slice takes one header a cycle over four scan passes,
+    // with no issue slot lost to an event. The headers come from one connection on timer RAM 0
+    // for two passes, then from one on timer RAM 1 for two more. An event of the other RAM
+    // could issue beside a header and cost no slot, so each RAM's words are read twice while
+    // the headers are on that RAM.
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
-      conn = conn_of(slice_index, 509);
+      conn = timer_conn(slice_index, 0, 254);
+      other = timer_conn(slice_index, 1, 254);
       open_connection(conn, config_word(24'($urandom()), 3'($urandom()), 4'd15, 4'd0, 1'b1), 24'($urandom()),
                       24'($urandom()));
+      open_connection(other, config_word(24'($urandom()), 3'($urandom()), 4'd15, 4'd0, 1'b1), 24'($urandom()),
+                      24'($urandom()));
       timed.delete();
-      for (int row = 0; row < 6; row++) begin
-        timed.push_back(conn_of(slice_index, 200 + row));
-        timed.push_back(conn_of(slice_index, 456 + row));
+      for (int row = 200; row < 212; row++) begin
+        timed.push_back(timer_conn(slice_index, 1, row));
       end
       foreach (timed[index]) begin
         open_connection(timed[index], config_word(24'($urandom()), 3'($urandom()), 4'd15, 4'd1, 1'b1),
                         24'($urandom()), 24'($urandom()));
       end
-      for (int beat = 0; beat < 2 * SCAN_PASS + 300; beat++) begin
+      for (int beat = 0; beat < SCAN_PASS + 100; beat++) begin
         push_next_two(conn, conn);
+      end
+      for (int beat = 0; beat < SCAN_PASS + 150; beat++) begin
+        push_next_two(other, other);
       end
       for (int index = 0; index < 12; index += 2) begin
         push_next_two(timed[index], timed[index + 1]);
       end
       for (int beat = 0; beat < SCAN_PASS + 600; beat++) begin
-        push_next_two(conn, conn);
+        push_next_two(other, other);
       end
       wait_core(200);
       start_cycle = core_cycle;
@@ -2458,10 +2483,10 @@ module gbn_rx_tb;
                        core_cycle - start_cycle));
       end
 
-      // Then twelve coalescing timers of one tick in neighbouring rows of both RAMs lapse
-      // together, and their events queue up behind the headers. Each must still take its
-      // slot once it has waited 32 cycles, so every ACK comes within a pass and the queue
-      // wait of the twelve, long before the headers stop.
+      // Then twelve coalescing timers of one tick in neighbouring rows of timer RAM 1 lapse
+      // together, and their events queue up behind the headers of the same RAM, beside which
+      // none can issue. Each must still take its slot once it has waited 32 cycles, so every
+      // ACK comes within a pass and the queue wait of the twelve, long before the headers stop.
       set_prescale(16'd0);
       armed = 0;
       while (armed < 12 && core_cycle - start_cycle < 8 * SCAN_PASS) begin

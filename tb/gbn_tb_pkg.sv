@@ -70,4 +70,45 @@ package gbn_tb_pkg;
     return {local_index[8:0], slice_index[1:0]};
   endfunction
 
+  function automatic logic [8:0] local_of(logic [10:0] conn);
+    return conn[10:2];
+  endfunction
+
+  // Macro interleave of the slice tables, by slice-local index
+  function automatic int timer_ram(logic [8:0] local_index);
+    return int'(local_index[0]);
+  endfunction
+
+  function automatic int timer_row(logic [8:0] local_index);
+    return int'(local_index[8:1]);
+  endfunction
+
+  function automatic int state_macro(logic [8:0] local_index);
+    return int'(local_index[1:0]);
+  endfunction
+
+  function automatic int ack_macro(logic [8:0] local_index);
+    return int'(local_index[0]);
+  endfunction
+
+  // Slice-local index of a timer RAM row
+  function automatic logic [8:0] timer_local(int ram, int row);
+    return {row[7:0], ram[0]};
+  endfunction
+
+  function automatic logic [10:0] timer_conn(int slice_index, int ram, int row);
+    return conn_of(slice_index, int'(timer_local(ram, row)));
+  endfunction
+
+  // Cycle of a scan pass in which the scan reads the timer word, counted from row 0 of RAM 0
+  function automatic int scan_phase(logic [8:0] local_index);
+    return 8 * timer_row(local_index) + 4 * timer_ram(local_index);
+  endfunction
+
+  // A header and a timer event issue together only when they share none of the three macros
+  function automatic logic can_pair(logic [8:0] first, logic [8:0] second);
+    return state_macro(first) != state_macro(second) && ack_macro(first) != ack_macro(second)
+           && timer_ram(first) != timer_ram(second);
+  endfunction
+
 endpackage
