@@ -20,6 +20,7 @@ module gbn_rx_tb;
   localparam int SCAN_PASS = 2048;
   localparam int REG_TIMEOUT = 6000;
   localparam int QUIET_PRESCALE = 16'hFFFF;
+  localparam logic [15:0] PRESCALE_AT_RESET = 16'h00FF;
 
   // Run settings
   string test_name;
@@ -366,6 +367,7 @@ module gbn_rx_tb;
     logic [23:0] distance;
     logic [34:0] key;
     logic [38:0] entry;
+    longint covered;
 
     conn = record_conn(record);
     psn = record_psn(record);
@@ -426,10 +428,19 @@ module gbn_rx_tb;
     if (record_kind(record) == ACK && required_acks.exists(key)) begin
       required_acks.delete(key);
     end
+    // The wait of the oldest unacknowledged packet ends at the record that covers it
+    covered = 0;
     if (psn == state_expected[conn]) begin
+      covered = oldest_unacked[conn];
       oldest_unacked[conn] = 0;
     end else if (accept_cycle.exists(key)) begin
+      if (accept_cycle[key] != oldest_unacked[conn]) begin
+        covered = oldest_unacked[conn];
+      end
       oldest_unacked[conn] = accept_cycle[key];
+    end
+    if (latency_on && covered != 0 && core_cycle - covered > latency_worst) begin
+      latency_worst = core_cycle - covered;
     end
     if (record_kind(record) == NAK) begin
       last_nak_cycle[conn] = core_cycle;
@@ -448,11 +459,13 @@ module gbn_rx_tb;
   int          resp_percent = 100;
   logic        resp_hold = 1'b0;
   int          resp_grants = 0;
+  // NAK latency probes, from the early header that opens a gap to its NAK at resp_
   logic        probe_on = 1'b0;
   logic [10:0] probe_conn;
-  logic [23:0] probe_psn;
   longint      probe_accept = 0;
-  longint      probe_nak = 0;
+  int          probe_naks = 0;
+  longint      probe_worst = 0;
+  longint      probe_times [$];
 
   int trace_conn = -1;
 
@@ -462,12 +475,16 @@ module gbn_rx_tb;
   longint      timer_ack_cycle = 0;
 
   function automatic void on_header(logic [95:0] data);
+    logic [23:0] ahead;
     headers_accepted++;
     if (int'(header_conn(data)) == trace_conn) begin
       $display("trace cycle %0d: header psn %06h opcode %02h", core_cycle, header_psn(data), header_opcode(data));
     end
-    if (probe_on && header_conn(data) == probe_conn && header_psn(data) == probe_psn) begin
+    ahead = header_psn(data) - state_expected[header_conn(data)];
+    if (probe_on && header_conn(data) == probe_conn && state_open[probe_conn] && !state_nak[probe_conn]
+        && ahead != 0 && !ahead[23]) begin
       probe_accept = core_cycle;
+      probe_times.push_back(core_cycle);
     end
     if (!replay_mode) begin
       model_header(data);
@@ -479,8 +496,11 @@ module gbn_rx_tb;
     if (int'(record_conn(data)) == trace_conn) begin
       $display("trace cycle %0d: record %s", core_cycle, record_text(data));
     end
-    if (probe_on && record_kind(data) == NAK && record_conn(data) == probe_conn && probe_nak == 0) begin
-      probe_nak = core_cycle;
+    if (probe_on && record_kind(data) == NAK && record_conn(data) == probe_conn) begin
+      probe_naks++;
+      if (core_cycle - probe_accept - 1 > probe_worst) begin
+        probe_worst = core_cycle - probe_accept - 1;
+      end
     end
     check_record(data);
     if (timer_ack_watch && timer_ack_cycle == 0 && record_kind(data) == ACK &&
@@ -556,7 +576,7 @@ module gbn_rx_tb;
     lane0_data = beat[95:0];
     lane1_valid = beat[196];
     lane1_data = beat[195:100];
-    beat_held = 1'b1;
+    beat_held = beat[96] || beat[196];
   endfunction
 
   // While the port is held off, each grant lets exactly one record through
@@ -571,13 +591,11 @@ module gbn_rx_tb;
     end
   endfunction
 
-  // Acknowledgment wait of loose connections
+  // Acknowledgment wait of loose connections. The longest wait is taken at each record, and
+  // this sweep fails a packet that is still waiting beyond the bound.
   always @(posedge core_clk) begin
     if (latency_on && core_cycle % 64 == 0) begin
       for (int conn = 0; conn < CONNECTIONS; conn++) begin
-        if (loose[conn] && oldest_unacked[conn] != 0 && core_cycle - oldest_unacked[conn] > latency_worst) begin
-          latency_worst = core_cycle - oldest_unacked[conn];
-        end
         if (loose[conn] && oldest_unacked[conn] != 0 && core_cycle - oldest_unacked[conn] > latency_bound) begin
           fail($sformatf("connection %0d has a packet unacknowledged for %0d cycles", conn,
                          core_cycle - oldest_unacked[conn]));
@@ -975,9 +993,20 @@ module gbn_rx_tb;
     end
   endtask
 
-  // Workload figures and activity for power
+  // Workload figures and activity for power. The time base runs at the reset prescale and
+  // TIMERS keeps its reset value. Each connection has a coalescing timer of 4 to 6 ticks, which
+  // cannot lapse while its traffic runs (a header every 24 cycles or so, 8 at most to an ACK by
+  // count, at least 768 cycles to a lapse), so only the runs left pending when a phase ends are
+  // acknowledged by timer, and every phase waits for those ACKs before it measures.
+  task automatic lapse_pending(ref logic [10:0] conns [$]);
+    foreach (conns[index]) begin
+      model_coalesce_lapse(conns[index]);
+    end
+  endtask
+
   task automatic test_workload();
     logic [10:0] slice_conns [SLICES][$];
+    logic [10:0] all_conns [$];
     logic [10:0] conn;
     logic [10:0] single;
     longint start_cycle;
@@ -985,15 +1014,16 @@ module gbn_rx_tb;
     longint start_records;
     real rate;
     real record_rate;
-    longint latency;
-    longint worst;
+    int naks;
 
     start_run();
+    set_prescale(PRESCALE_AT_RESET);
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       for (int index = 0; index < 12; index++) begin
         conn = conn_of(slice_index, index * 41 % 512);
         slice_conns[slice_index].push_back(conn);
-        open_simple(conn, $urandom_range(8, 4), 0);
+        all_conns.push_back(conn);
+        open_simple(conn, $urandom_range(8, 4), $urandom_range(6, 4));
       end
     end
 
@@ -1017,6 +1047,8 @@ module gbn_rx_tb;
     if (record_rate >= 1.0) begin
       fail("workload records reached one per cycle");
     end
+    wait_lanes_idle(20000);
+    lapse_pending(all_conns);
     wait_drained(20000, "workload both lanes");
 
     // One connection back to back on one slice
@@ -1033,33 +1065,30 @@ module gbn_rx_tb;
     if (rate < 0.99) begin
       fail($sformatf("headers per cycle of one connection %0.4f, below 0.99", rate));
     end
+    wait_lanes_idle(20000);
+    lapse_pending(all_conns);
     wait_drained(20000, "workload one connection");
 
     // NAK latency, one probe per slice with nothing else in flight
-    worst = 0;
+    probe_worst = 0;
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       conn = slice_conns[slice_index][5];
       wait_core(40);
       probe_conn = conn;
-      probe_psn = tx_psn[conn] + 24'd3;
-      probe_accept = 0;
-      probe_nak = 0;
+      naks = probe_naks;
       probe_on = 1'b1;
-      push_lane0(make_header(conn, probe_psn, 2'd3, 1'b0));
+      push_lane0(make_header(conn, tx_psn[conn] + 24'd3, 2'd3, 1'b0));
       wait_drained(2000, "NAK latency probe");
       probe_on = 1'b0;
-      latency = probe_nak - probe_accept - 1;
-      if (probe_nak == 0 || probe_accept == 0) begin
-        fail("NAK latency probe saw no NAK");
-      end else if (latency > worst) begin
-        worst = latency;
+      if (probe_naks != naks + 1) begin
+        fail($sformatf("NAK latency probe in slice %0d saw %0d NAKs", slice_index, probe_naks - naks));
       end
       send_in_order(conn, 4, 1'b1);
       wait_drained(2000, "NAK latency gap close");
     end
-    $display("FIGURE nak_latency_cycles %0d", worst);
-    if (worst > 13) begin
-      fail($sformatf("NAK latency %0d cycles, above 13", worst));
+    $display("FIGURE nak_latency_cycles %0d", probe_worst);
+    if (probe_worst > 13) begin
+      fail($sformatf("NAK latency %0d cycles, above 13", probe_worst));
     end
     check_status(8'hFF, "workload");
   endtask
@@ -2043,7 +2072,7 @@ module gbn_rx_tb;
     wait_drained(40000, "R12");
     wait_core(SCAN_PASS + 400);
     latency_on = 1'b0;
-    $display("R12 longest wait of an accepted packet for its ACK: %0d cycles", latency_worst);
+    $display("R12: longest wait of an accepted packet for its ACK, lane port to resp_: %0d cycles", latency_worst);
     foreach (heavy[index]) begin
       if (last_ack_psn[heavy[index]] != state_expected[heavy[index]]) begin
         fail($sformatf("R12: connection %0d last ACK %06h, state %06h", heavy[index], last_ack_psn[heavy[index]],
@@ -2064,33 +2093,25 @@ module gbn_rx_tb;
   localparam int TIMER_LOAD_SLICE = 2;
   localparam int TIMER_LOAD_WINDOW = 20480;
   localparam int TIMER_LOAD_BEATS = 27000;
-  localparam logic [15:0] PRESCALE_AT_RESET = 16'h00FF;
+  localparam int UNPAIRED_WINDOW = 8192;
+  localparam int UNPAIRED_BEATS = 11000;
 
-  task automatic test_timer_load();
+  // Offered load on a set of open connections of one slice, measured from the slice's first ACK
+  task automatic offer_timer_load(ref logic [10:0] load_conns [$], input int window, input int beats,
+                                  input string what, output real rate);
     logic [10:0] conn;
-    logic [10:0] load_conns [$];
     longint start_cycle;
     longint start_headers;
     int waited;
-    real rate;
 
-    set_prescale(PRESCALE_AT_RESET);
-    for (int index = 0; index < 512; index++) begin
-      conn = conn_of(TIMER_LOAD_SLICE, index);
-      load_conns.push_back(conn);
-      open_simple(conn, 15, 1);
-      loose[conn] = 1'b1;
-    end
-    wait_drained(4000, "timer load set-up");
-
-    timer_ack_slice = TIMER_LOAD_SLICE;
+    timer_ack_slice = slice_of(load_conns[0]);
     timer_ack_cycle = 0;
     timer_ack_watch = 1'b1;
     latency_on = 1'b1;
     latency_bound = 4 * 512 * 33;
     latency_worst = 0;
-    for (int beat = 0; beat < TIMER_LOAD_BEATS; beat++) begin
-      conn = load_conns[$urandom_range(511)];
+    for (int beat = 0; beat < beats; beat++) begin
+      conn = load_conns[$urandom_range(load_conns.size() - 1)];
       if (beat % 2 == 0) begin
         beat_q.push_back({4'b0000, 96'($urandom()), 4'b0001, next_header(conn, 1'b0)});
       end else begin
@@ -2103,29 +2124,74 @@ module gbn_rx_tb;
       waited++;
     end
     if (timer_ack_cycle == 0) begin
-      fail("timer load: no ACK by timer");
+      fail($sformatf("%s: no ACK by timer", what));
     end
     start_cycle = core_cycle;
     start_headers = headers_accepted;
-    wait_core(TIMER_LOAD_WINDOW);
+    wait_core(window);
     rate = real'(headers_accepted - start_headers) / real'(core_cycle - start_cycle);
     if (beat_q.size() == 0) begin
-      fail("timer load: the offered headers ran out inside the window");
+      fail($sformatf("%s: the offered headers ran out inside the window", what));
     end
-    $display("FIGURE slice_headers_per_cycle_timers %0.4f", rate);
-    $display("timer load: first ACK by timer %0d cycles after the first header, %0d beats left",
-             waited, beat_q.size());
+    $display("%s: first ACK by timer %0d cycles after the first header, %0d beats left", what, waited,
+             beat_q.size());
     timer_ack_watch = 1'b0;
 
-    wait_drained(60000, "timer load");
+    // Headers still offered after the window are dropped before they reach the lanes
+    beat_q.delete();
+    wait_lanes_idle(100);
+    foreach (load_conns[index]) begin
+      tx_psn[load_conns[index]] = state_expected[load_conns[index]];
+    end
+    wait_drained(60000, what);
     wait_core(SCAN_PASS * 2 + 400);
     latency_on = 1'b0;
-    $display("timer load: longest wait of an accepted packet for its ACK %0d cycles", latency_worst);
+    $display("%s: longest wait of an accepted packet for its ACK, lane port to resp_: %0d cycles", what,
+             latency_worst);
     foreach (load_conns[index]) begin
       if (last_ack_psn[load_conns[index]] != state_expected[load_conns[index]]) begin
-        fail($sformatf("timer load: connection %0d last ACK %06h, state %06h", load_conns[index],
+        fail($sformatf("%s: connection %0d last ACK %06h, state %06h", what, load_conns[index],
                        last_ack_psn[load_conns[index]], state_expected[load_conns[index]]));
       end
+    end
+  endtask
+
+  task automatic test_timer_load();
+    logic [10:0] conn;
+    logic [10:0] load_conns [$];
+    logic [10:0] unpaired [$];
+    real rate;
+
+    set_prescale(PRESCALE_AT_RESET);
+    for (int index = 0; index < 512; index++) begin
+      conn = conn_of(TIMER_LOAD_SLICE, index);
+      load_conns.push_back(conn);
+      open_simple(conn, 15, 1);
+      loose[conn] = 1'b1;
+    end
+    wait_drained(4000, "timer load set-up");
+    offer_timer_load(load_conns, TIMER_LOAD_WINDOW, TIMER_LOAD_BEATS, "timer load", rate);
+    $display("FIGURE slice_headers_per_cycle_timers %0.4f", rate);
+
+    // The same load on the 256 connections of timer RAM 0 alone. They also share an
+    // acknowledgment macro, so no timer event can issue beside a header, and every event takes
+    // an issue slot of its own. The scan finds at most one event in four cycles, which leaves
+    // at least 0.75 of the slots to headers.
+    foreach (load_conns[index]) begin
+      if (timer_ram(local_of(load_conns[index])) == 0) begin
+        unpaired.push_back(load_conns[index]);
+      end
+    end
+    foreach (unpaired[index]) begin
+      if (can_pair(local_of(unpaired[index]), local_of(unpaired[0]))) begin
+        fail($sformatf("timer load, unpaired: connections %0d and %0d can issue together", unpaired[index],
+                       unpaired[0]));
+      end
+    end
+    offer_timer_load(unpaired, UNPAIRED_WINDOW, UNPAIRED_BEATS, "timer load, unpaired", rate);
+    $display("FIGURE slice_headers_per_cycle_timers_unpaired %0.4f", rate);
+    if (rate < 0.75) begin
+      fail($sformatf("timer load, unpaired: %0.4f headers per cycle, below 0.75", rate));
     end
     set_prescale(QUIET_PRESCALE);
   endtask
@@ -2233,6 +2299,106 @@ module gbn_rx_tb;
       reg_expect(REG_CONN + 13'(conn), {8'd0, 4'd0, 1'b0, 1'b0, 1'b0, 1'b1, state_msn[conn], state_expected[conn]},
                  $sformatf("%s, state after the last timer", what));
     end
+  endtask
+
+  // NAK latency beside timer events (review finding V1), at the end of test=connections, when
+  // every connection of slice 0 is open with a coalescing count of 2 and a timer of 2 ticks.
+  // One packet on each of them leaves a pending packet under a coalescing timer, so once the
+  // time base runs the scan finds a lapsed word every four cycles for a whole pass, and each
+  // event builds an ACK. Meanwhile two connections with a coalescing count of 1, one on each
+  // timer RAM, alternate on lane 0 at one header a cycle, so every header builds a record and
+  // every event has a header of the other RAM to issue beside. Each burst of 12 to 24 headers
+  // ends with an early header of the probe connection, then 12 idle cycles in which the events
+  // left over issue. No event waits 32 cycles inside a burst, so none takes a header's slot,
+  // the probe never waits in the input queue, and it meets the record queue at its fullest.
+  localparam int NAK_BURSTS = 80;
+  localparam int NAK_IDLE = 12;
+  localparam int NAK_LIMIT = 13;
+
+  task automatic test_nak_beside_events();
+    logic [10:0] first;
+    logic [10:0] second;
+    logic [10:0] probe;
+    logic [10:0] conn;
+    logic [10:0] block [$];
+    longint stream_end;
+    longint first_ack;
+    longint last_ack;
+    int loaded;
+
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd200, 8'd2, 8'd16);
+    first = timer_conn(0, 0, 220);
+    second = timer_conn(0, 1, 220);
+    probe = timer_conn(0, 1, 221);
+    open_simple(first, 1, 0);
+    open_simple(second, 1, 0);
+    open_simple(probe, 1, 0);
+    for (int local_index = 0; local_index < 512; local_index++) begin
+      conn = conn_of(0, local_index);
+      if (conn != first && conn != second && conn != probe && state_open[conn] && !state_nak[conn]
+          && state_pending[conn] == 0 && state_count[conn] == 4'd2 && state_timer[conn] == 4'd2) begin
+        block.push_back(conn);
+      end
+    end
+    for (int index = 0; index + 1 < block.size(); index += 2) begin
+      push_next_two(block[index], block[index + 1]);
+    end
+    if (block.size() % 2 != 0) begin
+      push_one(next_header(block[block.size() - 1], 1'b0));
+    end
+    wait_drained(4000, "NAK beside events, set-up");
+    foreach (block[index]) begin
+      model_coalesce_lapse(block[index]);
+    end
+
+    for (int burst = 0; burst < NAK_BURSTS; burst++) begin
+      for (int index = $urandom_range(24, 12); index > 0; index--) begin
+        push_lane0(next_header(index % 2 == 0 ? first : second, 1'b0));
+      end
+      push_lane0(make_header(probe, tx_psn[probe] + 24'd3, 2'd3, 1'b0));
+      repeat (NAK_IDLE) begin
+        beat_q.push_back('0);
+      end
+      push_lane0(next_header(probe, 1'b0));
+    end
+    probe_conn = probe;
+    probe_naks = 0;
+    probe_worst = 0;
+    probe_times.delete();
+    probe_on = 1'b1;
+    set_prescale(16'd0);
+    wait_lanes_idle(20000);
+    stream_end = core_cycle;
+    wait_drained(20000, "NAK beside events");
+    probe_on = 1'b0;
+
+    first_ack = 64'h7FFFFFFF;
+    last_ack = 0;
+    foreach (block[index]) begin
+      first_ack = (last_record_cycle[block[index]] < first_ack) ? last_record_cycle[block[index]] : first_ack;
+      last_ack = (last_record_cycle[block[index]] > last_ack) ? last_record_cycle[block[index]] : last_ack;
+    end
+    loaded = 0;
+    foreach (probe_times[index]) begin
+      loaded += int'(probe_times[index] > first_ack && probe_times[index] < last_ack);
+    end
+    $display("NAK beside events: %0d probes, %0d of them while the %0d timer ACKs left (cycles %0d to %0d)",
+             probe_naks, loaded, block.size(), first_ack, last_ack);
+    if (probe_naks != NAK_BURSTS || probe_times.size() != NAK_BURSTS) begin
+      fail($sformatf("NAK beside events: %0d probes and %0d NAKs, expected %0d", probe_times.size(), probe_naks,
+                     NAK_BURSTS));
+    end
+    if (last_ack > stream_end) begin
+      fail("NAK beside events: timer ACKs still left after the header stream ended");
+    end
+    $display("FIGURE nak_latency_cycles %0d", probe_worst);
+    if (probe_worst > NAK_LIMIT) begin
+      fail($sformatf("NAK beside events: NAK latency %0d cycles, above %0d", probe_worst, NAK_LIMIT));
+    end
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd64, 8'd2, 8'd16);
+    check_status(8'h3F, "NAK beside events");
   endtask
 
   // Directed cases of the design review
@@ -2518,6 +2684,7 @@ module gbn_rx_tb;
       wait_drained(20000, "timers behind saturating headers");
     end
     check_status(8'h3F, "every connection");
+    test_nak_beside_events();
   endtask
 
   // Register map, connection open and configuration in mid-traffic
