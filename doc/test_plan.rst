@@ -20,6 +20,19 @@ The twelve bench runs below were made on the RTL of commit 1f74882 with the plus
 given. All twelve pass, in 7.4 s in all. The sign-off and physical checks are still planned, and their status is entered as
 they run.
 
+The testbench picks connections by timer RAM, row and macro through its interleave
+functions. They follow the macro interleave under which a timer event issues beside a
+header: acknowledgment macro and timer RAM ``c[0]``, state macro ``c[1:0]``, timer row
+``c[8:1]``. A header and an event issue together only when all three macros differ, which is
+when their ``c[0]`` differ, so a test that needs its events to wait behind headers puts the
+headers on the timer RAM of the events. The RTL of commit 02fe73f still has the earlier
+interleave (state macro ``c[8:7]``, acknowledgment macro and timer RAM ``c[8]``). The figures
+given below for that commit were taken with the interleave functions set to that mapping,
+and all twelve runs pass so, in 24 to 31 s of simulation depending on the load of the
+machine. With the committed functions eleven runs pass on that RTL. test=backpressure fails,
+because the helper timer of its stale event test is then read at another point of the scan
+than the test computes.
+
 Runs
 ====
 
@@ -32,12 +45,15 @@ Runs
      - Status
    * - ``+test=workload +seed=1``
      - Sustained traffic on both lanes over connections of all four slices, with
-       coalescing count 4 or more. Prints ``FIGURE headers_per_cycle`` (at least 1.98),
-       ``FIGURE slice_headers_per_cycle`` for one connection back to back (at least
-       0.99) and ``FIGURE nak_latency_cycles`` without contention (at most 13). Gives
-       the activity for power.
-     - passed, 2.0 headers per cycle, 1.0 in one slice, NAK latency 10 cycles, 0.35
-       records per cycle in the window
+       coalescing counts of 4 to 8 and coalescing timers of 4 to 6 ticks, and the tick
+       prescaler and ``TIMERS`` at their reset values. A timer cannot lapse while its
+       connection's traffic runs, so the packets left pending when a phase ends are
+       acknowledged by timer, and the next phase starts after those ACKs. Prints
+       ``FIGURE headers_per_cycle`` (at least 1.98), ``FIGURE slice_headers_per_cycle``
+       for one connection back to back (at least 0.99) and ``FIGURE nak_latency_cycles``
+       without contention (at most 13). Gives the activity for power.
+     - passed on 02fe73f, 2.0 headers per cycle, 1.0 in one slice, NAK latency 10
+       cycles, 0.38 records per cycle in the window
    * - ``+test=random +seed=2``
      - Random traffic with loss, reordering and duplicates against the committed cases
        of the reference model. All opcode positions and the acknowledge request.
@@ -45,20 +61,29 @@ Runs
        threshold 3, 70% in ``stall`` at threshold 12), and their records the echo.
      - passed
    * - ``+test=backpressure +seed=3``
-     - Random and long stalls of ``resp_ready``. ``resp_ready`` low for 300 cycles with
-       a NAK outstanding. The tracker filled so that NAKs are deferred, with the
-       deferrals read from the status counters.
-     - passed, 52 gaps against 48 entries give 4 deferred NAKs per slice (7.7%)
+     - A stale timer event held over a scan pass (section Mutants and coverage). Random
+       and long stalls of ``resp_ready``. ``resp_ready`` low for 300 cycles with a NAK
+       outstanding. The tracker filled so that NAKs are deferred, with the deferrals read
+       from the status counters.
+     - passed, 52 gaps against 48 entries give 4 deferred NAKs per slice (7.7%). On
+       02fe73f the live timer's ACK came at the row's next read in all eight rounds
    * - ``+test=timers +seed=4``
      - Coalescing by timer, NAK resend by timer, duplicate-hold lapse, a short
        ``TICK_PRESCALE``. One slice saturated with headers of timer-acknowledged
        connections, with the header rate, the live event rate and the longest wait of a
-       packet for its ACK reported. In each slice a coalescing event is queued twice at
-       the same scan point, once into an idle slice and once into a flood of headers
-       of a closed connection, and its ACK must come 32 cycles (31 to 34) later in the
-       flood.
+       packet for its ACK reported. In each slice eight coalescing events on rows 60 to
+       67 of timer RAM 0 are queued twice at the same scan point, once into an idle slice
+       and once into a flood of headers of a closed connection on the same timer RAM,
+       and each ACK must come 32 cycles (31 to 34) later in the flood. The timer load of
+       the limits is printed as ``FIGURE slice_headers_per_cycle_timers``, and the same
+       load over the 256 connections of timer RAM 0 of that slice, whose events cannot
+       issue beside their headers, as ``FIGURE slice_headers_per_cycle_timers_unpaired``
+       (fails below 0.75). The longest wait of an accepted packet for its ACK, from the lane port to ``resp_``,
+       is printed for each load.
      - passed, 0.9695 headers and 0.0303 events per cycle, longest wait 7721 cycles
-       (0.7897, 0.2106 and 2319 cycles with the per-entry event age)
+       (0.7897, 0.2106 and 2319 cycles with the per-entry event age). On 02fe73f the
+       timer load gives 0.7857 (the goal of 0.99 is not met), the unpaired load 0.8816,
+       and the longest waits are 2404 (R12), 2480 and 2279 cycles
    * - ``+test=registers +seed=5``
      - ``CONFIG`` read back, ``TIMERS``, ``TICK_PRESCALE``, ``TICK``, ``ECHO_THRESHOLD``
        (in B0 reset value 0xFF, eight bits read back, upper bits read 0),
@@ -73,7 +98,9 @@ Runs
      - The directed cases of the gbn_rx design review (R1, R2, R3, R9, S1, S2). Sixteen
        connections on one timer RAM alternating early and expected packets, so that
        every slot is claimed, with at most 1440/72 + 3 = 23 issue cycles lost in 1440,
-       on both RAMs of every slice.
+       on both RAMs of every slice. R2 and R3 run once with every connection on timer
+       RAM 0, where events wait behind headers, and once over both timer RAMs, where an
+       event can issue beside a header of the other RAM.
      - passed, R1 at 1.0 header per cycle for count 2 back to back and 1.0 for
        alternating early and expected packets
    * - ``+test=reset_core +seed=8``
@@ -98,7 +125,16 @@ Runs
      - passed, the lanes stop with 537 to 538 records held
    * - ``+test=connections +seed=12``
      - Every one of the 2048 connections gets a timer ACK, a NAK and a timer resend.
-     - passed
+       Lapsed words left in every row raise no event while one connection of each timer
+       RAM in turn keeps its slice at one header a cycle. Then the NAK latency beside
+       timer events (review finding V1), printed as ``FIGURE nak_latency_cycles`` (at
+       most 13). In slice 0 every other connection holds a pending packet under a
+       lapsed timer, so the scan finds an event every four cycles for a pass, while two
+       connections with a coalescing count of 1, one on each timer RAM, alternate at one
+       header a cycle. Bursts of 12 to 24 headers end with an early header of a probe
+       connection and 12 idle cycles, so the probe never waits in the input queue.
+     - passed, on 02fe73f a NAK latency of 10 cycles over 80 probes, 62 of them while
+       timer ACKs were leaving
    * - ``+test=echo`` (B0, within ``+test=registers_echo +seed=5``)
      - B0 only. In every slice: the worked example of the specification (threshold 2,
        coalescing count 8), thresholds 0, 1, 254 and 255, the echo of each ACK kind
@@ -254,10 +290,21 @@ survivors that remain:
   with the command, and the mutant makes it two. It passes on the RTL (7 cycles without
   a command, 8 with either command, in every slice) and catches the mutant.
 - An event queue entry missed by the scan lookup (slice, entry 0), so that a connection
-  already queued can be queued again. It shows at the ports only when a header rearms a
-  connection between the scan's read and the RAM write, and back-pressure then holds the
-  stale event for more than one scan pass, so that the live timer's event issues right
-  after the release instead of at the row's next scan read. That test is not written yet.
+  already queued can be queued again. It shows at the ports only when a stale event of a
+  connection is held by back-pressure for more than one scan pass while the connection's
+  live timer lapses, so that the live timer's event issues right after the release instead
+  of at the row's next scan read. test=backpressure now makes that case in slice 1. The
+  connection sits in its duplicate hold, with nothing pending, while ``resp_ready`` is
+  low and the output path is full, and the scan queues the hold's event. Before the event
+  has waited 32 cycles one record is let through, and the slice takes an in-order packet of
+  the connection, which arms a new coalescing timer, so the queued event is stale. The port
+  stays held for a pass, in which the new timer lapses and its row is read. After the
+  release its ACK must come at the row's next read, whose time the test takes from a lapse
+  in the idle slice. Each of the eight rounds queues three events, so the stale event falls
+  in every queue entry once. The test passes on the RTL of commit 02fe73f, where every ACK
+  came 1948 cycles after the release, at the row's next read. With ``entry_hit[0]`` stuck at
+  0 in ``rtl/gbn_timer_queue.sv`` it fails: in the round whose stale event sits in entry 0
+  the ACK came 524 cycles after the release, and the other eleven runs still pass.
 - The armed flop array's reset terms (slice, three mutants). An event needs the armed
   bit of both the RAM word and the array. The sweep zeroes every word after reset, and
   a word is armed only by an arm that also sets the array bit, so no legal input reads
@@ -308,7 +355,7 @@ Requirements
      - test=workload (``slice_headers_per_cycle``), test=review
      - passed
    * - NAK within 13 cycles of its header without contention
-     - test=workload (``nak_latency_cycles``)
+     - test=workload (``nak_latency_cycles``), test=connections beside timer events
      - passed
    * - Sequence advances only on an in-order accept
      - assertion in every run
@@ -450,6 +497,15 @@ Review findings
      - a buffered arm reaches its RAM within 16 cycles while other rows take direct arms
      - assertion in the timer unit, pipeline model
      - assertion not yet in a bench run, pipeline model without error
+   * - V1
+     - NAK latency while events build records beside headers of two count-1
+       connections, at most 13 cycles
+     - test=connections
+     - passed on 02fe73f (10 cycles), which issues no event beside a header
+   * - V5
+     - header rate of a slice whose busy connections share ``c[0]``
+     - test=timers (``slice_headers_per_cycle_timers_unpaired``)
+     - 0.8816 on 02fe73f, with the earlier interleave
 
 Collision cases
 ===============

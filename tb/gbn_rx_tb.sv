@@ -1259,6 +1259,7 @@ module gbn_rx_tb;
     int taken;
 
     start_run();
+    test_stale_event_hold();
 
     // Committed case with random and long stalls
     resp_percent = 55;
@@ -1459,6 +1460,157 @@ module gbn_rx_tb;
     room_access_busy = 1'b0;
     room_request = 1'b0;
   end
+
+  // Stale timer event held over a scan pass (the scan's lookup of queued events). In slice 1,
+  // connection held sits in its duplicate hold, a one-tick coalescing-kind timer with nothing
+  // pending, while the slice is held off by resp_ready low. When the hold lapses the scan queues
+  // its event. Before that event has waited 32 cycles one record is let through, so the slice
+  // takes the next header, an in-order packet of held that arms a new coalescing timer, and a
+  // record-building header after it takes the room back. The queued event is now stale. The
+  // port stays held for a whole scan pass, in which the new timer lapses and its row is read
+  // while the stale event is still queued, so that read must queue nothing. After the release
+  // the stale event is dropped, and the new timer's ACK comes at the row's next read, one pass
+  // later, not right after the release.
+  //
+  // The row's read times are taken from a lapse in the idle slice, and the slice is quiet but
+  // for this test, so the scan keeps that phase. Each round queues three events in the slice
+  // (a helper timer's, the stale one and the live one), so the stale events of the eight rounds
+  // fall in every entry of the event queue.
+  localparam int STALE_SLICE = 1;
+  localparam int STALE_ROUNDS = 8;
+  localparam int STALE_FILL = 600;
+  localparam int STALE_SLACK = 32;
+
+  task automatic wait_records_of(input logic [10:0] conn, input longint deadline, input string what);
+    while (expect_q[conn].size() != 0 && core_cycle < deadline) begin
+      @(posedge core_clk);
+    end
+    if (expect_q[conn].size() != 0) begin
+      fail($sformatf("%s: %0d records of connection %0d missing at cycle %0d", what, expect_q[conn].size(), conn,
+                     core_cycle));
+    end
+  endtask
+
+  task automatic test_stale_event_hold();
+    logic [10:0] held;
+    logic [10:0] helper;
+    logic [10:0] filler;
+    logic [23:0] fill_start;
+    longint anchor;
+    longint released;
+    int processed;
+    int waited;
+    int helper_phase;
+
+    set_prescale(PRESCALE_AT_RESET);
+    set_timers(8'd64, 8'd2, 8'd1);
+    held = timer_conn(STALE_SLICE, 0, 100);
+    helper = timer_conn(STALE_SLICE, 0, 164);
+    filler = timer_conn(STALE_SLICE, 0, 30);
+    open_simple(held, 15, 1);
+    open_simple(helper, 15, 1);
+    open_simple(filler, 1, 0);
+    helper_phase = (scan_phase(local_of(helper)) - scan_phase(local_of(held)) + SCAN_PASS) % SCAN_PASS;
+
+    // Read phase of the held connection's row, as the time of an ACK by timer in the idle slice
+    send_in_order(held, 1, 1'b0);
+    wait_lanes_idle(100);
+    model_coalesce_lapse(held);
+    wait_records_of(held, core_cycle + 2 * SCAN_PASS + 300, "stale event, read phase");
+    anchor = last_record_cycle[held] + SCAN_PASS;
+
+    for (int round = 0; round < STALE_ROUNDS; round++) begin
+      // Helper timer, whose row the scan reads a quarter pass after the held row, so that its
+      // event has issued before the output path is filled
+      wait_until_cycle(anchor - 2000);
+      send_in_order(helper, 1, 1'b0);
+      wait_lanes_idle(100);
+      model_coalesce_lapse(helper);
+
+      // Duplicate hold of the held connection
+      wait_until_cycle(anchor - 1800);
+      push_one(make_header(held, tx_psn[held] - 24'd1, 2'd3, 1'b0));
+      wait_lanes_idle(100);
+      wait_records_of(helper, anchor - SCAN_PASS + helper_phase + 40, "stale event, helper ACK");
+      wait_records_of(held, anchor - 1400, "stale event, duplicate ACK");
+
+      // The filler fills the output path until the lanes stop. A state read of the filler then
+      // tells how many of its headers have issued, and exactly the rest are let through, which
+      // leaves the held connection's packet at the head of the input queue with no room to issue.
+      wait_until_cycle(anchor - 1400);
+      resp_hold = 1'b1;
+      resp_grants = 0;
+      fill_start = tx_psn[filler];
+      for (int beat = 0; beat < STALE_FILL / 2; beat++) begin
+        push_next_two(filler, filler);
+      end
+      push_lane0(next_header(held, 1'b0));
+      push_lane0(next_header(filler, 1'b0));
+      wait_until_cycle(anchor - 700);
+      if (lane0_ready || beat_q.size() == 0) begin
+        fail($sformatf("stale event, round %0d: the filler did not stop the lanes", round));
+      end
+      room_access_done = 1'b0;
+      room_conn = filler;
+      room_kind = 0;
+      room_request = 1'b1;
+      wait (reg_req);
+      wait_core(30);
+      resp_grants = 1;
+      waited = 0;
+      while (room_request && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (room_request) begin
+        fail($sformatf("stale event, round %0d: the filler's state read did not complete", round));
+        resp_hold = 1'b0;
+        while (room_request) begin
+          @(posedge core_clk);
+        end
+      end
+      processed = int'(room_access_data[23:0] - fill_start);
+      if (!room_access_done || processed >= STALE_FILL) begin
+        fail($sformatf("stale event, round %0d: filler state %016h read with the output path full", round,
+                       room_access_data));
+        processed = STALE_FILL - 1;
+      end
+      resp_grants = STALE_FILL - processed - 1;
+      while (resp_grants != 0) begin
+        @(posedge core_clk);
+      end
+      wait_lanes_idle(200);
+      wait_core(20);
+      model_coalesce_lapse(held);
+
+      // The held row is read with the hold lapsed, then the rearm issues
+      wait_until_cycle(anchor - 2);
+      resp_grants = 1;
+
+      // A pass later the new timer's row is read with the stale event still queued
+      wait_until_cycle(anchor + SCAN_PASS + 100);
+      released = core_cycle;
+      resp_hold = 1'b0;
+      wait_records_of(held, anchor + 2 * SCAN_PASS + 300, "stale event, live timer");
+      $display("stale event, round %0d: ACK of the live timer %0d cycles after the release, %0d from the row's next read",
+               round, last_record_cycle[held] - released, last_record_cycle[held] - (anchor + 2 * SCAN_PASS));
+      if (last_record_cycle[held] < anchor + 2 * SCAN_PASS - STALE_SLACK
+          || last_record_cycle[held] > anchor + 2 * SCAN_PASS + STALE_SLACK) begin
+        fail($sformatf("stale event, round %0d: ACK of the live timer at cycle %0d, the row's next read is at %0d",
+                       round, last_record_cycle[held], anchor + 2 * SCAN_PASS));
+      end
+      anchor += 3 * SCAN_PASS;
+    end
+    wait_drained(4000, "stale event");
+    check_state(held, "after the stale event rounds");
+
+    // Closed again, as the committed case expects of connections it does not open
+    write_config(held, config_entry[held] & ~(39'd1 << 35));
+    write_config(helper, config_entry[helper] & ~(39'd1 << 35));
+    write_config(filler, config_entry[filler] & ~(39'd1 << 35));
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd64, 8'd2, 8'd16);
+  endtask
 
   task automatic test_command_room();
     logic [10:0] conn;
