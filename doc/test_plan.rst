@@ -53,7 +53,7 @@ Runs
        for one connection back to back (at least 0.99) and ``FIGURE nak_latency_cycles``
        without contention (at most 13). Gives the activity for power.
      - passed on 02fe73f, 2.0 headers per cycle, 1.0 in one slice, NAK latency 10
-       cycles, 0.38 records per cycle in the window
+       cycles, 0.35 records per cycle in the window
    * - ``+test=random +seed=2``
      - Random traffic with loss, reordering and duplicates against the committed cases
        of the reference model. All opcode positions and the acknowledge request.

@@ -1017,7 +1017,6 @@ module gbn_rx_tb;
     int naks;
 
     start_run();
-    set_prescale(PRESCALE_AT_RESET);
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       for (int index = 0; index < 12; index++) begin
         conn = conn_of(slice_index, index * 41 % 512);
@@ -1026,6 +1025,7 @@ module gbn_rx_tb;
         open_simple(conn, $urandom_range(8, 4), $urandom_range(6, 4));
       end
     end
+    set_prescale(PRESCALE_AT_RESET);
 
     // Both lanes, spread over the slices
     for (int beat = 0; beat < 2600; beat++) begin
@@ -2414,6 +2414,13 @@ module gbn_rx_tb;
   task automatic stale_event_traffic(ref logic [10:0] filler [$], ref logic [10:0] stress [$], input int steps,
                                      input string what);
     logic [10:0] conn;
+    foreach (filler[index]) begin
+      open_simple(filler[index], 6, 0);
+    end
+    foreach (stress[index]) begin
+      open_simple(stress[index], (index / 2) % 2 == 0 ? 2 : 15, 1);
+      loose[stress[index]] = 1'b1;
+    end
     latency_on = 1'b1;
     latency_bound = 2 * 512 * 33;
     latency_worst = 0;
@@ -2558,6 +2565,8 @@ module gbn_rx_tb;
     logic [10:0] conn;
     logic [10:0] stress [$];
     logic [10:0] filler [$];
+    logic [10:0] mixed_stress [$];
+    logic [10:0] mixed_filler [$];
     logic [10:0] pairs [$];
     longint base_cycle;
     longint start_cycle;
@@ -2667,22 +2676,16 @@ module gbn_rx_tb;
     // header of the other RAM one cycle after a rearm of its own connection.
     set_prescale(16'd0);
     set_timers(8'd3, 8'd2, 8'd2);
-    for (int half = 0; half < 2; half++) begin
-      filler.delete();
-      stress.delete();
-      for (int index = 0; index < 6; index++) begin
-        conn = (half == 0) ? timer_conn(2, 0, 20 + index) : timer_conn(2, index % 2, 30 + index);
-        filler.push_back(conn);
-        open_simple(conn, 6, 0);
-      end
-      for (int index = 0; index < 16; index++) begin
-        conn = (half == 0) ? timer_conn(2, 0, 50 + 12 * index) : timer_conn(2, index % 2, 56 + 12 * index);
-        stress.push_back(conn);
-        open_simple(conn, (index / 2) % 2 == 0 ? 2 : 15, 1);
-        loose[conn] = 1'b1;
-      end
-      stale_event_traffic(filler, stress, 700, half == 0 ? "R2 and R3, one timer RAM" : "R2 and R3, both timer RAMs");
+    for (int index = 0; index < 6; index++) begin
+      filler.push_back(timer_conn(2, 0, 20 + index));
+      mixed_filler.push_back(timer_conn(2, index % 2, 30 + index));
     end
+    for (int index = 0; index < 16; index++) begin
+      stress.push_back(timer_conn(2, 0, 50 + 12 * index));
+      mixed_stress.push_back(timer_conn(2, index % 2, 56 + 12 * index));
+    end
+    stale_event_traffic(filler, stress, 700, "R2 and R3, one timer RAM");
+    stale_event_traffic(mixed_filler, mixed_stress, 700, "R2 and R3, both timer RAMs");
     allow_nak_resend = 1'b0;
     set_prescale(QUIET_PRESCALE);
   endtask
