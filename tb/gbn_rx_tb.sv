@@ -20,6 +20,7 @@ module gbn_rx_tb;
   localparam int SCAN_PASS = 2048;
   localparam int REG_TIMEOUT = 6000;
   localparam int QUIET_PRESCALE = 16'hFFFF;
+  localparam logic [15:0] PRESCALE_AT_RESET = 16'h00FF;
 
   // Run settings
   string test_name;
@@ -366,6 +367,7 @@ module gbn_rx_tb;
     logic [23:0] distance;
     logic [34:0] key;
     logic [38:0] entry;
+    longint covered;
 
     conn = record_conn(record);
     psn = record_psn(record);
@@ -426,10 +428,19 @@ module gbn_rx_tb;
     if (record_kind(record) == ACK && required_acks.exists(key)) begin
       required_acks.delete(key);
     end
+    // The wait of the oldest unacknowledged packet ends at the record that covers it
+    covered = 0;
     if (psn == state_expected[conn]) begin
+      covered = oldest_unacked[conn];
       oldest_unacked[conn] = 0;
     end else if (accept_cycle.exists(key)) begin
+      if (accept_cycle[key] != oldest_unacked[conn]) begin
+        covered = oldest_unacked[conn];
+      end
       oldest_unacked[conn] = accept_cycle[key];
+    end
+    if (latency_on && covered != 0 && core_cycle - covered > latency_worst) begin
+      latency_worst = core_cycle - covered;
     end
     if (record_kind(record) == NAK) begin
       last_nak_cycle[conn] = core_cycle;
@@ -448,11 +459,13 @@ module gbn_rx_tb;
   int          resp_percent = 100;
   logic        resp_hold = 1'b0;
   int          resp_grants = 0;
+  // NAK latency probes, from the early header that opens a gap to its NAK at resp_
   logic        probe_on = 1'b0;
   logic [10:0] probe_conn;
-  logic [23:0] probe_psn;
   longint      probe_accept = 0;
-  longint      probe_nak = 0;
+  int          probe_naks = 0;
+  longint      probe_worst = 0;
+  longint      probe_times [$];
 
   int trace_conn = -1;
 
@@ -462,12 +475,16 @@ module gbn_rx_tb;
   longint      timer_ack_cycle = 0;
 
   function automatic void on_header(logic [95:0] data);
+    logic [23:0] ahead;
     headers_accepted++;
     if (int'(header_conn(data)) == trace_conn) begin
       $display("trace cycle %0d: header psn %06h opcode %02h", core_cycle, header_psn(data), header_opcode(data));
     end
-    if (probe_on && header_conn(data) == probe_conn && header_psn(data) == probe_psn) begin
+    ahead = header_psn(data) - state_expected[header_conn(data)];
+    if (probe_on && header_conn(data) == probe_conn && state_open[probe_conn] && !state_nak[probe_conn]
+        && ahead != 0 && !ahead[23]) begin
       probe_accept = core_cycle;
+      probe_times.push_back(core_cycle);
     end
     if (!replay_mode) begin
       model_header(data);
@@ -479,8 +496,11 @@ module gbn_rx_tb;
     if (int'(record_conn(data)) == trace_conn) begin
       $display("trace cycle %0d: record %s", core_cycle, record_text(data));
     end
-    if (probe_on && record_kind(data) == NAK && record_conn(data) == probe_conn && probe_nak == 0) begin
-      probe_nak = core_cycle;
+    if (probe_on && record_kind(data) == NAK && record_conn(data) == probe_conn) begin
+      probe_naks++;
+      if (core_cycle - probe_accept - 1 > probe_worst) begin
+        probe_worst = core_cycle - probe_accept - 1;
+      end
     end
     check_record(data);
     if (timer_ack_watch && timer_ack_cycle == 0 && record_kind(data) == ACK &&
@@ -556,7 +576,7 @@ module gbn_rx_tb;
     lane0_data = beat[95:0];
     lane1_valid = beat[196];
     lane1_data = beat[195:100];
-    beat_held = 1'b1;
+    beat_held = beat[96] || beat[196];
   endfunction
 
   // While the port is held off, each grant lets exactly one record through
@@ -571,13 +591,11 @@ module gbn_rx_tb;
     end
   endfunction
 
-  // Acknowledgment wait of loose connections
+  // Acknowledgment wait of loose connections. The longest wait is taken at each record, and
+  // this sweep fails a packet that is still waiting beyond the bound.
   always @(posedge core_clk) begin
     if (latency_on && core_cycle % 64 == 0) begin
       for (int conn = 0; conn < CONNECTIONS; conn++) begin
-        if (loose[conn] && oldest_unacked[conn] != 0 && core_cycle - oldest_unacked[conn] > latency_worst) begin
-          latency_worst = core_cycle - oldest_unacked[conn];
-        end
         if (loose[conn] && oldest_unacked[conn] != 0 && core_cycle - oldest_unacked[conn] > latency_bound) begin
           fail($sformatf("connection %0d has a packet unacknowledged for %0d cycles", conn,
                          core_cycle - oldest_unacked[conn]));
@@ -975,9 +993,20 @@ module gbn_rx_tb;
     end
   endtask
 
-  // Workload figures and activity for power
+  // Workload figures and activity for power. The time base runs at the reset prescale and
+  // TIMERS keeps its reset value. Each connection has a coalescing timer of 4 to 6 ticks, which
+  // cannot lapse while its traffic runs (a header every 24 cycles or so, 8 at most to an ACK by
+  // count, at least 768 cycles to a lapse), so only the runs left pending when a phase ends are
+  // acknowledged by timer, and every phase waits for those ACKs before it measures.
+  task automatic lapse_pending(ref logic [10:0] conns [$]);
+    foreach (conns[index]) begin
+      model_coalesce_lapse(conns[index]);
+    end
+  endtask
+
   task automatic test_workload();
     logic [10:0] slice_conns [SLICES][$];
+    logic [10:0] all_conns [$];
     logic [10:0] conn;
     logic [10:0] single;
     longint start_cycle;
@@ -985,17 +1014,18 @@ module gbn_rx_tb;
     longint start_records;
     real rate;
     real record_rate;
-    longint latency;
-    longint worst;
+    int naks;
 
     start_run();
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       for (int index = 0; index < 12; index++) begin
         conn = conn_of(slice_index, index * 41 % 512);
         slice_conns[slice_index].push_back(conn);
-        open_simple(conn, $urandom_range(8, 4), 0);
+        all_conns.push_back(conn);
+        open_simple(conn, $urandom_range(8, 4), $urandom_range(6, 4));
       end
     end
+    set_prescale(PRESCALE_AT_RESET);
 
     // Both lanes, spread over the slices
     for (int beat = 0; beat < 2600; beat++) begin
@@ -1017,6 +1047,8 @@ module gbn_rx_tb;
     if (record_rate >= 1.0) begin
       fail("workload records reached one per cycle");
     end
+    wait_lanes_idle(20000);
+    lapse_pending(all_conns);
     wait_drained(20000, "workload both lanes");
 
     // One connection back to back on one slice
@@ -1033,33 +1065,30 @@ module gbn_rx_tb;
     if (rate < 0.99) begin
       fail($sformatf("headers per cycle of one connection %0.4f, below 0.99", rate));
     end
+    wait_lanes_idle(20000);
+    lapse_pending(all_conns);
     wait_drained(20000, "workload one connection");
 
     // NAK latency, one probe per slice with nothing else in flight
-    worst = 0;
+    probe_worst = 0;
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       conn = slice_conns[slice_index][5];
       wait_core(40);
       probe_conn = conn;
-      probe_psn = tx_psn[conn] + 24'd3;
-      probe_accept = 0;
-      probe_nak = 0;
+      naks = probe_naks;
       probe_on = 1'b1;
-      push_lane0(make_header(conn, probe_psn, 2'd3, 1'b0));
+      push_lane0(make_header(conn, tx_psn[conn] + 24'd3, 2'd3, 1'b0));
       wait_drained(2000, "NAK latency probe");
       probe_on = 1'b0;
-      latency = probe_nak - probe_accept - 1;
-      if (probe_nak == 0 || probe_accept == 0) begin
-        fail("NAK latency probe saw no NAK");
-      end else if (latency > worst) begin
-        worst = latency;
+      if (probe_naks != naks + 1) begin
+        fail($sformatf("NAK latency probe in slice %0d saw %0d NAKs", slice_index, probe_naks - naks));
       end
       send_in_order(conn, 4, 1'b1);
       wait_drained(2000, "NAK latency gap close");
     end
-    $display("FIGURE nak_latency_cycles %0d", worst);
-    if (worst > 13) begin
-      fail($sformatf("NAK latency %0d cycles, above 13", worst));
+    $display("FIGURE nak_latency_cycles %0d", probe_worst);
+    if (probe_worst > 13) begin
+      fail($sformatf("NAK latency %0d cycles, above 13", probe_worst));
     end
     check_status(8'hFF, "workload");
   endtask
@@ -1230,6 +1259,7 @@ module gbn_rx_tb;
     int taken;
 
     start_run();
+    test_stale_event_hold();
 
     // Committed case with random and long stalls
     resp_percent = 55;
@@ -1246,7 +1276,7 @@ module gbn_rx_tb;
     open_heavy(heavy, 0, 100);
     allow_nak_resend = 1'b1;
     for (int index = 0; index < 48; index++) begin
-      conn = conn_of(index % SLICES, ((index / SLICES) * 21) % 256 + ((index / SLICES) % 2) * 256);
+      conn = timer_conn(index % SLICES, (index / SLICES) % 2, ((index / SLICES) * 21) % 256);
       gaps.push_back(conn);
       open_simple(conn, 2, 0);
     end
@@ -1430,6 +1460,157 @@ module gbn_rx_tb;
     room_access_busy = 1'b0;
     room_request = 1'b0;
   end
+
+  // Stale timer event held over a scan pass (the scan's lookup of queued events). In slice 1,
+  // connection held sits in its duplicate hold, a one-tick coalescing-kind timer with nothing
+  // pending, while the slice is held off by resp_ready low. When the hold lapses the scan queues
+  // its event. Before that event has waited 32 cycles one record is let through, so the slice
+  // takes the next header, an in-order packet of held that arms a new coalescing timer, and a
+  // record-building header after it takes the room back. The queued event is now stale. The
+  // port stays held for a whole scan pass, in which the new timer lapses and its row is read
+  // while the stale event is still queued, so that read must queue nothing. After the release
+  // the stale event is dropped, and the new timer's ACK comes at the row's next read, one pass
+  // later, not right after the release.
+  //
+  // The row's read times are taken from a lapse in the idle slice, and the slice is quiet but
+  // for this test, so the scan keeps that phase. Each round queues three events in the slice
+  // (a helper timer's, the stale one and the live one), so the stale events of the eight rounds
+  // fall in every entry of the event queue.
+  localparam int STALE_SLICE = 1;
+  localparam int STALE_ROUNDS = 8;
+  localparam int STALE_FILL = 600;
+  localparam int STALE_SLACK = 32;
+
+  task automatic wait_records_of(input logic [10:0] conn, input longint deadline, input string what);
+    while (expect_q[conn].size() != 0 && core_cycle < deadline) begin
+      @(posedge core_clk);
+    end
+    if (expect_q[conn].size() != 0) begin
+      fail($sformatf("%s: %0d records of connection %0d missing at cycle %0d", what, expect_q[conn].size(), conn,
+                     core_cycle));
+    end
+  endtask
+
+  task automatic test_stale_event_hold();
+    logic [10:0] held;
+    logic [10:0] helper;
+    logic [10:0] filler;
+    logic [23:0] fill_start;
+    longint anchor;
+    longint released;
+    int processed;
+    int waited;
+    int helper_phase;
+
+    set_prescale(PRESCALE_AT_RESET);
+    set_timers(8'd64, 8'd2, 8'd1);
+    held = timer_conn(STALE_SLICE, 0, 100);
+    helper = timer_conn(STALE_SLICE, 0, 164);
+    filler = timer_conn(STALE_SLICE, 0, 30);
+    open_simple(held, 15, 1);
+    open_simple(helper, 15, 1);
+    open_simple(filler, 1, 0);
+    helper_phase = (scan_phase(local_of(helper)) - scan_phase(local_of(held)) + SCAN_PASS) % SCAN_PASS;
+
+    // Read phase of the held connection's row, as the time of an ACK by timer in the idle slice
+    send_in_order(held, 1, 1'b0);
+    wait_lanes_idle(100);
+    model_coalesce_lapse(held);
+    wait_records_of(held, core_cycle + 2 * SCAN_PASS + 300, "stale event, read phase");
+    anchor = last_record_cycle[held] + SCAN_PASS;
+
+    for (int round = 0; round < STALE_ROUNDS; round++) begin
+      // Helper timer, whose row the scan reads a quarter pass after the held row, so that its
+      // event has issued before the output path is filled
+      wait_until_cycle(anchor - 2000);
+      send_in_order(helper, 1, 1'b0);
+      wait_lanes_idle(100);
+      model_coalesce_lapse(helper);
+
+      // Duplicate hold of the held connection
+      wait_until_cycle(anchor - 1800);
+      push_one(make_header(held, tx_psn[held] - 24'd1, 2'd3, 1'b0));
+      wait_lanes_idle(100);
+      wait_records_of(helper, anchor - SCAN_PASS + helper_phase + 40, "stale event, helper ACK");
+      wait_records_of(held, anchor - 1400, "stale event, duplicate ACK");
+
+      // The filler fills the output path until the lanes stop. A state read of the filler then
+      // tells how many of its headers have issued, and exactly the rest are let through, which
+      // leaves the held connection's packet at the head of the input queue with no room to issue.
+      wait_until_cycle(anchor - 1400);
+      resp_hold = 1'b1;
+      resp_grants = 0;
+      fill_start = tx_psn[filler];
+      for (int beat = 0; beat < STALE_FILL / 2; beat++) begin
+        push_next_two(filler, filler);
+      end
+      push_lane0(next_header(held, 1'b0));
+      push_lane0(next_header(filler, 1'b0));
+      wait_until_cycle(anchor - 700);
+      if (lane0_ready || beat_q.size() == 0) begin
+        fail($sformatf("stale event, round %0d: the filler did not stop the lanes", round));
+      end
+      room_access_done = 1'b0;
+      room_conn = filler;
+      room_kind = 0;
+      room_request = 1'b1;
+      wait (reg_req);
+      wait_core(30);
+      resp_grants = 1;
+      waited = 0;
+      while (room_request && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (room_request) begin
+        fail($sformatf("stale event, round %0d: the filler's state read did not complete", round));
+        resp_hold = 1'b0;
+        while (room_request) begin
+          @(posedge core_clk);
+        end
+      end
+      processed = int'(room_access_data[23:0] - fill_start);
+      if (!room_access_done || processed >= STALE_FILL) begin
+        fail($sformatf("stale event, round %0d: filler state %016h read with the output path full", round,
+                       room_access_data));
+        processed = STALE_FILL - 1;
+      end
+      resp_grants = STALE_FILL - processed - 1;
+      while (resp_grants != 0) begin
+        @(posedge core_clk);
+      end
+      wait_lanes_idle(200);
+      wait_core(20);
+      model_coalesce_lapse(held);
+
+      // The held row is read with the hold lapsed, then the rearm issues
+      wait_until_cycle(anchor - 2);
+      resp_grants = 1;
+
+      // A pass later the new timer's row is read with the stale event still queued
+      wait_until_cycle(anchor + SCAN_PASS + 100);
+      released = core_cycle;
+      resp_hold = 1'b0;
+      wait_records_of(held, anchor + 2 * SCAN_PASS + 300, "stale event, live timer");
+      $display("stale event, round %0d: ACK of the live timer %0d cycles after the release, %0d from the row's next read",
+               round, last_record_cycle[held] - released, last_record_cycle[held] - (anchor + 2 * SCAN_PASS));
+      if (last_record_cycle[held] < anchor + 2 * SCAN_PASS - STALE_SLACK
+          || last_record_cycle[held] > anchor + 2 * SCAN_PASS + STALE_SLACK) begin
+        fail($sformatf("stale event, round %0d: ACK of the live timer at cycle %0d, the row's next read is at %0d",
+                       round, last_record_cycle[held], anchor + 2 * SCAN_PASS));
+      end
+      anchor += 3 * SCAN_PASS;
+    end
+    wait_drained(4000, "stale event");
+    check_state(held, "after the stale event rounds");
+
+    // Closed again, as the committed case expects of connections it does not open
+    write_config(held, config_entry[held] & ~(39'd1 << 35));
+    write_config(helper, config_entry[helper] & ~(39'd1 << 35));
+    write_config(filler, config_entry[filler] & ~(39'd1 << 35));
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd64, 8'd2, 8'd16);
+  endtask
 
   task automatic test_command_room();
     logic [10:0] conn;
@@ -1834,12 +2015,13 @@ module gbn_rx_tb;
   endtask
 
   // Headers go ahead of a timer event until it has waited 32 cycles. Each slice gets eight
-  // coalescing timers, on rows 60 to 63 of both timer RAMs, armed twice a whole number of scan
+  // coalescing timers, on rows 60 to 67 of timer RAM 0, armed twice a whole number of scan
   // passes apart and on the same tick phase. The scan then queues the eight events in the same
-  // cycles of its pass both times, four cycles apart, and they fill all eight entries of the
-  // event queue, each entry with its own age. The first time they meet an idle slice and issue
-  // at once. The second time they meet a flood of headers of a closed connection, and each ACK
-  // must come 32 cycles later than the first time.
+  // cycles of its pass both times, eight cycles apart, one in each entry of the event queue,
+  // each entry with its own age. The first time they meet an idle slice and issue at once. The
+  // second time they meet a flood of headers of a closed connection on the same timer RAM, so
+  // that no event can issue beside a header, and each ACK must come 32 cycles later than the
+  // first time.
   localparam int EVENT_AGE = 32;
   localparam int AGE_TIMERS = 8;
 
@@ -1873,11 +2055,10 @@ module gbn_rx_tb;
 
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       conns.delete();
-      for (int row = 60; row < 64; row++) begin
-        conns.push_back(conn_of(slice_index, row));
-        conns.push_back(conn_of(slice_index, 256 + row));
+      for (int row = 60; row < 68; row++) begin
+        conns.push_back(timer_conn(slice_index, 0, row));
       end
-      closed = conn_of(slice_index, 509);
+      closed = timer_conn(slice_index, 0, 254);
       if (state_open[closed]) begin
         fail($sformatf("event age: connection %0d must be closed for the flood", closed));
       end
@@ -2043,7 +2224,7 @@ module gbn_rx_tb;
     wait_drained(40000, "R12");
     wait_core(SCAN_PASS + 400);
     latency_on = 1'b0;
-    $display("R12 longest wait of an accepted packet for its ACK: %0d cycles", latency_worst);
+    $display("R12: longest wait of an accepted packet for its ACK, lane port to resp_: %0d cycles", latency_worst);
     foreach (heavy[index]) begin
       if (last_ack_psn[heavy[index]] != state_expected[heavy[index]]) begin
         fail($sformatf("R12: connection %0d last ACK %06h, state %06h", heavy[index], last_ack_psn[heavy[index]],
@@ -2064,33 +2245,25 @@ module gbn_rx_tb;
   localparam int TIMER_LOAD_SLICE = 2;
   localparam int TIMER_LOAD_WINDOW = 20480;
   localparam int TIMER_LOAD_BEATS = 27000;
-  localparam logic [15:0] PRESCALE_AT_RESET = 16'h00FF;
+  localparam int UNPAIRED_WINDOW = 8192;
+  localparam int UNPAIRED_BEATS = 11000;
 
-  task automatic test_timer_load();
+  // Offered load on a set of open connections of one slice, measured from the slice's first ACK
+  task automatic offer_timer_load(ref logic [10:0] load_conns [$], input int window, input int beats,
+                                  input string what, output real rate);
     logic [10:0] conn;
-    logic [10:0] load_conns [$];
     longint start_cycle;
     longint start_headers;
     int waited;
-    real rate;
 
-    set_prescale(PRESCALE_AT_RESET);
-    for (int index = 0; index < 512; index++) begin
-      conn = conn_of(TIMER_LOAD_SLICE, index);
-      load_conns.push_back(conn);
-      open_simple(conn, 15, 1);
-      loose[conn] = 1'b1;
-    end
-    wait_drained(4000, "timer load set-up");
-
-    timer_ack_slice = TIMER_LOAD_SLICE;
+    timer_ack_slice = slice_of(load_conns[0]);
     timer_ack_cycle = 0;
     timer_ack_watch = 1'b1;
     latency_on = 1'b1;
     latency_bound = 4 * 512 * 33;
     latency_worst = 0;
-    for (int beat = 0; beat < TIMER_LOAD_BEATS; beat++) begin
-      conn = load_conns[$urandom_range(511)];
+    for (int beat = 0; beat < beats; beat++) begin
+      conn = load_conns[$urandom_range(load_conns.size() - 1)];
       if (beat % 2 == 0) begin
         beat_q.push_back({4'b0000, 96'($urandom()), 4'b0001, next_header(conn, 1'b0)});
       end else begin
@@ -2103,29 +2276,74 @@ module gbn_rx_tb;
       waited++;
     end
     if (timer_ack_cycle == 0) begin
-      fail("timer load: no ACK by timer");
+      fail($sformatf("%s: no ACK by timer", what));
     end
     start_cycle = core_cycle;
     start_headers = headers_accepted;
-    wait_core(TIMER_LOAD_WINDOW);
+    wait_core(window);
     rate = real'(headers_accepted - start_headers) / real'(core_cycle - start_cycle);
     if (beat_q.size() == 0) begin
-      fail("timer load: the offered headers ran out inside the window");
+      fail($sformatf("%s: the offered headers ran out inside the window", what));
     end
-    $display("FIGURE slice_headers_per_cycle_timers %0.4f", rate);
-    $display("timer load: first ACK by timer %0d cycles after the first header, %0d beats left",
-             waited, beat_q.size());
+    $display("%s: first ACK by timer %0d cycles after the first header, %0d beats left", what, waited,
+             beat_q.size());
     timer_ack_watch = 1'b0;
 
-    wait_drained(60000, "timer load");
+    // Headers still offered after the window are dropped before they reach the lanes
+    beat_q.delete();
+    wait_lanes_idle(100);
+    foreach (load_conns[index]) begin
+      tx_psn[load_conns[index]] = state_expected[load_conns[index]];
+    end
+    wait_drained(60000, what);
     wait_core(SCAN_PASS * 2 + 400);
     latency_on = 1'b0;
-    $display("timer load: longest wait of an accepted packet for its ACK %0d cycles", latency_worst);
+    $display("%s: longest wait of an accepted packet for its ACK, lane port to resp_: %0d cycles", what,
+             latency_worst);
     foreach (load_conns[index]) begin
       if (last_ack_psn[load_conns[index]] != state_expected[load_conns[index]]) begin
-        fail($sformatf("timer load: connection %0d last ACK %06h, state %06h", load_conns[index],
+        fail($sformatf("%s: connection %0d last ACK %06h, state %06h", what, load_conns[index],
                        last_ack_psn[load_conns[index]], state_expected[load_conns[index]]));
       end
+    end
+  endtask
+
+  task automatic test_timer_load();
+    logic [10:0] conn;
+    logic [10:0] load_conns [$];
+    logic [10:0] unpaired [$];
+    real rate;
+
+    set_prescale(PRESCALE_AT_RESET);
+    for (int index = 0; index < 512; index++) begin
+      conn = conn_of(TIMER_LOAD_SLICE, index);
+      load_conns.push_back(conn);
+      open_simple(conn, 15, 1);
+      loose[conn] = 1'b1;
+    end
+    wait_drained(4000, "timer load set-up");
+    offer_timer_load(load_conns, TIMER_LOAD_WINDOW, TIMER_LOAD_BEATS, "timer load", rate);
+    $display("FIGURE slice_headers_per_cycle_timers %0.4f", rate);
+
+    // The same load on the 256 connections of timer RAM 0 alone. They also share an
+    // acknowledgment macro, so no timer event can issue beside a header, and every event takes
+    // an issue slot of its own. The scan finds at most one event in four cycles, which leaves
+    // at least 0.75 of the slots to headers.
+    foreach (load_conns[index]) begin
+      if (timer_ram(local_of(load_conns[index])) == 0) begin
+        unpaired.push_back(load_conns[index]);
+      end
+    end
+    foreach (unpaired[index]) begin
+      if (can_pair(local_of(unpaired[index]), local_of(unpaired[0]))) begin
+        fail($sformatf("timer load, unpaired: connections %0d and %0d can issue together", unpaired[index],
+                       unpaired[0]));
+      end
+    end
+    offer_timer_load(unpaired, UNPAIRED_WINDOW, UNPAIRED_BEATS, "timer load, unpaired", rate);
+    $display("FIGURE slice_headers_per_cycle_timers_unpaired %0.4f", rate);
+    if (rate < 0.75) begin
+      fail($sformatf("timer load, unpaired: %0.4f headers per cycle, below 0.75", rate));
     end
     set_prescale(QUIET_PRESCALE);
   endtask
@@ -2152,7 +2370,7 @@ module gbn_rx_tb;
       for (int bank = 0; bank < 2; bank++) begin
         conns.delete();
         for (int index = 0; index < 16; index++) begin
-          conns.push_back(conn_of(slice_index, bank * 256 + 180 + 4 * index));
+          conns.push_back(timer_conn(slice_index, bank, 180 + 4 * index));
           open_simple(conns[index], 2, 15);
         end
         wait_drained(2000, "forced slot set-up");
@@ -2192,11 +2410,163 @@ module gbn_rx_tb;
     end
   endtask
 
+  // Saturating traffic in slice 2 in which timer events of the stress connections meet rearms
+  task automatic stale_event_traffic(ref logic [10:0] filler [$], ref logic [10:0] stress [$], input int steps,
+                                     input string what);
+    logic [10:0] conn;
+    foreach (filler[index]) begin
+      open_simple(filler[index], 6, 0);
+    end
+    foreach (stress[index]) begin
+      open_simple(stress[index], (index / 2) % 2 == 0 ? 2 : 15, 1);
+      loose[stress[index]] = 1'b1;
+    end
+    latency_on = 1'b1;
+    latency_bound = 2 * 512 * 33;
+    latency_worst = 0;
+    for (int step = 0; step < steps; step++) begin
+      push_next_two(filler[$urandom_range(5)], filler[$urandom_range(5)]);
+      conn = stress[$urandom_range(15)];
+      case ($urandom_range(7))
+        0, 1: push_next_two(conn, filler[$urandom_range(5)]);
+        2: begin
+          push_two(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0), make_header(conn, tx_psn[conn], 2'd3, 1'b0));
+          tx_psn[conn] = tx_psn[conn] + 24'd1;
+        end
+        3: begin
+          push_one(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0));
+          push_one(next_header(conn, 1'b0));
+        end
+        default: begin
+        end
+      endcase
+    end
+    foreach (stress[index]) begin
+      push_one(next_header(stress[index], 1'b0));
+    end
+    wait_drained(40000, what);
+    wait_core(SCAN_PASS + 400);
+    latency_on = 1'b0;
+    $display("%s: longest wait of an accepted packet for its ACK, lane port to resp_: %0d cycles", what,
+             latency_worst);
+    foreach (stress[index]) begin
+      conn = stress[index];
+      if (last_ack_psn[conn] != state_expected[conn]) begin
+        fail($sformatf("%s: connection %0d last ACK at %06h, state at %06h; a live timer was lost", what, conn,
+                       last_ack_psn[conn], state_expected[conn]));
+      end
+      reg_expect(REG_CONN + 13'(conn), {8'd0, 4'd0, 1'b0, 1'b0, 1'b0, 1'b1, state_msn[conn], state_expected[conn]},
+                 $sformatf("%s, state after the last timer", what));
+    end
+  endtask
+
+  // NAK latency beside timer events (review finding V1), at the end of test=connections, when
+  // every connection of slice 0 is open with a coalescing count of 2 and a timer of 2 ticks.
+  // One packet on each of them leaves a pending packet under a coalescing timer, so once the
+  // time base runs the scan finds a lapsed word every four cycles for a whole pass, and each
+  // event builds an ACK. Meanwhile two connections with a coalescing count of 1, one on each
+  // timer RAM, alternate on lane 0 at one header a cycle, so every header builds a record and
+  // every event has a header of the other RAM to issue beside. Each burst of 12 to 24 headers
+  // ends with an early header of the probe connection, then 12 idle cycles in which the events
+  // left over issue. No event waits 32 cycles inside a burst, so none takes a header's slot,
+  // the probe never waits in the input queue, and it meets the record queue at its fullest.
+  localparam int NAK_BURSTS = 80;
+  localparam int NAK_IDLE = 12;
+  localparam int NAK_LIMIT = 13;
+
+  task automatic test_nak_beside_events();
+    logic [10:0] first;
+    logic [10:0] second;
+    logic [10:0] probe;
+    logic [10:0] conn;
+    logic [10:0] block [$];
+    longint stream_end;
+    longint first_ack;
+    longint last_ack;
+    int loaded;
+
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd200, 8'd2, 8'd16);
+    first = timer_conn(0, 0, 220);
+    second = timer_conn(0, 1, 220);
+    probe = timer_conn(0, 1, 221);
+    open_simple(first, 1, 0);
+    open_simple(second, 1, 0);
+    open_simple(probe, 1, 0);
+    for (int local_index = 0; local_index < 512; local_index++) begin
+      conn = conn_of(0, local_index);
+      if (conn != first && conn != second && conn != probe && state_open[conn] && !state_nak[conn]
+          && state_pending[conn] == 0 && state_count[conn] == 4'd2 && state_timer[conn] == 4'd2) begin
+        block.push_back(conn);
+      end
+    end
+    for (int index = 0; index + 1 < block.size(); index += 2) begin
+      push_next_two(block[index], block[index + 1]);
+    end
+    if (block.size() % 2 != 0) begin
+      push_one(next_header(block[block.size() - 1], 1'b0));
+    end
+    wait_drained(4000, "NAK beside events, set-up");
+    foreach (block[index]) begin
+      model_coalesce_lapse(block[index]);
+    end
+
+    for (int burst = 0; burst < NAK_BURSTS; burst++) begin
+      for (int index = $urandom_range(24, 12); index > 0; index--) begin
+        push_lane0(next_header(index % 2 == 0 ? first : second, 1'b0));
+      end
+      push_lane0(make_header(probe, tx_psn[probe] + 24'd3, 2'd3, 1'b0));
+      repeat (NAK_IDLE) begin
+        beat_q.push_back('0);
+      end
+      push_lane0(next_header(probe, 1'b0));
+    end
+    probe_conn = probe;
+    probe_naks = 0;
+    probe_worst = 0;
+    probe_times.delete();
+    probe_on = 1'b1;
+    set_prescale(16'd0);
+    wait_lanes_idle(20000);
+    stream_end = core_cycle;
+    wait_drained(20000, "NAK beside events");
+    probe_on = 1'b0;
+
+    first_ack = 64'h7FFFFFFF;
+    last_ack = 0;
+    foreach (block[index]) begin
+      first_ack = (last_record_cycle[block[index]] < first_ack) ? last_record_cycle[block[index]] : first_ack;
+      last_ack = (last_record_cycle[block[index]] > last_ack) ? last_record_cycle[block[index]] : last_ack;
+    end
+    loaded = 0;
+    foreach (probe_times[index]) begin
+      loaded += int'(probe_times[index] > first_ack && probe_times[index] < last_ack);
+    end
+    $display("NAK beside events: %0d probes, %0d of them while the %0d timer ACKs left (cycles %0d to %0d)",
+             probe_naks, loaded, block.size(), first_ack, last_ack);
+    if (probe_naks != NAK_BURSTS || probe_times.size() != NAK_BURSTS) begin
+      fail($sformatf("NAK beside events: %0d probes and %0d NAKs, expected %0d", probe_times.size(), probe_naks,
+                     NAK_BURSTS));
+    end
+    if (last_ack > stream_end) begin
+      fail("NAK beside events: timer ACKs still left after the header stream ended");
+    end
+    $display("FIGURE nak_latency_cycles %0d", probe_worst);
+    if (probe_worst > NAK_LIMIT) begin
+      fail($sformatf("NAK beside events: NAK latency %0d cycles, above %0d", probe_worst, NAK_LIMIT));
+    end
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd64, 8'd2, 8'd16);
+    check_status(8'h3F, "NAK beside events");
+  endtask
+
   // Directed cases of the design review
   task automatic test_review();
     logic [10:0] conn;
     logic [10:0] stress [$];
     logic [10:0] filler [$];
+    logic [10:0] mixed_stress [$];
+    logic [10:0] mixed_filler [$];
     logic [10:0] pairs [$];
     longint base_cycle;
     longint start_cycle;
@@ -2274,7 +2644,7 @@ module gbn_rx_tb;
     // S2 coalescing arm and NAK arm in consecutive cycles. Pair starts 41 cycles apart walk
     // through all eight residues of the scan slot counter, for each timer RAM.
     for (int index = 0; index < 16; index++) begin
-      conn = conn_of(1, 3 + index * 5 + (index / 8) * 256);
+      conn = timer_conn(1, index / 8, 3 + index * 5);
       pairs.push_back(conn);
       open_simple(conn, 4, 8);
     end
@@ -2300,56 +2670,22 @@ module gbn_rx_tb;
     wait_drained(4000, "S2 gap close");
 
     // R2 and R3 stale and late events. The slice is kept saturated, so events wait behind
-    // headers and meet rearms of their own connection.
+    // headers and meet rearms of their own connection. In the first half every connection is on
+    // timer RAM 0, so no event can issue beside a header and each waits up to 32 cycles. In the
+    // second half the connections are on both timer RAMs, and an event can also issue beside a
+    // header of the other RAM one cycle after a rearm of its own connection.
     set_prescale(16'd0);
     set_timers(8'd3, 8'd2, 8'd2);
     for (int index = 0; index < 6; index++) begin
-      conn = conn_of(2, 40 + index);
-      filler.push_back(conn);
-      open_simple(conn, 6, 0);
+      filler.push_back(timer_conn(2, 0, 20 + index));
+      mixed_filler.push_back(timer_conn(2, index % 2, 30 + index));
     end
     for (int index = 0; index < 16; index++) begin
-      conn = conn_of(2, 100 + index * 25);
-      stress.push_back(conn);
-      open_simple(conn, index % 2 == 0 ? 2 : 15, 1);
-      loose[conn] = 1'b1;
+      stress.push_back(timer_conn(2, 0, 50 + 12 * index));
+      mixed_stress.push_back(timer_conn(2, index % 2, 56 + 12 * index));
     end
-    latency_on = 1'b1;
-    latency_bound = 2 * 512 * 33;
-    latency_worst = 0;
-    for (int step = 0; step < 1400; step++) begin
-      push_next_two(filler[$urandom_range(5)], filler[$urandom_range(5)]);
-      conn = stress[$urandom_range(15)];
-      case ($urandom_range(7))
-        0, 1: push_next_two(conn, filler[$urandom_range(5)]);
-        2: begin
-          push_two(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0), make_header(conn, tx_psn[conn], 2'd3, 1'b0));
-          tx_psn[conn] = tx_psn[conn] + 24'd1;
-        end
-        3: begin
-          push_one(make_header(conn, tx_psn[conn] + 24'd1, 2'd3, 1'b0));
-          push_one(next_header(conn, 1'b0));
-        end
-        default: begin
-        end
-      endcase
-    end
-    foreach (stress[index]) begin
-      push_one(next_header(stress[index], 1'b0));
-    end
-    wait_drained(40000, "R2 and R3 stale events");
-    wait_core(SCAN_PASS + 400);
-    latency_on = 1'b0;
-    $display("R2 and R3 longest wait of an accepted packet for its ACK: %0d cycles", latency_worst);
-    foreach (stress[index]) begin
-      conn = stress[index];
-      if (last_ack_psn[conn] != state_expected[conn]) begin
-        fail($sformatf("R2: connection %0d last ACK at %06h, state at %06h; a live timer was lost", conn,
-                       last_ack_psn[conn], state_expected[conn]));
-      end
-      reg_expect(REG_CONN + 13'(conn), {8'd0, 4'd0, 1'b0, 1'b0, 1'b0, 1'b1, state_msn[conn], state_expected[conn]},
-                 "R2 state after the last timer");
-    end
+    stale_event_traffic(filler, stress, 700, "R2 and R3, one timer RAM");
+    stale_event_traffic(mixed_filler, mixed_stress, 700, "R2 and R3, both timer RAMs");
     allow_nak_resend = 1'b0;
     set_prescale(QUIET_PRESCALE);
   endtask
@@ -2375,8 +2711,10 @@ module gbn_rx_tb;
     // A coalescing timer ACK on every connection, armed while the time base stands still. One
     // slice and one timer RAM at a time take an arm in every cycle, so the write buffer fills.
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
-      for (int local_index = 0; local_index < 512; local_index += 2) begin
-        push_next_two(conn_of(slice_index, local_index), conn_of(slice_index, local_index + 1));
+      for (int ram = 0; ram < 2; ram++) begin
+        for (int row = 0; row < 256; row += 2) begin
+          push_next_two(timer_conn(slice_index, ram, row), timer_conn(slice_index, ram, row + 1));
+        end
       end
     end
     wait_lanes_idle(10000);
@@ -2422,29 +2760,37 @@ module gbn_rx_tb;
     set_prescale(QUIET_PRESCALE);
 
     // The gap close disarmed every timer and left a lapsed word in every timer RAM row. Such a
-    // word must raise no event, so one connection back to back keeps its slice at one header
-    // a cycle over four scan passes, with no issue slot lost to an event.
+    // word must raise no event, so the slice takes one header a cycle over four scan passes,
+    // with no issue slot lost to an event. The headers come from one connection on timer RAM 0
+    // for two passes, then from one on timer RAM 1 for two more. An event of the other RAM
+    // could issue beside a header and cost no slot, so each RAM's words are read twice while
+    // the headers are on that RAM.
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
-      conn = conn_of(slice_index, 509);
+      conn = timer_conn(slice_index, 0, 254);
+      other = timer_conn(slice_index, 1, 254);
       open_connection(conn, config_word(24'($urandom()), 3'($urandom()), 4'd15, 4'd0, 1'b1), 24'($urandom()),
                       24'($urandom()));
+      open_connection(other, config_word(24'($urandom()), 3'($urandom()), 4'd15, 4'd0, 1'b1), 24'($urandom()),
+                      24'($urandom()));
       timed.delete();
-      for (int row = 0; row < 6; row++) begin
-        timed.push_back(conn_of(slice_index, 200 + row));
-        timed.push_back(conn_of(slice_index, 456 + row));
+      for (int row = 200; row < 212; row++) begin
+        timed.push_back(timer_conn(slice_index, 1, row));
       end
       foreach (timed[index]) begin
         open_connection(timed[index], config_word(24'($urandom()), 3'($urandom()), 4'd15, 4'd1, 1'b1),
                         24'($urandom()), 24'($urandom()));
       end
-      for (int beat = 0; beat < 2 * SCAN_PASS + 300; beat++) begin
+      for (int beat = 0; beat < SCAN_PASS + 100; beat++) begin
         push_next_two(conn, conn);
+      end
+      for (int beat = 0; beat < SCAN_PASS + 150; beat++) begin
+        push_next_two(other, other);
       end
       for (int index = 0; index < 12; index += 2) begin
         push_next_two(timed[index], timed[index + 1]);
       end
       for (int beat = 0; beat < SCAN_PASS + 600; beat++) begin
-        push_next_two(conn, conn);
+        push_next_two(other, other);
       end
       wait_core(200);
       start_cycle = core_cycle;
@@ -2458,10 +2804,10 @@ module gbn_rx_tb;
                        core_cycle - start_cycle));
       end
 
-      // Then twelve coalescing timers of one tick in neighbouring rows of both RAMs lapse
-      // together, and their events queue up behind the headers. Each must still take its
-      // slot once it has waited 32 cycles, so every ACK comes within a pass and the queue
-      // wait of the twelve, long before the headers stop.
+      // Then twelve coalescing timers of one tick in neighbouring rows of timer RAM 1 lapse
+      // together, and their events queue up behind the headers of the same RAM, beside which
+      // none can issue. Each must still take its slot once it has waited 32 cycles, so every
+      // ACK comes within a pass and the queue wait of the twelve, long before the headers stop.
       set_prescale(16'd0);
       armed = 0;
       while (armed < 12 && core_cycle - start_cycle < 8 * SCAN_PASS) begin
@@ -2493,6 +2839,7 @@ module gbn_rx_tb;
       wait_drained(20000, "timers behind saturating headers");
     end
     check_status(8'h3F, "every connection");
+    test_nak_beside_events();
   endtask
 
   // Register map, connection open and configuration in mid-traffic
