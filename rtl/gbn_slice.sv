@@ -2,7 +2,7 @@
 module gbn_slice
   import gbn_pkg::*;
 #(
-  parameter int NAK_TRACKER_ENTRIES = 48
+  parameter int NAK_TRACKER_ENTRIES = 16
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1685,10 +1685,13 @@ module gbn_rx_tb;
     read_counter(0, DEFERRED, deferred);
   endtask
 
+  // NAK tracker entries of each slice, as the specification sets NAK_TRACKER_ENTRIES
+  localparam int TRACKER_ENTRIES = 16;
+
   task automatic test_tracker_entries();
     logic [10:0] gaps [$];
     logic [10:0] late;
-    int unsigned resent [48];
+    int unsigned resent [TRACKER_ENTRIES];
     int unsigned late_naks;
     int naks_before;
     int deferred_before;
@@ -1706,7 +1709,7 @@ module gbn_rx_tb;
 
     // Gap k takes tracker entry k. Every local index has bit 2 clear, so a connection bit
     // stuck at 1 in any entry breaks the lookup of its gap.
-    for (int index = 0; index < 48; index++) begin
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
       gaps.push_back(conn_of(0, 8 * index + 1));
       open_simple(gaps[index], 1, 0);
       loose[gaps[index]] = 1'b0;
@@ -1729,9 +1732,9 @@ module gbn_rx_tb;
     read_slice_naks(naks, deferred);
     $display("slice 0 tracker full of its own gaps: %0d NAK records, %0d deferred", naks - naks_before,
              deferred - deferred_before);
-    if (naks - naks_before != 48 || deferred != deferred_before) begin
-      fail($sformatf("48 gaps held in slice 0: %0d NAK records and %0d deferrals, expected 48 and 0",
-                     naks - naks_before, deferred - deferred_before));
+    if (naks - naks_before != TRACKER_ENTRIES || deferred != deferred_before) begin
+      fail($sformatf("%0d gaps held in slice 0: %0d NAK records and %0d deferrals, expected %0d and 0",
+                     TRACKER_ENTRIES, naks - naks_before, deferred - deferred_before, TRACKER_ENTRIES));
     end
 
     // One NAK leaves and frees entry 0, so the next lapse of its gap re-sends into entry 0
@@ -1740,9 +1743,10 @@ module gbn_rx_tb;
     read_slice_naks(naks, deferred);
     $display("slice 0 tracker after one NAK left: %0d NAK records, %0d deferred, %0d records out", naks - naks_before,
              deferred - deferred_before, records_seen - records_before);
-    if (naks - naks_before != 49 || deferred != deferred_before || records_seen - records_before != 1) begin
-      fail($sformatf("one NAK let out of 48: %0d NAK records, %0d deferrals and %0d records out, expected 49, 0 and 1",
-                     naks - naks_before, deferred - deferred_before, records_seen - records_before));
+    if (naks - naks_before != TRACKER_ENTRIES + 1 || deferred != deferred_before || records_seen - records_before != 1) begin
+      fail($sformatf("one NAK let out of %0d: %0d NAK records, %0d deferrals and %0d records out, expected %0d, 0 and 1",
+                     TRACKER_ENTRIES, naks - naks_before, deferred - deferred_before, records_seen - records_before,
+                     TRACKER_ENTRIES + 1));
     end
 
     // A new gap while the tracker is full is deferred by the defer interval (40 ticks of 128 cycles)
@@ -1782,7 +1786,7 @@ module gbn_rx_tb;
         missing++;
       end
     end
-    $display("slice 0 tracker drained: %0d of 48 gaps not re-sent", missing);
+    $display("slice 0 tracker drained: %0d of %0d gaps not re-sent", missing, TRACKER_ENTRIES);
 
     // Close the gaps
     foreach (gaps[index]) begin
