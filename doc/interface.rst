@@ -494,10 +494,15 @@ opened.
 In B0 the echo field of an ACK carries the number of marked headers (lane bit 48) of
 that connection since its previous ACK, counted over accepted, early and duplicate
 headers while the connection is open, including the header that builds the ACK, and
-saturating at 255. Every ACK clears the count. A NAK carries 0 and keeps the count. An
-accepted marked header whose count becomes greater than ``ECHO_THRESHOLD`` builds an
-ACK at once, as an acknowledge request does. The rules and an example are given in the
-gbn_rx specification, section B0.
+saturating at 255. Every ACK clears the count. A NAK carries 0 and keeps the count.
+
+An accepted header whose count, after its own mark is counted, is greater than
+``ECHO_THRESHOLD`` builds an ACK at once, as an acknowledge request does, whether the
+header is marked or not. An early or duplicate header forces no ACK itself. When its
+mark takes the count past the threshold, the count is kept and the next accepted header
+builds the ACK. A duplicate that is answered builds its answer ACK, which carries and
+clears the count as every ACK does. A threshold of 255 never forces. The rules and
+examples are given in the gbn_rx specification, section B0.
 
 Configuration entry
 -------------------
@@ -617,7 +622,7 @@ ignored on a write.
      - ``ECHO_THRESHOLD``
      - RW
      - 0xFF
-     - ``[7:0]`` congestion count above which a marked accept forces an ACK (B0). In
+     - ``[7:0]`` congestion count above which an accept forces an ACK (B0). In
        A0 the register reads 0 and ignores writes
    * - 0x1003
      - ``TICK``

@@ -949,16 +949,32 @@ a forced ACK, and the count includes the header that builds the ACK. A NAK carri
 leaves the count alone, so the next ACK reports the marks accepted before the gap. A
 coalescing event that finds no pending packet builds no record and keeps the count.
 
-An accepted header with its mark set forces an ACK when its new count is above the
-threshold (``count > ECHO_THRESHOLD``). Early and duplicate headers never force one. The forced ACK is built like one by request: it
-clears the pending count and disarms the timer. Because the count saturates at 255, a
-threshold of 255 is never passed and turns forcing off, which is the reset value. A
-threshold of 0 acknowledges every marked packet at once.
+An ACK goes out at once when the count has passed the threshold, whether the header
+that finds it there is marked or not. Every accepted header whose count, after its own
+mark is counted, is above the threshold (``count > ECHO_THRESHOLD``) forces an ACK. The
+forced ACK is built like one by request: it clears the pending count and disarms the
+timer. Because the count saturates at 255, a threshold of 255 is never passed and turns
+forcing off, which is the reset value. A threshold of 0 forces an ACK on every marked
+accept.
+
+Early and duplicate headers never build a forced ACK of their own. When the mark of a
+dropped header takes the count past the threshold, the count is kept and the next
+accepted header forces the ACK. A marked early header that opens a gap builds its NAK as
+usual, and the NAK carries 0. A marked duplicate that is answered builds its answer ACK
+as usual, and that ACK carries and clears the count like every other ACK.
 
 For example, with a threshold of 2 and a coalescing count of 8, the accepted packets
 marked, plain, marked, marked give counts 1, 1, 2 and 3, and the fourth packet builds an
 ACK with echo 3 while the pending count is 4. The next accepted packet starts again from
 a count of 0.
+
+A lost packet shows why the rule looks at the count rather than at the mark. With the
+same settings, packets 100 to 103 are accepted and 104 is lost. Packets 105 to 168
+arrive marked, 105 raises the NAK for 104, and all 64 marks are counted. The sender
+resends 104 to 168 without marks. The accept of 104 finds a count of 64 and builds an
+ACK with PSN 105 and echo 64 at once, and the resends after it are acknowledged by count
+with echo 0. If only a marked accept could force, the 64 marks would wait for the eighth
+accept or for the coalescing timer.
 
 The threshold is the register ``ECHO_THRESHOLD`` (``[7:0]``, read and write) of the
 register map. The top drives it to all four slices, and each slice registers it at its
@@ -974,9 +990,13 @@ stage), the count is forwarded with the rest of the state word, and each record 
 the 8-bit echo through the record queue. In the loop the compare of the count
 with the threshold is made on both of the loop's state sources (the read register and
 the loop register) beside the PSN compare, and only the select of the result joins the
-ACK decision. Because the count before the header is compared (``count >= threshold``,
-with 255 excluded), no increment lies on that path. The increment is formed beside it
-and does not depend on the PSN compare.
+ACK decision. Because the count before the header is compared, no increment lies on
+that path. The new count is above the threshold when the count before a marked header
+is at least the threshold (``count >= threshold``, with 255 excluded because a saturated
+count does not grow), and when the count before an unmarked header is above it
+(``count > threshold``). The mark is registered with the header, so it picks between the
+two compares of each source early in the cycle. The increment is formed beside the
+compare and does not depend on the PSN compare.
 
 Build
 -----
