@@ -101,13 +101,17 @@ Runs
      - passed
    * - ``+test=echo`` (B0, within ``+test=registers_echo +seed=5``)
      - B0 only. In every slice: the worked example of the specification (threshold 2,
-       coalescing count 8), thresholds 0, 1, 254 and 255, the echo of each ACK kind
-       (count, request, coalescing timer, duplicate answer, forced) and its clear, a NAK
-       with echo 0 that leaves the count, a duplicate-hold lapse with nothing pending
-       that keeps the count, marked early and duplicate headers that are
-       counted but never force, marked headers of a closed connection that are not
-       counted, saturation at 255 across 18 gaps with the records held in the output
-       queue, both lanes of one connection and of two connections in
+       coalescing count 8), the lost packet 104 of the specification (marked early
+       packets 105 to 168, then unmarked resends, and the ACK with echo 64 due within
+       60 cycles of the resend of 104), thresholds 0, 1, 254 and 255, the echo of each
+       ACK kind (count, request, coalescing timer, duplicate answer, forced) and its
+       clear, a NAK with echo 0 that leaves the count, a duplicate-hold lapse with
+       nothing pending that keeps the count, marked early and duplicate headers that
+       are counted and force nothing themselves, the next accept forcing instead (also
+       on the other lane in the same cycle), an unmarked accept at the threshold that
+       does not force and one above it that does, marked headers of a closed connection
+       that are not counted, saturation at 255 across 18 gaps with the records held in
+       the output queue, both lanes of one connection and of two connections in
        one cycle, one connection back to back and spaced, OPEN clearing the count, a
        forced ACK that disarms the coalescing timer, a threshold write applied to the
        first header after ``reg_ack`` rises, and ``ECHO_THRESHOLD`` through
@@ -157,9 +161,12 @@ total at the previous ACK plus the echo must fall in the range of the ACK's PSN,
 the ACK was built while the connection expected that PSN.
 
 Hand-made mutants of the echo logic were applied one at a time to the B0 RTL, and each
-made test=echo fail. Where the loop's assertion on the echo count stopped the run first,
-the mutant was run again with that assertion removed, and the testbench caught it on
-its own.
+made test=echo fail. Where a loop assertion on the echo stopped the run first, the
+mutant was run again with that assertion removed, and the testbench caught it on its
+own. The first six rows cover the forcing decision and were run on the RTL in which
+every accept above the threshold forces, marked or not. The other rows were run on the
+earlier B0 RTL, which forced only on a marked accept and differs from today's only in
+that decision.
 
 .. list-table::
    :header-rows: 1
@@ -167,15 +174,27 @@ its own.
 
    * - Mutant
      - First failure in test=echo
-   * - forcing compare off by one (``>`` for ``>=`` on the old count, and ``>=`` on the
-       new count), on both forwarding sources together and on each alone
-     - forced ACK missing, late or early in the record order
-   * - no saturation at 255
-     - count read back as 0 after the 256th mark
+   * - forcing only on a marked accept (the earlier rule), on both forwarding sources
+       and on the read register's alone
+     - no forced ACK within 60 cycles of the unmarked resend of packet 104, whose ACK
+       with echo 64 then comes with the eighth accept. Run on both sources with the
+       assertion in place, the assertion that an accept above the threshold builds an
+       ACK fires at that header first.
+   * - forcing only on a marked accept, on the loop register's source alone
+     - no ACK for the accept right behind a dropped duplicate on the other lane (echo 3
+       due), where the assertion also fires first
+   * - an unmarked accept compared like a marked one (``>=`` on the old count), on both
+       sources
+     - ACK with echo 2 on an unmarked accept at the threshold
+   * - the same on the loop register's source alone
+     - ACK one packet early at threshold 0
+   * - marked compare off by one (``>`` for ``>=`` on the old count), on both sources,
+       on the read register's alone and on the loop register's alone
+     - forced ACK missing with the coalescing timer armed, or one packet late
    * - threshold 255 forces at the saturated count
      - count held at 255
-   * - forcing without the mark
-     - forced ACK on an unmarked packet
+   * - no saturation at 255
+     - count read back as 0 after the 256th mark
    * - count not cleared by an ACK by count or request, by a coalescing-timer ACK, or
        by a duplicate answer
      - state read back after that ACK
