@@ -236,7 +236,8 @@ plan, section Runs.
        marked packets arrived.
      - medium
      - Every marked header of an open connection is counted, accepted, early or
-       duplicate. Only a marked accept can force an ACK.
+       duplicate. Any accept whose count then lies above the threshold forces an ACK
+       (finding H3 below; the first fix let only a marked accept force one).
      - bench run test=echo (marked early packets, unmarked resends)
    * - E4
      - The specification derived the B0 budget from 51% and counted repair buffers
@@ -259,3 +260,131 @@ plan, section Runs.
      - low
      - Closing keeps the count and opening clears it.
      - bench run test=echo (read after a close)
+
+Hand-off review
+===============
+
+A review of the signed-off design, by reading its RTL, constraints, tests and records,
+found the faults below. Each row names the test or run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - One slice offered one header per cycle over its 512 connections, with every ACK
+       by coalescing timer, accepted 0.7857 header per cycle, because each lapsed timer
+       took an issue slot. The requirement has no exception for timer traffic.
+     - high
+     - A second issue path, on which a timer event issues beside a header of the other
+       ``c[0]`` (review V1 to V6 below). R12's resolution is withdrawn.
+     - test=timers, timer load of the specification's limits: 1.0000 header per cycle
+       (INTEG_COMMIT), was 0.7857 (commit 02fe73f).
+   * - H2
+     - The B0 top read the SDCs that held ``u_slice*/rec_echo[*]`` at 0, so the echo
+       paths into the top's record register were never placed for, repaired or timed.
+     - high
+     - The case analysis is in ``gbn_rx_a0.sdc``, which only A0 reads. B0's modes, flow
+       and flat timing read the mode SDCs alone.
+     - run24 timed flat with B0's SDCs: worst echo path +625.2 ps at SS, +20.0 ps hold
+       at FF. CI step ``b0_case_analysis``, and its self-test, which fails on A0's SDCs
+       at the 32 ``rec_echo`` pins.
+   * - H3
+     - B0, threshold 2, coalescing count 8. Marked early packets 105 to 168 raise the
+       count to 64, their unmarked resends are accepted, and no ACK is forced.
+     - medium
+     - Any accept whose count, with its own mark counted, is above the threshold forces
+       the ACK. A dropped header never forces one, and the next accept does.
+     - test=echo, that sequence and an unmarked forcing accept. The old rule, restored
+       by hand, fails it.
+   * - H4
+     - The loop's assertions on the two required invariants compared its next state
+       with its own forwarded state and decisions, so a wrong forward select, compare,
+       increment or a stale NAK-outstanding bit could not fire them. The reset
+       assertions checked outputs already gated by the reset they tested.
+     - high
+     - An invariant checker with its own per-connection shadow of the expected PSN and
+       the NAK-outstanding bit, at the state table's write port, and reset assertions
+       against the synchronised resets and the table sweep.
+     - Each assertion seen to fire on a planted fault (``make planted``, gbn_rx test
+       plan, section Planted faults). The checker runs in every RTL bench run.
+   * - H5
+     - The scan lookup's miss of event queue entry 0 survived the mutant check with no
+       test, and the specification, a coverage exclusion and the test plan disagreed on
+       whether any input reaches the timer write buffer's second entry.
+     - medium
+     - test=backpressure holds a stale event in each queue entry over a scan pass. The
+       write buffer now has one entry, which is all that any input reaches.
+     - test=backpressure, which fails with ``entry_hit[0]`` stuck at 0.
+   * - H6
+     - The specification had run figures still open, and the combined IR drop and S4's
+       runs were cited differently in three places.
+     - low
+     - Filled and reconciled from named runs.
+     - Specification and run records.
+   * - H7
+     - Sign-off power and IR drop came from test=workload with a quiet time base.
+     - low
+     - test=workload runs its time base at the reset prescale with coalescing timers
+       running.
+     - Sign-off power on test=workload.
+
+Review of the second issue path
+===============================
+
+The second issue path was reviewed before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - Slice 0 alone, two connections at coalescing count 1 alternating, events pairing
+       every 4 cycles: 1.25 records a cycle into a queue drained at 1, so a NAK sat
+       behind three records and left at edge 13.
+     - high
+     - The header's record goes first on a tie. An event that builds a record pairs only
+       while the record queue is empty and at most one other such event is in flight,
+       so a NAK waits at most two cycles (edge 12).
+     - test=connections, 80 probes beside timer events: worst NAK latency 12 cycles.
+   * - V2
+     - With the timer RAM chosen by another bit than the acknowledgment macro, a pair
+       could arm one timer RAM twice, and a third arm was lost.
+     - high
+     - Timer RAM and acknowledgment macro are both chosen by ``c[0]``, so a pair arms
+       two RAMs.
+     - Assertion on a lost arm in the write buffer, in every bench run.
+   * - V3
+     - An acknowledgment row of ``c[8:1]`` is 8 bits for a 128-row macro.
+     - low
+     - Row ``c[8:2]``, half ``c[1]``.
+     - Design check and every bench run.
+   * - V4
+     - Two operations in a cycle can bump one status counter, and a paired coalescing
+       event disarms while the header beside it arms.
+     - medium
+     - The counters add both increments. The armed flop array takes two updates a cycle.
+     - test=timers and the STATUS checks of every run.
+   * - V5
+     - A slice whose busy connections all share ``c[0]`` never pairs.
+     - medium
+     - Stated in the specification. No mapping avoids it with two acknowledgment macros.
+     - test=timers, timer load over the 256 connections of timer RAM 0: 0.8821 header
+       per cycle.
+   * - V6
+     - A seven-input forward select ahead of the 24-bit compare is not needed.
+     - low
+     - The read register folds in the older results, and the compare takes no input from
+       the event path.
+     - Loop path at placement, +317 ps at SS (ideal clocks).
+
