@@ -313,10 +313,10 @@ An event never changes the expected PSN or the MSN. It can change only the pendi
 count, the duplicate-answered bit, the armed bit and the timer tag. The header loop
 therefore takes the expected PSN and the MSN from its own loop register or its read
 register, and only those four fields also take the event loop register when the event
-one cycle ahead had the same connection. The loop path is then a 2:1 mux, a 24-bit
-subtract, the decision and the next-state mux, and no signal of the event path enters
-the subtract or its select. The increments of the expected PSN and of the MSN are
-computed beside the compare, not after it.
+one cycle ahead had the same connection. The loop path is then a 24-bit subtract
+against each of the two sources, a 2:1 select, the decision and the next-state mux, and
+no signal of the event path enters the subtract or its select. The increments of the
+expected PSN and of the MSN are computed beside the compare, not after it.
 
 As an example, take one connection receiving PSN 7, 8 and 9 on three consecutive
 cycles. When 9 reaches the loop, 8 is in the header loop register and 7 has already been
@@ -953,7 +953,7 @@ they cost a header slot only when they find no partner.
 The scan reads two timer words in eight cycles, so a slice produces at most 0.25 events
 per cycle, about one every four cycles. The event queue offers only its head. A header
 pairs with it when their ``c[0]`` differ, which is half of all cycles when the busy
-connections are spread evenly over ``c[0]``. An event then waits about two cycles for a
+connections are spread evenly over ``c[0]``. An event then waits a cycle or two for a
 partner and rarely comes near the age of 32 cycles at which it issues alone. The record
 queue rule holds an event back only while another event record is in flight, and under
 this traffic headers build no records, so the queue is nearly always empty.
