@@ -37,9 +37,11 @@ SLICE_UTILIZATION ?= 51
 # 2,602.6 um2 synthesised and swapped and 3,127.0 um2 at global route (1.20); routing
 # added 0.2% in run09.
 SLICE_AREA_GROWTH ?= 1.21
-# The outline was frozen with the RTL at this core width (run13), so that a later
-# netlist, which synthesis sizes a few cells apart, keeps the same outline and pins.
-SLICE_CORE_WIDTH ?= 60.210
+# The outline is frozen with the RTL at this core width, so that a later netlist, which
+# synthesis sizes a few cells apart, keeps the same outline and pins. run29 routed the
+# slice with the second issue path at 3,265.9 um2 in a derived core 63.666 um wide (48.9%),
+# and 51% of the core less the macros (2,435.5 um2) at that area gives 61.776 um.
+SLICE_CORE_WIDTH ?= 61.776
 SLICE_MACRO_HALO ?= 2.0
 SLICE_FLOORPLAN_ENV = UTILIZATION=$(SLICE_UTILIZATION) AREA_GROWTH=$(SLICE_AREA_GROWTH) \
 	CORE_WIDTH=$(SLICE_CORE_WIDTH) MACRO_HALO=$(SLICE_MACRO_HALO)
