@@ -1412,6 +1412,7 @@ module gbn_rx_tb;
 
     test_command_room();
     test_tracker_entries();
+    test_tracker_lookup();
   endtask
 
   // Record queue room with a control command in flight. One connection with a coalescing count
@@ -1799,6 +1800,144 @@ module gbn_rx_tb;
     set_prescale(QUIET_PRESCALE);
   endtask
 
+  // Tracker lookup in every slice and entry, and an event NAK beside a header with one entry
+  // left. Gap k of a slice takes entry k. In the first round, all slices at once, gap k has the
+  // local index 8k + 1, and in the second, one slice at a time, the complement 510 - 8k, so
+  // each connection bit of each entry is stored once as 0 and once as 1. A stored bit stuck
+  // either way makes the lookup of its gap miss, and the retry lapse of that gap is then
+  // deferred against the full tracker instead of suppressed.
+  //
+  // In the second round one NAK is then let out, which frees entry 0, while closed-connection
+  // headers of the other c[0] flood the slice. The retry event of gap 0 issues beside such a
+  // header with one entry free and must be deferred. Once the flood ends, it issues alone and
+  // re-sends the NAK.
+  task automatic hold_tracker_gaps(ref logic [10:0] gaps [$], input int first_slice, input int last_slice,
+                                   input logic complement, ref int naks_before [SLICES],
+                                   ref int deferred_before [SLICES]);
+    int local_index;
+
+    gaps.delete();
+    for (int slice_index = first_slice; slice_index <= last_slice; slice_index++) begin
+      for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+        local_index = complement ? 510 - 8 * index : 8 * index + 1;
+        gaps.push_back(conn_of(slice_index, local_index));
+        open_simple(gaps[gaps.size() - 1], 1, 0);
+        loose[gaps[gaps.size() - 1]] = 1'b0;
+      end
+      read_counter(slice_index, NAK_RECORDS, naks_before[slice_index]);
+      read_counter(slice_index, DEFERRED, deferred_before[slice_index]);
+    end
+    resp_hold = 1'b1;
+    resp_grants = 0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      for (int slice_index = 0; slice_index <= last_slice - first_slice; slice_index++) begin
+        push_lane0(make_header(gaps[slice_index * TRACKER_ENTRIES + index],
+                               tx_psn[gaps[slice_index * TRACKER_ENTRIES + index]] + 24'd2, 2'd3, 1'b0));
+      end
+    end
+    wait_lanes_idle(1000);
+  endtask
+
+  task automatic expect_tracker_counts(input int slice_index, input int naks_before, input int deferred_before,
+                                       input int naks_due, input int deferred_low, input int deferred_high,
+                                       input string what);
+    int naks;
+    int deferred;
+    read_counter(slice_index, NAK_RECORDS, naks);
+    read_counter(slice_index, DEFERRED, deferred);
+    $display("%s, slice %0d: %0d NAK records, %0d deferred", what, slice_index, naks - naks_before,
+             deferred - deferred_before);
+    if (naks - naks_before != naks_due || deferred - deferred_before < deferred_low
+        || deferred - deferred_before > deferred_high) begin
+      fail($sformatf("%s, slice %0d: %0d NAK records and %0d deferrals, expected %0d and %0d to %0d", what,
+                     slice_index, naks - naks_before, deferred - deferred_before, naks_due, deferred_low,
+                     deferred_high));
+    end
+  endtask
+
+  task automatic close_tracker_gaps(ref logic [10:0] gaps [$], input string what);
+    resp_hold = 1'b0;
+    wait_drained(20000, what);
+    foreach (gaps[index]) begin
+      send_in_order(gaps[index], 1, 1'b1);
+    end
+    wait_drained(20000, what);
+    wait_core(64);
+  endtask
+
+  function automatic logic [10:0] closed_conn(int slice_index, logic parity);
+    for (int local_index = 0; local_index < 512; local_index++) begin
+      if (local_index[0] == parity && !state_open[conn_of(slice_index, local_index)]) begin
+        return conn_of(slice_index, local_index);
+      end
+    end
+    fail($sformatf("slice %0d has no closed connection with c[0] = %0d", slice_index, parity));
+    return conn_of(slice_index, int'(parity));
+  endfunction
+
+  localparam int FLOOD_BEATS = 3000;
+
+  task automatic test_tracker_lookup();
+    logic [10:0] gaps [$];
+    logic [10:0] flood;
+    int naks_before [SLICES];
+    int deferred_before [SLICES];
+    int unsigned first_naks;
+
+    wait_drained(20000, "before the tracker lookup");
+    set_prescale(16'd0);
+    set_timers(8'd8, 8'd2, 8'd200);
+    allow_nak_resend = 1'b1;
+
+    // First round, every slice
+    hold_tracker_gaps(gaps, 0, SLICES - 1, 1'b0, naks_before, deferred_before);
+    wait_core(SCAN_PASS + 300);
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      expect_tracker_counts(slice_index, naks_before[slice_index], deferred_before[slice_index], TRACKER_ENTRIES, 0,
+                            0, "tracker lookup, local indices 8k + 1");
+    end
+    close_tracker_gaps(gaps, "tracker lookup, local indices 8k + 1");
+
+    // Second round, one slice at a time
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      hold_tracker_gaps(gaps, slice_index, slice_index, 1'b1, naks_before, deferred_before);
+      wait_core(SCAN_PASS + 300);
+      expect_tracker_counts(slice_index, naks_before[slice_index], deferred_before[slice_index], TRACKER_ENTRIES, 0,
+                            0, "tracker lookup, local indices 510 - 8k");
+
+      // Entry 0 freed under a flood of headers beside the retry event of gap 0
+      flood = closed_conn(slice_index, 1'b1);
+      for (int beat = 0; beat < FLOOD_BEATS; beat++) begin
+        push_two(make_header(flood, 24'($urandom()), 2'd3, 1'b0), make_header(flood, 24'($urandom()), 2'd3, 1'b0));
+      end
+      wait_core(100);
+      first_naks = nak_seen[gaps[0]];
+      resp_grants = 1;
+      wait_core(2 * SCAN_PASS + 300);
+      if (nak_seen[gaps[0]] != first_naks + 1 || resp_grants != 0) begin
+        fail($sformatf("tracker beside a header, slice %0d: the NAK let out was not that of gap 0", slice_index));
+      end
+      if (beat_q.size() == 0) begin
+        fail($sformatf("tracker beside a header, slice %0d: the flood ended too early", slice_index));
+      end
+      expect_tracker_counts(slice_index, naks_before[slice_index], deferred_before[slice_index], TRACKER_ENTRIES, 1,
+                            3, "retry event beside a header with one tracker entry free");
+
+      // Alone, the event of gap 0 takes the free entry
+      beat_q.delete();
+      wait_lanes_idle(100);
+      read_counter(slice_index, DEFERRED, deferred_before[slice_index]);
+      wait_core(SCAN_PASS + 300);
+      expect_tracker_counts(slice_index, naks_before[slice_index], deferred_before[slice_index],
+                            TRACKER_ENTRIES + 1, 0, 0, "retry event alone with one tracker entry free");
+      close_tracker_gaps(gaps, "tracker beside a header");
+    end
+
+    allow_nak_resend = 1'b0;
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd64, 8'd2, 8'd16);
+  endtask
+
   // NAK retry spacing with a deadline that uses bit 11 of the tick
   task automatic test_nak_spacing();
     logic [10:0] conn;
@@ -1867,6 +2006,180 @@ module gbn_rx_tb;
 
     set_prescale(QUIET_PRESCALE);
     set_timers(8'd64, 8'd2, 8'd16);
+  endtask
+
+  // Deadlines of NAK re-sends armed by the event path. At one tick per scan pass and a retry
+  // interval of two ticks, each re-send comes two or three passes after the one before, the
+  // same number every time for a given row, since the tick steps at a fixed point of the pass.
+  // A deadline that has lost a set bit lies in the past and lapses at the row's next read, one
+  // pass later. The gaps open with the tick at 28 to 48 modulo 64, so that the first three
+  // deadlines that events arm have bit 5 set and at least one of them has bit 1 set.
+  localparam int REARM_PRESCALE = 2047;
+  localparam int REARM_RESENDS = 4;
+
+  task automatic test_event_rearm();
+    logic [10:0] conns [SLICES];
+    logic [63:0] data;
+    longint sent [SLICES][REARM_RESENDS + 1];
+    int unsigned first_nak [SLICES];
+    int seen [SLICES];
+    longint latest;
+    longint spacing;
+    int tries;
+    logic waiting;
+
+    set_timers(8'd2, 8'd2, 8'd16);
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      conns[slice_index] = conn_of(slice_index, 151);
+      open_simple(conns[slice_index], 1, 0);
+      loose[conns[slice_index]] = 1'b0;
+    end
+
+    // Place the tick with the prescaler at 0, then slow it to one step a pass
+    set_prescale(16'(REARM_PRESCALE));
+    reg_read_checked(REG_TICK, data);
+    tries = 0;
+    while (16'(data[15:0] - 16'd28) % 16'd64 > 16'd20 && tries < 8) begin
+      set_prescale(16'd0);
+      wait_core(int'(16'(16'd6 - data[15:0]) % 16'd64));
+      set_prescale(16'(REARM_PRESCALE));
+      reg_read_checked(REG_TICK, data);
+      tries++;
+    end
+    $display("event rearm: gaps open at tick %0d, %0d placing steps", data[15:0], tries);
+    if (16'(data[15:0] - 16'd28) % 16'd64 > 16'd20) begin
+      fail($sformatf("event rearm: tick %0d could not be placed at 28 to 48 modulo 64", data[15:0]));
+    end
+
+    allow_nak_resend = 1'b1;
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      first_nak[slice_index] = nak_seen[conns[slice_index]];
+      seen[slice_index] = 0;
+    end
+    for (int slice_index = 0; slice_index < SLICES; slice_index += 2) begin
+      push_two(make_header(conns[slice_index], tx_psn[conns[slice_index]] + 24'd3, 2'd3, 1'b0),
+               make_header(conns[slice_index + 1], tx_psn[conns[slice_index + 1]] + 24'd3, 2'd3, 1'b0));
+    end
+    latest = core_cycle + (REARM_RESENDS + 1) * 3 * SCAN_PASS + 400;
+    waiting = 1'b1;
+    while (waiting && core_cycle < latest) begin
+      @(posedge core_clk);
+      waiting = 1'b0;
+      for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+        if (seen[slice_index] <= REARM_RESENDS && nak_seen[conns[slice_index]] > first_nak[slice_index] + seen[slice_index]) begin
+          sent[slice_index][seen[slice_index]] = last_record_cycle[conns[slice_index]];
+          seen[slice_index]++;
+        end
+        waiting |= seen[slice_index] <= REARM_RESENDS;
+      end
+    end
+
+    // The first re-send was armed by the header loop, the later ones by the event loop
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      if (seen[slice_index] <= REARM_RESENDS) begin
+        fail($sformatf("event rearm, slice %0d: %0d NAKs of connection %0d, expected a NAK and %0d re-sends",
+                       slice_index, seen[slice_index], conns[slice_index], REARM_RESENDS));
+        continue;
+      end
+      for (int index = 2; index <= REARM_RESENDS; index++) begin
+        spacing = sent[slice_index][index] - sent[slice_index][index - 1];
+        $display("event rearm, slice %0d: re-send %0d %0d cycles after the one before", slice_index, index, spacing);
+        if (spacing < 2 * SCAN_PASS - 64 || spacing > 3 * SCAN_PASS + 64) begin
+          fail($sformatf("event rearm, slice %0d: re-send %0d of connection %0d after %0d cycles, outside %0d to %0d",
+                         slice_index, index, conns[slice_index], spacing, 2 * SCAN_PASS - 64, 3 * SCAN_PASS + 64));
+        end
+      end
+    end
+
+    foreach (conns[slice_index]) begin
+      send_in_order(conns[slice_index], 1, 1'b1);
+    end
+    wait_drained(4000, "event rearm gap close");
+    allow_nak_resend = 1'b0;
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd64, 8'd2, 8'd16);
+  endtask
+
+  // Armed flags of row neighbours. Connections 2r and 2r + 1 of a slice share timer row r, one
+  // on each timer RAM, and their flags sit at the same place in the two halves of the armed
+  // flop array. In every slice, for every group of 32 flags in each half, a connection with a
+  // 15-tick coalescing timer gets a row neighbour with a 1-tick timer. The neighbour's event
+  // disarms the neighbour while the long timer is still armed, and the long timer's ACK must
+  // still come.
+  localparam int ARMED_GROUPS = 8;
+
+  function automatic longint earliest_of(ref logic [10:0] conns [$]);
+    longint earliest;
+    earliest = 64'h7FFFFFFF;
+    foreach (conns[index]) begin
+      earliest = (last_record_cycle[conns[index]] < earliest) ? last_record_cycle[conns[index]] : earliest;
+    end
+    return earliest;
+  endfunction
+
+  function automatic longint latest_of(ref logic [10:0] conns [$]);
+    longint latest;
+    latest = 0;
+    foreach (conns[index]) begin
+      latest = (last_record_cycle[conns[index]] > latest) ? last_record_cycle[conns[index]] : latest;
+    end
+    return latest;
+  endfunction
+
+  task automatic test_armed_neighbours();
+    logic [10:0] long_conns [$];
+    logic [10:0] short_conns [$];
+    longint armed_at;
+    longint long_due;
+    int row;
+
+    set_prescale(PRESCALE_AT_RESET);
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      for (int group = 0; group < ARMED_GROUPS; group++) begin
+        for (int half = 0; half < 2; half++) begin
+          row = 32 * group + 3 + 8 * half;
+          long_conns.push_back(timer_conn(slice_index, half, row));
+          short_conns.push_back(timer_conn(slice_index, 1 - half, row));
+        end
+      end
+    end
+    foreach (long_conns[index]) begin
+      open_simple(long_conns[index], 15, 15);
+      open_simple(short_conns[index], 15, 1);
+      loose[long_conns[index]] = 1'b0;
+      loose[short_conns[index]] = 1'b0;
+    end
+    wait_drained(2000, "armed neighbours set-up");
+
+    foreach (long_conns[index]) begin
+      push_two(next_header(long_conns[index], 1'b0), next_header(short_conns[index], 1'b0));
+    end
+    wait_lanes_idle(1000);
+    armed_at = core_cycle;
+    foreach (long_conns[index]) begin
+      model_coalesce_lapse(long_conns[index]);
+      model_coalesce_lapse(short_conns[index]);
+    end
+    long_due = armed_at - 200 + 14 * (int'(PRESCALE_AT_RESET) + 1);
+    while (outstanding != 0 && core_cycle < armed_at + 15 * (int'(PRESCALE_AT_RESET) + 1) + SCAN_PASS + 300) begin
+      wait_core(4);
+    end
+    if (outstanding != 0) begin
+      report_missing("armed neighbours");
+    end
+    $display("armed neighbours: %0d timer pairs, ACKs of the 1-tick timers by cycle %0d after the arm, of the 15-tick timers from cycle %0d",
+             long_conns.size(), latest_of(short_conns) - armed_at, earliest_of(long_conns) - armed_at);
+    foreach (long_conns[index]) begin
+      if (last_record_cycle[short_conns[index]] >= long_due) begin
+        fail($sformatf("armed neighbours: the 1-tick timer of connection %0d lapsed at cycle %0d, not before %0d",
+                       short_conns[index], last_record_cycle[short_conns[index]], long_due));
+      end
+      if (last_record_cycle[long_conns[index]] < long_due) begin
+        fail($sformatf("armed neighbours: the 15-tick timer of connection %0d lapsed at cycle %0d, before %0d",
+                       long_conns[index], last_record_cycle[long_conns[index]], long_due));
+      end
+    end
+    set_prescale(QUIET_PRESCALE);
   endtask
 
   // One header at a time with at least gap idle cycles before the next, until the lanes have
@@ -2239,6 +2552,8 @@ module gbn_rx_tb;
 
     test_timer_load();
     test_nak_spacing();
+    test_event_rearm();
+    test_armed_neighbours();
   endtask
 
   // Timer load as the limits define it. All 512 connections of slice 2 have the largest
