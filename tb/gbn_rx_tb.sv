@@ -2103,82 +2103,75 @@ module gbn_rx_tb;
   // Armed flags of row neighbours. Connections 2r and 2r + 1 of a slice share timer row r, one
   // on each timer RAM, and their flags sit at the same place in the two halves of the armed
   // flop array. In every slice, for every group of 32 flags in each half, a connection with a
-  // 15-tick coalescing timer gets a row neighbour with a 1-tick timer. The neighbour's event
-  // disarms the neighbour while the long timer is still armed, and the long timer's ACK must
-  // still come.
+  // 9-tick coalescing timer gets a row neighbour with a 1-tick timer. At the reset prescale a
+  // pass is 8 ticks, so the neighbour's event disarms the neighbour at one read of the row and
+  // the long timer lapses by the next, whose ACK must come one pass after the neighbour's.
+  //
+  // A slice runs four pairs at a time, which leaves at most six other events between a short
+  // timer's event and the next read of its row. The idle event path holds the connection of
+  // the queue entry it will fill next, and with more events in that time the short timer's
+  // own entry would come round again before the read.
   localparam int ARMED_GROUPS = 8;
-
-  function automatic longint earliest_of(ref logic [10:0] conns [$]);
-    longint earliest;
-    earliest = 64'h7FFFFFFF;
-    foreach (conns[index]) begin
-      earliest = (last_record_cycle[conns[index]] < earliest) ? last_record_cycle[conns[index]] : earliest;
-    end
-    return earliest;
-  endfunction
-
-  function automatic longint latest_of(ref logic [10:0] conns [$]);
-    longint latest;
-    latest = 0;
-    foreach (conns[index]) begin
-      latest = (last_record_cycle[conns[index]] > latest) ? last_record_cycle[conns[index]] : latest;
-    end
-    return latest;
-  endfunction
+  localparam int ARMED_PAIRS = 4;
+  localparam int ARMED_SLACK = 32;
 
   task automatic test_armed_neighbours();
     logic [10:0] long_conns [$];
     logic [10:0] short_conns [$];
     longint armed_at;
-    longint long_due;
+    longint spacing;
+    longint closest;
+    longint farthest;
     int row;
 
     set_prescale(PRESCALE_AT_RESET);
-    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
-      for (int group = 0; group < ARMED_GROUPS; group++) begin
-        for (int half = 0; half < 2; half++) begin
+    for (int group = 0; group < ARMED_GROUPS; group++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
           row = 32 * group + 3 + 8 * half;
           long_conns.push_back(timer_conn(slice_index, half, row));
           short_conns.push_back(timer_conn(slice_index, 1 - half, row));
+          open_simple(long_conns[long_conns.size() - 1], 15, 9);
+          open_simple(short_conns[short_conns.size() - 1], 15, 1);
+          loose[long_conns[long_conns.size() - 1]] = 1'b0;
+          loose[short_conns[short_conns.size() - 1]] = 1'b0;
         end
       end
     end
-    foreach (long_conns[index]) begin
-      open_simple(long_conns[index], 15, 15);
-      open_simple(short_conns[index], 15, 1);
-      loose[long_conns[index]] = 1'b0;
-      loose[short_conns[index]] = 1'b0;
-    end
     wait_drained(2000, "armed neighbours set-up");
 
-    foreach (long_conns[index]) begin
-      push_two(next_header(long_conns[index], 1'b0), next_header(short_conns[index], 1'b0));
-    end
-    wait_lanes_idle(1000);
-    armed_at = core_cycle;
-    foreach (long_conns[index]) begin
-      model_coalesce_lapse(long_conns[index]);
-      model_coalesce_lapse(short_conns[index]);
-    end
-    long_due = armed_at - 200 + 14 * (int'(PRESCALE_AT_RESET) + 1);
-    while (outstanding != 0 && core_cycle < armed_at + 15 * (int'(PRESCALE_AT_RESET) + 1) + SCAN_PASS + 300) begin
-      wait_core(4);
-    end
-    if (outstanding != 0) begin
-      report_missing("armed neighbours");
-    end
-    $display("armed neighbours: %0d timer pairs, ACKs of the 1-tick timers by cycle %0d after the arm, of the 15-tick timers from cycle %0d",
-             long_conns.size(), latest_of(short_conns) - armed_at, earliest_of(long_conns) - armed_at);
-    foreach (long_conns[index]) begin
-      if (last_record_cycle[short_conns[index]] >= long_due) begin
-        fail($sformatf("armed neighbours: the 1-tick timer of connection %0d lapsed at cycle %0d, not before %0d",
-                       short_conns[index], last_record_cycle[short_conns[index]], long_due));
+    closest = 64'h7FFFFFFF;
+    farthest = 0;
+    for (int first = 0; first < long_conns.size(); first += ARMED_PAIRS * SLICES) begin
+      for (int index = first; index < first + ARMED_PAIRS * SLICES; index++) begin
+        push_two(next_header(long_conns[index], 1'b0), next_header(short_conns[index], 1'b0));
       end
-      if (last_record_cycle[long_conns[index]] < long_due) begin
-        fail($sformatf("armed neighbours: the 15-tick timer of connection %0d lapsed at cycle %0d, before %0d",
-                       long_conns[index], last_record_cycle[long_conns[index]], long_due));
+      wait_lanes_idle(1000);
+      armed_at = core_cycle;
+      for (int index = first; index < first + ARMED_PAIRS * SLICES; index++) begin
+        model_coalesce_lapse(long_conns[index]);
+        model_coalesce_lapse(short_conns[index]);
+      end
+      while (outstanding != 0 && core_cycle < armed_at + ticks_to_cycles(8'd9) + 2 * SCAN_PASS + 300) begin
+        wait_core(4);
+      end
+      if (outstanding != 0) begin
+        report_missing("armed neighbours");
+        continue;
+      end
+      for (int index = first; index < first + ARMED_PAIRS * SLICES; index++) begin
+        spacing = last_record_cycle[long_conns[index]] - last_record_cycle[short_conns[index]];
+        closest = (spacing < closest) ? spacing : closest;
+        farthest = (spacing > farthest) ? spacing : farthest;
+        if (spacing < SCAN_PASS - ARMED_SLACK || spacing > SCAN_PASS + ARMED_SLACK) begin
+          fail($sformatf("armed neighbours: ACK of connection %0d %0d cycles after that of its row neighbour %0d, expected %0d to %0d",
+                         long_conns[index], spacing, short_conns[index], SCAN_PASS - ARMED_SLACK,
+                         SCAN_PASS + ARMED_SLACK));
+        end
       end
     end
+    $display("armed neighbours: %0d pairs, each 9-tick ACK %0d to %0d cycles after its neighbour's 1-tick ACK",
+             long_conns.size(), closest, farthest);
     set_prescale(QUIET_PRESCALE);
   endtask
 
