@@ -333,6 +333,98 @@ survivors that remain:
   coverage exclusion in the slice's sign-off configuration states. No legal input
   reaches the second entry.
 
+Second issue path
+-----------------
+
+The second issue path left five survivors, four in the top-level draw and one in the
+slice draw. Each now has a test, and each test was seen to fail with its mutant applied by
+hand to a copy of the RTL and the whole bench run there. The other eleven runs passed
+each time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Mutant
+     - Test
+     - Failure with the mutant
+   * - Bit 5 of the event loop's rearm deadline stuck at 0 (``gbn_event_loop.sv`` line
+       106, slice draw, so in every slice)
+     - test=timers, re-send deadlines armed by the event path
+     - re-sends one pass apart (2048 cycles) in all four slices
+   * - ``retry_deadline[1]`` of ``u_slice1``'s event loop stuck at 0 (line 106, top draw)
+     - test=timers, the same case
+     - re-sends 2 and 4 of slice 1 one pass after the one before
+   * - Bit 5 of the header loop's connection stuck at 0 where tracker entry 8 of
+       ``u_slice3`` stores it (``gbn_nak_tracker.sv`` line 89, top draw)
+     - test=backpressure, tracker lookup
+     - one deferral in slice 3 while every entry held its own gap
+   * - Kind bit 2 of ``read_op`` stuck at 1 in the event-beside-header input of
+       ``u_slice0``'s tracker (``gbn_slice.sv`` line 265, top draw)
+     - test=backpressure, event NAK beside a header with one entry free
+     - the NAK was sent in slice 0 (17 NAK records, no deferral)
+   * - ``g_half[1].update_valid`` stuck at 1 in the group 6 write enable of ``u_slice0``'s
+       armed flop array (``gbn_timer_armed.sv`` line 48, top control draw)
+     - test=timers, armed flags of row neighbours
+     - no ACK for connection 1628 (slice 0, local index 407)
+
+**Re-send deadlines armed by the event path.** A live NAK event rearms its timer with the
+tick plus the retry interval, and a deadline with a set bit cleared lies that bit's weight
+in the past. test=timers sets the prescaler to 2047, so the tick steps once a scan pass,
+and the retry interval to 2 ticks. A re-send then comes two or three passes after the one
+before, the same number every time for one row, while a deadline that has lost a set bit
+above bit 0 lapses at the row's next read. The gaps are opened with the tick at 28 to 48
+modulo 64, which gives the first three event-armed deadlines bit 5 and at least one of
+them bit 1. Each slice has one gap, and its three event-armed spacings must lie between two
+passes less 64 cycles and three passes plus 64 cycles. On the RTL all twelve are 4096
+cycles.
+
+**Tracker lookup.** An entry stores the connection of its NAK, and the event path looks it
+up to suppress a retry while that NAK is still in the output path. test=backpressure fills
+the 16 entries of a slice with gaps under ``resp_ready`` low, first with local indices
+8k + 1 in all slices at once, then with their complement 510 - 8k one slice at a time, so
+that every stored bit of every entry is seen at 0 and at 1. A pass of retry lapses must
+then be suppressed, with no deferral and no NAK record. The earlier tracker test did the
+first pattern in slice 0 only.
+
+**Event NAK beside a header.** In the second round one NAK is then let out, which frees
+entry 0, while headers of a closed connection of the other ``c[0]`` flood the slice. The
+retry event of gap 0 issues beside one of them with one entry free, and it must be
+deferred (1 to 3 deferrals in two passes and no NAK record). Once the flood ends it issues
+alone and re-sends the NAK. On the RTL every slice defers twice and then re-sends once.
+
+**Armed flags of row neighbours.** Connections 2r and 2r + 1 of a slice share timer row r
+and the same place in the two halves of the armed flop array. In every slice, for every
+group of 32 flags in each half, test=timers gives a connection a 9-tick coalescing timer
+and its row neighbour a 1-tick timer, at the reset prescale, where a pass is 8 ticks. The
+neighbour's event disarms the neighbour at one read of the row, and the long timer's ACK
+must come at the next read, 2048 cycles later within 32. On the RTL the spacings are 2041
+to 2053 cycles. A slice runs four pairs at a time. We first ran all sixteen at once, and
+the mutant escaped. While the event path is idle its loop register holds the connection of
+the queue entry that will be filled next, and with eight or more events between the
+short timer's event and the next read of its row, that entry came round again and the
+mutant wrote the long timer's flag back before the read.
+
+With these tests the twelve runs of commit a7e27f8 pass in 19.2 s of simulation together
+(Verilator's wall time). test=timers now simulates 284 us (233 us before) and
+test=backpressure 245 us (177 us). The sign-off tool's mutant check on that commit, three
+threads, gives the figures below. The same five mutants came up in its draws, and each was
+caught by the run named for it above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Top level (10.6 minutes)
+     - Slice (6.9 minutes)
+   * - all modules
+     - 30 of 30, one set aside
+     - 30 of 30, one set aside
+   * - control logic
+     - 20 of 20
+     - 20 of 20
+
 Requirements
 ============
 
