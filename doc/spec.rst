@@ -43,7 +43,7 @@ Levels, clocks and modes
    * - Top level
      - ``gbn_rx``, 7,356 cells at synthesis (estimate 10,000) and 3 macros, routed to M7
    * - Hardened partition
-     - ``gbn_slice``, instances ``u_slice0`` to ``u_slice3`` from one abstract, 22,157
+     - ``gbn_slice``, instances ``u_slice0`` to ``u_slice3`` from one abstract, 20,054
        cells at synthesis and 8 macros each, routed to M5
    * - Core clock
      - ``core_clk``, 1.25 ns (800 MHz)
@@ -62,7 +62,7 @@ Levels, clocks and modes
      - ``core_rst_n`` and ``reg_rst_n``, active low, asserted asynchronously and
        released through a two-flop synchroniser in each domain
    * - Parameter
-     - ``NAK_TRACKER_ENTRIES`` of ``gbn_slice``, 16 to 48, set to 48
+     - ``NAK_TRACKER_ENTRIES`` of ``gbn_slice``, 16 to 48, set to 16
 
 Every register resets synchronously from the synchronised reset of its domain,
 because no ASAP7 scan flop has an asynchronous reset. Only the synchroniser flops are
@@ -118,21 +118,20 @@ The outline is tall and narrow. Its height follows from the column plus margins,
    * - Standard-cell area at 51%
      - 2011 um², about 0.10 um² a cell
 
-At RTL freeze (the RTL of commit e5b754d) the slice outline is 61.290 x 147.420 um
-(9,035.4 um²) with a core of 60.210 x 143.100 um, which puts the routed A0 slice at
-50.6% (run run13 in the run record First full pass of both levels). The width follows
-from the synthesised and scan-swapped cell area (2,602.6 um²) times a growth of 1.21
-through repair, clock tree and hold buffers, at 51%. B0 keeps this outline.
+The outline is frozen with the RTL. The slice is 62.856 x 147.420 um (9,266.2 um²)
+with a core of 61.776 x 143.100 um, and the top is 308.448 x 169.290 um (52,217.2 um²)
+with a core of 307.368 x 168.210 um, which the top's floorplan derives from the slice's
+width. The width puts the routed A0 slice at 51% of the core less the macros: run29
+routed the slice at 3,265.9 um² of standard cells in a core 63.666 um wide (48.9%), and
+51% at that area gives 61.776 um. run30, in the frozen outline, routed at 3,273.0 um²,
+51.1%. B0 keeps this outline, and both levels hold ``die_area_um2`` to it in their
+sign-off configurations.
 
-The first synthesis gave 16,384 cells at 32 tracker entries, and each entry adds about
-62 cells. At 48 entries, the bound nearest the planned 20,000, the slice is about 17,500
-cells, which is about 2,500 under the estimate. We correct the planned size to that
-figure rather than pad the logic. The first placements at 32 entries (runs run02 and run03 in the run
-record First placement of both levels) reached 47.6% and 48.1% placed utilization.
-
-The event path (see Issue) grows the slice from 17,359 to 22,157 cells at synthesis
-(``make synth-slice`` on commits 1fa93c4 and cca2e2a, 48 tracker entries), so the
-outline above no longer holds and is to be derived again for the new netlist.
+The first outline was frozen at commit e5b754d, 61.290 x 147.420 um for a slice of
+17,351 cells. The second issue path (see Issue) grows the slice to 22,157 cells at
+synthesis with 48 tracker entries and to 20,054 with 16 (``make synth-slice``). Each
+entry costs about 66 cells, and 16 is the setting in the accepted range of 16 to 48
+that brings the slice nearest the planned 20,000 cells.
 
 Header pins (``hdr0_*``, ``hdr1_*``) and the credit and ready outputs (``hdr_dequeue``,
 ``slice_ready``) are on the north edge, because the lane registers and the credit
@@ -669,9 +668,12 @@ Without back-pressure an entry is held from its take at edge 6 until the report 
 sent NAK reaches the slice about six cycles later. Since records leave a slice at most
 one a cycle, about seven entries cover a slice at full rate, and the remaining entries
 hold NAKs that wait in the output queue under back-pressure. The size was set within
-the accepted range of 16 to 48 at the first synthesis, and it is 48, the bound nearest
-the planned slice size (see Floorplan). In test=backpressure, with 52 gaps held open at
-once in each slice against the 48 entries, 4 NAKs per slice (7.7%) are deferred.
+the accepted range of 16 to 48 to bring the slice nearest the planned 20,000 cells at
+synthesis, and it is 16 (see Floorplan). About seven entries cover a slice at full
+rate, so deferral needs back-pressure. In test=backpressure, with 52 gaps held open at
+once in each slice against the 16 entries, 36 NAKs per slice (69.2%) are deferred, and
+each goes out on its defer timer once an entry is free. The single-issue design with
+48 entries deferred 4 (7.7%) in the same case.
 
 Flow control
 ============

@@ -76,3 +76,9 @@ reason = "the access state resets to S_IDLE and every transition names one of th
 
 [power]
 workload = "test=workload,seed=1"
+
+# The outline frozen with the RTL (308.448 x 169.290 um), which A0, B0 and every later change keep
+[[goal]]
+figure = "die_area_um2"
+min = 52217.1
+max = 52217.2
