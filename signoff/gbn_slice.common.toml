@@ -42,6 +42,11 @@ module = "gbn_state_loop"
 text = ["default: begin"]
 reason = "the outcome case lists every decision except DECISION_INVALID, which only the unreachable op-kind default produces"
 
+[[allow]]
+what = "constant_output"
+names = ["rec_tag[4]", "rec_tag[5]"]
+reason = "the record's tracker tag is six bits wide for up to 48 entries, and with NAK_TRACKER_ENTRIES at 16 its two upper bits are 0"
+
 [power]
 workload = "test=workload,seed=1"
 
