@@ -20,6 +20,7 @@
     "rtl/gbn_timer_scan.sv",
     "rtl/gbn_timer_sweep.sv",
     "rtl/gbn_timers.sv",
+    "rtl/gbn_invariant_check.sv",
     "rtl/gbn_slice.sv",
     "rtl/gbn_sync.sv",
     "rtl/gbn_reset_sync.sv",

@@ -20,6 +20,7 @@
     "build/b0/src/rtl/gbn_timer_scan.sv",
     "build/b0/src/rtl/gbn_timer_sweep.sv",
     "build/b0/src/rtl/gbn_timers.sv",
+    "build/b0/src/rtl/gbn_invariant_check.sv",
     "build/b0/src/rtl/gbn_slice.sv",
     "build/b0/src/rtl/gbn_sync.sv",
     "build/b0/src/rtl/gbn_reset_sync.sv",
