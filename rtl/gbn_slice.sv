@@ -322,4 +322,17 @@ module gbn_slice
     .read_value (counter_value)
   );
 
+  // Invariant checker, assertions only
+  gbn_invariant_check u_invariant_check (
+    .core_clk     (core_clk),
+    .rst_n        (core_rst_n),
+    .issue_op     (issue_op),
+    .command_data (ctl_data_held),
+    .write_valid  (loop_result.state_write),
+    .write_conn   (loop_result.conn),
+    .write_state  (loop_result.state),
+    .nak_valid    (nak_take),
+    .nak_conn     (loop_result.conn)
+  );
+
 endmodule
