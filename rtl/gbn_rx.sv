@@ -486,22 +486,69 @@ module gbn_rx
     .tick     (tick)
   );
 
-  // Port transfers in reset
-  lane0_in_reset: assert property (@(posedge core_clk)
-    !(lane0_valid && lane0_ready && !core_rst_n))
-    else $error("lane 0 transfer while core_rst_n is low");
+  // Port transfers around resets
+  // The lanes and resp_ transfer only once the core is out of reset and every slice
+  // has finished the sweep that follows it. The sweep takes 256 cycles, the depth of
+  // the timer RAMs, from the release of the synchronised reset.
+  logic [8:0] sweep_cycles;
+  logic       swept;
 
-  lane1_in_reset: assert property (@(posedge core_clk)
-    !(lane1_valid && lane1_ready && !core_rst_n))
-    else $error("lane 1 transfer while core_rst_n is low");
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      sweep_cycles <= 9'd0;
+    end else if (!sweep_cycles[8]) begin
+      sweep_cycles <= sweep_cycles + 9'd1;
+    end
+  end
 
-  resp_in_reset: assert property (@(posedge core_clk)
-    !(resp_valid && resp_ready && !core_rst_n))
-    else $error("response transfer while core_rst_n is low");
+  assign swept = core_rst_n && core_reset_n && sweep_cycles[8] && &slice_ready;
+
+  lanes_after_sweep: assert property (@(posedge core_clk)
+    !((lane0_valid && lane0_ready) || (lane1_valid && lane1_ready)) || swept)
+    else $error("lane transfer before the sweep after core reset was done");
+
+  resp_after_sweep: assert property (@(posedge core_clk)
+    !(resp_valid && resp_ready) || swept)
+    else $error("response transfer before the sweep after core reset was done");
 
   reg_ack_in_reset: assert property (@(posedge reg_clk)
-    !(reg_ack && !$past(reg_ack) && !reg_rst_n))
-    else $error("reg_ack rose while reg_rst_n is low");
+    !reg_ack || (reg_reset_n && crossing_reset_n))
+    else $error("reg_ack high while the register side or the core end of the crossing is in reset");
+
+  // An access that the crossing reset cuts short still finishes in the core, and it must
+  // not set the acknowledge. The register map is seen from its ports: an access is in
+  // flight while it requests the configuration macro, in the cycle after the grant and
+  // from a slice command until its ctl_done.
+  logic command_open;
+  logic config_granted;
+  logic access_seen;
+  logic access_cut;
+
+  assign access_seen = config_request || config_granted || |ctl_valid || command_open;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      command_open <= 1'b0;
+      config_granted <= 1'b0;
+      access_cut <= 1'b0;
+    end else begin
+      config_granted <= config_request && config_grant;
+      if (|ctl_valid) begin
+        command_open <= 1'b1;
+      end else if (|ctl_done) begin
+        command_open <= 1'b0;
+      end
+      if (!crossing_reset_n) begin
+        access_cut <= access_seen;
+      end else if (!access_seen) begin
+        access_cut <= 1'b0;
+      end
+    end
+  end
+
+  reg_ack_abandoned: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !(access_done && crossing_reset_n && access_cut))
+    else $error("register access cut short by reg_rst_n was acknowledged");
 
   // NAK records from slice to response port
   // Each slice NAK is queued here with the count of records sent so far. The
