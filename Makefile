@@ -12,6 +12,7 @@ include flow/flow.mk
 include tb/bench.mk
 include scripts/checks.mk
 include eco/eco.mk
+include tests/planted/planted.mk
 
 # Murphi models, outside CI
 model:

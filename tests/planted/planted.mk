@@ -1,0 +1,71 @@
+# Planted faults (make planted, outside CI)
+# Each patch plants one fault in a copy of rtl/ under build/planted/NAME. The testbench
+# is built from that copy, and the target fails unless the named run fails on the
+# assertion that the fault must fire.
+
+PLANTED_PATCHES ?= tests/planted
+PLANTED_BUILD ?= build/planted
+PLANTED_JOBS ?= 3
+
+# Fault, run, and a part of the message of the first failed assertion
+PLANTED_FAULTS := forward_select compare nak_forward accept_no_write gap_not_closed \
+	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack
+
+planted_run_forward_select := +test=lanes +seed=11
+planted_message_forward_select := written with expected PSN
+planted_run_compare := +test=workload +seed=1
+planted_message_compare := written with expected PSN
+planted_run_nak_forward := +test=random +seed=2
+planted_message_nak_forward := without a new gap or a live NAK timer
+planted_run_accept_no_write := +test=workload +seed=1
+planted_message_accept_no_write := wrote no state
+planted_run_gap_not_closed := +test=review +seed=7
+planted_message_gap_not_closed := differs from the shadow
+planted_run_lanes_raw_reset := +test=reset_core +seed=8
+planted_message_lanes_raw_reset := lane transfer before the sweep
+planted_run_resp_raw_reset := +test=reset_core +seed=8
+planted_message_resp_raw_reset := response transfer before the sweep
+planted_run_crossing_reset := +test=reset_core +seed=8
+planted_message_crossing_reset := reg_ack high while the register side or the core end
+planted_run_abandoned_ack := +test=reset_reg +seed=9
+planted_message_abandoned_ack := cut short by reg_rst_n was acknowledged
+
+PLANTED_RTL_NAMES := gbn_pkg.sv $(filter-out gbn_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
+PLANTED_MODELS := $(sort $(wildcard macros/*.v)) tb/models/icg.sv
+
+# The model is compiled at -O0, because its largest file takes about half an hour at -O1.
+PLANTED_FLAGS := --binary --timing -j $(PLANTED_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	-Wno-TIMESCALEMOD -Wno-MODDUP --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	-Wno-UNOPTFLAT --top-module gbn_rx_tb --output-split-cfuncs 1000 --output-groups $(PLANTED_JOBS) \
+	--MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1"
+
+.PHONY: planted $(addprefix planted-,$(PLANTED_FAULTS))
+
+planted: $(addprefix planted-,$(PLANTED_FAULTS))
+
+# A fault often fails several assertions in one cycle, and Verilator prints them in an
+# order of its own. The run therefore goes on past the first error, and the message is
+# looked for among the assertions that failed at the time of the first failure.
+$(addprefix planted-,$(PLANTED_FAULTS)): planted-%:
+	rm -rf $(PLANTED_BUILD)/$*
+	mkdir -p $(PLANTED_BUILD)/$*
+	cp -r rtl $(PLANTED_BUILD)/$*/rtl
+	patch -d $(PLANTED_BUILD)/$* -p1 --quiet < $(PLANTED_PATCHES)/$*.patch
+	verilator $(PLANTED_FLAGS) --Mdir $(PLANTED_BUILD)/$*/obj -o ../bench $(PLANTED_MODELS) \
+		$(addprefix $(PLANTED_BUILD)/$*/rtl/,$(PLANTED_RTL_NAMES)) tb/gbn_tb_pkg.sv tb/gbn_rx_tb.sv \
+		> $(PLANTED_BUILD)/$*/build.log 2>&1 || (tail -20 $(PLANTED_BUILD)/$*/build.log; exit 1)
+	timeout 300 $(PLANTED_BUILD)/$*/bench +verilator+seed+1 +verilator+error+limit+20 $(planted_run_$*) \
+		+period_ns=1.25 > $(PLANTED_BUILD)/$*/run.log 2>&1; echo $$? > $(PLANTED_BUILD)/$*/run.status
+	@log=$(PLANTED_BUILD)/$*/run.log; \
+	first=$$(grep -m1 -o '^\[[0-9]*\] %Error: .*Assertion failed' $$log | cut -d' ' -f1); \
+	if [ -z "$$first" ]; then \
+		echo "planted $*: no assertion failed in $(planted_run_$*) (exit status $$(cat $(PLANTED_BUILD)/$*/run.status))"; \
+		exit 1; \
+	fi; \
+	grep -F "$$first %Error:" $$log | grep 'Assertion failed' > $(PLANTED_BUILD)/$*/first.log; \
+	if ! grep -qF '$(planted_message_$*)' $(PLANTED_BUILD)/$*/first.log; then \
+		echo "planted $*: $(planted_run_$*) failed first on other assertions:"; \
+		cat $(PLANTED_BUILD)/$*/first.log; exit 1; \
+	fi; \
+	echo "planted $*: $(planted_run_$*) failed as expected:"; \
+	cat $(PLANTED_BUILD)/$*/first.log
