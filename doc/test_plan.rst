@@ -267,6 +267,108 @@ survivors that remain:
   coverage exclusion in the slice's sign-off configuration states. No legal input
   reaches the second entry.
 
+Planted faults
+==============
+
+Each slice carries a checker of its state table, ``gbn_invariant_check``. It keeps its
+own copy of every connection's expected PSN, open bit, NAK-outstanding bit and timer tag,
+and updates it only from the OPEN and SETTINGS commands and from the words written into
+the state table. It takes each operation at the issue register and delays it by the three
+stages to the loop register, where the operation's state write and NAK record are compared
+with the copy. The checker reads none of the loop's forwarding selects or decisions, so a
+wrong forward select, compare or increment shows as a difference from its copy, while the
+loop's own assertions compare the next state with the same forwarded state and miss it.
+The checker takes a ``PATHS`` parameter, 1 today, with one set of taps per issue path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Assertion
+     - Rule
+   * - ``expected_psn``
+     - a state write carries the checker's expected PSN, plus one after a header of an
+       open connection whose PSN equals it, or the PSN of an OPEN
+   * - ``in_order_write``
+     - such a header, and every OPEN, writes the state
+   * - ``gap_state``
+     - NAK outstanding is set by the first early header of a gap, cleared only by the
+       in-order accept that closes the gap or by an OPEN, and kept by every other write
+   * - ``nak_record``
+     - a NAK record comes from the header that opens a gap, or from a live NAK timer
+       event (open, armed, tag and kind as in the checker's copy)
+   * - ``lanes_after_sweep``, ``resp_after_sweep`` (``gbn_rx``)
+     - no transfer on the lanes or ``resp_`` unless ``core_rst_n`` and the synchronised
+       core reset are released, 256 cycles have passed since the release and every
+       slice reports ``slice_ready``
+   * - ``reg_ack_in_reset`` (``gbn_rx``)
+     - ``reg_ack`` is low while the register side or the core end of the crossing is in
+       reset
+   * - ``reg_ack_abandoned`` (``gbn_rx``)
+     - an access in flight when the crossing reset comes does not set the acknowledge
+       when it finishes
+
+``make planted`` applies each patch in ``tests/planted/`` to a copy of ``rtl/`` under
+``build/planted/NAME``, builds the testbench from the copy and runs one test. A fault often
+fails several assertions in the same cycle, and Verilator prints them in an order of its
+own, so the target fails unless the expected assertion is among those that fail at the
+time of the first failure. The runs below were made on the RTL of commit 74b917b. All
+nine pass, in 7.5 minutes with three threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Fault
+     - Run
+     - Assertions that failed first
+   * - ``forward_select``: the read register prefers the result three operations
+       ahead over the one two ahead
+     - test=lanes
+     - ``expected_psn``, ``gap_state`` and ``nak_record``. Connection 115 of slice 0
+       took PSN 0x0B472B as early and wrote expected PSN 0x0B472A where 0x0B472C was due
+   * - ``compare``: the in-order compare on the read register path is made against the
+       expected PSN plus one
+     - test=workload
+     - ``expected_psn``, ``gap_state`` and ``nak_record`` in slices 0 and 1
+   * - ``nak_forward``: the loop forwards every state field but NAK outstanding from the
+       operation just ahead, so a gap gets a second NAK
+     - test=random
+     - ``nak_record`` alone
+   * - ``accept_no_write``: an accept that only raises the pending count writes no state
+     - test=workload
+     - ``in_order_write`` alone
+   * - ``gap_not_closed``: an accept keeps NAK outstanding
+     - test=review
+     - ``gap_state`` alone
+   * - ``lanes_raw_reset``: lane ``ready`` without the raw ``core_rst_n`` term
+     - test=reset_core
+     - ``lanes_after_sweep``
+   * - ``resp_raw_reset``: ``resp_valid`` without the raw ``core_rst_n`` term
+     - test=reset_core
+     - ``resp_after_sweep``
+   * - ``crossing_reset``: the core end of the crossing reset by ``core_rst_n``
+     - test=reset_core
+     - ``reg_ack_in_reset``
+   * - ``abandoned_ack``: the register map acknowledges an abandoned access
+     - test=reset_reg
+     - ``reg_ack_abandoned``, in the case of a register reset during an open held back
+       by ``resp_ready``, about 30 cycles before the testbench's own mismatch
+
+In the five state-table faults no other assertion of the RTL failed at or before the
+checker's first failure. With empty patches in place of the nine, ``make planted`` stops
+at the first fault::
+
+  planted forward_select: no assertion failed in +test=lanes +seed=11 (exit status 0)
+
+The lane and response assertions were seen to fail only through their raw reset term.
+The testbench offers no header and holds no record while a sweep runs, so their sweep
+term cannot be seen to fail with it. ``reg_ack_abandoned`` follows the register map from
+its ports (configuration request and grant, slice command and ``ctl_done``). An access that
+is still in its decode cycle when the reset comes is not followed, because it finishes
+inside the reset, where the acknowledge flop is held clear. The checker has been built
+and run with one path only.
+
 Requirements
 ============
 

@@ -1,13 +1,10 @@
-# Planted faults (make planted, outside CI)
-# Each patch plants one fault in a copy of rtl/ under build/planted/NAME. The testbench
-# is built from that copy, and the target fails unless the named run fails on the
-# assertion that the fault must fire.
+# Planted faults for the RTL assertions (make planted, outside CI)
 
 PLANTED_PATCHES ?= tests/planted
 PLANTED_BUILD ?= build/planted
 PLANTED_JOBS ?= 3
 
-# Fault, run, and a part of the message of the first failed assertion
+# Each fault, its run and a part of the message of the assertion that must fail
 PLANTED_FAULTS := forward_select compare nak_forward accept_no_write gap_not_closed \
 	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack
 
@@ -43,9 +40,10 @@ PLANTED_FLAGS := --binary --timing -j $(PLANTED_JOBS) -Wno-fatal -Wno-lint -Wno-
 
 planted: $(addprefix planted-,$(PLANTED_FAULTS))
 
-# A fault often fails several assertions in one cycle, and Verilator prints them in an
-# order of its own. The run therefore goes on past the first error, and the message is
-# looked for among the assertions that failed at the time of the first failure.
+# Each patch plants one fault in a copy of rtl/, and the testbench built from the copy
+# must fail its run on the named assertion. A fault often fails several assertions in one
+# cycle, and Verilator prints them in an order of its own, so the run goes on past the
+# first error and the message is looked for among the failures at the first failing time.
 $(addprefix planted-,$(PLANTED_FAULTS)): planted-%:
 	rm -rf $(PLANTED_BUILD)/$*
 	mkdir -p $(PLANTED_BUILD)/$*
