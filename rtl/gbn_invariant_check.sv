@@ -37,25 +37,28 @@ module gbn_invariant_check
   shadow_t shadow [CONNECTIONS];
   shadow_t shadow_next [PATHS];
 
+  logic [PATHS-1:0] delayed_valid [DEPTH];
   slice_op_t [PATHS-1:0] delayed_op [DEPTH];
   logic [PSN_BITS-1:0] delayed_psn [DEPTH];
   logic delayed_enable [DEPTH];
 
   // Operations from issue to the loop register
   always_ff @(posedge core_clk) begin
+    for (int path = 0; path < PATHS; path++) begin
+      delayed_valid[0][path] <= issue_op[path].valid;
+    end
     delayed_op[0] <= issue_op;
     delayed_psn[0] <= command_data[CTL_PSN_LSB +: PSN_BITS];
     delayed_enable[0] <= command_data[CTL_ENABLE_BIT];
     for (int stage = 1; stage < DEPTH; stage++) begin
+      delayed_valid[stage] <= delayed_valid[stage - 1];
       delayed_op[stage] <= delayed_op[stage - 1];
       delayed_psn[stage] <= delayed_psn[stage - 1];
       delayed_enable[stage] <= delayed_enable[stage - 1];
     end
     if (!rst_n) begin
       for (int stage = 0; stage < DEPTH; stage++) begin
-        for (int path = 0; path < PATHS; path++) begin
-          delayed_op[stage][path].valid <= 1'b0;
-        end
+        delayed_valid[stage] <= '0;
       end
     end
   end
@@ -65,6 +68,7 @@ module gbn_invariant_check
     // verilator lint_off UNUSEDSIGNAL
     slice_op_t op;
     // verilator lint_on UNUSEDSIGNAL
+    logic valid;
     shadow_t entry;
     logic [PSN_BITS-1:0] difference;
     logic header;
@@ -77,15 +81,16 @@ module gbn_invariant_check
     logic nak_next;
 
     assign op = delayed_op[DEPTH-1][path];
+    assign valid = delayed_valid[DEPTH-1][path];
     assign entry = shadow[op.conn];
     assign difference = op.psn - entry.expected;
-    assign header = op.valid && op.kind == OP_HEADER && entry.open;
+    assign header = valid && op.kind == OP_HEADER && entry.open;
     assign in_order = header && difference == '0;
     assign gap_opens = header && difference != '0 && !difference[PSN_BITS-1] && !entry.nak_outstanding;
-    assign nak_live = op.valid && op.kind == OP_EVENT && op.timer_kind == TIMER_NAK && entry.open
+    assign nak_live = valid && op.kind == OP_EVENT && op.timer_kind == TIMER_NAK && entry.open
                    && entry.timer_armed && entry.nak_outstanding && op.timer_tag == entry.timer_tag;
-    assign opening = op.valid && op.kind == OP_OPEN;
-    assign closing = op.valid && op.kind == OP_SETTINGS && !delayed_enable[DEPTH-1];
+    assign opening = valid && op.kind == OP_OPEN;
+    assign closing = valid && op.kind == OP_SETTINGS && !delayed_enable[DEPTH-1];
 
     assign expected_next = opening ? delayed_psn[DEPTH-1] : entry.expected + PSN_BITS'(in_order);
     assign nak_next = !opening && !in_order && (entry.nak_outstanding || gap_opens);
@@ -99,7 +104,7 @@ module gbn_invariant_check
     // Expected PSN moves by exactly one on an in-order accept, and an OPEN sets it
     expected_psn: assert property (@(posedge core_clk) disable iff (!rst_n)
         !write_valid[path]
-        || (op.valid && write_conn[path] == op.conn && write_state[path].expected == expected_next))
+        || (valid && write_conn[path] == op.conn && write_state[path].expected == expected_next))
       else $error("invariant check: connection %0d written with expected PSN %06h, shadow gives %06h",
                   write_conn[path], write_state[path].expected, expected_next);
 
