@@ -312,8 +312,8 @@ The checker takes a ``PATHS`` parameter, 1 today, with one set of taps per issue
 ``build/planted/NAME``, builds the testbench from the copy and runs one test. A fault often
 fails several assertions in the same cycle, and Verilator prints them in an order of its
 own, so the target fails unless the expected assertion is among those that fail at the
-time of the first failure. The runs below were made on the RTL of commit 74b917b. All
-nine pass, in 7.5 minutes with three threads.
+time of the first failure. The runs below were made on the RTL of commit 137c994. All
+nine pass, and the target takes about eight minutes with three threads.
 
 .. list-table::
    :header-rows: 1
