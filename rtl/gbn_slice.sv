@@ -388,4 +388,15 @@ module gbn_slice
     .read_value       (counter_value)
   );
 
+  // Invariant checker, assertions only
+  gbn_invariant_check u_invariant_check (
+    .core_clk      (core_clk),
+    .rst_n         (core_rst_n),
+    .issue_op      (issue_op),
+    .issue_event   (issue_event),
+    .command_data  (ctl_data_held),
+    .header_result (loop_result),
+    .event_result  (event_result)
+  );
+
 endmodule
