@@ -5,7 +5,7 @@ PLANTED_BUILD ?= build/planted
 PLANTED_JOBS ?= 3
 
 # Each fault, its run and a part of the message of the assertion that must fail
-PLANTED_FAULTS := forward_select compare nak_forward accept_no_write gap_not_closed \
+PLANTED_FAULTS := forward_select compare nak_forward event_forward accept_no_write gap_not_closed \
 	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack
 
 planted_run_forward_select := +test=lanes +seed=11
@@ -14,6 +14,8 @@ planted_run_compare := +test=workload +seed=1
 planted_message_compare := written with expected PSN
 planted_run_nak_forward := +test=random +seed=2
 planted_message_nak_forward := without a new gap or a live NAK timer
+planted_run_event_forward := +test=timers +seed=4
+planted_message_event_forward := written with timer armed
 planted_run_accept_no_write := +test=workload +seed=1
 planted_message_accept_no_write := wrote no state
 planted_run_gap_not_closed := +test=review +seed=7
