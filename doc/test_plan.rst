@@ -337,24 +337,28 @@ Planted faults
 ==============
 
 Each slice carries a checker of its state table, ``gbn_invariant_check``. It keeps its
-own copy of every connection's expected PSN, open bit, NAK-outstanding bit and timer tag,
-and updates it only from the OPEN and SETTINGS commands and from the words written into
-the state table. It takes each operation at the issue register and delays it by the three
-stages to the loop register, where the operation's state write and NAK record are compared
-with the copy. The checker reads none of the loop's forwarding selects or decisions, so a
-wrong forward select, compare or increment shows as a difference from its copy, while the
-loop's own assertions compare the next state with the same forwarded state and miss it.
-The checker takes a ``PATHS`` parameter, 1 today, with one set of taps per issue path.
+own copy of every connection's expected PSN, open bit, NAK-outstanding bit, timer armed bit
+and timer tag, and updates it only from the OPEN and SETTINGS commands and from the words
+that the two loops write into the state table. It takes each operation at the issue
+registers of both paths, the header path's and the event path's, and delays it by the
+three stages to the loop registers. There the operation's state write, timer arm and NAK
+record are compared with the copy. The checker reads none of the loops' forwarding
+selects or decisions, so a wrong forward select, compare or increment on either path
+shows as a difference from its copy, while the loops' own assertions compare the next
+state with the same forwarded state and miss it. The two operations of an issue cycle
+differ in ``c[0]``, so the copy can take both writes of a cycle, and an operation always
+sees the copy with every earlier write of either path in it.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Assertion
-     - Rule
+     - Rule, on each path
    * - ``expected_psn``
      - a state write carries the checker's expected PSN, plus one after a header of an
-       open connection whose PSN equals it, or the PSN of an OPEN
+       open connection whose PSN equals it, or the PSN of an OPEN. An event never
+       changes it
    * - ``in_order_write``
      - such a header, and every OPEN, writes the state
    * - ``gap_state``
@@ -362,7 +366,14 @@ The checker takes a ``PATHS`` parameter, 1 today, with one set of taps per issue
        in-order accept that closes the gap or by an OPEN, and kept by every other write
    * - ``nak_record``
      - a NAK record comes from the header that opens a gap, or from a live NAK timer
-       event (open, armed, tag and kind as in the checker's copy)
+       event (open, armed, NAK outstanding, and the tag of the checker's copy). With the
+       copy shared by both paths this gives one NAK per gap across the paths, apart from
+       the resends of live NAK timers
+   * - ``timer_state``
+     - the timer tag written is the copy's tag, plus one when the operation arms a
+       timer, and the armed bit is set only by an arm
+   * - ``one_writer``
+     - the two paths never write one connection in the same cycle
    * - ``lanes_after_sweep``, ``resp_after_sweep`` (``gbn_rx``)
      - no transfer on the lanes or ``resp_`` unless ``core_rst_n`` and the synchronised
        core reset are released, 256 cycles have passed since the release and every
@@ -374,12 +385,19 @@ The checker takes a ``PATHS`` parameter, 1 today, with one set of taps per issue
      - an access in flight when the crossing reset comes does not set the acknowledge
        when it finishes
 
+``timer_state`` is what catches a path that works on a state older than the other path's
+last write. Take a coalescing event that disarms a connection with packets pending, and an
+in-order header of the same connection one or two cycles behind it. If the header path
+ignores the event's result, the header loop still sees the timer armed and the old pending
+count, so it holds the count and writes the armed bit back as 1 with no arm, while the copy
+already holds the event's disarm. This is the failure of ``event_forward`` below.
+
 ``make planted`` applies each patch in ``tests/planted/`` to a copy of ``rtl/`` under
 ``build/planted/NAME``, builds the testbench from the copy and runs one test. A fault often
 fails several assertions in the same cycle, and Verilator prints them in an order of its
 own, so the target fails unless the expected assertion is among those that fail at the
-time of the first failure. The runs below were made on the RTL of commit 137c994. All
-nine pass, and the target takes about eight minutes with three threads.
+time of the first failure. The runs below were made on the RTL of commit 41ba82e. All ten
+pass, and the target takes about nine minutes with three threads.
 
 .. list-table::
    :header-rows: 1
@@ -388,19 +406,26 @@ nine pass, and the target takes about eight minutes with three threads.
    * - Fault
      - Run
      - Assertions that failed first
-   * - ``forward_select``: the read register prefers the result three operations
+   * - ``forward_select``: the read register prefers the header result three operations
        ahead over the one two ahead
      - test=lanes
-     - ``expected_psn``, ``gap_state`` and ``nak_record``. Connection 115 of slice 0
-       took PSN 0x0B472B as early and wrote expected PSN 0x0B472A where 0x0B472C was due
+     - ``nak_record``, ``gap_state`` and ``expected_psn`` on the header path. Connection
+       115 of slice 0 took PSN 0x0B472B as early and wrote expected PSN 0x0B472A where
+       0x0B472C was due
    * - ``compare``: the in-order compare on the read register path is made against the
        expected PSN plus one
      - test=workload
-     - ``expected_psn``, ``gap_state`` and ``nak_record`` in slices 0 and 1
-   * - ``nak_forward``: the loop forwards every state field but NAK outstanding from the
-       operation just ahead, so a gap gets a second NAK
+     - ``nak_record``, ``gap_state`` and ``expected_psn`` in slices 0 and 1
+   * - ``nak_forward``: the header loop forwards every state field but NAK outstanding
+       from the operation just ahead, so a gap gets a second NAK
      - test=random
      - ``nak_record`` alone
+   * - ``event_forward``: the header path ignores an event result one or two operations
+       ahead for the same connection (the loop takes no fields from the event loop
+       register, and the read register does not fold it in)
+     - test=timers
+     - ``timer_state`` alone. Connection 132 of slice 2 was written with the timer armed
+       and tag 0x0003, where the copy held the event's disarm
    * - ``accept_no_write``: an accept that only raises the pending count writes no state
      - test=workload
      - ``in_order_write`` alone
@@ -418,12 +443,13 @@ nine pass, and the target takes about eight minutes with three threads.
      - ``reg_ack_in_reset``
    * - ``abandoned_ack``: the register map acknowledges an abandoned access
      - test=reset_reg
-     - ``reg_ack_abandoned``, in the case of a register reset during an open held back
-       by ``resp_ready``, about 30 cycles before the testbench's own mismatch
+     - ``reg_ack_abandoned``
 
-In the five state-table faults no other assertion of the RTL failed at or before the
-checker's first failure. With empty patches in place of the nine, ``make planted`` stops
-at the first fault::
+In the six state-table faults no other assertion of the RTL failed at or before the
+checker's first failure. The ``event_forward`` build was also run through test=timers
+with no limit on errors. ``timer_state`` failed 29 times, all on the header path, and the
+testbench's own checks passed, so the run ended with ``BENCH PASS``. With empty patches in
+place of the ten, ``make planted`` stops at the first fault::
 
   planted forward_select: no assertion failed in +test=lanes +seed=11 (exit status 0)
 
@@ -432,8 +458,17 @@ The testbench offers no header and holds no record while a sweep runs, so their 
 term cannot be seen to fail with it. ``reg_ack_abandoned`` follows the register map from
 its ports (configuration request and grant, slice command and ``ctl_done``). An access that
 is still in its decode cycle when the reset comes is not followed, because it finishes
-inside the reset, where the acknowledge flop is held clear. The checker has been built
-and run with one path only.
+inside the reset, where the acknowledge flop is held clear.
+
+The copy holds neither the pending count nor the duplicate-answered bit, so a path that
+takes a stale pending count or duplicate bit while its timer fields are right is not seen
+by the checker. A wrong disarm is not seen either, since ``timer_state`` lets any write
+clear the armed bit. ``one_writer`` and the event path's ``expected_psn``, ``gap_state``
+and ``timer_state`` have not been seen to fail on a planted fault.
+
+The checker drives nothing and adds no cell, but the synthesised slice has 20,015 cells
+with its instance against 20,054 without it, because ABC maps the slice differently. The
+two netlists have not been compared for equivalence.
 
 Requirements
 ============
