@@ -466,9 +466,17 @@ by the checker. A wrong disarm is not seen either, since ``timer_state`` lets an
 clear the armed bit. ``one_writer`` and the event path's ``expected_psn``, ``gap_state``
 and ``timer_state`` have not been seen to fail on a planted fault.
 
-The checker drives nothing and adds no cell, but the synthesised slice has 20,015 cells
-with its instance against 20,054 without it, because ABC maps the slice differently. The
-two netlists have not been compared for equivalence.
+The checker's lines count in the sign-off coverage, and all of them are reached. On commit
+41ba82e the slice reaches 542 of 542 lines and 234 of 235 branches, and the top 844 of 844
+lines and 364 of 365 branches. In both, the branch not reached is one arm in the NAK
+tracker. The mutant check catches 29 of 30 and 20 of 20 at the slice, and 27 of 30 and 19
+of 20 at the top, and none of its mutants is drawn in the checker.
+
+The checker drives nothing, and synthesis keeps none of its cells. The slice still maps to
+20,015 cells with the instance against 20,054 without it, with a different mix of cells
+after ABC. With the checker's body left out of synthesis the count was 20,015 as well, so
+the instance's connections alone move the mapping. The two netlists have not been
+compared for equivalence.
 
 Requirements
 ============
