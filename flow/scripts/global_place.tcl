@@ -22,6 +22,14 @@ if {$::env(LEVEL) eq "slice"} {
   stitch_top $block $::env(BUILD_LEVEL_DIR) $::env(SLICE_SCAN_CHAINS) gbn_slice
 }
 
+# Constants
+# Synthesis leaves one tie cell for many constants, such as the status bits in the write
+# data of both acknowledgment macros (44 loads and a 0.5 ns slew in run30), so each load
+# gets a tie cell of its own beside it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1 $tie
+}
+
 global_connect
 report_floorplan_utilization $block
 write_db $::env(BUILD_LEVEL_DIR)/3_3_place_gp.odb
