@@ -45,7 +45,7 @@ type
   record_count_t: 0..RECORD_DEPTH;
   flight_t: 0..8;
   gap_count_t: 0..2;
-  mix_t: enum {SHARED_MACROS, COALESCING, GAPS, DUPLICATES, NAK_LOAD, EVENT_LOAD, ARM_LOAD};
+  mix_t: enum {SHARED_MACROS, COALESCING, BACK_PRESSURE, GAPS, DUPLICATES, NAK_LOAD, EVENT_LOAD, ARM_LOAD};
   stage_t: enum {FROM_RAM, FROM_LOOP, FROM_WRITE1, FROM_WRITE2};
   record_kind_t: enum {NO_RECORD, ACK_RECORD, NAK_RECORD};
 
@@ -173,6 +173,7 @@ var
 -- takes no header, so that its NAK timer lapses again and again.
 --   SHARED_MACROS  0 and 2 in order, 1 inside a gap
 --   COALESCING     0 and 1 in order
+--   BACK_PRESSURE  as COALESCING, and the top can refuse the slice's record in any cycle
 --   GAPS           0 in order and early, 2 inside a gap
 --   DUPLICATES     0 in order and duplicate, 2 inside a gap
 --   NAK_LOAD       0 in order with the acknowledge request and early, 1 inside a gap
@@ -200,7 +201,7 @@ function idle(c: conn_t): boolean;
 begin
   switch mix
     case GAPS, DUPLICATES, ARM_LOAD: return c = 1;
-    case COALESCING, NAK_LOAD: return c = 2;
+    case COALESCING, BACK_PRESSURE, NAK_LOAD: return c = 2;
   else
     return false;
   end;
@@ -698,7 +699,8 @@ end;
 -- headers already issued: in order, in order with the acknowledge request, early by one,
 -- and a duplicate. Offers 5 and 6 are an in-order header and a duplicate for connection 2,
 -- and offer 7 an in-order header for connection 1. A nonzero sent is the top's NAK-sent
--- report for tracker entry sent - 1, whose record has left the slice.
+-- report for tracker entry sent - 1, whose record has left the slice. When hold is true,
+-- the top takes no record from the slice in this cycle.
 
 function offered(offer: 0..OFFERS): boolean;
 begin
@@ -710,15 +712,16 @@ begin
     case 4: return mix = DUPLICATES | mix = ARM_LOAD;
     case 5: return mix = SHARED_MACROS | mix = ARM_LOAD;
     case 6: return mix = ARM_LOAD;
-    case 7: return mix = COALESCING;
+    case 7: return mix = COALESCING | mix = BACK_PRESSURE;
   else
     return false;
   end;
 end;
 
-ruleset offer: 0..OFFERS; lapse: boolean; sent: 0..TRACKER_ENTRIES do
+ruleset offer: 0..OFFERS; lapse: boolean; sent: 0..TRACKER_ENTRIES; hold: boolean do
 rule "clock"
   offered(offer)
+  & (!hold | mix = BACK_PRESSURE)
   & (!lapse | (mix != ARM_LOAD & lapsed_candidate()))
   & (sent = 0 | (tracker[sent - 1].valid & tracker[sent - 1].left))
 ==>
@@ -1136,7 +1139,7 @@ begin
         cover "header NAK record waited one cycle" p = HEADER_PATH & position = 1;
         cover "event NAK record waited two cycles" p = EVENT_PATH & position = 2;
       end;
-      assert position <= NAK_WAIT_LIMIT "record waited more than two cycles";
+      assert position <= NAK_WAIT_LIMIT | mix = BACK_PRESSURE "record waited more than two cycles";
       cover "header record waited two cycles" p = HEADER_PATH & position = 2;
       record_count := record_count + 1;
     end;
@@ -1146,7 +1149,8 @@ begin
     cover "two records entered the record queue in one cycle" true;
     assert positions[HEADER_PATH] < positions[EVENT_PATH] "event record ahead of the header record of its cycle";
   end;
-  if record_count > 0 then
+  cover "record queue full" record_count = RECORD_DEPTH;
+  if record_count > 0 & !hold then
     if records[0].nak then
       tracker[records[0].entry].left := true;
     end;
@@ -1350,5 +1354,6 @@ invariant "timer RAM ends at the last arm"
       -> (timer_ram[c].nak = last_arm[c].nak & timer_ram[c].tag = last_arm[c].tag)
   endforall;
 
+-- Back-pressure can hold the arbiter for as long as the top refuses records.
 invariant "event wait is bounded"
-  forall i: event_slot_t do i < event_count -> events[i].wait < WAIT_BOUND endforall;
+  mix != BACK_PRESSURE -> forall i: event_slot_t do i < event_count -> events[i].wait < WAIT_BOUND endforall;
