@@ -913,11 +913,17 @@ CHI, Cache State Management), and bind assertions on them in the RTL:
 The Go-back-N rules are model-checked with two Murphi models at the smallest sizes at
 which requests collide. The message model contains a sender, a channel that loses,
 reorders and duplicates, and this receiver with its NAK, coalescing and duplicate-hold
-timers. The pipeline model follows the slice cycle by cycle with its tables, write
-buffer, scan slot, armed array, event queue, forwarding and tracker. Both run without
-error, with every cover hit and their liveness property proved, and each of six rule
-mutants is caught. Their sizes, results and what they leave out are given in gbn_rx
-protocol models, section Results.
+timers. The pipeline model follows the slice cycle by cycle with both issue paths, its
+tables, forwarding across the paths, a write buffer and scan slot for each timer RAM, the
+armed array, the event queue, the record queue and the tracker, over eight traffic mixes
+of three connections. Both run without error and with every cover hit. The message model
+proves its liveness property, the pipeline model checks bounded waits instead, and each
+of fourteen rule mutants is caught. The pipeline model finds no counterexample for the
+two issue paths. A NAK record waits at most two cycles in the record queue, and the
+model reaches that wait. The bound comes from the pairing limit alone, because it also
+holds with the event's record first on a tie. Sizes, results, the points that the
+pipeline model had to decide and what the models leave out are given in gbn_rx protocol
+models.
 
 B0
 ==

@@ -15,7 +15,7 @@ const
   WRITE_DISTANCE: 4;
   YIELD_LIMIT: 1;
   AGE_LIMIT: 1;
-  WAIT_BOUND: 4;
+  WAIT_BOUND: 2;
   RECORD_DEPTH: 8;
   PAIR_EVENT_LIMIT: 1;
   NAK_WAIT_LIMIT: 2;
@@ -971,6 +971,7 @@ begin
           if s.pending > 0 then
             result[p].kind := ACK_RECORD;
           end;
+          cover "duplicate-hold timer lapsed without a record" s.pending = 0;
           s.pending := 0;
           s.dup := false;
           s.armed := false;
@@ -1140,7 +1141,7 @@ begin
         cover "event NAK record waited two cycles" p = EVENT_PATH & position = 2;
       end;
       assert position <= NAK_WAIT_LIMIT | mix = BACK_PRESSURE "record waited more than two cycles";
-      cover "header record waited two cycles" p = HEADER_PATH & position = 2;
+      cover "header record waited two cycles" p = HEADER_PATH & position = 2 & mix != BACK_PRESSURE;
       record_count := record_count + 1;
     end;
   end;
