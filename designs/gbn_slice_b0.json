@@ -9,6 +9,7 @@
     "build/b0/src/rtl/gbn_issue_arbiter.sv",
     "build/b0/src/rtl/gbn_tables.sv",
     "build/b0/src/rtl/gbn_state_loop.sv",
+    "build/b0/src/rtl/gbn_event_loop.sv",
     "build/b0/src/rtl/gbn_nak_tracker.sv",
     "build/b0/src/rtl/gbn_record_queue.sv",
     "build/b0/src/rtl/gbn_control.sv",
