@@ -803,6 +803,12 @@ can be seen and both outcomes are correct.
    * - an ``ECHO_THRESHOLD`` write and marked traffic (B0)
      - Headers accepted after ``reg_ack`` rose are judged against the new threshold,
        and headers accepted earlier against either.
+   * - a coalescing timer event and marked headers of the same connection (B0)
+     - The event is judged between two headers of the connection. Its ACK carries the
+       count of the marks of the headers judged before it and clears the count, and the
+       headers judged after it count from 0, so no mark is reported twice or lost (up
+       to saturation at 255). At the port, which of the headers accepted around the
+       lapse come before the event is free.
    * - a ``CONFIG`` write with enable 0 and traffic of that connection
      - Headers issued after the SETTINGS command are dropped and counted as
        closed-connection drops, and the armed timer is disarmed. Records built before

@@ -1060,9 +1060,10 @@ closed connection are not counted. The count is held in state bits ``[63:56]`` a
 saturates at 255. Opening the connection clears it, and closing it keeps it.
 
 Every ACK carries the count in record bits ``[95:88]`` and clears it. That holds for an
-ACK by count, by request, by the coalescing timer, for the answer to a duplicate and for
-a forced ACK, and the count includes the header that builds the ACK. A NAK carries 0 and
-leaves the count alone, so the next ACK reports the marks accepted before the gap. A
+ACK by count, by request, by the coalescing timer (built on the event path), for the
+answer to a duplicate and for a forced ACK, and the count includes the header that builds
+the ACK. A NAK carries 0 and leaves the count alone, whether the header path builds it or
+a NAK event re-sends it, so the next ACK reports the marks accepted before the gap. A
 coalescing event that finds no pending packet builds no record and keeps the count.
 
 An ACK goes out at once when the count has passed the threshold, whether the header
@@ -1098,21 +1099,42 @@ input. A write is seen by the loop two core cycles after the register takes it, 
 before the access is acknowledged on the register port, so every header that reaches
 the loop after the acknowledgment is judged against the new value.
 
+Both issue paths
+----------------
+
+The count lives in the state word, so it is forwarded with the state across both issue
+paths (see The state loop). The read registers fold in whole words from both loop
+registers as before. The event loop takes whole words from both loop registers, so a
+coalescing event sees the count that a header one cycle ahead has just raised. The header
+loop takes the count from the event loop register together with the pending count, the
+duplicate-answered bit and the timer, so a header one cycle behind a coalescing ACK
+counts from 0. The expected PSN and the MSN still never take the event path.
+
+For example, in one slice the connection ``c = 248`` receives a marked header in every
+other cycle, and the headers in between belong to ``c = 249``. The coalescing event of
+248 pairs with a header of 249, one cycle behind a header of 248 that took the count
+from 2 to 3. The event loop takes the count of 3 from the header loop register and
+builds an ACK with echo 3. The next header of 248, one cycle behind the event, takes the
+count of 0 from the event loop register and leaves it at 1.
+
+Only an accept forces an ACK, so the event loop has no threshold compare.
+
 Cost and timing
 ---------------
 
-The mark travels with the header through the input queue and the pipeline (one bit a
+The mark travels with the header through the input queue and the header path (one bit a
 stage), the count is forwarded with the rest of the state word, and each record carries
-the 8-bit echo through the record queue. In the loop the compare of the count
-with the threshold is made on both of the loop's state sources (the read register and
-the loop register) beside the PSN compare, and only the select of the result joins the
-ACK decision. Because the count before the header is compared, no increment lies on
-that path. The new count is above the threshold when the count before a marked header
-is at least the threshold (``count >= threshold``, with 255 excluded because a saturated
-count does not grow), and when the count before an unmarked header is above it
-(``count > threshold``). The mark is registered with the header, so it picks between the
-two compares of each source early in the cycle. The increment is formed beside the
-compare and does not depend on the PSN compare.
+the 8-bit echo through the record queue. In the header loop the compare of the count
+with the threshold is made on each of the loop's three state sources (the read
+register, the header loop register and the event loop register) beside the PSN compare,
+and only the select of the result joins the ACK decision. Because the count before the
+header is compared, no increment lies on that path, and the PSN compare and its forward
+select take nothing new. The new count is above the threshold when the count before a
+marked header is at least the threshold (``count >= threshold``, with 255 excluded
+because a saturated count does not grow), and when the count before an unmarked header
+is above it (``count > threshold``). The mark is registered with the header, so it
+picks between the two compares of each source early in the cycle. The increment is
+formed beside the compare and does not depend on the PSN compare.
 
 Build
 -----
