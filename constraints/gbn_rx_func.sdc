@@ -13,6 +13,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable is held low in this mode, so every scan flop captures its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
+# The record's tracker tag has six bits for up to 48 entries. With NAK_TRACKER_ENTRIES at 16 the slice ties its two
+# upper bits low, so its timing view has no arc to them, and the top registers that capture them are constant.
+set_case_analysis 0 [get_pins {u_slice*/rec_tag[4] u_slice*/rec_tag[5]}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

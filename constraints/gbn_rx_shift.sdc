@@ -13,6 +13,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable is held high in this mode, so every scan flop captures its scan input and the clock gates stay open.
 set_case_analysis 1 [get_ports scan_en]
 
+# The record's tracker tag has six bits for up to 48 entries. With NAK_TRACKER_ENTRIES at 16 the slice ties its two
+# upper bits low, so its timing view has no arc to them, and the top registers that capture them are constant.
+set_case_analysis 0 [get_pins {u_slice*/rec_tag[4] u_slice*/rec_tag[5]}]
+
 # Shift runs with both resets released, as the test protocol requires, so the asynchronous reset paths and the reset gates
 # on lane ready, resp_valid and reg_ack are timed in functional mode only.
 set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]

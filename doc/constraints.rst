@@ -80,6 +80,10 @@ run24's routed databases, timed flat with the SDCs of B0, the worst echo path ha
 +625.2 ps of setup slack at SS and +20.0 ps of hold slack at FF, so the layout
 met them without having been built for them.
 
+Both designs also hold ``u_slice*/rec_tag[4]`` and ``rec_tag[5]`` at 0 in the mode
+SDCs. The tracker tag has six bits for up to 48 entries, and with 16 entries the slice
+ties the two upper bits low, in A0 and in B0.
+
 CI guards the split. On the synthesised B0 netlists of both levels, sta lifts each case
 analysis of B0's SDCs in turn and fails where a timed path then runs through the pin.
 The same check with A0's SDCs fails on the 32 ``rec_echo`` pins (the CI step

@@ -1028,6 +1028,22 @@ CHI, Cache State Management), and bind assertions on them in the RTL:
 - a buffered arm reaches its RAM within 16 cycles,
 - no transfer completes on a port while its domain is in reset.
 
+The first two are also checked from outside the loops. Each slice carries a checker,
+``gbn_invariant_check``, with its own copy of each connection's expected PSN, NAK
+outstanding bit, armed bit and timer tag. It takes the operations of both paths at
+issue, delays them to the loop registers itself, and compares each state-table write
+and each NAK record with its copy, which it updates only from those writes and from the
+open and settings commands. It reads none of the loops' forwarding selects or decisions,
+so a wrong forward select, compare or increment on either path shows as a difference.
+It drives nothing, and synthesis keeps none of its cells. At the top, lane and response
+transfers are asserted against the synchronised core reset and the slices' sweep, and
+``reg_ack`` against both ends of the register crossing and an access that
+``reg_rst_n`` cut short. The gbn_rx test plan, section Planted faults, shows each
+assertion firing on a fault planted in a copy of the RTL.
+
+Under back-pressure the arbiter issues nothing while the record queue lacks room, so the
+32-cycle age rule bounds an event's wait only while the top takes records.
+
 The Go-back-N rules are model-checked with two Murphi models at the smallest sizes at
 which requests collide. The message model contains a sender, a channel that loses,
 reorders and duplicates, and this receiver with its NAK, coalescing and duplicate-hold

@@ -425,6 +425,12 @@ caught by the run named for it above.
      - 20 of 20
      - 20 of 20
 
+With the checker of the state table instantiated (commit 39080df, the RTL as frozen), the
+draws moved. The top level caught 30 of 30 and 20 of 20, and the slice 29 of 30 and 20 of
+20. The slice's survivor is bit 78 of the event loop register stuck at 1
+(``rtl/gbn_event_loop.sv:116``, ``u_event_loop.event_result[78]``). Its test is not
+written yet.
+
 Planted faults
 ==============
 
@@ -561,8 +567,9 @@ and ``timer_state`` have not been seen to fail on a planted fault.
 The checker's lines count in the sign-off coverage, and all of them are reached. On commit
 41ba82e the slice reaches 542 of 542 lines and 234 of 235 branches, and the top 844 of 844
 lines and 364 of 365 branches. In both, the branch not reached is one arm in the NAK
-tracker. The mutant check catches 29 of 30 and 20 of 20 at the slice, and 27 of 30 and 19
-of 20 at the top, and none of its mutants is drawn in the checker.
+tracker. On that commit the mutant check caught 29 of 30 and 20 of 20 at the slice, and
+27 of 30 and 19 of 20 at the top, before the survivors' tests above were merged, and none
+of its mutants was drawn in the checker.
 
 The checker drives nothing, and synthesis keeps none of its cells. The slice still maps to
 20,015 cells with the instance against 20,054 without it, with a different mix of cells

@@ -32,10 +32,15 @@ B0_FLOW = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile BUILD_DIR=$(B0
 b0-synth: b0-src
 	$(B0_FLOW) synth-slice
 
-# For CI: the top is synthesised against the placed A0 slice's views, which CI has
-# built before (abstract-slice), since B0 keeps the slice's outline and pins.
-b0-top-synth-ci:
-	$(B0_FLOW) synth-top TOP_SLICE_VIEWS=$(SLICE_DIR)/abstract
+# For CI: the B0 slice is placed in the floorplan of the placed A0 slice, which CI has
+# built before, since CI has no routed A0 slice. The B0 top is synthesised against that
+# slice's views, because the A0 slice ties rec_echo low and its views have no arc to it.
+B0_FLOW_CI = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile BUILD_DIR=$(B0_DIR) RTL_DIR=$(B0_SRC)/rtl \
+	SLICE_START_DB=$(SLICE_DIR)/3_place.odb SLICE_SLEW_MARGIN=15 TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/gbn_rx_flow.sdc
+
+b0-top-synth-ci: b0-src
+	$(B0_FLOW_CI) abstract-slice
+	$(B0_FLOW_CI) synth-top TOP_SLICE_VIEWS=$(B0_DIR)/gbn_slice/abstract
 
 # The B0 slice needs only the A0 slice, so it can be built beside the A0 top.
 b0-handoff-slice: gds-slice b0-src

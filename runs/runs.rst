@@ -326,3 +326,36 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,512
      - p8_clean_rebuild
+   * - run29
+     - gbn_slice
+     - cca2e2a with 16 tracker entries
+     - GDS, outline derived from the synthesised area (core 63.666 um), 48.9%
+     - +147.9
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 markers
+     - 3,266
+     - p9_second_issue_path
+   * - run30
+     - gbn_slice
+     - 0057cbb
+     - GDS and views in the frozen outline (core 61.776 um), 51.1%; sign-off FAIL on constant rec_tag bits, one tie net's slew and the record
+     - +153.0
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 markers
+     - 3,273
+     - p9_second_issue_path
+   * - run31
+     - gbn_slice
+     - e25de04
+     - GDS and views of the frozen RTL in the frozen outline, 51.0%; RUN31_ROW
+     - +50.1
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 markers
+     - 3,268
+     - p9_second_issue_path

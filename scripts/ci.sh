@@ -80,8 +80,8 @@ signoff_step top_early signoff/gbn_rx.toml -j 2 -D slice_views=build/gbn_slice/a
   --early build/gbn_rx/1_synth.v --out build/signoff/ci_top_early
 report top_early $?
 
-# B0 top synthesis on the placed A0 slice's views, whose outline and pins B0 keeps, and
-# its early checks
+# B0 slice placed in the A0 slice's floorplan, B0 top synthesis on its views, and the
+# top's early checks
 wait $b0_slice_chain_job
 code=$?
 if [ -s "$logs/b0_slice_early.log" ]; then
@@ -92,7 +92,7 @@ else
 fi
 make_step b0_top_synthesis b0-top-synth-ci
 report b0_top_synthesis $?
-signoff_step b0_top_early signoff/gbn_rx_b0.toml -j 2 -D slice_views=build/gbn_slice/abstract \
+signoff_step b0_top_early signoff/gbn_rx_b0.toml -j 2 -D slice_views=build/b0/gbn_slice/abstract \
   --early build/b0/gbn_rx/1_synth.v --out build/signoff/ci_b0_top_early
 report b0_top_early $?
 

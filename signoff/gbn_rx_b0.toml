@@ -5,7 +5,8 @@ design = "designs/gbn_rx_b0.json"
 patience = 4
 
 # The slice views for the top: the routed B0 hand-off views by default; CI points this
-# at the views of the placed A0 slice, whose outline and pins B0 keeps.
+# at the views of the B0 slice placed in the placed A0 slice's floorplan, whose outline and
+# pins B0 keeps.
 [vars]
 slice_views = "build/b0/gbn_slice"
 

@@ -19,121 +19,87 @@ doc/design_review.rst and the runs in runs/runs.rst.
 
 ## Targets and results
 
+The slice now issues a timer event beside a header on a second issue path, so that it
+keeps one header per cycle while timers lapse (runs/p9_second_issue_path.rst). The RTL,
+the bench and the slice outline are frozen again for that design. Its slice has been
+routed in the new outline, and its top has not yet been built, so neither A0 nor B0 of
+this design is signed off. The layout figures of the first design, which was signed
+off at both levels before the timer-load limit was added, are kept below for
+comparison.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| headers per cycle, both lanes | at least 1.98 | 2.0 | bench test=workload, e5b754d |
-| headers per cycle, one connection | at least 0.99 | 1.0 | bench test=workload, e5b754d |
-| headers per cycle in one slice while timers lapse | at least 0.99 | 0.7857, missed | bench test=timers, 02fe73f |
-| NAK latency | at most 13 cycles | 10 | bench test=workload, e5b754d |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 | bench of d2b9d55 on the RTL of 16bb151 |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 27 / 18 | bench of d2b9d55 on the RTL of 16bb151 |
-| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% | the same runs |
-| slice setup / hold, every mode (sign-off) | 0 / 0 | +155.3 ps SS / +5.9 ps FF | run18, 8b50de8 |
-| slice IR drop | 1% | 0.44% (estimate, typical-only macro views) | run18 |
-| slice utilization (routed) | 51% at freeze, 56% ceiling | 50.8% | run18 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | run18 |
-| top setup / hold (sign-off) | 0 / 0 | +75.0 ps SS / +7.2 ps FF | run19, 3031992 |
-| top port-register skew | 62.5 ps | 37.7 ps | run19 |
-| top IR drop | 2% | 1.50% VDD, 1.46% VSS; with the slice 1.70% VDD, 1.90% VSS, 1.94% adding each level's worst rail (at most 3%) | run19, run18 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | run19 |
-| flat timing across the hierarchy | 0 / 0 | +49.3 ps SS / +5.9 ps FF | run18 and run19 |
-| slice and top routed to M5 / M7 | | both routed with no router marker | run18, run19 |
+| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | bench test=workload, 39080df |
+| headers per cycle, one connection back to back | at least 0.99 | 1.0 | bench test=workload, 39080df |
+| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 before the change) | bench test=timers, 39080df (02fe73f) |
+| the same with every busy connection on one ``c[0]`` | none, stated | 0.8821 | bench test=timers, 39080df |
+| NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | bench test=workload / test=connections, 39080df |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 | 39080df |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 29 / 20 | 39080df |
+| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 99.7%, 100% / 99.6% | 39080df |
+| slice utilization (routed) | 51% at freeze, 56% ceiling | 51.1% (run30), 51.0% (run31) | run30, run31 |
+| slice setup / hold (flow's figures) | 0 / 0 | +153.0 ps SS / +5.7 ps FF (run30), +50.1 ps SS / +4.5 ps FF (run31) | run30, run31 |
+| slice sign-off | SIGNOFF PASS | RUN31_VERDICT | run30, run31 |
+| top layout and sign-off | SIGNOFF PASS | not built | |
 
 ### A0 and B0
 
-B0 is signed off under its own configurations (signoff/gbn_slice_b0.toml,
-signoff/gbn_rx_b0.toml), which include the same locked limits and a frozen check of
-ports, pins, pin order and outline against A0's routed databases. Die and core sizes
-are A0's at both levels, and the project's own check finds the rows and every macro
-where A0 has them.
-
-| figure | A0 | B0 |
-|---|---|---|
-| slice cells at synthesis | 17,351 | 17,787 |
-| slice placed cells | 20,338 | 20,800 |
-| slice standard-cell area (sign-off) | 3,100.9 um² | 3,152.7 um² |
-| slice utilization (plan's definition) | 50.80% | 51.64% (at most 56%) |
-| slice worst setup (SS) / hold (FF) | +155.3 ps / +5.9 ps | +23.2 ps / +4.2 ps |
-| slice IR drop | 0.44% | 0.45% |
-| top cells at synthesis | 7,349 | 7,443 |
-| top standard-cell area (sign-off) | 1,513.5 um² | 1,511.8 um² |
-| top worst setup (SS) / hold (FF) | +75.0 ps / +7.2 ps | +62.4 ps / +9.5 ps |
-| die area, slice / top | 9,035.4 / 51,156.7 um² | 9,035.4 / 51,156.7 um² |
-| sign-off | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22, run24) |
-| top IR drop | 1.50% | 1.50% |
-| top port-register skew | 37.7 ps | 28.6 ps |
-| flat timing, func SS / FF | +49.3 ps / +5.9 ps | +23.9 ps / +4.2 ps |
-| mutants caught, slice (all / control) | 27 / 18 | 28 / 18 |
-| mutants caught, top (all / control) | 30 / 20 | 29 / 20 |
-| coverage, both levels (lines / branches) | 100% / 100% | 100% / 100% |
-
-Both B0 worst setup paths are port budgets, not the echo logic: the slice's runs from
-``core_rst_n`` (0.5 ns input budget) through the reset fan-out to a timer clock gate,
-and the top's from ``resp_ready`` (625 ps input budget) to an output-queue clock gate.
-The top's figures are run24's, which is run23's layout with the hold buffer on
-``resp_ready`` moved to the SLVT flavour (runs/p7_b0_eco.rst).
+| figure | A0, second issue path | B0, second issue path | A0, first design | B0, first design |
+|---|---|---|---|---|
+| slice cells at synthesis | 20,015 | 20,604 | 17,351 | 17,787 |
+| slice standard-cell area (routed, flow) | 3,267.9 um² (run31) | not placed | 3,100.9 um² (sign-off) | 3,152.7 um² |
+| slice utilization (plan's definition) | 51.0% (run31) | not placed | 50.80% | 51.64% (at most 56%) |
+| slice worst setup (SS) / hold (FF) | +50.1 ps SS / +4.5 ps FF (run31, flow) | not placed | +155.3 ps / +5.9 ps | +23.2 ps / +4.2 ps |
+| top cells at synthesis | 7,396 | not synthesised for layout | 7,349 | 7,443 |
+| top worst setup (SS) / hold (FF) | not built | not built | +75.0 ps / +7.2 ps | +62.4 ps / +9.5 ps |
+| die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) | 9,035.4 / 51,156.7 um² | 9,035.4 / 51,156.7 um² |
+| sign-off | RUN31_VERDICT (slice) | not run | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22, run24) |
 
 ## State
 
-gbn_rx misses one limit of its specification and is not signed off against the present
-limits (SIGNOFF OPEN). One slice offered one header per cycle over its 512 connections,
-with every ACK coming by coalescing timer, accepts 0.7857 header per cycle in test=timers
-(commit 02fe73f), against at least 0.99. Every lapsed timer takes an issue slot of its
-own, so the events take about a fifth of the slots. The fix is a second issue path in
-the slice, on which a timer event issues beside a header that shares none of its
-macros. Until it lands the miss stands in signoff/pending. The sign-off runs described
-below passed before this limit was added.
+gbn_rx is not signed off. The first design passed every check at both levels, in A0 and
+in B0 (runs run18, run19, run22 and run24, and again from a clean checkout in run25 to
+run28, runs/p8_clean_rebuild.rst), but it missed the timer-load limit that the
+specification's limits now hold: 0.7857 header per cycle against 0.99. The second issue
+path meets it in the bench (1.0000), and the slice of that design routes in the frozen
+outline (run30, run31). Still open:
 
-A0 is signed off at both levels. The slice passes its full sign-off run in the frozen
-outline (run18, SIGNOFF PASS) and the top on run18's views (run19, SIGNOFF PASS, flow of
-commit 3031992). The project's own scripts (`make signoff-own`) pass on those results:
-scan shift through all eleven chains, the four-state simulation of RTL and netlists,
-utilization (50.80%), the SLVT share (5.04% overall), flat timing, the combined IR drop
-and the clock-tree slews. runs/p6_top_closure.rst has
-the work that closed the top.
+- the slice's sign-off on the final RTL (RUN31_OPEN);
+- the top of the new design, its sign-off, and the project's own scripts on A0;
+- B0 on the new A0: its patch is rebased and its bench, mutants and coverage pass, but
+  neither level has been placed or signed off;
+- a clean-checkout ``make -j3 signoff`` of both designs.
 
-B0 is built as an ECO on the A0 databases (eco/b0.patch on a copy of the sources, and
-a floorplan stage that keeps A0's outline, rows, pins, macros, taps and grid). The
-slice passes its full sign-off run (run22, SIGNOFF PASS) and the top its own (run24,
-SIGNOFF PASS), so both levels of B0 pass in the outlines and pins of A0. The project's
-own scripts on B0 pass: scan shift through all eleven chains, the four-state
-simulation, utilization 51.64%, SLVT 5.89% overall, combined IR drop 1.91% (VSS; 1.95% adding
-each level's worst rail), clock-tree
-slews, rows and macro places against A0, and flat timing (+23.9 ps at SS, +4.2 ps at
-FF). Flat timing had missed by 20.4 ps in run23, because it counts the top's input
-budgets from a clock arrival about 40 ps later than the top alone does. The top's swap
-stage now keeps 50 ps on every input path. signoff/pending lists nothing.
-runs/p7_b0_eco.rst has the B0 runs.
-
-The whole design was also built once from a fresh clone with an empty build folder, by
-`make -j3 signoff` (runs run25 to run28, runs/p8_clean_rebuild.rst, 4 hours 40 minutes).
-Every level came out equal to run18, run19, run22 and run24 in every recorded figure,
-each with SIGNOFF PASS, and the project's own scripts passed on A0 and B0. That run
-signed off both designs under the limits of that time, which did not yet hold the
-timer-load goal.
+signoff/pending lists these. The B0 top of the first design had been signed off without
+its echo paths, because the A0-only case analysis on ``u_slice*/rec_echo`` was in the
+SDCs that B0 read too. That case analysis now sits in constraints/gbn_rx_a0.sdc, which
+only A0 reads, and a CI step fails when a B0 SDC holds a pin constant that the B0
+netlists drive (doc/constraints.rst).
 
 ## RTL freeze
 
-The RTL was frozen at commit e5b754d. Commit 16bb151 changed one line for the
-four-state simulation, which Icarus could not build (a bit select after a variable
-index in a continuous assignment), and synthesis then gave the slice 17,351 cells. The
-outline stays as frozen, with the core width now set in the flow.
+The A0 RTL is frozen at commit 39080df, for the design with the second issue path and
+16 NAK tracker entries, and the B0 patch at b2fc98d. The first freeze was at e5b754d.
 
-| level | cells at synthesis | placed cells (taps and macros excluded) | die (um) | die area (um²) | core (um) |
-|---|---|---|---|---|---|
-| gbn_slice | 17,293 (17,351 since 16bb151) | 20,273 | 61.290 x 147.420 | 9,035.4 | 60.210 x 143.100 |
-| gbn_rx | 7,356 | 10,425 | 302.184 x 169.290 | 51,156.7 | 301.104 x 168.210 |
+| level | cells at synthesis | die (um) | die area (um²) | core (um) |
+|---|---|---|---|---|
+| gbn_slice | 20,015 | 62.856 x 147.420 | 9,266.2 | 61.776 x 143.100 |
+| gbn_rx | 7,396 | 308.448 x 169.290 | 52,217.2 | 307.368 x 168.210 |
 
-The slice outline puts the routed A0 slice at 50.6% of the core less the macros
-(run13; 50.8% in run18), and B0 keeps it.
+The slice's core width puts the routed slice at 51% of the core less the macros: run29
+routed it at 3,265.9 um² in a wider outline, and 51% at that area gives 61.776 um. run30
+and run31 routed it in the frozen outline at 51.1% and 51.0%. The top's outline
+follows from the slice's width. Both levels hold ``die_area_um2`` to this outline in
+their sign-off configurations, and B0 keeps it.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. It
 runs the sign-off tool's source checks (lock, design, bench, mutants, coverage) at both
 levels of A0 and of B0, the A0 slice through global placement with its floorplan and
-scan check, and the early constraint checks of both levels of A0 and B0 (B0 on its
-synthesised netlists).
+scan check, and the early constraint checks of both levels of A0 and B0. The B0 slice
+is placed in the floorplan of the placed A0 slice for the B0 top's early check, and the
+B0 netlists are checked for SDC case analysis on pins that they drive.
 
 The project needs these tools: `signoff` (the sign-off command, which judges every
 level), OpenROAD-flow-scripts ($FLOW_HOME) with its ASAP7 platform, OpenROAD, Yosys,
