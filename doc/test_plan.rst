@@ -147,11 +147,27 @@ Runs
        on the other lane in the same cycle), an unmarked accept at the threshold that
        does not force and one above it that does, marked headers of a closed connection
        that are not counted, saturation at 255 across 18 gaps with the records held in
-       the output queue, both lanes of one connection and of two connections in
-       one cycle, one connection back to back and spaced, OPEN clearing the count, a
-       forced ACK that disarms the coalescing timer, a threshold write applied to the
-       first header after ``reg_ack`` rises, and ``ECHO_THRESHOLD`` through
-       ``reg_rst_n`` (kept) and ``core_rst_n`` (back to 0xFF).
+       the output queue (the port is let go after every seven gaps, so that the NAKs
+       of two connections never fill the 16 tracker entries of a slice), both lanes of
+       one connection and of two connections in one cycle, one connection back to back
+       and spaced, OPEN clearing the count, a forced ACK that disarms the coalescing
+       timer, a threshold write applied to the first header after ``reg_ack`` rises,
+       and ``ECHO_THRESHOLD`` through ``reg_rst_n`` (kept) and ``core_rst_n`` (back to
+       0xFF). Four cases cover the event path. A coalescing ACK is built while a
+       connection of the other ``c[0]`` sends a header in every cycle for a whole scan
+       pass, so that the event issues beside one of them, and it must carry a count of
+       3 and clear it. NAKs re-sent by their timer events must carry 0 and keep the
+       count. An accept that closes a gap is placed one cycle behind a NAK event of its
+       connection (and one cycle either side), from the time of an earlier re-send, and
+       must force at threshold 2 on the count that the event passes on, marked at a
+       count of 2 and unmarked at 3. A connection on both paths sends a marked header in every other
+       cycle, alternating with a connection of the other ``c[0]``, at threshold 6 for 16
+       scan passes in every slice. Its coalescing events then issue one cycle behind and
+       one cycle ahead of its own headers. Its ACKs are checked against the marks
+       counted, every ACK with an echo below 7 must be a timer ACK with a forced ACK
+       between any two of them, and at least one timer ACK must come at the threshold,
+       so that the header behind it finds a count of 6 in its read register and 0 in the
+       event loop register.
      - see B0 runs
 
 The test=timers figures in parentheses come from the same run on the RTL change that ages
@@ -188,7 +204,7 @@ and test=timers keeps the reset value so that its R12 figures stay comparable wi
    * - connections
      - 1
    * - echo
-     - 0, 1, 2, 3, 254 and 255 in turn
+     - 0, 1, 2, 3, 6, 254 and 255 in turn
 
 The ACKs of a connection whose timing rests on timers (R2, R3, R12 and the full tracker)
 cannot be predicted one by one. For those the testbench keeps the running total of marks
@@ -196,13 +212,11 @@ counted on the connection and its range while the connection expected each PSN. 
 total at the previous ACK plus the echo must fall in the range of the ACK's PSN, since
 the ACK was built while the connection expected that PSN.
 
-Hand-made mutants of the echo logic were applied one at a time to the B0 RTL, and each
-made test=echo fail. Where a loop assertion on the echo stopped the run first, the
-mutant was run again with that assertion removed, and the testbench caught it on its
-own. The first six rows cover the forcing decision and were run on the RTL in which
-every accept above the threshold forces, marked or not. The other rows were run on the
-earlier B0 RTL, which forced only on a marked accept and differs from today's only in
-that decision.
+Hand-made mutants of the echo logic were applied one at a time to the B0 RTL with the
+event path, and each made ``+test=echo +seed=5`` fail. Where a loop assertion on the
+echo stopped the run first, the mutant was run again with assertions turned off
+(``+verilator+noassert``), and the testbench caught it on its own. Each was also run in
+``+test=registers_echo +seed=5``, which fails on every one of them.
 
 .. list-table::
    :header-rows: 1
@@ -210,40 +224,68 @@ that decision.
 
    * - Mutant
      - First failure in test=echo
-   * - forcing only on a marked accept (the earlier rule), on both forwarding sources
+   * - forcing only on a marked accept (the earlier rule), on all three state sources
        and on the read register's alone
-     - no forced ACK within 60 cycles of the unmarked resend of packet 104, whose ACK
-       with echo 64 then comes with the eighth accept. Run on both sources with the
-       assertion in place, the assertion that an accept above the threshold builds an
-       ACK fires at that header first.
-   * - forcing only on a marked accept, on the loop register's source alone
-     - no ACK for the accept right behind a dropped duplicate on the other lane (echo 3
-       due), where the assertion also fires first
-   * - an unmarked accept compared like a marked one (``>=`` on the old count), on both
+     - the assertion that an accept above the threshold builds an ACK, at the unmarked
+       resend of packet 104, and without it no forced ACK within 60 cycles of that
+       resend
+   * - forcing only on a marked accept, on the header loop register's source alone
+     - the same assertion, then no ACK for the accept right behind a dropped duplicate
+       on the other lane (echo 3 due)
+   * - forcing only on a marked accept, on the event loop register's source alone
+     - the same assertion, then no ACK for the unmarked accept at a count of 3 behind a
+       NAK event
+   * - an unmarked accept compared like a marked one (``>=`` on the old count), on all
        sources
-     - ACK with echo 2 on an unmarked accept at the threshold
-   * - the same on the loop register's source alone
+     - an ACK with echo 2 on an unmarked accept at the threshold
+   * - the same on the header loop register's source alone
      - ACK one packet early at threshold 0
-   * - marked compare off by one (``>`` for ``>=`` on the old count), on both sources,
-       on the read register's alone and on the loop register's alone
-     - forced ACK missing with the coalescing timer armed, or one packet late
+   * - marked compare off by one (``>`` for ``>=`` on the old count), on all sources
+       and on the read register's alone
+     - the same assertion, then no forced ACK within 60 cycles with the coalescing
+       timer armed
+   * - the same on the header loop register's source alone
+     - the same assertion at threshold 0, then the forced ACK one packet late
+   * - the same on the event loop register's source alone
+     - the same assertion, then no ACK for the marked accept at a count of 2 behind a
+       NAK event
+   * - forcing compare of a header behind an event taken from the read register
+     - on both paths a forced ACK with echo 1 right behind a timer ACK at the threshold
+   * - the same taken from the header loop register
+     - the same assertion behind a NAK event, then no ACK for the unmarked accept
    * - threshold 255 forces at the saturated count
      - count held at 255
    * - no saturation at 255
      - count read back as 0 after the 256th mark
-   * - count not cleared by an ACK by count or request, by a coalescing-timer ACK, or
-       by a duplicate answer
+   * - count not cleared by an ACK by count or request, or by a duplicate answer
      - state read back after that ACK
+   * - count not cleared by a coalescing ACK of the event loop
+     - state read back after the coalescing timer ACK
    * - ACK echo without the header that builds it, for an accept and for a duplicate
      - echo 14 where 15 is due, echo 2 where 3 is due
+   * - coalescing ACK of the event loop with echo 0
+     - the event loop's assertion on the count, then echo 0 where 3 is due
+   * - event loop echo taken from its read register instead of the forwarded state
+     - the same assertion on both paths, then echo 4 where 5 marks were counted
+   * - header loop count not taken from the event loop register
+     - on both paths echo 7 where 2 marks were counted since the timer ACK
+   * - echo of the event path's record taken from the header path's
+     - echo 0 where 3 is due on the coalescing timer ACK
    * - mark of an early packet not counted, with and without a NAK, and of a dropped
        duplicate
      - state read back after the NAK or the drop
-   * - count of a closed connection, count cleared by SETTINGS, by a NAK, or by a
-       duplicate-hold lapse with nothing pending
-     - the loop's assertion on the count, and without it the state read back
+   * - count of a closed connection, count cleared by SETTINGS, or by a duplicate-hold
+       lapse with nothing pending
+     - the loop's assertion on the count (the event loop's for the lapse), and without
+       it the state read back
+   * - count cleared by a NAK
+     - count 63 read back where the marked early packets 105 to 168 give 64
    * - NAK carries the count
      - NAK echo 1
+   * - NAK event carries the count
+     - a NAK re-send with echo 3 that the testbench does not accept
+   * - NAK event clears the count
+     - the event loop's assertion, then the state read back after the re-sends
    * - OPEN keeps the count
      - state read back after the OPEN
    * - lane 1 takes the mark of lane 0, and the reverse
@@ -256,6 +298,10 @@ that decision.
      - echo 127 where 255 is due
    * - ``ECHO_THRESHOLD`` reset value 0xFE, read as 0
      - register read after reset
+
+Before the case of an accept behind a NAK event was added, the two mutants of the event
+loop register's source survived, because no other case puts a header one cycle behind an
+event that passes on a count at or above the threshold.
 
 Mutants and coverage
 ====================
