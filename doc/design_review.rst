@@ -284,7 +284,7 @@ found the faults below. Each row names the test or run that now covers it.
      - A second issue path, on which a timer event issues beside a header of the other
        ``c[0]`` (review V1 to V6 below). R12's resolution is withdrawn.
      - test=timers, timer load of the specification's limits: 1.0000 header per cycle
-       (INTEG_COMMIT), was 0.7857 (commit 02fe73f).
+       (commit 39080df), was 0.7857 (commit 02fe73f).
    * - H2
      - The B0 top read the SDCs that held ``u_slice*/rec_echo[*]`` at 0, so the echo
        paths into the top's record register were never placed for, repaired or timed.
@@ -386,5 +386,6 @@ The second issue path was reviewed before its RTL was written.
      - low
      - The read register folds in the older results, and the compare takes no input from
        the event path.
-     - Loop path at placement, +317 ps at SS (ideal clocks).
+     - The header loop's own path: +317.3 ps at placement (ideal clocks), +331.1 ps
+       in run31 at SS, routed.
 

@@ -1162,7 +1162,9 @@ formed beside the compare and does not depend on the PSN compare.
 
 At synthesis (``make b0-synth``) the B0 slice has 20,660 cells and 5,020 um2 of
 standard cells, against 20,054 cells and 4,935 um2 for the A0 slice with 16 tracker
-entries. The echo therefore costs 606 cells (3.0%), well under the 8% planned.
+entries, both without the checker of the state table. The echo therefore costs 606
+cells (3.0%), well under the 8% planned. With the checker instantiated, which moves
+ABC's mapping, the counts are 20,604 and 20,015.
 
 Build
 -----

@@ -351,7 +351,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
    * - run31
      - gbn_slice
      - e25de04
-     - GDS and views of the frozen RTL in the frozen outline, 51.0%; RUN31_ROW
+     - GDS and views of the frozen RTL in the frozen outline, 51.0%; SIGNOFF PASS (after the slice's figures were recorded from it)
      - +50.1
      - 0
      - +4.5 (FF)

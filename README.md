@@ -11,7 +11,7 @@ base design. B0 adds the congestion-mark echo as an ECO in the same outlines and
 each slice counts the marked headers of a connection, returns the count in its next
 ACK, and forces an ACK once the count passes a programmed threshold.
 
-![routed top, run19](runs/images/top_run19_routed.png)
+![routed top of the first design, run19](runs/images/top_run19_routed.png)
 
 The design is described in doc/spec.rst (the gbn_rx specification, with B0 in its
 section B0), its ports and registers in doc/interface.rst, the design review in
@@ -38,8 +38,8 @@ comparison.
 | mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 29 / 20 | 39080df |
 | coverage, top and slice (lines / branches) | 90% / 90% | 100% / 99.7%, 100% / 99.6% | 39080df |
 | slice utilization (routed) | 51% at freeze, 56% ceiling | 51.1% (run30), 51.0% (run31) | run30, run31 |
-| slice setup / hold (flow's figures) | 0 / 0 | +153.0 ps SS / +5.7 ps FF (run30), +50.1 ps SS / +4.5 ps FF (run31) | run30, run31 |
-| slice sign-off | SIGNOFF PASS | RUN31_VERDICT | run30, run31 |
+| slice setup / hold | 0 / 0 | +153.0 ps SS / +5.7 ps FF (run30, flow), +51.7 ps SS / +4.5 ps FF (run31, sign-off) | run30, run31 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (run31; setup +51.7 ps SS, hold +4.5 ps FF) | run31, e25de04 |
 | top layout and sign-off | SIGNOFF PASS | not built | |
 
 ### A0 and B0
@@ -53,7 +53,7 @@ comparison.
 | top cells at synthesis | 7,396 | not synthesised for layout | 7,349 | 7,443 |
 | top worst setup (SS) / hold (FF) | not built | not built | +75.0 ps / +7.2 ps | +62.4 ps / +9.5 ps |
 | die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) | 9,035.4 / 51,156.7 um² | 9,035.4 / 51,156.7 um² |
-| sign-off | RUN31_VERDICT (slice) | not run | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22, run24) |
+| sign-off | slice SIGNOFF PASS (run31), top not built | not run | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22, run24) |
 
 ## State
 
@@ -62,9 +62,8 @@ in B0 (runs run18, run19, run22 and run24, and again from a clean checkout in ru
 run28, runs/p8_clean_rebuild.rst), but it missed the timer-load limit that the
 specification's limits now hold: 0.7857 header per cycle against 0.99. The second issue
 path meets it in the bench (1.0000), and the slice of that design routes in the frozen
-outline (run30, run31). Still open:
+outline, where it gives SIGNOFF PASS (run31). Still open:
 
-- the slice's sign-off on the final RTL (RUN31_OPEN);
 - the top of the new design, its sign-off, and the project's own scripts on A0;
 - B0 on the new A0: its patch is rebased and its bench, mutants and coverage pass, but
   neither level has been placed or signed off;
