@@ -198,3 +198,111 @@ The top was not placed or routed for the new slice, so A0 has no top layout, and
 (rebased onto the new A0) was synthesised but not placed. The flat timing, the
 combined IR drop and the other own scripts need both levels and were not run. No
 ``make signoff`` has run on this RTL.
+
+Workload for power
+------------------
+
+The slice's sign-off power and IR drop take their activity from one bench run, counted
+on ``u_slice0`` of the top's bench over the whole run. To see whether test=workload is
+the busiest run for that figure, we ran the sign-off command's power and IR steps
+(``--only lock,design,bench,power,ir``) on run31's slice, with ``[power]`` set to seven
+of the bench's runs in a scratch copy of the slice configuration. Every run annotated
+100% of the pins and passed. Internal, switching and leakage power include the macros'
+Liberty figures, and the total adds the 11 mW of macro estimates on top. Headers and
+records are counted at the slice's ports over the same time as the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power run on run31's slice with
+     - Total
+     - Internal / switching / leakage
+     - Standard cells
+     - IR drop (VSS)
+     - Headers in / records out of slice 0, per cycle
+   * - test=random
+     - 46.97 mW
+     - 33.25 / 1.66 / 1.06 mW
+     - 4.80 mW
+     - 0.374%, 2.62 mV
+     - 0.136 / 0.048
+   * - test=workload
+     - 46.94 mW
+     - 33.22 / 1.67 / 1.06 mW
+     - 4.77 mW
+     - 0.373%, 2.61 mV
+     - 0.071 / 0.012
+   * - test=timers
+     - 46.83 mW
+     - 33.19 / 1.59 / 1.06 mW
+     - 4.67 mW
+     - 0.373%, 2.61 mV
+     - 0.002 / 0.0003
+   * - test=review
+     - 46.79 mW
+     - 33.17 / 1.56 / 1.06 mW
+     - 4.62 mW
+     - 0.372%, 2.61 mV
+     - 0.061 / 0.031
+   * - test=backpressure
+     - 46.71 mW
+     - 33.12 / 1.53 / 1.06 mW
+     - 4.54 mW
+     - 0.370%, 2.59 mV
+     - 0.035 / 0.010
+   * - test=connections
+     - 46.67 mW
+     - 33.11 / 1.51 / 1.06 mW
+     - 4.51 mW
+     - 0.373%, 2.61 mV
+     - 0.063 / 0.022
+   * - test=lanes
+     - 46.63 mW
+     - 33.08 / 1.49 / 1.06 mW
+     - 4.46 mW
+     - 0.370%, 2.59 mV
+     - 0.032 / 0.030
+   * - test=workload, two-lane window only
+     - 48.23 mW
+     - 33.76 / 2.41 / 1.06 mW
+     - 6.01 mW
+     - 0.380%, 2.66 mV
+     - 0.500 / 0.085
+   * - test=connections, slice 0 saturated only
+     - 46.50 mW
+     - 33.08 / 1.36 / 1.06 mW
+     - 4.32 mW
+     - 0.368%, 2.58 mV
+     - 0.996 / 0.067
+
+The test=workload run repeats run31's sign-off figure (46.94 mW). The whole runs lie
+within 0.34 mW of each other, because 42.17 mW of each figure is the eight macros, whose
+Liberty power is clock power that hardly moves with the workload, and about 2.1 mW is
+the clock tree. test=random comes out 0.02 mW (0.05%) above test=workload, which is no
+reason to move sign-off off the sustained workload, so ``[power]`` keeps test=workload
+at both levels.
+
+test=workload does not have every kind of activity in slice 0. The top's lanes run full
+at 2.0 headers per cycle, but the run puts slices 0 and 2 on lane 0 and slices 1 and 3
+on lane 1, so ``hdr1_valid`` of slice 0 never rises, and slice 0 takes 0.5 header per
+cycle during the 2,000-cycle window and 0.071 over the whole run. Records flow, ACKs by
+count at 0.085 per cycle from slice 0 in that window. The coalescing timers are armed
+but cannot lapse while traffic runs, so they lapse only for the packets left pending at
+the end of each phase, and one NAK probe per slice is the only NAK. No run puts all
+three into slice 0. The timer load of test=timers (one header per cycle, lanes
+alternating, every ACK by timer) runs in slice 2, so slice 0 is almost idle in that run.
+
+The last two rows count a window of the run instead of the whole run. The windows' ends
+were found on a copy of the bench that printed them (6,565 to 9,065 ns for
+test=workload, 266,370 to 283,683 ns for test=connections). The two-lane window gives
+1.3 mW (2.7%) more than the whole run and 0.007 percentage points more IR drop, against
+the 1% limit. Slice 0 at one header per cycle on one connection at a time, with twelve
+timer ACKs near the end, gives less than any whole run, since one connection keeps the
+table addresses and most of the data still. We left ``[power]`` without a window,
+because the committed bench prints no figure that marks one and a fixed time would move
+with any change to the bench.
+
+Not run here: the top's power and IR drop (it has no layout of this design), B0, and the
+five other bench runs (registers, wrap and the three reset runs). ``lock`` compared
+nothing (not applicable) in the checkout that they ran from. Glitch power is left out
+and the macro figures are estimates, as in every sign-off power figure.
