@@ -61,8 +61,9 @@ Runs
        threshold 3, 70% in ``stall`` at threshold 12), and their records the echo.
      - passed
    * - ``+test=backpressure +seed=3``
-     - A stale timer event held over a scan pass (section Mutants and coverage). Random
-       and long stalls of ``resp_ready``. ``resp_ready`` low for 300 cycles with a NAK
+     - A stale timer event held over a scan pass, and a timer event of a connection
+       closed while the event waited (section Mutants and coverage). Random and long
+       stalls of ``resp_ready``. ``resp_ready`` low for 300 cycles with a NAK
        outstanding. The tracker filled so that NAKs are deferred, with the deferrals read
        from the status counters.
      - passed, 52 gaps against 48 entries give 4 deferred NAKs per slice (7.7%). On
@@ -474,8 +475,48 @@ caught by the run named for it above.
 With the checker of the state table instantiated (commit 39080df, the RTL as frozen), the
 draws moved. The top level caught 30 of 30 and 20 of 20, and the slice 29 of 30 and 20 of
 20. The slice's survivor is bit 78 of the event loop register stuck at 1
-(``rtl/gbn_event_loop.sv:116``, ``u_event_loop.event_result[78]``). Its test is not
-written yet.
+(``rtl/gbn_event_loop.sv:116``, ``u_event_loop.event_result[78]``). Bit 78 is the open
+bit of the state that the register carries.
+
+**Event of a closed connection.** The event loop register takes the forwarded state of
+every event, stale or live. A live event needs an open connection, so the open bit that
+the register holds for an event is 0 only after a stale event of a closed connection. A
+header of the same connection that issues two or three cycles behind the event gets that
+state in its read register by the table fold, open bit included (the header loop's own
+forward from the event path takes only the timer fields). With the bit stuck at 1 such a
+header is judged as on an open connection. It builds its record and writes the state back
+open, which reopens the connection. The scan queues no event once a connection is closed,
+so the case needs a SETTINGS that closes the connection to reach the loop while the event
+is still queued, and a header of the connection right behind the event.
+
+test=backpressure now makes that case in every slice. A connection with a 10-tick
+coalescing timer, at a prescale of 127, takes one packet, and a filler on the same timer
+RAM with a coalescing count of 1 fills the output path with ``resp_ready`` low. As in the
+stale event test, a state read of the filler and the grants after it leave one filler
+header and an in-order header of the connection with an acknowledge request at the head
+of the input queue. The timer lapses after that and the scan queues its event, which
+ages while nothing can issue. A ``CONFIG`` write with enable 0 is then started, and the
+port is let go once its SETTINGS waits in the slice. The SETTINGS issues first, then the
+aged event alone, since the filler header cannot pair with it, then the two headers. The
+connection's header must be dropped and counted as a header of a closed connection,
+with no record, and the connection's state must read back closed. A probe in a scratch
+build showed the SETTINGS, the event, the filler header and the connection's header
+issuing in four consecutive cycles in every slice, so the header is two cycles behind
+the event. The test takes about 4400 cycles a slice, and test=backpressure now
+simulates 266 us (245 us before).
+
+These runs were made on the RTL of commit 1571191. The whole bench passes with the new
+test, and the B0 bench passes on the B0 sources with the patch regenerated. With the bit
+forced to 1 after the register in a copy of ``rtl/`` and the whole bench run there,
+test=backpressure fails and the other eleven runs pass. The state table checker stops
+the run first (``expected_psn``, connection 80 of slice 0 written with expected PSN
+0x1A16DE where 0x1A16DD is due). With assertions turned off, the testbench fails in all
+four slices on its own, with an ACK of the closed connection, its state read back open,
+and the accepted, closed and ACK counters off by one. The bench before this test passes
+all twelve runs on the same copy. The ports do not show where the event issued, so a
+change in the pipeline's timing could move the header out of reach of the event's state
+while the test still passes on the RTL. The sign-off tool's mutant check has not been
+run again with this test.
 
 Planted faults
 ==============

@@ -1260,6 +1260,7 @@ module gbn_rx_tb;
 
     start_run();
     test_stale_event_hold();
+    test_closed_event();
 
     // Committed case with random and long stalls
     resp_percent = 55;
@@ -1611,6 +1612,124 @@ module gbn_rx_tb;
     write_config(filler, config_entry[filler] & ~(39'd1 << 35));
     set_prescale(QUIET_PRESCALE);
     set_timers(8'd64, 8'd2, 8'd16);
+  endtask
+
+  // Timer event of a closed connection. A stale event still loads its forwarded state into the
+  // event loop register, and a header that issues two or three cycles behind it on the same
+  // connection reads its state from there, open bit included. Here the event is stale because a
+  // SETTINGS with enable 0 closed the connection while the event waited under back-pressure.
+  //
+  // In each slice the victim arms a 10-tick coalescing timer, and a filler with a coalescing
+  // count of 1 on the same timer RAM then fills the output path. The filler's state read and
+  // the grants after it leave one filler header and an in-order victim header with an
+  // acknowledge request at the head of the input queue. The timer lapses after that and the
+  // scan queues its event, which ages while nothing can issue. With the SETTINGS waiting, the
+  // port is let go. The SETTINGS issues first, then the event alone (aged, and the filler
+  // cannot pair with it), then the filler header and the victim header, so the victim header
+  // finds the event's state in its read register. It must be dropped as a header of a closed
+  // connection, with no record.
+  localparam int CLOSED_FILL = 600;
+  localparam logic [15:0] CLOSED_PRESCALE = 16'd127;
+  localparam int CLOSED_TIMER = 10;
+
+  task automatic test_closed_event();
+    logic [10:0] victim;
+    logic [10:0] filler;
+    logic [23:0] fill_start;
+    longint armed_at;
+    longint earliest_lapse;
+    int processed;
+    int waited;
+
+    set_prescale(CLOSED_PRESCALE);
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      victim = timer_conn(slice_index, 0, 40);
+      filler = timer_conn(slice_index, 0, 41);
+      open_simple(victim, 15, CLOSED_TIMER);
+      open_simple(filler, 1, 0);
+
+      // Victim timer, then the fill. The slice closes the victim before it takes the victim's
+      // second header, so the model closes it here.
+      resp_hold = 1'b1;
+      resp_grants = 0;
+      push_lane0(next_header(victim, 1'b0));
+      wait_lanes_idle(100);
+      armed_at = core_cycle;
+      earliest_lapse = armed_at + longint'(CLOSED_TIMER - 1) * longint'(CLOSED_PRESCALE + 1);
+      model_config(victim, config_entry[victim] & ~(39'd1 << 35));
+      fill_start = tx_psn[filler];
+      for (int beat = 0; beat < CLOSED_FILL / 2; beat++) begin
+        push_next_two(filler, filler);
+      end
+      push_lane0(next_header(victim, 1'b1));
+      wait_core(700);
+      if (lane0_ready || beat_q.size() == 0) begin
+        fail($sformatf("closed event, slice %0d: the filler did not stop the lanes", slice_index));
+      end
+
+      // Filler headers issued so far, then all but the last one
+      room_access_done = 1'b0;
+      room_conn = filler;
+      room_kind = 0;
+      room_request = 1'b1;
+      wait (reg_req);
+      wait_core(30);
+      resp_grants = 1;
+      waited = 0;
+      while (room_request && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (room_request) begin
+        fail($sformatf("closed event, slice %0d: the filler's state read did not complete", slice_index));
+        resp_hold = 1'b0;
+        while (room_request) begin
+          @(posedge core_clk);
+        end
+      end
+      processed = int'(room_access_data[23:0] - fill_start);
+      if (!room_access_done || processed > CLOSED_FILL - 2) begin
+        fail($sformatf("closed event, slice %0d: filler state %016h read with the output path full", slice_index,
+                       room_access_data));
+        processed = CLOSED_FILL - 2;
+      end
+      resp_grants = CLOSED_FILL - processed - 2;
+      while (resp_grants != 0) begin
+        @(posedge core_clk);
+      end
+      wait_lanes_idle(200);
+      wait_core(20);
+      $display("closed event, slice %0d: %0d filler headers issued before the state read, fill done %0d cycles after the arm",
+               slice_index, processed, core_cycle - armed_at);
+      if (core_cycle >= earliest_lapse) begin
+        fail($sformatf("closed event, slice %0d: the fill ended at cycle %0d, after the earliest lapse at %0d",
+                       slice_index, core_cycle, earliest_lapse));
+      end
+
+      // Event queued and aged, then the SETTINGS waits ahead of it
+      wait_until_cycle(armed_at + longint'(CLOSED_TIMER) * longint'(CLOSED_PRESCALE + 1) + SCAN_PASS + 100);
+      room_access_done = 1'b0;
+      room_conn = victim;
+      room_kind = 1;
+      room_request = 1'b1;
+      wait (reg_req);
+      wait_core(100);
+      if (room_access_done) begin
+        fail($sformatf("closed event, slice %0d: SETTINGS done while the record queue had no room", slice_index));
+      end
+      resp_hold = 1'b0;
+      while (room_request) begin
+        @(posedge reg_clk);
+      end
+      if (!room_access_done) begin
+        fail($sformatf("closed event, slice %0d: SETTINGS did not complete", slice_index));
+      end
+      wait_drained(4000, "closed event");
+      check_state(victim, "after the event of a closed connection");
+      write_config(filler, config_entry[filler] & ~(39'd1 << 35));
+    end
+    check_status(8'h3F, "after the events of closed connections");
+    set_prescale(QUIET_PRESCALE);
   endtask
 
   task automatic test_command_room();
