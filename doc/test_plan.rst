@@ -664,6 +664,24 @@ after ABC. With the checker's body left out of synthesis the count was 20,015 as
 the instance's connections alone move the mapping. The two netlists have not been
 compared for equivalence.
 
+Gate-level runs
+===============
+
+The sign-off command runs every bench run on the synthesised and on the routed netlist
+of each level, from three random starts and from all ones. At the slice level the top
+stays RTL and each slice is its netlist. At the top level the slices are their routed
+netlists (the ``[[macro]]`` model of ``gbn_slice`` in both top configurations), so those
+runs simulate the whole design as gates.
+
+With the slices as RTL, every top-level gate-level run of run32 stopped at time 0 in
+``gbn_tables``. Its two ``unique case (1'b1)`` statements fold the forwarded state into
+the header and event read registers, and before reset the fold selects hold their start
+values, of which more than one can be 1. Verilator then stops on the unique-case check.
+The RTL bench starts every flop at 0 and never sees it. This is a fault of the frozen
+RTL, not of the logic (the selects are reset and one-hot after reset). A plain ``case``
+with a reset-qualified one-hot assertion fixes it, but it maps to 20,265 cells against
+20,015, so it waits for the next change of the slice RTL and its layout.
+
 Requirements
 ============
 

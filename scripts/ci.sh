@@ -54,13 +54,13 @@ b0_slice_chain_job=$!
 signoff_step slice_function signoff/gbn_slice.toml -j 3 --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_slice_function &
 slice_function=$!
-signoff_step top_function signoff/gbn_rx.toml -j 3 --only lock,design,bench,mutants,coverage \
+signoff_step top_function signoff/gbn_rx.toml -j 3 -D slice_netlist=rtl/gbn_slice.sv --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_top_function &
 top_function=$!
 signoff_step b0_slice_function signoff/gbn_slice_b0.toml -j 3 --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_b0_slice_function &
 b0_slice_function=$!
-signoff_step b0_top_function signoff/gbn_rx_b0.toml -j 3 --only lock,design,bench,mutants,coverage \
+signoff_step b0_top_function signoff/gbn_rx_b0.toml -j 3 -D slice_netlist=rtl/gbn_slice.sv --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_b0_top_function &
 b0_top_function=$!
 
@@ -76,7 +76,7 @@ report slice_early $?
 # Top synthesis on the placed slice's views, and its early checks
 make_step top_synthesis abstract-slice synth-top TOP_SLICE_VIEWS="$(pwd)/build/gbn_slice/abstract"
 report top_synthesis $?
-signoff_step top_early signoff/gbn_rx.toml -j 2 -D slice_views=build/gbn_slice/abstract \
+signoff_step top_early signoff/gbn_rx.toml -j 2 -D slice_views=build/gbn_slice/abstract -D slice_netlist=rtl/gbn_slice.sv \
   --early build/gbn_rx/1_synth.v --out build/signoff/ci_top_early
 report top_early $?
 
@@ -92,7 +92,7 @@ else
 fi
 make_step b0_top_synthesis b0-top-synth-ci
 report b0_top_synthesis $?
-signoff_step b0_top_early signoff/gbn_rx_b0.toml -j 2 -D slice_views=build/b0/gbn_slice/abstract \
+signoff_step b0_top_early signoff/gbn_rx_b0.toml -j 2 -D slice_views=build/b0/gbn_slice/abstract -D slice_netlist=rtl/gbn_slice.sv \
   --early build/b0/gbn_rx/1_synth.v --out build/signoff/ci_b0_top_early
 report b0_top_early $?
 

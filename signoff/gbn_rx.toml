@@ -3,10 +3,12 @@ include = ["signoff/gbn_rx.limits.toml", "signoff/gbn_rx.common.toml"]
 design = "designs/gbn_rx.json"
 patience = 4
 
-# The slice views for the top: the routed hand-off views by default; CI points this at the
-# views of the placed slice.
+# Slice views and netlist for the top: the routed hand-off files by default. CI points
+# the views at those of the placed slice, and the netlist at the slice's RTL, since it
+# has no routed slice and runs no gate-level simulation.
 [vars]
 slice_views = "build/gbn_slice"
+slice_netlist = "build/gbn_slice/6_final.v"
 
 # A0's slices tie rec_echo low, and gbn_rx_a0.sdc holds those pins at 0
 [[mode]]
@@ -26,4 +28,9 @@ gds = "build/gbn_rx/6_final.gds"
 name = "gbn_slice"
 lef = "$slice_views/gbn_slice.lef"
 gds = "build/gbn_slice/6_final.gds"
+# Gate-level runs of the top take the slice as its routed netlist. As RTL, the slice
+# stops those runs at time 0: the unique case statements on the fold selects in
+# gbn_tables.sv see the selects' random start values before reset. The bench still runs
+# the slice's RTL with its checkers.
+model = ["$slice_netlist", "macros/physical_cells.v"]
 lib = { slow = "$slice_views/gbn_slice_ss.lib", typical = "$slice_views/gbn_slice_tt.lib", fast = "$slice_views/gbn_slice_ff.lib" }

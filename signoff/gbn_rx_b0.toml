@@ -4,11 +4,12 @@ name = "gbn_rx-b0"
 design = "designs/gbn_rx_b0.json"
 patience = 4
 
-# The slice views for the top: the routed B0 hand-off views by default; CI points this
-# at the views of the B0 slice placed in the placed A0 slice's floorplan, whose outline and
-# pins B0 keeps.
+# Slice views and netlist for the top: the routed hand-off files by default. CI points
+# the views at those of the placed slice, and the netlist at the slice's RTL, since it
+# has no routed slice and runs no gate-level simulation.
 [vars]
 slice_views = "build/b0/gbn_slice"
+slice_netlist = "build/b0/gbn_slice/6_final.v"
 
 # B0's slices drive rec_echo, so its modes read no A0 case analysis
 [[mode]]
@@ -28,6 +29,11 @@ gds = "build/b0/gbn_rx/6_final.gds"
 name = "gbn_slice"
 lef = "$slice_views/gbn_slice.lef"
 gds = "build/b0/gbn_slice/6_final.gds"
+# Gate-level runs of the top take the slice as its routed netlist. As RTL, the slice
+# stops those runs at time 0: the unique case statements on the fold selects in
+# gbn_tables.sv see the selects' random start values before reset. The bench still runs
+# the slice's RTL with its checkers.
+model = ["$slice_netlist", "macros/physical_cells.v"]
 lib = { slow = "$slice_views/gbn_slice_ss.lib", typical = "$slice_views/gbn_slice_tt.lib", fast = "$slice_views/gbn_slice_ff.lib" }
 
 [frozen]
