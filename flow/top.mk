@@ -229,11 +229,13 @@ $(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_2_route.odb $(TOP_STAMPS)/route_repair
 # budgets from a clock arrival 41 ps later than the top alone does (run23), and the
 # guard leaves 9 ps beyond that.
 TOP_PORT_GUARD ?= 50
-TOP_SWAP_ENV = $(TOP_ROUTE_ENV) PORT_GUARD=$(TOP_PORT_GUARD)
+# Drivers into slice pins that flat timing found short (flow/gbn_rx/flat_edits.txt)
+TOP_FLAT_EDITS ?= $(FLOW_DIR)/gbn_rx/flat_edits.txt
+TOP_SWAP_ENV = $(TOP_ROUTE_ENV) PORT_GUARD=$(TOP_PORT_GUARD) FLAT_EDITS=$(TOP_FLAT_EDITS)
 
 $(TOP_STAMPS)/slew_swap: flow-settings $(TOP_SLICE_FAST_SLOW)
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/slew_swap.tcl $(FLOW_SCRIPTS)/apply_edits.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
-		$(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib,$(TOP_SWAP_ENV))
+		$(TOP_SDC_FILES) $(TOP_SLICE_VIEWS)/gbn_slice_ss.lib $(TOP_SLICE_VIEWS)/gbn_slice_ff.lib $(TOP_FLAT_EDITS),$(TOP_SWAP_ENV))
 
 $(TOP_DIR)/5_4_swap.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_STAMPS)/slew_swap
 	$(call run_stage,slew_swap.tcl,$(TOP_DIR)/5_4_swap_edits.txt,$(TOP_SWAP_ENV))

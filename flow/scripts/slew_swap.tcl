@@ -167,6 +167,44 @@ for {set step 1} {$step <= 50} {incr step} {
 puts [format "worst input path after the swaps: %.1f ps at the slow corner" \
   [worst_slack -from $inputs -path_delay max -scenes slow]]
 
+# Edits from flat timing
+# The slice views give an input pin the load of its first cells only, so a top driver
+# that feeds a long wire inside a slice looks faster here than in flat timing. Such
+# drivers are listed by hand in FLAT_EDITS, one "swap INSTANCE FROM TO" a line, each
+# from a flat timing run. A line that names another master than the routed one stops
+# the stage, since the list then belongs to another layout.
+if {[info exists ::env(FLAT_EDITS)] && $::env(FLAT_EDITS) ne ""} {
+  set stream [open $::env(FLAT_EDITS) r]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 4 || [lindex $line 0] ne "swap"} {
+      error "unreadable flat edit: $line"
+    }
+    lassign $line kind name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "flat edit: no instance $name"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+      error "flat edit: $name is [[$inst getMaster] getName], not $from"
+    }
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} {
+      error "flat edit: no master $to"
+    }
+    $inst swapMaster $master
+    lappend edits [list swap $name $to]
+    puts "flat edit: $name $from to $to"
+  }
+  close $stream
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Port names
 # The scan stitch moves each scan_out port to the end of its chain, and the net that it
 # leaves keeps the port's name. The netlist writer then writes that net as the port, so
