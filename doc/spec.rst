@@ -905,9 +905,10 @@ Utilization, power and IR drop
 Utilization is the standard-cell area of the routed design, with tap cells, clock tree
 and repair buffers included and fill and decap cells excluded, divided by the core area
 less the macro area. The slice outline is fixed at RTL freeze so that A0 sits at 51%.
-B0 must stay at or below 56% in the same outline. A0 routed at 50.80% (run18), and 8%
-more cells of the same mix give 50.80% x 1.08 = 54.9%, so the outline takes up to 10%
-growth of the routed cell area.
+B0 must stay at or below 56% in the same outline. The first design's A0 routed at
+50.80% (run18), and 8% more cells of the same mix give 50.80% x 1.08 = 54.9%, so the
+outline takes up to 10% growth of the routed cell area. With the second issue path, A0
+routed at 51.02% (run31) and B0 at 53.1% (run33) in the frozen outline.
 
 Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x34 and
 2.0 mW for the 2048x39 (estimates):
@@ -926,10 +927,10 @@ Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x
      - 49 mW
 
 The standard-cell power comes from the activity of the workload run. At TT, on
-test=workload, the sign-off gave 46.85 mW for the slice, of which 42.17 mW is the
-macros' and 4.68 mW the standard cells' (run18), and 201.75 mW for the top, of which
-199.24 mW is macros (the four slices as macros and the top's own three) and 2.51 mW the
-top's standard cells (run19). The macro figures come from the macros' own Liberty
+test=workload, the sign-off gave 46.94 mW for the slice, of which 42.17 mW is the
+macros' and 4.77 mW the standard cells' (run31), and 202.17 mW for the top, of which
+4 x 46.94 mW is the slices', 11.85 mW the top's three macros' and 2.55 mW the top's
+standard cells (run32). The macro figures come from the macros' own Liberty
 views and the estimates above, so they are estimates.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because the drop

@@ -515,8 +515,13 @@ four slices on its own, with an ACK of the closed connection, its state read bac
 and the accepted, closed and ACK counters off by one. The bench before this test passes
 all twelve runs on the same copy. The ports do not show where the event issued, so a
 change in the pipeline's timing could move the header out of reach of the event's state
-while the test still passes on the RTL. The sign-off tool's mutant check has not been
-run again with this test.
+while the test still passes on the RTL.
+
+The sign-off runs of commit dcd6397, which has this test, drew the same mutants. The
+slice caught 30 of 30 and 20 of 20, and the top 30 of 30 and 20 of 20. In B0 the top
+caught 30 of 30 and 20 of 20, and the slice 29 of 30 and 20 of 20. B0's slice survivor is
+``u_loop.duplicate_outcome[117]`` inverted in ``chosen = early_outcome;``
+(gbn_state_loop.sv line 344 of the B0 sources), and its test is not written yet.
 
 Planted faults
 ==============

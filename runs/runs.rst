@@ -359,3 +359,36 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 3,268
      - p9_second_issue_path
+   * - run32
+     - gbn_rx
+     - 1571191
+     - GDS and views of the A0 top on run31's slice; the flat-timing swaps of 8471c2e added at the swap stage; SIGNOFF PASS
+     - +51.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 markers
+     - 1,588
+     - p10_top_and_b0
+   * - run33
+     - gbn_slice (B0)
+     - 1571191
+     - GDS and views of the B0 slice in the A0 slice's floorplan, 53.1%; SIGNOFF PASS
+     - +97.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 markers
+     - 3,399
+     - p10_top_and_b0
+   * - run34
+     - gbn_rx (B0)
+     - dcd6397
+     - GDS and views of the B0 top in run32's floorplan and pins; SIGNOFF PASS; flat timing -63.1 ps (func, SS)
+     - +51.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 markers
+     - 1,635
+     - p10_top_and_b0

@@ -2,37 +2,41 @@ name,figure,value
 gbn_rx,bench_headers_per_cycle,2
 gbn_rx,bench_nak_latency_cycles,10
 gbn_rx,bench_slice_headers_per_cycle,1
-gbn_rx,cell_area_um2,1513.54
-gbn_rx,core_area_um2,50648.7
-gbn_rx,die_area_um2,51156.7
+gbn_rx,bench_slice_headers_per_cycle_timers,1
+gbn_rx,bench_slice_headers_per_cycle_timers_unpaired,0.8821
+gbn_rx,cell_area_um2,1536.94
+gbn_rx,core_area_um2,51702.4
+gbn_rx,die_area_um2,52217.2
 gbn_rx,excepted_endpoints,526
-gbn_rx,exceptions,17
-gbn_rx,hold_slack_ns,0.007212
+gbn_rx,exceptions,18
+gbn_rx,hold_slack_ns,0.007316
 gbn_rx,max_delays_ns,1.25
 gbn_rx,multicycles,4
 gbn_rx,period_ns,1.25
-gbn_rx,power_mw,201.75
-gbn_rx,setup_slack_ns,0.074985
-gbn_rx,synth_cells,7349
-gbn_rx,timed_endpoints,10124
-gbn_rx,wire_length_um,192373
+gbn_rx,power_mw,202.168
+gbn_rx,setup_slack_ns,0.054077
+gbn_rx,synth_cells,7389
+gbn_rx,timed_endpoints,10092
+gbn_rx,wire_length_um,193172
 gbn_rx-b0,bench_headers_per_cycle,2
 gbn_rx-b0,bench_nak_latency_cycles,10
 gbn_rx-b0,bench_slice_headers_per_cycle,1
-gbn_rx-b0,cell_area_um2,1511.84
-gbn_rx-b0,core_area_um2,50648.7
-gbn_rx-b0,die_area_um2,51156.7
+gbn_rx-b0,bench_slice_headers_per_cycle_timers,1
+gbn_rx-b0,bench_slice_headers_per_cycle_timers_unpaired,0.8816
+gbn_rx-b0,cell_area_um2,1584.19
+gbn_rx-b0,core_area_um2,51702.4
+gbn_rx-b0,die_area_um2,52217.2
 gbn_rx-b0,excepted_endpoints,526
 gbn_rx-b0,exceptions,17
-gbn_rx-b0,hold_slack_ns,0.009498
+gbn_rx-b0,hold_slack_ns,0.009459
 gbn_rx-b0,max_delays_ns,1.25
 gbn_rx-b0,multicycles,4
 gbn_rx-b0,period_ns,1.25
-gbn_rx-b0,power_mw,202.13
-gbn_rx-b0,setup_slack_ns,0.062402
-gbn_rx-b0,synth_cells,7443
-gbn_rx-b0,timed_endpoints,10236
-gbn_rx-b0,wire_length_um,192334
+gbn_rx-b0,power_mw,202.931
+gbn_rx-b0,setup_slack_ns,0.048425
+gbn_rx-b0,synth_cells,7447
+gbn_rx-b0,timed_endpoints,10332
+gbn_rx-b0,wire_length_um,201759
 gbn_slice,bench_headers_per_cycle,2
 gbn_slice,bench_nak_latency_cycles,10
 gbn_slice,bench_slice_headers_per_cycle,1
@@ -53,15 +57,17 @@ gbn_slice,wire_length_um,156285
 gbn_slice-b0,bench_headers_per_cycle,2
 gbn_slice-b0,bench_nak_latency_cycles,10
 gbn_slice-b0,bench_slice_headers_per_cycle,1
-gbn_slice-b0,cell_area_um2,3152.68
-gbn_slice-b0,core_area_um2,8616.05
-gbn_slice-b0,die_area_um2,9035.37
+gbn_slice-b0,bench_slice_headers_per_cycle_timers,1
+gbn_slice-b0,bench_slice_headers_per_cycle_timers_unpaired,0.8816
+gbn_slice-b0,cell_area_um2,3359.93
+gbn_slice-b0,core_area_um2,8840.15
+gbn_slice-b0,die_area_um2,9266.23
 gbn_slice-b0,excepted_endpoints,0
 gbn_slice-b0,exceptions,2
-gbn_slice-b0,hold_slack_ns,0.004168
+gbn_slice-b0,hold_slack_ns,0.007573
 gbn_slice-b0,period_ns,1.25
-gbn_slice-b0,power_mw,46.9382
-gbn_slice-b0,setup_slack_ns,0.023246
-gbn_slice-b0,synth_cells,17787
-gbn_slice-b0,timed_endpoints,16990
-gbn_slice-b0,wire_length_um,133818
+gbn_slice-b0,power_mw,47.1305
+gbn_slice-b0,setup_slack_ns,0.094829
+gbn_slice-b0,synth_cells,20596
+gbn_slice-b0,timed_endpoints,16458
+gbn_slice-b0,wire_length_um,167261

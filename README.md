@@ -11,7 +11,7 @@ base design. B0 adds the congestion-mark echo as an ECO in the same outlines and
 each slice counts the marked headers of a connection, returns the count in its next
 ACK, and forces an ACK once the count passes a programmed threshold.
 
-![routed top of the first design, run19](runs/images/top_run19_routed.png)
+![routed A0 top of the second issue path, run32](runs/images/top_run32_routed.png)
 
 The design is described in doc/spec.rst (the gbn_rx specification, with B0 in its
 section B0), its ports and registers in doc/interface.rst, the design review in
@@ -19,59 +19,73 @@ doc/design_review.rst and the runs in runs/runs.rst.
 
 ## Targets and results
 
-The slice now issues a timer event beside a header on a second issue path, so that it
-keeps one header per cycle while timers lapse (runs/p9_second_issue_path.rst). The RTL,
-the bench and the slice outline are frozen again for that design. Its slice has been
-routed in the new outline, and its top has not yet been built, so neither A0 nor B0 of
-this design is signed off. The layout figures of the first design, which was signed
-off at both levels before the timer-load limit was added, are kept below for
-comparison.
+The slice issues a timer event beside a header on a second issue path, so that it keeps
+one header per cycle while timers lapse (runs/p9_second_issue_path.rst). A0 and B0 of
+that design have been built at both levels in the frozen outlines, and the sign-off
+command passes all four (runs/p10_top_and_b0.rst). B0's own flat timing still fails. Bench, mutant and coverage figures are those of the sign-off
+runs of commit dcd6397 unless a commit is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | bench test=workload, 39080df |
-| headers per cycle, one connection back to back | at least 0.99 | 1.0 | bench test=workload, 39080df |
-| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 before the change) | bench test=timers, 39080df (02fe73f) |
-| the same with every busy connection on one ``c[0]`` | none, stated | 0.8821 | bench test=timers, 39080df |
+| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | bench test=workload, dcd6397 |
+| headers per cycle, one connection back to back | at least 0.99 | 1.0 | bench test=workload, dcd6397 |
+| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 before the change) | bench test=timers, dcd6397 (02fe73f) |
+| the same with every busy connection on one ``c[0]`` | none, stated | 0.8821 (B0 0.8816) | bench test=timers, dcd6397 |
 | NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | bench test=workload / test=connections, 39080df |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 | 39080df |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 29 / 20 | 39080df |
-| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 99.7%, 100% / 99.6% | 39080df |
-| slice utilization (routed) | 51% at freeze, 56% ceiling | 51.1% (run30), 51.0% (run31) | run30, run31 |
-| slice setup / hold | 0 / 0 | +153.0 ps SS / +5.7 ps FF (run30, flow), +51.7 ps SS / +4.5 ps FF (run31, sign-off) | run30, run31 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (run31; setup +51.7 ps SS, hold +4.5 ps FF) | run31, e25de04 |
-| top layout and sign-off | SIGNOFF PASS | not built | |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | A0 and B0 top sign-off, dcd6397 |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 29 / 20) | A0 and B0 slice sign-off, dcd6397 |
+| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 99.7%, 100% / 99.6% | A0 sign-off, dcd6397 |
+| slice utilization (routed) | 51% at freeze, 56% ceiling | 51.0% A0 (run31), 53.1% B0 (run33) | run31, run33 |
+| setup / hold, slice (sign-off) | 0 / 0 | +51.7 ps SS / +4.5 ps FF A0, +94.8 / +7.6 ps B0 | run31, run33 |
+| setup / hold, top (sign-off) | 0 / 0 | +54.1 ps SS / +7.3 ps FF A0, +48.4 / +9.5 ps B0 | run32, run34 |
+| flat timing, func SS setup / FF hold | 0 / 0 | +15.8 / +5.5 ps A0, **-63.1** / +7.6 ps B0 (open) | run31 with run32, run33 with run34 |
+| combined IR drop, worst rail of each level added | 3.0% | 1.838% A0, 1.887% B0 | run31 with run32, run33 with run34 |
+| B0 echo paths at the top, SS setup / FF hold (flat) | 0 / 0 | +515.2 / +85.3 ps | run33 with run34 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run31, run32, run33, run34 |
 
 ### A0 and B0
 
 | figure | A0, second issue path | B0, second issue path | A0, first design | B0, first design |
 |---|---|---|---|---|
-| slice cells at synthesis | 20,015 | 20,604 | 17,351 | 17,787 |
-| slice standard-cell area (routed, flow) | 3,267.9 um² (run31) | not placed | 3,100.9 um² (sign-off) | 3,152.7 um² |
-| slice utilization (plan's definition) | 51.0% (run31) | not placed | 50.80% | 51.64% (at most 56%) |
-| slice worst setup (SS) / hold (FF) | +50.1 ps SS / +4.5 ps FF (run31, flow) | not placed | +155.3 ps / +5.9 ps | +23.2 ps / +4.2 ps |
-| top cells at synthesis | 7,396 | not synthesised for layout | 7,349 | 7,443 |
-| top worst setup (SS) / hold (FF) | not built | not built | +75.0 ps / +7.2 ps | +62.4 ps / +9.5 ps |
+| slice cells at synthesis (sign-off count) | 20,007 | 20,596 | 17,351 | 17,787 |
+| slice standard-cell area (routed, flow) | 3,267.9 um² (run31) | 3,398.6 um² (run33) | 3,100.9 um² (sign-off) | 3,152.7 um² |
+| slice utilization (plan's definition) | 51.02% (run31) | 53.1% (run33, flow) | 50.80% | 51.64% (at most 56%) |
+| slice worst setup (SS) / hold (FF), sign-off | +51.7 / +4.5 ps | +94.8 / +7.6 ps | +155.3 ps / +5.9 ps | +23.2 ps / +4.2 ps |
+| top cells at synthesis (sign-off count) | 7,389 | 7,447 | 7,349 | 7,443 |
+| top standard-cell area (routed, flow) | 1,587.9 um² (run32) | 1,635.2 um² (run34) | | |
+| top worst setup (SS) / hold (FF), sign-off | +54.1 / +7.3 ps | +48.4 / +9.5 ps | +75.0 ps / +7.2 ps | +62.4 ps / +9.5 ps |
+| power, whole design (sign-off, test=workload) | 202.17 mW | 202.93 mW | 201.75 mW | 202.13 mW |
 | die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) | 9,035.4 / 51,156.7 um² | 9,035.4 / 51,156.7 um² |
-| sign-off | slice SIGNOFF PASS (run31), top not built | not run | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22, run24) |
+| sign-off | SIGNOFF PASS (run31, run32) | SIGNOFF PASS (run33, run34) | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22, run24) |
 
 ## State
 
-gbn_rx is not signed off. The first design passed every check at both levels, in A0 and
-in B0 (runs run18, run19, run22 and run24, and again from a clean checkout in run25 to
-run28, runs/p8_clean_rebuild.rst), but it missed the timer-load limit that the
-specification's limits now hold: 0.7857 header per cycle against 0.99. The second issue
-path meets it in the bench (1.0000), and the slice of that design routes in the frozen
-outline, where it gives SIGNOFF PASS (run31). Still open:
+A0 and B0 of the second issue path give SIGNOFF PASS at both levels (run31 to run34,
+runs/p10_top_and_b0.rst). The project's own scripts pass on A0. On B0 they pass except
+flat timing, so B0 is not yet closed. Still open:
 
-- the top of the new design, its sign-off, and the project's own scripts on A0;
-- B0 on the new A0: its patch is rebased and its bench, mutants and coverage pass, but
-  neither level has been placed or signed off;
-- a clean-checkout ``make -j3 signoff`` of both designs.
+- B0's flat timing misses setup by 63.1 ps at SS in func mode, from ``scan_in[0]``
+  through two hold buffers that the B0 slice put behind that pin, the first at the end of
+  a long wire. Faster masters on those buffers give +102.9 ps in sta, but change the B0
+  slice and need both B0 sign-offs again;
+- no ``make -j3 signoff`` has run from a clean checkout on this design, so the rebuild
+  of every result from the committed files has not been shown for it (the first design's
+  took 4 hours 40 minutes);
+- the slice RTL's two ``unique case`` statements on the fold selects stop a simulation
+  that starts from random values before reset. The bench starts at 0, and the top's
+  gate-level runs take the slices as their routed netlists. The fix changes the
+  slice's netlist, so it waits for the next change of the RTL and its layouts (the gbn_rx
+  test plan, section Gate-level runs);
+- B0's slice mutant check leaves one survivor (``u_loop.duplicate_outcome[117]``
+  inverted in gbn_state_loop.sv), which has no test yet;
+- sign-off power counts test=workload over its whole run, in which slice 0 sees neither
+  lane 1 nor a lapsing timer under load. Power runs of seven bench runs put every whole
+  run within 0.34 mW of it, and its two-lane window alone gives 1.3 mW more
+  (run record "Second issue path and the second freeze", section Workload for power).
 
-signoff/pending lists these. The B0 top of the first design had been signed off without
-its echo paths, because the A0-only case analysis on ``u_slice*/rec_echo`` was in the
-SDCs that B0 read too. That case analysis now sits in constraints/gbn_rx_a0.sdc, which
+signoff/pending lists the first two items. The B0 top of the first design had been
+signed off without its echo paths, because the A0-only case analysis on ``u_slice*/rec_echo`` was in
+the SDCs that B0 read too. That case analysis now sits in constraints/gbn_rx_a0.sdc, which
 only A0 reads, and a CI step fails when a B0 SDC holds a pin constant that the B0
 netlists drive (doc/constraints.rst).
 
@@ -89,7 +103,8 @@ The slice's core width puts the routed slice at 51% of the core less the macros:
 routed it at 3,265.9 um² in a wider outline, and 51% at that area gives 61.776 um. run30
 and run31 routed it in the frozen outline at 51.1% and 51.0%. The top's outline
 follows from the slice's width. Both levels hold ``die_area_um2`` to this outline in
-their sign-off configurations, and B0 keeps it.
+their sign-off configurations, and B0 keeps it. The tops of A0 and B0 were routed in it
+in run32 and run34.
 
 ## Building and testing
 
