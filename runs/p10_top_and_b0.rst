@@ -242,7 +242,20 @@ SLVT masters on the two hold buffers inside the slice as well gave +102.9 ps, wi
 184 ps of hold left at FF in shift mode on the flat netlists, but they change the B0
 slice, whose sign-off and the top's would then have to be run again. That did not fit
 in this session, so B0's own flat timing stays failed and is listed in signoff/pending.
-The slice's own hold on that path after such swaps has not been checked.
+Timed alone on its own SDCs, the B0 slice keeps +29.7 ps of hold at FF on that path with
+both buffers in SLVT (+35.5 ps in LVT), and has +406.9 ps of setup at SS as routed.
+
+The cause lies in the budgets rather than in the slice's layout. The top's limits give
+``scan_in`` an input budget of 625 ps in func mode, as every other port without a budget
+of its own, while the slice's SDC gives its ``scan_in`` pins 500 ps. The top feeds
+``scan_in[0]`` to ``scan_in[7]`` straight to slice pins, so a flat path arrives at the slice
+pin about 170 ps later than the slice was built for, and only its spare slack decides
+whether it passes (A0 before the swaps: -8.8 ps, B0: -63.1 ps). These paths end only on
+the SI pins of scan flops, which func mode never selects, so a fix can either give the
+slice's scan inputs a func budget of the top's 625 ps plus the top's wire, and repair
+the slice to it, or time them in shift mode alone with a proof that they reach nothing
+else. Either changes a constraint of both designs and needs the slices and tops built
+and signed off again.
 
 What was not run
 ----------------

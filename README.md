@@ -65,9 +65,10 @@ runs/p10_top_and_b0.rst). The project's own scripts pass on A0. On B0 they pass 
 flat timing, so B0 is not yet closed. Still open:
 
 - B0's flat timing misses setup by 63.1 ps at SS in func mode, from ``scan_in[0]``
-  through two hold buffers that the B0 slice put behind that pin, the first at the end of
-  a long wire. Faster masters on those buffers give +102.9 ps in sta, but change the B0
-  slice and need both B0 sign-offs again;
+  into ``u_slice0``. The top's func budget for ``scan_in`` (625 ps, the limits' default)
+  is above the slice's (500 ps), and the top feeds those ports straight to slice pins.
+  A0 passed only after three threshold swaps. Fixing the budgets, or timing the scan
+  inputs in shift mode alone, changes the constraints of both designs;
 - no ``make -j3 signoff`` has run from a clean checkout on this design, so the rebuild
   of every result from the committed files has not been shown for it (the first design's
   took 4 hours 40 minutes);
