@@ -249,7 +249,7 @@ The cause lies in the budgets rather than in the slice's layout. The top's limit
 ``scan_in`` an input budget of 625 ps in func mode, as every other port without a budget
 of its own, while the slice's SDC gives its ``scan_in`` pins 500 ps. The top feeds
 ``scan_in[0]`` to ``scan_in[7]`` straight to slice pins, so a flat path arrives at the slice
-pin about 170 ps later than the slice was built for, and only its spare slack decides
+pin 125 ps plus the top's wire later than the slice was built for, and only its spare slack decides
 whether it passes (A0 before the swaps: -8.8 ps, B0: -63.1 ps). These paths end only on
 the SI pins of scan flops, which func mode never selects, so a fix can either give the
 slice's scan inputs a func budget of the top's 625 ps plus the top's wire, and repair
