@@ -16,6 +16,11 @@ SLICE_FLOW_SDC ?= $(PROJECT_DIR)/constraints/gbn_slice_flow.sdc
 TOP_FLOW_SDC ?= $(PROJECT_DIR)/constraints/gbn_rx_a0_flow.sdc
 SLICE_MODEL_SDC ?= $(SLICE_FLOW_SDC)
 
+# The largest slew that a level may bring to an input of a block view, in ps: the end of
+# the kit's delay tables, and the limit that the top's SDCs set on every pin. The slow
+# view's input arcs are taken at it (flow/scripts/abstract.tcl).
+VIEW_INPUT_SLEW := 320
+
 # The flow SDCs source the functional ones, so every SDC of a level is an input.
 SLICE_SDC_FILES = $(sort $(SLICE_FLOW_SDC) $(wildcard $(dir $(SLICE_FLOW_SDC))gbn_slice_*.sdc))
 TOP_SDC_FILES = $(sort $(TOP_FLOW_SDC) $(wildcard $(dir $(TOP_FLOW_SDC))gbn_rx_*.sdc))

@@ -92,8 +92,17 @@ def flat_timing(args):
             continue
         setup_wns, setup_tns, hold_wns, hold_tns = (float(value) for value in found.groups())
         ok = setup_wns >= 0 and hold_wns >= 0
+        # The slew limit is the SDC's; a mode without one has no slew check and fails.
+        slew = re.search(rf"^SLEW limit {NUMBER} slack {NUMBER} violations (\d+)$", result["text"], re.M)
+        if not slew or not 0 < float(slew.group(1)) < 1e6:
+            ok = False
+            slew_text = "slew: no limit set" if slew else "slew: no result line"
+        else:
+            limit, slack, violations = float(slew.group(1)), float(slew.group(2)), int(slew.group(3))
+            ok = ok and violations == 0
+            slew_text = f"slew {violations} pins over {limit:.0f} ps (worst slack {slack:.1f})"
         failed += not ok
-        print(f"{where} {setup_wns:10.1f} {setup_tns:11.1f} {hold_wns:9.1f} {hold_tns:10.1f}  {'PASS' if ok else 'FAIL'}")
+        print(f"{where} {setup_wns:10.1f} {setup_tns:11.1f} {hold_wns:9.1f} {hold_tns:10.1f}  {slew_text}  {'PASS' if ok else 'FAIL'}")
     return failed
 
 

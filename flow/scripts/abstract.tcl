@@ -39,8 +39,43 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell ""
 rename flow_set_driving_cell set_driving_cell
 
+# Input slew
+# write_timing_model gives each input's setup and hold arcs as scalars, taken at one
+# slew at the pin, and the top's wires to the pins set the slew that the block sees. The
+# slow view, which the top times setup with, takes its arcs at the largest slew that the
+# top may bring to an input (VIEW_INPUT_SLEW, in ps), and each input pin of every view
+# carries that slew as its max_transition, so that the top repairs its wires to it and
+# its sign-off checks it. The fast and typical views take their arcs at an ideal edge,
+# which gives the shortest paths into the block, and so the worst hold.
+if {![info exists ::env(VIEW_INPUT_SLEW)] || ![string is double -strict $::env(VIEW_INPUT_SLEW)]} {
+  error "VIEW_INPUT_SLEW is not set to a slew in ps"
+}
+set input_slew $::env(VIEW_INPUT_SLEW)
+if {$corner eq "SS"} {
+  set_input_transition $input_slew [all_inputs -no_clocks]
+}
+
 # Views
-write_timing_model -library_name ${name}_$suffix $views/${name}_$suffix.lib
+set view_file $views/${name}_$suffix.lib
+write_timing_model -library_name ${name}_$suffix $view_file
+set stream [open $view_file r]
+set text [read $stream]
+close $stream
+# Each input port's pin group gets the limit; supply pins are left as they are.
+set count 0
+set inputs [get_ports -quiet [all_inputs]]
+foreach port $inputs {
+  set pin_name [get_full_name $port]
+  set pattern "(\n( *)pin\\(\"[string map {[ \\[ ] \\]} $pin_name]\"\\) \\x7b\n *direction : input;)"
+  incr count [regsub $pattern $text "\\1\n\\2  max_transition : $input_slew;" text]
+}
+if {$count != [llength $inputs]} {
+  error "$count input pins took a max_transition in $view_file, but the block has [llength $inputs] inputs"
+}
+set stream [open $view_file w]
+puts -nonewline $stream $text
+close $stream
+puts "view $view_file: arcs at [expr {$corner eq "SS" ? $input_slew : 0}] ps input slew, max_transition $input_slew ps on $count inputs"
 if {$routed} {
   write_spef $views/${name}_$suffix.spef
 }
