@@ -69,9 +69,10 @@ Runs
      - passed, 52 gaps against 48 entries give 4 deferred NAKs per slice (7.7%). On
        02fe73f the live timer's ACK came at the row's next read in all eight rounds
    * - ``+test=timers +seed=4``
-     - Coalescing by timer, NAK resend by timer, duplicate-hold lapse, a short
-       ``TICK_PRESCALE``. One slice saturated with headers of timer-acknowledged
-       connections, with the header rate, the live event rate and the longest wait of a
+     - Coalescing by timer, NAK resend by timer, duplicate-hold lapse, the coalescing
+       timer's window after a duplicate ACK, a short ``TICK_PRESCALE``. One slice
+       saturated with headers of timer-acknowledged connections, with the header rate,
+       the live event rate and the longest wait of a
        packet for its ACK reported. In each slice eight coalescing events on rows 60 to
        67 of timer RAM 0 are queued twice at the same scan point, once into an idle slice
        and once into a flood of headers of a closed connection on the same timer RAM,
@@ -521,7 +522,38 @@ The sign-off runs of commit dcd6397, which has this test, drew the same mutants.
 slice caught 30 of 30 and 20 of 20, and the top 30 of 30 and 20 of 20. In B0 the top
 caught 30 of 30 and 20 of 20, and the slice 29 of 30 and 20 of 20. B0's slice survivor is
 ``u_loop.duplicate_outcome[117]`` inverted in ``chosen = early_outcome;``
-(gbn_state_loop.sv line 344 of the B0 sources), and its test is not written yet.
+(gbn_state_loop.sv line 344 of the B0 sources). Bit 117 of a loop outcome is bit 3 of
+the coalescing timer setting in the state word. The multiplexer that the tool names at
+line 344 is the one Yosys makes of the last two branches of the compare. It is selected
+by ``behind`` and takes the duplicate outcome on its B input, so the inverted bit reaches
+the loop register only when a duplicate is chosen.
+
+**Coalescing timer after a duplicate.** A duplicate ACK writes the connection's state
+word back, settings included, and with the mutant the coalescing timer setting comes back
+8 ticks longer or shorter. The state read-back format has no settings, so the ports show
+the change only in the time of the next coalescing ACK. Before this test the bench timed
+a coalescing ACK only on connections that had answered no duplicate (the two windows in
+test=timers), and the whole bench passed on the mutant. The behaviour is the same in A0,
+so the test is in the A0 bench and B0 takes it through its patch.
+
+test=timers now makes the case in every slice, on two connections with a coalescing count
+of 8 and timer settings of 2 and 10 ticks, one with bit 3 clear and one with it set. Each
+takes one packet with an acknowledgment request and then a duplicate of that packet,
+which is answered by an ACK. Once the duplicate hold has lapsed, one more packet arms the
+coalescing timer. Its ACK must come between n - 1 ticks and n ticks plus a scan pass and
+200 cycles after the packet was sent, for a setting of n ticks. The tick is 1024 cycles
+long for this part, so that eight ticks (8192 cycles) are well over a pass. On the RTL
+the 2-tick ACKs come 3645 to 3648 cycles after the arm and the 10-tick ACKs 11857 to 11860
+cycles after it, in A0 and in B0. test=timers now simulates 310 us (284 us before).
+
+These runs were made on the RTL of commit abb5c10 with this test added. The whole bench
+passes on A0, and on B0 with the patch regenerated. With the bit inverted by hand in the
+duplicate branch of the compare, in a copy of the B0 sources, and the whole B0 bench run
+there, test=timers fails with eight mismatches and the other eleven runs pass. The 2-tick
+ACKs come 11837 to 11840 cycles after the arm, past the window's end at 4296 cycles, and
+the 10-tick ACKs 3665 to 3668 cycles after it, ahead of the window's start at 9216 cycles.
+The bench before this test passes all twelve runs on the same copy. The mutants check
+was not run again on these sources.
 
 Planted faults
 ==============

@@ -2544,7 +2544,11 @@ module gbn_rx_tb;
     logic [63:0] events_after;
     logic [10:0] conn;
     logic [10:0] heavy [$];
+    logic [10:0] kept [$];
+    int kept_ticks [$];
     longint armed_at;
+    longint earliest;
+    longint latest;
     longint start_cycle;
     longint start_headers;
     real rate;
@@ -2585,6 +2589,56 @@ module gbn_rx_tb;
     model_coalesce_lapse(conn);
     wait_core(ticks_to_cycles(model_hold) + SCAN_PASS + 200);
     check_state(conn, "after the duplicate hold");
+
+    // Coalescing timer setting kept through a duplicate ACK. A timer ACK comes up to a scan
+    // pass after its deadline, so the tick is made 1024 cycles long, where eight ticks are
+    // well over a pass. A setting of 2 or 10 ticks that came back from the duplicate with
+    // bit 3 flipped then gives its ACK outside the window.
+    set_prescale(16'd1023);
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      kept.push_back(conn_of(slice_index, 321));
+      kept_ticks.push_back(2);
+      kept.push_back(conn_of(slice_index, 326));
+      kept_ticks.push_back(10);
+    end
+    foreach (kept[index]) begin
+      open_simple(kept[index], 8, kept_ticks[index]);
+      send_in_order(kept[index], 1, 1'b1);
+    end
+    wait_drained(2000, "before the duplicates");
+    foreach (kept[index]) begin
+      push_one(make_header(kept[index], tx_psn[kept[index]] - 24'd1, 2'd0, 1'b0));
+    end
+    wait_drained(2000, "duplicates answered");
+    foreach (kept[index]) begin
+      model_coalesce_lapse(kept[index]);
+    end
+    wait_core(ticks_to_cycles(model_hold) + SCAN_PASS + 200);
+
+    armed_at = core_cycle;
+    foreach (kept[index]) begin
+      send_in_order(kept[index], 1, 1'b0);
+    end
+    wait_lanes_idle(100);
+    foreach (kept[index]) begin
+      model_coalesce_lapse(kept[index]);
+    end
+    wait_until_cycle(armed_at + longint'(ticks_to_cycles(8'd10)) + SCAN_PASS + 200);
+    if (outstanding != 0) begin
+      report_missing("coalescing timers after a duplicate");
+    end
+    foreach (kept[index]) begin
+      earliest = armed_at + longint'(ticks_to_cycles(8'(kept_ticks[index] - 1)));
+      latest = armed_at + longint'(ticks_to_cycles(8'(kept_ticks[index]))) + SCAN_PASS + 200;
+      $display("coalescing timer of %0d ticks after a duplicate, connection %0d: ACK %0d cycles after the arm",
+               kept_ticks[index], kept[index], last_record_cycle[kept[index]] - armed_at);
+      if (last_record_cycle[kept[index]] < earliest || last_record_cycle[kept[index]] > latest) begin
+        fail($sformatf("timer ACK of connection %0d (%0d ticks) after a duplicate at cycle %0d, window %0d to %0d",
+                       kept[index], kept_ticks[index], last_record_cycle[kept[index]], earliest, latest));
+      end
+      check_state(kept[index], "after the timer ACK that followed a duplicate");
+    end
+    set_prescale(16'd15);
 
     // NAK re-send by timer, then the gap closes
     allow_nak_resend = 1'b1;
