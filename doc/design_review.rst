@@ -333,6 +333,17 @@ found the faults below. Each row names the test or run that now covers it.
      - test=workload runs its time base at the reset prescale with coalescing timers
        running.
      - Sign-off power on test=workload.
+   * - H8
+     - The top brought up to 561 ps of slew to slice inputs at SS (run34, 173 pins above
+       the kit's 320 ps), because the slices' views had no slew limit on their pins and
+       gave each input's setup and hold at an ideal edge. ``scan_in[0]`` passed the
+       top's own timing by 65.3 ps and missed setup by 63.1 ps in flat timing.
+     - high
+     - The views take their slow-corner input arcs at 320 ps and carry it as each
+       input's ``max_transition``, and the top's SDCs set 320 ps on the design. Flat
+       timing checks the slew of every pin of both levels.
+     - Flat timing of run32 with the slew check: 271 pins over 320 ps at SS, FAIL. The
+       tops rebuilt with the new views (record "Slew at the slice pins").
 
 Review of the second issue path
 ===============================

@@ -41,7 +41,7 @@ gbn_slice,bench_headers_per_cycle,2
 gbn_slice,bench_nak_latency_cycles,10
 gbn_slice,bench_slice_headers_per_cycle,1
 gbn_slice,bench_slice_headers_per_cycle_timers,1
-gbn_slice,bench_slice_headers_per_cycle_timers_unpaired,0.8821
+gbn_slice,bench_slice_headers_per_cycle_timers_unpaired,0.8813
 gbn_slice,cell_area_um2,3229.27
 gbn_slice,core_area_um2,8840.15
 gbn_slice,die_area_um2,9266.23
@@ -58,7 +58,7 @@ gbn_slice-b0,bench_headers_per_cycle,2
 gbn_slice-b0,bench_nak_latency_cycles,10
 gbn_slice-b0,bench_slice_headers_per_cycle,1
 gbn_slice-b0,bench_slice_headers_per_cycle_timers,1
-gbn_slice-b0,bench_slice_headers_per_cycle_timers_unpaired,0.8816
+gbn_slice-b0,bench_slice_headers_per_cycle_timers_unpaired,0.8804
 gbn_slice-b0,cell_area_um2,3359.93
 gbn_slice-b0,core_area_um2,8840.15
 gbn_slice-b0,die_area_um2,9266.23
