@@ -39,9 +39,9 @@ set_load 10 [get_ports {lane0_ready lane1_ready reg_ack reg_rdata[*] scan_out[*]
 set_load 20 [get_ports {resp_valid resp_data[*]}]
 
 # Slew limit: the kit's own limit on its cells' pins and the end of its delay tables. Set on
-# the design, it binds the slice pins too, where the slices' views take their input arcs at
-# this slew (VIEW_INPUT_SLEW in flow/flow.mk). With no limit there, the top wires of run34
-# brought up to 561 ps of slew to slice inputs at SS.
+# the design, it binds the slice pins too, where the slices' views end their constraint
+# tables at this slew (VIEW_INPUT_SLEWS in flow/flow.mk). With no limit there, the top
+# wires of run34 brought up to 561 ps of slew to slice inputs at SS.
 set_max_transition 320 [current_design]
 
 # Reference for port budgets

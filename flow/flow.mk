@@ -16,10 +16,9 @@ SLICE_FLOW_SDC ?= $(PROJECT_DIR)/constraints/gbn_slice_flow.sdc
 TOP_FLOW_SDC ?= $(PROJECT_DIR)/constraints/gbn_rx_a0_flow.sdc
 SLICE_MODEL_SDC ?= $(SLICE_FLOW_SDC)
 
-# The largest slew that a level may bring to an input of a block view, in ps: the end of
-# the kit's delay tables, and the limit that the top's SDCs set on every pin. The slow
-# view's input arcs are taken at it (flow/scripts/abstract.tcl).
-VIEW_INPUT_SLEW := 320
+# Input slews of a block view's constraint tables, in ps (flow/scripts/abstract.tcl): the
+# kit's own table index. The last is the limit that the top's SDCs set on every pin.
+VIEW_INPUT_SLEWS := 5 10 20 40 80 160 320
 
 # The flow SDCs source the functional ones, so every SDC of a level is an input.
 SLICE_SDC_FILES = $(sort $(SLICE_FLOW_SDC) $(wildcard $(dir $(SLICE_FLOW_SDC))gbn_slice_*.sdc))

@@ -287,7 +287,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_STAMPS)/gds
 # slice view, from an SDC read without set_driving_cell.
 .PHONY: views-top
 TOP_VIEWS := $(TOP_DIR)/views
-TOP_VIEW_ENV = $(TOP_ROUTE_ENV) SDC_FILE=$(TOP_FLOW_SDC) VIEWS_DIR=$(TOP_VIEWS) ABSTRACT_DB=$(TOP_DIR)/6_final.odb VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) \
+TOP_VIEW_ENV = $(TOP_ROUTE_ENV) SDC_FILE=$(TOP_FLOW_SDC) VIEWS_DIR=$(TOP_VIEWS) ABSTRACT_DB=$(TOP_DIR)/6_final.odb VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)" \
 	EXTRA_LIBS_TT=$(TOP_SLICE_VIEWS)/gbn_slice_tt.lib
 
 views-top: $(TOP_VIEWS)/gbn_rx.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/gbn_rx_$(corner).lib)
