@@ -17,8 +17,10 @@ TOP_FLOW_SDC ?= $(PROJECT_DIR)/constraints/gbn_rx_a0_flow.sdc
 SLICE_MODEL_SDC ?= $(SLICE_FLOW_SDC)
 
 # Input slews of a block view's constraint tables, in ps (flow/scripts/abstract.tcl): the
-# kit's own table index. The last is the limit that the top's SDCs set on every pin.
+# kit's own table index. The last is the limit on the view's inputs, which the top's SDCs
+# also set on every pin.
 VIEW_INPUT_SLEWS := 5 10 20 40 80 160 320
+VIEW_MAX_TRANSITION := 320
 
 # The flow SDCs source the functional ones, so every SDC of a level is an input.
 SLICE_SDC_FILES = $(sort $(SLICE_FLOW_SDC) $(wildcard $(dir $(SLICE_FLOW_SDC))gbn_slice_*.sdc))

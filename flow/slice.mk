@@ -104,7 +104,7 @@ $(SLICE_DIR)/reports/3_place.png: $(SLICE_DIR)/3_place.odb $(SLICE_STAMPS)/pictu
 # routed views. One corner a session: with several loaded, every view would get the
 # slow clock-to-output.
 SLICE_EARLY_VIEWS := $(SLICE_DIR)/abstract
-SLICE_ABSTRACT_ENV = $(SLICE_PLACE_ENV) SDC_FILE=$(SLICE_MODEL_SDC) VIEWS_DIR=$(SLICE_EARLY_VIEWS) VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)" \
+SLICE_ABSTRACT_ENV = $(SLICE_PLACE_ENV) SDC_FILE=$(SLICE_MODEL_SDC) VIEWS_DIR=$(SLICE_EARLY_VIEWS) VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)" VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION) \
 	ABSTRACT_DB=$(SLICE_DIR)/3_place.odb
 
 abstract-slice: $(SLICE_EARLY_VIEWS)/gbn_slice.lef $(SLICE_EARLY_VIEWS)/gbn_slice_tt.lib \
@@ -211,7 +211,7 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def $(SLICE_STAMPS)/gds
 # extracted parasitics, from an SDC without set_driving_cell. The top and its sign-off
 # read the LEF and Liberty under the names beside the database.
 SLICE_VIEWS := $(SLICE_DIR)/views
-SLICE_VIEW_ENV = $(SLICE_ROUTE_ENV) SDC_FILE=$(SLICE_MODEL_SDC) VIEWS_DIR=$(SLICE_VIEWS) VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)" \
+SLICE_VIEW_ENV = $(SLICE_ROUTE_ENV) SDC_FILE=$(SLICE_MODEL_SDC) VIEWS_DIR=$(SLICE_VIEWS) VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)" VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION) \
 	ABSTRACT_DB=$(SLICE_DIR)/6_final.odb
 
 views-slice: $(SLICE_DIR)/gbn_slice.lef $(foreach corner,ss tt ff,$(SLICE_DIR)/gbn_slice_$(corner).lib)

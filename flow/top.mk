@@ -287,7 +287,12 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_STAMPS)/gds
 # slice view, from an SDC read without set_driving_cell.
 .PHONY: views-top
 TOP_VIEWS := $(TOP_DIR)/views
-TOP_VIEW_ENV = $(TOP_ROUTE_ENV) SDC_FILE=$(TOP_FLOW_SDC) VIEWS_DIR=$(TOP_VIEWS) ABSTRACT_DB=$(TOP_DIR)/6_final.odb VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)" \
+# The top's own views are for hand-off only. Its paths from inputs to outputs have delay
+# tables over the load alone, which a join over input slews would have to turn into
+# tables of two variables, so the model is written once, at an ideal edge.
+TOP_VIEW_INPUT_SLEWS := 0
+TOP_VIEW_ENV = $(TOP_ROUTE_ENV) SDC_FILE=$(TOP_FLOW_SDC) VIEWS_DIR=$(TOP_VIEWS) ABSTRACT_DB=$(TOP_DIR)/6_final.odb \
+	VIEW_INPUT_SLEWS="$(TOP_VIEW_INPUT_SLEWS)" VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION) \
 	EXTRA_LIBS_TT=$(TOP_SLICE_VIEWS)/gbn_slice_tt.lib
 
 views-top: $(TOP_VIEWS)/gbn_rx.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/gbn_rx_$(corner).lib)

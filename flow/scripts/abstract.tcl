@@ -44,13 +44,16 @@ rename flow_set_driving_cell set_driving_cell
 # slew at the pin, while the top's wires set the slew that the block really sees. The
 # model is therefore written once for each slew of VIEW_INPUT_SLEWS (ps), and the values
 # of each constraint are joined into a table over the input's transition. Each input
-# also carries the largest of those slews as its max_transition, so that the top repairs
-# its wires to stay inside the table and its sign-off checks it.
+# also carries VIEW_MAX_TRANSITION, so that the top repairs its wires to stay inside the
+# table and its sign-off checks it. With one slew the single values are kept.
 set input_slews $::env(VIEW_INPUT_SLEWS)
-if {[llength $input_slews] < 2 || [lsort -real $input_slews] ne $input_slews} {
+if {[llength $input_slews] < 1 || [lsort -real $input_slews] ne $input_slews} {
   error "VIEW_INPUT_SLEWS must list rising slews in ps: $input_slews"
 }
-set input_slew [lindex $input_slews end]
+set input_slew $::env(VIEW_MAX_TRANSITION)
+if {[llength $input_slews] > 1 && $input_slew != [lindex $input_slews end]} {
+  error "VIEW_MAX_TRANSITION ($input_slew ps) is not the end of the constraint tables"
+}
 set view_file $views/${name}_$suffix.lib
 set constraint {(rise|fall)_constraint\(scalar\) \x7b\n( *)values\("([-0-9.e]+)"\);\n *\x7d}
 set columns {}
@@ -81,33 +84,37 @@ if {$count == 0} {
 }
 
 # Constraint tables
-set index [join $input_slews ", "]
-set template "  lu_table_template(input_transition) \x7b\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  \x7d\n"
-set text ""
-set position 0
-set entry 0
-foreach {range edge_range indent_range value_range} [regexp -all -inline -indices $constraint $base] {
-  lassign $range first last
-  regexp $constraint [string range $base $first $last] all edge indent
-  set row {}
-  foreach column $columns {
-    lappend row [lindex $column $entry]
+if {[llength $input_slews] == 1} {
+  set text $base
+} else {
+  set index [join $input_slews ", "]
+  set template "  lu_table_template(input_transition) \x7b\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  \x7d\n"
+  set text ""
+  set position 0
+  set entry 0
+  foreach {range edge_range indent_range value_range} [regexp -all -inline -indices $constraint $base] {
+    lassign $range first last
+    regexp $constraint [string range $base $first $last] all edge indent
+    set row {}
+    foreach column $columns {
+      lappend row [lindex $column $entry]
+    }
+    append text [string range $base $position [expr {$first - 1}]]
+    append text "${edge}_constraint(input_transition) \x7b\n${indent}index_1(\"$index\");\n${indent}values(\"[join $row ", "]\");\n[string range $indent 2 end]\x7d"
+    set position [expr {$last + 1}]
+    incr entry
   }
-  append text [string range $base $position [expr {$first - 1}]]
-  append text "${edge}_constraint(input_transition) \x7b\n${indent}index_1(\"$index\");\n${indent}values(\"[join $row ", "]\");\n[string range $indent 2 end]\x7d"
-  set position [expr {$last + 1}]
-  incr entry
+  append text [string range $base $position end]
+  if {$entry != $count} {
+    error "$entry of $count constraints were turned into tables in $view_file"
+  }
+  set anchor "  lu_table_template(template_1)"
+  set at [string first $anchor $text]
+  if {$at < 0} {
+    error "no table template to place the input one beside in $view_file"
+  }
+  set text "[string range $text 0 [expr {$at - 1}]]$template[string range $text $at end]"
 }
-append text [string range $base $position end]
-if {$entry != $count} {
-  error "$entry of $count constraints were turned into tables in $view_file"
-}
-set anchor "  lu_table_template(template_1)"
-set at [string first $anchor $text]
-if {$at < 0} {
-  error "no table template to place the input one beside in $view_file"
-}
-set text "[string range $text 0 [expr {$at - 1}]]$template[string range $text $at end]"
 
 # Each input port's pin group gets the limit; supply pins are left as they are.
 set limited 0
@@ -124,7 +131,7 @@ set stream [open $view_file w]
 puts -nonewline $stream $text
 close $stream
 read_liberty $view_file
-puts "view $view_file: $count input constraints as tables over $input_slews ps, max_transition $input_slew ps on $limited inputs"
+puts "view $view_file: $count input constraints over $input_slews ps, max_transition $input_slew ps on $limited inputs"
 if {$routed} {
   write_spef $views/${name}_$suffix.spef
 }
