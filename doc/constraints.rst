@@ -97,17 +97,21 @@ slice. Every input is driven by a ``BUFx4_ASAP7_75t_L``, clock ports included.
 Every pin is held to 320 ps of slew, the limit that the kit's Liberty puts on its cells
 and the end of their delay tables. Inside each level the cells carry it, and the top's
 SDCs also set it on the design, so that it binds the slice pins, which are timing-view
-pins with no limit of their own. A slice's view gives each input's setup and hold as a
-single value, taken at one slew at the pin, while the real value depends on the slew
-that the top's wire brings. The slow view, which the top times setup with, is therefore
-written with every input at 320 ps, and the fast and typical views with ideal edges,
-which give the shortest paths into the slice and so the worst hold. Every view also
-carries 320 ps as the ``max_transition`` of its inputs, so the top's flow repairs its
-wires to it and the top's sign-off checks it. Before this, the top of run34 brought up to
-561 ps of slew to slice inputs at SS (173 pins above 320 ps), and ``scan_in[0]``, timed
-at +65.3 ps by the top alone, missed setup by 63.1 ps in flat timing, where a hold
-buffer inside the slice took 249 ps at 470 ps of input slew. Flat timing checks the
-slew of every pin of both levels too.
+pins with no limit of their own. The setup and hold of a slice input depend on the slew
+that the top's wire brings to the pin, while ``write_timing_model`` gives each as a
+single value, taken at one input slew. The slice's views are therefore written at each
+slew of the kit's table index (5 to 320 ps), and each input's setup and hold become a
+table over its transition, in every corner. Each input also carries 320 ps as its
+``max_transition``, so the top's flow repairs its wires to stay inside the table and the
+top's sign-off checks it.
+
+Before this the views had neither. The top of run34 brought up to 561 ps of slew to slice
+inputs at SS (173 pins above 320 ps), and ``scan_in[0]``, timed at +65.3 ps by the top
+alone, missed setup by 63.1 ps in flat timing, where a hold buffer inside the slice took
+249 ps at 470 ps of input slew. Single values taken at 320 ps were tried next (run35 and
+run36). The B0 top then met every pin's slew, but read the same path at -46.2 ps against
++42.4 ps flat, because the pin saw 54 ps. Flat timing checks the slew of every pin of both
+levels too.
 
 Port delays count from the mean clock arrival at the registers of the level. Each SDC
 sources ``/opt/signoff/sdc.tcl`` and takes its ``-clock`` and ``-reference_pin`` words

@@ -339,11 +339,12 @@ found the faults below. Each row names the test or run that now covers it.
        gave each input's setup and hold at an ideal edge. ``scan_in[0]`` passed the
        top's own timing by 65.3 ps and missed setup by 63.1 ps in flat timing.
      - high
-     - The views take their slow-corner input arcs at 320 ps and carry it as each
-       input's ``max_transition``, and the top's SDCs set 320 ps on the design. Flat
-       timing checks the slew of every pin of both levels.
+     - The views give each input's setup and hold as a table over its slew, from 5 to
+       320 ps, and carry 320 ps as each input's ``max_transition``. The top's SDCs set
+       320 ps on the design. Flat timing checks the slew of every pin of both levels.
      - Flat timing of run32 with the slew check: 271 pins over 320 ps at SS, FAIL. The
-       tops rebuilt with the new views (record "Slew at the slice pins").
+       tops rebuilt with the new views, run37 and run38 (record "Slew at the slice
+       pins").
 
 Review of the second issue path
 ===============================
