@@ -392,3 +392,47 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,635
      - p10_top_and_b0
+   * - run35
+     - gbn_rx
+     - abb5c10
+     - A0 top rebuilt on slice views with single input values at 320 ps and a 320 ps limit on the slice pins; SIGNOFF PASS (setup +60.2, hold +3.1 ps); superseded by run37
+     - +63.9
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 markers
+     - 1,571
+     - p11_slice_pin_slew
+   * - run36
+     - gbn_rx (B0)
+     - abb5c10
+     - B0 top, as run35; its own timing -46.2 ps on scan_in[0] into u_slice0, flat +42.4 ps; superseded by run38
+     - -46.5
+     - -46.5
+     - +9.4 (FF)
+     - 0
+     - 0 markers
+     - 1,602
+     - p11_slice_pin_slew
+   * - run37
+     - gbn_rx
+     - b0ece0f
+     - A0 top on slice views with constraint tables over the input slew; one repair round, no swap; SIGNOFF PASS; flat +77.2 ps
+     - +87.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 markers
+     - 1,570
+     - p11_slice_pin_slew
+   * - run38
+     - gbn_rx (B0)
+     - b0ece0f
+     - B0 top, as run37, in run32's floorplan and pins; two repair rounds, one swap
+     - +54.5
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 markers
+     - 1,606
+     - p11_slice_pin_slew

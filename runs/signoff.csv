@@ -22,21 +22,21 @@ gbn_rx-b0,bench_headers_per_cycle,2
 gbn_rx-b0,bench_nak_latency_cycles,10
 gbn_rx-b0,bench_slice_headers_per_cycle,1
 gbn_rx-b0,bench_slice_headers_per_cycle_timers,1
-gbn_rx-b0,bench_slice_headers_per_cycle_timers_unpaired,0.8816
-gbn_rx-b0,cell_area_um2,1584.19
+gbn_rx-b0,bench_slice_headers_per_cycle_timers_unpaired,0.8804
+gbn_rx-b0,cell_area_um2,1554.84
 gbn_rx-b0,core_area_um2,51702.4
 gbn_rx-b0,die_area_um2,52217.2
 gbn_rx-b0,excepted_endpoints,526
 gbn_rx-b0,exceptions,17
-gbn_rx-b0,hold_slack_ns,0.009459
+gbn_rx-b0,hold_slack_ns,0.005743
 gbn_rx-b0,max_delays_ns,1.25
 gbn_rx-b0,multicycles,4
 gbn_rx-b0,period_ns,1.25
-gbn_rx-b0,power_mw,202.931
-gbn_rx-b0,setup_slack_ns,0.048425
+gbn_rx-b0,power_mw,202.964
+gbn_rx-b0,setup_slack_ns,0.053466
 gbn_rx-b0,synth_cells,7447
 gbn_rx-b0,timed_endpoints,10332
-gbn_rx-b0,wire_length_um,201759
+gbn_rx-b0,wire_length_um,200402
 gbn_slice,bench_headers_per_cycle,2
 gbn_slice,bench_nak_latency_cycles,10
 gbn_slice,bench_slice_headers_per_cycle,1
