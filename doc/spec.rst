@@ -928,9 +928,9 @@ Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x
 
 The standard-cell power comes from the activity of the workload run. At TT, on
 test=workload, the sign-off gave 46.94 mW for the slice, of which 42.17 mW is the
-macros' and 4.77 mW the standard cells' (run31), and 202.17 mW for the top, of which
-4 x 46.94 mW is the slices', 11.85 mW the top's three macros' and 2.55 mW the top's
-standard cells (run32). The macro figures come from the macros' own Liberty
+macros' and 4.77 mW the standard cells' (run31), and 202.13 mW for the top, of which
+4 x 46.94 mW is the slices', 11.85 mW the top's three macros' and 2.51 mW the top's
+standard cells (run37). The macro figures come from the macros' own Liberty
 views and the estimates above, so they are estimates.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because the drop

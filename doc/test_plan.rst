@@ -552,8 +552,11 @@ duplicate branch of the compare, in a copy of the B0 sources, and the whole B0 b
 there, test=timers fails with eight mismatches and the other eleven runs pass. The 2-tick
 ACKs come 11837 to 11840 cycles after the arm, past the window's end at 4296 cycles, and
 the 10-tick ACKs 3665 to 3668 cycles after it, ahead of the window's start at 9216 cycles.
-The bench before this test passes all twelve runs on the same copy. The mutants check
-was not run again on these sources.
+The bench before this test passes all twelve runs on the same copy.
+
+The sign-off runs with this test drew the same mutants at every level: the slices at
+commit a52345f, the A0 top of run37 and the B0 top of run38. Each caught 30 of 30 and 20
+of 20, B0's slice included.
 
 Planted faults
 ==============

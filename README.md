@@ -11,7 +11,7 @@ base design. B0 adds the congestion-mark echo as an ECO in the same outlines and
 each slice counts the marked headers of a connection, returns the count in its next
 ACK, and forces an ACK once the count passes a programmed threshold.
 
-![routed A0 top of the second issue path, run32](runs/images/top_run32_routed.png)
+![routed A0 top of the second issue path, run37](runs/images/top_run37_routed.png)
 
 The design is described in doc/spec.rst (the gbn_rx specification, with B0 in its
 section B0), its ports and registers in doc/interface.rst, the design review in
@@ -22,26 +22,29 @@ doc/design_review.rst and the runs in runs/runs.rst.
 The slice issues a timer event beside a header on a second issue path, so that it keeps
 one header per cycle while timers lapse (runs/p9_second_issue_path.rst). A0 and B0 of
 that design have been built at both levels in the frozen outlines, and the sign-off
-command passes all four (runs/p10_top_and_b0.rst). B0's own flat timing still fails. Bench, mutant and coverage figures are those of the sign-off
-runs of commit dcd6397 unless a commit is named.
+command passes all four (runs/p10_top_and_b0.rst). The tops were built again on slice views
+whose input constraints are tables over the input slew, with a 320 ps slew limit on the
+slice pins (runs/p11_slice_pin_slew.rst), and the project's own scripts now pass on A0 and
+B0. Bench, mutant and coverage figures are those of the sign-off runs of the slices at
+commit a52345f and of the tops of run37 and run38, unless a commit is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | bench test=workload, dcd6397 |
-| headers per cycle, one connection back to back | at least 0.99 | 1.0 | bench test=workload, dcd6397 |
-| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 before the change) | bench test=timers, dcd6397 (02fe73f) |
-| the same with every busy connection on one ``c[0]`` | none, stated | 0.8821 (B0 0.8816) | bench test=timers, dcd6397 |
+| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | bench test=workload, a52345f |
+| headers per cycle, one connection back to back | at least 0.99 | 1.0 | bench test=workload, a52345f |
+| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 before the change) | bench test=timers, a52345f (02fe73f) |
+| the same with every busy connection on one ``c[0]`` | none, stated | 0.8813 (B0 0.8804) | bench test=timers, a52345f |
 | NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | bench test=workload / test=connections, 39080df |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | A0 and B0 top sign-off, dcd6397 |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 29 / 20) | A0 and B0 slice sign-off, dcd6397 |
-| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 99.7%, 100% / 99.6% | A0 sign-off, dcd6397 |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | A0 and B0 top sign-off, run37, run38 |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | A0 and B0 slice sign-off, a52345f |
+| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 99.7%, 100% / 99.6% | A0 sign-off, run37, a52345f |
 | slice utilization (routed) | 51% at freeze, 56% ceiling | 51.0% A0 (run31), 53.1% B0 (run33) | run31, run33 |
 | setup / hold, slice (sign-off) | 0 / 0 | +51.7 ps SS / +4.5 ps FF A0, +94.8 / +7.6 ps B0 | run31, run33 |
-| setup / hold, top (sign-off) | 0 / 0 | +54.1 ps SS / +7.3 ps FF A0, +48.4 / +9.5 ps B0 | run32, run34 |
-| flat timing, func SS setup / FF hold | 0 / 0 | +15.8 / +5.5 ps A0, **-63.1** / +7.6 ps B0 (open) | run31 with run32, run33 with run34 |
-| combined IR drop, worst rail of each level added | 3.0% | 1.838% A0, 1.887% B0 | run31 with run32, run33 with run34 |
-| B0 echo paths at the top, SS setup / FF hold (flat) | 0 / 0 | +515.2 / +85.3 ps | run33 with run34 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run31, run32, run33, run34 |
+| setup / hold, top (sign-off) | 0 / 0 | +89.1 ps SS / +8.8 ps FF A0, +53.5 / +5.7 ps B0 | run37, run38 |
+| flat timing, func SS setup / FF hold | 0 / 0 | +77.2 / +5.5 ps A0, +44.0 / +5.7 ps B0 | run31 with run37, run33 with run38 |
+| combined IR drop, worst rail of each level added | 3.0% | 1.838% A0, 1.887% B0 | run31 with run37, run33 with run38 |
+| B0 echo paths at the top, SS setup / FF hold (flat) | 0 / 0 | +497.0 / +95.3 ps | run33 with run38 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run31, run33 (a52345f), run37, run38 |
 
 ### A0 and B0
 
@@ -52,48 +55,51 @@ runs of commit dcd6397 unless a commit is named.
 | slice utilization (plan's definition) | 51.02% (run31) | 53.1% (run33, flow) | 50.80% | 51.64% (at most 56%) |
 | slice worst setup (SS) / hold (FF), sign-off | +51.7 / +4.5 ps | +94.8 / +7.6 ps | +155.3 ps / +5.9 ps | +23.2 ps / +4.2 ps |
 | top cells at synthesis (sign-off count) | 7,389 | 7,447 | 7,349 | 7,443 |
-| top standard-cell area (routed, flow) | 1,587.9 um² (run32) | 1,635.2 um² (run34) | | |
-| top worst setup (SS) / hold (FF), sign-off | +54.1 / +7.3 ps | +48.4 / +9.5 ps | +75.0 ps / +7.2 ps | +62.4 ps / +9.5 ps |
-| power, whole design (sign-off, test=workload) | 202.17 mW | 202.93 mW | 201.75 mW | 202.13 mW |
+| top standard-cell area (routed, flow) | 1,570.0 um² (run37) | 1,605.8 um² (run38) | | |
+| top worst setup (SS) / hold (FF), sign-off | +89.1 / +8.8 ps | +53.5 / +5.7 ps | +75.0 ps / +7.2 ps | +62.4 ps / +9.5 ps |
+| power, whole design (sign-off, test=workload) | 202.13 mW | 202.96 mW | 201.75 mW | 202.13 mW |
 | die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) | 9,035.4 / 51,156.7 um² | 9,035.4 / 51,156.7 um² |
-| sign-off | SIGNOFF PASS (run31, run32) | SIGNOFF PASS (run33, run34) | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22, run24) |
+| sign-off | SIGNOFF PASS (run31, run37) | SIGNOFF PASS (run33, run38) | SIGNOFF PASS (run18, run19) | SIGNOFF PASS (run22, run24) |
 
 ## State
 
-A0 and B0 of the second issue path give SIGNOFF PASS at both levels (run31 to run34,
-runs/p10_top_and_b0.rst). The project's own scripts pass on A0. On B0 they pass except
-flat timing, so B0 is not yet closed. Still open:
+A0 and B0 of the second issue path give SIGNOFF PASS at both levels (run31 and run33 for
+the slices, signed off again at a52345f, and run37 and run38 for the tops), and the
+project's own scripts pass on both, flat timing included (runs/p11_slice_pin_slew.rst).
+The B0 top passes the frozen check against A0, and its rows and macro places equal
+run37's. Still open:
 
-- B0's flat timing misses setup by 63.1 ps at SS in func mode, from ``scan_in[0]``
-  into ``u_slice0``. The top's func budget for ``scan_in`` (625 ps, the limits' default)
-  is above the slice's (500 ps), and the top feeds those ports straight to slice pins.
-  A0 passed only after three threshold swaps. Fixing the budgets, or timing the scan
-  inputs in shift mode alone, changes the constraints of both designs;
-- no ``make -j3 signoff`` has run from a clean checkout on this design, so the rebuild
-  of every result from the committed files has not been shown for it (the first design's
-  took 4 hours 40 minutes);
+- no ``make -j3 signoff`` has run from a clean checkout on the committed flow. One on
+  abb5c10 rebuilt the A0 slice byte for byte equal to run31 and signed it off, and was
+  stopped when the slice views changed (the first design's full run took 4 hours 40
+  minutes);
+- the frozen outline is held by ``die_area_um2`` goals in the sign-off configurations
+  of both levels, since the locked limits carry no such goal;
 - the slice RTL's two ``unique case`` statements on the fold selects stop a simulation
   that starts from random values before reset. The bench starts at 0, and the top's
   gate-level runs take the slices as their routed netlists. The fix changes the
   slice's netlist, so it waits for the next change of the RTL and its layouts (the gbn_rx
   test plan, section Gate-level runs);
-- B0's slice mutant check leaves one survivor (``u_loop.duplicate_outcome[117]``
-  inverted in gbn_state_loop.sv), which has no test yet;
 - sign-off power counts test=workload over its whole run, in which slice 0 sees neither
   lane 1 nor a lapsing timer under load. Power runs of seven bench runs put every whole
   run within 0.34 mW of it, and its two-lane window alone gives 1.3 mW more
   (run record "Second issue path and the second freeze", section Workload for power).
 
-signoff/pending lists the first two items. The B0 top of the first design had been
-signed off without its echo paths, because the A0-only case analysis on ``u_slice*/rec_echo`` was in
-the SDCs that B0 read too. That case analysis now sits in constraints/gbn_rx_a0.sdc, which
-only A0 reads, and a CI step fails when a B0 SDC holds a pin constant that the B0
-netlists drive (doc/constraints.rst).
+signoff/pending lists the first two items. Two faults that the sign-off did not see are
+now checked by the project. The B0 top of the first design had been signed off without
+its echo paths, because the A0-only case analysis on ``u_slice*/rec_echo`` was in the SDCs
+that B0 read too. That case analysis now sits in constraints/gbn_rx_a0.sdc, which only A0
+reads, and a CI step fails when a B0 SDC holds a pin constant that the B0 netlists drive
+(doc/constraints.rst). The tops up to run34 brought up to 561 ps of slew to slice inputs,
+which the slice views neither limited nor timed. The views now carry the kit's 320 ps
+limit and give each input's setup and hold as a table over its slew, and flat timing
+checks the slew of every pin of both levels (doc/constraints.rst).
 
 ## RTL freeze
 
 The A0 RTL is frozen at commit 39080df, for the design with the second issue path and
-16 NAK tracker entries, and the B0 patch at b2fc98d. The first freeze was at e5b754d.
+16 NAK tracker entries, and the B0 patch's RTL at b2fc98d (its bench part last changed in
+a52345f). The first freeze was at e5b754d.
 
 | level | cells at synthesis | die (um) | die area (um²) | core (um) |
 |---|---|---|---|---|
@@ -105,7 +111,7 @@ routed it at 3,265.9 um² in a wider outline, and 51% at that area gives 61.776 
 and run31 routed it in the frozen outline at 51.1% and 51.0%. The top's outline
 follows from the slice's width. Both levels hold ``die_area_um2`` to this outline in
 their sign-off configurations, and B0 keeps it. The tops of A0 and B0 were routed in it
-in run32 and run34.
+in run32 and run34, and again in run37 and run38.
 
 ## Building and testing
 
