@@ -4,20 +4,20 @@ gbn_rx,bench_nak_latency_cycles,10
 gbn_rx,bench_slice_headers_per_cycle,1
 gbn_rx,bench_slice_headers_per_cycle_timers,1
 gbn_rx,bench_slice_headers_per_cycle_timers_unpaired,0.8813
-gbn_rx,cell_area_um2,1519.05
+gbn_rx,cell_area_um2,1520.53
 gbn_rx,core_area_um2,51702.4
 gbn_rx,die_area_um2,52217.2
 gbn_rx,excepted_endpoints,526
 gbn_rx,exceptions,18
-gbn_rx,hold_slack_ns,0.00881
+gbn_rx,hold_slack_ns,0.004786
 gbn_rx,max_delays_ns,1.25
 gbn_rx,multicycles,4
 gbn_rx,period_ns,1.25
-gbn_rx,power_mw,202.134
-gbn_rx,setup_slack_ns,0.089068
+gbn_rx,power_mw,202.146
+gbn_rx,setup_slack_ns,0.118584
 gbn_rx,synth_cells,7389
 gbn_rx,timed_endpoints,10092
-gbn_rx,wire_length_um,193461
+gbn_rx,wire_length_um,193497
 gbn_rx-b0,bench_headers_per_cycle,2
 gbn_rx-b0,bench_nak_latency_cycles,10
 gbn_rx-b0,bench_slice_headers_per_cycle,1
