@@ -63,7 +63,9 @@ endef
 signoff-slice: gds-slice views-slice | signoff-status
 	$(call signoff_step,$@,signoff/gbn_slice.toml,build/signoff/gbn_slice)
 
-signoff-top: handoff | signoff-status
+# The top's run reads the slice's own run (its power and its judged GDS), which empties
+# its folder first, so the two never run side by side.
+signoff-top: handoff signoff-slice | signoff-status
 	$(call signoff_step,$@,signoff/gbn_rx.toml,build/signoff/gbn_rx)
 
 signoff-a0-own: signoff-slice signoff-top

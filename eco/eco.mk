@@ -57,7 +57,7 @@ b0-handoff: b0-handoff-top
 b0-signoff-slice: b0-handoff-slice | signoff-status
 	$(call signoff_step,$@,signoff/gbn_slice_b0.toml,$(B0_DIR)/signoff/gbn_slice)
 
-b0-signoff-top: b0-handoff-top | signoff-status
+b0-signoff-top: b0-handoff-top b0-signoff-slice | signoff-status
 	$(call signoff_step,$@,signoff/gbn_rx_b0.toml,$(B0_DIR)/signoff/gbn_rx)
 
 b0-signoff-own: b0-signoff-slice b0-signoff-top
