@@ -436,3 +436,47 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,606
      - p11_slice_pin_slew
+   * - run39
+     - gbn_slice
+     - cf88cd6
+     - clean-checkout rebuild; database equal to run31's byte for byte; SIGNOFF PASS
+     - +50.1
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 markers
+     - 3,268
+     - p12_clean_rebuild
+   * - run40
+     - gbn_rx
+     - cf88cd6
+     - clean-checkout rebuild of the A0 top; differs from run37 from detailed placement on; sign-off failed only the record check (setup +118.6 against +89.1 ps), renewed in 07f54eb; SIGNOFF PASS
+     - +119.1
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 markers
+     - 1,572
+     - p12_clean_rebuild
+   * - run41
+     - gbn_slice (B0)
+     - cf88cd6
+     - clean-checkout rebuild; database equal to run33's byte for byte; SIGNOFF PASS
+     - +97.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 markers
+     - 3,399
+     - p12_clean_rebuild
+   * - run42
+     - gbn_rx (B0)
+     - cf88cd6
+     - clean-checkout rebuild of the B0 top on run40; SIGNOFF PASS, but flat timing found place5105/A at 321.8 ps of slew
+     - +54.5
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 markers
+     - 1,603
+     - p12_clean_rebuild
