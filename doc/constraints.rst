@@ -113,6 +113,13 @@ run36). The B0 top then met every pin's slew, but read the same path at -46.2 ps
 +42.4 ps flat, because the pin saw 54 ps. Flat timing checks the slew of every pin of both
 levels too.
 
+The views still give a slice input the load of its first cells only, not the slice's
+wire behind the pin. A top net into slice pins therefore has more load, and slower
+edges, in flat timing than the top sees alone. On the B0 top of run42 that was 14 ps at
+one pin (321.8 ps flat against 307.5 ps), and the list of flat-timing edits of each top
+(flow/gbn_rx/flat_edits.txt for A0, eco/gbn_rx_flat_edits.txt for B0) swaps such a
+driver to a faster flavour.
+
 Port delays count from the mean clock arrival at the registers of the level. Each SDC
 sources ``/opt/signoff/sdc.tcl`` and takes its ``-clock`` and ``-reference_pin`` words
 from ``at_mean_arrival``. Before the clock tree is built this gives ``-clock`` alone.

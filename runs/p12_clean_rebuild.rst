@@ -5,8 +5,9 @@ Runs run39 to run43. The whole design was built once from a fresh clone of cf88c
 an empty build folder, by ``make -j3 signoff NUM_CORES=4``: A0 at both levels, B0 from
 A0's routed databases, the sign-off command at each of the four levels, and the
 project's own scripts. The first pass started at 02:54 and ended at 06:56 (4 hours 2
-minutes). Two steps failed in it, each for a reason of its own, and the second pass ran
-in the same checkout after the two commits that followed.
+minutes). Two steps failed in it, each for a reason of its own. The same command then
+ran twice more in the same checkout, after the commits that fixed them, and its third
+pass passed every step.
 
 First pass
 ----------
@@ -126,7 +127,95 @@ passed again in it, and the A0 own scripts passed. The B0 top of run43 (run42 wi
 swap) came out of the swap step with the flow's figures of run42: +54.5 ps of setup at
 SS and +5.3 ps of hold at FF, 1,602.5 um² of standard cells.
 
-A third pass, at b6bf41d, was started at 07:52.
+Third pass
+----------
+
+The third pass ran at b6bf41d from 07:52 to 09:18, with every stage up to date. It ran
+the two slices' sign-off first and each top's after its slice's, then the own scripts,
+and every step passed::
+
+  signoff-slice: exit status 0
+  signoff-top: exit status 0
+  signoff-a0-own: exit status 0
+  b0-signoff-slice: exit status 0
+  b0-signoff-top: exit status 0
+  b0-signoff-own: exit status 0
+  b0-floorplan: exit status 0
+  signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (SS) / hold (FF)
+     - Power
+     - Mutants (all / control)
+   * - gbn_slice (run39)
+     - SIGNOFF PASS, 28 checks
+     - +51.7 / +4.5 ps
+     - 46.94 mW
+     - 30 / 20 of 30 / 20
+   * - gbn_rx (run40)
+     - SIGNOFF PASS, 29 checks
+     - +118.6 / +4.8 ps
+     - 202.15 mW
+     - 30 / 20 of 30 / 20
+   * - gbn_slice, B0 (run41)
+     - SIGNOFF PASS, 29 checks
+     - +94.8 / +7.6 ps
+     - 47.13 mW
+     - 30 / 20 of 30 / 20
+   * - gbn_rx, B0 (run43)
+     - SIGNOFF PASS, 30 checks
+     - +52.6 / +5.3 ps
+     - 202.97 mW
+     - 30 / 20 of 30 / 20
+
+The worst setup path of both tops at SS is ``scan_in[0]`` into ``u_slice0``, as before.
+Hold at FF is worst on ``u_out_queue.resp_word[99]`` to the NAK report register in A0 and
+on the queue bank's write data in B0. The B0 top's record row is still run38's, and
+run43 lies within its bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own script
+     - A0 (run39, run40)
+     - B0 (run41, run43)
+   * - scan shift, eleven chains
+     - pass
+     - pass
+   * - four-state simulation, RTL and netlists
+     - pass
+     - pass
+   * - slice utilization
+     - 51.02%
+     - 53.06%
+   * - SLVT share, overall
+     - 4.63%
+     - 9.52%
+   * - flat timing, func SS / FF
+     - +87.1 / +4.8 ps
+     - +45.8 / +5.3 ps
+   * - flat timing, worst slew slack at SS
+     - 15.8 ps
+     - 7.5 ps
+   * - combined IR drop, worst rail of each level added
+     - 1.838%
+     - 1.887%
+   * - clock-tree slews
+     - pass
+     - pass
+   * - rows and macros against A0
+     -
+     - pass
+
+In a flat session on run43 the 32 ``rec_echo`` pins have +494.0 ps of setup slack at SS
+and +95.0 ps of hold slack at FF. The routed B0 top of run43:
+
+.. image:: images/top_run43_routed.png
+   :width: 500
 
 Not run
 -------

@@ -480,3 +480,14 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,603
      - p12_clean_rebuild
+   * - run43
+     - gbn_rx (B0)
+     - 632b88e
+     - run42 from its routed repair on, with the flat-timing swap of _06366_; SIGNOFF PASS, own scripts pass (flat +45.8 / +5.3 ps, slew 7.5 ps under the limit)
+     - +54.5
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 markers
+     - 1,603
+     - p12_clean_rebuild
