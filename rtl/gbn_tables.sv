@@ -244,9 +244,12 @@ module gbn_tables
   assign event_ack_row = ack_read_data[access_event.conn[0]];
   assign event_table_msn = access_event.conn[1] ? event_ack_row[32 +: MSN_BITS] : event_ack_row[0 +: MSN_BITS];
 
-  // Read registers
+  // Read registers. The fold selects are one-hot once reset, which the assertion below
+  // checks. The cases are parallel rather than unique, because a unique case stops a
+  // simulation in which the selects start from random values before reset.
   always_comb begin
-    unique case (1'b1)
+    (* parallel_case *)
+    case (1'b1)
       access_fold.loop: begin
         read_state = loop_result.state;
         read_msn = loop_result.msn;
@@ -269,7 +272,8 @@ module gbn_tables
       end
     endcase
 
-    unique case (1'b1)
+    (* parallel_case *)
+    case (1'b1)
       access_event_fold.loop: begin
         event_state = loop_result.state;
         event_msn = loop_result.msn;
@@ -311,6 +315,11 @@ module gbn_tables
       read_event.valid <= 1'b0;
     end
   end
+
+  // One fold select at most
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+      $onehot0(access_fold) && $onehot0(access_event_fold))
+    else $error("tables: more than one fold select of a read register is set");
 
   // One write a cycle on every macro
   assert property (@(posedge core_clk) disable iff (!rst_n)
