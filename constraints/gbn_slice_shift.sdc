@@ -68,7 +68,9 @@ set_input_delay {*}$core_reference -max 500 [get_ports core_rst_n]
 set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
 
 # Scan chains
-set_input_delay {*}$core_reference -max 500 [get_ports {scan_in[*]}]
+# The top wires its scan_in ports straight to these pins, so their budget is the top port's
+# 4000 ps plus the top's buffered wire to the farthest slice (190 ps at SS in run40), rounded up.
+set_input_delay {*}$core_reference -max 4250 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_reference -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]

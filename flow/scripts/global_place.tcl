@@ -21,6 +21,7 @@ if {$::env(LEVEL) eq "slice"} {
 } else {
   stitch_top $block $::env(BUILD_LEVEL_DIR) $::env(SLICE_SCAN_CHAINS) gbn_slice
 }
+puts "scan stitch: [remove_dead_cells $block] cells removed"
 
 # Constants
 # Synthesis leaves one tie cell for many constants, such as the status bits in the write

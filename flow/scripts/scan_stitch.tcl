@@ -154,6 +154,56 @@ proc drive_port {block name net} {
   }
 }
 
+# Cells left driving nothing once the ports and chains are rewired: the RTL's buffers on
+# tied scan outputs, and the buffers that the placer's repair put on them. Removing one can
+# leave its driver without loads, so the sweep repeats until nothing is left.
+proc remove_dead_cells {block} {
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^CORE} [[$inst getMaster] getType]]} {
+        continue
+      }
+      set outputs 0
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          set loaded 1
+        }
+      }
+      if {$outputs > 0 && !$loaded} {
+        lappend dead $inst
+      }
+    }
+    if {[llength $dead] == 0} {
+      break
+    }
+    foreach inst $dead {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      puts "scan stitch: removing [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # The net ahead of any buffers that the placer's repair put on a net.
 proc buffered_source {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
