@@ -28,7 +28,8 @@ b0-src:
 # top's flat-timing edits name A0's cells, so the B0 top has a list of its own.
 B0_FLOW = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile BUILD_DIR=$(B0_DIR) RTL_DIR=$(B0_SRC)/rtl \
 	SLICE_START_DB=$(SLICE_DIR)/6_final.odb TOP_START_DB=$(TOP_DIR)/6_final.odb SLICE_SLEW_MARGIN=15 \
-	TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/gbn_rx_flow.sdc TOP_FLAT_EDITS=$(PROJECT_DIR)/eco/gbn_rx_flat_edits.txt
+	TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/gbn_rx_flow.sdc TOP_FLAT_EDITS=$(PROJECT_DIR)/eco/gbn_rx_flat_edits.txt \
+	TOP_MODE_EXTRA_SDC=
 
 b0-synth: b0-src
 	$(B0_FLOW) synth-slice

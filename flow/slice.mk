@@ -214,7 +214,8 @@ SLICE_VIEWS := $(SLICE_DIR)/views
 SLICE_VIEW_ENV = $(SLICE_ROUTE_ENV) SDC_FILE=$(SLICE_MODEL_SDC) VIEWS_DIR=$(SLICE_VIEWS) VIEW_INPUT_SLEWS="$(VIEW_INPUT_SLEWS)" VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION) \
 	ABSTRACT_DB=$(SLICE_DIR)/6_final.odb
 
-views-slice: $(SLICE_DIR)/gbn_slice.lef $(foreach corner,ss tt ff,$(SLICE_DIR)/gbn_slice_$(corner).lib)
+views-slice: $(SLICE_DIR)/gbn_slice.lef $(foreach corner,ss tt ff,$(SLICE_DIR)/gbn_slice_$(corner).lib) \
+	$(foreach mode,func shift,$(SLICE_VIEWS)/gbn_slice_$(mode).sdc)
 
 $(SLICE_STAMPS)/views: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/abstract.tcl $(SLICE_COMMON) $(SLICE_SDC_FILES),$(SLICE_VIEW_ENV))
@@ -227,6 +228,17 @@ $(SLICE_VIEWS)/gbn_slice_tt.lib: $(SLICE_VIEWS)/gbn_slice_ss.lib
 
 $(SLICE_VIEWS)/gbn_slice_ff.lib: $(SLICE_VIEWS)/gbn_slice_tt.lib
 	$(call run_stage,abstract.tcl,$(SLICE_VIEWS)/views_ff,$(SLICE_VIEW_ENV) CORNER=FF)
+
+# Hand-off constraints, one file for each sign-off mode, resolved on the routed slice
+SLICE_MODE_SDCS_func = $(PROJECT_DIR)/constraints/gbn_slice_func.sdc
+SLICE_MODE_SDCS_shift = $(PROJECT_DIR)/constraints/gbn_slice_shift.sdc
+
+$(SLICE_STAMPS)/handoff_sdc: flow-settings
+	$(call input_stamp,$@,$(FLOW_SCRIPTS)/handoff_sdc.tcl $(SLICE_COMMON) $(SLICE_SDC_FILES),$(SLICE_VIEW_ENV))
+
+$(SLICE_VIEWS)/gbn_slice_func.sdc $(SLICE_VIEWS)/gbn_slice_shift.sdc: $(SLICE_VIEWS)/gbn_slice_%.sdc: \
+		$(SLICE_DIR)/6_final.odb $(SLICE_STAMPS)/handoff_sdc
+	$(call run_stage,handoff_sdc.tcl,$(SLICE_VIEWS)/handoff_$*,$(SLICE_VIEW_ENV) MODE=$* MODE_SDCS="$(SLICE_MODE_SDCS_$*)")
 
 $(SLICE_DIR)/gbn_slice.lef: $(SLICE_VIEWS)/gbn_slice.lef
 	cp $< $@

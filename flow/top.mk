@@ -295,7 +295,22 @@ TOP_VIEW_ENV = $(TOP_ROUTE_ENV) SDC_FILE=$(TOP_FLOW_SDC) VIEWS_DIR=$(TOP_VIEWS) 
 	VIEW_INPUT_SLEWS="$(TOP_VIEW_INPUT_SLEWS)" VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION) \
 	EXTRA_LIBS_TT=$(TOP_SLICE_VIEWS)/gbn_slice_tt.lib
 
-views-top: $(TOP_VIEWS)/gbn_rx.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/gbn_rx_$(corner).lib)
+views-top: $(TOP_VIEWS)/gbn_rx.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/gbn_rx_$(corner).lib) \
+	$(foreach mode,func shift,$(TOP_VIEWS)/gbn_rx_$(mode).sdc)
+
+# Hand-off constraints, one file for each sign-off mode, resolved on the routed top. A0
+# adds its case analysis on the slices' rec_echo pins, which B0's slices drive.
+TOP_MODE_EXTRA_SDC ?= $(PROJECT_DIR)/constraints/gbn_rx_a0.sdc
+TOP_MODE_SDCS_func = $(PROJECT_DIR)/constraints/gbn_rx_func.sdc $(TOP_MODE_EXTRA_SDC)
+TOP_MODE_SDCS_shift = $(PROJECT_DIR)/constraints/gbn_rx_shift.sdc $(TOP_MODE_EXTRA_SDC)
+
+$(TOP_STAMPS)/handoff_sdc: flow-settings $(SLICE_LIBS)
+	$(call input_stamp,$@,$(FLOW_SCRIPTS)/handoff_sdc.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(SLICE_LIBS),$(TOP_VIEW_ENV) $(TOP_MODE_EXTRA_SDC))
+
+$(TOP_VIEWS)/gbn_rx_func.sdc $(TOP_VIEWS)/gbn_rx_shift.sdc: $(TOP_VIEWS)/gbn_rx_%.sdc: \
+		$(TOP_DIR)/6_final.odb $(TOP_STAMPS)/handoff_sdc
+	$(call run_stage,handoff_sdc.tcl,$(TOP_VIEWS)/handoff_$*,$(TOP_VIEW_ENV) EXTRA_LIBS_SS=$(TOP_SLICE_VIEWS)/gbn_slice_ss.lib \
+		MODE=$* MODE_SDCS="$(TOP_MODE_SDCS_$*)")
 
 $(TOP_STAMPS)/views: flow-settings $(SLICE_LIBS)
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/abstract.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(SLICE_LIBS),$(TOP_VIEW_ENV))

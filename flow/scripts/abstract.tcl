@@ -139,6 +139,5 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
   if {$routed} {
     write_verilog $views/$name.v
-    write_sdc -no_timestamp $views/$name.sdc
   }
 }
