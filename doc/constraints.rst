@@ -213,13 +213,22 @@ port can't be carried into these paths.
 Budgets of gbn_slice
 ====================
 
-Every slice signal port has 500 ps of input or output delay on ``core_clk``, in both
-modes. That includes ``core_rst_n``, which the top has already synchronised, so it is an
-ordinary synchronous input here, and the scan ports. The budget is derived in the gbn_rx
-specification, section Slice port budgets. It stands for the top register, the wiring
-and the margin between the top and slice trees, none of which changes with the clock
-period, so ``shift`` keeps it. Every output has a 10 fF load. The slice SDCs contain
-no exception apart from the case analysis on ``scan_en``.
+Every slice signal port but ``scan_in`` has 500 ps of input or output delay on
+``core_clk``, in both modes. That includes ``core_rst_n``, which the top has already
+synchronised, so it is an ordinary synchronous input here. The budget is derived in the
+gbn_rx specification, section Slice port budgets. It stands for the top register, the
+wiring and the margin between the top and slice trees, none of which changes with the
+clock period, so ``shift`` keeps it. Every output has a 10 fF load.
+
+``scan_in`` is the exception, because the top wires its own ``scan_in[0]`` to
+``scan_in[7]`` ports straight to the slice pins, with no top register between. Its
+budget is the top port's (625 ps in ``func``, 4000 ps in ``shift``) plus the top's
+buffered wire from the east edge to the farthest slice, 190 ps at SS in run40, rounded
+up to 850 ps and 4250 ps. Before this the slice was built for 500 ps, 125 ps plus the
+wire earlier than the top delivers, and only flat timing covered the difference.
+
+The slice SDCs contain no exception apart from the case analysis on ``scan_en``. The flow
+SDC adds the multicycle on ``scan_en`` that section Flow SDC explains.
 
 Exceptions of gbn_rx
 ====================

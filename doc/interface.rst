@@ -167,8 +167,9 @@ Ports of gbn_slice
 
 Each slice signal port has a budget of 0.50 ns, as input delay on inputs and output
 delay on outputs, from the mean ``core_clk`` arrival. The derivation is in the gbn_rx
-specification, section Slice port budgets. Each input comes from a top register and
-each output leaves a slice register. All signal pins are on M5. Pins marked floorplan
+specification, section Slice port budgets. Each input but ``scan_in`` comes from a top
+register and each output leaves a slice register. ``scan_in`` comes straight from the
+top's ports and has 0.85 ns in ``func`` and 4.25 ns in ``shift``. All signal pins are on M5. Pins marked floorplan
 are placed on the edge where their route to the top logic is shortest.
 
 .. list-table::

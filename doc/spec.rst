@@ -869,9 +869,9 @@ clear the crossing itself.
 Slice port budgets
 ==================
 
-Each slice input comes from a top register (or a decode of one) and each slice output
-leaves a slice register. The budgets are 0.50 ns input delay and 0.50 ns output delay on
-all slice signal ports, measured from the mean ``core_clk`` arrival, which the top
+Each slice input but ``scan_in`` comes from a top register (or a decode of one) and each
+slice output leaves a slice register. The budgets are 0.50 ns input delay and 0.50 ns
+output delay on the slice signal ports, measured from the mean ``core_clk`` arrival, which the top
 balances across the slice clock pins. A cycle has 1250 - 38 = 1212 ps after setup
 uncertainty.
 
@@ -896,6 +896,13 @@ where it needs about 100 ps of buffering and setup. Outputs mirror this. The sli
 712 ps from its clock to the pin, using about 150 ps, and the top has 500 ps for the
 wire, the landing buffer or merge mux and its setup. The budgets add up to the cycle,
 and the top closes against the slice abstract with the same numbers.
+
+``scan_in`` is the one input without a top register ahead of it. The top wires its
+``scan_in[0]`` to ``scan_in[7]`` ports straight to the slice pins, so the slice's budget is
+the top port's 625 ps plus the top's buffered wire from the east edge to the farthest
+slice (190 ps at SS in run40), rounded up to 850 ps. The slice keeps 1212 - 850 = 362 ps
+for its hold buffers and the setup of the first scan flop, which took 228 ps in run31.
+In ``shift`` the same sum gives 4000 + 250 = 4250 ps.
 
 The budgets of the top ports are given in the gbn_rx interface document.
 
