@@ -37,7 +37,9 @@ FLOW_SCRIPTS := $(FLOW_DIR)/scripts
 # DFFHQx4 is barred because it has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one recipe, so under a parallel
+# make it can run synthesis twice into one folder at once. It is always run serially.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_RTL)
 
 STAGE_ENV = FLOW_SCRIPTS=$(FLOW_SCRIPTS) PLATFORM_DIR=$(PLATFORM_DIR) \
