@@ -14,8 +14,14 @@ Ports of gbn_rx
 ===============
 
 The inputs are driven by a ``BUFx4_ASAP7_75t_L`` and the outputs see 10 fF, except the
-``resp_`` outputs, which see 20 fF. Budgets are input or output delays from the clock
-edge at the port.
+``resp_`` outputs, which see 20 fF. Budgets are input or output delays counted from the
+mean arrival of the port's clock at the registers of gbn_rx, as the sign-off times them,
+not from the clock edge at the clock port. The difference is the clock tree's insertion
+delay: in the A0 top of run40 the mean arrival was 288 ps after the ``core_clk`` port
+at SS and 183 ps at FF, and 179 ps and 108 ps for ``reg_clk``. For example,
+``resp_data`` is valid 1250 - 625 = 625 ps after the mean arrival, which is 913 ps after
+the ``core_clk`` edge at the port at SS. Whoever budgets the channel to the scheduler
+from the port edge must add the insertion delay of the layout at hand.
 
 .. list-table::
    :header-rows: 1
@@ -95,36 +101,36 @@ edge at the port.
      - west
      - in
      - 1
-     - async
-     - max delay 1.25 ns
-     - register reset, active low
+     - ``reg_clk``
+     - 2.0 ns input in func, held at 1 in shift
+     - register reset, active low; asserted at any time, released on ``reg_clk``
    * - ``reg_req``
      - west
      - in
      - 1
      - ``reg_clk``
-     - 2.0 ns input
+     - see below
      - four-phase request
    * - ``reg_write``
      - west
      - in
      - 1
      - ``reg_clk``
-     - 2.0 ns input
+     - see below
      - 1 for a write, 0 for a read
    * - ``reg_addr``
      - west
      - in
      - 13
      - ``reg_clk``
-     - 2.0 ns input
+     - see below
      - 64-bit word address
    * - ``reg_wdata``
      - west
      - in
      - 64
      - ``reg_clk``
-     - 2.0 ns input
+     - see below
      - write data
    * - ``reg_ack``
      - west
@@ -145,22 +151,29 @@ edge at the port.
      - in
      - 1
      -
-     - 4.0 ns in shift
+     - none, static in each mode
      - held at 0 in func, 1 in shift
    * - ``scan_in``
      - east
      - in
      - 9
-     -
-     - 4.0 ns in shift
+     - see description
+     - 625 ps in func, 4.0 ns in shift
      - chains 0 to 7 on ``core_clk``, chain 8 on ``reg_clk``
    * - ``scan_out``
      - east
      - out
      - 9
-     -
-     - 4.0 ns in shift
+     - see ``scan_in``
+     - 625 ps in func, 4.0 ns in shift
      - chain outputs
+
+``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are launched on ``reg_clk``
+but read only by ``core_clk`` logic, to which they are asynchronous, so they carry no
+input delay. Every path from them is bounded to 1250 ps instead, and the requester must
+hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the edge that raises
+``reg_req`` until ``reg_ack`` rises. ``scan_en`` is static in each mode and is not timed as
+a transition: it must settle before the first shift edge and after the last one.
 
 Ports of gbn_slice
 ==================

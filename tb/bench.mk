@@ -53,3 +53,39 @@ bench: bench-build
 	done; \
 	echo "all runs: $$(echo "$$(date +%s.%N) - $$start" | bc) s wall"; \
 	exit $$failed
+
+# RTL runs from random start values
+# Every flop, memory and bench variable starts random (Verilator's rand reset), and the
+# runs that reset at minimum length and in mid-traffic must still pass. The model is
+# compiled at -O0, as for the planted faults, since -O1 takes about half an hour.
+RANDOM_BUILD ?= build/random_start
+RANDOM_SEEDS ?= 3 5 7
+RANDOM_RUNS = "+test=reset_min +seed=10 +reg_period_ns=5.04" "+test=reset_core +seed=8" \
+	"+test=reset_reg +seed=9" "+test=workload +seed=1"
+RANDOM_FLAGS = $(subst OPT_FAST=-O1,OPT_FAST=-O0,$(BENCH_FLAGS))
+
+.PHONY: bench-random-start
+
+$(RANDOM_BUILD)/gbn_rx_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
+	mkdir -p $(RANDOM_BUILD)
+	verilator $(RANDOM_FLAGS) --Mdir $(RANDOM_BUILD)/obj -o ../gbn_rx_tb \
+		$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(RANDOM_BUILD)/build.log 2>&1 \
+		|| (tail -40 $(RANDOM_BUILD)/build.log; exit 1)
+
+bench-random-start: $(RANDOM_BUILD)/gbn_rx_tb
+	@failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+		for run in $(RANDOM_RUNS); do \
+			log=$(RANDOM_BUILD)/seed$$seed.$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+			timeout 300 $(RANDOM_BUILD)/gbn_rx_tb +verilator+rand+reset+2 +verilator+seed+$$seed $$run \
+				+period_ns=1.25 > $$log 2>&1; \
+			code=$$?; \
+			last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^[[:space:]]*$$' | tail -1); \
+			if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+				echo "PASS start $$seed $$run"; \
+			else \
+				echo "FAIL start $$seed $$run: $$(grep -m1 -e '%Error' -e 'BENCH FAIL' $$log)"; failed=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$failed
