@@ -621,8 +621,9 @@ already holds the event's disarm. This is the failure of ``event_forward`` below
 ``build/planted/NAME``, builds the testbench from the copy and runs one test. A fault often
 fails several assertions in the same cycle, and Verilator prints them in an order of its
 own, so the target fails unless the expected assertion is among those that fail at the
-time of the first failure. The runs below were made on the RTL of commit 41ba82e. All ten
-pass, and the target takes about nine minutes with three threads.
+time of the first failure. The runs below were made on the RTL of commit 41ba82e, and
+``fold_onehot`` (with ``forward_select`` again) on commit 0788705. All eleven pass, and the
+target takes about ten minutes with three threads.
 
 .. list-table::
    :header-rows: 1
@@ -631,6 +632,12 @@ pass, and the target takes about nine minutes with three threads.
    * - Fault
      - Run
      - Assertions that failed first
+   * - ``fold_onehot``: the read register's history select no longer yields to a younger
+       match, so two selects are set for one connection back to back
+     - test=workload
+     - the one-hot assertion of ``gbn_tables`` alone, in slice 1 during the one-connection
+       phase. Verilator gives the first matching case, which carries the right data, so
+       nothing else failed
    * - ``forward_select``: the read register prefers the header result three operations
        ahead over the one two ahead
      - test=lanes
@@ -674,7 +681,7 @@ In the six state-table faults no other assertion of the RTL failed at or before 
 checker's first failure. The ``event_forward`` build was also run through test=timers
 with no limit on errors. ``timer_state`` failed 29 times, all on the header path, and the
 testbench's own checks passed, so the run ended with ``BENCH PASS``. With empty patches in
-place of the ten, ``make planted`` stops at the first fault::
+place of the ten patches of commit 41ba82e, ``make planted`` stops at the first fault::
 
   planted forward_select: no assertion failed in +test=lanes +seed=11 (exit status 0)
 
@@ -714,13 +721,23 @@ netlists (the ``[[macro]]`` model of ``gbn_slice`` in both top configurations), 
 runs simulate the whole design as gates.
 
 With the slices as RTL, every top-level gate-level run of run32 stopped at time 0 in
-``gbn_tables``. Its two ``unique case (1'b1)`` statements fold the forwarded state into
+``gbn_tables``. Its two ``unique case (1'b1)`` statements folded the forwarded state into
 the header and event read registers, and before reset the fold selects hold their start
-values, of which more than one can be 1. Verilator then stops on the unique-case check.
-The RTL bench starts every flop at 0 and never sees it. This is a fault of the frozen
-RTL, not of the logic (the selects are reset and one-hot after reset). A plain ``case``
-with a reset-qualified one-hot assertion fixes it, but it maps to 20,265 cells against
-20,015, so it waits for the next change of the slice RTL and its layout.
+values, of which more than one can be 1. Verilator then stopped on the unique-case check.
+The RTL bench starts every flop at 0 and never saw it. The selects are reset and one-hot
+after reset, so the logic was right. Since commit 0788705 the two statements are plain
+``case`` statements marked ``(* parallel_case *)``, and an assertion checks that at most
+one select of each read register is set once reset. Yosys reads the attribute as it read
+``unique``, and the synthesised slice database is the same as before byte for byte at
+A0 and at B0 (``make synth-slice`` and ``make b0-synth``, compared with run31's and
+run33's). The planted fault ``fold_onehot`` fires the new assertion.
+
+``make bench-random-start`` runs test=reset_min, test=reset_core, test=reset_reg and
+test=workload on the RTL with every flop, memory and bench variable started at random
+values, from three starts. All twelve runs pass at commit 0788705. The same build with
+the unique cases of fa89321 stopped at time 0 in both test=reset_min runs tried::
+
+  [0] %Error: gbn_tables.sv:272: Assertion failed in gbn_rx_tb.dut.u_slice0.u_tables: unique case, but multiple matches found for '1'h1'
 
 Requirements
 ============

@@ -29,10 +29,8 @@ gds = "build/b0/gbn_rx/6_final.gds"
 name = "gbn_slice"
 lef = "$slice_views/gbn_slice.lef"
 gds = "build/b0/gbn_slice/6_final.gds"
-# Gate-level runs of the top take the slice as its routed netlist. As RTL, the slice
-# stops those runs at time 0: the unique case statements on the fold selects in
-# gbn_tables.sv see the selects' random start values before reset. The bench still runs
-# the slice's RTL with its checkers.
+# Gate-level runs of the top take the slice as its routed netlist, so that they simulate
+# the whole design as gates. The bench still runs the slice's RTL with its checkers.
 model = ["$slice_netlist", "macros/physical_cells.v"]
 lib = { slow = "$slice_views/gbn_slice_ss.lib", typical = "$slice_views/gbn_slice_tt.lib", fast = "$slice_views/gbn_slice_ff.lib" }
 
