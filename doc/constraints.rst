@@ -256,9 +256,10 @@ Exceptions of gbn_rx
        acknowledge has risen. The clocks are never cut apart by clock groups, so an
        unexpected crossing still shows as a bounded path.
 
-Every exception in the files has its reason in a comment right above it. No path inside
-one clock has a false path or a multicycle. The multicycle on ``reg_rst_n`` is the only
-one, and it ends at the asynchronous pins of a synchroniser. Its function rests on the
+Every exception in the files has its reason in a comment right above it. In the sign-off
+SDCs no path inside one clock has a false path or a multicycle. The multicycle on
+``reg_rst_n`` is their only one, and it ends at the asynchronous pins of a synchroniser.
+The flow SDCs add a multicycle and a bound on ``scan_en``, which section Flow SDC explains. Its function rests on the
 reset tests of the testbench (``test=reset_reg``, ``test=reset_min``), which release
 ``reg_rst_n`` in each cycle of a register transfer.
 
@@ -273,9 +274,18 @@ top, 500 ps in the slice). With ``scan_en`` free, the scan paths and the scan en
 itself are timed, so they get setup and hold repair in the flow. A separate shift SDC
 in the flow is not needed. The functional periods and budgets are tighter than the
 shift ones for setup, and hold does not depend on the period, so a design that closes
-under the flow SDC should close in ``shift`` too, which sign-off then checks. At the top ``scan_en`` enters the
-``reg_clk`` chain and clock gates through the ``core_clk`` to ``reg_clk`` bound, which
-gives it 625 ps there.
+under the flow SDC should close in ``shift`` too, which sign-off then checks.
+
+With ``scan_en`` free, a path from it would have to settle in one 1.25 ns cycle, which no
+mode asks for: ``func`` holds it at 0 and ``shift`` at 1, so neither times a transition,
+and the interface requires it to settle before the first shift edge. The flow SDCs
+therefore give paths from ``scan_en`` four ``core_clk`` cycles for setup
+(``set_multicycle_path -setup 4``, hold kept at the launch edge by ``-hold 3``), and at
+the top a bound of 5000 ps into ``reg_clk``, which would otherwise take the 1250 ps
+crossing bound. These exceptions exist only in the flow SDCs and shape how the flow
+buffers the net. They hide no path of the design: both sign-off modes hold ``scan_en``
+constant by case analysis, so no signed-off path starts with a transition of it, and
+the sign-off times every other path of the net without them.
 
 The flow sources the SDC again after the clock tree is built, with
 ``clock_tree_built`` set, so that the port delays pick up their reference pins.
