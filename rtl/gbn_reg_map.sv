@@ -233,7 +233,7 @@ module gbn_reg_map
             state <= S_IDLE;
           end
         end
-        default: begin
+        default: begin  // undefined codes
           state <= S_IDLE;
         end
       endcase
@@ -255,6 +255,10 @@ module gbn_reg_map
       end
     end
   end
+
+  state_defined: assert property (@(posedge core_clk) disable iff (!rst_n)
+    state inside {S_IDLE, S_DECODE, S_CONFIG, S_CONFIG_DATA, S_COMMAND})
+    else $error("register map: access state %0d is not a defined code", state);
 
   one_command: assert property (@(posedge core_clk) disable iff (!rst_n)
     !fire || state != S_COMMAND)

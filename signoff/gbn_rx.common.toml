@@ -71,8 +71,8 @@ reason = "the outcome case lists every decision except DECISION_INVALID, which o
 
 [[coverage.exclude]]
 module = "gbn_reg_map"
-text = ["default: begin"]
-reason = "the access state resets to S_IDLE and every transition names one of the five defined states, so codes 5 to 7 never occur"
+text = ["default: begin  // undefined codes"]
+reason = "the access state resets to S_IDLE and every transition names one of the five defined states, so codes 5 to 7 never occur; assertion state_defined fires if one does"
 
 [power]
 workload = "test=workload,seed=1"

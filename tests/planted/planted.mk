@@ -5,11 +5,13 @@ PLANTED_BUILD ?= build/planted
 PLANTED_JOBS ?= 3
 
 # Each fault, its run and a part of the message of the assertion that must fail
-PLANTED_FAULTS := fold_onehot forward_select compare nak_forward event_forward accept_no_write gap_not_closed \
+PLANTED_FAULTS := fold_onehot reg_state forward_select compare nak_forward event_forward accept_no_write gap_not_closed \
 	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack
 
 planted_run_fold_onehot := +test=workload +seed=1
 planted_message_fold_onehot := more than one fold select
+planted_run_reg_state := +test=registers +seed=5
+planted_message_reg_state := is not a defined code
 planted_run_forward_select := +test=lanes +seed=11
 planted_message_forward_select := written with expected PSN
 planted_run_compare := +test=workload +seed=1
