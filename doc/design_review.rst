@@ -11,9 +11,11 @@ the B0 echo rules, on the requirements and the B0 section of the specification a
 before the B0 RTL was run. The last column names the test
 or run for the finding and its result. Where it has not run yet, it says so.
 
-The bench runs are those of the top-level testbench on the RTL of commit 1f74882, and
-every one of them ends with ``BENCH PASS``. Their seeds are given in the gbn_rx test
-plan, section Runs.
+The bench runs are those of the top-level testbench. Every one of them ends with
+``BENCH PASS`` in the sign-off of the frozen RTL at every level (runs run39 to run43, run
+record "Rebuild from a clean checkout, second issue path"), and the A0 runs do so again
+in a bench run at commit 2241743. A figure from another commit names it. The seeds are
+given in the gbn_rx test plan, section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ plan, section Runs.
      - high
      - The timer RAM is written only to arm. A disarm clears the armed bit of the state
        and of an armed flop array beside the scan, and a leftover word does not become an
-       event. Arms that meet the slot wait in a two-entry buffer, and the scan yields
+       event. Arms that meet the slot wait in a one-entry buffer, and the scan yields
        its slot while the buffer is full, at most eight slots in a row.
      - bench run test=review, passed. Count 2 back to back gives 1.0 header per cycle
        (at least 0.99 required), and alternating early and expected packets 1.0.
@@ -44,8 +46,11 @@ plan, section Runs.
      - high
      - A stale event (tag or kind differs from the armed timer of the state) writes
        nothing.
-     - bench run test=review (that sequence, the new timer must fire), passed.
-       Assertion that a stale event writes nothing.
+     - bench run test=review (that sequence, the new timer must fire), passed. With a
+       stale coalescing event taken as live, test=review still passes, and the
+       assertion that a stale event writes nothing does not fire, because it judges
+       staleness by the loop's own decision. Only test=backpressure fails on that fault
+       (gbn_rx test plan, section Planted faults).
    * - R3
      - Staleness was judged on the SRAM word at the read register. An event issued one
        cycle after a rearming header, or a second event for the same lapsed word read
@@ -56,8 +61,11 @@ plan, section Runs.
        is still queued.
      - bench run test=review (event one cycle behind a rearming header) and bench run
        test=backpressure (``resp_ready`` low for 300 cycles with a NAK outstanding),
-       both passed. Assertion of one NAK per gap. Pipeline model with timer events, no
-       error.
+       both passed. Pipeline model with timer events, no error. The assertions allow a
+       NAK only for a new gap or a live NAK event. They do not check that the tracker
+       holds back a re-send while the gap's NAK waits in the output path. Only
+       test=backpressure catches a loss of that suppression, through its count of NAK
+       records held in the output path.
    * - R4
      - Lane ``ready`` fell at fewer than eight free entries, with exactly eight headers
        in flight from two lanes. One repeater register on the lane or status path let
@@ -78,7 +86,7 @@ plan, section Runs.
        slices stand in one row.
      - slice and top placed on this floorplan (placement runs run02, run03 and run04 in the run
        record First placement of both levels). Floorplan check of macro orientation in
-       CI. Sign-off grid check, to be run.
+       CI. Sign-off grid check, passed in run39 to run43.
    * - R6
      - ``core_rst_n`` asserted while the acknowledgment of a register read crosses.
        The reset cleared the acknowledge and read-data registers of the core under the
@@ -103,8 +111,8 @@ plan, section Runs.
      - medium
      - Nine scan ports, with eight ``core_clk`` chains of a slice chain plus top flops
        each and one short ``reg_clk`` chain outside the balance.
-     - scan shift simulation through every chain and chain-length check in CI, to be
-       run
+     - scan shift simulation through all eleven chains (two in the slice, nine at the
+       top), passed on A0 and B0 (run39 to run43). Chain-length check in CI.
    * - R9
      - Each duplicate was answered with an ACK, and a go-back-N resend of many packets
        asked for one record per header on two slices at once, against one record per
@@ -124,7 +132,8 @@ plan, section Runs.
        and 5 mW at the top, 49 mW in all.
      - medium
      - Corrected, and the top grid is sized for the 5 mW of its macros.
-     - sign-off power and IR drop at each level, to be run
+     - sign-off power and IR drop at each level, passed in run39 to run43. The worst
+       rails of the two levels add to 1.838% in A0 and 1.887% in B0, against 3%.
    * - R12
      - Each lapsed timer takes an issue slot. A slice at one header per cycle over many
        connections whose ACKs come by timer needs about 1.6 slots a header and falls to
@@ -151,16 +160,17 @@ plan, section Runs.
      - Kept. The accepted range is 16 to 48, and each entry holds an undelivered NAK
        under back-pressure. The specification states how often NAKs are deferred at
        the chosen size.
-     - bench run test=backpressure (deferred NAKs counted), passed. At 48 entries with
-       52 gaps held at once, 4 NAKs per slice (7.7%) are deferred.
+     - bench run test=backpressure (deferred NAKs counted), passed. At the chosen 16
+       entries, with 52 gaps held at once, 36 NAKs per slice (69.2%) are deferred, against
+       4 (7.7%) at 48 entries (run record "Second issue path and the second freeze",
+       section Size and tracker).
    * - R14
      - The basis of the 51% outline and the 56% ceiling was not defined.
      - low
      - Routed standard-cell area, with taps, clock tree and repair buffers included and
        fill and decap excluded, over the core area less the macro area.
-     - utilization check at each landing, to be run. Placed utilization of the slice
-       is 47.6% and 48.1% in placement runs R1 and R3 (32 tracker entries), which is not
-       yet the routed figure of the definition.
+     - utilization check of the project's own scripts, passed. The routed slice is at
+       51.02% in A0 (run39, equal to run31) and 53.06% in B0 (run41).
    * - S1
      - The ACK that answers the first duplicate is lost in the network. The
        duplicate-answered bit stays set, later resends are dropped silently, and
@@ -203,18 +213,17 @@ plan, section Runs.
        the A0 outline and pins, SIGNOFF PASS at both levels (run22 for the slice, run24
        for the top, and again run27 and run28 from a clean checkout).
    * - S5
-     - The scan reads only the timer RAM. An arm waiting in the two-entry write buffer
+     - The scan reads only the timer RAM. An arm waiting in the write buffer
        drained only in a free cycle or in a slot yielded to a full buffer. With direct
        arms to other rows in every cycle outside the slot, a buffered arm could wait
        without bound and its lapse could be missed.
      - medium
      - A buffer entry that has waited 8 cycles makes the scan yield its next slot,
        within the limit of 8 yields in a row. A buffered arm reaches its RAM within 16
-       cycles. After the sweep the buffer holds at most one entry, so its second entry
-       is reached only by arms during the sweep.
-     - assertion in the timer unit (a buffered arm reaches its RAM within 16 cycles).
-       Pipeline model, which reaches a scan read of a row whose newest arm is still
-       buffered. The bench runs above are on commit 1f74882, before this fix.
+       cycles. The buffer has one entry (finding H5).
+     - assertion in the timer unit (a buffered arm reaches its RAM within 16 cycles),
+       held in every RTL bench run. No planted fault has fired it. Pipeline model, which
+       reaches a scan read of a row whose newest arm is still buffered.
    * - E1
      - After reset a marked accept, with ``ECHO_THRESHOLD`` read as 0 from the
        interface document and 255 from the specification, either forces an ACK or does
@@ -311,8 +320,13 @@ found the faults below. Each row names the test or run that now covers it.
      - An invariant checker with its own per-connection shadow of the expected PSN and
        the NAK-outstanding bit, at the state table's write port, and reset assertions
        against the synchronised resets and the table sweep.
-     - Each assertion seen to fire on a planted fault (``make planted``, gbn_rx test
-       plan, section Planted faults). The checker runs in every RTL bench run.
+     - ``make planted`` (gbn_rx test plan, section Planted faults). Every assertion of
+       the checker on the header path has fired on a planted fault. None on the event
+       path has, and neither has ``one_writer``. The lane and response assertions have
+       fired through their raw reset term only. The lane assertion's terms for the
+       synchronised reset and the sweep cannot fire in any run, because the testbench
+       offers a header only once lane ``ready`` is high. ``reg_ack_in_reset`` and
+       ``reg_ack_abandoned`` have fired. The checker runs in every RTL bench run.
    * - H5
      - The scan lookup's miss of event queue entry 0 survived the mutant check with no
        test, and the specification, a coverage exclusion and the test plan disagreed on
@@ -369,13 +383,17 @@ The second issue path was reviewed before its RTL was written.
        while the record queue is empty and at most one other such event is in flight,
        so a NAK waits at most two cycles (edge 12).
      - test=connections, 80 probes beside timer events: worst NAK latency 12 cycles.
+       The pairing limit is not covered by a test or an assertion. Without it all
+       twelve runs pass, and test=connections gives 13 cycles, which its limit of 13
+       accepts (gbn_rx test plan, section Planted faults). Only the pipeline model
+       catches it, as its mutant ``no_pairing_limit``.
    * - V2
      - With the timer RAM chosen by another bit than the acknowledgment macro, a pair
        could arm one timer RAM twice, and a third arm was lost.
      - high
      - Timer RAM and acknowledgment macro are both chosen by ``c[0]``, so a pair arms
        two RAMs.
-     - Assertion on a lost arm in the write buffer, in every bench run.
+     - Assertion on a lost arm in the write buffer, in every RTL bench run.
    * - V3
      - An acknowledgment row of ``c[8:1]`` is 8 bits for a 128-row macro.
      - low
@@ -386,13 +404,17 @@ The second issue path was reviewed before its RTL was written.
        event disarms while the header beside it arms.
      - medium
      - The counters add both increments. The armed flop array takes two updates a cycle.
-     - test=timers and the STATUS checks of every run.
+     - The counters: test=connections alone. With the two increments ORed, its STATUS
+       check fails and the other eleven runs pass (gbn_rx test plan, section Planted
+       faults). The armed flop array: test=timers (armed flags of row neighbours) and an
+       assertion of one update a half.
    * - V5
      - A slice whose busy connections all share ``c[0]`` never pairs.
      - medium
      - Stated in the specification. No mapping avoids it with two acknowledgment macros.
-     - test=timers, timer load over the 256 connections of timer RAM 0: 0.8821 header
-       per cycle.
+     - test=timers, timer load over the 256 connections of timer RAM 0: 0.8813 header
+       per cycle at commit a52345f, 0.8804 in B0 (run record "Slew at the slice pins",
+       section Slices).
    * - V6
      - A seven-input forward select ahead of the 24-bit compare is not needed.
      - low

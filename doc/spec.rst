@@ -41,9 +41,9 @@ Levels, clocks and modes
    * - Item
      - Value
    * - Top level
-     - ``gbn_rx``, 7,356 cells at synthesis (estimate 10,000) and 3 macros, routed to M7
+     - ``gbn_rx``, 7,389 cells at synthesis (estimate 10,000) and 3 macros, routed to M7
    * - Hardened partition
-     - ``gbn_slice``, instances ``u_slice0`` to ``u_slice3`` from one abstract, 20,054
+     - ``gbn_slice``, instances ``u_slice0`` to ``u_slice3`` from one abstract, 20,007
        cells at synthesis and 8 macros each, routed to M5
    * - Core clock
      - ``core_clk``, 1.25 ns (800 MHz)
@@ -63,6 +63,10 @@ Levels, clocks and modes
        released through a two-flop synchroniser in each domain
    * - Parameter
      - ``NAK_TRACKER_ENTRIES`` of ``gbn_slice``, 16 to 48, set to 16
+
+The cell counts are the sign-off's (``synth_cells``) for the frozen RTL, from run31 for
+the slice and run40 for the top. The flow's synthesis report gives 20,015 and 7,396,
+because it also counts the macro instances, and at the top the slice instances.
 
 Every register resets synchronously from the synchronised reset of its domain,
 because no ASAP7 scan flop has an asynchronous reset. Only the synchroniser flops are
@@ -129,7 +133,8 @@ sign-off configurations.
 
 The first outline was frozen at commit e5b754d, 61.290 x 147.420 um for a slice of
 17,351 cells. The second issue path (see Issue) grows the slice to 22,157 cells at
-synthesis with 48 tracker entries and to 20,054 with 16 (``make synth-slice``). Each
+synthesis with 48 tracker entries and to 20,054 with 16 (``make synth-slice``, before
+the checker of the state table was added). Each
 entry costs about 66 cells, and 16 is the setting in the accepted range of 16 to 48
 that brings the slice nearest the planned 20,000 cells.
 
@@ -142,8 +147,9 @@ Top
 ---
 
 The four slices stand in one row across the upper part of the die, with plain
-channels of at most 10 um between them. With the frozen slice outline the row is 4 x
-61.29 + 3 x 2.16 = 251.6 um wide, and the top die is 302.184 x 169.290 um (run run14).
+channels of at most 10 um between them. With the frozen slice outline the row is four
+slices of 62.856 um and three channels of about 2.16 um, and the top die is 308.448 x
+169.290 um (run40).
 
 The lane registers and credit counters are placed in a band along the north edge, so
 each lane reaches the north edge of all four slices directly and no top wire crosses a
@@ -998,9 +1004,10 @@ prescale of 0 and the scan finds events at its full rate.
      - 0.2345
 
 A slice whose busy connections all share ``c[0]`` never pairs. Each event then takes an
-issue slot alone, as on one issue path, and the slice falls back to about 0.8 header
-per cycle while timers lapse (an estimate from the one-path figure above). No bench run
-measures this case yet.
+issue slot alone, as on one issue path. test=timers runs this case over the 256
+connections of timer RAM 0 of one slice and gives 0.8813 header per cycle at commit
+a52345f (0.8804 in B0), in the sign-off of the slices. That is above the one-path
+figure, because the scan reads that RAM once every eight cycles.
 
 An event that finds no partner ages from the cycle it was queued, not from the cycle it
 reached the head of the queue. On one issue path (commit 1f74882) aging from the head
@@ -1016,7 +1023,7 @@ CHI, Cache State Management), and bind assertions on them in the RTL:
 - the expected PSN changes only on an in-order accept or an open, and an event never
   changes the expected PSN or the MSN,
 - a NAK record is built only when NAK outstanding goes from 0 to 1 or on a live NAK
-  timer event, so a gap has at most one NAK in the output path,
+  timer event,
 - a stale timer event writes no state, no timer word and no armed bit,
 - the two operations of an issue cycle never share a macro, and the two loops never
   write one macro column, arm one timer RAM or update one half of the armed array in a
@@ -1029,18 +1036,34 @@ CHI, Cache State Management), and bind assertions on them in the RTL:
 - a buffered arm reaches its RAM within 16 cycles,
 - no transfer completes on a port while its domain is in reset.
 
-The first two are also checked from outside the loops. Each slice carries a checker,
-``gbn_invariant_check``, with its own copy of each connection's expected PSN, NAK
-outstanding bit, armed bit and timer tag. It takes the operations of both paths at
-issue, delays them to the loop registers itself, and compares each state-table write
-and each NAK record with its copy, which it updates only from those writes and from the
-open and settings commands. It reads none of the loops' forwarding selects or decisions,
-so a wrong forward select, compare or increment on either path shows as a difference.
-It drives nothing, and synthesis keeps none of its cells. At the top, lane and response
-transfers are asserted against the synchronised core reset and the slices' sweep, and
-``reg_ack`` against both ends of the register crossing and an access that
-``reg_rst_n`` cut short. The gbn_rx test plan, section Planted faults, shows each
-assertion firing on a fault planted in a copy of the RTL.
+The first two, apart from the MSN, are also checked from outside the loops. Each slice
+carries a checker, ``gbn_invariant_check``, with its own copy of each connection's
+expected PSN, NAK outstanding bit, armed bit and timer tag. It takes the operations of
+both paths at issue, delays them to the loop registers itself, and compares each
+state-table write and each NAK record with its copy, which it updates only from those
+writes and from the open and settings commands. It reads none of the loops' forwarding
+selects or decisions, so a wrong forward select, compare or increment on either path
+shows as a difference. It drives nothing, and synthesis keeps none of its cells.
+
+The checker holds no MSN, pending count or duplicate-answered bit, and it lets any write
+clear the armed bit. The MSN rule is therefore checked only by the event loop's own
+assertion, against the MSN that the loop forwarded itself, and a stale coalescing event
+taken as live fires no assertion. A gap has at most one NAK in the output path because
+the tracker suppresses a live NAK event while the gap's NAK is still there (see NAK
+tracker). No assertion checks that suppression, and test=backpressure alone catches its
+loss. No assertion checks the pairing limit of the record queue either (see Record
+queue). Without it the bench still passes, with a NAK latency of 13 cycles, and only the
+pipeline model catches its removal. No test puts a header with ``diff = 2^23 - 1`` on
+the loop register's source.
+
+At the top, lane and response transfers are asserted against the synchronised core
+reset and the slices' sweep, and ``reg_ack`` against both ends of the register crossing
+and an access that ``reg_rst_n`` cut short. The gbn_rx test plan, section Planted
+faults, gives the faults planted in a copy of the RTL and what caught them. Every
+assertion of the checker on the header path has fired on one, while none on the event
+path has, and neither has ``one_writer``. The lane and response assertions have fired
+through their raw reset term only, and the lane assertion's other terms cannot fire in
+any run of the testbench.
 
 Under back-pressure the arbiter issues nothing while the record queue lacks room, so the
 32-cycle age rule bounds an event's wait only while the top takes records.

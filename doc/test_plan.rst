@@ -16,9 +16,11 @@ record is compared with the model. test=echo is the directed run of B0. The sign
 bench takes at most twelve runs, so in B0 it follows test=registers in one run
 (``+test=registers_echo +seed=5``), from a reset of its own.
 
-The twelve bench runs below were made on the RTL of commit 1f74882 with the plusargs
-given. All twelve pass, in 7.4 s in all. The sign-off and physical checks are still planned, and their status is entered as
-they run.
+The twelve bench runs below take the plusargs given. All twelve pass in a bench run at
+commit 2241743, which gives the figures of the Status column unless another commit is
+named, and in the sign-off of the frozen RTL at every level (runs run39 to run43, run
+record "Rebuild from a clean checkout, second issue path"). The sign-off and the
+physical checks of the Requirements table come from that record as well.
 
 The testbench picks connections by timer RAM, row and macro through its interleave
 functions. They follow the macro interleave under which a timer event issues beside a
@@ -52,8 +54,8 @@ Runs
        ``FIGURE headers_per_cycle`` (at least 1.98), ``FIGURE slice_headers_per_cycle``
        for one connection back to back (at least 0.99) and ``FIGURE nak_latency_cycles``
        without contention (at most 13). Gives the activity for power.
-     - passed on 02fe73f, 2.0 headers per cycle, 1.0 in one slice, NAK latency 10
-       cycles, 0.35 records per cycle in the window
+     - passed, 2.0 headers per cycle, 1.0 in one slice, NAK latency 10 cycles, 0.35
+       records per cycle at ``resp_``
    * - ``+test=random +seed=2``
      - Random traffic with loss, reordering and duplicates against the committed cases
        of the reference model. All opcode positions and the acknowledge request.
@@ -66,8 +68,8 @@ Runs
        stalls of ``resp_ready``. ``resp_ready`` low for 300 cycles with a NAK
        outstanding. The tracker filled so that NAKs are deferred, with the deferrals read
        from the status counters.
-     - passed, 52 gaps against 48 entries give 4 deferred NAKs per slice (7.7%). On
-       02fe73f the live timer's ACK came at the row's next read in all eight rounds
+     - passed, 52 gaps against the 16 entries give 36 deferred NAKs per slice (69.2%).
+       On 02fe73f the live timer's ACK came at the row's next read in all eight rounds
    * - ``+test=timers +seed=4``
      - Coalescing by timer, NAK resend by timer, duplicate-hold lapse, the coalescing
        timer's window after a duplicate ACK, a short ``TICK_PRESCALE``. One slice
@@ -82,10 +84,11 @@ Runs
        issue beside their headers, as ``FIGURE slice_headers_per_cycle_timers_unpaired``
        (fails below 0.75). The longest wait of an accepted packet for its ACK, from the lane port to ``resp_``,
        is printed for each load.
-     - passed, 0.9695 headers and 0.0303 events per cycle, longest wait 7721 cycles
-       (0.7897, 0.2106 and 2319 cycles with the per-entry event age). On 02fe73f the
-       timer load gives 0.7857 (the goal of 0.99 is not met), the unpaired load 0.8816,
-       and the longest waits are 2404 (R12), 2480 and 2279 cycles
+     - passed, 1.0002 headers and 0.2345 live events per cycle, longest wait 2078
+       cycles. Timer load 1.0000, unpaired 0.8813, longest waits 2315 and 2248 cycles.
+       With one issue path, 0.9695, 0.0303 and 7721 cycles on 1f74882 (0.7897, 0.2106
+       and 2319 cycles with the per-entry event age), and a timer load of 0.7857 on
+       02fe73f
    * - ``+test=registers +seed=5``
      - ``CONFIG`` read back, ``TIMERS``, ``TICK_PRESCALE``, ``TICK``, ``ECHO_THRESHOLD``
        (in B0 reset value 0xFF, eight bits read back, upper bits read 0),
@@ -94,7 +97,9 @@ Runs
      - passed
    * - ``+test=wrap +seed=6``
      - PSN and MSN wrap at 2^24. The compare boundary, where ``diff = 2^23 - 1`` is
-       early and ``diff = 2^23`` is a duplicate.
+       early and ``diff = 2^23`` is a duplicate. The ``diff = 2^23 - 1`` header always
+       follows a drain, so it takes its state from the read register. On the loop
+       register's source that case is not covered by a test (section Planted faults).
      - passed
    * - ``+test=review +seed=7``
      - The directed cases of the gbn_rx design review (R1, R2, R3, R9, S1, S2). Sixteen
@@ -135,8 +140,8 @@ Runs
        connections with a coalescing count of 1, one on each timer RAM, alternate at one
        header a cycle. Bursts of 12 to 24 headers end with an early header of a probe
        connection and 12 idle cycles, so the probe never waits in the input queue.
-     - passed, on 02fe73f a NAK latency of 10 cycles over 80 probes, 62 of them while
-       timer ACKs were leaving
+     - passed, a NAK latency of 12 cycles over 80 probes, 63 of them while timer ACKs
+       were leaving. On 02fe73f, which issues no event beside a header, 10 cycles
    * - ``+test=echo`` (B0, within ``+test=registers_echo +seed=5``)
      - B0 only. In every slice: the worked example of the specification (threshold 2,
        coalescing count 8), the lost packet 104 of the specification (marked early
@@ -172,9 +177,9 @@ Runs
        event loop register.
      - see B0 runs
 
-The test=timers figures in parentheses come from the same run on the RTL change that ages
-each event from the cycle it was queued, which is the rule of the gbn_rx specification,
-section Pipeline. The other figures are from commit 1f74882.
+The test=timers figures in parentheses come from the same run on the RTL change after
+commit 1f74882 that ages each event from the cycle it was queued, which is the rule of
+the gbn_rx specification, section Pipeline.
 
 B0 runs
 =======
@@ -376,10 +381,9 @@ survivors that remain:
   bit of both the RAM word and the array. The sweep zeroes every word after reset, and
   a word is armed only by an arm that also sets the array bit, so no legal input reads
   a wrong array bit on an armed word.
-- The clock gate of the timer write buffer's second entry (slice). The arbiter issues
-  only after the sweep, and after it the buffer holds at most one entry, as the
-  coverage exclusion in the slice's sign-off configuration states. No legal input
-  reaches the second entry.
+- The clock gate of the timer write buffer's second entry (slice). No legal input
+  reached that entry, and the buffer has had one entry since (gbn_rx design review,
+  finding H5).
 
 Second issue path
 -----------------
@@ -622,7 +626,8 @@ already holds the event's disarm. This is the failure of ``event_forward`` below
 fails several assertions in the same cycle, and Verilator prints them in an order of its
 own, so the target fails unless the expected assertion is among those that fail at the
 time of the first failure. The runs below were made on the RTL of commit 41ba82e, and
-``fold_onehot`` (with ``forward_select`` again) on commit 0788705. All eleven pass, and the
+``fold_onehot`` (with ``forward_select`` again) on commit 0788705 and ``reg_state`` on
+2241743. All twelve pass, and the
 target takes about ten minutes with three threads.
 
 .. list-table::
@@ -638,6 +643,10 @@ target takes about ten minutes with three threads.
      - the one-hot assertion of ``gbn_tables`` alone, in slice 1 during the one-connection
        phase. Verilator gives the first matching case, which carries the right data, so
        nothing else failed
+   * - ``reg_state``: the register map's access state goes to the undefined code 5 at the
+       end of a slice command
+     - test=registers
+     - ``state_defined`` of ``gbn_reg_map`` alone (commit 2241743)
    * - ``forward_select``: the read register prefers the header result three operations
        ahead over the one two ahead
      - test=lanes
@@ -686,17 +695,62 @@ place of the ten patches of commit 41ba82e, ``make planted`` stops at the first 
   planted forward_select: no assertion failed in +test=lanes +seed=11 (exit status 0)
 
 The lane and response assertions were seen to fail only through their raw reset term.
-The testbench offers no header and holds no record while a sweep runs, so their sweep
-term cannot be seen to fail with it. ``reg_ack_abandoned`` follows the register map from
-its ports (configuration request and grant, slice command and ``ctl_done``). An access that
-is still in its decode cycle when the reset comes is not followed, because it finishes
-inside the reset, where the acknowledge flop is held clear.
+The testbench offers a header only once it sees lane ``ready``, so the lane assertion's
+terms for the synchronised reset and the sweep cannot fail in any run. No planted fault
+raises ``resp_valid`` during the sweep, so the response assertion's sweep term has not
+been seen to fail either. The testbench's own check counts the 256 cycles of the sweep
+from the raw release, not from the synchronised one.
 
-The copy holds neither the pending count nor the duplicate-answered bit, so a path that
-takes a stale pending count or duplicate bit while its timer fields are right is not seen
-by the checker. A wrong disarm is not seen either, since ``timer_state`` lets any write
-clear the armed bit. ``one_writer`` and the event path's ``expected_psn``, ``gap_state``
-and ``timer_state`` have not been seen to fail on a planted fault.
+``reg_ack_abandoned`` follows the register map from its ports (configuration request and
+grant, slice command and ``ctl_done``). An access that is still in its decode cycle when
+the reset comes is not followed, because it finishes inside the reset, where the
+acknowledge flop is held clear.
+
+The copy holds neither the pending count, the duplicate-answered bit nor the MSN, so a
+path that takes a stale pending count, duplicate bit or MSN while its timer fields are
+right is not seen by the checker. The event loop's own assertion on the MSN compares
+with the MSN that the loop forwarded itself. A wrong disarm is not seen either, since
+``timer_state`` lets any write clear the armed bit. ``nak_record`` allows a NAK on every
+live NAK event, so it does not check that the tracker holds back a re-send while the
+gap's NAK is still in the output path. ``one_writer`` and every assertion of the checker
+on the event path have not been seen to fail on a planted fault.
+
+Seven more faults were planted by hand in a copy of the RTL at commit 3e7f0e3, built as
+``make planted`` builds, and each copy ran all twelve runs. No assertion failed in any
+of them. The unmodified copy passes all twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault
+     - Runs that fail
+   * - the event loop ignores a tracker hit, so a live NAK event re-sends while its NAK
+       still waits at the port (``gbn_event_loop.sv`` lines 75 and 76)
+     - test=backpressure, with two to four NAK records per slice beyond one per gap
+       in the output path
+   * - a coalescing event matches on any tag, so a stale one is taken as live
+       (``gbn_event_loop.sv`` line 63)
+     - test=backpressure, with the live timer's ACK 1424 cycles ahead of the row's
+       next read in all eight rounds
+   * - the pairing limit removed (``gbn_issue_arbiter.sv`` line 71)
+     - none, and test=connections gives a NAK latency of 13 cycles
+   * - the event loop's MSN taken from the read register (``gbn_event_loop.sv`` lines 50
+       and 53)
+     - test=timers, with ACKs whose MSN is one below the state's
+   * - the two increments of a status counter ORed (``gbn_status_counters.sv`` line 24)
+     - test=connections, with counter 4 of slice 0 at 3919 where 4012 is due
+   * - ``diff = 2^23`` taken as early on the loop register's source
+       (``gbn_state_loop.sv`` line 106)
+     - test=wrap, through its STATUS counters
+   * - ``diff = 2^23 - 1`` taken as a duplicate on the loop register's source (the
+       same line)
+     - none
+
+The pairing limit, the compare boundary on the loop register's source and the event
+path's MSN forward are therefore not covered by an assertion. The pairing limit and the
+``diff = 2^23 - 1`` side of that boundary are not covered by a test either. The tracker's suppression of a re-send, the staleness of a coalescing
+event and the adding of both counter increments each rest on one run's own checks.
 
 The checker's lines count in the sign-off coverage, and all of them are reached. On commit
 41ba82e the slice reaches 542 of 542 lines and 234 of 235 branches, and the top 844 of 844
@@ -718,7 +772,9 @@ The sign-off command runs every bench run on the synthesised and on the routed n
 of each level, from three random starts and from all ones. At the slice level the top
 stays RTL and each slice is its netlist. At the top level the slices are their routed
 netlists (the ``[[macro]]`` model of ``gbn_slice`` in both top configurations), so those
-runs simulate the whole design as gates.
+runs simulate the whole design as gates. A netlist carries none of the assertions of
+its RTL. At the slice level only the top's assertions run, and at the top level none
+does, so the checker and the loops' assertions run in the RTL bench runs alone.
 
 With the slices as RTL, every top-level gate-level run of run32 stopped at time 0 in
 ``gbn_tables``. Its two ``unique case (1'b1)`` statements folded the forwarded state into
@@ -783,7 +839,7 @@ Requirements
      - test=workload (``nak_latency_cycles``), test=connections beside timer events
      - passed
    * - Sequence advances only on an in-order accept
-     - assertion in every run
+     - assertion in every RTL bench run
      - held in all twelve runs
    * - No port accepts a transfer while its domain is in reset
      - test=reset_core, test=reset_reg, test=reset_min, assertion
@@ -799,29 +855,32 @@ Requirements
      - test=reset_min
      - passed
    * - Timing at SS with OCV, hold at SS and FF, both modes
-     - sign-off timing at each level
-     - planned
+     - sign-off timing at each level, flat timing
+     - passed, run39 to run43
    * - Port budgets of the top and of the slice
-     - sign-off timing at each level
-     - planned
+     - sign-off timing at each level, flat timing
+     - passed, run39 to run43. ``scan_in`` has 625 ps at the top and 500 ps at the
+       slice pins, so only flat timing holds those eight paths to the top's budget
+       (run record "Top of the second issue path, and B0 on it", section Own scripts)
    * - SLVT on at most 28% of cells
-     - placement report at each level
-     - placement only, 4.6% and 5.9% in slice placement runs run02 and run03
+     - the project's SLVT check
+     - passed, 4.63% in A0 and 9.52% in B0
    * - Slices routed to M5, top to M7, channels of at most 10 um
      - floorplan check in CI, sign-off routing
-     - planned
+     - sign-off routing passed, run39 to run43
    * - Static IR drop within 1% in the slice and 2% at the top
      - sign-off power grid and IR drop
-     - planned
+     - passed, run39 to run43, with 1.838% in A0 and 1.887% in B0 for the worst
+       rails of both levels added
    * - Utilization 51% for A0, at most 56% for B0
-     - utilization check at each landing
-     - planned, placed slice at 47.6% and 48.1% in placement runs run02 and run03
+     - the project's utilization check
+     - passed, 51.02% in A0 and 53.06% in B0
    * - Scan shift through every chain
      - scan shift simulation
-     - planned
+     - passed, eleven chains in A0 and in B0
    * - No control output unknown after reset
      - four-state simulation
-     - planned
+     - passed, RTL and netlists of A0 and B0
    * - B0 congestion-mark echo: count of the marked headers of an open connection, saturation at 255,
        echo in every ACK, forced ACK above ``ECHO_THRESHOLD``
      - test=echo, the echo field of every record in every run
@@ -829,7 +888,7 @@ Requirements
    * - B0 in the A0 outlines, pins and macro positions
      - B0 sign-off (frozen check of ports, pins, pin order and outline) and the
        project's check of rows and macro places against A0
-     - passed, run22 and run23
+     - passed, run41 and run43 (run22 and run23 for the first design)
 
 Review findings
 ===============
@@ -863,7 +922,7 @@ Review findings
    * - R5
      - slice macros mirrored only
      - floorplan check in CI
-     - planned
+     - in CI, with a self-test that fails on a turned macro
    * - R6
      - each reset in each cycle of a register read and write
      - test=reset_core, test=reset_reg, test=reset_min
@@ -875,7 +934,7 @@ Review findings
    * - R8
      - nine chains, eight balanced within 10%
      - scan shift simulation, chain check in CI
-     - planned
+     - scan shift passed, run39 to run43
    * - R9
      - resend of 64 accepted packets gives one ACK
      - test=review
@@ -887,7 +946,7 @@ Review findings
    * - R11
      - macro power per level
      - sign-off power and IR drop
-     - planned
+     - passed, run39 to run43
    * - R12
      - header rate with timer-heavy traffic in one slice
      - test=timers
@@ -899,7 +958,7 @@ Review findings
    * - R14
      - utilization by its definition
      - utilization check
-     - planned
+     - passed, 51.02% in A0, 53.06% in B0
    * - S1
      - duplicate ACK lost twice, each later resend answered after the hold lapses
      - test=review
@@ -917,20 +976,21 @@ Review findings
    * - S4
      - B0 pins present in A0
      - B0 sign-off
-     - planned
+     - passed, run41 and run43
    * - S5
      - a buffered arm reaches its RAM within 16 cycles while other rows take direct arms
      - assertion in the timer unit, pipeline model
-     - assertion not yet in a bench run, pipeline model without error
+     - assertion held in every RTL bench run, not fired by a planted fault. Pipeline
+       model without error
    * - V1
      - NAK latency while events build records beside headers of two count-1
        connections, at most 13 cycles
      - test=connections
-     - passed on 02fe73f (10 cycles), which issues no event beside a header
+     - passed, 12 cycles. Also passes without the pairing limit (13 cycles)
    * - V5
      - header rate of a slice whose busy connections share ``c[0]``
      - test=timers (``slice_headers_per_cycle_timers_unpaired``)
-     - 0.8816 on 02fe73f, with the earlier interleave
+     - 0.8813 (B0 0.8804 at a52345f)
 
 Collision cases
 ===============
