@@ -46,11 +46,11 @@ given in the gbn_rx test plan, section Runs.
      - high
      - A stale event (tag or kind differs from the armed timer of the state) writes
        nothing.
-     - bench run test=review (that sequence, the new timer must fire), passed. With a
-       stale coalescing event taken as live, test=review still passes, and the
-       assertion that a stale event writes nothing does not fire, because it judges
-       staleness by the loop's own decision. Only test=backpressure fails on that fault
-       (gbn_rx test plan, section Planted faults).
+     - bench run test=review (that sequence, no record from the stale event, and the
+       new timer's ACK at the row's next read), passed. It fails on a stale coalescing
+       event taken as live (planted fault ``stale_coalesce``), as test=backpressure
+       does. The assertion that a stale event writes nothing does not fire on that
+       fault, because it judges staleness by the loop's own decision.
    * - R3
      - Staleness was judged on the SRAM word at the read register. An event issued one
        cycle after a rearming header, or a second event for the same lapsed word read
@@ -323,9 +323,9 @@ found the faults below. Each row names the test or run that now covers it.
      - ``make planted`` (gbn_rx test plan, section Planted faults). Every assertion of
        the checker on the header path has fired on a planted fault. None on the event
        path has, and neither has ``one_writer``. The lane and response assertions have
-       fired through their raw reset term only. The lane assertion's terms for the
-       synchronised reset and the sweep cannot fire in any run, because the testbench
-       offers a header only once lane ``ready`` is high. ``reg_ack_in_reset`` and
+       fired through their raw reset term, and the lane assertion through its sweep
+       term too (planted fault ``lanes_sweep``, with headers offered through the reset
+       and the sweep). Its term for the synchronised reset has not. ``reg_ack_in_reset`` and
        ``reg_ack_abandoned`` have fired. The checker runs in every RTL bench run.
    * - H5
      - The scan lookup's miss of event queue entry 0 survived the mutant check with no
@@ -382,11 +382,11 @@ The second issue path was reviewed before its RTL was written.
      - The header's record goes first on a tie. An event that builds a record pairs only
        while the record queue is empty and at most one other such event is in flight,
        so a NAK waits at most two cycles (edge 12).
-     - test=connections, 80 probes beside timer events: worst NAK latency 12 cycles.
-       The pairing limit is not covered by a test or an assertion. Without it all
-       twelve runs pass, and test=connections gives 13 cycles, which its limit of 13
-       accepts (gbn_rx test plan, section Planted faults). Only the pipeline model
-       catches it, as its mutant ``no_pairing_limit``.
+     - test=connections, 80 probes beside timer events: worst NAK latency 12 cycles,
+       checked against the bound of 12 of this traffic. Without the pairing limit it
+       gives 13 and fails (planted fault ``nak_pairing``), and the pipeline model
+       catches the same change as its mutant ``no_pairing_limit``. No assertion covers
+       the limit.
    * - V2
      - With the timer RAM chosen by another bit than the acknowledgment macro, a pair
        could arm one timer RAM twice, and a third arm was lost.

@@ -1048,13 +1048,13 @@ shows as a difference. It drives nothing, and synthesis keeps none of its cells.
 The checker holds no MSN, pending count or duplicate-answered bit, and it lets any write
 clear the armed bit. The MSN rule is therefore checked only by the event loop's own
 assertion, against the MSN that the loop forwarded itself, and a stale coalescing event
-taken as live fires no assertion. A gap has at most one NAK in the output path because
-the tracker suppresses a live NAK event while the gap's NAK is still there (see NAK
-tracker). No assertion checks that suppression, and test=backpressure alone catches its
-loss. No assertion checks the pairing limit of the record queue either (see Record
-queue). Without it the bench still passes, with a NAK latency of 13 cycles, and only the
-pipeline model catches its removal. No test puts a header with ``diff = 2^23 - 1`` on
-the loop register's source.
+taken as live fires no assertion (test=review and test=backpressure catch it in the
+records). A gap has at most one NAK in the output path because the tracker suppresses a
+live NAK event while the gap's NAK is still there (see NAK tracker). No assertion checks
+that suppression, and test=backpressure alone catches its loss. No assertion checks the
+pairing limit of the record queue either (see Record queue). test=connections catches
+its removal through a NAK latency of 13 cycles against the 12 that this traffic allows,
+and so does the pipeline model.
 
 At the top, lane and response transfers are asserted against the synchronised core
 reset and the slices' sweep, and ``reg_ack`` against both ends of the register crossing
@@ -1062,8 +1062,7 @@ and an access that ``reg_rst_n`` cut short. The gbn_rx test plan, section Plante
 faults, gives the faults planted in a copy of the RTL and what caught them. Every
 assertion of the checker on the header path has fired on one, while none on the event
 path has, and neither has ``one_writer``. The lane and response assertions have fired
-through their raw reset term only, and the lane assertion's other terms cannot fire in
-any run of the testbench.
+through their raw reset term, and the lane assertion through its sweep term as well.
 
 Under back-pressure the arbiter issues nothing while the record queue lacks room, so the
 32-cycle age rule bounds an event's wait only while the top takes records.

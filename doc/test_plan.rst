@@ -97,23 +97,43 @@ Runs
      - passed
    * - ``+test=wrap +seed=6``
      - PSN and MSN wrap at 2^24. The compare boundary, where ``diff = 2^23 - 1`` is
-       early and ``diff = 2^23`` is a duplicate. The ``diff = 2^23 - 1`` header always
-       follows a drain, so it takes its state from the read register. On the loop
-       register's source that case is not covered by a test (section Planted faults).
+       early and ``diff = 2^23`` is a duplicate, first after a drain, where the header
+       takes its state from the table. Then in each slice, from a closed gap, each
+       boundary header follows an accept of its own connection by one, two and three
+       issue cycles (closed-connection headers of the slice fill the cycles between).
+       At one cycle the compare takes the expected PSN from the loop register, at two
+       and three from a result folded into the read register.
      - passed
    * - ``+test=review +seed=7``
      - The directed cases of the gbn_rx design review (R1, R2, R3, R9, S1, S2). Sixteen
        connections on one timer RAM alternating early and expected packets, so that
        every slot is claimed, with at most 1440/72 + 3 = 23 issue cycles lost in 1440,
-       on both RAMs of every slice. R2 and R3 run once with every connection on timer
-       RAM 0, where events wait behind headers, and once over both timer RAMs, where an
-       event can issue beside a header of the other RAM.
+       on both RAMs of every slice. R2 as the design review states it, on each timer RAM
+       of slice 3. A connection with a coalescing count of 2 arms a 12-tick timer, and
+       its ACK in the idle slice gives the read point of its row. Two passes later the
+       same arm is made, and its event waits 32 cycles behind closed-connection headers
+       of the same timer RAM. Meanwhile the count builds the ACK and the next packet arms
+       a new timer, both issued within 20 cycles of the event's first chance to issue.
+       The connection's records are predicted exactly, so no record may come between the
+       count ACK and the live timer's ACK, which must come at the row's next read (within
+       4 cycles). R2 and R3 then run with random traffic once with every connection on
+       timer RAM 0, where events wait behind headers, and once over both timer RAMs,
+       where an event can issue beside a header of the other RAM.
      - passed, R1 at 1.0 header per cycle for count 2 back to back and 1.0 for
-       alternating early and expected packets
+       alternating early and expected packets. R2 on both RAMs: count ACK 13 cycles
+       after the event's first chance, live ACK at the row's next read
    * - ``+test=reset_core +seed=8``
      - ``core_rst_n`` alone in mid-traffic, asserted between edges, in each cycle of a
-       register read and write, and an access in the first cycle after it ends.
-     - passed, a ``CONFIG`` read takes 35 ``core_clk`` cycles (8 ``reg_clk``)
+       register read and write, and an access in the first cycle after it ends. In two
+       rounds (2 cycles, then 3 to 12) headers stay offered on the lanes through the
+       reset and the sweep, with the beat that was on the lanes when the reset came,
+       one-lane beats and beats with both lanes on one slice. No beat may be taken while
+       ``core_rst_n`` is low or before 256 cycles after the release, the first must be
+       taken at the edge where lane ``ready`` is first high, and all must be taken in
+       the order offered. Every connection is closed by the reset, so each header is
+       dropped, counted in its slice's STATUS and answered by no record.
+     - passed, a ``CONFIG`` read takes 35 ``core_clk`` cycles (8 ``reg_clk``). 25 beats
+       offered in each round, the first taken 261 cycles after the release
    * - ``+test=reset_reg +seed=9``
      - ``reg_rst_n`` alone in mid-traffic, in each cycle of a register read and write,
        during a sampled open held by back-pressure (S3), and an access in the first
@@ -134,12 +154,16 @@ Runs
      - Every one of the 2048 connections gets a timer ACK, a NAK and a timer resend.
        Lapsed words left in every row raise no event while one connection of each timer
        RAM in turn keeps its slice at one header a cycle. Then the NAK latency beside
-       timer events (review finding V1), printed as ``FIGURE nak_latency_cycles`` (at
-       most 13). In slice 0 every other connection holds a pending packet under a
-       lapsed timer, so the scan finds an event every four cycles for a pass, while two
-       connections with a coalescing count of 1, one on each timer RAM, alternate at one
-       header a cycle. Bursts of 12 to 24 headers end with an early header of a probe
-       connection and 12 idle cycles, so the probe never waits in the input queue.
+       timer events (review finding V1), printed as ``FIGURE nak_latency_cycles``. In
+       slice 0 every other connection holds a pending packet under a lapsed timer, so the
+       scan finds an event every four cycles for a pass, while two connections with a
+       coalescing count of 1, one on each timer RAM, alternate at one header a cycle.
+       Bursts of 12 to 24 headers end with an early header of a probe connection and 12
+       idle cycles, so the probe never waits in the input queue. The merge takes a
+       record from slice 0 every cycle, since ``resp_ready`` stays high and no other
+       slice may send a record while the probes run, so the bound is the 12 cycles that
+       the specification derives for this case (section Record queue), not the
+       requirement's 13.
      - passed, a NAK latency of 12 cycles over 80 probes, 63 of them while timer ACKs
        were leaving. On 02fe73f, which issues no event beside a header, 10 cycles
    * - ``+test=echo`` (B0, within ``+test=registers_echo +seed=5``)
@@ -625,10 +649,14 @@ already holds the event's disarm. This is the failure of ``event_forward`` below
 ``build/planted/NAME``, builds the testbench from the copy and runs one test. A fault often
 fails several assertions in the same cycle, and Verilator prints them in an order of its
 own, so the target fails unless the expected assertion is among those that fail at the
-time of the first failure. The runs below were made on the RTL of commit 41ba82e, and
-``fold_onehot`` (with ``forward_select`` again) on commit 0788705 and ``reg_state`` on
-2241743. All twelve pass, and the
-target takes about ten minutes with three threads.
+time of the first failure. A fault with a mismatch message must instead end its run with
+``BENCH FAIL`` and print that mismatch, wherever it comes among the others. The runs below
+were made on the RTL of commit 41ba82e, ``fold_onehot`` (with ``forward_select`` again) on
+commit 0788705, ``reg_state`` on 2241743, and the five faults from ``lanes_sweep`` to
+``nak_pairing`` on b19e79b with the tests that catch them. All seventeen pass on b19e79b
+with those tests, in 18 minutes with three threads on a loaded machine. With the
+testbench of b19e79b, ``stale_coalesce``, ``nak_pairing`` and ``loop_boundary_early`` each
+end in ``BENCH PASS`` and the target reports them as missed.
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +664,7 @@ target takes about ten minutes with three threads.
 
    * - Fault
      - Run
-     - Assertions that failed first
+     - Assertions that failed first, or the mismatch
    * - ``fold_onehot``: the read register's history select no longer yields to a younger
        match, so two selects are set for one connection back to back
      - test=workload
@@ -647,6 +675,32 @@ target takes about ten minutes with three threads.
        end of a slice command
      - test=registers
      - ``state_defined`` of ``gbn_reg_map`` alone (commit 2241743)
+   * - ``lanes_sweep``: lane ``ready`` loaded without the ``slice_ready`` term, so it
+       rises right after the synchronised release
+     - test=reset_core
+     - ``lanes_after_sweep`` alone, through its sweep term, when the first offered beat
+       is taken. The testbench's own check of lane ``ready`` fails too
+   * - ``loop_boundary_early``: ``diff = 2^23 - 1`` taken as a duplicate on the loop
+       register's source
+     - test=wrap
+     - ``gap_state`` alone, connection 300 of slice 0 (connection 1200), at one cycle
+       behind its accept. The testbench gets a duplicate ACK where the NAK is due
+   * - ``loop_boundary_duplicate``: ``diff = 2^23`` taken as early on the loop register's
+       source
+     - test=wrap
+     - ``nak_record`` and ``gap_state``, connection 300 of slice 0 at one cycle behind
+       its accept. The testbench gets a NAK where the duplicate ACK is due
+   * - ``stale_coalesce``: a coalescing event matches the state on any tag, so a stale
+       one is taken as live
+     - test=review
+     - mismatch "R2, timer RAM 0: 1 records of connection 803 between the ACK by count
+       and the live timer", after the unexpected ACK, and the live timer's ACK never
+       comes. No assertion fails
+   * - ``nak_pairing``: an event pairs with any header of the other ``c[0]``, without the
+       record queue and events-in-flight terms
+     - test=connections
+     - mismatch "NAK beside events: NAK latency 13 cycles, above the 12 of a header
+       beside paired events". No assertion fails
    * - ``forward_select``: the read register prefers the header result three operations
        ahead over the one two ahead
      - test=lanes
@@ -694,12 +748,12 @@ place of the ten patches of commit 41ba82e, ``make planted`` stops at the first 
 
   planted forward_select: no assertion failed in +test=lanes +seed=11 (exit status 0)
 
-The lane and response assertions were seen to fail only through their raw reset term.
-The testbench offers a header only once it sees lane ``ready``, so the lane assertion's
-terms for the synchronised reset and the sweep cannot fail in any run. No planted fault
-raises ``resp_valid`` during the sweep, so the response assertion's sweep term has not
-been seen to fail either. The testbench's own check counts the 256 cycles of the sweep
-from the raw release, not from the synchronised one.
+The lane assertion's raw-reset term fails on ``lanes_raw_reset`` and its sweep term on
+``lanes_sweep``, since test=reset_core offers headers through the reset and the sweep.
+Its term for the synchronised reset and the response assertion's sweep term have not
+been seen to fail on a planted fault, because no record waits at ``resp_`` through a
+sweep. The testbench's own check counts the 256 cycles of the sweep from the raw release,
+not from the synchronised one.
 
 ``reg_ack_abandoned`` follows the register map from its ports (configuration request and
 grant, slice command and ``ctl_done``). An access that is still in its decode cycle when
@@ -717,7 +771,7 @@ on the event path have not been seen to fail on a planted fault.
 
 Seven more faults were planted by hand in a copy of the RTL at commit 3e7f0e3, built as
 ``make planted`` builds, and each copy ran all twelve runs. No assertion failed in any
-of them. The unmodified copy passes all twelve.
+of them at that commit. The unmodified copy passes all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -732,9 +786,11 @@ of them. The unmodified copy passes all twelve.
    * - a coalescing event matches on any tag, so a stale one is taken as live
        (``gbn_event_loop.sv`` line 63)
      - test=backpressure, with the live timer's ACK 1424 cycles ahead of the row's
-       next read in all eight rounds
+       next read in all eight rounds, and test=review through its R2 case since
+       b19e79b (planted fault ``stale_coalesce``)
    * - the pairing limit removed (``gbn_issue_arbiter.sv`` line 71)
-     - none, and test=connections gives a NAK latency of 13 cycles
+     - test=connections since b19e79b, NAK latency 13 against the bound of 12 (planted
+       fault ``nak_pairing``). At 3e7f0e3 none, with 13 cycles accepted
    * - the event loop's MSN taken from the read register (``gbn_event_loop.sv`` lines 50
        and 53)
      - test=timers, with ACKs whose MSN is one below the state's
@@ -742,15 +798,17 @@ of them. The unmodified copy passes all twelve.
      - test=connections, with counter 4 of slice 0 at 3919 where 4012 is due
    * - ``diff = 2^23`` taken as early on the loop register's source
        (``gbn_state_loop.sv`` line 106)
-     - test=wrap, through its STATUS counters
+     - test=wrap, through its STATUS counters, and since b19e79b on ``nak_record`` and
+       ``gap_state`` and on its records (planted fault ``loop_boundary_duplicate``)
    * - ``diff = 2^23 - 1`` taken as a duplicate on the loop register's source (the
        same line)
-     - none
+     - test=wrap since b19e79b, on ``gap_state`` and on its records (planted fault
+       ``loop_boundary_early``). At 3e7f0e3 none
 
-The pairing limit, the compare boundary on the loop register's source and the event
-path's MSN forward are therefore not covered by an assertion. The pairing limit and the
-``diff = 2^23 - 1`` side of that boundary are not covered by a test either. The tracker's suppression of a re-send, the staleness of a coalescing
-event and the adding of both counter increments each rest on one run's own checks.
+The event path's MSN forward is not covered by an assertion, and the pairing limit and a
+stale coalescing event are caught by the testbench alone. The tracker's suppression of a
+re-send, the staleness of a coalescing event and the adding of both counter increments
+each rest on the checks of one or two runs.
 
 The checker's lines count in the sign-off coverage, and all of them are reached. On commit
 41ba82e the slice reaches 542 of 542 lines and 234 of 235 branches, and the top 844 of 844
@@ -907,9 +965,10 @@ Review findings
      - test=review
      - passed
    * - R2
-     - stale coalescing event after the count ACK and a rearm, the new timer fires
+     - stale coalescing event after the count ACK and a rearm, no record from it, and
+       the new timer fires at the row's next read
      - test=review
-     - passed
+     - passed. Fails on the planted fault ``stale_coalesce``
    * - R3
      - event one cycle behind a rearming header, and ``resp_ready`` low for 300 cycles
        with a NAK outstanding
@@ -984,9 +1043,10 @@ Review findings
        model without error
    * - V1
      - NAK latency while events build records beside headers of two count-1
-       connections, at most 13 cycles
+       connections, at most 12 cycles in that traffic
      - test=connections
-     - passed, 12 cycles. Also passes without the pairing limit (13 cycles)
+     - passed, 12 cycles. Fails at 13 without the pairing limit (planted fault
+       ``nak_pairing``)
    * - V5
      - header rate of a slice whose busy connections share ``c[0]``
      - test=timers (``slice_headers_per_cycle_timers_unpaired``)

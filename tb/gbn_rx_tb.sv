@@ -466,6 +466,7 @@ module gbn_rx_tb;
   int          probe_naks = 0;
   longint      probe_worst = 0;
   longint      probe_times [$];
+  int          probe_others = 0;
 
   int trace_conn = -1;
 
@@ -495,6 +496,9 @@ module gbn_rx_tb;
     records_seen++;
     if (int'(record_conn(data)) == trace_conn) begin
       $display("trace cycle %0d: record %s", core_cycle, record_text(data));
+    end
+    if (probe_on && slice_of(record_conn(data)) != slice_of(probe_conn)) begin
+      probe_others++;
     end
     if (probe_on && record_kind(data) == NAK && record_conn(data) == probe_conn) begin
       probe_naks++;
@@ -553,9 +557,12 @@ module gbn_rx_tb;
     drive_resp_ready();
   end
 
+  // With offer_in_reset set, a beat stays offered while core_rst_n is low
+  logic        offer_in_reset = 1'b0;
+
   function automatic void drive_lanes();
     logic [199:0] beat;
-    if (!core_rst_n || !driver_on) begin
+    if ((!core_rst_n && !offer_in_reset) || !driver_on) begin
       lane0_valid = 1'b0;
       lane1_valid = 1'b0;
       beat_held = 1'b0;
@@ -2955,9 +2962,13 @@ module gbn_rx_tb;
   // ends with an early header of the probe connection, then 12 idle cycles in which the events
   // left over issue. No event waits 32 cycles inside a burst, so none takes a header's slot,
   // the probe never waits in the input queue, and it meets the record queue at its fullest.
+  //
+  // The requirement allows 13 cycles, but with the merge taking a record every cycle from
+  // slice 0 the pairing limit keeps the NAK within edge 12, so we hold this traffic to 12.
+  // That needs resp_ready high and the other slices silent while the probes run.
   localparam int NAK_BURSTS = 80;
   localparam int NAK_IDLE = 12;
-  localparam int NAK_LIMIT = 13;
+  localparam int NAK_PAIRED_BOUND = 12;
 
   task automatic test_nak_beside_events();
     logic [10:0] first;
@@ -3009,6 +3020,7 @@ module gbn_rx_tb;
     probe_conn = probe;
     probe_naks = 0;
     probe_worst = 0;
+    probe_others = 0;
     probe_times.delete();
     probe_on = 1'b1;
     set_prescale(16'd0);
@@ -3037,12 +3049,102 @@ module gbn_rx_tb;
       fail("NAK beside events: timer ACKs still left after the header stream ended");
     end
     $display("FIGURE nak_latency_cycles %0d", probe_worst);
-    if (probe_worst > NAK_LIMIT) begin
-      fail($sformatf("NAK beside events: NAK latency %0d cycles, above %0d", probe_worst, NAK_LIMIT));
+    if (probe_others != 0) begin
+      fail($sformatf("NAK beside events: %0d records of other slices while the probes ran", probe_others));
+    end
+    if (probe_worst > NAK_PAIRED_BOUND) begin
+      fail($sformatf("NAK beside events: NAK latency %0d cycles, above the %0d of a header beside paired events",
+                     probe_worst, NAK_PAIRED_BOUND));
     end
     set_prescale(QUIET_PRESCALE);
     set_timers(8'd64, 8'd2, 8'd16);
     check_status(8'h3F, "NAK beside events");
+  endtask
+
+  // R2, a stale coalescing event. In slice 3 a one-packet run of a connection with a
+  // coalescing count of 2 arms a 12-tick timer, and the time of its ACK in the idle slice gives
+  // the read phase of its row. Two passes later the same arm is made on the same tick phase,
+  // and a flood of closed-connection headers on the same timer RAM reaches the slice just
+  // before the row is read, so the event waits 32 cycles. While it waits, the next packet
+  // reaches the count and builds the ACK, and the one after it arms a new timer with a new tag.
+  // The event then issues stale and must build nothing, and the new timer's ACK must come at
+  // the row's next read, one pass later. The connection is not loose, so an ACK that the model
+  // has not predicted by then is a mismatch.
+  localparam int STALE_TIMER = 12;
+  localparam int STALE_RECORD_DELAY = 8;
+  localparam int STALE_FLOOD_LEAD = 100;
+  localparam int STALE_FLOOD_AFTER = 40;
+  localparam int STALE_COUNT_AIM = 12;
+  localparam int STALE_COUNT_LATEST = 20;
+
+  task automatic stale_coalesce_case(input int ram);
+    logic [10:0] conn;
+    logic [10:0] closed;
+    longint armed_at;
+    longint anchor;
+    longint event_ready;
+    longint count_issue;
+    longint live_ack;
+    int unsigned records_before;
+
+    conn = timer_conn(3, ram, 100);
+    closed = timer_conn(3, ram, 250);
+    open_simple(conn, 2, STALE_TIMER);
+
+    // Read phase of the row
+    armed_at = core_cycle + 8;
+    wait_until_cycle(armed_at);
+    push_one(next_header(conn, 1'b0));
+    wait_lanes_idle(100);
+    model_coalesce_lapse(conn);
+    wait_records_of(conn, armed_at + ticks_to_cycles(8'(STALE_TIMER)) + SCAN_PASS + 200, "R2, idle lapse");
+    anchor = last_record_cycle[conn] + 2 * SCAN_PASS;
+    event_ready = anchor - STALE_RECORD_DELAY;
+
+    // Same arm, then the flood with the count packet and the new arm inside it. The flood
+    // issues one header a cycle, starting about 4 cycles after its push, so the count packet
+    // issues about STALE_COUNT_AIM cycles after the event is queued, and the new arm a cycle
+    // later. Both must issue well inside the event's 32-cycle wait.
+    wait_until_cycle(armed_at + 2 * SCAN_PASS);
+    push_one(next_header(conn, 1'b0));
+    wait_lanes_idle(100);
+    records_before = ack_seen[conn] + nak_seen[conn];
+    wait_until_cycle(event_ready + STALE_COUNT_AIM - STALE_FLOOD_LEAD - 4);
+    for (int beat = 0; beat < STALE_FLOOD_LEAD / 2; beat++) begin
+      push_two(make_header(closed, 24'($urandom()), 2'd3, 1'b0), make_header(closed, 24'($urandom()), 2'd3, 1'b0));
+    end
+    push_next_two(conn, conn);
+    for (int beat = 0; beat < STALE_FLOOD_AFTER; beat++) begin
+      push_two(make_header(closed, 24'($urandom()), 2'd3, 1'b0), make_header(closed, 24'($urandom()), 2'd3, 1'b0));
+    end
+    while (ack_seen[conn] + nak_seen[conn] == records_before && core_cycle < event_ready + 400) begin
+      @(posedge core_clk);
+    end
+    count_issue = last_record_cycle[conn] - STALE_RECORD_DELAY;
+    $display("R2, timer RAM %0d: count packet issued %0d cycles after the event could first issue", ram,
+             count_issue - event_ready);
+    if (count_issue < event_ready || count_issue > event_ready + STALE_COUNT_LATEST) begin
+      fail($sformatf("R2, timer RAM %0d: count packet issued at cycle %0d, outside %0d to %0d while the event waits",
+                     ram, count_issue, event_ready, event_ready + STALE_COUNT_LATEST));
+    end
+
+    // The new timer lapses long before the row's next read
+    wait_lanes_idle(400);
+    wait_until_cycle(anchor + SCAN_PASS - 64);
+    if (ack_seen[conn] + nak_seen[conn] != records_before + 1) begin
+      fail($sformatf("R2, timer RAM %0d: %0d records of connection %0d between the ACK by count and the live timer",
+                     ram, ack_seen[conn] + nak_seen[conn] - records_before - 1, conn));
+    end
+    model_coalesce_lapse(conn);
+    wait_records_of(conn, anchor + SCAN_PASS + 200, "R2, live timer");
+    live_ack = last_record_cycle[conn];
+    $display("R2, timer RAM %0d: ACK of the live timer %0d cycles from the row's next read", ram,
+             live_ack - (anchor + SCAN_PASS));
+    if (live_ack < anchor + SCAN_PASS - 4 || live_ack > anchor + SCAN_PASS + 4) begin
+      fail($sformatf("R2, timer RAM %0d: ACK of the live timer at cycle %0d, the row's next read gives %0d", ram,
+                     live_ack, anchor + SCAN_PASS));
+    end
+    check_state(conn, "R2, after the live timer");
   endtask
 
   // Directed cases of the design review
@@ -3153,6 +3255,10 @@ module gbn_rx_tb;
       send_in_order(pairs[index], 1, 1'b1);
     end
     wait_drained(4000, "S2 gap close");
+
+    // R2 stale coalescing event, on each timer RAM
+    stale_coalesce_case(0);
+    stale_coalesce_case(1);
 
     // R2 and R3 stale and late events. The slice is kept saturated, so events wait behind
     // headers and meet rearms of their own connection. In the first half every connection is on
@@ -3504,9 +3610,43 @@ module gbn_rx_tb;
       send_in_order(conn, 3, 1'b1);
       wait_drained(1000, "boundary");
       check_state(conn, "after the boundary");
+
+      // The same boundaries one, two and three cycles behind an accept, each from a closed
+      // gap. 2^23 - 1 ahead opens a gap with a NAK, and 2^23 ahead gets the duplicate ACK.
+      for (int distance = 1; distance <= 3; distance++) begin
+        push_boundary_pair(conn, conn_of(index, 450), distance, 24'h7FFFFF);
+        wait_drained(500, $sformatf("diff 2^23-1 at distance %0d", distance));
+        push_one(next_header(conn, 1'b0));
+        wait_drained(500, "gap close");
+        push_boundary_pair(conn, conn_of(index, 450), distance, 24'h800000);
+        wait_drained(500, $sformatf("diff 2^23 at distance %0d", distance));
+      end
+      send_in_order(conn, 1, 1'b1);
+      wait_drained(1000, "boundary pairs");
+      check_state(conn, "after the boundary pairs");
     end
     check_status(8'h3F, "wrap");
   endtask
+
+  // Boundary header right behind an in-order packet of its connection, with distance - 1
+  // closed-connection headers of the same slice between them. The slice issues them in
+  // consecutive cycles, so the boundary header takes the expected PSN from the loop register
+  // at distance 1, and from a result folded into its read register at 2 and 3.
+  function automatic void push_boundary_pair(logic [10:0] conn, logic [10:0] closed, int distance,
+                                             logic [23:0] ahead);
+    logic [95:0] headers [$];
+    headers.push_back(next_header(conn, 1'b0));
+    for (int index = 1; index < distance; index++) begin
+      headers.push_back(make_header(closed, 24'($urandom()), 2'd3, 1'b0));
+    end
+    headers.push_back(make_header(conn, tx_psn[conn] + ahead, 2'd3, 1'b0));
+    for (int index = 0; index + 1 < headers.size(); index += 2) begin
+      push_two(headers[index], headers[index + 1]);
+    end
+    if (headers.size() % 2 != 0) begin
+      push_lane0(headers[headers.size() - 1]);
+    end
+  endfunction
 
   // Background register accesses on a scratch CONFIG entry
   logic        background_on = 1'b0;
@@ -3636,6 +3776,93 @@ module gbn_rx_tb;
     check_status(8'h3F, what);
   endtask
 
+  // Headers offered through a core reset. Every offered beat must stay untaken until lane
+  // ready rises after the sweep, the first one must be taken at that edge, and all of them
+  // in the order offered.
+  logic         offer_watch = 1'b0;
+  logic [199:0] offered_q [$];
+  longint       offer_first = -1;
+  longint       offer_ready = -1;
+
+  always @(posedge core_clk) begin
+    logic [199:0] beat;
+    if (offer_watch && offer_ready < 0 && lane0_ready) begin
+      offer_ready = since_core_release;
+    end
+    if (offer_watch && offered_q.size() != 0 && (lane0_valid || lane1_valid) && lane0_ready) begin
+      beat = offered_q.pop_front();
+      if (!core_rst_n) begin
+        fail("headers offered through the core reset: a beat was taken while core_rst_n is low");
+      end else if (offer_first < 0) begin
+        offer_first = since_core_release;
+      end
+      if (lane0_valid !== beat[96] || lane1_valid !== beat[196] || (beat[96] && lane0_data !== beat[95:0])
+          || (beat[196] && lane1_data !== beat[195:100])) begin
+        fail("headers offered through the core reset: a beat was taken out of order");
+      end
+    end
+  end
+
+  // Beats of closed-connection headers for every slice, some on one lane, some with both lanes
+  // on one slice. The reset has closed every connection, so each is dropped and counted.
+  localparam int OFFERED_BEATS = 24;
+
+  task automatic offer_through_reset(input real length_ns, input string what);
+    logic [199:0] beat;
+    logic [95:0] header0;
+    logic [95:0] header1;
+    int held;
+
+    traffic_on = 1'b0;
+    offer_in_reset = 1'b1;
+    @(posedge core_clk);
+    #(core_period * 0.5);
+    core_rst_n = 1'b0;
+    offered_q.delete();
+    held = int'(beat_held);
+    if (beat_held) begin
+      offered_q.push_back({4'(lane1_valid), lane1_data, 4'(lane0_valid), lane0_data});
+    end
+    beat_q.delete();
+    model_core_reset();
+    for (int index = 0; index < OFFERED_BEATS; index++) begin
+      header0 = make_header(spread_conn($urandom_range(63)), 24'($urandom()), 2'($urandom()), 1'($urandom()));
+      header1 = make_header(index % 5 == 0 ? header_conn(header0) : spread_conn($urandom_range(63)), 24'($urandom()),
+                            2'($urandom()), 1'($urandom()));
+      case (index % 4)
+        0: beat = {4'b0000, 96'($urandom()), 4'b0001, header0};
+        1: beat = {4'b0001, header1, 4'b0000, 96'($urandom())};
+        default: beat = {4'b0001, header1, 4'b0001, header0};
+      endcase
+      beat_q.push_back(beat);
+      offered_q.push_back(beat);
+    end
+    offer_first = -1;
+    offer_ready = -1;
+    offer_watch = 1'b1;
+    #(length_ns);
+    core_rst_n = 1'b1;
+
+    wait_lane_ready(4 * SWEEP_CYCLES);
+    wait_lanes_idle(400);
+    offer_watch = 1'b0;
+    offer_in_reset = 1'b0;
+    $display("%s: %0d beats offered, the first taken %0d cycles after the release", what, OFFERED_BEATS + held,
+             offer_first);
+    if (offered_q.size() != 0) begin
+      fail($sformatf("%s: %0d offered beats never taken", what, offered_q.size()));
+    end
+    if (offer_first < SWEEP_CYCLES) begin
+      fail($sformatf("%s: first offered beat taken %0d cycles after the release, before the sweep", what,
+                     offer_first));
+    end else if (offer_first != offer_ready) begin
+      fail($sformatf("%s: lane ready rose %0d cycles after the release, the first offered beat was taken at %0d",
+                     what, offer_ready, offer_first));
+    end
+    wait_core(40);
+    check_status(8'h3F, what);
+  endtask
+
   // core_rst_n alone
   task automatic test_reset_core();
     logic [63:0] value;
@@ -3649,6 +3876,14 @@ module gbn_rx_tb;
     for (int round = 0; round < 3; round++) begin
       traffic_on = 1'b0;
       pulse_core_reset(round == 0 ? core_minimum : core_period * real'($urandom_range(12, 3)));
+      recover_from_core_reset();
+      wait_core(300);
+    end
+
+    // Headers offered through the reset and the sweep, at the minimum length and longer
+    for (int round = 0; round < 2; round++) begin
+      offer_through_reset(round == 0 ? core_minimum : core_period * real'($urandom_range(12, 3)),
+                          $sformatf("headers offered through core_rst_n, round %0d", round));
       recover_from_core_reset();
       wait_core(300);
     end

@@ -1,12 +1,14 @@
-# Planted faults for the RTL assertions (make planted, outside CI)
+# Planted faults for the RTL assertions and the testbench (make planted, outside CI)
 
 PLANTED_PATCHES ?= tests/planted
 PLANTED_BUILD ?= build/planted
 PLANTED_JOBS ?= 3
 
-# Each fault, its run and a part of the message of the assertion that must fail
+# Each fault, its run and a part of the message of the assertion that must fail, or for a
+# fault that the testbench catches, a part of its mismatch message
 PLANTED_FAULTS := fold_onehot reg_state forward_select compare nak_forward event_forward accept_no_write gap_not_closed \
-	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack
+	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack lanes_sweep loop_boundary_early \
+	loop_boundary_duplicate stale_coalesce nak_pairing
 
 planted_run_fold_onehot := +test=workload +seed=1
 planted_message_fold_onehot := more than one fold select
@@ -32,6 +34,16 @@ planted_run_crossing_reset := +test=reset_core +seed=8
 planted_message_crossing_reset := reg_ack high while the register side or the core end
 planted_run_abandoned_ack := +test=reset_reg +seed=9
 planted_message_abandoned_ack := cut short by reg_rst_n was acknowledged
+planted_run_lanes_sweep := +test=reset_core +seed=8
+planted_message_lanes_sweep := lane transfer before the sweep
+planted_run_loop_boundary_early := +test=wrap +seed=6
+planted_message_loop_boundary_early := NAK outstanding of connection
+planted_run_loop_boundary_duplicate := +test=wrap +seed=6
+planted_message_loop_boundary_duplicate := NAK outstanding of connection
+planted_run_stale_coalesce := +test=review +seed=7
+planted_mismatch_stale_coalesce := between the ACK by count and the live timer
+planted_run_nak_pairing := +test=connections +seed=12
+planted_mismatch_nak_pairing := above the 12 of a header beside paired events
 
 PLANTED_RTL_NAMES := gbn_pkg.sv $(filter-out gbn_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
 PLANTED_MODELS := $(sort $(wildcard macros/*.v)) tb/models/icg.sv
@@ -50,6 +62,8 @@ planted: $(addprefix planted-,$(PLANTED_FAULTS))
 # must fail its run on the named assertion. A fault often fails several assertions in one
 # cycle, and Verilator prints them in an order of its own, so the run goes on past the
 # first error and the message is looked for among the failures at the first failing time.
+# A fault with a mismatch message instead must end its run with BENCH FAIL and print that
+# mismatch, wherever it comes among the others.
 $(addprefix planted-,$(PLANTED_FAULTS)): planted-%:
 	rm -rf $(PLANTED_BUILD)/$*
 	mkdir -p $(PLANTED_BUILD)/$*
@@ -61,6 +75,20 @@ $(addprefix planted-,$(PLANTED_FAULTS)): planted-%:
 	timeout 300 $(PLANTED_BUILD)/$*/bench +verilator+seed+1 +verilator+error+limit+20 $(planted_run_$*) \
 		+period_ns=1.25 > $(PLANTED_BUILD)/$*/run.log 2>&1; echo $$? > $(PLANTED_BUILD)/$*/run.status
 	@log=$(PLANTED_BUILD)/$*/run.log; \
+	if [ -n '$(planted_mismatch_$*)' ]; then \
+		if ! grep -q '^BENCH FAIL' $$log; then \
+			echo "planted $*: no BENCH FAIL in $(planted_run_$*) (exit status $$(cat $(PLANTED_BUILD)/$*/run.status))"; \
+			exit 1; \
+		fi; \
+		if ! grep '^MISMATCH at core cycle' $$log | grep -qF '$(planted_mismatch_$*)'; then \
+			echo "planted $*: $(planted_run_$*) failed on other mismatches:"; \
+			grep -m8 '^MISMATCH' $$log; exit 1; \
+		fi; \
+		echo "planted $*: $(planted_run_$*) failed as expected:"; \
+		grep '^MISMATCH at core cycle' $$log | grep -m1 -F '$(planted_mismatch_$*)'; \
+		grep -m1 '^BENCH FAIL' $$log; \
+		exit 0; \
+	fi; \
 	first=$$(grep -m1 -o '^\[[0-9]*\] %Error: .*Assertion failed' $$log | cut -d' ' -f1); \
 	if [ -z "$$first" ]; then \
 		echo "planted $*: no assertion failed in $(planted_run_$*) (exit status $$(cat $(PLANTED_BUILD)/$*/run.status))"; \
