@@ -60,10 +60,20 @@ b0-signoff-slice: b0-handoff-slice | signoff-status
 b0-signoff-top: b0-handoff-top b0-signoff-slice | signoff-status
 	$(call signoff_step,$@,signoff/gbn_rx_b0.toml,$(B0_DIR)/signoff/gbn_rx)
 
+# The own checks and their self-tests read B0's results with B0's settings. The case
+# analysis and floorplan checks of B0 and their self-tests follow.
 b0-signoff-own: b0-signoff-slice b0-signoff-top
 	$(MAKE) signoff-own CHECKS_BUILD=$(B0_DIR) DESIGN_VARIANT=_b0 UTILIZATION_TARGET= UTILIZATION_WINDOW=; \
-		echo $$? > $(SIGNOFF_STATUS)/$@
-	$(MAKE) check-eco-floorplan; echo $$? > $(SIGNOFF_STATUS)/b0-floorplan
+		status=$$?; \
+		for target in check-case-analysis-b0 check-case-analysis-b0-selftest; do \
+			if $(MAKE) $$target; then echo "PASS  $$target"; else echo "FAIL  $$target"; status=1; fi; \
+		done; \
+		echo $$status > $(SIGNOFF_STATUS)/$@
+	status=0; \
+		for target in check-eco-floorplan check-eco-floorplan-selftest; do \
+			if $(MAKE) $$target; then echo "PASS  $$target"; else echo "FAIL  $$target"; status=1; fi; \
+		done; \
+		echo $$status > $(SIGNOFF_STATUS)/b0-floorplan
 
 b0-signoff: b0-signoff-own
 	@failed=""; \
@@ -84,16 +94,18 @@ check-eco-floorplan:
 	START_DB=$(SLICE_DIR)/6_final.odb ECO_DB=$(B0_DIR)/gbn_slice/6_final.odb $(CHECK_ECO_FLOORPLAN)
 	START_DB=$(TOP_DIR)/6_final.odb ECO_DB=$(B0_DIR)/gbn_rx/6_final.odb $(CHECK_ECO_FLOORPLAN)
 
+ECO_SELFTEST = $(B0_DIR)/selftest
+
 check-eco-floorplan-selftest:
-	mkdir -p $(B0_DIR)/selftest
-	CHECK_DB=$(B0_DIR)/gbn_slice/6_final.odb BAD_DB=$(B0_DIR)/selftest/moved_macro.odb \
-		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_DIR)/scripts/shift_macro.tcl > $(B0_DIR)/selftest/shift_macro.log 2>&1 \
-		|| (tail -5 $(B0_DIR)/selftest/shift_macro.log; exit 1)
-	START_DB=$(SLICE_DIR)/6_final.odb ECO_DB=$(B0_DIR)/selftest/moved_macro.odb $(CHECK_ECO_FLOORPLAN) \
-		> $(B0_DIR)/selftest/check.log 2>&1; status=$$?; \
-	cat $(B0_DIR)/selftest/check.log; \
+	mkdir -p $(ECO_SELFTEST)
+	CHECK_DB=$(B0_DIR)/gbn_slice/6_final.odb BAD_DB=$(ECO_SELFTEST)/moved_macro.odb \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit $(PROJECT_DIR)/scripts/shift_macro.tcl > $(ECO_SELFTEST)/shift_macro.log 2>&1 \
+		|| (tail -5 $(ECO_SELFTEST)/shift_macro.log; exit 1)
+	START_DB=$(SLICE_DIR)/6_final.odb ECO_DB=$(ECO_SELFTEST)/moved_macro.odb $(CHECK_ECO_FLOORPLAN) \
+		> $(ECO_SELFTEST)/check.log 2>&1; status=$$?; \
+	cat $(ECO_SELFTEST)/check.log; \
 	if [ $$status -ne 1 ]; then echo "check_eco_floorplan exited $$status on the moved macro, expected 1"; exit 1; fi; \
-	grep -q '^FAIL  macro ' $(B0_DIR)/selftest/check.log || { echo "the moved macro was not reported"; exit 1; }; \
+	grep -q '^FAIL  macro ' $(ECO_SELFTEST)/check.log || { echo "the moved macro was not reported"; exit 1; }; \
 	echo "check_eco_floorplan rejects the moved macro as it should"
 
 # Case analysis in B0's SDCs on pins that the B0 netlists drive, for CI
@@ -105,6 +117,8 @@ check-case-analysis-b0:
 		--netlists $(B0_CASE_NETLISTS)
 
 # A0's functional SDCs hold rec_echo at 0, which the B0 slices drive, so they must fail here.
+# So must B0's functional SDC with a driven pin held on a line that ends in a comment, and
+# with a pin that the netlist lacks.
 check-case-analysis-b0-selftest:
 	mkdir -p $(B0_CASE_WORK)/selftest
 	cat $(PROJECT_DIR)/constraints/gbn_rx_func.sdc $(PROJECT_DIR)/constraints/gbn_rx_a0.sdc > $(B0_CASE_WORK)/selftest/a0_func.sdc
@@ -116,3 +130,16 @@ check-case-analysis-b0-selftest:
 	grep -qE '^FAIL  func: [0-9]+ objects under case analysis, 32 driven' $(B0_CASE_WORK)/selftest/check.log \
 		|| { echo "the 32 rec_echo pins were not reported"; exit 1; }; \
 	echo "the case analysis check rejects A0's SDCs on B0 as it should"
+	printf '%s\n' 'set_case_analysis 0 [get_pins {u_slice0/rec_valid}] ;# held low' \
+		'set_case_analysis 0 [get_pins {u_slice0/no_such_pin}]' \
+		| cat $(PROJECT_DIR)/constraints/gbn_rx_func.sdc - > $(B0_CASE_WORK)/selftest/commented_func.sdc
+	python3 $(PROJECT_DIR)/scripts/sta_checks.py case-analysis --variant _b0 --modes func --work $(B0_CASE_WORK)/selftest_commented \
+		--netlists $(B0_CASE_NETLISTS) --sdc gbn_rx:func=$(B0_CASE_WORK)/selftest/commented_func.sdc \
+		> $(B0_CASE_WORK)/selftest/commented.log 2>&1; status=$$?; \
+	cat $(B0_CASE_WORK)/selftest/commented.log; \
+	if [ $$status -ne 1 ]; then echo "the case analysis check exited $$status on the commented line, expected 1"; exit 1; fi; \
+	grep -q '^      func: u_slice0/rec_valid is held at 0 in .*, and a timed path' $(B0_CASE_WORK)/selftest/commented.log \
+		|| { echo "the held rec_valid was not reported"; exit 1; }; \
+	grep -qE '^FAIL  func: [0-9]+ objects under case analysis, 1 driven by the netlist, 1 calls not read' \
+		$(B0_CASE_WORK)/selftest/commented.log || { echo "the missing pin was not reported"; exit 1; }; \
+	echo "the case analysis check rejects the commented line and the missing pin as it should"

@@ -4,45 +4,44 @@ source [file join [file dirname [info script]] sta_load.tcl]
 
 set checked 0
 set driven 0
-foreach sdc $sdc_files {
-  set stream [open $sdc r]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  foreach line $lines {
-    if {![regexp {^\s*set_case_analysis\s+(\S+)\s+\[(get_pins|get_ports)\s+(.*)\]\s*$} $line -> value kind pattern]} {
-      continue
-    }
-    set objects [$kind {*}$pattern]
-    if {[llength $objects] == 0} {
-      puts "ERROR $sdc: no object for: $line"
-      continue
-    }
+set unread 0
+foreach call $sdc_calls(set_case_analysis) {
+  lassign $call sdc arguments
+  lassign $arguments value objects
+  if {[llength $arguments] != 2 || [llength $objects] == 0} {
+    puts "UNREAD $sdc: set_case_analysis $arguments holds no port or pin"
+    incr unread
+    continue
+  }
+  foreach object $objects {
+    set kind [expr {[regexp {^_[0-9a-f]+_p_} $object] ? [sta::object_type $object] : "name"}]
 
     # A top input is held by whoever drives the port
-    if {$kind eq "get_ports"} {
-      foreach port $objects {
-        if {[get_property $port direction] ne "input"} {
-          puts "DRIVEN [get_full_name $port] is an output port held at $value in $sdc"
-          incr driven
-        }
-        incr checked
+    if {$kind eq "Port"} {
+      if {[get_property $object direction] ne "input"} {
+        puts "DRIVEN [get_full_name $object] is an output port held at $value in $sdc"
+        incr driven
       }
+      incr checked
+      continue
+    }
+    if {$kind ne "Pin"} {
+      puts "UNREAD $sdc: set_case_analysis $value on [object_names $object], which is not a port or pin object"
+      incr unread
       continue
     }
 
     # A pin is driven by logic when a timed path runs through it once the constant is lifted
     # The path objects die with the next constraint change, so they are read first.
-    foreach pin $objects {
-      unset_case_analysis $pin
-      set paths [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
-      if {[llength $paths] != 0} {
-        set end [get_full_name [[[lindex $paths 0] path] pin]]
-        puts "DRIVEN [get_full_name $pin] is held at $value in $sdc, and a timed path to $end runs through it"
-        incr driven
-      }
-      set_case_analysis $value $pin
-      incr checked
+    unset_case_analysis $object
+    set paths [find_timing_paths -through $object -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] != 0} {
+      set end [get_full_name [[lindex $paths 0] pin]]
+      puts "DRIVEN [get_full_name $object] is held at $value in $sdc, and a timed path to $end runs through it"
+      incr driven
     }
+    sta_set_case_analysis $value $object
+    incr checked
   }
 }
-puts "RESULT checked $checked driven $driven"
+puts "RESULT checked $checked driven $driven unread $unread"

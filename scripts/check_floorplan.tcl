@@ -290,9 +290,14 @@ proc pin_edge {block bterm} {
 }
 
 proc check_pins {block level} {
+  # Clock, reset and scan pins of the slice may take either edge that faces the top
+  # logic, north or south of the slice row.
   if {$level eq "slice"} {
     set rules {
-      {^hdr[01]_} north {^rec_} south {^ctl_} south {^nak_sent_} south
+      {^hdr[01]_} north {^hdr_dequeue$} north {^slice_ready$} north
+      {^rec_} south {^ctl_} south {^nak_sent_} south
+      {^(tick|nak_retry_ticks|nak_defer_ticks|dup_hold_ticks|echo_threshold)(\[|$)} south
+      {^(core_clk|core_rst_n|scan_en|scan_in|scan_out)(\[|$)} {north south}
     }
     set layers {M5}
   } else {
@@ -317,19 +322,28 @@ proc check_pins {block level} {
     if {$layer ni $layers} {
       lappend wrong "$name on $layer"
     }
-    foreach {pattern side} $rules {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set named 0
+    foreach {pattern sides} $rules {
       if {[regexp $pattern $name]} {
-        incr checked
-        if {$edge ne $side} {
-          lappend wrong "$name on the $edge edge, wanted $side"
+        set named 1
+        if {$edge ni $sides} {
+          lappend wrong "$name on the $edge edge, wanted [join $sides { or }]"
         }
         break
       }
     }
+    if {$named} {
+      incr checked
+    } else {
+      lappend wrong "$name on the $edge edge, which no rule names"
+    }
   }
   verdict pins_placed $placed "every port has a pin shape"
   verdict pin_sides [expr {[llength $wrong] == 0 && $checked > 0}] \
-    "$checked ports with a required edge; [llength $wrong] wrong: [lrange $wrong 0 5]"
+    "$checked signal ports with a required edge; [llength $wrong] wrong: [lrange $wrong 0 5]"
 }
 
 # Scan chains

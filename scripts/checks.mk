@@ -13,24 +13,44 @@ TOP_FINAL ?= $(SIGNOFF_OUT)/gbn_rx/layout/final.v
 SLICE_CHAINS ?= $(CHECKS_BUILD)/gbn_slice/scan_chains.txt
 TOP_CHAINS ?= $(CHECKS_BUILD)/gbn_rx/scan_chains.txt
 SLICE_FINAL_ODB ?= $(CHECKS_BUILD)/gbn_slice/6_final.odb
+TOP_FINAL_ODB ?= $(CHECKS_BUILD)/gbn_rx/6_final.odb
+SLICE_PLACED_ODB ?= $(CHECKS_BUILD)/gbn_slice/3_place.odb
 
 .PHONY: signoff-own check-scan-shift check-xprop check-utilization check-vt check-flat-timing
-.PHONY: check-ir-combined check-clock-tree
+.PHONY: check-ir-combined check-clock-tree check-dead-cells
 .PHONY: check-scan-shift-selftest check-xprop-selftest check-utilization-selftest check-vt-selftest
-.PHONY: check-flat-timing-selftest check-ir-combined-selftest check-clock-tree-selftest
+.PHONY: check-flat-timing-selftest check-flat-timing-reset-selftest check-ir-combined-selftest
+.PHONY: check-clock-tree-selftest check-dead-cells-selftest check-pin-sides-selftest
 
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, then every self-test, and the target fails if any of them failed. A
+# self-test passes only when its check fails on the bad input, and says why.
 OWN_CHECKS := check-scan-shift check-xprop check-utilization check-vt check-flat-timing \
-	check-ir-combined check-clock-tree
+	check-ir-combined check-clock-tree check-dead-cells
+OWN_SELFTESTS := check-scan-shift-selftest check-xprop-selftest check-utilization-selftest check-vt-selftest \
+	check-flat-timing-selftest check-flat-timing-reset-selftest check-ir-combined-selftest \
+	check-clock-tree-selftest check-dead-cells-selftest check-pin-sides-selftest
 
 signoff-own:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-		echo "== $$check"; \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	@mkdir -p $(CHECKS_DIR); \
+	summary=$(CHECKS_DIR)/own_checks.txt; \
+	: > $$summary; \
+	for target in $(OWN_CHECKS) $(OWN_SELFTESTS); do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; status=$$?; \
+		case "$$target:$$status" in \
+		*-selftest:0) line="PASS  $$target: its check failed on the bad input, as it should" ;; \
+		*-selftest:*) line="FAIL  $$target: its check did not fail on the bad input as it should, or the self-test could not run" ;; \
+		*:0) line="PASS  $$target" ;; \
+		*) line="FAIL  $$target" ;; \
+		esac; \
+		echo "$$line"; \
+		echo "$$line" >> $$summary; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	echo "== own checks of $(CHECKS_BUILD)"; \
+	cat $$summary; \
+	failed=$$(grep -c '^FAIL' $$summary); \
+	if [ "$$failed" -ne 0 ]; then echo "own checks FAILED: $$failed of $$(wc -l < $$summary) checks and self-tests"; exit 1; fi; \
+	echo "own checks passed: $$(wc -l < $$summary) checks and self-tests"
 
 # Scan shift
 # At the top each slice instance is simulated as the slice's final netlist.
@@ -85,7 +105,7 @@ check-xprop-selftest:
 # Utilization
 # A0 must sit at the frozen outline's target within the window; B0 is held to the ceiling.
 UTILIZATION_TARGET ?= 51
-UTILIZATION_WINDOW ?= 5
+UTILIZATION_WINDOW ?= 1
 UTILIZATION_CEILING ?= 56
 
 check-utilization:
@@ -137,6 +157,21 @@ check-flat-timing-selftest:
 	grep -qE '^func +SS +-[0-9]' $(SELFTEST_CHECKS)/flat_timing/check.log || { echo "no negative setup slack reported"; exit 1; }; \
 	echo "flat timing rejects the 300 ps clock as it should"
 
+# The top netlist with the RESETN pin of the core reset synchroniser's first flop moved to
+# the net of the crossing's must fail: reg_rst_n then reaches a third core_clk endpoint.
+check-flat-timing-reset-selftest:
+	mkdir -p $(SELFTEST_CHECKS)/flat_timing_reset
+	$(STA_CHECKS) rewire --netlist gbn_rx=$(TOP_FINAL) --pin RESETN --like u_crossing_reset_sync.stage1 \
+		--instance u_core_reset_sync.stage1 --out $(SELFTEST_CHECKS)/flat_timing_reset/reset_joined.v
+	$(STA_CHECKS) flat-timing --signoff $(SIGNOFF_OUT) --work $(SELFTEST_CHECKS)/flat_timing_reset/work --jobs $(CHECK_JOBS) \
+		--modes func --corners SS --netlist gbn_rx=$(SELFTEST_CHECKS)/flat_timing_reset/reset_joined.v \
+		> $(SELFTEST_CHECKS)/flat_timing_reset/check.log 2>&1; status=$$?; \
+	cat $(SELFTEST_CHECKS)/flat_timing_reset/check.log; \
+	if [ $$status -ne 1 ]; then echo "flat timing exited $$status on the joined reset, expected 1"; exit 1; fi; \
+	grep -qE '^func +SS +multicycle from reg_rst_n to core_clk: 3 core_clk endpoints; not a RESETN pin of u_crossing_reset_sync: u_core_reset_sync\.stage1[^ ]*/RESETN +FAIL$$' \
+		$(SELFTEST_CHECKS)/flat_timing_reset/check.log || { echo "the extra endpoint was not reported"; exit 1; }; \
+	echo "flat timing rejects the joined reset as it should"
+
 # Combined IR drop
 check-ir-combined:
 	python3 $(CHECK_SCRIPTS)/check_ir_combined.py --slice $(SIGNOFF_OUT)/gbn_slice/report.json \
@@ -163,16 +198,87 @@ check-clock-tree:
 	$(STA_CHECKS) clock-tree --signoff $(SIGNOFF_OUT) --work $(CHECKS_DIR)/clock_tree --jobs $(CHECK_JOBS) \
 		--corners SS TT FF
 
-# The slice's functional SDC with a 1 ps clock-path transition limit must fail.
+# Three copies of the slice's functional SDC must fail: a 1 ps clock-path limit written
+# over two lines, a 1 ps design-wide limit with a trailing comment, and no limit at all.
+CLOCK_TREE_SELFTEST = $(SELFTEST_CHECKS)/clock_tree
+
 check-clock-tree-selftest:
-	mkdir -p $(SELFTEST_CHECKS)/clock_tree
-	cp $(CHECKS_PROJECT)/constraints/gbn_slice_func.sdc $(SELFTEST_CHECKS)/clock_tree/tight_slew.sdc
-	echo 'set_max_transition 1 -clock_path [all_clocks]' >> $(SELFTEST_CHECKS)/clock_tree/tight_slew.sdc
-	$(STA_CHECKS) clock-tree --signoff $(SIGNOFF_OUT) --work $(SELFTEST_CHECKS)/clock_tree/work --jobs $(CHECK_JOBS) \
-		--levels gbn_slice --modes func --corners SS --sdc gbn_slice:func=$(SELFTEST_CHECKS)/clock_tree/tight_slew.sdc \
-		> $(SELFTEST_CHECKS)/clock_tree/check.log 2>&1; status=$$?; \
-	cat $(SELFTEST_CHECKS)/clock_tree/check.log; \
-	if [ $$status -ne 1 ]; then echo "clock tree check exited $$status on the 1 ps limit, expected 1"; exit 1; fi; \
-	grep -qE '^FAIL  gbn_slice func SS: clock slew .*limit 1 ps, [1-9][0-9]* pins over' $(SELFTEST_CHECKS)/clock_tree/check.log \
-		|| { echo "no pin over the limit reported"; exit 1; }; \
-	echo "the clock tree check rejects the 1 ps limit as it should"
+	mkdir -p $(CLOCK_TREE_SELFTEST)
+	grep -v 'set_max_transition' $(CHECKS_PROJECT)/constraints/gbn_slice_func.sdc > $(CLOCK_TREE_SELFTEST)/no_limit.sdc
+	printf '%s\n' 'set_max_transition -clock_path \' '  1 [all_clocks]' | cat $(CLOCK_TREE_SELFTEST)/no_limit.sdc - \
+		> $(CLOCK_TREE_SELFTEST)/clock_path.sdc
+	printf '%s\n' 'set_max_transition 1 [current_design] ;# every pin' | cat $(CLOCK_TREE_SELFTEST)/no_limit.sdc - \
+		> $(CLOCK_TREE_SELFTEST)/design.sdc
+	@failed=0; \
+	for case in clock_path design no_limit; do \
+		$(STA_CHECKS) clock-tree --signoff $(SIGNOFF_OUT) --work $(CLOCK_TREE_SELFTEST)/$$case --jobs 1 \
+			--levels gbn_slice --modes func --corners SS --sdc gbn_slice:func=$(CLOCK_TREE_SELFTEST)/$$case.sdc \
+			> $(CLOCK_TREE_SELFTEST)/$$case.log 2>&1; \
+		cat $(CLOCK_TREE_SELFTEST)/$$case.log; \
+		case $$case in \
+		clock_path) wanted='limit 1 ps \(clock-path set_max_transition\), [1-9][0-9]* pins over' ;; \
+		design) wanted='limit 1 ps \(design-wide set_max_transition\), [1-9][0-9]* pins over' ;; \
+		no_limit) wanted='no clock-path or design-wide set_max_transition in the SDC' ;; \
+		esac; \
+		if ! grep -q '^FAIL  clock-tree:' $(CLOCK_TREE_SELFTEST)/$$case.log; then \
+			echo "the clock tree check did not fail on $$case.sdc"; failed=1; \
+		elif ! grep -qE "^FAIL  gbn_slice func SS: clock slew .*$$wanted" $(CLOCK_TREE_SELFTEST)/$$case.log; then \
+			echo "the clock tree check failed on $$case.sdc for another reason"; failed=1; \
+		else \
+			echo "the clock tree check rejects $$case.sdc as it should"; \
+		fi; \
+	done; \
+	exit $$failed
+
+# Dead cells
+check-dead-cells:
+	@mkdir -p $(CHECKS_DIR); \
+	status=0; \
+	for database in $(SLICE_FINAL_ODB) $(TOP_FINAL_ODB); do \
+		log=$(CHECKS_DIR)/dead_cells_$$(basename $$(dirname $$database)).log; \
+		CHECK_DB=$$database timeout 1800 openroad -no_init -no_splash -threads 1 -exit $(CHECK_SCRIPTS)/check_dead_cells.tcl \
+			> $$log 2>&1; code=$$?; \
+		grep -E '^(DEAD|PASS|FAIL)' $$log; \
+		if ! grep -qE '^(PASS|FAIL)  dead cells' $$log; then \
+			echo "FAIL  dead cells of $$database: no result (openroad exited $$code)"; tail -5 $$log; code=1; \
+		fi; \
+		[ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the final slice with one buffer's only load cut and one loose buffer added must
+# fail, and name both.
+check-dead-cells-selftest:
+	mkdir -p $(SELFTEST_CHECKS)/dead_cells
+	CHECK_DB=$(SLICE_FINAL_ODB) BAD_DB=$(SELFTEST_CHECKS)/dead_cells/cut_load.odb \
+		openroad -no_init -no_splash -threads 1 -exit $(CHECK_SCRIPTS)/cut_load.tcl \
+		> $(SELFTEST_CHECKS)/dead_cells/cut_load.log 2>&1 || { tail -5 $(SELFTEST_CHECKS)/dead_cells/cut_load.log; exit 1; }
+	grep -E '^(CUT|ADDED)' $(SELFTEST_CHECKS)/dead_cells/cut_load.log
+	CHECK_DB=$(SELFTEST_CHECKS)/dead_cells/cut_load.odb openroad -no_init -no_splash -threads 1 -exit \
+		$(CHECK_SCRIPTS)/check_dead_cells.tcl > $(SELFTEST_CHECKS)/dead_cells/check.log 2>&1; status=$$?; \
+	grep -E '^(DEAD|PASS|FAIL)' $(SELFTEST_CHECKS)/dead_cells/check.log; \
+	if [ $$status -ne 1 ]; then echo "check_dead_cells exited $$status on the cut slice, expected 1"; exit 1; fi; \
+	cut=$$(sed -n 's/^CUT \([^ ]*\),.*/\1/p' $(SELFTEST_CHECKS)/dead_cells/cut_load.log); \
+	grep -qF "DEAD  gbn_slice $$cut " $(SELFTEST_CHECKS)/dead_cells/check.log || { echo "$$cut was not reported"; exit 1; }; \
+	grep -q '^DEAD  gbn_slice selftest_loose_buffer .*: no load$$' $(SELFTEST_CHECKS)/dead_cells/check.log \
+		|| { echo "the loose buffer was not reported"; exit 1; }; \
+	echo "check_dead_cells rejects the cut slice as it should"
+
+# Slice pin sides, held by the floorplan check of CI on the placed slice
+# A copy of the placed slice with tick[0] on the north edge and a port that no rule names
+# must fail on both.
+check-pin-sides-selftest:
+	mkdir -p $(SELFTEST_CHECKS)/pin_sides
+	CHECK_DB=$(SLICE_PLACED_ODB) BAD_DB=$(SELFTEST_CHECKS)/pin_sides/moved_pin.odb \
+		openroad -no_init -no_splash -threads 1 -exit $(CHECK_SCRIPTS)/move_pin.tcl \
+		> $(SELFTEST_CHECKS)/pin_sides/move_pin.log 2>&1 || { tail -5 $(SELFTEST_CHECKS)/pin_sides/move_pin.log; exit 1; }
+	$(SLICE_CHECK_ENV) CHECK_DB=$(SELFTEST_CHECKS)/pin_sides/moved_pin.odb \
+		openroad -no_init -no_splash -threads 1 -exit $(CHECK_SCRIPTS)/check_floorplan.tcl \
+		> $(SELFTEST_CHECKS)/pin_sides/check.log 2>&1; status=$$?; \
+	grep -E '^FAIL|pins_placed|pin_sides' $(SELFTEST_CHECKS)/pin_sides/check.log; \
+	if [ $$status -ne 1 ]; then echo "check_floorplan exited $$status on the moved pin, expected 1"; exit 1; fi; \
+	grep -qF 'tick[0] on the north edge, wanted south' $(SELFTEST_CHECKS)/pin_sides/check.log \
+		|| { echo "tick[0] was not reported"; exit 1; }; \
+	grep -qF 'selftest_spare on the south edge, which no rule names' $(SELFTEST_CHECKS)/pin_sides/check.log \
+		|| { echo "the unnamed port was not reported"; exit 1; }; \
+	echo "check_floorplan rejects the moved and the unnamed pin as it should"

@@ -12,19 +12,57 @@ foreach clock [all_clocks] {
   puts "CLOCK $name registers [llength [all_registers -clock_pins -clock $name]]"
 }
 
-# Clock-path transition limit from the SDC, if it sets one
+# Transition limit on the clock network
+# A -clock_path limit on the clocks binds their tree, and so does a limit on the whole
+# design, so the lower of the two is used. Rise-only or fall-only limits are not read.
 set limit ""
-foreach sdc $sdc_files {
-  set stream [open $sdc r]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.eE+-]+)\s+.*-clock_path} $line -> value]
-        || [regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.eE+-]+)} $line -> value]} {
-      set limit [expr {$limit eq "" ? $value : min($limit, $value)}]
+set limit_kind ""
+foreach call $sdc_calls(set_max_transition) {
+  lassign $call sdc arguments
+  array unset flags
+  sta::parse_key_args set_max_transition arguments keys {} flags {-clock_path -data_path -rise -fall}
+  if {[llength $arguments] != 2 || [info exists flags(-rise)] || [info exists flags(-fall)]} {
+    puts "UNREAD $sdc: set_max_transition [lindex $call 1]"
+    continue
+  }
+  lassign $arguments value objects
+  sta::parse_clk_cell_port_args $objects clocks cells ports
+  set kinds {}
+  if {[llength $clocks] > 0 && ![info exists flags(-data_path)]} {
+    lappend kinds clock_path
+  }
+  if {[llength $cells] > 0} {
+    lappend kinds design
+  }
+  foreach kind $kinds {
+    if {$limit eq "" || $value < $limit} {
+      set limit $value
+      set limit_kind $kind
     }
   }
-  close $stream
 }
-puts "LIMIT [expr {$limit eq "" ? "none" : $limit}]"
+# With no limit in the SDC, the kit's own limit binds: the lowest default_max_transition
+# of the standard-cell libraries of the corner.
+if {$limit eq ""} {
+  foreach file [glob -nocomplain $library_dir/asap7sc7p5t_*_${corner}_nldm_*.lib*] {
+    if {[file extension $file] eq ".gz"} {
+      set text [exec zcat $file]
+    } else {
+      set stream [open $file r]
+      set text [read $stream]
+      close $stream
+    }
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> value]} {
+      puts "UNREAD $file: no default_max_transition"
+      continue
+    }
+    if {$limit eq "" || $value < $limit} {
+      set limit $value
+      set limit_kind liberty
+    }
+  }
+}
+puts "LIMIT [expr {$limit eq "" ? "none" : "$limit $limit_kind"}]"
 
 # Slew at every pin of the clock network
 # The pins are taken cell by cell, since OpenSTA stops on signal 11 when the is_clock

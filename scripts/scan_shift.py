@@ -14,6 +14,8 @@ PROJECT = Path(__file__).resolve().parent.parent
 MACRO_MODELS = ["fakeregfile_128x64.v", "fakeram7_256x34.v", "fakeram7_2048x39.v", "fakeram_256x128.v"]
 PERIOD_NS = 10
 EXTRA_CYCLES = 64
+RESET_CYCLES = 4
+SETTLE_CYCLES = 4
 
 
 # Chain report
@@ -51,8 +53,8 @@ def top_ports(netlist, top):
     return ports
 
 
-def bench(top, ports, chains, clocks):
-    for name in ("scan_en", "scan_in", "scan_out", *clocks):
+def bench(top, ports, chains, clocks, resets):
+    for name in ("scan_en", "scan_in", "scan_out", *clocks, *resets):
         if name not in ports:
             raise CheckError(f"the netlist of {top} has no port {name}")
     count = len(chains)
@@ -71,26 +73,35 @@ def bench(top, ports, chains, clocks):
               "  bit [CHAINS-1:0] pattern [CYCLES];",
               "  int mismatches [CHAINS];",
               "  int compared [CHAINS];", "",
+              "  task automatic clock_cycle();",
+              f"    #{PERIOD_NS / 2};",
+              "    " + " ".join(f"{name} = 1;" for name in clocks),
+              f"    #{PERIOD_NS / 2};",
+              "    " + " ".join(f"{name} = 0;" for name in clocks),
+              "  endtask", "",
               "  initial begin"]
     for chain in chains:
         lines.append(f"    length[{chain['index']}] = {chain['length']};")
         lines.append(f"    inverts[{chain['index']}] = {int(chain['inverts'])};")
+    # A functional reset first, then shift with the resets released, as in the shift SDC
     for name, (direction, width) in ports.items():
         if direction == "input" and name not in ("scan_in", *clocks):
-            value = "'1" if name == "scan_en" else "'0"
+            value = f"1'b{int(resets[name])}" if name in resets else "'0"
             lines.append(f"    {name} = {value};")
     clock_list = " ".join(f"{name} = 0;" for name in clocks)
-    rise = " ".join(f"{name} = 1;" for name in clocks)
+    release = " ".join(f"{name} = 1'b{int(not active)};" for name, active in resets.items())
     lines += [f"    {clock_list}",
+              "    scan_in = '0;",
+              f"    repeat ({RESET_CYCLES}) clock_cycle();",
+              f"    {release}",
+              f"    repeat ({SETTLE_CYCLES}) clock_cycle();",
+              "    scan_en = 1;",
               "    for (int t = 0; t < CYCLES; t++)",
               "      for (int c = 0; c < CHAINS; c++)",
               "        pattern[t][c] = 1'($urandom);",
               "    for (int t = 0; t < CYCLES; t++) begin",
               "      scan_in = pattern[t];",
-              f"      #{PERIOD_NS / 2};",
-              f"      {rise}",
-              f"      #{PERIOD_NS / 2};",
-              f"      {clock_list}",
+              "      clock_cycle();",
               "      for (int c = 0; c < CHAINS; c++) begin",
               "        if (length[c] > 0 && t >= length[c] - 1) begin",
               "          compared[c]++;",
@@ -111,6 +122,8 @@ def bench(top, ports, chains, clocks):
 def simulate(args):
     level = json.loads((PROJECT / "designs" / f"{args.top}.json").read_text())
     clocks = [clock["port"] for clock in level["clocks"]]
+    # Each reset port, and whether it is active high
+    resets = {reset["port"]: reset["active"] == "high" for reset in [level["reset"], *level.get("more_resets", [])]}
     chains = read_chains(args.chains)
     netlists = [Path(path) for path in args.netlist]
     for path in netlists:
@@ -127,7 +140,7 @@ def simulate(args):
     work.mkdir(parents=True, exist_ok=True)
     models = cell_models(work, args.timeout)
     testbench = work / "scan_shift_tb.sv"
-    testbench.write_text(bench(args.top, ports, chains, clocks))
+    testbench.write_text(bench(args.top, ports, chains, clocks, resets))
     sources = [*models, *(PROJECT / "macros" / name for name in MACRO_MODELS), *netlists, testbench]
 
     build = work / "obj"
@@ -143,6 +156,8 @@ def simulate(args):
     if "SCAN DONE" not in output or len(rows) != len(chains):
         raise CheckError(f"the simulation ended without a result for every chain; see {work / 'run.log'}")
     failed = 0
+    released = ", ".join(f"{name} at {int(not active)}" for name, active in resets.items())
+    print(f"      {args.top}: {RESET_CYCLES} cycles of reset, then shift with scan_en at 1 and {released}")
     for index, length, inverts, compared, mismatches in rows:
         ok = int(mismatches) == 0 and int(compared) > 0
         failed += not ok

@@ -18,12 +18,13 @@ NUMBER = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?|INF|-INF)"
 def level_files(args, level):
     """The netlists, parasitics and instances of one session's design."""
     slice_out = args.signoff / "gbn_slice"
+    slice_netlist = args.netlist.get("gbn_slice", slice_out / "layout" / "final.v")
     if level == "gbn_slice":
-        return {"STA_TOP": "gbn_slice", "STA_NETLISTS": str(slice_out / "layout" / "final.v"),
-                "spef": slice_out / "parasitics"}
+        return {"STA_TOP": "gbn_slice", "STA_NETLISTS": str(slice_netlist), "spef": slice_out / "parasitics"}
     top_out = args.signoff / "gbn_rx"
+    top_netlist = args.netlist.get("gbn_rx", top_out / "layout" / "final.v")
     return {"STA_TOP": "gbn_rx",
-            "STA_NETLISTS": f"{top_out / 'layout' / 'final.v'} {slice_out / 'layout' / 'final.v'}",
+            "STA_NETLISTS": f"{top_netlist} {slice_netlist}",
             "spef": top_out / "parasitics", "block_spef": slice_out / "parasitics",
             "STA_BLOCK_INSTANCES": " ".join(SLICES)}
 
@@ -101,9 +102,43 @@ def flat_timing(args):
             limit, slack, violations = float(slew.group(1)), float(slew.group(2)), int(slew.group(3))
             ok = ok and violations == 0
             slew_text = f"slew {violations} pins over {limit:.0f} ps (worst slack {slack:.1f})"
-        failed += not ok
         print(f"{where} {setup_wns:10.1f} {setup_tns:11.1f} {hold_wns:9.1f} {hold_tns:10.1f}  {slew_text}  {'PASS' if ok else 'FAIL'}")
+        ok = multicycle_endpoints(result, where) and ok
+        failed += not ok
     return failed
+
+
+def multicycle_endpoints(result, where):
+    """Every multicycle must cover exactly the endpoints that its reason names."""
+    text = result["text"]
+    ok = True
+    for line in re.findall(r"^UNREAD (.*)$", text, re.M):
+        print(f"{where} FAIL  not read: {line}")
+        ok = False
+    crossing = set(re.findall(r"^CROSSING_RESETN (\S+)$", text, re.M))
+    for index, sources, targets, count in re.findall(r"^MULTICYCLE (\d+) from \{(.*)\} to \{(.*)\} endpoints (\d+)$", text, re.M):
+        ends = re.findall(rf"^MULTICYCLE_END {index} (\S+)$", text, re.M)
+        for end in ends:
+            print(f"{where} {sources} reaches {end}")
+        # The register reset's release into core_clk has four cycles because only the
+        # RESETN pins of the core_clk copy of its synchroniser are behind it.
+        if (sources, targets) == ("reg_rst_n", "core_clk"):
+            good = bool(crossing) and set(ends) == crossing and len(ends) == int(count)
+            detail = f"{len(ends)} {targets} endpoints"
+            if good:
+                detail += ", exactly the RESETN pins of u_crossing_reset_sync"
+            if set(ends) - crossing:
+                detail += f"; not a RESETN pin of u_crossing_reset_sync: {' '.join(sorted(set(ends) - crossing))}"
+            if crossing - set(ends):
+                detail += f"; RESETN pins of u_crossing_reset_sync not reached: {' '.join(sorted(crossing - set(ends)))}"
+            if not crossing:
+                detail += "; the netlist has no RESETN pin of u_crossing_reset_sync"
+        else:
+            good = False
+            detail = f"no rule names the endpoints that this multicycle may cover ({count} endpoints)"
+        print(f"{where} multicycle from {sources} to {targets}: {detail}  {'PASS' if good else 'FAIL'}")
+        ok = ok and good
+    return ok
 
 
 def clock_numbers(path, pattern):
@@ -119,7 +154,8 @@ def clock_tree(args):
         where = f"{result['level']} {result['mode']} {result['corner']}"
         work = result["work"]
         slew = re.search(rf"^SLEW pins (\d+) worst {NUMBER} at (\S*) over (\d+)$", result["text"], re.M)
-        limit = re.search(rf"^LIMIT (none|{NUMBER})$", result["text"], re.M)
+        limit = re.search(rf"^LIMIT (none|{NUMBER} (clock_path|design|liberty))$", result["text"], re.M)
+        unread = re.findall(r"^UNREAD (.*)$", result["text"], re.M)
         skews = clock_numbers(work / "skew_setup.rpt", rf"^\s*{NUMBER} setup skew$")
         latencies = clock_numbers(work / "latency.rpt", rf"^\s*{NUMBER}\s+{NUMBER} latency$")
         clocks = re.findall(r"^CLOCK (\S+) registers (\d+)$", result["text"], re.M)
@@ -128,13 +164,20 @@ def clock_tree(args):
             print(f"FAIL  {where}: {result['status'] or 'a report section is missing'}; see {result['log']}")
             continue
         pins, worst, worst_pin, over = slew.groups()
-        bound = limit.group(1)
         registers = ", ".join(f"{name} {count}" for name, count in clocks)
         spread = "; ".join(f"{low}-{high}" for low, high in latencies)
         print(f"      {where}: registers {registers}; latency {spread} ps; setup skew {', '.join(skews)} ps")
-        ok = int(over) == 0 and int(pins) > 0
+        for line in unread:
+            print(f"      {where}: not read: {line}")
+        # With no limit at all there is nothing to hold the tree to, so that fails too.
+        ok = int(over) == 0 and int(pins) > 0 and limit.group(1) != "none" and not unread
         failed += not ok
-        against = "no clock-path limit in the SDC" if bound == "none" else f"limit {bound} ps, {over} pins over"
+        if limit.group(1) == "none":
+            against = "no set_max_transition in the SDC and no default_max_transition in the libraries"
+        else:
+            kind = {"clock_path": "clock-path set_max_transition", "design": "design-wide set_max_transition",
+                    "liberty": "the libraries' default_max_transition"}[limit.group(3)]
+            against = f"limit {float(limit.group(2)):g} ps ({kind}), {over} pins over"
         print(f"{'PASS' if ok else 'FAIL'}  {where}: clock slew worst {float(worst):.1f} ps at {worst_pin} "
               f"over {pins} clock pins, {against}")
         if int(over):
@@ -166,35 +209,69 @@ def case_analysis(args):
                 status = f"sta timed out after {args.timeout} s"
         text = log.read_text()
         errors = re.findall(r"^(?:Error|ERROR|\[ERROR).*$", text, re.M)
-        found = re.search(r"^RESULT checked (\d+) driven (\d+)$", text, re.M)
+        found = re.search(r"^RESULT checked (\d+) driven (\d+) unread (\d+)$", text, re.M)
         if status or errors or not found:
             failed += 1
             print(f"FAIL  {mode}: {status or (errors[0] if errors else 'no result line')}; see {log}")
             continue
-        checked, driven = (int(value) for value in found.groups())
+        checked, driven, unread = (int(value) for value in found.groups())
         for line in re.findall(r"^DRIVEN (.*)$", text, re.M):
             print(f"      {mode}: {line}")
-        ok = driven == 0 and checked > 0
+        for line in re.findall(r"^UNREAD (.*)$", text, re.M):
+            print(f"      {mode}: not read: {line}")
+        ok = driven == 0 and unread == 0 and checked > 0
         failed += not ok
-        print(f"{'PASS' if ok else 'FAIL'}  {mode}: {checked} objects under case analysis, {driven} driven by the netlist")
+        print(f"{'PASS' if ok else 'FAIL'}  {mode}: {checked} objects under case analysis, {driven} driven by the netlist, "
+              f"{unread} calls not read")
     return failed
+
+
+def rewire(args):
+    """A copy of a netlist in which one instance's pin joins the net on that pin of another, for the self-tests."""
+    source = args.netlist.get("gbn_rx")
+    if source is None or not source.is_file():
+        raise SystemExit(f"rewire needs --netlist gbn_rx=FILE, got {source}")
+    text = source.read_text()
+
+    def connection(prefix):
+        found = re.search(rf"\\{re.escape(prefix)}\S*\s+\([^;]*?\.{re.escape(args.pin)}\(([^)]*)\)", text)
+        if not found:
+            raise SystemExit(f"no instance {prefix}* with pin {args.pin} in {source}")
+        return found
+
+    net = connection(args.like).group(1)
+    target = connection(args.instance)
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text(text[:target.start(1)] + net + text[target.end(1):])
+    print(f"wrote {args.out} with {args.pin} of {args.instance}* on net {net}, was {target.group(1)}")
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("command", choices=["flat-timing", "clock-tree", "case-analysis"])
+    parser.add_argument("command", choices=["flat-timing", "clock-tree", "case-analysis", "rewire"])
     parser.add_argument("--signoff", type=Path, default=PROJECT / "build" / "signoff", help="the sign-off tool's output folders")
-    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--work", type=Path)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--levels", nargs="+", default=["gbn_slice", "gbn_rx"])
     parser.add_argument("--sdc", action="append", default=[], help="LEVEL:MODE=FILE in place of the mode's SDCs")
+    parser.add_argument("--netlist", action="append", default=[], help="LEVEL=FILE in place of the level's final netlist")
     parser.add_argument("--variant", default="", help="suffix of the sign-off configuration that lists the modes (_b0)")
     parser.add_argument("--netlists", type=Path, nargs="+", default=[], help="case-analysis: the top's and the slice's netlists")
+    parser.add_argument("--pin", default="RESETN", help="rewire: the pin to move")
+    parser.add_argument("--like", help="rewire: the instance whose net the pin joins (name prefix)")
+    parser.add_argument("--instance", help="rewire: the instance whose pin moves (name prefix)")
+    parser.add_argument("--out", type=Path, help="rewire: the netlist to write")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     args.sdc = dict(entry.split("=", 1) for entry in args.sdc)
+    args.netlist = {level: Path(path) for level, path in (entry.split("=", 1) for entry in args.netlist)}
+    if args.command == "rewire":
+        return rewire(args)
+    if args.work is None:
+        raise SystemExit(f"{args.command} needs --work")
     commands = {"flat-timing": flat_timing, "clock-tree": clock_tree, "case-analysis": case_analysis}
     failed = commands[args.command](args)
     print(f"{'FAIL' if failed else 'PASS'}  {args.command}: {failed} sessions failed")

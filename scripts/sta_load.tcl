@@ -69,9 +69,39 @@ if {[info exists ::env(STA_BLOCK_SPEF)] && $::env(STA_BLOCK_SPEF) ne ""} {
   }
 }
 
+# SDC commands that the checks judge
+# Each call is recorded with its file, line and arguments as sta evaluates them, so a
+# trailing comment, a continued line or a variable can't hide one from a check. The
+# wrapper's body stays a plain list, because OpenSTA reads its caller's command text as
+# a list to name the SDC line in a message.
+proc record_sdc_call {command arguments} {
+  lappend ::sdc_calls($command) [list "$::sdc_file line $::sta::include_line" $arguments]
+  uplevel 2 [linsert $arguments 0 ::sta_$command]
+}
+foreach command {set_case_analysis set_max_transition set_multicycle_path} {
+  set sdc_calls($command) {}
+  rename $command ::sta_$command
+  proc ::$command {args} "record_sdc_call $command \$args"
+}
+
 # Constraints with the built tree
 set ::clock_tree_built 1
 set sdc_files [setting STA_SDC]
-foreach sdc $sdc_files {
-  read_sdc [need_file $sdc]
+foreach sdc_file $sdc_files {
+  read_sdc [need_file $sdc_file]
+}
+
+# Names of the objects that a recorded call holds
+proc object_names {objects} {
+  set names {}
+  foreach object $objects {
+    if {![regexp {^_[0-9a-f]+_p_} $object]} {
+      lappend names $object
+    } elseif {[sta::object_type $object] eq "Clock"} {
+      lappend names [get_name $object]
+    } else {
+      lappend names [get_full_name $object]
+    }
+  }
+  return $names
 }
