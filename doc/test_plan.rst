@@ -53,9 +53,23 @@ Runs
        acknowledged by timer, and the next phase starts after those ACKs. Prints
        ``FIGURE headers_per_cycle`` (at least 1.98), ``FIGURE slice_headers_per_cycle``
        for one connection back to back (at least 0.99) and ``FIGURE nak_latency_cycles``
-       without contention (at most 13). Gives the activity for power.
+       without contention (at most 13). A last phase gives the activity for power.
+       Slice 0 takes one header a cycle over 256 connections, from the two lanes in
+       turn, and slices 1 to 3 share the other beats of both lanes. Coalescing counts
+       are 2 to 4, or 15 on one connection in four, with one-tick coalescing timers at
+       a prescale of 3, so ACKs come both by count and by timer. One header in 96 loses
+       its packet, and the sender goes back to it 600 to 3000 beats later, so NAKs and
+       their re-sends by timer occur too. Each record is checked against the
+       connection's state history, an ACK must cover at least one packet and at most
+       the coalescing count, each gap gives exactly one NAK, and ``STATUS`` must count
+       the ACKs and NAKs that left ``resp_``. The figures ``power_from_ns`` and
+       ``power_to_ns`` mark a window of 4096 cycles, which must hold at least 1.98
+       headers per cycle, fewer than one record per cycle, and ACKs by timer, NAKs and
+       NAK re-sends.
      - passed, 2.0 headers per cycle, 1.0 in one slice, NAK latency 10 cycles, 0.35
-       records per cycle at ``resp_``
+       records per cycle at ``resp_`` in the two-lane phase. Power phase passed on the RTL of
+       fa89321: 2.0 headers and 0.61 records per cycle, slice 0 at 1.0 header and
+       0.31 record per cycle, 588 ACKs by timer, 80 NAKs and 77 re-sends in the window
    * - ``+test=random +seed=2``
      - Random traffic with loss, reordering and duplicates against the committed cases
        of the reference model. All opcode positions and the acknowledge request.

@@ -74,8 +74,11 @@ module = "gbn_reg_map"
 text = ["default: begin  // undefined codes"]
 reason = "the access state resets to S_IDLE and every transition names one of the five defined states, so codes 5 to 7 never occur; assertion state_defined fires if one does"
 
+# Activity of the workload run's peak phase, in the window that the run prints
 [power]
 workload = "test=workload,seed=1"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # The outline frozen with the RTL (308.448 x 169.290 um), which A0, B0 and every later change keep
 [[goal]]

@@ -47,8 +47,11 @@ what = "constant_output"
 names = ["rec_tag[4]", "rec_tag[5]"]
 reason = "the record's tracker tag is six bits wide for up to 48 entries, and with NAK_TRACKER_ENTRIES at 16 its two upper bits are 0"
 
+# Activity of the workload run's peak phase, in the window that the run prints
 [power]
 workload = "test=workload,seed=1"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # Slice port budgets, derived in the gbn_rx specification (section Slice port budgets)
 [[timing.port]]

@@ -475,6 +475,55 @@ module gbn_rx_tb;
   int          timer_ack_slice = 0;
   longint      timer_ack_cycle = 0;
 
+  // Records of the workload's peak phase, sorted at resp_. The phase sends no acknowledge
+  // request and no duplicate, so an ACK that covers fewer packets than the coalescing count
+  // comes from a lapsed timer, and a NAK at the PSN of the connection's previous NAK is a
+  // re-send by the NAK timer. A gap opened while the tracker is full would reset the pending
+  // count without a record, and is reported as an ACK that covers too many packets.
+  logic        peak_on = 1'b0;
+  logic        peak_conn [CONNECTIONS];
+  logic [23:0] peak_last_psn [CONNECTIONS];
+  logic        peak_last_nak [CONNECTIONS];
+  int          peak_by_count = 0;
+  int          peak_by_timer = 0;
+  int          peak_naks = 0;
+  int          peak_resends = 0;
+  int          peak_acks_of [SLICES];
+  int          peak_naks_of [SLICES];
+
+  function automatic void peak_record(logic [95:0] data);
+    logic [10:0] conn;
+    logic [23:0] covered;
+    int count;
+
+    conn = record_conn(data);
+    if (!peak_on || !peak_conn[conn]) begin
+      return;
+    end
+    covered = record_psn(data) - peak_last_psn[conn];
+    count = (state_count[conn] == 0) ? 1 : int'(state_count[conn]);
+    if (record_kind(data) == NAK) begin
+      peak_naks_of[slice_of(conn)]++;
+      if (peak_last_nak[conn] && covered == 0) begin
+        peak_resends++;
+      end else begin
+        peak_naks++;
+      end
+    end else begin
+      peak_acks_of[slice_of(conn)]++;
+      if (int'(covered) == count) begin
+        peak_by_count++;
+      end else if (covered != 0 && int'(covered) < count) begin
+        peak_by_timer++;
+      end else begin
+        fail($sformatf("peak: ACK covers %0d packets at a coalescing count of %0d: %s", covered, count,
+                       record_text(data)));
+      end
+    end
+    peak_last_psn[conn] = record_psn(data);
+    peak_last_nak[conn] = (record_kind(data) == NAK);
+  endfunction
+
   function automatic void on_header(logic [95:0] data);
     logic [23:0] ahead;
     headers_accepted++;
@@ -511,6 +560,7 @@ module gbn_rx_tb;
         int'(record_conn(data)) % SLICES == timer_ack_slice) begin
       timer_ack_cycle = core_cycle;
     end
+    peak_record(data);
   endfunction
 
   always @(posedge core_clk) begin
@@ -1000,7 +1050,7 @@ module gbn_rx_tb;
     end
   endtask
 
-  // Workload figures and activity for power. The time base runs at the reset prescale and
+  // Workload figures. Up to the peak phase the time base runs at the reset prescale and
   // TIMERS keeps its reset value. Each connection has a coalescing timer of 4 to 6 ticks, which
   // cannot lapse while its traffic runs (a header every 24 cycles or so, 8 at most to an ACK by
   // count, at least 768 cycles to a lapse), so only the runs left pending when a phase ends are
@@ -1098,6 +1148,223 @@ module gbn_rx_tb;
       fail($sformatf("NAK latency %0d cycles, above 13", probe_worst));
     end
     check_status(8'hFF, "workload");
+
+    workload_peak();
+  endtask
+
+  // Peak activity for power, counted on slice 0. Both lanes carry 2.0 headers per cycle, and
+  // each lane goes to slice 0 every other beat and to slices 1 to 3 in turn in between, so
+  // that slice 0 takes one header a cycle on 256 connections and both header inputs of every
+  // slice are busy. Three connections in four have coalescing counts of 2 to 4, which keep
+  // ACKs by count flowing. The fourth has a count of 15, which it never reaches within a scan
+  // pass, so its ACKs come by timer. Coalescing timers are one tick at a prescale of 3. One
+  // header in 96 loses its packet. The sender then goes on past the missing PSN for 600 to
+  // 3000 beats before it goes back, so most gaps see the NAK timer re-send their NAK. The
+  // window for power starts once every timer row has been read at least once.
+  localparam int PEAK_SLICE0_CONNECTIONS = 256;
+  localparam int PEAK_OTHER_CONNECTIONS = 64;
+  localparam int PEAK_WARM_UP = 2560;
+  localparam int PEAK_WINDOW = 4096;
+  localparam int PEAK_BEATS = PEAK_WARM_UP + PEAK_WINDOW + 400;
+  localparam logic [15:0] PEAK_PRESCALE = 16'd3;
+  localparam int PEAK_LOSS_ODDS = 96;
+  localparam int PEAK_LOSS_SHORTEST = 600;
+  localparam int PEAK_LOSS_LONGEST = 3000;
+
+  // Lost packets: the beat at which the sender goes back, and how far past the loss it has sent
+  int peak_resume [logic [10:0]];
+  int peak_ahead [logic [10:0]];
+  int peak_losses = 0;
+
+  function automatic logic [95:0] peak_header(logic [10:0] conn, int beat);
+    logic [95:0] word;
+    if (peak_resume.exists(conn) && beat >= peak_resume[conn]) begin
+      peak_resume.delete(conn);
+      return next_header(conn, 1'b0);
+    end
+    if (peak_resume.exists(conn)) begin
+      word = make_header(conn, tx_psn[conn] + 24'(peak_ahead[conn]), 2'($urandom()), 1'b0);
+      peak_ahead[conn]++;
+      return word;
+    end
+    if ($urandom_range(PEAK_LOSS_ODDS - 1) == 0) begin
+      peak_losses++;
+      peak_resume[conn] = beat + int'($urandom_range(PEAK_LOSS_LONGEST, PEAK_LOSS_SHORTEST));
+      peak_ahead[conn] = 2;
+      return make_header(conn, tx_psn[conn] + 24'd1, 2'($urandom()), 1'b0);
+    end
+    return next_header(conn, 1'b0);
+  endfunction
+
+  // Headers taken by one slice, whatever the loop decided
+  function automatic int slice_headers(int slice_index);
+    return int'(model_count[slice_index][ACCEPTED] + model_count[slice_index][DUPLICATE]
+                + model_count[slice_index][EARLY] + model_count[slice_index][CLOSED]);
+  endfunction
+
+  task automatic workload_peak();
+    logic [10:0] peak_conns [SLICES][$];
+    logic [10:0] conn;
+    logic [95:0] first;
+    logic [95:0] second;
+    int slice_size;
+    int lane0_slice;
+    int lane1_slice;
+    int acks_before [SLICES];
+    int naks_before [SLICES];
+    int events_before [SLICES];
+    int value;
+    int events;
+    longint start_cycle;
+    longint start_headers;
+    longint start_records;
+    int start_slice_headers;
+    int start_slice_records;
+    int start_by_count;
+    int start_by_timer;
+    int start_naks;
+    int start_resends;
+    longint cycles;
+    real rate;
+    real record_rate;
+    int waited;
+    int unsettled;
+
+    // Connections spread over the state macros and timer rows
+    foreach (peak_conn[index]) begin
+      peak_conn[index] = 1'b0;
+    end
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      peak_acks_of[slice_index] = 0;
+      peak_naks_of[slice_index] = 0;
+      slice_size = (slice_index == 0) ? PEAK_SLICE0_CONNECTIONS : PEAK_OTHER_CONNECTIONS;
+      for (int index = 0; index < slice_size; index++) begin
+        conn = conn_of(slice_index, index * 37 % 512);
+        peak_conns[slice_index].push_back(conn);
+        open_simple(conn, (index % 4 == 3) ? 15 : $urandom_range(4, 2), 1);
+        loose[conn] = 1'b1;
+        peak_conn[conn] = 1'b1;
+        peak_last_psn[conn] = state_expected[conn];
+        peak_last_nak[conn] = 1'b0;
+      end
+      read_counter(slice_index, ACK_RECORDS, acks_before[slice_index]);
+      read_counter(slice_index, NAK_RECORDS, naks_before[slice_index]);
+      read_counter(slice_index, EVENTS, events_before[slice_index]);
+    end
+    set_timers(8'd8, 8'd2, 8'd16);
+    set_prescale(PEAK_PRESCALE);
+    peak_by_count = 0;
+    peak_by_timer = 0;
+    peak_naks = 0;
+    peak_resends = 0;
+    peak_losses = 0;
+    peak_resume.delete();
+    peak_ahead.delete();
+    peak_on = 1'b1;
+    latency_on = 1'b1;
+    latency_bound = 2 * SCAN_PASS;
+    latency_worst = 0;
+
+    for (int beat = 0; beat < PEAK_BEATS; beat++) begin
+      lane0_slice = (beat % 2 == 0) ? 0 : 1 + (beat / 2) % 3;
+      lane1_slice = (beat % 2 == 1) ? 0 : 1 + (beat / 2 + 1) % 3;
+      first = peak_header(peak_conns[lane0_slice][$urandom_range(peak_conns[lane0_slice].size() - 1)], beat);
+      second = peak_header(peak_conns[lane1_slice][$urandom_range(peak_conns[lane1_slice].size() - 1)], beat);
+      push_two(first, second);
+    end
+
+    // Window for power
+    wait_core(PEAK_WARM_UP);
+    $display("FIGURE power_from_ns %0.1f", $realtime);
+    start_cycle = core_cycle;
+    start_headers = headers_accepted;
+    start_records = records_seen;
+    start_slice_headers = slice_headers(0);
+    start_slice_records = peak_acks_of[0] + peak_naks_of[0];
+    start_by_count = peak_by_count;
+    start_by_timer = peak_by_timer;
+    start_naks = peak_naks;
+    start_resends = peak_resends;
+    wait_core(PEAK_WINDOW);
+    $display("FIGURE power_to_ns %0.1f", $realtime);
+    cycles = core_cycle - start_cycle;
+    rate = real'(headers_accepted - start_headers) / real'(cycles);
+    record_rate = real'(records_seen - start_records) / real'(cycles);
+    $display("peak window: %0d cycles, %0.4f headers per cycle at the lanes, %0.4f records per cycle at resp_", cycles,
+             rate, record_rate);
+    $display("peak window: %0d ACKs by count, %0d ACKs by timer, %0d NAKs, %0d NAKs re-sent by timer",
+             peak_by_count - start_by_count, peak_by_timer - start_by_timer, peak_naks - start_naks,
+             peak_resends - start_resends);
+    $display("peak window, slice 0: %0.4f headers in and %0.4f records out per cycle",
+             real'(slice_headers(0) - start_slice_headers) / real'(cycles),
+             real'(peak_acks_of[0] + peak_naks_of[0] - start_slice_records) / real'(cycles));
+    if (beat_q.size() == 0) begin
+      fail("peak: the offered headers ran out inside the window");
+    end
+    if (rate < 1.98) begin
+      fail($sformatf("peak: %0.4f headers per cycle over both lanes, below 1.98", rate));
+    end
+    if (record_rate >= 1.0) begin
+      fail($sformatf("peak: %0.4f records per cycle at resp_", record_rate));
+    end
+    if (peak_by_count == start_by_count || peak_by_timer == start_by_timer || peak_naks == start_naks
+        || peak_resends == start_resends) begin
+      fail("peak: the window lacks ACKs by count, ACKs by timer, NAKs or NAK re-sends");
+    end
+
+    // Every sender goes back to its lost packet, and every connection ends acknowledged
+    wait_lanes_idle(20000);
+    foreach (peak_resume[lost]) begin
+      push_one(next_header(lost, 1'b0));
+    end
+    peak_resume.delete();
+    wait_lanes_idle(1000);
+    waited = 0;
+    do begin
+      wait_core(16);
+      waited += 16;
+      unsettled = 0;
+      for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+        foreach (peak_conns[slice_index][index]) begin
+          conn = peak_conns[slice_index][index];
+          unsettled += int'(state_nak[conn] || last_ack_psn[conn] != state_expected[conn]);
+        end
+      end
+    end while (unsettled != 0 && waited < 3 * SCAN_PASS);
+    if (unsettled != 0) begin
+      fail($sformatf("peak: %0d connections not acknowledged up to their expected PSN", unsettled));
+    end
+    wait_core(64);
+    peak_on = 1'b0;
+    latency_on = 1'b0;
+    $display("peak: %0d packets lost, %0d NAKs, %0d re-sent; longest wait for an ACK %0d cycles", peak_losses,
+             peak_naks, peak_resends, latency_worst);
+    if (peak_naks != peak_losses) begin
+      fail($sformatf("peak: %0d NAKs for %0d gaps", peak_naks, peak_losses));
+    end
+
+    // STATUS against the records seen at resp_
+    check_status(8'h0F, "workload peak");
+    events = 0;
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      read_counter(slice_index, ACK_RECORDS, value);
+      if (value - acks_before[slice_index] != peak_acks_of[slice_index]) begin
+        fail($sformatf("peak: slice %0d counted %0d ACK records, %0d left resp_", slice_index,
+                       value - acks_before[slice_index], peak_acks_of[slice_index]));
+      end
+      read_counter(slice_index, NAK_RECORDS, value);
+      if (value - naks_before[slice_index] != peak_naks_of[slice_index]) begin
+        fail($sformatf("peak: slice %0d counted %0d NAK records, %0d left resp_", slice_index,
+                       value - naks_before[slice_index], peak_naks_of[slice_index]));
+      end
+      read_counter(slice_index, EVENTS, value);
+      events += value - events_before[slice_index];
+    end
+    $display("peak: %0d live timer events counted", events);
+    if (events < peak_resends) begin
+      fail($sformatf("peak: %0d live timer events for %0d NAK re-sends", events, peak_resends));
+    end
+    set_prescale(QUIET_PRESCALE);
   endtask
 
   // Committed cases from the reference model
