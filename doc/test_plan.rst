@@ -16,9 +16,11 @@ record is compared with the model. test=echo is the directed run of B0. The sign
 bench takes at most twelve runs, so in B0 it follows test=registers in one run
 (``+test=registers_echo +seed=5``), from a reset of its own.
 
-The twelve bench runs below were made on the RTL of commit 1f74882 with the plusargs
-given. All twelve pass, in 7.4 s in all. The sign-off and physical checks are still planned, and their status is entered as
-they run.
+The twelve bench runs below take the plusargs given. All twelve pass in a bench run at
+commit 2241743, which gives the figures of the Status column unless another commit is
+named, and in the sign-off of the frozen RTL at every level (runs run39 to run43, run
+record "Rebuild from a clean checkout, second issue path"). The sign-off and the
+physical checks of the Requirements table come from that record as well.
 
 The testbench picks connections by timer RAM, row and macro through its interleave
 functions. They follow the macro interleave under which a timer event issues beside a
@@ -51,9 +53,23 @@ Runs
        acknowledged by timer, and the next phase starts after those ACKs. Prints
        ``FIGURE headers_per_cycle`` (at least 1.98), ``FIGURE slice_headers_per_cycle``
        for one connection back to back (at least 0.99) and ``FIGURE nak_latency_cycles``
-       without contention (at most 13). Gives the activity for power.
-     - passed on 02fe73f, 2.0 headers per cycle, 1.0 in one slice, NAK latency 10
-       cycles, 0.35 records per cycle in the window
+       without contention (at most 13). A last phase gives the activity for power.
+       Slice 0 takes one header a cycle over 256 connections, from the two lanes in
+       turn, and slices 1 to 3 share the other beats of both lanes. Coalescing counts
+       are 2 to 4, or 15 on one connection in four, with one-tick coalescing timers at
+       a prescale of 3, so ACKs come both by count and by timer. One header in 96 loses
+       its packet, and the sender goes back to it 600 to 3000 beats later, so NAKs and
+       their re-sends by timer occur too. Each record is checked against the
+       connection's state history, an ACK must cover at least one packet and at most
+       the coalescing count, each gap gives exactly one NAK, and ``STATUS`` must count
+       the ACKs and NAKs that left ``resp_``. The figures ``power_from_ns`` and
+       ``power_to_ns`` mark a window of 4096 cycles, which must hold at least 1.98
+       headers per cycle, fewer than one record per cycle, and ACKs by timer, NAKs and
+       NAK re-sends.
+     - passed, 2.0 headers per cycle, 1.0 in one slice, NAK latency 10 cycles, 0.35
+       records per cycle at ``resp_`` in the two-lane phase. Power phase passed on the RTL of
+       fa89321: 2.0 headers and 0.61 records per cycle, slice 0 at 1.0 header and
+       0.31 record per cycle, 588 ACKs by timer, 80 NAKs and 77 re-sends in the window
    * - ``+test=random +seed=2``
      - Random traffic with loss, reordering and duplicates against the committed cases
        of the reference model. All opcode positions and the acknowledge request.
@@ -66,8 +82,8 @@ Runs
        stalls of ``resp_ready``. ``resp_ready`` low for 300 cycles with a NAK
        outstanding. The tracker filled so that NAKs are deferred, with the deferrals read
        from the status counters.
-     - passed, 52 gaps against 48 entries give 4 deferred NAKs per slice (7.7%). On
-       02fe73f the live timer's ACK came at the row's next read in all eight rounds
+     - passed, 52 gaps against the 16 entries give 36 deferred NAKs per slice (69.2%).
+       On 02fe73f the live timer's ACK came at the row's next read in all eight rounds
    * - ``+test=timers +seed=4``
      - Coalescing by timer, NAK resend by timer, duplicate-hold lapse, the coalescing
        timer's window after a duplicate ACK, a short ``TICK_PRESCALE``. One slice
@@ -82,10 +98,11 @@ Runs
        issue beside their headers, as ``FIGURE slice_headers_per_cycle_timers_unpaired``
        (fails below 0.75). The longest wait of an accepted packet for its ACK, from the lane port to ``resp_``,
        is printed for each load.
-     - passed, 0.9695 headers and 0.0303 events per cycle, longest wait 7721 cycles
-       (0.7897, 0.2106 and 2319 cycles with the per-entry event age). On 02fe73f the
-       timer load gives 0.7857 (the goal of 0.99 is not met), the unpaired load 0.8816,
-       and the longest waits are 2404 (R12), 2480 and 2279 cycles
+     - passed, 1.0002 headers and 0.2345 live events per cycle, longest wait 2078
+       cycles. Timer load 1.0000, unpaired 0.8813, longest waits 2315 and 2248 cycles.
+       With one issue path, 0.9695, 0.0303 and 7721 cycles on 1f74882 (0.7897, 0.2106
+       and 2319 cycles with the per-entry event age), and a timer load of 0.7857 on
+       02fe73f
    * - ``+test=registers +seed=5``
      - ``CONFIG`` read back, ``TIMERS``, ``TICK_PRESCALE``, ``TICK``, ``ECHO_THRESHOLD``
        (in B0 reset value 0xFF, eight bits read back, upper bits read 0),
@@ -94,21 +111,43 @@ Runs
      - passed
    * - ``+test=wrap +seed=6``
      - PSN and MSN wrap at 2^24. The compare boundary, where ``diff = 2^23 - 1`` is
-       early and ``diff = 2^23`` is a duplicate.
+       early and ``diff = 2^23`` is a duplicate, first after a drain, where the header
+       takes its state from the table. Then in each slice, from a closed gap, each
+       boundary header follows an accept of its own connection by one, two and three
+       issue cycles (closed-connection headers of the slice fill the cycles between).
+       At one cycle the compare takes the expected PSN from the loop register, at two
+       and three from a result folded into the read register.
      - passed
    * - ``+test=review +seed=7``
      - The directed cases of the gbn_rx design review (R1, R2, R3, R9, S1, S2). Sixteen
        connections on one timer RAM alternating early and expected packets, so that
        every slot is claimed, with at most 1440/72 + 3 = 23 issue cycles lost in 1440,
-       on both RAMs of every slice. R2 and R3 run once with every connection on timer
-       RAM 0, where events wait behind headers, and once over both timer RAMs, where an
-       event can issue beside a header of the other RAM.
+       on both RAMs of every slice. R2 as the design review states it, on each timer RAM
+       of slice 3. A connection with a coalescing count of 2 arms a 12-tick timer, and
+       its ACK in the idle slice gives the read point of its row. Two passes later the
+       same arm is made, and its event waits 32 cycles behind closed-connection headers
+       of the same timer RAM. Meanwhile the count builds the ACK and the next packet arms
+       a new timer, both issued within 20 cycles of the event's first chance to issue.
+       The connection's records are predicted exactly, so no record may come between the
+       count ACK and the live timer's ACK, which must come at the row's next read (within
+       4 cycles). R2 and R3 then run with random traffic once with every connection on
+       timer RAM 0, where events wait behind headers, and once over both timer RAMs,
+       where an event can issue beside a header of the other RAM.
      - passed, R1 at 1.0 header per cycle for count 2 back to back and 1.0 for
-       alternating early and expected packets
+       alternating early and expected packets. R2 on both RAMs: count ACK 13 cycles
+       after the event's first chance, live ACK at the row's next read
    * - ``+test=reset_core +seed=8``
      - ``core_rst_n`` alone in mid-traffic, asserted between edges, in each cycle of a
-       register read and write, and an access in the first cycle after it ends.
-     - passed, a ``CONFIG`` read takes 35 ``core_clk`` cycles (8 ``reg_clk``)
+       register read and write, and an access in the first cycle after it ends. In two
+       rounds (2 cycles, then 3 to 12) headers stay offered on the lanes through the
+       reset and the sweep, with the beat that was on the lanes when the reset came,
+       one-lane beats and beats with both lanes on one slice. No beat may be taken while
+       ``core_rst_n`` is low or before 256 cycles after the release, the first must be
+       taken at the edge where lane ``ready`` is first high, and all must be taken in
+       the order offered. Every connection is closed by the reset, so each header is
+       dropped, counted in its slice's STATUS and answered by no record.
+     - passed, a ``CONFIG`` read takes 35 ``core_clk`` cycles (8 ``reg_clk``). 25 beats
+       offered in each round, the first taken 261 cycles after the release
    * - ``+test=reset_reg +seed=9``
      - ``reg_rst_n`` alone in mid-traffic, in each cycle of a register read and write,
        during a sampled open held by back-pressure (S3), and an access in the first
@@ -129,14 +168,18 @@ Runs
      - Every one of the 2048 connections gets a timer ACK, a NAK and a timer resend.
        Lapsed words left in every row raise no event while one connection of each timer
        RAM in turn keeps its slice at one header a cycle. Then the NAK latency beside
-       timer events (review finding V1), printed as ``FIGURE nak_latency_cycles`` (at
-       most 13). In slice 0 every other connection holds a pending packet under a
-       lapsed timer, so the scan finds an event every four cycles for a pass, while two
-       connections with a coalescing count of 1, one on each timer RAM, alternate at one
-       header a cycle. Bursts of 12 to 24 headers end with an early header of a probe
-       connection and 12 idle cycles, so the probe never waits in the input queue.
-     - passed, on 02fe73f a NAK latency of 10 cycles over 80 probes, 62 of them while
-       timer ACKs were leaving
+       timer events (review finding V1), printed as ``FIGURE nak_latency_cycles``. In
+       slice 0 every other connection holds a pending packet under a lapsed timer, so the
+       scan finds an event every four cycles for a pass, while two connections with a
+       coalescing count of 1, one on each timer RAM, alternate at one header a cycle.
+       Bursts of 12 to 24 headers end with an early header of a probe connection and 12
+       idle cycles, so the probe never waits in the input queue. The merge takes a
+       record from slice 0 every cycle, since ``resp_ready`` stays high and no other
+       slice may send a record while the probes run, so the bound is the 12 cycles that
+       the specification derives for this case (section Record queue), not the
+       requirement's 13.
+     - passed, a NAK latency of 12 cycles over 80 probes, 63 of them while timer ACKs
+       were leaving. On 02fe73f, which issues no event beside a header, 10 cycles
    * - ``+test=echo`` (B0, within ``+test=registers_echo +seed=5``)
      - B0 only. In every slice: the worked example of the specification (threshold 2,
        coalescing count 8), the lost packet 104 of the specification (marked early
@@ -172,9 +215,9 @@ Runs
        event loop register.
      - see B0 runs
 
-The test=timers figures in parentheses come from the same run on the RTL change that ages
-each event from the cycle it was queued, which is the rule of the gbn_rx specification,
-section Pipeline. The other figures are from commit 1f74882.
+The test=timers figures in parentheses come from the same run on the RTL change after
+commit 1f74882 that ages each event from the cycle it was queued, which is the rule of
+the gbn_rx specification, section Pipeline.
 
 B0 runs
 =======
@@ -376,10 +419,9 @@ survivors that remain:
   bit of both the RAM word and the array. The sweep zeroes every word after reset, and
   a word is armed only by an arm that also sets the array bit, so no legal input reads
   a wrong array bit on an armed word.
-- The clock gate of the timer write buffer's second entry (slice). The arbiter issues
-  only after the sweep, and after it the buffer holds at most one entry, as the
-  coverage exclusion in the slice's sign-off configuration states. No legal input
-  reaches the second entry.
+- The clock gate of the timer write buffer's second entry (slice). No legal input
+  reached that entry, and the buffer has had one entry since (gbn_rx design review,
+  finding H5).
 
 Second issue path
 -----------------
@@ -621,8 +663,14 @@ already holds the event's disarm. This is the failure of ``event_forward`` below
 ``build/planted/NAME``, builds the testbench from the copy and runs one test. A fault often
 fails several assertions in the same cycle, and Verilator prints them in an order of its
 own, so the target fails unless the expected assertion is among those that fail at the
-time of the first failure. The runs below were made on the RTL of commit 41ba82e. All ten
-pass, and the target takes about nine minutes with three threads.
+time of the first failure. A fault with a mismatch message must instead end its run with
+``BENCH FAIL`` and print that mismatch, wherever it comes among the others. The runs below
+were made on the RTL of commit 41ba82e, ``fold_onehot`` (with ``forward_select`` again) on
+commit 0788705, ``reg_state`` on 2241743, and the five faults from ``lanes_sweep`` to
+``nak_pairing`` on b19e79b with the tests that catch them. All seventeen pass on b19e79b
+with those tests, in 18 minutes with three threads on a loaded machine. With the
+testbench of b19e79b, ``stale_coalesce``, ``nak_pairing`` and ``loop_boundary_early`` each
+end in ``BENCH PASS`` and the target reports them as missed.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +678,43 @@ pass, and the target takes about nine minutes with three threads.
 
    * - Fault
      - Run
-     - Assertions that failed first
+     - Assertions that failed first, or the mismatch
+   * - ``fold_onehot``: the read register's history select no longer yields to a younger
+       match, so two selects are set for one connection back to back
+     - test=workload
+     - the one-hot assertion of ``gbn_tables`` alone, in slice 1 during the one-connection
+       phase. Verilator gives the first matching case, which carries the right data, so
+       nothing else failed
+   * - ``reg_state``: the register map's access state goes to the undefined code 5 at the
+       end of a slice command
+     - test=registers
+     - ``state_defined`` of ``gbn_reg_map`` alone (commit 2241743)
+   * - ``lanes_sweep``: lane ``ready`` loaded without the ``slice_ready`` term, so it
+       rises right after the synchronised release
+     - test=reset_core
+     - ``lanes_after_sweep`` alone, through its sweep term, when the first offered beat
+       is taken. The testbench's own check of lane ``ready`` fails too
+   * - ``loop_boundary_early``: ``diff = 2^23 - 1`` taken as a duplicate on the loop
+       register's source
+     - test=wrap
+     - ``gap_state`` alone, connection 300 of slice 0 (connection 1200), at one cycle
+       behind its accept. The testbench gets a duplicate ACK where the NAK is due
+   * - ``loop_boundary_duplicate``: ``diff = 2^23`` taken as early on the loop register's
+       source
+     - test=wrap
+     - ``nak_record`` and ``gap_state``, connection 300 of slice 0 at one cycle behind
+       its accept. The testbench gets a NAK where the duplicate ACK is due
+   * - ``stale_coalesce``: a coalescing event matches the state on any tag, so a stale
+       one is taken as live
+     - test=review
+     - mismatch "R2, timer RAM 0: 1 records of connection 803 between the ACK by count
+       and the live timer", after the unexpected ACK, and the live timer's ACK never
+       comes. No assertion fails
+   * - ``nak_pairing``: an event pairs with any header of the other ``c[0]``, without the
+       record queue and events-in-flight terms
+     - test=connections
+     - mismatch "NAK beside events: NAK latency 13 cycles, above the 12 of a header
+       beside paired events". No assertion fails
    * - ``forward_select``: the read register prefers the header result three operations
        ahead over the one two ahead
      - test=lanes
@@ -674,22 +758,71 @@ In the six state-table faults no other assertion of the RTL failed at or before 
 checker's first failure. The ``event_forward`` build was also run through test=timers
 with no limit on errors. ``timer_state`` failed 29 times, all on the header path, and the
 testbench's own checks passed, so the run ended with ``BENCH PASS``. With empty patches in
-place of the ten, ``make planted`` stops at the first fault::
+place of the ten patches of commit 41ba82e, ``make planted`` stops at the first fault::
 
   planted forward_select: no assertion failed in +test=lanes +seed=11 (exit status 0)
 
-The lane and response assertions were seen to fail only through their raw reset term.
-The testbench offers no header and holds no record while a sweep runs, so their sweep
-term cannot be seen to fail with it. ``reg_ack_abandoned`` follows the register map from
-its ports (configuration request and grant, slice command and ``ctl_done``). An access that
-is still in its decode cycle when the reset comes is not followed, because it finishes
-inside the reset, where the acknowledge flop is held clear.
+The lane assertion's raw-reset term fails on ``lanes_raw_reset`` and its sweep term on
+``lanes_sweep``, since test=reset_core offers headers through the reset and the sweep.
+Its term for the synchronised reset and the response assertion's sweep term have not
+been seen to fail on a planted fault, because no record waits at ``resp_`` through a
+sweep. The testbench's own check counts the 256 cycles of the sweep from the raw release,
+not from the synchronised one.
 
-The copy holds neither the pending count nor the duplicate-answered bit, so a path that
-takes a stale pending count or duplicate bit while its timer fields are right is not seen
-by the checker. A wrong disarm is not seen either, since ``timer_state`` lets any write
-clear the armed bit. ``one_writer`` and the event path's ``expected_psn``, ``gap_state``
-and ``timer_state`` have not been seen to fail on a planted fault.
+``reg_ack_abandoned`` follows the register map from its ports (configuration request and
+grant, slice command and ``ctl_done``). An access that is still in its decode cycle when
+the reset comes is not followed, because it finishes inside the reset, where the
+acknowledge flop is held clear.
+
+The copy holds neither the pending count, the duplicate-answered bit nor the MSN, so a
+path that takes a stale pending count, duplicate bit or MSN while its timer fields are
+right is not seen by the checker. The event loop's own assertion on the MSN compares
+with the MSN that the loop forwarded itself. A wrong disarm is not seen either, since
+``timer_state`` lets any write clear the armed bit. ``nak_record`` allows a NAK on every
+live NAK event, so it does not check that the tracker holds back a re-send while the
+gap's NAK is still in the output path. ``one_writer`` and every assertion of the checker
+on the event path have not been seen to fail on a planted fault.
+
+Seven more faults were planted by hand in a copy of the RTL at commit 3e7f0e3, built as
+``make planted`` builds, and each copy ran all twelve runs. No assertion failed in any
+of them at that commit. The unmodified copy passes all twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault
+     - Runs that fail
+   * - the event loop ignores a tracker hit, so a live NAK event re-sends while its NAK
+       still waits at the port (``gbn_event_loop.sv`` lines 75 and 76)
+     - test=backpressure, with two to four NAK records per slice beyond one per gap
+       in the output path
+   * - a coalescing event matches on any tag, so a stale one is taken as live
+       (``gbn_event_loop.sv`` line 63)
+     - test=backpressure, with the live timer's ACK 1424 cycles ahead of the row's
+       next read in all eight rounds, and test=review through its R2 case since
+       b19e79b (planted fault ``stale_coalesce``)
+   * - the pairing limit removed (``gbn_issue_arbiter.sv`` line 71)
+     - test=connections since b19e79b, NAK latency 13 against the bound of 12 (planted
+       fault ``nak_pairing``). At 3e7f0e3 none, with 13 cycles accepted
+   * - the event loop's MSN taken from the read register (``gbn_event_loop.sv`` lines 50
+       and 53)
+     - test=timers, with ACKs whose MSN is one below the state's
+   * - the two increments of a status counter ORed (``gbn_status_counters.sv`` line 24)
+     - test=connections, with counter 4 of slice 0 at 3919 where 4012 is due
+   * - ``diff = 2^23`` taken as early on the loop register's source
+       (``gbn_state_loop.sv`` line 106)
+     - test=wrap, through its STATUS counters, and since b19e79b on ``nak_record`` and
+       ``gap_state`` and on its records (planted fault ``loop_boundary_duplicate``)
+   * - ``diff = 2^23 - 1`` taken as a duplicate on the loop register's source (the
+       same line)
+     - test=wrap since b19e79b, on ``gap_state`` and on its records (planted fault
+       ``loop_boundary_early``). At 3e7f0e3 none
+
+The event path's MSN forward is not covered by an assertion, and the pairing limit and a
+stale coalescing event are caught by the testbench alone. The tracker's suppression of a
+re-send, the staleness of a coalescing event and the adding of both counter increments
+each rest on the checks of one or two runs.
 
 The checker's lines count in the sign-off coverage, and all of them are reached. On commit
 41ba82e the slice reaches 542 of 542 lines and 234 of 235 branches, and the top 844 of 844
@@ -711,16 +844,28 @@ The sign-off command runs every bench run on the synthesised and on the routed n
 of each level, from three random starts and from all ones. At the slice level the top
 stays RTL and each slice is its netlist. At the top level the slices are their routed
 netlists (the ``[[macro]]`` model of ``gbn_slice`` in both top configurations), so those
-runs simulate the whole design as gates.
+runs simulate the whole design as gates. A netlist carries none of the assertions of
+its RTL. At the slice level only the top's assertions run, and at the top level none
+does, so the checker and the loops' assertions run in the RTL bench runs alone.
 
 With the slices as RTL, every top-level gate-level run of run32 stopped at time 0 in
-``gbn_tables``. Its two ``unique case (1'b1)`` statements fold the forwarded state into
+``gbn_tables``. Its two ``unique case (1'b1)`` statements folded the forwarded state into
 the header and event read registers, and before reset the fold selects hold their start
-values, of which more than one can be 1. Verilator then stops on the unique-case check.
-The RTL bench starts every flop at 0 and never sees it. This is a fault of the frozen
-RTL, not of the logic (the selects are reset and one-hot after reset). A plain ``case``
-with a reset-qualified one-hot assertion fixes it, but it maps to 20,265 cells against
-20,015, so it waits for the next change of the slice RTL and its layout.
+values, of which more than one can be 1. Verilator then stopped on the unique-case check.
+The RTL bench starts every flop at 0 and never saw it. The selects are reset and one-hot
+after reset, so the logic was right. Since commit 0788705 the two statements are plain
+``case`` statements marked ``(* parallel_case *)``, and an assertion checks that at most
+one select of each read register is set once reset. Yosys reads the attribute as it read
+``unique``, and the synthesised slice database is the same as before byte for byte at
+A0 and at B0 (``make synth-slice`` and ``make b0-synth``, compared with run31's and
+run33's). The planted fault ``fold_onehot`` fires the new assertion.
+
+``make bench-random-start`` runs test=reset_min, test=reset_core, test=reset_reg and
+test=workload on the RTL with every flop, memory and bench variable started at random
+values, from three starts. All twelve runs pass at commit 0788705. The same build with
+the unique cases of fa89321 stopped at time 0 in both test=reset_min runs tried::
+
+  [0] %Error: gbn_tables.sv:272: Assertion failed in gbn_rx_tb.dut.u_slice0.u_tables: unique case, but multiple matches found for '1'h1'
 
 Requirements
 ============
@@ -766,7 +911,7 @@ Requirements
      - test=workload (``nak_latency_cycles``), test=connections beside timer events
      - passed
    * - Sequence advances only on an in-order accept
-     - assertion in every run
+     - assertion in every RTL bench run
      - held in all twelve runs
    * - No port accepts a transfer while its domain is in reset
      - test=reset_core, test=reset_reg, test=reset_min, assertion
@@ -782,29 +927,32 @@ Requirements
      - test=reset_min
      - passed
    * - Timing at SS with OCV, hold at SS and FF, both modes
-     - sign-off timing at each level
-     - planned
+     - sign-off timing at each level, flat timing
+     - passed, run39 to run43
    * - Port budgets of the top and of the slice
-     - sign-off timing at each level
-     - planned
+     - sign-off timing at each level, flat timing
+     - passed, run39 to run43. ``scan_in`` has 625 ps at the top and 500 ps at the
+       slice pins, so only flat timing holds those eight paths to the top's budget
+       (run record "Top of the second issue path, and B0 on it", section Own scripts)
    * - SLVT on at most 28% of cells
-     - placement report at each level
-     - placement only, 4.6% and 5.9% in slice placement runs run02 and run03
+     - the project's SLVT check
+     - passed, 4.63% in A0 and 9.52% in B0
    * - Slices routed to M5, top to M7, channels of at most 10 um
      - floorplan check in CI, sign-off routing
-     - planned
+     - sign-off routing passed, run39 to run43
    * - Static IR drop within 1% in the slice and 2% at the top
      - sign-off power grid and IR drop
-     - planned
+     - passed, run39 to run43, with 1.838% in A0 and 1.887% in B0 for the worst
+       rails of both levels added
    * - Utilization 51% for A0, at most 56% for B0
-     - utilization check at each landing
-     - planned, placed slice at 47.6% and 48.1% in placement runs run02 and run03
+     - the project's utilization check
+     - passed, 51.02% in A0 and 53.06% in B0
    * - Scan shift through every chain
      - scan shift simulation
-     - planned
+     - passed, eleven chains in A0 and in B0
    * - No control output unknown after reset
      - four-state simulation
-     - planned
+     - passed, RTL and netlists of A0 and B0
    * - B0 congestion-mark echo: count of the marked headers of an open connection, saturation at 255,
        echo in every ACK, forced ACK above ``ECHO_THRESHOLD``
      - test=echo, the echo field of every record in every run
@@ -812,7 +960,7 @@ Requirements
    * - B0 in the A0 outlines, pins and macro positions
      - B0 sign-off (frozen check of ports, pins, pin order and outline) and the
        project's check of rows and macro places against A0
-     - passed, run22 and run23
+     - passed, run41 and run43 (run22 and run23 for the first design)
 
 Review findings
 ===============
@@ -831,9 +979,10 @@ Review findings
      - test=review
      - passed
    * - R2
-     - stale coalescing event after the count ACK and a rearm, the new timer fires
+     - stale coalescing event after the count ACK and a rearm, no record from it, and
+       the new timer fires at the row's next read
      - test=review
-     - passed
+     - passed. Fails on the planted fault ``stale_coalesce``
    * - R3
      - event one cycle behind a rearming header, and ``resp_ready`` low for 300 cycles
        with a NAK outstanding
@@ -846,7 +995,7 @@ Review findings
    * - R5
      - slice macros mirrored only
      - floorplan check in CI
-     - planned
+     - in CI, with a self-test that fails on a turned macro
    * - R6
      - each reset in each cycle of a register read and write
      - test=reset_core, test=reset_reg, test=reset_min
@@ -858,7 +1007,7 @@ Review findings
    * - R8
      - nine chains, eight balanced within 10%
      - scan shift simulation, chain check in CI
-     - planned
+     - scan shift passed, run39 to run43
    * - R9
      - resend of 64 accepted packets gives one ACK
      - test=review
@@ -870,7 +1019,7 @@ Review findings
    * - R11
      - macro power per level
      - sign-off power and IR drop
-     - planned
+     - passed, run39 to run43
    * - R12
      - header rate with timer-heavy traffic in one slice
      - test=timers
@@ -882,7 +1031,7 @@ Review findings
    * - R14
      - utilization by its definition
      - utilization check
-     - planned
+     - passed, 51.02% in A0, 53.06% in B0
    * - S1
      - duplicate ACK lost twice, each later resend answered after the hold lapses
      - test=review
@@ -900,20 +1049,22 @@ Review findings
    * - S4
      - B0 pins present in A0
      - B0 sign-off
-     - planned
+     - passed, run41 and run43
    * - S5
      - a buffered arm reaches its RAM within 16 cycles while other rows take direct arms
      - assertion in the timer unit, pipeline model
-     - assertion not yet in a bench run, pipeline model without error
+     - assertion held in every RTL bench run, not fired by a planted fault. Pipeline
+       model without error
    * - V1
      - NAK latency while events build records beside headers of two count-1
-       connections, at most 13 cycles
+       connections, at most 12 cycles in that traffic
      - test=connections
-     - passed on 02fe73f (10 cycles), which issues no event beside a header
+     - passed, 12 cycles. Fails at 13 without the pairing limit (planted fault
+       ``nak_pairing``)
    * - V5
      - header rate of a slice whose busy connections share ``c[0]``
      - test=timers (``slice_headers_per_cycle_timers_unpaired``)
-     - 0.8816 on 02fe73f, with the earlier interleave
+     - 0.8813 (B0 0.8804 at a52345f)
 
 Collision cases
 ===============
