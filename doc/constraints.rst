@@ -298,3 +298,15 @@ the sign-off times every other path of the net without them.
 
 The flow sources the SDC again after the clock tree is built, with
 ``clock_tree_built`` set, so that the port delays pick up their reference pins.
+
+Hand-off SDC
+============
+
+The hand-off views carry one SDC for each sign-off mode of each level
+(``gbn_slice_func.sdc``, ``gbn_slice_shift.sdc``, ``gbn_rx_func.sdc`` and
+``gbn_rx_shift.sdc`` in the level's ``views`` folder), which ``make views-slice`` and
+``make views-top`` write from the routed database with ``write_sdc``. Each is the mode's
+sign-off SDCs as sta evaluates them on the built tree, so the port delays name their
+reference register and no file of the sign-off tool is needed to read them. The A0 top
+adds its case analysis on ``rec_echo``, and the B0 top does not. The flow SDC, with the
+``scan_en`` exceptions above, is not handed off.

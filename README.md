@@ -137,7 +137,7 @@ Verilator, Icarus Verilog, KLayout, and rumur from Debian's packages for `make m
 |---|---|
 | `make ci` | the landing checks |
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, routing, hand-off views into build/ |
-| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, and an SDC of each sign-off mode, at both levels |
 | `make place-top`, `make cts-top`, `make route-top` | the same for the top |
 | `make -j3 signoff` | both levels of A0 and B0 to GDS, `signoff run` at each level, and the project's own scripts (hours, outside CI). Each step's status is kept in build/signoff_status |
 | `make bench` | every bench run locally with Verilator |
