@@ -360,6 +360,281 @@ found the faults below. Each row names the test or run that now covers it.
        tops rebuilt with the new views, run37 and run38 (record "Slew at the slice
        pins").
 
+Second hand-off review
+======================
+
+A second review of the signed-off design at commit fa89321 read its constraints, flow,
+sign-off configurations, records and verification, and planted faults of its own in
+copies of the RTL. It found the faults below. The table also holds two faults that were
+fixed in the same round: the fold cases of the slice RTL (K12) and the flow's parallel
+synthesis (K22). The fixes that change the layout take effect in the third layout (run44
+to run47).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - The interface document counted the top port budgets from the clock edge at the
+       port, while the SDCs count them from the mean clock arrival at the registers.
+       An integrator would take ``resp_data`` as valid 625 ps after the ``core_clk``
+       edge at the port, where run40 was signed off for 913 ps at SS.
+     - high
+     - Every port budget is counted from the mean arrival at the registers. The
+       interface document gives run40's insertion delays of both clocks (288 ps for
+       ``core_clk`` at SS) and works the ``resp_data`` example.
+     - gbn_rx interface, section Ports of gbn_rx. The insertion delays quoted are
+       run40's and change with the layout.
+   * - K2
+     - The top wires ``scan_in[7:0]`` straight to slice pins. The top port has 625 ps
+       of budget and the slice pins assumed 500 ps, so the slice sign-off did not hold
+       for them. Only flat timing timed these paths, which were the worst flat paths
+       of both tops.
+     - medium
+     - The slice's ``scan_in`` budget is the top port's plus the top's buffered wire
+       to the farthest slice (190 ps at SS in run40), rounded up to 850 ps in
+       ``func`` and 4250 ps in ``shift``, as the specification derives it.
+     - the third layout (run44 to run47)
+   * - K3
+     - The hand-off views carried the flow SDC, with a 4-cycle multicycle from
+       ``scan_en``, a 5000 ps bound from it into ``reg_clk`` and a 625 ps input delay
+       on it. Neither sign-off mode has these constraints.
+     - medium
+     - The views carry one SDC for each sign-off mode of each level, written from the
+       routed database (``flow/scripts/handoff_sdc.tcl``), with A0's case analysis at
+       the A0 top only. The flow SDC is no longer handed off.
+     - the third layout (run44 to run47)
+   * - K4
+     - The interface document gave the register fields a 2.0 ns input delay,
+       ``reg_rst_n`` an asynchronous 1.25 ns bound and ``scan_en`` 4.0 ns in shift.
+       The SDCs bound the fields to 1250 ps with no input delay, give ``reg_rst_n`` a
+       ``reg_clk`` input delay and a multicycle, and hold ``scan_en`` constant.
+     - medium
+     - Each of these ports is given as the SDCs constrain it. The requester holds the
+       fields stable until ``reg_ack`` rises, and ``scan_en`` must settle before the
+       first shift edge.
+     - gbn_rx interface, section Ports of gbn_rx (document only)
+   * - K5
+     - Every delivered layout held cells that drive nothing, such as six BUFx16f
+       buffers hung from scan links at the A0 top (``wire589`` and five more) and
+       ``_35029_`` and ``_35030_`` from a TIELO in each slice. B0's worst flat slew
+       slack of 7.5 ps was at ``wire4745/A``, a dead cell's input.
+     - medium
+     - The scan stitch removes, in repeated sweeps, every cell left without a load once
+       the ports and chains are rewired. ``check-dead-cells`` fails on any such cell in
+       the final database of each level.
+     - the third layout (run44 to run47)
+   * - K6
+     - With the pairing limit removed (an event pairs with any header of the other
+       ``c[0]``), all twelve runs passed and no assertion failed. test=connections
+       gave a NAK latency of 13 cycles and accepted it.
+     - medium
+     - test=connections holds the NAK latency beside paired events to the 12 cycles
+       that the specification derives for that traffic. No assertion was added.
+     - planted fault ``nak_pairing``, which fails test=connections at 13 cycles
+       (gbn_rx test plan, section Planted faults)
+   * - K7
+     - A coalescing event that matched on any tag, R2's own fault, passed test=review
+       and fired no assertion. The stale-event assertion judges staleness by the
+       loop's own decision, and test=review's R2 traffic accepted an early ACK.
+     - medium
+     - test=review runs R2 as the table above states it, on each timer RAM, and
+       predicts every record of the connection. The live timer's ACK must come at the
+       row's next read.
+     - planted fault ``stale_coalesce``, which fails test=review and test=backpressure.
+       No assertion fires on it.
+   * - K8
+     - ``diff = 2^23 - 1`` taken as a duplicate on the loop register's source passed
+       all twelve runs. test=wrap offered that header only after a drain, and the
+       ``diff = 2^23`` case was caught by its STATUS counters alone.
+     - medium
+     - test=wrap puts each boundary header one, two and three issue cycles behind an
+       accept of its connection, after a closed gap, in every slice, so both forward
+       sources see both boundaries.
+     - planted faults ``loop_boundary_early`` (``gap_state``) and
+       ``loop_boundary_duplicate`` (``nak_record`` and ``gap_state``), both in
+       test=wrap
+   * - K9
+     - The specification and R3 counted an assertion of one NAK per gap, but the
+       assertions allow a NAK on every live NAK event. With the tracker hit ignored, a
+       NAK event re-sent while the gap's NAK waited at the port, and no assertion failed.
+     - medium
+     - The specification and R3 say that the tracker's suppression holds the rule and
+       that no assertion checks it.
+     - test=backpressure alone, through its count of NAK records in the output path.
+       No assertion.
+   * - K10
+     - H4 and the specification said that every assertion had fired on a planted
+       fault. ``one_writer``, the checker's assertions on the event path and some reset
+       terms had not.
+     - medium
+     - H4, the specification and the test plan name the assertions that have fired
+       on a planted fault and those that have not.
+     - ``make planted``, seventeen faults (gbn_rx test plan, section Planted faults).
+       ``one_writer`` and the event path's assertions have still not fired.
+   * - K11
+     - Neither ``make signoff`` nor CI ran the self-tests of the project's own checks,
+       apart from the B0 case analysis in CI. For eight checks no run showed them
+       failing on a bad input.
+     - medium
+     - ``make signoff-own`` runs every check and then every self-test, and fails when a
+       check does not fail on its bad input. B0's step adds the self-tests of the case
+       analysis and the floorplan freeze.
+     - ``make signoff-own`` of A0 and B0, part of ``make signoff``
+   * - K12
+     - The slice RTL's two ``unique case`` statements on the fold selects stopped at
+       time 0 any simulation whose selects started from random values before reset.
+     - medium
+     - Plain ``case`` statements marked ``parallel_case``, with an assertion that at
+       most one fold select of each read register is set. The synthesised slice is the
+       same byte for byte at A0 and B0.
+     - planted fault ``fold_onehot``. ``make bench-random-start`` (four runs from three
+       random starts each) passed at commit 0788705 and stopped at time 0 before it.
+   * - K13
+     - The only multicycle of the sign-off, ``reg_rst_n`` into ``core_clk``, was
+       argued from zero-delay reset tests. It is safe because it ends at the two
+       RESETN pins of ``u_crossing_reset_sync``, and nothing checked that.
+     - low
+     - Flat timing lists the endpoints of every multicycle and passes this one only
+       when they are exactly those two pins.
+     - ``check-flat-timing-reset-selftest``, which moves a third RESETN pin onto the
+       net and must fail
+   * - K14
+     - The case-analysis check skipped a ``set_case_analysis`` line that ended in a
+       comment. The clock-tree check read only two spellings of a clock-path
+       ``set_max_transition`` and, with none in the SDCs, passed on ``LIMIT none``.
+     - low
+     - Both checks record each of these calls as sta evaluates it and fail on one they
+       cannot read. With no limit in the SDC, the clock tree is held to the libraries'
+       ``default_max_transition``.
+     - ``check-case-analysis-b0-selftest`` (a commented line and a missing pin) and
+       ``check-clock-tree-selftest``
+   * - K15
+     - Three own checks were weaker than their targets. A0 passed utilization anywhere
+       from 46% to 56%, the pin check skipped ``hdr_dequeue``, ``slice_ready`` and the
+       setting pins, and scan shift held both resets asserted.
+     - low
+     - A0 utilization must lie within one point of 51%. Every slice signal pin must be
+       on its edge, and a pin that no rule names fails. Scan shift releases both resets
+       before ``scan_en`` rises.
+     - ``make signoff-own``. The pin rule runs in CI's floorplan check, and
+       ``check-pin-sides-selftest`` moves ``tick[0]`` to the north edge.
+   * - K16
+     - ``runs/signoff.csv`` held run38's figures of the B0 top (setup 53.5 ps, 202.964
+       mW), not those of the delivered run43 (52.6 ps, 202.97 mW).
+     - low
+     - The sign-off runs of the new layout renew the record at every level.
+     - the third layout (run44 to run47)
+   * - K17
+     - The recorded SIGNOFF PASS runs found no lock and reported its step as N/A, so
+       they compared no locked limit. The limits files equal the lock, so no target
+       had moved.
+     - low
+     - The sign-off runs of the new layout compare the lock.
+     - the third layout (run44 to run47)
+   * - K18
+     - The lane assertion's sweep and synchronised-reset terms could not fire, because
+       the testbench offered no header until lane ``ready`` rose. H4's fix rests on
+       these terms.
+     - low
+     - test=reset_core keeps headers offered through the reset and the sweep, and no
+       beat may be taken before 256 cycles after the release.
+     - planted fault ``lanes_sweep`` fires the sweep term. The synchronised-reset term
+       and ``resp_after_sweep``'s sweep term have not fired on a planted fault.
+   * - K19
+     - An event loop that took its MSN from the read register fired no assertion. The
+       checker holds no MSN, and the loop's own assertion compares with the MSN that
+       it forwarded itself.
+     - low
+     - The specification and the test plan say that no check outside the loop holds
+       the MSN rule, and that the testbench's records alone catch this fault.
+     - test=timers alone, through the MSN of its ACKs (gbn_rx test plan, section
+       Planted faults). No assertion.
+   * - K20
+     - V4 named test=timers and the STATUS checks of every run for the counters that
+       add both increments. With the increments ORed, only test=connections failed.
+     - low
+     - V4 names test=connections alone.
+     - that fault planted by hand, which fails test=connections only (gbn_rx test
+       plan, section Planted faults)
+   * - K21
+     - The coverage exclusion ``default: begin`` of gbn_reg_map also matched the
+       global-register write decode, which a write to 0x1002 or 0x1003 reaches, and
+       no assertion held the access state to its five codes.
+     - low
+     - The exclusion names the access state machine's default alone, and the
+       assertion ``state_defined`` checks that the state holds a defined code.
+     - planted fault ``reg_state``, which fires ``state_defined`` in test=registers
+   * - K22
+     - Under ``make -j3 signoff`` ORFS ran its synthesis recipe, which makes
+       ``1_2_yosys.v`` and ``1_2_yosys.sdc``, twice into one folder at once. The
+       build failed on a half-written ``mem.json``.
+     - low
+     - The flow runs ORFS's make with ``-j1``.
+     - ``make -j3 signoff`` of the third layout (run44 to run47)
+   * - K23
+     - The B0 top's flat-timing edit list swapped ``_06366_``, a cell of run42, and the
+       swap stage stops when the routed master differs. The tops do not repeat across
+       machines, so the build could stop there on another one.
+     - low
+     - The list starts empty for the new layout. The README states that the tops
+       repeat exactly only on one machine, with the edit list and the record check as
+       what can fail on another.
+     - the B0 top of the third layout (run44 to run47)
+   * - K24
+     - The constraints document said that the only exceptions were the ``scan_en``
+       case analysis and the ``reg_rst_n`` multicycle. The flow SDCs hold a multicycle
+       from ``scan_en`` at both levels and a 5000 ps bound at the top, with no reason.
+     - low
+     - The gbn_rx timing constraints, section Flow SDC, give their reason. Both sign-off
+       modes hold ``scan_en`` constant, and the statements of no exception are limited
+       to the sign-off SDCs.
+     - document only. The hand-off no longer carries these exceptions (K3).
+   * - K25
+     - No RTL assertion runs in a netlist, while V2 said its assertion ran in every
+       bench run, the gate-level runs of the sign-off included.
+     - low
+     - V2 says every RTL bench run. The gbn_rx test plan, section Gate-level runs,
+       says which assertions run at each level.
+     - document only
+   * - K26
+     - Cell counts, the top outline, the unpaired timer load, the top power and the
+       flow's ``scan_en`` bound differed between the specification, the README, this
+       review and the constraints document, or named no run.
+     - low
+     - The specification gives the sign-off's cell counts and why the flow's report is
+       higher, run40's outline and the measured 0.8813. The constraints document drops
+       the 625 ps claim on ``scan_en``.
+     - document only. The README's freeze table still gives the flow's counts, and
+       the specification's top power is still run37's.
+   * - K27
+     - The test plan put every run on commit 1f74882, called sign-off and the physical
+       checks planned, and kept old figures (7.7% deferred NAKs, 0.8816, V1 at 10
+       cycles) and a write-buffer entry that no longer exists.
+     - low
+     - Statuses and figures are taken from named runs, a bench run at commit 2241743
+       and the sign-off of run39 to run43.
+     - document only
+   * - K28
+     - This review described a two-entry write buffer (R1, S5), gave 48 entries'
+       deferred NAKs as the design's (R13), said "to be run" for R5, R8, R11 and R14,
+       gave 0.8821 for V5 and put every bench run on commit 1f74882.
+     - low
+     - Those rows and the introduction are brought up to date from named runs.
+     - document only
+   * - K29
+     - The README named a document outside the repository as the basis of the slice
+       utilization and cited documents by file name alone. The pending list's
+       ``die-area-goal`` row is a remark with no figure.
+     - low
+     - The README cites documents by title. The pending list keeps ``die-area-goal``.
+     - document only
+
 Review of the second issue path
 ===============================
 

@@ -198,19 +198,20 @@ check-clock-tree:
 	$(STA_CHECKS) clock-tree --signoff $(SIGNOFF_OUT) --work $(CHECKS_DIR)/clock_tree --jobs $(CHECK_JOBS) \
 		--corners SS TT FF
 
-# Three copies of the slice's functional SDC must fail: a 1 ps clock-path limit written
-# over two lines, a 1 ps design-wide limit with a trailing comment, and no limit at all.
+# Two copies of the slice's functional SDC must fail: a 1 ps clock-path limit written
+# over two lines, and a 1 ps design-wide limit with a trailing comment. With no limit in
+# the SDC the libraries' 320 ps binds, which the kit always has.
 CLOCK_TREE_SELFTEST = $(SELFTEST_CHECKS)/clock_tree
 
 check-clock-tree-selftest:
 	mkdir -p $(CLOCK_TREE_SELFTEST)
-	grep -v 'set_max_transition' $(CHECKS_PROJECT)/constraints/gbn_slice_func.sdc > $(CLOCK_TREE_SELFTEST)/no_limit.sdc
-	printf '%s\n' 'set_max_transition -clock_path \' '  1 [all_clocks]' | cat $(CLOCK_TREE_SELFTEST)/no_limit.sdc - \
+	grep -v 'set_max_transition' $(CHECKS_PROJECT)/constraints/gbn_slice_func.sdc > $(CLOCK_TREE_SELFTEST)/base.sdc
+	printf '%s\n' 'set_max_transition -clock_path \' '  1 [all_clocks]' | cat $(CLOCK_TREE_SELFTEST)/base.sdc - \
 		> $(CLOCK_TREE_SELFTEST)/clock_path.sdc
-	printf '%s\n' 'set_max_transition 1 [current_design] ;# every pin' | cat $(CLOCK_TREE_SELFTEST)/no_limit.sdc - \
+	printf '%s\n' 'set_max_transition 1 [current_design] ;# every pin' | cat $(CLOCK_TREE_SELFTEST)/base.sdc - \
 		> $(CLOCK_TREE_SELFTEST)/design.sdc
 	@failed=0; \
-	for case in clock_path design no_limit; do \
+	for case in clock_path design; do \
 		$(STA_CHECKS) clock-tree --signoff $(SIGNOFF_OUT) --work $(CLOCK_TREE_SELFTEST)/$$case --jobs 1 \
 			--levels gbn_slice --modes func --corners SS --sdc gbn_slice:func=$(CLOCK_TREE_SELFTEST)/$$case.sdc \
 			> $(CLOCK_TREE_SELFTEST)/$$case.log 2>&1; \
@@ -218,7 +219,6 @@ check-clock-tree-selftest:
 		case $$case in \
 		clock_path) wanted='limit 1 ps \(clock-path set_max_transition\), [1-9][0-9]* pins over' ;; \
 		design) wanted='limit 1 ps \(design-wide set_max_transition\), [1-9][0-9]* pins over' ;; \
-		no_limit) wanted='no clock-path or design-wide set_max_transition in the SDC' ;; \
 		esac; \
 		if ! grep -q '^FAIL  clock-tree:' $(CLOCK_TREE_SELFTEST)/$$case.log; then \
 			echo "the clock tree check did not fail on $$case.sdc"; failed=1; \
