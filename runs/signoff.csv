@@ -39,21 +39,23 @@ gbn_rx-b0,timed_endpoints,10332
 gbn_rx-b0,wire_length_um,200402
 gbn_slice,bench_headers_per_cycle,2
 gbn_slice,bench_nak_latency_cycles,10
+gbn_slice,bench_power_from_ns,80750.4
+gbn_slice,bench_power_to_ns,85870.4
 gbn_slice,bench_slice_headers_per_cycle,1
 gbn_slice,bench_slice_headers_per_cycle_timers,1
 gbn_slice,bench_slice_headers_per_cycle_timers_unpaired,0.8813
-gbn_slice,cell_area_um2,3229.27
+gbn_slice,cell_area_um2,3234.06
 gbn_slice,core_area_um2,8840.15
 gbn_slice,die_area_um2,9266.23
 gbn_slice,excepted_endpoints,0
 gbn_slice,exceptions,2
-gbn_slice,hold_slack_ns,0.004473
+gbn_slice,hold_slack_ns,0.007879
 gbn_slice,period_ns,1.25
-gbn_slice,power_mw,46.9431
-gbn_slice,setup_slack_ns,0.051694
+gbn_slice,power_mw,49.2716
+gbn_slice,setup_slack_ns,0.08703
 gbn_slice,synth_cells,20007
 gbn_slice,timed_endpoints,15974
-gbn_slice,wire_length_um,156285
+gbn_slice,wire_length_um,156052
 gbn_slice-b0,bench_headers_per_cycle,2
 gbn_slice-b0,bench_nak_latency_cycles,10
 gbn_slice-b0,bench_slice_headers_per_cycle,1
