@@ -233,9 +233,7 @@ module gbn_reg_map
             state <= S_IDLE;
           end
         end
-        default: begin  // undefined codes
-          state <= S_IDLE;
-        end
+        default: state <= S_IDLE;
       endcase
 
       // Global registers

@@ -71,7 +71,7 @@ reason = "the outcome case lists every decision except DECISION_INVALID, which o
 
 [[coverage.exclude]]
 module = "gbn_reg_map"
-text = ["default: begin  // undefined codes"]
+text = ["default: state <= S_IDLE;"]
 reason = "the access state resets to S_IDLE and every transition names one of the five defined states, so codes 5 to 7 never occur; assertion state_defined fires if one does"
 
 # Activity of the workload run's peak phase, in the window that the run prints
