@@ -83,6 +83,7 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 
 # Scan chains
 stitch_top $block $::env(BUILD_LEVEL_DIR) $::env(SLICE_SCAN_CHAINS) gbn_slice
+puts "scan stitch: [remove_dead_cells $block] cells removed"
 
 global_connect
 report_floorplan_utilization $block
