@@ -58,18 +58,20 @@ gbn_slice,timed_endpoints,15974
 gbn_slice,wire_length_um,156052
 gbn_slice-b0,bench_headers_per_cycle,2
 gbn_slice-b0,bench_nak_latency_cycles,10
+gbn_slice-b0,bench_power_from_ns,78185.4
+gbn_slice-b0,bench_power_to_ns,83305.4
 gbn_slice-b0,bench_slice_headers_per_cycle,1
 gbn_slice-b0,bench_slice_headers_per_cycle_timers,1
 gbn_slice-b0,bench_slice_headers_per_cycle_timers_unpaired,0.8804
-gbn_slice-b0,cell_area_um2,3359.93
+gbn_slice-b0,cell_area_um2,3357.82
 gbn_slice-b0,core_area_um2,8840.15
 gbn_slice-b0,die_area_um2,9266.23
 gbn_slice-b0,excepted_endpoints,0
 gbn_slice-b0,exceptions,2
-gbn_slice-b0,hold_slack_ns,0.007573
+gbn_slice-b0,hold_slack_ns,0.009165
 gbn_slice-b0,period_ns,1.25
-gbn_slice-b0,power_mw,47.1305
-gbn_slice-b0,setup_slack_ns,0.094829
+gbn_slice-b0,power_mw,49.6259
+gbn_slice-b0,setup_slack_ns,0.095862
 gbn_slice-b0,synth_cells,20596
 gbn_slice-b0,timed_endpoints,16458
-gbn_slice-b0,wire_length_um,167261
+gbn_slice-b0,wire_length_um,167309
