@@ -14,10 +14,62 @@ BENCHES = {"gbn_rx": "xprop_rx_tb", "gbn_slice": "xprop_slice_tb"}
 MACRO_MODELS = ["fakeregfile_128x64.v", "fakeram7_256x34.v", "fakeram7_2048x39.v", "fakeram_256x128.v"]
 
 
+ASSERTION = re.compile(r"(\b\w+\s*:\s*)?\bassert\s+property\b")
+
+
+def without_assertions(text, name):
+    """The text with every concurrent assertion statement removed, up to its closing semicolon."""
+    kept = []
+    position = 0
+    for match in ASSERTION.finditer(text):
+        if match.start() < position:
+            continue
+        depth = 0
+        quoted = False
+        end = None
+        for index in range(match.end(), len(text)):
+            character = text[index]
+            if quoted:
+                if character == "\\":
+                    continue
+                if character == '"' and text[index - 1] != "\\":
+                    quoted = False
+            elif character == '"':
+                quoted = True
+            elif character == "(":
+                depth += 1
+            elif character == ")":
+                depth -= 1
+            elif character == ";" and depth == 0:
+                end = index + 1
+                break
+        if end is None:
+            raise CheckError(f"an assertion in {name} has no end")
+        kept.append(text[position:match.start()])
+        kept.append("\n" * text.count("\n", match.start(), end))
+        position = end
+    kept.append(text[position:])
+    result = "".join(kept)
+    if re.search(r"\bassert\s+property\b", result):
+        raise CheckError(f"an assertion in {name} was left in")
+    return result
+
+
 def sources(args, work):
     if not args.netlist:
         design = json.loads((PROJECT / "designs" / f"{args.top}{args.variant}.json").read_text())
-        files = [PROJECT / name for name in design["files"]]
+        # Icarus cannot parse every expression of the concurrent assertions, and skips
+        # them anyway, so it reads copies of the RTL without them (line numbers kept).
+        copies = work / "rtl"
+        copies.mkdir(parents=True, exist_ok=True)
+        files = []
+        for name in design["files"]:
+            source = PROJECT / name
+            if not source.is_file():
+                raise CheckError(f"no source {source}")
+            copy = copies / source.name
+            copy.write_text(without_assertions(source.read_text(), name))
+            files.append(copy)
         # The RTL instantiates the clock gate cell, and read_liberty gives no model of it.
         _, gates = cell_models(work, args.timeout)
         return [*files, gates]
@@ -37,8 +89,8 @@ def simulate(args):
         if not path.is_file():
             raise CheckError(f"no source {path}")
 
-    # Icarus skips the concurrent assertions of the RTL (it can't evaluate them), so
-    # they are not judged here; the testbench's own checks are immediate ones.
+    # The RTL's concurrent assertions are not judged here; the testbench's own checks
+    # are immediate ones.
     image = work / "xprop.vvp"
     image.unlink(missing_ok=True)
     log = work / "compile.log"
