@@ -12,9 +12,9 @@ before the B0 RTL was run. The last column names the test
 or run for the finding and its result. Where it has not run yet, it says so.
 
 The bench runs are those of the top-level testbench. Every one of them ends with
-``BENCH PASS`` in the sign-off of the frozen RTL at every level (runs run39 to run43, run
-record "Rebuild from a clean checkout, second issue path"), and the A0 runs do so again
-in a bench run at commit 2241743. A figure from another commit names it. The seeds are
+``BENCH PASS`` in the sign-off of the third layout at every level (runs run44 to run48,
+run record "Third layout: dead cells, the scan_in budget and hand-off SDCs"). A figure
+from another commit names it. The seeds are
 given in the gbn_rx test plan, section Runs.
 
 .. list-table::
@@ -86,7 +86,7 @@ given in the gbn_rx test plan, section Runs.
        slices stand in one row.
      - slice and top placed on this floorplan (placement runs run02, run03 and run04 in the run
        record First placement of both levels). Floorplan check of macro orientation in
-       CI. Sign-off grid check, passed in run39 to run43.
+       CI. Sign-off grid check, passed in run44 to run48.
    * - R6
      - ``core_rst_n`` asserted while the acknowledgment of a register read crosses.
        The reset cleared the acknowledge and read-data registers of the core under the
@@ -112,7 +112,7 @@ given in the gbn_rx test plan, section Runs.
      - Nine scan ports, with eight ``core_clk`` chains of a slice chain plus top flops
        each and one short ``reg_clk`` chain outside the balance.
      - scan shift simulation through all eleven chains (two in the slice, nine at the
-       top), passed on A0 and B0 (run39 to run43). Chain-length check in CI.
+       top), passed on A0 and B0 (run44 to run48). Chain-length check in CI.
    * - R9
      - Each duplicate was answered with an ACK, and a go-back-N resend of many packets
        asked for one record per header on two slices at once, against one record per
@@ -132,8 +132,8 @@ given in the gbn_rx test plan, section Runs.
        and 5 mW at the top, 49 mW in all.
      - medium
      - Corrected, and the top grid is sized for the 5 mW of its macros.
-     - sign-off power and IR drop at each level, passed in run39 to run43. The worst
-       rails of the two levels add to 1.838% in A0 and 1.887% in B0, against 3%.
+     - sign-off power and IR drop at each level, passed in run44 to run48. The worst
+       rails of the two levels add to 1.940% in A0 and 1.926% in B0, against 3%.
    * - R12
      - Each lapsed timer takes an issue slot. A slice at one header per cycle over many
        connections whose ACKs come by timer needs about 1.6 slots a header and falls to
@@ -170,7 +170,7 @@ given in the gbn_rx test plan, section Runs.
      - Routed standard-cell area, with taps, clock tree and repair buffers included and
        fill and decap excluded, over the core area less the macro area.
      - utilization check of the project's own scripts, passed. The routed slice is at
-       51.02% in A0 (run39, equal to run31) and 53.06% in B0 (run41).
+       51.10% in A0 (run44) and 53.03% in B0 (run46).
    * - S1
      - The ACK that answers the first duplicate is lost in the network. The
        duplicate-answered bit stays set, later resends are dropped silently, and
@@ -368,7 +368,7 @@ sign-off configurations, records and verification, and planted faults of its own
 copies of the RTL. It found the faults below. The table also holds two faults that were
 fixed in the same round: the fold cases of the slice RTL (K12) and the flow's parallel
 synthesis (K22). The fixes that change the layout take effect in the third layout (run44
-to run47).
+to run48).
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,7 @@ to run47).
      - The slice's ``scan_in`` budget is the top port's plus the top's buffered wire
        to the farthest slice (190 ps at SS in run40), rounded up to 850 ps in
        ``func`` and 4250 ps in ``shift``, as the specification derives it.
-     - the third layout (run44 to run47)
+     - the third layout (run44 to run48)
    * - K3
      - The hand-off views carried the flow SDC, with a 4-cycle multicycle from
        ``scan_en``, a 5000 ps bound from it into ``reg_clk`` and a 625 ps input delay
@@ -408,7 +408,7 @@ to run47).
      - The views carry one SDC for each sign-off mode of each level, written from the
        routed database (``flow/scripts/handoff_sdc.tcl``), with A0's case analysis at
        the A0 top only. The flow SDC is no longer handed off.
-     - the third layout (run44 to run47)
+     - the third layout (run44 to run48)
    * - K4
      - The interface document gave the register fields a 2.0 ns input delay,
        ``reg_rst_n`` an asynchronous 1.25 ns bound and ``scan_en`` 4.0 ns in shift.
@@ -428,7 +428,7 @@ to run47).
      - The scan stitch removes, in repeated sweeps, every cell left without a load once
        the ports and chains are rewired. ``check-dead-cells`` fails on any such cell in
        the final database of each level.
-     - the third layout (run44 to run47)
+     - the third layout (run44 to run48)
    * - K6
      - With the pairing limit removed (an event pairs with any header of the other
        ``c[0]``), all twelve runs passed and no assertion failed. test=connections
@@ -529,14 +529,14 @@ to run47).
        mW), not those of the delivered run43 (52.6 ps, 202.97 mW).
      - low
      - The sign-off runs of the new layout renew the record at every level.
-     - the third layout (run44 to run47)
+     - the third layout (run44 to run48)
    * - K17
      - The recorded SIGNOFF PASS runs found no lock and reported its step as N/A, so
        they compared no locked limit. The limits files equal the lock, so no target
        had moved.
      - low
      - The sign-off runs of the new layout compare the lock.
-     - the third layout (run44 to run47)
+     - the third layout (run44 to run48)
    * - K18
      - The lane assertion's sweep and synchronised-reset terms could not fire, because
        the testbench offered no header until lane ``ready`` rose. H4's fix rests on
@@ -576,7 +576,7 @@ to run47).
        build failed on a half-written ``mem.json``.
      - low
      - The flow runs ORFS's make with ``-j1``.
-     - ``make -j3 signoff`` of the third layout (run44 to run47)
+     - the flow of the third layout (run44 to run48), ``make -j3`` in a fresh clone
    * - K23
      - The B0 top's flat-timing edit list swapped ``_06366_``, a cell of run42, and the
        swap stage stops when the routed master differs. The tops do not repeat across
@@ -585,7 +585,7 @@ to run47).
      - The list starts empty for the new layout. The README states that the tops
        repeat exactly only on one machine, with the edit list and the record check as
        what can fail on another.
-     - the B0 top of the third layout (run44 to run47)
+     - the B0 top of the third layout (run44 to run48)
    * - K24
      - The constraints document said that the only exceptions were the ``scan_en``
        case analysis and the ``reg_rst_n`` multicycle. The flow SDCs hold a multicycle

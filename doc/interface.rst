@@ -17,9 +17,9 @@ The inputs are driven by a ``BUFx4_ASAP7_75t_L`` and the outputs see 10 fF, exce
 ``resp_`` outputs, which see 20 fF. Budgets are input or output delays counted from the
 mean arrival of the port's clock at the registers of gbn_rx, as the sign-off times them,
 not from the clock edge at the clock port. The difference is the clock tree's insertion
-delay: in the A0 top of run40 the mean arrival was 288 ps after the ``core_clk`` port
-at SS and 183 ps at FF, and 179 ps and 108 ps for ``reg_clk``. For example,
-``resp_data`` is valid 1250 - 625 = 625 ps after the mean arrival, which is 913 ps after
+delay: in the A0 top of run47 the mean arrival was 276 ps after the ``core_clk`` port
+at SS and 176 ps at FF, and 174 ps and 106 ps for ``reg_clk``. For example,
+``resp_data`` is valid 1250 - 625 = 625 ps after the mean arrival, which is 901 ps after
 the ``core_clk`` edge at the port at SS. Whoever budgets the channel to the scheduler
 from the port edge must add the insertion delay of the layout at hand.
 

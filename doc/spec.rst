@@ -921,7 +921,8 @@ less the macro area. The slice outline is fixed at RTL freeze so that A0 sits at
 B0 must stay at or below 56% in the same outline. The first design's A0 routed at
 50.80% (run18), and 8% more cells of the same mix give 50.80% x 1.08 = 54.9%, so the
 outline takes up to 10% growth of the routed cell area. With the second issue path, A0
-routed at 51.02% (run31) and B0 at 53.1% (run33) in the frozen outline.
+routed at 51.02% (run31) and B0 at 53.1% (run33) in the frozen outline, and in the third
+layout at 51.10% (run44) and 53.03% (run46).
 
 Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x34 and
 2.0 mW for the 2048x39 (estimates):
@@ -939,12 +940,14 @@ Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x
    * - all, 4 x 11 + 5
      - 49 mW
 
-The standard-cell power comes from the activity of the workload run. At TT, on
-test=workload, the sign-off gave 46.94 mW for the slice, of which 42.17 mW is the
-macros' and 4.77 mW the standard cells' (run31), and 202.13 mW for the top, of which
-4 x 46.94 mW is the slices', 11.85 mW the top's three macros' and 2.51 mW the top's
-standard cells (run37). The macro figures come from the macros' own Liberty
-views and the estimates above, so they are estimates.
+The standard-cell power comes from the activity of the busiest window of the workload
+run, in which slice 0 takes one header a cycle from both lanes while timers lapse and
+records flow (gbn_rx test plan, section Runs). At TT the sign-off gave 49.27 mW for the
+slice, of which 42.26 mW is the macros' and 7.01 mW the standard cells' (run44), and
+212.44 mW for the top, of which 4 x 49.27 mW is the slices' (run47). B0 gives
+49.63 mW for the slice (run46) and 214.04 mW for the top (run48). The macro
+figures come from the macros' own Liberty views and the estimates above, so they are
+estimates.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because the drop
 of the top grid and the drop inside a slice add along the path to a slice cell. The

@@ -16,11 +16,11 @@ record is compared with the model. test=echo is the directed run of B0. The sign
 bench takes at most twelve runs, so in B0 it follows test=registers in one run
 (``+test=registers_echo +seed=5``), from a reset of its own.
 
-The twelve bench runs below take the plusargs given. All twelve pass in a bench run at
-commit 2241743, which gives the figures of the Status column unless another commit is
-named, and in the sign-off of the frozen RTL at every level (runs run39 to run43, run
-record "Rebuild from a clean checkout, second issue path"). The sign-off and the
-physical checks of the Requirements table come from that record as well.
+The twelve bench runs below take the plusargs given. All twelve pass in the sign-off of
+the third layout at every level (runs run44 to run48, run record "Third layout: dead
+cells, the scan_in budget and hand-off SDCs"), on the RTL and testbench of commit 6b55f5e, which give the figures
+of the Status column unless another commit is named. The sign-off and the physical
+checks of the Requirements table come from that record as well.
 
 The testbench picks connections by timer RAM, row and macro through its interleave
 functions. They follow the macro interleave under which a timer event issues beside a
@@ -928,25 +928,24 @@ Requirements
      - passed
    * - Timing at SS with OCV, hold at SS and FF, both modes
      - sign-off timing at each level, flat timing
-     - passed, run39 to run43
+     - passed, run44 to run48, but for one pin's slew in B0's flat timing (signoff/pending)
    * - Port budgets of the top and of the slice
      - sign-off timing at each level, flat timing
-     - passed, run39 to run43. ``scan_in`` has 625 ps at the top and 500 ps at the
-       slice pins, so only flat timing holds those eight paths to the top's budget
-       (run record "Top of the second issue path, and B0 on it", section Own scripts)
+     - passed, run44 to run48. Since the third layout the slice's ``scan_in`` budget
+       (850 ps) covers the top's 625 ps and its wire to the pins
    * - SLVT on at most 28% of cells
      - the project's SLVT check
-     - passed, 4.63% in A0 and 9.52% in B0
+     - passed, 4.62% in A0 and 9.51% in B0 (run44 to run48)
    * - Slices routed to M5, top to M7, channels of at most 10 um
      - floorplan check in CI, sign-off routing
-     - sign-off routing passed, run39 to run43
+     - sign-off routing passed, run44 to run48
    * - Static IR drop within 1% in the slice and 2% at the top
      - sign-off power grid and IR drop
-     - passed, run39 to run43, with 1.838% in A0 and 1.887% in B0 for the worst
-       rails of both levels added
+     - passed, run44 to run48, with 1.940% in A0 and 1.926% in B0 for the worst
+       rails of both levels added, on the peak window of test=workload
    * - Utilization 51% for A0, at most 56% for B0
      - the project's utilization check
-     - passed, 51.02% in A0 and 53.06% in B0
+     - passed, 51.10% in A0 and 53.03% in B0 (run44, run46)
    * - Scan shift through every chain
      - scan shift simulation
      - passed, eleven chains in A0 and in B0
@@ -1007,7 +1006,7 @@ Review findings
    * - R8
      - nine chains, eight balanced within 10%
      - scan shift simulation, chain check in CI
-     - scan shift passed, run39 to run43
+     - scan shift passed, run44 to run48
    * - R9
      - resend of 64 accepted packets gives one ACK
      - test=review
@@ -1019,7 +1018,7 @@ Review findings
    * - R11
      - macro power per level
      - sign-off power and IR drop
-     - passed, run39 to run43
+     - passed, run44 to run48
    * - R12
      - header rate with timer-heavy traffic in one slice
      - test=timers

@@ -491,3 +491,58 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,603
      - p12_clean_rebuild
+   * - run44
+     - gbn_slice
+     - def992b
+     - third layout: dead cells removed after the scan stitch, scan_in budget 850 ps; SIGNOFF PASS (+87.0 / +7.9 ps, 49.27 mW on the peak window)
+     - +87.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 3,273
+     - p13_third_layout
+   * - run45
+     - gbn_rx
+     - e7bcc9e
+     - third layout on run44; 14 dead cells left, since the top's placement script lacked the removal; its sign-off was stopped, and the B0 top took its floorplan
+     - +72.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 markers
+     - 1,570
+     - p13_third_layout
+   * - run46
+     - gbn_slice (B0)
+     - e7bcc9e
+     - B0 on run44's floorplan, grid and pins; SIGNOFF PASS (+95.9 / +9.2 ps, 49.63 mW)
+     - +97.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 markers
+     - 3,397
+     - p13_third_layout
+   * - run47
+     - gbn_rx
+     - dc86797
+     - run45 again from global placement, with the dead cells removed; SIGNOFF PASS in its second run, after the A0 slice's run was repeated on the current RTL (+70.1 / +8.9 ps, 212.44 mW); own scripts pass (flat +24.7 / +7.9 ps)
+     - +70.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 markers
+     - 1,563
+     - p13_third_layout
+   * - run48
+     - gbn_rx (B0)
+     - dc86797
+     - B0 on run45's floorplan and pins (the same as run47's) with run46's slices; SIGNOFF PASS (+81.0 / +9.7 ps, 214.04 mW); own scripts pass but for one pin's slew in flat timing (329.5 ps at u_slice3/hold7295/A)
+     - +77.4
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 markers
+     - 1,600
+     - p13_third_layout

@@ -1,42 +1,46 @@
 name,figure,value
 gbn_rx,bench_headers_per_cycle,2
 gbn_rx,bench_nak_latency_cycles,10
+gbn_rx,bench_power_from_ns,80750.4
+gbn_rx,bench_power_to_ns,85870.4
 gbn_rx,bench_slice_headers_per_cycle,1
 gbn_rx,bench_slice_headers_per_cycle_timers,1
 gbn_rx,bench_slice_headers_per_cycle_timers_unpaired,0.8813
-gbn_rx,cell_area_um2,1520.53
+gbn_rx,cell_area_um2,1512.33
 gbn_rx,core_area_um2,51702.4
 gbn_rx,die_area_um2,52217.2
 gbn_rx,excepted_endpoints,526
 gbn_rx,exceptions,18
-gbn_rx,hold_slack_ns,0.004786
+gbn_rx,hold_slack_ns,0.008889
 gbn_rx,max_delays_ns,1.25
 gbn_rx,multicycles,4
 gbn_rx,period_ns,1.25
-gbn_rx,power_mw,202.146
-gbn_rx,setup_slack_ns,0.118584
+gbn_rx,power_mw,212.436
+gbn_rx,setup_slack_ns,0.070065
 gbn_rx,synth_cells,7389
 gbn_rx,timed_endpoints,10092
-gbn_rx,wire_length_um,193497
+gbn_rx,wire_length_um,193062
 gbn_rx-b0,bench_headers_per_cycle,2
 gbn_rx-b0,bench_nak_latency_cycles,10
+gbn_rx-b0,bench_power_from_ns,78185.4
+gbn_rx-b0,bench_power_to_ns,83305.4
 gbn_rx-b0,bench_slice_headers_per_cycle,1
 gbn_rx-b0,bench_slice_headers_per_cycle_timers,1
 gbn_rx-b0,bench_slice_headers_per_cycle_timers_unpaired,0.8804
-gbn_rx-b0,cell_area_um2,1554.84
+gbn_rx-b0,cell_area_um2,1548.89
 gbn_rx-b0,core_area_um2,51702.4
 gbn_rx-b0,die_area_um2,52217.2
 gbn_rx-b0,excepted_endpoints,526
 gbn_rx-b0,exceptions,17
-gbn_rx-b0,hold_slack_ns,0.005743
+gbn_rx-b0,hold_slack_ns,0.009727
 gbn_rx-b0,max_delays_ns,1.25
 gbn_rx-b0,multicycles,4
 gbn_rx-b0,period_ns,1.25
-gbn_rx-b0,power_mw,202.964
-gbn_rx-b0,setup_slack_ns,0.053466
+gbn_rx-b0,power_mw,214.035
+gbn_rx-b0,setup_slack_ns,0.080966
 gbn_rx-b0,synth_cells,7447
 gbn_rx-b0,timed_endpoints,10332
-gbn_rx-b0,wire_length_um,200402
+gbn_rx-b0,wire_length_um,199491
 gbn_slice,bench_headers_per_cycle,2
 gbn_slice,bench_nak_latency_cycles,10
 gbn_slice,bench_power_from_ns,80750.4
