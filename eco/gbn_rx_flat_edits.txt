@@ -1,5 +1,9 @@
 # Threshold swaps on the B0 top from flat timing (scripts/sta_checks.py flat-timing), one
-# "swap INSTANCE FROM TO" a line. None stands: run42 needed one on config_ram_write_data[4]
-# (_06366_, INVx3 from R to L), whose net into u_slice2 and u_slice3 read 321.8 ps of slew
-# at SS in flat timing against 307.5 ps at the top alone. The list names one layout's
-# cells, so it starts empty for a new layout.
+# "swap INSTANCE FROM TO" a line. The list names one layout's cells, so a new layout
+# starts it empty (run42's swap on _06366_ went with its layout).
+# _06377_ drives nak_retry_ticks[1] to the register map's logic and to u_slice2 and
+# u_slice3. With the slices' own wires on the net, flat timing read 329.5 ps at
+# u_slice3/hold7295/A at SS, over the 320 ps limit, which the top's sign-off with the
+# slice views does not see. The LVT inverter gives 288.2 ps there in flat timing, and
+# the worst hold through it at FF goes from +65.9 to +62.0 ps (run46 with run48).
+swap _06377_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_L
