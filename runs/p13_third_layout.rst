@@ -401,7 +401,8 @@ What failed or was not run
 --------------------------
 
 - B0's flat timing fails on one pin's slew (above), so B0's own scripts do not all
-  pass. It stands in signoff/pending.
+  pass. run49 fixes it with one threshold swap (run record "B0 flat-timing swap and a
+  rebuild from a clean checkout").
 - No single ``make -j3 signoff`` ran on this layout. The flow ran through ``make`` in
   a fresh clone, restarted three times: once to drop the sign-off steps, which would
   have failed the record check before ``--record``, once after the ORFS race, and once

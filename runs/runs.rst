@@ -546,3 +546,14 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,600
      - p13_third_layout
+   * - run49
+     - gbn_rx (B0)
+     - 7d7d5ef
+     - run48 from its threshold-swap stage, with one swap from flat timing (_06377_ to LVT); SIGNOFF PASS (+81.0 / +9.7 ps, 214.04 mW); own scripts pass (flat +47.0 / +9.2 ps, worst slew 315.5 ps)
+     - +77.4
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 markers
+     - 1,600
+     - p14_flat_swap_and_rebuild

@@ -23,7 +23,7 @@ and a record of each run that decided something.
 The slice issues a timer event beside a header on a second issue path, so that it keeps
 one header per cycle while timers lapse (run record "Second issue path and the second
 freeze"). The figures below are those of the third layout of that design, run44 to
-run48, built from synthesis in a fresh clone and signed off at all four levels (run
+run49, built from synthesis in a fresh clone and signed off at all four levels (run
 record "Third layout: dead cells, the scan_in budget and hand-off SDCs"). Bench,
 mutant and coverage figures are those of the same sign-off runs, on the RTL and testbench
 of commit 6b55f5e.
@@ -40,11 +40,11 @@ of commit 6b55f5e.
 | coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100%, 100% / 100% | run47, run44 |
 | slice utilization (routed) | 51% at freeze, 56% ceiling | 51.10% A0, 53.03% B0 | run44, run46 |
 | setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run44, run46 |
-| setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run47, run48 |
-| flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +47.0 / +9.2 ps (one pin 9.5 ps over the slew limit) B0 | run44 with run47, run46 with run48 |
-| combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run44 with run47, run46 with run48 |
-| SLVT share of all cells | at most 28% | 4.62% A0, 9.51% B0 | run44 with run47, run46 with run48 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run44, run46, run47, run48 |
+| setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run47, run49 |
+| flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +47.0 / +9.2 ps B0 | run44 with run47, run46 with run49 |
+| combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run44 with run47, run46 with run49 |
+| SLVT share of all cells | at most 28% | 4.62% A0, 9.51% B0 | run44 with run47, run46 with run49 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run44, run46, run47, run49 |
 
 ### A0 and B0
 
@@ -56,10 +56,10 @@ of commit 6b55f5e.
 | slice worst setup (SS) / hold (FF), sign-off | +87.0 / +7.9 ps | +95.9 / +9.2 ps |
 | top cells at synthesis (sign-off count) | 7,389 | 7,447 |
 | top standard-cell area (routed, flow) | 1,563.3 um² (run47) | 1,599.9 um² (run48) |
-| top worst setup (SS) / hold (FF), sign-off | +70.1 / +8.9 ps | +81.0 / +9.7 ps |
-| power, whole design (sign-off, peak window of test=workload) | 212.44 mW (run47) | 214.04 mW (run48) |
+| top worst setup (SS) / hold (FF), sign-off | +70.1 / +8.9 ps | +81.0 / +9.7 ps (run49) |
+| power, whole design (sign-off, peak window of test=workload) | 212.44 mW (run47) | 214.04 mW (run49) |
 | die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) |
-| sign-off | SIGNOFF PASS (run44, run47) | SIGNOFF PASS (run46, run48) |
+| sign-off | SIGNOFF PASS (run44, run47) | SIGNOFF PASS (run46, run49) |
 
 The power figures count the busiest window of the bench (slice 0 at one header a cycle
 from both lanes, with timers lapsing and records flowing) and put the macros at the
@@ -69,28 +69,23 @@ off on the whole of test=workload, which gave 202.15 mW (A0) and 202.97 mW (B0).
 ## State
 
 A0 and B0 give SIGNOFF PASS at both levels in the third layout (run44, run46, run47,
-run48), each run with ``--record``. The project's own scripts pass on A0, and on B0 but
-for one pin's slew in flat timing. The third layout removes the cells that the scan
-stitch left driving nothing (2 buffers and 2 tie cells in each slice, 14 cells at the A0
-top and 12 at B0's), gives the slices' ``scan_in`` pins the budget
-that the top delivers, and hands off one SDC for each sign-off mode. The same runs are
-the first sign-off of the busier power workload and of the tests that catch five faults
-the bench used to miss (the gbn_rx test plan, section Planted faults). Still open:
+run49), each run with ``--record``, and the project's own scripts pass on both. The
+third layout removes the cells that the scan stitch left driving nothing (2 buffers and
+2 tie cells in each slice, 14 cells at the A0 top and 12 at B0's), gives the slices'
+``scan_in`` pins the budget that the top delivers, and hands off one SDC for each
+sign-off mode. run49 is run48 with one threshold swap from flat timing on the B0 top's
+net into ``u_slice3/hold7295``, which read 329.5 ps of slew against the 320 ps limit
+and now reads 288.2 ps. Still open:
 
 - the frozen outline is held by ``die_area_um2`` goals in the sign-off configurations
   of both levels, since the locked limits carry no such goal (signoff/pending);
 - the layout of a top repeats exactly only on one machine. On another, the record check
   (25 ps of slack) can fail, as it did for run40 against run37, and the B0 top's list of
-  flat-timing edits, empty now, names cells of one layout when it holds any;
+  flat-timing edits names a cell of this layout;
 - the four layouts were built by ``make`` in a fresh clone, but the sign-off runs were
   started by hand with ``--record``, and the B0 top took its floorplan from run45, which
   has the same floorplan and pins as run47. No single ``make -j3 signoff`` has run on
-  this layout yet;
-- B0's flat timing reads 329.5 ps of slew at ``u_slice3/hold7295/A``, 9.5 ps over the
-  320 ps limit, on a top net into slice 3 that the top alone sees faster, since the
-  slice views give a pin only its first cell's load. The fix is a swap in the B0 top's
-  list of flat-timing edits, as for run42, and a new sign-off of the B0 top
-  (signoff/pending).
+  this layout yet.
 
 Two checks that the sign-off command does not make are the project's own. The B0 top of
 the first design had been signed off without its echo paths, because the A0-only case
