@@ -945,7 +945,7 @@ run, in which slice 0 takes one header a cycle from both lanes while timers laps
 records flow (gbn_rx test plan, section Runs). At TT the sign-off gave 49.27 mW for the
 slice, of which 42.26 mW is the macros' and 7.01 mW the standard cells' (run44), and
 212.44 mW for the top, of which 4 x 49.27 mW is the slices' (run47). B0 gives
-49.63 mW for the slice (run46) and 214.04 mW for the top (run48). The macro
+49.63 mW for the slice (run46, run52) and 214.04 mW for the top (run48, run53). The macro
 figures come from the macros' own Liberty views and the estimates above, so they are
 estimates.
 

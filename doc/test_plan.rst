@@ -17,8 +17,9 @@ bench takes at most twelve runs, so in B0 it follows test=registers in one run
 (``+test=registers_echo +seed=5``), from a reset of its own.
 
 The twelve bench runs below take the plusargs given. All twelve pass in the sign-off of
-the third layout at every level (runs run44 to run48, run record "Third layout: dead
-cells, the scan_in budget and hand-off SDCs"), on the RTL and testbench of commit 6b55f5e, which give the figures
+the third layout at every level (runs run44 to run53, run records "Third layout: dead
+cells, the scan_in budget and hand-off SDCs" and "B0 flat-timing swap and a rebuild
+from a clean checkout"), on the RTL and testbench of commit 6b55f5e, which give the figures
 of the Status column unless another commit is named. The sign-off and the physical
 checks of the Requirements table come from that record as well.
 
@@ -928,20 +929,21 @@ Requirements
      - passed
    * - Timing at SS with OCV, hold at SS and FF, both modes
      - sign-off timing at each level, flat timing
-     - passed, run44 to run48, but for one pin's slew in B0's flat timing (signoff/pending)
+     - passed, run44 to run53. B0's flat timing passed once the B0 top took one
+       threshold swap from flat timing (run49, run53)
    * - Port budgets of the top and of the slice
      - sign-off timing at each level, flat timing
-     - passed, run44 to run48. Since the third layout the slice's ``scan_in`` budget
+     - passed, run44 to run53. Since the third layout the slice's ``scan_in`` budget
        (850 ps) covers the top's 625 ps and its wire to the pins
    * - SLVT on at most 28% of cells
      - the project's SLVT check
-     - passed, 4.62% in A0 and 9.51% in B0 (run44 to run48)
+     - passed, 4.62% in A0 and 9.51% in B0 (run44 to run53)
    * - Slices routed to M5, top to M7, channels of at most 10 um
      - floorplan check in CI, sign-off routing
-     - sign-off routing passed, run44 to run48
+     - sign-off routing passed, run44 to run53
    * - Static IR drop within 1% in the slice and 2% at the top
      - sign-off power grid and IR drop
-     - passed, run44 to run48, with 1.940% in A0 and 1.926% in B0 for the worst
+     - passed, run44 to run53, with 1.940% in A0 and 1.926% in B0 for the worst
        rails of both levels added, on the peak window of test=workload
    * - Utilization 51% for A0, at most 56% for B0
      - the project's utilization check

@@ -85,9 +85,131 @@ floorplan checks of B0 included::
 The worst slew left in flat timing is on a pin of the top, 4.5 ps inside the limit. The
 top's sign-off found no pin over the limit (its ``electrical`` check passed).
 
+Rebuild from a clean checkout (run50 to run53)
+----------------------------------------------
+
+The whole design was then built once from a fresh clone of 7d7d5ef, with an empty build
+folder, by ``make -j3 signoff NUM_CORES=4``: A0 at both levels, B0 from A0's routed
+databases, the sign-off command at each of the four levels without ``--record``, and
+the project's own scripts. It started at 16:08 and ended at 20:52 (4 hours 44 minutes), in one pass, and every
+step passed::
+
+  signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Built
+     - Setup (SS) / hold (FF), sign-off
+     - Verdict
+     - Equal to
+   * - run50
+     - gbn_slice
+     - 16:09 to 17:06, sign-off 17:27
+     - +87.0 / +7.9 ps
+     - SIGNOFF PASS
+     - run44, database byte for byte
+   * - run51
+     - gbn_rx
+     - 17:06 to 18:11, sign-off 18:48
+     - +70.1 / +8.9 ps
+     - SIGNOFF PASS
+     - run47, database byte for byte
+   * - run52
+     - gbn_slice (B0)
+     - 17:06 to 18:05, sign-off 18:35
+     - +95.9 / +9.2 ps
+     - SIGNOFF PASS
+     - run46, database byte for byte
+   * - run53
+     - gbn_rx (B0)
+     - 18:12 to 19:50, sign-off 20:48
+     - +81.0 / +9.7 ps
+     - SIGNOFF PASS
+     - none, see below
+
+Each sign-off run compared its figures with runs/signoff.csv and passed (``record``,
+21 or 23 items). ``lock`` had nothing to compare in the clone and said so (not
+applicable).
+
+The B0 top is a layout of its own. ``make`` takes its floorplan from the A0 top's routed
+database, run47 here, where run48 and run49 had taken it from run45. The two floorplans
+have the same outline, rows, pins and macro places, but the ECO floorplan stage writes
+them into the database in another order (run45's database held 14 more cells), and
+the run went its own way from there: placement gave the same wire length (HPWL 165,718.7
+um), while detailed routing and the routed repair did not::
+
+  run48   [INFO RCX-0040] Final 99455 rc segments
+  run53   [INFO RCX-0040] Final 99442 rc segments
+
+  run53   after round 1: slew violations 1, capacitance violations 0, slow setup 87.5 ps hold 20.7 ps, fast setup 263.1 ps hold 9.4 ps
+
+``_06377_`` was still an RVT INVx2 after the repair, so the flat-timing swap applied as
+it did in run49. Its net routed shorter in run53: flat timing read 132.2 ps at
+``u_slice3/hold7295/A`` with the top's parasitics from the flow, so the swap is not needed there and
+costs nothing. The sign-off figures of run53 equal run49's to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run49
+     - run53
+   * - setup (SS) / hold (FF), sign-off
+     - +81.0 / +9.7 ps
+     - +81.0 / +9.7 ps
+   * - standard-cell area (routed, flow)
+     - 1,599.9 um²
+     - 1,602.2 um²
+   * - power, peak window
+     - 214.04 mW
+     - 214.04 mW
+   * - IR drop
+     - 1.549%
+     - 1.549%
+   * - flat timing, func SS setup / FF hold
+     - +47.0 / +9.2 ps
+     - +46.7 / +9.2 ps
+   * - flat timing, worst slew at SS
+     - 315.5 ps, 4.5 ps inside the limit
+     - 318.5 ps at place5057/A (top), 1.5 ps inside
+   * - combined IR drop, worst rails
+     - 1.926%
+     - 1.926%
+   * - SLVT share, overall
+     - 9.51% of 104,038 cells
+     - 9.51% of 104,057 cells
+
+.. image:: images/top_run53_routed.png
+   :width: 500
+
+The project's own scripts passed on A0 with the figures of run44 with run47 (flat timing
++24.7 / +7.9 ps, combined IR drop 1.940%, SLVT 4.62%, utilization 51.10%, no dead
+cells), and on B0 with those above, the checks of case analysis and of rows and macro
+places against A0 included::
+
+  func   SS           24.7         0.0      28.9        0.0  slew 0 pins over 320 ps (worst slack 22.3)  PASS
+  own checks passed: 18 checks and self-tests
+  func   SS           46.7         0.0      22.9        0.0  slew 0 pins over 320 ps (worst slack 1.5)  PASS
+  own checks passed: 18 checks and self-tests
+  PASS  eco floorplan: die, core, 691 rows and 7 macros as in .../build/gbn_rx/6_final.odb
+
+The margin left on B0's flat slew is small. ``place5057`` is a top buffer, and the
+top's sign-off, which reads the slice views, found no pin over the limit. A later
+B0 layout that loses those 1.5 ps would need one more entry in the list of flat-timing
+edits.
+
 What was not run
 ----------------
 
-- The stages after the swap were started by hand in run48's build folder with the
-  commands that ``make`` gives for them, because that folder's dates come from another
-  clone. The swap on its own database was not built by ``make`` there.
+- The stages of run49 after the swap were started by hand in run48's build folder with
+  the commands that ``make`` gives for them, because that folder's dates come from
+  another clone. run53 is the B0 top that ``make`` builds, and the README gives its
+  figures.
+- The flat-timing swap of ``_06377_`` was chosen on run48, where it was needed. In
+  run53 it is not needed, and it was kept so that the committed list is the one that
+  ``make`` ran.
+- The tops repeat exactly only on one machine, so the figures of run51 and run53 hold
+  for this machine.

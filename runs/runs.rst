@@ -557,3 +557,47 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,600
      - p14_flat_swap_and_rebuild
+   * - run50
+     - gbn_slice
+     - 7d7d5ef
+     - clean-checkout make -j3 signoff; database equal to run44's byte for byte; SIGNOFF PASS (+87.0 / +7.9 ps, 49.27 mW)
+     - +87.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 3,273
+     - p14_flat_swap_and_rebuild
+   * - run51
+     - gbn_rx
+     - 7d7d5ef
+     - the same make; database equal to run47's; SIGNOFF PASS (+70.1 / +8.9 ps, 212.44 mW); own scripts pass (flat +24.7 / +7.9 ps)
+     - +70.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 markers
+     - 1,563
+     - p14_flat_swap_and_rebuild
+   * - run52
+     - gbn_slice (B0)
+     - 7d7d5ef
+     - the same make; database equal to run46's; SIGNOFF PASS (+95.9 / +9.2 ps, 49.63 mW)
+     - +97.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 markers
+     - 3,397
+     - p14_flat_swap_and_rebuild
+   * - run53
+     - gbn_rx (B0)
+     - 7d7d5ef
+     - the same make; floorplan from run51, so a layout of its own; SIGNOFF PASS (+81.0 / +9.7 ps, 214.04 mW); own scripts pass (flat +46.7 / +9.2 ps, worst slew 318.5 ps)
+     - +83.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 markers
+     - 1,602
+     - p14_flat_swap_and_rebuild

@@ -11,7 +11,7 @@ base design. B0 adds the congestion-mark echo as an ECO in the same outlines and
 each slice counts the marked headers of a connection, returns the count in its next
 ACK, and forces an ACK once the count passes a programmed threshold.
 
-![routed A0 top of the third layout, run47](runs/images/top_run47_routed.png)
+![routed A0 top of the third layout, run47 and run51](runs/images/top_run47_routed.png)
 
 The documents are in doc/: the gbn_rx specification (with B0 in its section B0), the
 gbn_rx interface document (ports and registers), the gbn_rx timing constraints, the
@@ -22,11 +22,13 @@ and a record of each run that decided something.
 
 The slice issues a timer event beside a header on a second issue path, so that it keeps
 one header per cycle while timers lapse (run record "Second issue path and the second
-freeze"). The figures below are those of the third layout of that design, run44 to
-run49, built from synthesis in a fresh clone and signed off at all four levels (run
-record "Third layout: dead cells, the scan_in budget and hand-off SDCs"). Bench,
-mutant and coverage figures are those of the same sign-off runs, on the RTL and testbench
-of commit 6b55f5e.
+freeze"). The figures below are those of run50 to run53, in which ``make -j3 signoff``
+built the third layout of that design from a clean checkout of 7d7d5ef and passed every
+step: the sign-off command at all four levels and the project's own scripts (run record
+"B0 flat-timing swap and a rebuild from a clean checkout"). The slices and the A0 top
+came out equal byte for byte to run44, run46 and run47 (run record "Third layout: dead
+cells, the scan_in budget and hand-off SDCs"). Bench, mutant and coverage figures are
+those of the same sign-off runs, on the RTL and testbench of commit 6b55f5e.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,31 +37,31 @@ of commit 6b55f5e.
 | headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 on one issue path) | sign-off bench, test=timers |
 | the same with every busy connection on one ``c[0]`` | none, stated | 0.8813 (B0 0.8804) | sign-off bench, test=timers |
 | NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | test=workload / test=connections |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run47, run48 |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run44, run46 |
-| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100%, 100% / 100% | run47, run44 |
-| slice utilization (routed) | 51% at freeze, 56% ceiling | 51.10% A0, 53.03% B0 | run44, run46 |
-| setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run44, run46 |
-| setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run47, run49 |
-| flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +47.0 / +9.2 ps B0 | run44 with run47, run46 with run49 |
-| combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run44 with run47, run46 with run49 |
-| SLVT share of all cells | at most 28% | 4.62% A0, 9.51% B0 | run44 with run47, run46 with run49 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run44, run46, run47, run49 |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run51, run53 |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run50, run52 |
+| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100%, 100% / 100% | run51, run50 |
+| slice utilization (routed) | 51% at freeze, 56% ceiling | 51.10% A0, 53.03% B0 | run50, run52 |
+| setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run50, run52 |
+| setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run51, run53 |
+| flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +46.7 / +9.2 ps B0 | run50 with run51, run52 with run53 |
+| combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run50 with run51, run52 with run53 |
+| SLVT share of all cells | at most 28% | 4.62% A0, 9.51% B0 | run50 with run51, run52 with run53 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53 |
 
 ### A0 and B0
 
 | figure | A0 | B0 |
 |---|---|---|
 | slice cells at synthesis (sign-off count) | 20,007 | 20,596 |
-| slice standard-cell area (routed, flow) | 3,272.7 um² (run44) | 3,396.5 um² (run46) |
-| slice utilization | 51.10% (run44) | 53.03% (run46, at most 56%) |
+| slice standard-cell area (routed, flow) | 3,272.7 um² (run50) | 3,396.5 um² (run52) |
+| slice utilization | 51.10% (run50) | 53.03% (run52, at most 56%) |
 | slice worst setup (SS) / hold (FF), sign-off | +87.0 / +7.9 ps | +95.9 / +9.2 ps |
 | top cells at synthesis (sign-off count) | 7,389 | 7,447 |
-| top standard-cell area (routed, flow) | 1,563.3 um² (run47) | 1,599.9 um² (run48) |
-| top worst setup (SS) / hold (FF), sign-off | +70.1 / +8.9 ps | +81.0 / +9.7 ps (run49) |
-| power, whole design (sign-off, peak window of test=workload) | 212.44 mW (run47) | 214.04 mW (run49) |
+| top standard-cell area (routed, flow) | 1,563.3 um² (run51) | 1,602.2 um² (run53) |
+| top worst setup (SS) / hold (FF), sign-off | +70.1 / +8.9 ps | +81.0 / +9.7 ps |
+| power, whole design (sign-off, peak window of test=workload) | 212.44 mW (run51) | 214.04 mW (run53) |
 | die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) |
-| sign-off | SIGNOFF PASS (run44, run47) | SIGNOFF PASS (run46, run49) |
+| sign-off | SIGNOFF PASS (run50, run51) | SIGNOFF PASS (run52, run53) |
 
 The power figures count the busiest window of the bench (slice 0 at one header a cycle
 from both lanes, with timers lapsing and records flowing) and put the macros at the
@@ -68,24 +70,22 @@ off on the whole of test=workload, which gave 202.15 mW (A0) and 202.97 mW (B0).
 
 ## State
 
-A0 and B0 give SIGNOFF PASS at both levels in the third layout (run44, run46, run47,
-run49), each run with ``--record``, and the project's own scripts pass on both. The
-third layout removes the cells that the scan stitch left driving nothing (2 buffers and
-2 tie cells in each slice, 14 cells at the A0 top and 12 at B0's), gives the slices'
-``scan_in`` pins the budget that the top delivers, and hands off one SDC for each
-sign-off mode. run49 is run48 with one threshold swap from flat timing on the B0 top's
-net into ``u_slice3/hold7295``, which read 329.5 ps of slew against the 320 ps limit
-and now reads 288.2 ps. Still open:
+A0 and B0 are signed off. One ``make -j3 signoff`` from a clean checkout (run50 to
+run53) gave SIGNOFF PASS at all four levels, in identical outlines and pins, and the
+project's own scripts passed on both designs. The third layout removes the cells that
+the scan stitch left driving nothing, gives the slices' ``scan_in`` pins the budget that
+the top delivers, and hands off one SDC for each sign-off mode. The B0 top carries one
+threshold swap from flat timing (eco/gbn_rx_flat_edits.txt), chosen on run48, where a
+top net into slice 3 read 329.5 ps of slew at ``u_slice3/hold7295/A`` against the
+320 ps limit. Still open or thin:
 
 - the frozen outline is held by ``die_area_um2`` goals in the sign-off configurations
   of both levels, since the locked limits carry no such goal (signoff/pending);
+- B0's flat timing leaves 1.5 ps of slew margin, at 318.5 ps on the top buffer
+  ``place5057`` (run52 with run53);
 - the layout of a top repeats exactly only on one machine. On another, the record check
   (25 ps of slack) can fail, as it did for run40 against run37, and the B0 top's list of
-  flat-timing edits names a cell of this layout;
-- the four layouts were built by ``make`` in a fresh clone, but the sign-off runs were
-  started by hand with ``--record``, and the B0 top took its floorplan from run45, which
-  has the same floorplan and pins as run47. No single ``make -j3 signoff`` has run on
-  this layout yet.
+  flat-timing edits names a cell of this layout.
 
 Two checks that the sign-off command does not make are the project's own. The B0 top of
 the first design had been signed off without its echo paths, because the A0-only case
