@@ -78,7 +78,10 @@ repaired and timed. Before this split the case analysis was in the mode SDCs tha
 read too, and the B0 top of run24 was built and signed off without those paths. On
 run24's routed databases, timed flat with the SDCs of B0, the worst echo path has
 +625.2 ps of setup slack at SS and +20.0 ps of hold slack at FF, so the layout
-met them without having been built for them.
+met them without having been built for them. In the delivered B0 (run52 with run53,
+timed flat) the worst echo path runs from ``u_slice0/u_records.out_record[7]`` to the
+merge record register with +510.7 ps at SS, and the worst hold through the pins has
++99.3 ps at FF, into the landing buffer of slice 2.
 
 Both designs also hold ``u_slice*/rec_tag[4]`` and ``rec_tag[5]`` at 0 in the mode
 SDCs. The tracker tag has six bits for up to 48 entries, and with 16 entries the slice

@@ -13,7 +13,8 @@ or run for the finding and its result. Where it has not run yet, it says so.
 
 The bench runs are those of the top-level testbench. Every one of them ends with
 ``BENCH PASS`` in the sign-off of the third layout at every level (runs run44 to run48,
-run record "Third layout: dead cells, the scan_in budget and hand-off SDCs"). A figure
+run record "Third layout: dead cells, the scan_in budget and hand-off SDCs", and again
+in the clean-checkout rebuild run50 to run53). A figure
 from another commit names it. The seeds are
 given in the gbn_rx test plan, section Runs.
 
@@ -143,16 +144,18 @@ given in the gbn_rx test plan, section Runs.
        the scan limiting events to 0.25 per cycle) and took the requirement as met for
        headers. That eased the requirement and is withdrawn, since one header per cycle
        per slice has no exception for timer traffic. The fix is a second issue path on
-       which a timer event issues beside a header that shares no macro with it. Until
-       it lands the miss is open (gbn_rx specification, section Timer events at full
-       load).
+       which a timer event issues beside a header that shares no macro with it
+       (gbn_rx specification, section Timer events at full load).
      - bench run test=timers (one slice saturated with timer-acknowledged
        connections), passed. On commit 1f74882, where an event aged only at the head of
        the queue, 0.9695 headers and 0.0303 live events per cycle, and a packet waited
        up to 7721 cycles for its ACK. With each event aged from the cycle it was queued
        (the RTL change after that commit), 0.7897 headers and 0.2106 live events per
        cycle, and at most 2319 cycles. The timer load of the specification's limits
-       (test=timers, commit 02fe73f): 0.7857 header per cycle against 0.99, missed.
+       (test=timers, commit 02fe73f): 0.7857 header per cycle against 0.99, missed on
+       one issue path. With the second issue path, 1.0000 header per cycle in the
+       sign-off runs run50 to run53, and a packet waits at most 2315 cycles for its ACK
+       under that load (run51).
    * - R13
      - Choosing ``NAK_TRACKER_ENTRIES`` by cell count could read as logic added to
        reach a size.
@@ -301,8 +304,10 @@ found the faults below. Each row names the test or run that now covers it.
      - The case analysis is in ``gbn_rx_a0.sdc``, which only A0 reads. B0's modes, flow
        and flat timing read the mode SDCs alone.
      - run24 timed flat with B0's SDCs: worst echo path +625.2 ps at SS, +20.0 ps hold
-       at FF. CI step ``b0_case_analysis``, and its self-test, which fails on A0's SDCs
-       at the 32 ``rec_echo`` pins.
+       at FF. In the delivered B0 (run52 with run53, timed flat) the worst echo path has
+       +510.7 ps of setup slack at SS and +99.3 ps of hold slack at FF. CI step
+       ``b0_case_analysis``, and its self-test, which fails on A0's SDCs at the 32
+       ``rec_echo`` pins.
    * - H3
      - B0, threshold 2, coalescing count 8. Marked early packets 105 to 168 raise the
        count to 64, their unmarked resends are accepted, and no ACK is forced.
@@ -345,8 +350,12 @@ found the faults below. Each row names the test or run that now covers it.
      - Sign-off power and IR drop came from test=workload with a quiet time base.
      - low
      - test=workload runs its time base at the reset prescale with coalescing timers
-       running.
-     - Sign-off power on test=workload.
+       running, and ends with a peak phase (slice 0 at one header a cycle from both
+       lanes, timers lapsing, ACKs by count and by timer, NAKs and their re-sends). The
+       sign-off power and IR drop take that phase's window.
+     - Power runs on run31's slice put the window above every other workload tried
+       (49.26 mW against 46.94 mW for the whole earlier run). Sign-off power on the
+       window, 212.44 mW in A0 (run51) and 214.04 mW in B0 (run53).
    * - H8
      - The top brought up to 561 ps of slew to slice inputs at SS (run34, 173 pins above
        the kit's 320 ps), because the slices' views had no slew limit on their pins and

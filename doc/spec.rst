@@ -323,6 +323,13 @@ against each of the two sources, a 2:1 select, the decision and the next-state m
 no signal of the event path enters the subtract or its select. The increments of the
 expected PSN and of the MSN are computed beside the compare, not after it.
 
+In the delivered A0 slice (run50, at SS) the worst path of the loop runs from the
+header loop register through the select, the compare and the decision back to the loop
+register, with +330.8 ps of setup slack. In B0 (run52) the worst register path into the
+loop register starts at the read register's select of the loop register and has
++303.2 ps, and the loop register to itself has +350.4 ps. The slices' worst setup
+paths overall start at the ``core_rst_n`` pin (+87.0 and +95.9 ps in sign-off).
+
 As an example, take one connection receiving PSN 7, 8 and 9 on three consecutive
 cycles. When 9 reaches the loop, 8 is in the header loop register and 7 has already been
 folded into the read register of 9, since neither had reached the table when 9 was read.
@@ -840,9 +847,10 @@ that it resets.
    reaches the flops through the clear of the synchroniser and its output net, and
    this delay must stay below one period (1.25 ns, the bound set on the reset input).
    The next edge comes at most one period later, which gives 1.25 + 1.25 = 2.5 ns. In
-   run19, timed flat at SS with run18's slices, ``core_rst_n`` reaches the clear pins
-   of the synchroniser 454 ps after the port (816 ps inside the bound) and the gates on
-   lane ``ready`` and ``resp_valid`` at most 573 ps after it. The synchroniser's clear
+   run51 with run50's slices, timed flat at SS, ``core_rst_n`` reaches the clear pins
+   of the synchroniser 114 ps after the port (812 ps inside the bound) and the outputs
+   of the gates on lane ``ready`` and ``resp_valid`` at most 182 ps after it. The
+   synchroniser's clear
    to output arc is not a timed path through the flop, so the rest of the way, from its
    output to the registers, is checked as an ordinary ``core_clk`` path.
 #. The pipeline needs only that one edge, because all registers reset in parallel.
@@ -922,7 +930,7 @@ B0 must stay at or below 56% in the same outline. The first design's A0 routed a
 50.80% (run18), and 8% more cells of the same mix give 50.80% x 1.08 = 54.9%, so the
 outline takes up to 10% growth of the routed cell area. With the second issue path, A0
 routed at 51.02% (run31) and B0 at 53.1% (run33) in the frozen outline, and in the third
-layout at 51.10% (run44) and 53.03% (run46).
+layout at 51.10% (run44 and run50) and 53.03% (run46 and run52).
 
 Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x34 and
 2.0 mW for the 2048x39 (estimates):
@@ -943,9 +951,10 @@ Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x
 The standard-cell power comes from the activity of the busiest window of the workload
 run, in which slice 0 takes one header a cycle from both lanes while timers lapse and
 records flow (gbn_rx test plan, section Runs). At TT the sign-off gave 49.27 mW for the
-slice, of which 42.26 mW is the macros' and 7.01 mW the standard cells' (run44), and
-212.44 mW for the top, of which 4 x 49.27 mW is the slices' (run47). B0 gives
-49.63 mW for the slice (run46, run52) and 214.04 mW for the top (run48, run53). The macro
+slice, of which 42.26 mW is the macros' and 7.01 mW the standard cells' (run44 and
+run50), and 212.44 mW for the top, of which 4 x 49.27 mW is the slices' (run47 and
+run51). B0 gives 49.63 mW for the slice (run46 and run52) and 214.04 mW for the top
+(run48 and run53). The macro
 figures come from the macros' own Liberty views and the estimates above, so they are
 estimates.
 
@@ -1015,14 +1024,20 @@ prescale of 0 and the scan finds events at its full rate.
 
 A slice whose busy connections all share ``c[0]`` never pairs. Each event then takes an
 issue slot alone, as on one issue path. test=timers runs this case over the 256
-connections of timer RAM 0 of one slice and gives 0.8813 header per cycle at commit
-a52345f (0.8804 in B0), in the sign-off of the slices. That is above the one-path
-figure, because the scan reads that RAM once every eight cycles.
+connections of timer RAM 0 of one slice and gives 0.8813 header per cycle in the
+sign-off runs of A0 (run50 and run51) and 0.8804 in those of B0 (run52 and run53).
+That is above the one-path figure, because the scan reads that RAM once every eight
+cycles.
 
 An event that finds no partner ages from the cycle it was queued, not from the cycle it
 reached the head of the queue. On one issue path (commit 1f74882) aging from the head
 let headers keep nearly every slot, and a packet could wait 7721 cycles for its ACK,
-against 2319 cycles with the age taken from the queue.
+against 2319 cycles with the age taken from the queue. With both issue paths, the
+longest wait of an accepted packet for its ACK, from the lane port to ``resp_``, is
+2315 cycles at the limits' load and 2248 cycles with every busy connection on one
+``c[0]`` (test=timers in run51). A one-tick timer lapses within a tick (256 cycles at
+the reset prescale) and the scan finds it within one pass of 8 ticks (2,048 cycles), so
+about 2,300 cycles is the bound that the scan sets.
 
 Invariants and models
 =====================
@@ -1033,7 +1048,7 @@ CHI, Cache State Management), and bind assertions on them in the RTL:
 - the expected PSN changes only on an in-order accept or an open, and an event never
   changes the expected PSN or the MSN,
 - a NAK record is built only when NAK outstanding goes from 0 to 1 or on a live NAK
-  timer event,
+  timer event, and every gap gets its NAK at once or a deferral that arms the NAK timer,
 - a stale timer event writes no state, no timer word and no armed bit,
 - the two operations of an issue cycle never share a macro, and the two loops never
   write one macro column, arm one timer RAM or update one half of the armed array in a
@@ -1044,7 +1059,9 @@ CHI, Cache State Management), and bind assertions on them in the RTL:
 - an arm is buffered only while the write buffer is free or draining, so no arm write
   is lost between the loops, the write buffer and the RAM,
 - a buffered arm reaches its RAM within 16 cycles,
-- no transfer completes on a port while its domain is in reset.
+- every bit of the armed array is clear in the first cycle after reset,
+- no transfer completes on a port while its domain is in reset, and the register map
+  performs no access before every slice has swept its tables.
 
 The first two, apart from the MSN, are also checked from outside the loops. Each slice
 carries a checker, ``gbn_invariant_check``, with its own copy of each connection's
@@ -1067,8 +1084,9 @@ its removal through a NAK latency of 13 cycles against the 12 that this traffic 
 and so does the pipeline model.
 
 At the top, lane and response transfers are asserted against the synchronised core
-reset and the slices' sweep, and ``reg_ack`` against both ends of the register crossing
-and an access that ``reg_rst_n`` cut short. The gbn_rx test plan, section Planted
+reset and the slices' sweep, the register map's accesses against the sweep, and
+``reg_ack`` against both ends of the register crossing and an access that ``reg_rst_n``
+cut short. The gbn_rx test plan, section Planted
 faults, gives the faults planted in a copy of the RTL and what caught them. Every
 assertion of the checker on the header path has fired on one, while none on the event
 path has, and neither has ``one_writer``. The lane and response assertions have fired

@@ -352,36 +352,48 @@ event that passes on a count at or above the threshold.
 Mutants and coverage
 ====================
 
-The sign-off tool's mutant and coverage checks pass at both levels. The figures below
-are from ``signoff run --only bench,mutants,coverage`` at each level, three threads, on
-the RTL of commit 16bb151 with the bench of this section (11.4 minutes at the top, 9.6
-at the slice). Before the event age and command room tests below, the top stood at 29
-of 30 and 19 of 20. The slice's draw is over the slice's modules only, and the bench
-tests the slice where it stands in the top.
+The sign-off tool's mutant and coverage checks pass at both levels of A0 and B0. The
+figures below are those of the sign-off runs run50 to run53, on the RTL and bench of
+commit 6b55f5e. The slice's draw is over the slice's modules only, and the bench tests
+the slice where it stands in the top.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Draw
-     - Top level
-     - Slice
+   * - Draw or figure
+     - Top (A0 / B0)
+     - Slice (A0 / B0)
      - Bar
    * - all modules
-     - 30 of 30
-     - 27 of 30
+     - 30 / 30 of 30
+     - 30 / 30 of 30
      - 26
    * - control logic
-     - 20 of 20
-     - 18 of 20
+     - 20 / 20 of 20
+     - 20 / 20 of 20
      - 14
-   * - coverage (lines and branches)
-     - 100% / 100%
+   * - lines
+     - 100% / 99.9%
      - 100% / 100%
      - 90%
+   * - branches
+     - 100% / 99.5%
+     - 100% / 99.6%
+     - 90%
 
-The two top survivors of the earlier run, and what caught them, then the slice
-survivors that remain:
+B0 leaves two points uncovered. The NAK tracker's take of two entries in one cycle, a
+header's NAK and an event's beside it (``gbn_nak_tracker.sv`` line 58), is reached in
+the A0 bench runs but in no B0 run. Why the B0 runs miss it has not been looked into.
+The register map's default arm of the global registers (line 256 of the patched
+``gbn_reg_map.sv``) is taken in B0 only by a write to the read-only ``TICK`` register
+(0x1003), since ``ECHO_THRESHOLD`` takes 0x1002, the code that reaches it in A0, and no
+B0 run writes ``TICK``. Neither point has a test yet.
+
+An earlier draw, on the RTL of commit 16bb151, left survivors at both levels (the top
+at 29 of 30 and 19 of 20 before the event age and command room tests below, the slice
+at 27 of 30 and 18 of 20). The draw is a sample, so the survivors are kept here with what
+caught them or why they were set aside:
 
 - The event age increment with bit 3 inverted (top, control draw, u_slice1). The mutant
   sits in the age counter of one of the eight event queue entries, and with it that entry
@@ -419,7 +431,9 @@ survivors that remain:
 - The armed flop array's reset terms (slice, three mutants). An event needs the armed
   bit of both the RAM word and the array. The sweep zeroes every word after reset, and
   a word is armed only by an arm that also sets the array bit, so no legal input reads
-  a wrong array bit on an armed word.
+  a wrong array bit on an armed word. No assertion backs this note yet. One that holds
+  every bit of the array at 0 in the first cycle after reset would fail on these
+  mutants in test=reset_core, but it is not written.
 - The clock gate of the timer write buffer's second entry (slice). No legal input
   reached that entry, and the buffer has had one entry since (gbn_rx design review,
   finding H5).
@@ -908,6 +922,10 @@ Requirements
    * - One header per cycle per slice, same connection back to back
      - test=workload (``slice_headers_per_cycle``), test=review
      - passed
+   * - One header per cycle per slice while timers lapse (at least 0.99)
+     - test=timers (``slice_headers_per_cycle_timers``)
+     - passed, 1.0000 in run50 to run53. With every busy connection on one ``c[0]``,
+       0.8813 in A0 and 0.8804 in B0, which the specification states
    * - NAK within 13 cycles of its header without contention
      - test=workload (``nak_latency_cycles``), test=connections beside timer events
      - passed
@@ -947,7 +965,7 @@ Requirements
        rails of both levels added, on the peak window of test=workload
    * - Utilization 51% for A0, at most 56% for B0
      - the project's utilization check
-     - passed, 51.10% in A0 and 53.03% in B0 (run44, run46)
+     - passed, 51.10% in A0 and 53.03% in B0 (run44 and run50, run46 and run52)
    * - Scan shift through every chain
      - scan shift simulation
      - passed, eleven chains in A0 and in B0
@@ -961,7 +979,7 @@ Requirements
    * - B0 in the A0 outlines, pins and macro positions
      - B0 sign-off (frozen check of ports, pins, pin order and outline) and the
        project's check of rows and macro places against A0
-     - passed, run41 and run43 (run22 and run23 for the first design)
+     - passed, run52 and run53 (run22 and run23 for the first design)
 
 Review findings
 ===============
@@ -1050,7 +1068,7 @@ Review findings
    * - S4
      - B0 pins present in A0
      - B0 sign-off
-     - passed, run41 and run43
+     - passed, run52 and run53
    * - S5
      - a buffered arm reaches its RAM within 16 cycles while other rows take direct arms
      - assertion in the timer unit, pipeline model

@@ -72,6 +72,17 @@ define settings_file
 	echo '$(2)' | cmp -s - $(1) || echo '$(2)' > $(1)
 endef
 
+# $(call keep_same_synthesis,RESULTS,LEVEL_DIR,STAMP)
+# A synthesis that gives the same database again, as an RTL change in assertions alone
+# does, leaves the level's database and its date as they were and dates the stamp back
+# to it, so that the stages after it are not redone. The netlist is always copied,
+# since its source attributes carry the checkout's path and line numbers.
+define keep_same_synthesis
+	cp $(1)/1_2_yosys.v $(2)/1_synth.v
+	if cmp -s $(1)/1_synth.odb $(2)/1_synth.odb; then touch -r $(2)/1_synth.odb $(3); \
+	else cp $(1)/1_synth.odb $(2)/1_synth.odb; fi
+endef
+
 # A stage's inputs are its settings and the content of its source files (RTL, configs,
 # SDCs, scripts). Their hashes are kept in a stamp that is rewritten only when one of
 # them changes, so a fresh checkout, whose files all carry new dates, rebuilds nothing.

@@ -26,8 +26,7 @@ $(SLICE_DIR)/1_synth.odb: $(SLICE_STAMPS)/synth | $(SLICE_DIR)/orfs_flow.sdc
 	mkdir -p $(SLICE_DIR)/reports
 	rm -rf $(SLICE_ORFS_RESULTS) $(SLICE_DIR)/orfs/logs $(SLICE_DIR)/orfs/reports $(SLICE_DIR)/orfs/objects
 	$(SLICE_ORFS) synth
-	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $(SLICE_DIR)/1_synth.v
-	cp $(SLICE_ORFS_RESULTS)/1_synth.odb $@
+	$(call keep_same_synthesis,$(SLICE_ORFS_RESULTS),$(SLICE_DIR),$(SLICE_STAMPS)/synth)
 	cp $(SLICE_DIR)/orfs/reports/asap7/gbn_slice/base/synth_stat.txt $(SLICE_DIR)/reports/synth_stat.txt
 
 # Slice floorplan

@@ -35,8 +35,7 @@ $(TOP_DIR)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_DIR)/orfs_flow.sdc
 	$(TOP_ORFS) $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	perl -0pi -e 's/gbn_slice\s+#\((?:[^()]|\([^()]*\))*\)\s*/gbn_slice /g' $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) synth
-	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_DIR)/1_synth.v
-	cp $(TOP_ORFS_RESULTS)/1_synth.odb $@
+	$(call keep_same_synthesis,$(TOP_ORFS_RESULTS),$(TOP_DIR),$(TOP_STAMPS)/synth)
 	cp $(TOP_DIR)/orfs/reports/asap7/gbn_rx/base/synth_stat.txt $(TOP_DIR)/reports/synth_stat.txt
 
 # Top floorplan

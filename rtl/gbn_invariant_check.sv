@@ -53,6 +53,7 @@ module gbn_invariant_check
   state_t [PATHS-1:0] write_state;
   logic [PATHS-1:0] arm_valid;
   logic [PATHS-1:0] nak_valid;
+  logic [PATHS-1:0] nak_deferred;
 
   logic [PATHS-1:0] delayed_valid [DEPTH];
   checked_op_t [PATHS-1:0] delayed_op [DEPTH];
@@ -80,12 +81,16 @@ module gbn_invariant_check
   assign write_state[HEADER_PATH] = header_result.state;
   assign arm_valid[HEADER_PATH] = header_result.arm_valid;
   assign nak_valid[HEADER_PATH] = header_result.record_valid && header_result.record_nak;
+  assign nak_deferred[HEADER_PATH] = header_result.count[COUNTER_DEFERRED] && header_result.arm_valid
+                                  && header_result.arm_kind == TIMER_NAK;
 
   assign write_valid[EVENT_PATH] = event_result.state_write;
   assign result_conn[EVENT_PATH] = event_result.conn;
   assign write_state[EVENT_PATH] = event_result.state;
   assign arm_valid[EVENT_PATH] = event_result.arm_valid;
   assign nak_valid[EVENT_PATH] = event_result.record_valid && event_result.record_nak;
+  assign nak_deferred[EVENT_PATH] = event_result.count[COUNTER_DEFERRED] && event_result.arm_valid
+                                 && event_result.arm_kind == TIMER_NAK;
 
   // Operations from issue to the loop registers
   always_ff @(posedge core_clk) begin
@@ -168,6 +173,12 @@ module gbn_invariant_check
     nak_record: assert property (@(posedge core_clk) disable iff (!rst_n)
         !nak_valid[path] || (result_conn[path] == op.conn && (gap_opens || nak_live)))
       else $error("invariant check: NAK record for connection %0d without a new gap or a live NAK timer",
+                  op.conn);
+
+    // A new gap gets its NAK at once, or a deferral that arms the NAK timer for it
+    gap_nak: assert property (@(posedge core_clk) disable iff (!rst_n)
+        !gap_opens || (result_conn[path] == op.conn && (nak_valid[path] || nak_deferred[path])))
+      else $error("invariant check: gap of connection %0d opened with neither a NAK record nor a deferred NAK",
                   op.conn);
 
     // The tag moves by one on each arm, and only an arm sets the armed bit. A stale state

@@ -515,6 +515,11 @@ module gbn_rx
     !reg_ack || (reg_reset_n && crossing_reset_n))
     else $error("reg_ack high while the register side or the core end of the crossing is in reset");
 
+  // The register map performs an access only once every slice has swept its tables
+  reg_after_sweep: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !access_done || &slice_ready)
+    else $error("register access performed before the sweep after core reset was done");
+
   // An access that the crossing reset cuts short still finishes in the core, and it must
   // not set the acknowledge. The register map is seen from its ports: an access is in
   // flight while it requests the configuration macro, in the cycle after the grant and

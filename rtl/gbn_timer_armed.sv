@@ -68,6 +68,16 @@ module gbn_timer_armed (
   assign read_half = armed[read_conn[0]];
   assign read_value = read_half[read_conn[8:1]];
 
+  // Every bit clear in the first cycle after reset
+  logic reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    reset_seen <= !rst_n;
+  end
+
+  assert property (@(posedge core_clk) !(reset_seen && rst_n) || armed == '0)
+    else $error("timer armed array: a bit still set after reset");
+
   // One update a half
   assert property (@(posedge core_clk) disable iff (!rst_n)
       !(header_valid && event_valid && header_conn[0] == event_conn[0]))

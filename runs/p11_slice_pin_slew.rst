@@ -154,7 +154,7 @@ macro places against run37::
   func   SS           44.0         0.0      30.6        0.0  slew 0 pins over 320 ps (worst slack 5.4)  PASS
   func   FF          261.2         0.0       5.7        0.0  slew 0 pins over 320 ps (worst slack 38.6)  PASS
   PASS  worst of each level: 1.887% (at most 3.0%)
-  PASS  eco floorplan: die, core, 691 rows and 7 macros as in /work/main/build/gbn_rx/6_final.odb
+  PASS  eco floorplan: die, core, 691 rows and 7 macros as in .../gbn_rx/6_final.odb
 
 The 32 ``rec_echo`` pins, timed flat, have +497.0 ps of setup slack at SS and +95.3 ps of
 hold slack at FF. Slice utilization is 53.06% and the SLVT share 9.51% of the whole
@@ -166,9 +166,9 @@ Slices
 ------
 
 The slices' layouts are those of run31 and run33. Both were signed off again at a52345f
-with the new test in test=timers (the gbn_rx test plan, section Mutants): SIGNOFF PASS at
-both, every mutant caught at both, and the unpaired timer figure renewed in the record
-(0.8813 in A0, 0.8804 in B0). Only their views were written again.
+with the new test in test=timers (the gbn_rx test plan, section Mutants and coverage):
+SIGNOFF PASS at both, every mutant caught at both, and the unpaired timer figure renewed
+in the record (0.8813 in A0, 0.8804 in B0). Only their views were written again.
 
 What was not run
 ----------------

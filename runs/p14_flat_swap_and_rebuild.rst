@@ -201,6 +201,46 @@ top's sign-off, which reads the slice views, found no pin over the limit. A late
 B0 layout that loses those 1.5 ps would need one more entry in the list of flat-timing
 edits.
 
+Figures read on the delivered databases
+---------------------------------------
+
+After the rebuild, sta sessions on the sign-off results of run50 to run53 (the slices'
+and tops' final netlists and SPEF, read by scripts/sta_load.tcl with the sign-off SDCs)
+gave the figures that the documents lacked for this layout.
+
+The header loop of the A0 slice (run50, func, SS) closes with +330.8 ps, from one loop
+register bit back to another through the forward select, the compare and the
+decision::
+
+  Startpoint: u_loop.loop_result[56]$_DFF_P_
+  Endpoint: u_loop.loop_result[23]$_DFF_P_
+     5   12.0  156.7  122.5  369.3 ^ u_loop.loop_result[56]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     1    0.8   27.3   76.9  580.7 v _28719_/Y (OR5x1_ASAP7_75t_R)
+    12    9.0  104.3   62.0  955.2 ^ _29449_/Y (NOR2x1_ASAP7_75t_SL)
+                             330.8   slack (MET)
+
+In the B0 slice (run52) the worst register path into the loop register starts at the
+read register's select of the loop register, ``u_tables.read_same_as_loop``, and has
++303.2 ps. The loop register to itself has +350.4 ps there. The worst paths of both
+slices start at the ``core_rst_n`` pin and end at a clock gate's enable (+86.9 and
++94.6 ps in these sessions, +87.0 and +95.9 ps in sign-off).
+
+Timed flat with B0's SDCs (run52 with run53), the 32 ``rec_echo`` pins carry the worst
+echo path from ``u_slice0/u_records.out_record[7]`` to ``u_merge.merge_record[60]`` with
++510.7 ps at SS, and the worst hold through them, into the landing buffer of slice 2,
+has +99.3 ps at FF.
+
+The worst flat slew of B0, 318.5 ps at ``place5057/A``, is on the top net
+``config_ram_write_data[6]``, which ``_06368_`` (``INVx3_ASAP7_75t_R``) drives into four
+loads. With that inverter replaced by its LVT flavour in the flat session, the pin reads
+290.6 ps and the worst slew slack becomes 4.8 ps, set by ``_06644_/A`` at 315.2 ps. That
+pin's net is driven by the output pin ``u_slice3/ctl_rdata[44]``, which the B0 top cannot
+change. Setup and hold through ``_06368_`` stay above +200 and +88 ps at both corners. A
+swap would gain 3.3 ps, so it was not made.
+
+The lock was compared at commit 6896640 in a checkout that reaches the locked limits:
+``signoff run --only lock`` passed for each of the four sign-off configurations.
+
 What was not run
 ----------------
 

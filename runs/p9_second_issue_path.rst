@@ -53,7 +53,8 @@ A NAK beside paired events leaves at edge 12 at worst, which the pairing rule al
 (an event that builds a record pairs only while the record queue is empty and at most
 one other such event is in flight). The slice with every busy connection on one
 ``c[0]`` gives 0.8821, above the 0.8 that the first estimate gave, because the scan
-reads that RAM once every eight cycles.
+reads that RAM once every eight cycles. The bench of the sign-off runs, with the later
+tests, gives 0.8813 and a longest wait of 2315 cycles (run50 to run53).
 
 Size and tracker
 ----------------

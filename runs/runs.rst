@@ -28,7 +28,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 
      - 
-     - p1_first_placement
+     - "First placement of both levels"
    * - run02
      - gbn_slice
      - before 3961cdf
@@ -39,7 +39,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 
      - 
-     - p1_first_placement
+     - "First placement of both levels"
    * - run03
      - gbn_slice
      - 3961cdf
@@ -50,7 +50,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 
      - 2,660
-     - p1_first_placement
+     - "First placement of both levels"
    * - run04
      - gbn_rx
      - 3961cdf
@@ -61,7 +61,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0.15 (placer)
      - 
      - 1,334
-     - p1_first_placement
+     - "First placement of both levels"
    * - run05
      - gbn_rx
      - 1b12c20
@@ -72,7 +72,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 
      - 1,356
-     - p2_top_floorplan
+     - "Top floorplan, clock tree and the first global route"
    * - run06
      - gbn_rx
      - 1b12c20
@@ -83,7 +83,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 
      - 1,600
-     - p2_top_floorplan
+     - "Top floorplan, clock tree and the first global route"
    * - run07
      - gbn_rx
      - 1b12c20
@@ -94,7 +94,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 7,621 (trial without pin access)
      - 
      - 
-     - p2_top_floorplan
+     - "Top floorplan, clock tree and the first global route"
    * - run08
      - gbn_slice
      - e5b754d
@@ -105,7 +105,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 
      - 2,695
-     - p3_slice_route
+     - "Slice to GDS and its first sign-off run"
    * - run09
      - gbn_slice
      - def51eb
@@ -116,7 +116,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 2 router markers, 0 DRC
      - 3,001
-     - p3_slice_route
+     - "Slice to GDS and its first sign-off run"
    * - run10
      - gbn_slice
      - e5b754d
@@ -127,7 +127,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 
      - 
      - 
-     - p3_slice_route
+     - "Slice to GDS and its first sign-off run"
    * - run11
      - gbn_rx
      - e5b754d
@@ -138,7 +138,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 
      - 1,747
-     - p4_top_upright
+     - "Top with upright macros, through global routing"
    * - run12
      - gbn_slice
      - e5b754d
@@ -149,7 +149,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 
      - 3,127
-     - p5_first_full_pass
+     - "First full pass of both levels"
    * - run13
      - gbn_slice
      - e5b754d
@@ -160,7 +160,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers, 0 DRC
      - 3,129.5 (50.6%)
-     - p5_first_full_pass
+     - "First full pass of both levels"
    * - run14
      - gbn_rx
      - e5b754d
@@ -171,7 +171,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,631
-     - p5_first_full_pass
+     - "First full pass of both levels"
    * - run15
      - gbn_rx
      - a141e03
@@ -182,7 +182,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,631
-     - p5_first_full_pass
+     - "First full pass of both levels"
    * - run16
      - gbn_slice
      - 16bb151
@@ -193,7 +193,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,097
-     - p6_top_closure
+     - "Top clock tree, grid and routed repair"
    * - run17
      - gbn_rx
      - 8b50de8 (run16's views)
@@ -204,7 +204,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,674
-     - p6_top_closure
+     - "Top clock tree, grid and routed repair"
    * - run18
      - gbn_slice
      - 8b50de8
@@ -215,7 +215,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,101
-     - p6_top_closure
+     - "Top clock tree, grid and routed repair"
    * - run19
      - gbn_rx
      - 3031992 (run18's views)
@@ -226,7 +226,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,514
-     - p6_top_closure
+     - "Top clock tree, grid and routed repair"
    * - run20
      - gbn_slice (B0)
      - bde4c9e
@@ -237,7 +237,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,152
-     - p7_b0_eco
+     - "B0, the congestion-mark echo"
    * - run21
      - gbn_rx (B0)
      - bde4c9e (run20's views)
@@ -248,7 +248,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 
-     - p7_b0_eco
+     - "B0, the congestion-mark echo"
    * - run22
      - gbn_slice (B0)
      - 2c6cf5f
@@ -259,7 +259,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,153
-     - p7_b0_eco
+     - "B0, the congestion-mark echo"
    * - run23
      - gbn_rx (B0)
      - 2c6cf5f (run22's views)
@@ -270,7 +270,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,512
-     - p7_b0_eco
+     - "B0, the congestion-mark echo"
    * - run24
      - gbn_rx (B0)
      - 13130bc (run22's views)
@@ -281,7 +281,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,512
-     - p7_b0_eco
+     - "B0, the congestion-mark echo"
    * - run25
      - gbn_slice
      - 6873938, clean checkout
@@ -292,7 +292,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,101
-     - p8_clean_rebuild
+     - "Rebuild from a clean checkout"
    * - run26
      - gbn_rx
      - 6873938, clean checkout
@@ -303,7 +303,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,514
-     - p8_clean_rebuild
+     - "Rebuild from a clean checkout"
    * - run27
      - gbn_slice (B0)
      - 6873938, clean checkout
@@ -314,7 +314,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,153
-     - p8_clean_rebuild
+     - "Rebuild from a clean checkout"
    * - run28
      - gbn_rx (B0)
      - 687dc29, clean checkout
@@ -325,7 +325,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,512
-     - p8_clean_rebuild
+     - "Rebuild from a clean checkout"
    * - run29
      - gbn_slice
      - cca2e2a with 16 tracker entries
@@ -336,7 +336,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,266
-     - p9_second_issue_path
+     - "Second issue path and the second freeze"
    * - run30
      - gbn_slice
      - 0057cbb
@@ -347,7 +347,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,273
-     - p9_second_issue_path
+     - "Second issue path and the second freeze"
    * - run31
      - gbn_slice
      - e25de04
@@ -358,7 +358,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,268
-     - p9_second_issue_path
+     - "Second issue path and the second freeze"
    * - run32
      - gbn_rx
      - 1571191
@@ -369,7 +369,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,588
-     - p10_top_and_b0
+     - "Top of the second issue path, and B0 on it"
    * - run33
      - gbn_slice (B0)
      - 1571191
@@ -380,7 +380,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,399
-     - p10_top_and_b0
+     - "Top of the second issue path, and B0 on it"
    * - run34
      - gbn_rx (B0)
      - dcd6397
@@ -391,7 +391,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,635
-     - p10_top_and_b0
+     - "Top of the second issue path, and B0 on it"
    * - run35
      - gbn_rx
      - abb5c10
@@ -402,7 +402,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,571
-     - p11_slice_pin_slew
+     - "Slew at the slice pins"
    * - run36
      - gbn_rx (B0)
      - abb5c10
@@ -413,7 +413,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,602
-     - p11_slice_pin_slew
+     - "Slew at the slice pins"
    * - run37
      - gbn_rx
      - b0ece0f
@@ -424,7 +424,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,570
-     - p11_slice_pin_slew
+     - "Slew at the slice pins"
    * - run38
      - gbn_rx (B0)
      - b0ece0f
@@ -435,7 +435,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,606
-     - p11_slice_pin_slew
+     - "Slew at the slice pins"
    * - run39
      - gbn_slice
      - cf88cd6
@@ -446,7 +446,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,268
-     - p12_clean_rebuild
+     - "Rebuild from a clean checkout, second issue path"
    * - run40
      - gbn_rx
      - cf88cd6
@@ -457,7 +457,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,572
-     - p12_clean_rebuild
+     - "Rebuild from a clean checkout, second issue path"
    * - run41
      - gbn_slice (B0)
      - cf88cd6
@@ -468,7 +468,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,399
-     - p12_clean_rebuild
+     - "Rebuild from a clean checkout, second issue path"
    * - run42
      - gbn_rx (B0)
      - cf88cd6
@@ -479,7 +479,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,603
-     - p12_clean_rebuild
+     - "Rebuild from a clean checkout, second issue path"
    * - run43
      - gbn_rx (B0)
      - 632b88e
@@ -490,7 +490,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,603
-     - p12_clean_rebuild
+     - "Rebuild from a clean checkout, second issue path"
    * - run44
      - gbn_slice
      - def992b
@@ -501,7 +501,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,273
-     - p13_third_layout
+     - "Third layout: dead cells, the scan_in budget and hand-off SDCs"
    * - run45
      - gbn_rx
      - e7bcc9e
@@ -512,7 +512,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,570
-     - p13_third_layout
+     - "Third layout: dead cells, the scan_in budget and hand-off SDCs"
    * - run46
      - gbn_slice (B0)
      - e7bcc9e
@@ -523,7 +523,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,397
-     - p13_third_layout
+     - "Third layout: dead cells, the scan_in budget and hand-off SDCs"
    * - run47
      - gbn_rx
      - dc86797
@@ -534,7 +534,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,563
-     - p13_third_layout
+     - "Third layout: dead cells, the scan_in budget and hand-off SDCs"
    * - run48
      - gbn_rx (B0)
      - dc86797
@@ -545,7 +545,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,600
-     - p13_third_layout
+     - "Third layout: dead cells, the scan_in budget and hand-off SDCs"
    * - run49
      - gbn_rx (B0)
      - 7d7d5ef
@@ -556,7 +556,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,600
-     - p14_flat_swap_and_rebuild
+     - "B0 flat-timing swap and a rebuild from a clean checkout"
    * - run50
      - gbn_slice
      - 7d7d5ef
@@ -567,7 +567,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,273
-     - p14_flat_swap_and_rebuild
+     - "B0 flat-timing swap and a rebuild from a clean checkout"
    * - run51
      - gbn_rx
      - 7d7d5ef
@@ -578,7 +578,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,563
-     - p14_flat_swap_and_rebuild
+     - "B0 flat-timing swap and a rebuild from a clean checkout"
    * - run52
      - gbn_slice (B0)
      - 7d7d5ef
@@ -589,7 +589,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 3,397
-     - p14_flat_swap_and_rebuild
+     - "B0 flat-timing swap and a rebuild from a clean checkout"
    * - run53
      - gbn_rx (B0)
      - 7d7d5ef
@@ -600,4 +600,4 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0
      - 0 markers
      - 1,602
-     - p14_flat_swap_and_rebuild
+     - "B0 flat-timing swap and a rebuild from a clean checkout"

@@ -32,16 +32,18 @@ those of the same sign-off runs, on the RTL and testbench of commit 6b55f5e.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | sign-off bench, test=workload |
-| headers per cycle, one connection back to back | at least 0.99 | 1.0 | sign-off bench, test=workload |
-| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 on one issue path) | sign-off bench, test=timers |
-| the same with every busy connection on one ``c[0]`` | none, stated | 0.8813 (B0 0.8804) | sign-off bench, test=timers |
-| NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | test=workload / test=connections |
+| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | run50 to run53, test=workload |
+| headers per cycle, one connection back to back | at least 0.99 | 1.0 | run50 to run53, test=workload |
+| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 on one issue path) | run50 to run53, test=timers |
+| the same with every busy connection on one ``c[0]`` | none, stated | 0.8813 (B0 0.8804) | run50 to run53, test=timers |
+| longest wait for an ACK at that load (all / one ``c[0]``) | none, reported | 2315 / 2248 cycles | run51, test=timers |
+| NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | run50 to run53, test=workload / test=connections |
 | mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run51, run53 |
 | mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run50, run52 |
-| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100%, 100% / 100% | run51, run50 |
+| coverage, top and slice (lines / branches) | 90% / 90% | A0 100% / 100% and 100% / 100%, B0 99.9% / 99.5% and 100% / 99.6% | run50 to run53 |
 | slice utilization (routed) | 51% at freeze, 56% ceiling | 51.10% A0, 53.03% B0 | run50, run52 |
 | setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run50, run52 |
+| header loop, worst register path into the loop register, SS | 0 | +330.8 ps A0, +303.2 ps B0 | run50, run52 |
 | setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run51, run53 |
 | flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +46.7 / +9.2 ps B0 | run50 with run51, run52 with run53 |
 | combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run50 with run51, run52 with run53 |
@@ -82,7 +84,10 @@ top net into slice 3 read 329.5 ps of slew at ``u_slice3/hold7295/A`` against th
 - the frozen outline is held by ``die_area_um2`` goals in the sign-off configurations
   of both levels, since the locked limits carry no such goal (signoff/pending);
 - B0's flat timing leaves 1.5 ps of slew margin, at 318.5 ps on the top buffer
-  ``place5057`` (run52 with run53);
+  ``place5057`` (run52 with run53). An LVT swap of its driver ``_06368_`` reads
+  290.6 ps there in a flat session, but the next pin, ``_06644_/A`` at 315.2 ps, is
+  driven by a slice output pin that the B0 top cannot change, so a swap would gain
+  3.3 ps and the layout was kept;
 - the layout of a top repeats exactly only on one machine. On another, the record check
   (25 ps of slack) can fail, as it did for run40 against run37, and the B0 top's list of
   flat-timing edits names a cell of this layout.
