@@ -225,8 +225,9 @@ given in the gbn_rx test plan, section Runs.
        within the limit of 8 yields in a row. A buffered arm reaches its RAM within 16
        cycles. The buffer has one entry (finding H5).
      - assertion in the timer unit (a buffered arm reaches its RAM within 16 cycles),
-       held in every RTL bench run. No planted fault has fired it. Pipeline model, which
-       reaches a scan read of a row whose newest arm is still buffered.
+       held in every RTL bench run, and fired by the planted fault ``yield_clear``.
+       Pipeline model, which reaches a scan read of a row whose newest arm is still
+       buffered.
    * - E1
      - After reset a marked accept, with ``ECHO_THRESHOLD`` read as 0 from the
        interface document and 255 from the specification, either forces an ACK or does
@@ -325,13 +326,15 @@ found the faults below. Each row names the test or run that now covers it.
      - An invariant checker with its own per-connection shadow of the expected PSN and
        the NAK-outstanding bit, at the state table's write port, and reset assertions
        against the synchronised resets and the table sweep.
-     - ``make planted`` (gbn_rx test plan, section Planted faults). Every assertion of
-       the checker on the header path has fired on a planted fault. None on the event
-       path has, and neither has ``one_writer``. The lane and response assertions have
-       fired through their raw reset term, and the lane assertion through its sweep
-       term too (planted fault ``lanes_sweep``, with headers offered through the reset
-       and the sweep). Its term for the synchronised reset has not. ``reg_ack_in_reset`` and
-       ``reg_ack_abandoned`` have fired. The checker runs in every RTL bench run.
+     - ``make planted`` at commit fc01f97, 28 faults (gbn_rx test plan, section Planted
+       faults). Every assertion of the checker has fired on a planted fault on both
+       paths, ``one_writer`` only beside another. Since that commit the checker also
+       asserts that every new gap gets its NAK or a deferral (``gap_nak``), and the top
+       that the register map performs no access before the sweep (``reg_after_sweep``),
+       and both have fired. The lane and response assertions have fired through their
+       raw reset and sweep terms. Their synchronised-reset term cannot fire on its own.
+       ``reg_ack_in_reset`` and ``reg_ack_abandoned`` have fired. The checker runs in
+       every RTL bench run, and in no gate-level run, since synthesis keeps none of it.
    * - H5
      - The scan lookup's miss of event queue entry 0 survived the mutant check with no
        test, and the specification, a coverage exclusion and the test plan disagreed on

@@ -1088,9 +1088,12 @@ reset and the slices' sweep, the register map's accesses against the sweep, and
 ``reg_ack`` against both ends of the register crossing and an access that ``reg_rst_n``
 cut short. The gbn_rx test plan, section Planted
 faults, gives the faults planted in a copy of the RTL and what caught them. Every
-assertion of the checker on the header path has fired on one, while none on the event
-path has, and neither has ``one_writer``. The lane and response assertions have fired
-through their raw reset term, and the lane assertion through its sweep term as well.
+assertion of the checker has fired on one, on both paths, ``in_order_write`` apart,
+which has nothing to check on the event path. ``one_writer`` fires only beside another
+assertion, since a write for another operation's connection already breaks that path's
+check of the expected PSN. The lane and response assertions have fired through their raw
+reset and sweep terms. Their term for the synchronised reset cannot fire on its own,
+because the sweep counter is cleared at every edge of the synchronised reset.
 
 Under back-pressure the arbiter issues nothing while the record queue lacks room, so the
 32-cycle age rule bounds an event's wait only while the top takes records.

@@ -431,9 +431,9 @@ caught them or why they were set aside:
 - The armed flop array's reset terms (slice, three mutants). An event needs the armed
   bit of both the RAM word and the array. The sweep zeroes every word after reset, and
   a word is armed only by an arm that also sets the array bit, so no legal input reads
-  a wrong array bit on an armed word. No assertion backs this note yet. One that holds
-  every bit of the array at 0 in the first cycle after reset would fail on these
-  mutants in test=reset_core, but it is not written.
+  a wrong array bit on an armed word. An assertion now holds every bit of the array at
+  0 in the first cycle after reset, and it fails on the planted fault ``armed_reset`` in
+  test=reset_core from a random start.
 - The clock gate of the timer write buffer's second entry (slice). No legal input
   reached that entry, and the buffer has had one entry since (gbn_rx design review,
   finding H5).
@@ -679,13 +679,13 @@ already holds the event's disarm. This is the failure of ``event_forward`` below
 fails several assertions in the same cycle, and Verilator prints them in an order of its
 own, so the target fails unless the expected assertion is among those that fail at the
 time of the first failure. A fault with a mismatch message must instead end its run with
-``BENCH FAIL`` and print that mismatch, wherever it comes among the others. The runs below
-were made on the RTL of commit 41ba82e, ``fold_onehot`` (with ``forward_select`` again) on
-commit 0788705, ``reg_state`` on 2241743, and the five faults from ``lanes_sweep`` to
-``nak_pairing`` on b19e79b with the tests that catch them. All seventeen pass on b19e79b
-with those tests, in 18 minutes with three threads on a loaded machine. With the
-testbench of b19e79b, ``stale_coalesce``, ``nak_pairing`` and ``loop_boundary_early`` each
-end in ``BENCH PASS`` and the target reports them as missed.
+``BENCH FAIL`` and print that mismatch, wherever it comes among the others. A fault can
+run the patch of another with a run of its own, as ``event_valid_nak`` runs that of
+``event_valid``. Every fault below was run by ``make planted`` at commit fc01f97, and all
+twenty-eight failed as the table gives. The first twenty-five took 17 minutes with two
+targets at a time of three threads each. With the testbench of b19e79b,
+``stale_coalesce``, ``nak_pairing`` and ``loop_boundary_early`` each end in ``BENCH PASS``
+and the target reports them as missed.
 
 .. list-table::
    :header-rows: 1
@@ -712,8 +712,9 @@ end in ``BENCH PASS`` and the target reports them as missed.
    * - ``loop_boundary_early``: ``diff = 2^23 - 1`` taken as a duplicate on the loop
        register's source
      - test=wrap
-     - ``gap_state`` alone, connection 300 of slice 0 (connection 1200), at one cycle
-       behind its accept. The testbench gets a duplicate ACK where the NAK is due
+     - ``gap_nak`` (a new gap with neither a NAK record nor a deferred NAK) and
+       ``gap_state``, connection 300 of slice 0 (connection 1200), at one cycle behind its
+       accept. The testbench gets a duplicate ACK where the NAK is due
    * - ``loop_boundary_duplicate``: ``diff = 2^23`` taken as early on the loop register's
        source
      - test=wrap
@@ -768,6 +769,64 @@ end in ``BENCH PASS`` and the target reports them as missed.
    * - ``abandoned_ack``: the register map acknowledges an abandoned access
      - test=reset_reg
      - ``reg_ack_abandoned``
+   * - ``event_valid``: the event loop's live match is not qualified by the event's valid
+       bit, so an empty event slot, which carries the head of the timer event queue, acts
+       as a live event on whatever state its read register holds
+     - test=backpressure
+     - ``one_writer``, with ``expected_psn`` on the event path, the column assertion of
+       ``gbn_tables`` and the one-update assertion of the armed array. Both paths wrote
+       connection 200 of slice 1 in one cycle, the event path's write from an empty slot
+   * - ``event_valid_nak``: the patch of ``event_valid``
+     - test=review
+     - ``nak_record``, ``timer_state`` and ``expected_psn`` on the event path. An empty
+       slot of connection 6 of slice 1 sent a NAK and wrote expected PSN 0xF2A6B8, where
+       the copy held 0xD09D68, so the state it took was not its own
+   * - ``event_header_forward``: the event loop takes no state from the header loop
+       register, so an event just behind a header of the same connection works on the
+       state from before that header
+     - test=workload
+     - ``expected_psn`` alone on the event path. Connection 164 of slice 0 was written
+       with expected PSN 0x9FF27C, where the header ahead had moved it to 0x9FF27D
+   * - ``event_nak_clear``: a live NAK event that sends its NAK clears NAK outstanding,
+       as if the bit meant a NAK still to be sent
+     - test=workload
+     - ``gap_state`` alone on the event path, connection 111 of slice 0
+   * - ``event_rearm_tag``: a live NAK event rearms its timer without moving the tag
+     - test=workload
+     - ``timer_state`` alone on the event path, connection 111 of slice 0, written with
+       tag 0x0001 where 0x0002 was due. The message prints the copy's tag before the
+       increment
+   * - ``hold_late``: the issue hold for a forced scan slot is loaded a cycle late
+       (compares at counts 4 and 0), so an arm write meets the forced slot with the
+       buffer full
+     - test=review
+     - the lost-arm assertion of ``gbn_timer_buffer`` alone, timer RAM 0 of slice 0, in
+       the forced-slot case
+   * - ``yield_clear``: the scan clears its yield count only on a read with the buffer
+       empty, so forced slots follow each other while a write waits
+     - test=review
+     - the 16-cycle assertion of ``gbn_timer_buffer`` alone, timer RAM 0 of slice 0, in
+       the forced-slot case
+   * - ``record_count_reset``: the count of a slice's record queue is left out of its
+       reset, so a slice that holds records when a core reset comes sends as many from
+       its queue after the release
+     - test=reset_min
+     - ``resp_after_sweep`` alone, through its sweep term. The record left with both
+       resets released, the sweep counter at 5 and no slice ready
+   * - ``nak_dropped``: an early header that opens a gap builds no NAK record, while the
+       gap and its NAK timer are set as usual
+     - test=random
+     - ``gap_nak`` alone on the header path, connection 194 of slice 1
+   * - ``reg_before_sweep``: the register map samples a request without waiting for the
+       slices' sweep
+     - test=reset_core
+     - ``reg_after_sweep`` alone, on the access made in the first cycle after the core
+       reset ends
+   * - ``armed_reset``: the armed array's reset clears only the bit that the update row
+       selects in each group
+     - test=reset_core from a random start (``+verilator+rand+reset+2``)
+     - the armed array's reset assertion alone, in all four slices in the first cycle
+       after the reset. With the default start values, all 0, the run passes
 
 In the six state-table faults no other assertion of the RTL failed at or before the
 checker's first failure. The ``event_forward`` build was also run through test=timers
@@ -779,10 +838,17 @@ place of the ten patches of commit 41ba82e, ``make planted`` stops at the first 
 
 The lane assertion's raw-reset term fails on ``lanes_raw_reset`` and its sweep term on
 ``lanes_sweep``, since test=reset_core offers headers through the reset and the sweep.
-Its term for the synchronised reset and the response assertion's sweep term have not
-been seen to fail on a planted fault, because no record waits at ``resp_`` through a
-sweep. The testbench's own check counts the 256 cycles of the sweep from the raw release,
-not from the synchronised one.
+The response assertion's raw-reset term fails on ``resp_raw_reset`` and its sweep term on
+``record_count_reset``. That fault shows only when a record waits in a slice's record
+queue as the core reset comes, which happened in one of 24 runs of the fault build
+(test=reset_core and test=reset_min, seeds 1 to 12), seed 9 of test=reset_min, so the
+sweep term rests on that run. The values at the failure were read from a copy of the
+fault's RTL whose message prints them, which fails at the same time. The term for the
+synchronised reset cannot fail on its own in either assertion. The sweep counter is
+cleared at every edge at which the synchronised reset is low, and a raw reset of the
+specification's two cycles holds an edge, so the counter is already 0 whenever the raw
+reset is released and the synchronised one is not. The testbench's own check counts the
+256 cycles of the sweep from the raw release, not from the synchronised one.
 
 ``reg_ack_abandoned`` follows the register map from its ports (configuration request and
 grant, slice command and ``ctl_done``). An access that is still in its decode cycle when
@@ -795,8 +861,16 @@ right is not seen by the checker. The event loop's own assertion on the MSN comp
 with the MSN that the loop forwarded itself. A wrong disarm is not seen either, since
 ``timer_state`` lets any write clear the armed bit. ``nak_record`` allows a NAK on every
 live NAK event, so it does not check that the tracker holds back a re-send while the
-gap's NAK is still in the output path. ``one_writer`` and every assertion of the checker
-on the event path have not been seen to fail on a planted fault.
+gap's NAK is still in the output path.
+
+``one_writer`` fails only beside another assertion. Each path's ``expected_psn`` requires
+a write to carry the connection of the operation that the path issued, and the arbiter's
+own assertion requires the two operations of an issue cycle to differ in ``c[0]``, so the
+two writes of a cycle can meet on one connection only where one of those fails as well,
+at the same edge or three cycles earlier. In ``event_valid`` it is the event path's
+``expected_psn`` at the same edge. On the event path ``in_order_write`` cannot fail,
+because that path carries only events, and the checker's other four assertions there
+each fail on the event-path faults above, three of them alone.
 
 Seven more faults were planted by hand in a copy of the RTL at commit 3e7f0e3, built as
 ``make planted`` builds, and each copy ran all twelve runs. No assertion failed in any
@@ -1072,8 +1146,8 @@ Review findings
    * - S5
      - a buffered arm reaches its RAM within 16 cycles while other rows take direct arms
      - assertion in the timer unit, pipeline model
-     - assertion held in every RTL bench run, not fired by a planted fault. Pipeline
-       model without error
+     - assertion held in every RTL bench run, and it fails on the planted fault
+       ``yield_clear`` (test=review). Pipeline model without error
    * - V1
      - NAK latency while events build records beside headers of two count-1
        connections, at most 12 cycles in that traffic

@@ -4,11 +4,15 @@ PLANTED_PATCHES ?= tests/planted
 PLANTED_BUILD ?= build/planted
 PLANTED_JOBS ?= 3
 
-# Each fault, its run and a part of the message of the assertion that must fail, or for a
-# fault that the testbench catches, a part of its mismatch message
+# Each fault, its run and a part of the failure line of the assertion that must fail (its
+# message, or its instance where both paths share one message), or for a fault that the
+# testbench catches, a part of its mismatch message. A fault with a patch of another name
+# runs that patch again with a run of its own.
 PLANTED_FAULTS := fold_onehot reg_state forward_select compare nak_forward event_forward accept_no_write gap_not_closed \
 	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack lanes_sweep loop_boundary_early \
-	loop_boundary_duplicate stale_coalesce nak_pairing
+	loop_boundary_duplicate stale_coalesce nak_pairing event_valid event_valid_nak event_header_forward \
+	event_nak_clear event_rearm_tag hold_late yield_clear record_count_reset nak_dropped reg_before_sweep \
+	armed_reset
 
 planted_run_fold_onehot := +test=workload +seed=1
 planted_message_fold_onehot := more than one fold select
@@ -44,6 +48,29 @@ planted_run_stale_coalesce := +test=review +seed=7
 planted_mismatch_stale_coalesce := between the ACK by count and the live timer
 planted_run_nak_pairing := +test=connections +seed=12
 planted_mismatch_nak_pairing := above the 12 of a header beside paired events
+planted_run_event_valid := +test=backpressure +seed=1
+planted_message_event_valid := both paths wrote connection
+planted_patch_event_valid_nak := event_valid
+planted_run_event_valid_nak := +test=review +seed=1
+planted_message_event_valid_nak := g_path[1].nak_record
+planted_run_event_header_forward := +test=workload +seed=1
+planted_message_event_header_forward := g_path[1].expected_psn
+planted_run_event_nak_clear := +test=workload +seed=1
+planted_message_event_nak_clear := g_path[1].gap_state
+planted_run_event_rearm_tag := +test=workload +seed=1
+planted_message_event_rearm_tag := g_path[1].timer_state
+planted_run_hold_late := +test=review +seed=1
+planted_message_hold_late := timer arm write lost
+planted_run_yield_clear := +test=review +seed=1
+planted_message_yield_clear := waited more than 16 cycles
+planted_run_record_count_reset := +test=reset_min +seed=9
+planted_message_record_count_reset := response transfer before the sweep
+planted_run_nak_dropped := +test=random +seed=2
+planted_message_nak_dropped := opened with neither a NAK record nor a deferred NAK
+planted_run_reg_before_sweep := +test=reset_core +seed=8
+planted_message_reg_before_sweep := register access performed before the sweep
+planted_run_armed_reset := +verilator+rand+reset+2 +test=reset_core +seed=8
+planted_message_armed_reset := a bit still set after reset
 
 PLANTED_RTL_NAMES := gbn_pkg.sv $(filter-out gbn_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
 PLANTED_MODELS := $(sort $(wildcard macros/*.v)) tb/models/icg.sv
@@ -68,7 +95,7 @@ $(addprefix planted-,$(PLANTED_FAULTS)): planted-%:
 	rm -rf $(PLANTED_BUILD)/$*
 	mkdir -p $(PLANTED_BUILD)/$*
 	cp -r rtl $(PLANTED_BUILD)/$*/rtl
-	patch -d $(PLANTED_BUILD)/$* -p1 --quiet < $(PLANTED_PATCHES)/$*.patch
+	patch -d $(PLANTED_BUILD)/$* -p1 --quiet < $(PLANTED_PATCHES)/$(or $(planted_patch_$*),$*).patch
 	verilator $(PLANTED_FLAGS) --Mdir $(PLANTED_BUILD)/$*/obj -o ../bench $(PLANTED_MODELS) \
 		$(addprefix $(PLANTED_BUILD)/$*/rtl/,$(PLANTED_RTL_NAMES)) tb/gbn_tb_pkg.sv tb/gbn_rx_tb.sv \
 		> $(PLANTED_BUILD)/$*/build.log 2>&1 || (tail -20 $(PLANTED_BUILD)/$*/build.log; exit 1)
