@@ -14,7 +14,8 @@ or run for the finding and its result. Where it has not run yet, it says so.
 The bench runs are those of the top-level testbench. Every one of them ends with
 ``BENCH PASS`` in the sign-off of the third layout at every level (runs run44 to run48,
 run record "Third layout: dead cells, the scan_in budget and hand-off SDCs", and again
-in the clean-checkout rebuild run50 to run53). A figure
+in the clean-checkout rebuild run50 to run53 and its sign-off at fc01f97, run54 to
+run57). A figure
 from another commit names it. The seeds are
 given in the gbn_rx test plan, section Runs.
 
