@@ -598,7 +598,8 @@ Register map
 ============
 
 ``reg_addr`` is a 64-bit word address. Unused bits of a register read as 0 and are
-ignored on a write.
+ignored on a write. A write to a register marked R, such as ``TICK`` or a ``STATUS``
+counter, is acknowledged and changes nothing.
 
 .. list-table::
    :header-rows: 1

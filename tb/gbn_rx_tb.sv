@@ -2568,6 +2568,128 @@ module gbn_rx_tb;
     set_prescale(QUIET_PRESCALE);
   endtask
 
+  // Two NAKs from one issue cycle. Connection A of slice 1, on timer RAM 0, holds a gap whose
+  // NAK the timer re-sends once a scan pass, since the retry interval is shorter than a pass
+  // and the slice is otherwise idle. Once two re-sends give the spacing, the time of the next
+  // is known, and a stream of early headers of connections on timer RAM 1 is placed around
+  // it, one a cycle, each opening a gap. The event then issues beside a header that builds a
+  // NAK, and the tracker gives out two entries in that cycle, the header's first.
+  localparam int PAIR_HEADERS = 48;
+  localparam int PAIR_LEAD = 36;
+  localparam int PAIR_SLACK = 8;
+
+  task automatic test_nak_pair();
+    logic [10:0] event_conn;
+    logic [10:0] gaps [$];
+    logic [10:0] conn;
+    longint sent [3];
+    longint resend_at;
+    longint first_gap;
+    longint last_gap;
+    longint expected_at;
+    longint latest;
+    int unsigned event_naks;
+    int unsigned gap_naks [PAIR_HEADERS];
+    int seen;
+
+    set_prescale(16'd1);
+    set_timers(8'd250, 8'd2, 8'd16);
+    event_conn = timer_conn(1, 0, 200);
+    open_simple(event_conn, 1, 0);
+    loose[event_conn] = 1'b0;
+    for (int row = 176; row < 256 && gaps.size() < PAIR_HEADERS; row++) begin
+      conn = timer_conn(1, 1, row);
+      if (!state_open[conn]) begin
+        open_simple(conn, 1, 0);
+        loose[conn] = 1'b0;
+        gaps.push_back(conn);
+      end
+    end
+    if (gaps.size() != PAIR_HEADERS) begin
+      fail($sformatf("NAK pair: %0d closed connections on timer RAM 1 of slice 1, %0d needed", gaps.size(),
+                     PAIR_HEADERS));
+      return;
+    end
+    wait_drained(2000, "NAK pair set-up");
+
+    // Spacing of the re-sends
+    allow_nak_resend = 1'b1;
+    event_naks = nak_seen[event_conn];
+    push_lane0(make_header(event_conn, tx_psn[event_conn] + 24'd2, 2'd3, 1'b0));
+    latest = core_cycle + 3 * SCAN_PASS + 400;
+    seen = 0;
+    while (seen < 3 && core_cycle < latest) begin
+      @(posedge core_clk);
+      if (nak_seen[event_conn] > event_naks + seen) begin
+        sent[seen] = last_record_cycle[event_conn];
+        seen++;
+      end
+    end
+    if (seen < 3) begin
+      fail($sformatf("NAK pair: %0d NAKs of connection %0d, expected a NAK and two re-sends", seen, event_conn));
+      return;
+    end
+    if (sent[2] - sent[1] < SCAN_PASS - PAIR_SLACK || sent[2] - sent[1] > SCAN_PASS + PAIR_SLACK) begin
+      fail($sformatf("NAK pair: re-sends of connection %0d %0d cycles apart, expected one scan pass",
+                     event_conn, sent[2] - sent[1]));
+    end
+
+    // Gap headers around the next re-send
+    expected_at = sent[2] + (sent[2] - sent[1]);
+    wait_until_cycle(expected_at - PAIR_LEAD);
+    event_naks = nak_seen[event_conn];
+    foreach (gaps[index]) begin
+      gap_naks[index] = nak_seen[gaps[index]];
+      push_lane0(make_header(gaps[index], tx_psn[gaps[index]] + 24'd1, 2'd3, 1'b0));
+    end
+    resend_at = 0;
+    first_gap = 0;
+    last_gap = 0;
+    seen = 0;
+    latest = expected_at + SCAN_PASS;
+    while ((seen < PAIR_HEADERS || resend_at == 0) && core_cycle < latest) begin
+      @(posedge core_clk);
+      if (resend_at == 0 && nak_seen[event_conn] > event_naks) begin
+        resend_at = last_record_cycle[event_conn];
+      end
+      seen = 0;
+      foreach (gaps[index]) begin
+        if (nak_seen[gaps[index]] > gap_naks[index]) begin
+          seen++;
+        end
+      end
+      if (seen == 1 && first_gap == 0) begin
+        first_gap = core_cycle;
+      end
+      if (seen == PAIR_HEADERS && last_gap == 0) begin
+        last_gap = core_cycle;
+      end
+    end
+    $display("NAK pair: re-send of connection %0d at cycle %0d, expected %0d, gap NAKs from %0d to %0d",
+             event_conn, resend_at, expected_at, first_gap, last_gap);
+    if (seen < PAIR_HEADERS || resend_at == 0) begin
+      fail($sformatf("NAK pair: %0d of %0d gap NAKs and %0s re-send of connection %0d", seen, PAIR_HEADERS,
+                     resend_at == 0 ? "no" : "a", event_conn));
+    end else if (resend_at <= first_gap || resend_at >= last_gap) begin
+      fail($sformatf("NAK pair: re-send of connection %0d at cycle %0d, outside the gap NAKs at %0d to %0d",
+                     event_conn, resend_at, first_gap, last_gap));
+    end
+
+    // Close every gap
+    send_in_order(event_conn, 1, 1'b1);
+    foreach (gaps[index]) begin
+      send_in_order(gaps[index], 1, 1'b1);
+    end
+    wait_drained(4000, "NAK pair gap close");
+    allow_nak_resend = 1'b0;
+    check_state(event_conn, "NAK pair");
+    foreach (gaps[index]) begin
+      check_state(gaps[index], "NAK pair");
+    end
+    set_prescale(QUIET_PRESCALE);
+    set_timers(8'd64, 8'd2, 8'd16);
+  endtask
+
   // One header at a time with at least gap idle cycles before the next, until the lanes have
   // taken nothing for 300 cycles
   task automatic feed_spaced(ref logic [10:0] conns [$], input int gap);
@@ -2994,6 +3116,7 @@ module gbn_rx_tb;
     test_nak_spacing();
     test_event_rearm();
     test_armed_neighbours();
+    test_nak_pair();
   endtask
 
   // Timer load as the limits define it. All 512 connections of slice 2 have the largest
@@ -3759,6 +3882,23 @@ module gbn_rx_tb;
                      second_cycle - first_cycle));
     end
     set_prescale(QUIET_PRESCALE);
+
+    // Writes to read-only registers
+    // The tick steps once in 65536 cycles here, so a read after the write may see one step.
+    reg_read_checked(REG_ECHO, value);
+    reg_read_checked(REG_TICK, first_tick);
+    reg_write_checked(REG_TICK, {48'd0, ~first_tick[15:0]});
+    reg_read_checked(REG_TICK, second_tick);
+    if (second_tick[63:16] != 0 || 16'(second_tick[15:0] - first_tick[15:0]) > 16'd1) begin
+      fail($sformatf("TICK read %0d after a write of %0d, %0d before it", second_tick, 16'(~first_tick[15:0]),
+                     first_tick));
+    end
+    reg_write_checked(REG_STATUS + 13'(8 + ACCEPTED), 64'hFFFF_FFFF_FFFF_FFFF);
+    reg_write_checked(REG_STATUS + 13'(3 * 8 + NAK_RECORDS), 64'h0000_0000_0000_0005);
+    reg_expect(REG_TICK_PRESCALE, 64'(QUIET_PRESCALE), "TICK_PRESCALE after writes to TICK and STATUS");
+    reg_expect(REG_TIMERS, 64'h100240, "TIMERS after writes to TICK and STATUS");
+    reg_expect(REG_ECHO, value, "ECHO_THRESHOLD after writes to TICK and STATUS");
+    check_status(8'hFF, "STATUS after writes to TICK and STATUS");
 
     // Unmapped addresses
     reg_write_checked(13'h1004, 64'hDEAD_BEEF_0000_0001);
