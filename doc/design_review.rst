@@ -327,9 +327,9 @@ found the faults below. Each row names the test or run that now covers it.
      - An invariant checker with its own per-connection shadow of the expected PSN and
        the NAK-outstanding bit, at the state table's write port, and reset assertions
        against the synchronised resets and the table sweep.
-     - ``make planted`` at commit fc01f97, 28 faults (gbn_rx test plan, section Planted
+     - ``make planted`` at commit 5b87e3c, 28 faults (gbn_rx test plan, section Planted
        faults). Every assertion of the checker has fired on a planted fault on both
-       paths, ``one_writer`` only beside another. Since that commit the checker also
+       paths, ``one_writer`` only beside another. Since commit fc01f97 the checker also
        asserts that every new gap gets its NAK or a deferral (``gap_nak``), and the top
        that the register map performs no access before the sweep (``reg_after_sweep``),
        and both have fired. The lane and response assertions have fired through their

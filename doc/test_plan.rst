@@ -98,7 +98,11 @@ Runs
        load over the 256 connections of timer RAM 0 of that slice, whose events cannot
        issue beside their headers, as ``FIGURE slice_headers_per_cycle_timers_unpaired``
        (fails below 0.75). The longest wait of an accepted packet for its ACK, from the lane port to ``resp_``,
-       is printed for each load.
+       is printed for each load. Last, two NAKs from one issue cycle: a gap of slice 1
+       on timer RAM 0 is re-sent once a scan pass at a prescale of 1, and 48 headers
+       that each open a gap on timer RAM 1 are placed one a cycle around the next
+       predicted re-send, which must leave among their NAKs (section Mutants and
+       coverage).
      - passed, 1.0002 headers and 0.2345 live events per cycle, longest wait 2078
        cycles. Timer load 1.0000, unpaired 0.8813, longest waits 2315 and 2248 cycles.
        With one issue path, 0.9695, 0.0303 and 7721 cycles on 1f74882 (0.7897, 0.2106
@@ -107,7 +111,8 @@ Runs
    * - ``+test=registers +seed=5``
      - ``CONFIG`` read back, ``TIMERS``, ``TICK_PRESCALE``, ``TICK``, ``ECHO_THRESHOLD``
        (in B0 reset value 0xFF, eight bits read back, upper bits read 0),
-       ``STATUS`` and unmapped addresses. Connection open, configuration write and
+       ``STATUS`` and unmapped addresses. Writes to ``TICK`` and to two ``STATUS``
+       counters, which must change nothing. Connection open, configuration write and
        enable 0 in mid-traffic.
      - passed
    * - ``+test=wrap +seed=6``
@@ -353,8 +358,8 @@ Mutants and coverage
 ====================
 
 The sign-off tool's mutant and coverage checks pass at both levels of A0 and B0. The
-figures below are those of the sign-off runs run50 to run53, on the RTL and bench of
-commit 6b55f5e. The slice's draw is over the slice's modules only, and the bench tests
+figures below are those of the sign-off runs run58 to run61, on the RTL and bench of
+commit 5b87e3c. The slice's draw is over the slice's modules only, and the bench tests
 the slice where it stands in the top.
 
 .. list-table::
@@ -374,21 +379,30 @@ the slice where it stands in the top.
      - 20 / 20 of 20
      - 14
    * - lines
-     - 100% / 99.9%
+     - 100% / 100%
      - 100% / 100%
      - 90%
    * - branches
-     - 100% / 99.5%
-     - 100% / 99.6%
+     - 100% / 100%
+     - 100% / 100%
      - 90%
 
-B0 leaves two points uncovered. The NAK tracker's take of two entries in one cycle, a
-header's NAK and an event's beside it (``gbn_nak_tracker.sv`` line 58), is reached in
-the A0 bench runs but in no B0 run. Why the B0 runs miss it has not been looked into.
+The sign-off runs run54 to run57 left two points of B0 uncovered (B0 top 99.9% / 99.5%,
+B0 slice 100% / 99.6%). The NAK tracker's take of two
+entries in one cycle, a header's NAK and an event's beside it (``gbn_nak_tracker.sv``
+line 58), was reached only in A0's test=workload, twice, where a random loss opened a
+gap in the cycle of a NAK re-send. B0's test=workload draws a mark for every header and
+sets a random echo threshold, which moves that traffic, and it took its 110 event NAK
+entries alone. test=timers now makes the case on purpose. A gap on timer RAM 0 of slice
+1 is re-sent once a scan pass, so the time of its next re-send is known to a cycle, and
+48 gap-opening headers of timer RAM 1 are sent around it. The re-send must leave among
+their NAKs, each checked like every record. The port does not show that the two shared
+an issue cycle, so that rests on the coverage data (line 58 taken once, in A0 and in B0).
 The register map's default arm of the global registers (line 256 of the patched
 ``gbn_reg_map.sv``) is taken in B0 only by a write to the read-only ``TICK`` register
-(0x1003), since ``ECHO_THRESHOLD`` takes 0x1002, the code that reaches it in A0, and no
-B0 run writes ``TICK``. Neither point has a test yet.
+(0x1003), since ``ECHO_THRESHOLD`` takes 0x1002, and test=registers now writes it. With
+both cases the B0 top and slice cover every line and branch (run60, run61). Moved to 400 cycles ahead of the re-send, the header stream fails the case,
+and a default arm that writes ``TIMERS`` fails the register case.
 
 An earlier draw, on the RTL of commit 16bb151, left survivors at both levels (the top
 at 29 of 30 and 19 of 20 before the event age and command room tests below, the slice
@@ -681,9 +695,9 @@ own, so the target fails unless the expected assertion is among those that fail 
 time of the first failure. A fault with a mismatch message must instead end its run with
 ``BENCH FAIL`` and print that mismatch, wherever it comes among the others. A fault can
 run the patch of another with a run of its own, as ``event_valid_nak`` runs that of
-``event_valid``. Every fault below was run by ``make planted`` at commit fc01f97, and all
-twenty-eight failed as the table gives. The first twenty-five took 17 minutes with two
-targets at a time of three threads each. With the testbench of b19e79b,
+``event_valid``. Every fault below was run by ``make planted`` at commit 5b87e3c, and all
+twenty-eight failed as the table gives, in 18 minutes with two targets at a time of three
+threads each beside two sign-off runs. With the testbench of b19e79b,
 ``stale_coalesce``, ``nak_pairing`` and ``loop_boundary_early`` each end in ``BENCH PASS``
 and the target reports them as missed.
 

@@ -1,7 +1,8 @@
 Three more assertions and a sign-off on the same layouts
 =========================================================
 
-Runs run54 to run57, the sign-off of A0 and B0 at both levels at commit fc01f97, on the
+Runs run54 to run57, the sign-off of A0 and B0 at both levels at commit fc01f97, and
+run58 to run61, the same at commit 5b87e3c with two more bench cases, all on the
 databases of run50 to run53. Three rules of the specification had no assertion behind
 them. The checker of the state table held that a gap gets at most one NAK from headers,
 but not that a new gap gets one at all. Nothing held the register map to the sweep after
@@ -102,6 +103,62 @@ and macro places against A0 included, and the make ended at 23:50::
   PASS  worst of each level: 1.926% (at most 3.0%)
   own checks passed: 18 checks and self-tests
   PASS  eco floorplan: die, core, 691 rows and 7 macros as in .../build/gbn_rx/6_final.odb
+  signoff: every step passed
+
+Two bench cases and a second sign-off
+-------------------------------------
+
+run54 to run57 left two points of B0 uncovered that A0 reaches, the NAK tracker's take
+of two entries in one cycle and the global registers' default arm. A0's runs reached the
+first only by chance, twice in test=workload, and B0's marks and echo threshold move that
+traffic. test=timers now places 48 gap-opening headers around a NAK re-send whose cycle
+it predicts, and test=registers writes the read-only ``TICK`` and two ``STATUS``
+counters (the gbn_rx test plan, section Mutants and coverage). The B0 patch was
+regenerated so that it applies without offsets, with the same patched sources. ``make
+planted`` failed all 28 faults as expected at 5b87e3c.
+
+``make -j3 signoff NUM_CORES=4`` ran again in the same folder from 00:22. Nothing but the
+sign-off runs and the own scripts had new inputs, so no stage of the flow ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Setup (SS) / hold (FF)
+     - Power, IR drop
+     - Mutants, coverage (lines / branches)
+   * - run58
+     - gbn_slice
+     - SIGNOFF PASS, 28 checks
+     - +87.0 / +7.9 ps
+     - 49.27 mW, 0.402%
+     - 30 / 20 of 30 / 20, 100% / 100%
+   * - run59
+     - gbn_rx
+     - SIGNOFF PASS, 29 checks
+     - +70.1 / +8.9 ps
+     - 212.44 mW, 1.538%
+     - 30 / 20 of 30 / 20, 100% / 100%
+   * - run60
+     - gbn_slice (B0)
+     - SIGNOFF PASS, 29 checks
+     - +95.9 / +9.2 ps
+     - 49.63 mW, 0.377%
+     - 30 / 20 of 30 / 20, 100% / 100%
+   * - run61
+     - gbn_rx (B0)
+     - SIGNOFF PASS, 30 checks
+     - +81.0 / +9.7 ps
+     - 214.04 mW, 1.549%
+     - 30 / 20 of 30 / 20, 100% / 100%
+
+The own scripts passed on both designs with the figures above, and the make ended at
+02:06 with every step passed::
+
+  func   SS           24.7         0.0      28.9        0.0  slew 0 pins over 320 ps (worst slack 22.3)  PASS
+  func   SS           46.7         0.0      22.9        0.0  slew 0 pins over 320 ps (worst slack 1.5)  PASS
   signoff: every step passed
 
 What was not run

@@ -645,3 +645,47 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,602
      - "Three more assertions and a sign-off on the same layouts"
+   * - run58
+     - gbn_slice
+     - 5b87e3c
+     - sign-off of run50's database at 5b87e3c (two more bench cases); SIGNOFF PASS (+87.0 / +7.9 ps, 49.27 mW), coverage 100% / 100%
+     - +87.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 3,273
+     - "Three more assertions and a sign-off on the same layouts"
+   * - run59
+     - gbn_rx
+     - 5b87e3c
+     - sign-off of run51's database at 5b87e3c; SIGNOFF PASS (+70.1 / +8.9 ps, 212.44 mW); own scripts pass
+     - +70.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 markers
+     - 1,563
+     - "Three more assertions and a sign-off on the same layouts"
+   * - run60
+     - gbn_slice (B0)
+     - 5b87e3c
+     - sign-off of run52's database at 5b87e3c; SIGNOFF PASS (+95.9 / +9.2 ps, 49.63 mW), coverage 100% / 100%
+     - +97.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 markers
+     - 3,397
+     - "Three more assertions and a sign-off on the same layouts"
+   * - run61
+     - gbn_rx (B0)
+     - 5b87e3c
+     - sign-off of run53's database at 5b87e3c; SIGNOFF PASS (+81.0 / +9.7 ps, 214.04 mW), coverage 100% / 100%; own scripts pass
+     - +83.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 markers
+     - 1,602
+     - "Three more assertions and a sign-off on the same layouts"

@@ -28,29 +28,30 @@ step: the sign-off command at all four levels and the project's own scripts (run
 "B0 flat-timing swap and a rebuild from a clean checkout"). The slices and the A0 top
 came out equal byte for byte to run44, run46 and run47 (run record "Third layout: dead
 cells, the scan_in budget and hand-off SDCs"). The RTL then gained three assertions,
-which synthesis does not keep, and run54 to run57 signed the same databases off again at
-commit fc01f97 with the same figures (run record "Three more assertions and a sign-off
-on the same layouts"). Bench, mutant and coverage figures are those of run54 to run57.
+which synthesis does not keep, and the bench two cases. run54 to run57 (commit fc01f97)
+and run58 to run61 (commit 5b87e3c) signed the same databases off again with the same
+timing and power (run record "Three more assertions and a sign-off on the same
+layouts"). Bench, mutant and coverage figures are those of run58 to run61.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | run54 to run57, test=workload |
-| headers per cycle, one connection back to back | at least 0.99 | 1.0 | run54 to run57, test=workload |
-| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 on one issue path) | run54 to run57, test=timers |
-| the same with every busy connection on one ``c[0]`` | none, stated | 0.8813 (B0 0.8804) | run54 to run57, test=timers |
-| longest wait for an ACK at that load (all / one ``c[0]``) | none, reported | 2315 / 2248 cycles | run51, test=timers |
-| NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | run54 to run57, test=workload / test=connections |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run55, run57 |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run54, run56 |
-| coverage, top and slice (lines / branches) | 90% / 90% | A0 100% / 100% and 100% / 100%, B0 99.9% / 99.5% and 100% / 99.6% | run54 to run57 |
+| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | run58 to run61, test=workload |
+| headers per cycle, one connection back to back | at least 0.99 | 1.0 | run58 to run61, test=workload |
+| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 on one issue path) | run58 to run61, test=timers |
+| the same with every busy connection on one ``c[0]`` | none, stated | 0.8813 (B0 0.8804) | run58 to run61, test=timers |
+| longest wait for an ACK at that load (all / one ``c[0]``) | none, reported | 2315 / 2248 cycles | run51 and run59, test=timers |
+| NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | run58 to run61, test=workload / test=connections |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run59, run61 |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run58, run60 |
+| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% at each level of A0 and B0 (B0 99.9% / 99.5% and 100% / 99.6% before the two cases) | run58 to run61 (run56, run57) |
 | slice utilization (routed) | 51% at freeze, 56% ceiling | 51.10% A0, 53.03% B0 | run50, run52 |
-| setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run50 and run54, run52 and run56 |
+| setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run50 and run58, run52 and run60 |
 | header loop, worst register path into the loop register, SS | 0 | +330.8 ps A0, +303.2 ps B0 | run50, run52 |
-| setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run51 and run55, run53 and run57 |
+| setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run51 and run59, run53 and run61 |
 | flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +46.7 / +9.2 ps B0 | run50 with run51, run52 with run53 |
 | combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run50 with run51, run52 with run53 |
 | SLVT share of all cells | at most 28% | 4.62% A0, 9.51% B0 | run50 with run51, run52 with run53 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53, again in run54 to run57 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53, again in run54 to run57 and run58 to run61 |
 
 ### A0 and B0
 
@@ -65,7 +66,7 @@ on the same layouts"). Bench, mutant and coverage figures are those of run54 to 
 | top worst setup (SS) / hold (FF), sign-off | +70.1 / +8.9 ps | +81.0 / +9.7 ps |
 | power, whole design (sign-off, peak window of test=workload) | 212.44 mW (run51) | 214.04 mW (run53) |
 | die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) |
-| sign-off | SIGNOFF PASS (run50 and run54, run51 and run55) | SIGNOFF PASS (run52 and run56, run53 and run57) |
+| sign-off | SIGNOFF PASS (run50 and run58, run51 and run59) | SIGNOFF PASS (run52 and run60, run53 and run61) |
 
 The power figures count the busiest window of the bench (slice 0 at one header a cycle
 from both lanes, with timers lapsing and records flowing) and put the macros at the
@@ -98,10 +99,9 @@ top net into slice 3 read 329.5 ps of slew at ``u_slice3/hold7295/A`` against th
   the NAK tracker holds back a re-send while a gap's NAK still waits in the output path
   (test=backpressure alone catches its loss), and ``one_writer`` has fired on a planted
   fault only beside another assertion (the gbn_rx test plan, section Planted faults);
-- B0 leaves two coverage points that A0 reaches: the NAK tracker's take of two entries
-  in one cycle, and the global registers' default arm, which only a write to the
-  read-only ``TICK`` register takes in B0 (the gbn_rx test plan, section Mutants and
-  coverage).
+- the bench shows the NAK tracker's take of two entries in one cycle only through the
+  records at the port and the coverage data, since the port does not show that the two
+  NAKs shared an issue cycle (the gbn_rx test plan, section Mutants and coverage).
 
 Two checks that the sign-off command does not make are the project's own. The B0 top of
 the first design had been signed off without its echo paths, because the A0-only case
