@@ -1,9 +1,9 @@
 // Shadow check of the state table. We keep our own expected PSN, open, NAK-outstanding and
-// timer bits for every connection, updated only from the OPEN and SETTINGS commands and the
-// state-table writes of both issue paths. Each operation issued on the header path or the
-// event path is delayed by the pipeline depth and its write, timer arm and NAK record are
-// judged against the shadow. Nothing here reads the loops' forwarding or decision signals,
-// and nothing is driven but assertions.
+// timer bits for every connection, and its MSN from the acknowledgment table, updated only
+// from the OPEN and SETTINGS commands and the table writes of both issue paths. Each
+// operation issued on the header path or the event path is delayed by the pipeline depth
+// and its writes, timer arm and records are judged against the shadow. Nothing here reads
+// the loops' forwarding or decision signals, and nothing is driven but assertions.
 module gbn_invariant_check
   import gbn_pkg::*;
 #(
@@ -31,6 +31,7 @@ module gbn_invariant_check
     op_kind_t kind;
     logic [SLICE_CONN_BITS-1:0] conn;
     logic [PSN_BITS-1:0] psn;
+    logic last;
     logic timer_kind;
     logic [TAG_BITS-1:0] timer_tag;
   } checked_op_t;
@@ -44,6 +45,7 @@ module gbn_invariant_check
   } shadow_t;
 
   shadow_t shadow [CONNECTIONS];
+  logic [MSN_BITS-1:0] shadow_msn [CONNECTIONS];
   shadow_t [PATHS-1:0] shadow_next;
 
   checked_op_t [PATHS-1:0] issued;
@@ -51,6 +53,9 @@ module gbn_invariant_check
   logic [PATHS-1:0] write_valid;
   logic [PATHS-1:0][SLICE_CONN_BITS-1:0] result_conn;
   state_t [PATHS-1:0] write_state;
+  logic [PATHS-1:0] ack_valid;
+  logic [PATHS-1:0] record_valid;
+  logic [PATHS-1:0][MSN_BITS-1:0] result_msn;
   logic [PATHS-1:0] arm_valid;
   logic [PATHS-1:0] nak_valid;
   logic [PATHS-1:0] nak_deferred;
@@ -58,6 +63,7 @@ module gbn_invariant_check
   logic [PATHS-1:0] delayed_valid [DEPTH];
   checked_op_t [PATHS-1:0] delayed_op [DEPTH];
   logic [PSN_BITS-1:0] delayed_psn [DEPTH];
+  logic [MSN_BITS-1:0] delayed_msn [DEPTH];
   logic delayed_enable [DEPTH];
 
   // Issue taps
@@ -65,6 +71,7 @@ module gbn_invariant_check
   assign issued[HEADER_PATH].kind = issue_op.kind;
   assign issued[HEADER_PATH].conn = issue_op.conn;
   assign issued[HEADER_PATH].psn = issue_op.psn;
+  assign issued[HEADER_PATH].last = issue_op.last;
   assign issued[HEADER_PATH].timer_kind = 1'b0;
   assign issued[HEADER_PATH].timer_tag = '0;
 
@@ -72,6 +79,7 @@ module gbn_invariant_check
   assign issued[EVENT_PATH].kind = OP_EVENT;
   assign issued[EVENT_PATH].conn = issue_event.conn;
   assign issued[EVENT_PATH].psn = '0;
+  assign issued[EVENT_PATH].last = 1'b0;
   assign issued[EVENT_PATH].timer_kind = issue_event.kind;
   assign issued[EVENT_PATH].timer_tag = issue_event.tag;
 
@@ -79,6 +87,9 @@ module gbn_invariant_check
   assign write_valid[HEADER_PATH] = header_result.state_write;
   assign result_conn[HEADER_PATH] = header_result.conn;
   assign write_state[HEADER_PATH] = header_result.state;
+  assign ack_valid[HEADER_PATH] = header_result.ack_write;
+  assign record_valid[HEADER_PATH] = header_result.record_valid;
+  assign result_msn[HEADER_PATH] = header_result.msn;
   assign arm_valid[HEADER_PATH] = header_result.arm_valid;
   assign nak_valid[HEADER_PATH] = header_result.record_valid && header_result.record_nak;
   assign nak_deferred[HEADER_PATH] = header_result.count[COUNTER_DEFERRED] && header_result.arm_valid
@@ -87,6 +98,9 @@ module gbn_invariant_check
   assign write_valid[EVENT_PATH] = event_result.state_write;
   assign result_conn[EVENT_PATH] = event_result.conn;
   assign write_state[EVENT_PATH] = event_result.state;
+  assign ack_valid[EVENT_PATH] = event_result.ack_write;
+  assign record_valid[EVENT_PATH] = event_result.record_valid;
+  assign result_msn[EVENT_PATH] = event_result.msn;
   assign arm_valid[EVENT_PATH] = event_result.arm_valid;
   assign nak_valid[EVENT_PATH] = event_result.record_valid && event_result.record_nak;
   assign nak_deferred[EVENT_PATH] = event_result.count[COUNTER_DEFERRED] && event_result.arm_valid
@@ -97,11 +111,13 @@ module gbn_invariant_check
     delayed_valid[0] <= issued_valid;
     delayed_op[0] <= issued;
     delayed_psn[0] <= command_data[CTL_PSN_LSB +: PSN_BITS];
+    delayed_msn[0] <= command_data[CTL_MSN_LSB +: MSN_BITS];
     delayed_enable[0] <= command_data[CTL_ENABLE_BIT];
     for (int stage = 1; stage < DEPTH; stage++) begin
       delayed_valid[stage] <= delayed_valid[stage - 1];
       delayed_op[stage] <= delayed_op[stage - 1];
       delayed_psn[stage] <= delayed_psn[stage - 1];
+      delayed_msn[stage] <= delayed_msn[stage - 1];
       delayed_enable[stage] <= delayed_enable[stage - 1];
     end
     if (!rst_n) begin
@@ -124,6 +140,7 @@ module gbn_invariant_check
     logic opening;
     logic closing;
     logic [PSN_BITS-1:0] expected_next;
+    logic [MSN_BITS-1:0] msn_next;
     logic nak_next;
     logic [TAG_BITS-1:0] tag_next;
     shadow_t written;
@@ -141,6 +158,7 @@ module gbn_invariant_check
     assign closing = valid && op.kind == OP_SETTINGS && !delayed_enable[DEPTH-1];
 
     assign expected_next = opening ? delayed_psn[DEPTH-1] : entry.expected + PSN_BITS'(in_order);
+    assign msn_next = opening ? delayed_msn[DEPTH-1] : shadow_msn[op.conn] + MSN_BITS'(in_order && op.last);
     assign nak_next = !opening && !in_order && (entry.nak_outstanding || gap_opens);
     assign tag_next = entry.timer_tag + TAG_BITS'(arm_valid[path]);
 
@@ -157,6 +175,14 @@ module gbn_invariant_check
         || (valid && result_conn[path] == op.conn && write_state[path].expected == expected_next))
       else $error("invariant check: connection %0d written with expected PSN %06h, shadow gives %06h",
                   result_conn[path], write_state[path].expected, expected_next);
+
+    // The MSN moves by one on the in-order last packet of a message, and an OPEN sets it.
+    // Every record carries it, so a wrong forward shows on an event's ACK or NAK too.
+    expected_msn: assert property (@(posedge core_clk) disable iff (!rst_n)
+        !(ack_valid[path] || record_valid[path])
+        || (valid && result_conn[path] == op.conn && result_msn[path] == msn_next))
+      else $error("invariant check: connection %0d written or recorded with MSN %06h, shadow gives %06h",
+                  result_conn[path], result_msn[path], msn_next);
 
     in_order_write: assert property (@(posedge core_clk) disable iff (!rst_n)
         !(in_order || opening) || write_valid[path])
@@ -204,11 +230,15 @@ module gbn_invariant_check
     if (!rst_n) begin
       for (int conn = 0; conn < CONNECTIONS; conn++) begin
         shadow[conn] <= '0;
+        shadow_msn[conn] <= '0;
       end
     end else begin
       for (int path = 0; path < PATHS; path++) begin
         if (write_valid[path]) begin
           shadow[result_conn[path]] <= shadow_next[path];
+        end
+        if (ack_valid[path]) begin
+          shadow_msn[result_conn[path]] <= result_msn[path];
         end
       end
     end

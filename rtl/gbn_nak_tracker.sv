@@ -90,6 +90,12 @@ module gbn_nak_tracker
     end
 
     assign conn_match[i] = entry_valid[i] && conn == lookup_conn;
+
+    // The lookup runs two stages ahead of the take, so each entry is compared again as it
+    // stands when the event path takes one. Written inline, so that synthesis sees no
+    // compare of its own.
+    assert property (@(posedge core_clk) disable iff (!rst_n) !(event_take && entry_valid[i] && conn == event_conn))
+      else $error("NAK tracker: re-send for connection %0d while entry %0d still holds its NAK", event_conn, i);
   end
 
   // Free entries

@@ -81,9 +81,19 @@ proc leaf_nets {block root} {
   return $leaves
 }
 
+# The clock pins of one macro share the leaf found for its first pin, because its buffer
+# below takes them all off that one net.
 set macro_leaves {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm root
+  set name [[$iterm getInst] getName]
+  if {[dict exists $macro_leaves $name]} {
+    set best [lindex [dict get $macro_leaves $name] 0 1]
+    $iterm connect $best
+    dict lappend macro_leaves $name [list $iterm $best]
+    puts [format "%s/%s on %s with the macro's first clock pin" $name [[$iterm getMTerm] getName] [$best getName]]
+    continue
+  }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0

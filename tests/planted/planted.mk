@@ -12,7 +12,7 @@ PLANTED_FAULTS := fold_onehot reg_state forward_select compare nak_forward event
 	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack lanes_sweep loop_boundary_early \
 	loop_boundary_duplicate stale_coalesce nak_pairing event_valid event_valid_nak event_header_forward \
 	event_nak_clear event_rearm_tag hold_late yield_clear record_count_reset nak_dropped reg_before_sweep \
-	armed_reset
+	armed_reset tracker_hit_ignored event_msn
 
 planted_run_fold_onehot := +test=workload +seed=1
 planted_message_fold_onehot := more than one fold select
@@ -71,6 +71,10 @@ planted_run_reg_before_sweep := +test=reset_core +seed=8
 planted_message_reg_before_sweep := register access performed before the sweep
 planted_run_armed_reset := +verilator+rand+reset+2 +test=reset_core +seed=8
 planted_message_armed_reset := a bit still set after reset
+planted_run_tracker_hit_ignored := +test=backpressure +seed=3
+planted_message_tracker_hit_ignored := still holds its NAK
+planted_run_event_msn := +test=timers +seed=4
+planted_message_event_msn := g_path[1].expected_msn
 
 PLANTED_RTL_NAMES := gbn_pkg.sv $(filter-out gbn_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
 PLANTED_MODELS := $(sort $(wildcard macros/*.v)) tb/models/icg.sv
