@@ -64,10 +64,11 @@ given in the gbn_rx test plan, section Runs.
      - bench run test=review (event one cycle behind a rearming header) and bench run
        test=backpressure (``resp_ready`` low for 300 cycles with a NAK outstanding),
        both passed. Pipeline model with timer events, no error. The assertions allow a
-       NAK only for a new gap or a live NAK event. They do not check that the tracker
-       holds back a re-send while the gap's NAK waits in the output path. Only
-       test=backpressure catches a loss of that suppression, through its count of NAK
-       records held in the output path.
+       NAK only for a new gap or a live NAK event, and since commit d740da0 the NAK
+       tracker asserts that no re-send is taken while an entry still holds the
+       connection's NAK (planted fault ``tracker_hit_ignored``, test=backpressure).
+       test=backpressure also catches a loss of that suppression through its count of
+       NAK records held in the output path.
    * - R4
      - Lane ``ready`` fell at fewer than eight free entries, with exactly eight headers
        in flight from two lanes. One repeater register on the lane or status path let
@@ -327,12 +328,14 @@ found the faults below. Each row names the test or run that now covers it.
      - An invariant checker with its own per-connection shadow of the expected PSN and
        the NAK-outstanding bit, at the state table's write port, and reset assertions
        against the synchronised resets and the table sweep.
-     - ``make planted`` at commit 5b87e3c, 28 faults (gbn_rx test plan, section Planted
+     - ``make planted`` at commit d740da0, 30 faults (gbn_rx test plan, section Planted
        faults). Every assertion of the checker has fired on a planted fault on both
        paths, ``one_writer`` only beside another. Since commit fc01f97 the checker also
        asserts that every new gap gets its NAK or a deferral (``gap_nak``), and the top
        that the register map performs no access before the sweep (``reg_after_sweep``),
-       and both have fired. The lane and response assertions have fired through their
+       and both have fired. Since commit d740da0 the checker also keeps each
+       connection's MSN (``expected_msn``, fired on the event path by ``event_msn``).
+       The lane and response assertions have fired through their
        raw reset and sweep terms. Their synchronised-reset term cannot fire on its own.
        ``reg_ack_in_reset`` and ``reg_ack_abandoned`` have fired. The checker runs in
        every RTL bench run, and in no gate-level run, since synthesis keeps none of it.
@@ -477,10 +480,12 @@ to run48).
        assertions allow a NAK on every live NAK event. With the tracker hit ignored, a
        NAK event re-sent while the gap's NAK waited at the port, and no assertion failed.
      - medium
-     - The specification and R3 say that the tracker's suppression holds the rule and
-       that no assertion checks it.
-     - test=backpressure alone, through its count of NAK records in the output path.
-       No assertion.
+     - The specification and R3 say that the tracker's suppression holds the rule.
+       Since commit d740da0 the tracker asserts it at each take of an entry by the event
+       path, against its entries as they stand then.
+     - test=backpressure, through its count of NAK records in the output path, and the
+       tracker's re-send assertion, which fails on the planted fault
+       ``tracker_hit_ignored`` in that run.
    * - K10
      - H4 and the specification said that every assertion had fired on a planted
        fault. ``one_writer``, the checker's assertions on the event path and some reset

@@ -1054,8 +1054,9 @@ CHI, Cache State Management), and bind assertions on them in the RTL:
   write one macro column, arm one timer RAM or update one half of the armed array in a
   cycle,
 - no input queue, record queue, landing buffer or output queue overflows,
-- a tracker entry is taken only while free and never freed while free, and the free
-  count matches the entries,
+- a tracker entry is taken only while free and never freed while free, the free count
+  matches the entries, and the event path takes no entry for a connection that still
+  holds one,
 - an arm is buffered only while the write buffer is free or draining, so no arm write
   is lost between the loops, the write buffer and the RAM,
 - a buffered arm reaches its RAM within 16 cycles,
@@ -1063,22 +1064,22 @@ CHI, Cache State Management), and bind assertions on them in the RTL:
 - no transfer completes on a port while its domain is in reset, and the register map
   performs no access before every slice has swept its tables.
 
-The first two, apart from the MSN, are also checked from outside the loops. Each slice
-carries a checker, ``gbn_invariant_check``, with its own copy of each connection's
-expected PSN, NAK outstanding bit, armed bit and timer tag. It takes the operations of
-both paths at issue, delays them to the loop registers itself, and compares each
-state-table write and each NAK record with its copy, which it updates only from those
+The first two are also checked from outside the loops. Each slice carries a checker,
+``gbn_invariant_check``, with its own copy of each connection's expected PSN, NAK
+outstanding bit, armed bit, timer tag and MSN. It takes the operations of both paths at
+issue, delays them to the loop registers itself, and compares each state-table write,
+acknowledgment-table write and record with its copy, which it updates only from those
 writes and from the open and settings commands. It reads none of the loops' forwarding
 selects or decisions, so a wrong forward select, compare or increment on either path
 shows as a difference. It drives nothing, and synthesis keeps none of its cells.
 
-The checker holds no MSN, pending count or duplicate-answered bit, and it lets any write
-clear the armed bit. The MSN rule is therefore checked only by the event loop's own
-assertion, against the MSN that the loop forwarded itself, and a stale coalescing event
-taken as live fires no assertion (test=review and test=backpressure catch it in the
-records). A gap has at most one NAK in the output path because the tracker suppresses a
-live NAK event while the gap's NAK is still there (see NAK tracker). No assertion checks
-that suppression, and test=backpressure alone catches its loss. No assertion checks the
+The checker holds no pending count or duplicate-answered bit, and it lets any write
+clear the armed bit, so a stale coalescing event taken as live fires no assertion
+(test=review and test=backpressure catch it in the records). A gap has at most one NAK
+in the output path because the tracker suppresses a live NAK event while the gap's NAK
+is still there (see NAK tracker). The tracker asserts that suppression at each take by
+the event path, against its entries as they stand then, apart from the lookup two stages
+earlier that decides it. No assertion checks the
 pairing limit of the record queue either (see Record queue). test=connections catches
 its removal through a NAK latency of 13 cycles against the 12 that this traffic allows,
 and so does the pipeline model.

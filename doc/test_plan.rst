@@ -358,8 +358,8 @@ Mutants and coverage
 ====================
 
 The sign-off tool's mutant and coverage checks pass at both levels of A0 and B0. The
-figures below are those of the sign-off runs run58 to run61, on the RTL and bench of
-commit 5b87e3c. The slice's draw is over the slice's modules only, and the bench tests
+figures below are those of the sign-off runs run62 to run65, on the RTL and bench of
+commit d740da0. The slice's draw is over the slice's modules only, and the bench tests
 the slice where it stands in the top.
 
 .. list-table::
@@ -633,12 +633,12 @@ Planted faults
 ==============
 
 Each slice carries a checker of its state table, ``gbn_invariant_check``. It keeps its
-own copy of every connection's expected PSN, open bit, NAK-outstanding bit, timer armed bit
-and timer tag, and updates it only from the OPEN and SETTINGS commands and from the words
-that the two loops write into the state table. It takes each operation at the issue
+own copy of every connection's expected PSN, open bit, NAK-outstanding bit, timer armed bit,
+timer tag and MSN, and updates it only from the OPEN and SETTINGS commands and from the
+words that the two loops write into the state and acknowledgment tables. It takes each operation at the issue
 registers of both paths, the header path's and the event path's, and delays it by the
-three stages to the loop registers. There the operation's state write, timer arm and NAK
-record are compared with the copy. The checker reads none of the loops' forwarding
+three stages to the loop registers. There the operation's table writes, timer arm and
+records are compared with the copy. The checker reads none of the loops' forwarding
 selects or decisions, so a wrong forward select, compare or increment on either path
 shows as a difference from its copy, while the loops' own assertions compare the next
 state with the same forwarded state and miss it. The two operations of an issue cycle
@@ -655,6 +655,10 @@ sees the copy with every earlier write of either path in it.
      - a state write carries the checker's expected PSN, plus one after a header of an
        open connection whose PSN equals it, or the PSN of an OPEN. An event never
        changes it
+   * - ``expected_msn``
+     - an acknowledgment-table write and every record carry the checker's MSN, plus one
+       after such a header that ends a message, or the MSN of an OPEN. An event never
+       changes it
    * - ``in_order_write``
      - such a header, and every OPEN, writes the state
    * - ``gap_state``
@@ -670,6 +674,11 @@ sees the copy with every earlier write of either path in it.
        timer, and the armed bit is set only by an arm
    * - ``one_writer``
      - the two paths never write one connection in the same cycle
+   * - re-send assertion (``gbn_nak_tracker``, one for each entry)
+     - when the event path takes an entry for a NAK re-send, no valid entry holds the same
+       connection. The tracker's own lookup runs two stages ahead of the take, with
+       forwarding of the entries taken in between, and this compares the entries again
+       as they stand at the take
    * - ``lanes_after_sweep``, ``resp_after_sweep`` (``gbn_rx``)
      - no transfer on the lanes or ``resp_`` unless ``core_rst_n`` and the synchronised
        core reset are released, 256 cycles have passed since the release and every
@@ -695,9 +704,9 @@ own, so the target fails unless the expected assertion is among those that fail 
 time of the first failure. A fault with a mismatch message must instead end its run with
 ``BENCH FAIL`` and print that mismatch, wherever it comes among the others. A fault can
 run the patch of another with a run of its own, as ``event_valid_nak`` runs that of
-``event_valid``. Every fault below was run by ``make planted`` at commit 5b87e3c, and all
-twenty-eight failed as the table gives, in 18 minutes with two targets at a time of three
-threads each beside two sign-off runs. With the testbench of b19e79b,
+``event_valid``. Every fault below was run by ``make planted`` at commit d740da0, and all
+thirty failed as the table gives, in 27 minutes with two targets at a time of two
+threads each beside three sign-off runs. With the testbench of b19e79b,
 ``stale_coalesce``, ``nak_pairing`` and ``loop_boundary_early`` each end in ``BENCH PASS``
 and the target reports them as missed.
 
@@ -754,7 +763,8 @@ and the target reports them as missed.
    * - ``compare``: the in-order compare on the read register path is made against the
        expected PSN plus one
      - test=workload
-     - ``nak_record``, ``gap_state`` and ``expected_psn`` in slices 0 and 1
+     - ``nak_record``, ``gap_state`` and ``expected_psn`` in slices 0 and 1, and in slice
+       0 also ``expected_msn`` (since d740da0)
    * - ``nak_forward``: the header loop forwards every state field but NAK outstanding
        from the operation just ahead, so a gap gets a second NAK
      - test=random
@@ -792,9 +802,10 @@ and the target reports them as missed.
        connection 200 of slice 1 in one cycle, the event path's write from an empty slot
    * - ``event_valid_nak``: the patch of ``event_valid``
      - test=review
-     - ``nak_record``, ``timer_state`` and ``expected_psn`` on the event path. An empty
-       slot of connection 6 of slice 1 sent a NAK and wrote expected PSN 0xF2A6B8, where
-       the copy held 0xD09D68, so the state it took was not its own
+     - ``nak_record``, ``timer_state`` and ``expected_psn`` on the event path, and
+       ``expected_msn`` since d740da0. An empty slot of connection 6 of slice 1 sent a
+       NAK and wrote expected PSN 0xF2A6B8, where the copy held 0xD09D68, so the state it
+       took was not its own
    * - ``event_header_forward``: the event loop takes no state from the header loop
        register, so an event just behind a header of the same connection works on the
        state from before that header
@@ -841,6 +852,16 @@ and the target reports them as missed.
      - test=reset_core from a random start (``+verilator+rand+reset+2``)
      - the armed array's reset assertion alone, in all four slices in the first cycle
        after the reset. With the default start values, all 0, the run passes
+   * - ``tracker_hit_ignored``: the event loop ignores a tracker hit, so a live NAK event
+       re-sends while the gap's NAK still holds its tracker entry
+     - test=backpressure
+     - the tracker's re-send assertion alone, for connection 336 of every slice, whose
+       NAK still held entry 8
+   * - ``event_msn``: the event loop takes the MSN from its read register only, so an
+       event just behind a header that ends a message carries the MSN from before it
+     - test=timers
+     - ``expected_msn`` alone on the event path. Connection 90 of slice 2 recorded MSN
+       0xE72E03 where the copy held 0xE72E04
 
 In the six state-table faults no other assertion of the RTL failed at or before the
 checker's first failure. The ``event_forward`` build was also run through test=timers
@@ -869,13 +890,12 @@ grant, slice command and ``ctl_done``). An access that is still in its decode cy
 the reset comes is not followed, because it finishes inside the reset, where the
 acknowledge flop is held clear.
 
-The copy holds neither the pending count, the duplicate-answered bit nor the MSN, so a
-path that takes a stale pending count, duplicate bit or MSN while its timer fields are
-right is not seen by the checker. The event loop's own assertion on the MSN compares
-with the MSN that the loop forwarded itself. A wrong disarm is not seen either, since
-``timer_state`` lets any write clear the armed bit. ``nak_record`` allows a NAK on every
-live NAK event, so it does not check that the tracker holds back a re-send while the
-gap's NAK is still in the output path.
+The copy holds neither the pending count nor the duplicate-answered bit, so a path that
+takes a stale pending count or duplicate bit while its timer fields are right is not seen
+by the checker. A wrong disarm is not seen either, since ``timer_state`` lets any write
+clear the armed bit. ``nak_record`` allows a NAK on every live NAK event. The hold-back of
+a re-send while the gap's NAK is still in the output path is held by the tracker's
+re-send assertion instead, which fails on ``tracker_hit_ignored``.
 
 ``one_writer`` fails only beside another assertion. Each path's ``expected_psn`` requires
 a write to carry the connection of the operation that the path issued, and the arbiter's
@@ -922,10 +942,11 @@ of them at that commit. The unmodified copy passes all twelve.
      - test=wrap since b19e79b, on ``gap_state`` and on its records (planted fault
        ``loop_boundary_early``). At 3e7f0e3 none
 
-The event path's MSN forward is not covered by an assertion, and the pairing limit and a
-stale coalescing event are caught by the testbench alone. The tracker's suppression of a
-re-send, the staleness of a coalescing event and the adding of both counter increments
-each rest on the checks of one or two runs.
+Since commit d740da0 the first fault fails the tracker's re-send assertion (planted fault
+``tracker_hit_ignored``) and the fourth fails ``expected_msn`` on the event path (planted
+fault ``event_msn``). The pairing limit and a stale coalescing event are still caught by
+the testbench alone. The staleness of a coalescing event and the adding of both counter
+increments each rest on the checks of one or two runs.
 
 The checker's lines count in the sign-off coverage, and all of them are reached. On commit
 41ba82e the slice reaches 542 of 542 lines and 234 of 235 branches, and the top 844 of 844
