@@ -136,6 +136,8 @@ module gbn_invariant_check
     logic header;
     logic in_order;
     logic gap_opens;
+    logic timer_event;
+    logic event_live;
     logic nak_live;
     logic opening;
     logic closing;
@@ -152,6 +154,9 @@ module gbn_invariant_check
     assign header = valid && op.kind == OP_HEADER && entry.open;
     assign in_order = header && difference == '0;
     assign gap_opens = header && difference != '0 && !difference[PSN_BITS-1] && !entry.nak_outstanding;
+    assign timer_event = valid && op.kind == OP_EVENT;
+    assign event_live = timer_event && entry.open && entry.timer_armed && op.timer_tag == entry.timer_tag
+                     && op.timer_kind == entry.nak_outstanding;
     assign nak_live = valid && op.kind == OP_EVENT && op.timer_kind == TIMER_NAK && entry.open
                    && entry.timer_armed && entry.nak_outstanding && op.timer_tag == entry.timer_tag;
     assign opening = valid && op.kind == OP_OPEN;
@@ -200,6 +205,13 @@ module gbn_invariant_check
         !nak_valid[path] || (result_conn[path] == op.conn && (gap_opens || nak_live)))
       else $error("invariant check: NAK record for connection %0d without a new gap or a live NAK timer",
                   op.conn);
+
+    // An event writes, arms or records exactly when the copy shows its timer live
+    event_live_write: assert property (@(posedge core_clk) disable iff (!rst_n)
+        !timer_event
+        || ((write_valid[path] || arm_valid[path] || record_valid[path]) ? event_live : (!event_live || write_valid[path])))
+      else $error("invariant check: event of connection %0d wrote %0d armed %0d recorded %0d, the copy shows it live %0d",
+                  op.conn, write_valid[path], arm_valid[path], record_valid[path], event_live);
 
     // A new gap gets its NAK at once, or a deferral that arms the NAK timer for it
     gap_nak: assert property (@(posedge core_clk) disable iff (!rst_n)

@@ -12,7 +12,7 @@ PLANTED_FAULTS := fold_onehot reg_state forward_select compare nak_forward event
 	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack lanes_sweep loop_boundary_early \
 	loop_boundary_duplicate stale_coalesce nak_pairing event_valid event_valid_nak event_header_forward \
 	event_nak_clear event_rearm_tag hold_late yield_clear record_count_reset nak_dropped reg_before_sweep \
-	armed_reset tracker_hit_ignored event_msn
+	armed_reset tracker_hit_ignored event_msn stale_coalesce_live
 
 planted_run_fold_onehot := +test=workload +seed=1
 planted_message_fold_onehot := more than one fold select
@@ -75,6 +75,9 @@ planted_run_tracker_hit_ignored := +test=backpressure +seed=3
 planted_message_tracker_hit_ignored := still holds its NAK
 planted_run_event_msn := +test=timers +seed=4
 planted_message_event_msn := g_path[1].expected_msn
+planted_patch_stale_coalesce_live := stale_coalesce
+planted_run_stale_coalesce_live := +test=review +seed=7
+planted_message_stale_coalesce_live := g_path[1].event_live_write
 
 PLANTED_RTL_NAMES := gbn_pkg.sv $(filter-out gbn_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
 PLANTED_MODELS := $(sort $(wildcard macros/*.v)) tb/models/icg.sv
