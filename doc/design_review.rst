@@ -51,8 +51,11 @@ given in the gbn_rx test plan, section Runs.
      - bench run test=review (that sequence, no record from the stale event, and the
        new timer's ACK at the row's next read), passed. It fails on a stale coalescing
        event taken as live (planted fault ``stale_coalesce``), as test=backpressure
-       does. The assertion that a stale event writes nothing does not fire on that
-       fault, because it judges staleness by the loop's own decision.
+       does. The event loop's assertion that a stale event writes nothing does not
+       fire on that fault, because it judges staleness by the loop's own decision.
+       Since commit 791db4a the state table's checker asserts that an event writes
+       exactly when its own copy shows the timer live, and that fires on the fault
+       alone (planted fault ``stale_coalesce_live``).
    * - R3
      - Staleness was judged on the SRAM word at the read register. An event issued one
        cycle after a rearming header, or a second event for the same lapsed word read
@@ -328,13 +331,15 @@ found the faults below. Each row names the test or run that now covers it.
      - An invariant checker with its own per-connection shadow of the expected PSN and
        the NAK-outstanding bit, at the state table's write port, and reset assertions
        against the synchronised resets and the table sweep.
-     - ``make planted`` at commit d740da0, 30 faults (gbn_rx test plan, section Planted
+     - ``make planted`` at commit 791db4a, 31 faults (gbn_rx test plan, section Planted
        faults). Every assertion of the checker has fired on a planted fault on both
        paths, ``one_writer`` only beside another. Since commit fc01f97 the checker also
        asserts that every new gap gets its NAK or a deferral (``gap_nak``), and the top
        that the register map performs no access before the sweep (``reg_after_sweep``),
        and both have fired. Since commit d740da0 the checker also keeps each
-       connection's MSN (``expected_msn``, fired on the event path by ``event_msn``).
+       connection's MSN (``expected_msn``, fired on the event path by ``event_msn``),
+       and since 791db4a it holds each event's writes to its own liveness
+       (``event_live_write``, fired by ``stale_coalesce_live``).
        The lane and response assertions have fired through their
        raw reset and sweep terms. Their synchronised-reset term cannot fire on its own.
        ``reg_ack_in_reset`` and ``reg_ack_abandoned`` have fired. The checker runs in
@@ -462,8 +467,9 @@ to run48).
      - test=review runs R2 as the table above states it, on each timer RAM, and
        predicts every record of the connection. The live timer's ACK must come at the
        row's next read.
-     - planted fault ``stale_coalesce``, which fails test=review and test=backpressure.
-       No assertion fires on it.
+     - planted fault ``stale_coalesce``, which fails test=review and test=backpressure,
+       and since commit 791db4a the checker's ``event_live_write`` in test=review
+       (planted fault ``stale_coalesce_live``).
    * - K8
      - ``diff = 2^23 - 1`` taken as a duplicate on the loop register's source passed
        all twelve runs. test=wrap offered that header only after a drain, and the

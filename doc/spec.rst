@@ -1073,9 +1073,9 @@ writes and from the open and settings commands. It reads none of the loops' forw
 selects or decisions, so a wrong forward select, compare or increment on either path
 shows as a difference. It drives nothing, and synthesis keeps none of its cells.
 
-The checker holds no pending count or duplicate-answered bit, and it lets any write
-clear the armed bit, so a stale coalescing event taken as live fires no assertion
-(test=review and test=backpressure catch it in the records). A gap has at most one NAK
+The checker also holds each event to its own copy: an event writes state, arms a timer
+or builds a record exactly when the copy shows its timer live. It holds no pending count
+or duplicate-answered bit, and it lets any write clear the armed bit. A gap has at most one NAK
 in the output path because the tracker suppresses a live NAK event while the gap's NAK
 is still there (see NAK tracker). The tracker asserts that suppression at each take by
 the event path, against its entries as they stand then, apart from the lookup two stages

@@ -358,8 +358,8 @@ Mutants and coverage
 ====================
 
 The sign-off tool's mutant and coverage checks pass at both levels of A0 and B0. The
-figures below are those of the sign-off runs run62 to run65, on the RTL and bench of
-commit d740da0. The slice's draw is over the slice's modules only, and the bench tests
+figures below are those of the sign-off runs run66 to run69, on the RTL and bench of
+commit 791db4a. The slice's draw is over the slice's modules only, and the bench tests
 the slice where it stands in the top.
 
 .. list-table::
@@ -669,6 +669,10 @@ sees the copy with every earlier write of either path in it.
        event (open, armed, NAK outstanding, and the tag of the checker's copy). With the
        copy shared by both paths this gives one NAK per gap across the paths, apart from
        the resends of live NAK timers
+   * - ``event_live_write``
+     - an event writes state, arms a timer or builds a record exactly when the copy
+       shows its timer live: open, armed, the same tag, and its kind equal to NAK
+       outstanding
    * - ``timer_state``
      - the timer tag written is the copy's tag, plus one when the operation arms a
        timer, and the armed bit is set only by an arm
@@ -704,9 +708,9 @@ own, so the target fails unless the expected assertion is among those that fail 
 time of the first failure. A fault with a mismatch message must instead end its run with
 ``BENCH FAIL`` and print that mismatch, wherever it comes among the others. A fault can
 run the patch of another with a run of its own, as ``event_valid_nak`` runs that of
-``event_valid``. Every fault below was run by ``make planted`` at commit d740da0, and all
-thirty failed as the table gives, in 27 minutes with two targets at a time of two
-threads each beside three sign-off runs. With the testbench of b19e79b,
+``event_valid``. Every fault below was run by ``make planted`` at commit 791db4a, and all
+thirty-one failed as the table gives, in 30 minutes with two targets at a time of two
+threads each beside CI. With the testbench of b19e79b,
 ``stale_coalesce``, ``nak_pairing`` and ``loop_boundary_early`` each end in ``BENCH PASS``
 and the target reports them as missed.
 
@@ -748,7 +752,7 @@ and the target reports them as missed.
      - test=review
      - mismatch "R2, timer RAM 0: 1 records of connection 803 between the ACK by count
        and the live timer", after the unexpected ACK, and the live timer's ACK never
-       comes. No assertion fails
+       comes. Up to d740da0 no assertion failed on it
    * - ``nak_pairing``: an event pairs with any header of the other ``c[0]``, without the
        record queue and events-in-flight terms
      - test=connections
@@ -810,8 +814,9 @@ and the target reports them as missed.
        register, so an event just behind a header of the same connection works on the
        state from before that header
      - test=workload
-     - ``expected_psn`` alone on the event path. Connection 164 of slice 0 was written
-       with expected PSN 0x9FF27C, where the header ahead had moved it to 0x9FF27D
+     - ``expected_psn`` on the event path, alone up to d740da0 and since 791db4a with
+       ``event_live_write``. Connection 164 of slice 0 was written with expected PSN
+       0x9FF27C, where the header ahead had moved it to 0x9FF27D
    * - ``event_nak_clear``: a live NAK event that sends its NAK clears NAK outstanding,
        as if the bit meant a NAK still to be sent
      - test=workload
@@ -862,6 +867,10 @@ and the target reports them as missed.
      - test=timers
      - ``expected_msn`` alone on the event path. Connection 90 of slice 2 recorded MSN
        0xE72E03 where the copy held 0xE72E04
+   * - ``stale_coalesce_live``: the patch of ``stale_coalesce``
+     - test=review
+     - ``event_live_write`` alone on the event path. An event of connection 200 of
+       slice 3 wrote the state and built an ACK where the copy showed its timer stale
 
 In the six state-table faults no other assertion of the RTL failed at or before the
 checker's first failure. The ``event_forward`` build was also run through test=timers
@@ -944,9 +953,9 @@ of them at that commit. The unmodified copy passes all twelve.
 
 Since commit d740da0 the first fault fails the tracker's re-send assertion (planted fault
 ``tracker_hit_ignored``) and the fourth fails ``expected_msn`` on the event path (planted
-fault ``event_msn``). The pairing limit and a stale coalescing event are still caught by
-the testbench alone. The staleness of a coalescing event and the adding of both counter
-increments each rest on the checks of one or two runs.
+fault ``event_msn``). Since commit 791db4a the second fails ``event_live_write`` (planted
+fault ``stale_coalesce_live``). The pairing limit is still caught by the testbench
+alone, and the adding of both counter increments rests on the checks of one run.
 
 The checker's lines count in the sign-off coverage, and all of them are reached. On commit
 41ba82e the slice reaches 542 of 542 lines and 234 of 235 branches, and the top 844 of 844

@@ -1,8 +1,9 @@
 Re-send and MSN assertions, the slice tree script, and a sign-off against the lock
 ==================================================================================
 
-Runs run62 to run65 are the sign-off of A0 and B0 at both levels at commit d740da0, on
-the databases of run50 to run53. Two rules that the test plan listed as unchecked now
+Runs run62 to run65 are the sign-off of A0 and B0 at both levels at commit d740da0, and
+run66 to run69 the same at commit 791db4a with one more assertion, all on the databases
+of run50 to run53. Two rules that the test plan listed as unchecked now
 have assertions. The NAK tracker looks up a connection two stages ahead of the event
 loop's take, with forwarding of the entries taken in between, and no assertion held the
 result: with the tracker hit ignored, a NAK event re-sent while the gap's NAK still held
@@ -129,6 +130,70 @@ run52 with run53 (flat timing +46.7 / +9.2 ps with 1.5 ps of slew slack, combine
 
 The make ended at 05:39 with every step passed, after 1 hour 56 minutes.
 
+A third assertion and a second sign-off
+---------------------------------------
+
+The checker's copy holds each timer's open, armed, tag and kind bits, but no assertion
+held the event path to them: the event loop's own assertion that a stale event writes
+nothing judges staleness on the state that the loop forwarded and by its own match, so
+``stale_coalesce`` (a coalescing event matched on any tag) was caught by the testbench
+alone. Since commit 791db4a the checker asserts that an event writes state, arms a timer
+or builds a record exactly when its copy shows the timer live (``event_live_write``).
+With the patch of ``stale_coalesce``, the new planted fault ``stale_coalesce_live``
+fails it alone in test=review, and ``stale_coalesce`` itself still ends in the
+testbench's mismatch. ``make planted`` at 791db4a failed all 31 faults as the test plan
+gives, and ``event_live_write`` also fails beside ``expected_psn`` on
+``event_header_forward``. The synthesised slice databases of A0 and B0 came out the same
+byte for byte, first in scratch folders and then in the make below.
+
+``make -j3 signoff NUM_CORES=4`` ran again in the same folder from 06:07, and no stage
+of the flow ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Setup (SS) / hold (FF)
+     - Power, IR drop
+     - Mutants, coverage (lines / branches)
+   * - run66
+     - gbn_slice
+     - SIGNOFF PASS, 29 checks
+     - +87.0 / +7.9 ps
+     - 49.27 mW, 0.402%
+     - 30 / 20 of 30 / 20, 100% / 100% (550 / 239)
+   * - run67
+     - gbn_rx
+     - SIGNOFF PASS, 30 checks
+     - +70.1 / +8.9 ps
+     - 212.44 mW, 1.538%
+     - 30 / 20 of 30 / 20, 100% / 100% (853 / 370)
+   * - run68
+     - gbn_slice (B0)
+     - SIGNOFF PASS, 30 checks
+     - +95.9 / +9.2 ps
+     - 49.63 mW, 0.377%
+     - 30 / 20 of 30 / 20, 100% / 100% (570 / 248)
+   * - run69
+     - gbn_rx (B0)
+     - SIGNOFF PASS, 31 checks
+     - +81.0 / +9.7 ps
+     - 214.04 mW, 1.549%
+     - 30 / 20 of 30 / 20, 100% / 100% (876 / 380)
+
+The bench gave the same figures as in run62 to run65, and ``lock`` passed in each run.
+The own scripts passed on both designs with the same figures as before, and the make
+ended at 08:12 with every step passed::
+
+  func   SS           24.7         0.0      28.9        0.0  slew 0 pins over 320 ps (worst slack 22.3)  PASS
+  PASS  worst of each level: 1.940% (at most 3.0%)
+  func   SS           46.7         0.0      22.9        0.0  slew 0 pins over 320 ps (worst slack 1.5)  PASS
+  PASS  worst of each level: 1.926% (at most 3.0%)
+  own checks passed: 18 checks and self-tests
+  signoff: every step passed
+
 The signed-off B0 top, the database of run53 (the A0 top of run51 is in the README):
 
 .. image:: images/top_run53_routed.png
@@ -147,4 +212,4 @@ What was not run
   sign-off. It routed with no violation and gave, by the flow's own report, +63.4 ps of
   setup at SS, +6.5 ps of hold at FF and 51.1% utilization. It was not signed off and is
   no deliverable.
-- No clean-checkout ``make signoff`` was run at d740da0.
+- No clean-checkout ``make signoff`` was run at d740da0 or 791db4a.

@@ -733,3 +733,47 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,602
      - "Re-send and MSN assertions, the slice tree script, and a sign-off against the lock"
+   * - run66
+     - gbn_slice
+     - 791db4a
+     - sign-off of run50's database at 791db4a (event liveness assertion); SIGNOFF PASS (+87.0 / +7.9 ps, 49.27 mW), lock compared, coverage 100% / 100%
+     - +87.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 3,273
+     - "Re-send and MSN assertions, the slice tree script, and a sign-off against the lock"
+   * - run67
+     - gbn_rx
+     - 791db4a
+     - sign-off of run51's database at 791db4a (event liveness assertion); SIGNOFF PASS (+70.1 / +8.9 ps, 212.44 mW), lock compared; own scripts pass
+     - +70.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 markers
+     - 1,563
+     - "Re-send and MSN assertions, the slice tree script, and a sign-off against the lock"
+   * - run68
+     - gbn_slice (B0)
+     - 791db4a
+     - sign-off of run52's database at 791db4a (event liveness assertion); SIGNOFF PASS (+95.9 / +9.2 ps, 49.63 mW), lock compared, coverage 100% / 100%
+     - +97.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 markers
+     - 3,397
+     - "Re-send and MSN assertions, the slice tree script, and a sign-off against the lock"
+   * - run69
+     - gbn_rx (B0)
+     - 791db4a
+     - sign-off of run53's database at 791db4a (event liveness assertion); SIGNOFF PASS (+81.0 / +9.7 ps, 214.04 mW), lock compared, coverage 100% / 100%; own scripts pass
+     - +83.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 markers
+     - 1,602
+     - "Re-send and MSN assertions, the slice tree script, and a sign-off against the lock"

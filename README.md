@@ -31,30 +31,31 @@ cells, the scan_in budget and hand-off SDCs"). The RTL then gained three asserti
 which synthesis does not keep, and the bench two cases. run54 to run57 (commit fc01f97)
 and run58 to run61 (commit 5b87e3c) signed the same databases off again with the same
 timing and power (run record "Three more assertions and a sign-off on the same
-layouts"). Two more assertions came at d740da0, and run62 to run65 signed the same
-databases off once more, with the locked limits compared in each run (run record
-"Re-send and MSN assertions, the slice tree script, and a sign-off against the lock").
-Bench, mutant and coverage figures are those of run62 to run65.
+layouts"). Two more assertions came at d740da0 and a third at 791db4a, and run62 to
+run65 and run66 to run69 signed the same databases off at those commits, with the locked
+limits compared in each run (run record "Re-send and MSN assertions, the slice tree
+script, and a sign-off against the lock"). Bench, mutant and coverage figures are those
+of run66 to run69.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | run62 to run65, test=workload |
-| headers per cycle, one connection back to back | at least 0.99 | 1.0 | run62 to run65, test=workload |
-| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 on one issue path) | run62 to run65, test=timers |
-| the same with every busy connection on one ``c[0]`` | none, stated | 0.8813 (B0 0.8804) | run62 to run65, test=timers |
+| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | run66 to run69, test=workload |
+| headers per cycle, one connection back to back | at least 0.99 | 1.0 | run66 to run69, test=workload |
+| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 on one issue path) | run66 to run69, test=timers |
+| the same with every busy connection on one ``c[0]`` | none, stated | 0.8813 (B0 0.8804) | run66 to run69, test=timers |
 | longest wait for an ACK at that load (all / one ``c[0]``) | none, reported | 2315 / 2248 cycles | run51 and run59, test=timers |
-| NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | run62 to run65, test=workload / test=connections |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run63, run65 |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run62, run64 |
-| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% at each level of A0 and B0 (B0 99.9% / 99.5% and 100% / 99.6% before the two cases) | run62 to run65 (run56, run57) |
+| NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | run66 to run69, test=workload / test=connections |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run67, run69 |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run66, run68 |
+| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% at each level of A0 and B0 (B0 99.9% / 99.5% and 100% / 99.6% before the two cases) | run66 to run69 (run56, run57) |
 | slice utilization (routed) | 51% at freeze, 56% ceiling | 51.10% A0, 53.03% B0 | run50, run52 |
-| setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run50 and run62, run52 and run64 |
+| setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run50 and run66, run52 and run68 |
 | header loop, worst register path into the loop register, SS | 0 | +330.8 ps A0, +303.2 ps B0 | run50, run52 |
-| setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run51 and run63, run53 and run65 |
+| setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run51 and run67, run53 and run69 |
 | flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +46.7 / +9.2 ps B0 | run50 with run51, run52 with run53 |
 | combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run50 with run51, run52 with run53 |
 | SLVT share of all cells | at most 28% | 4.62% A0, 9.51% B0 | run50 with run51, run52 with run53 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53, again in run54 to run57, run58 to run61 and run62 to run65 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53, again in run54 to run57, run58 to run61, run62 to run65 and run66 to run69 |
 
 ### A0 and B0
 
@@ -69,7 +70,7 @@ Bench, mutant and coverage figures are those of run62 to run65.
 | top worst setup (SS) / hold (FF), sign-off | +70.1 / +8.9 ps | +81.0 / +9.7 ps |
 | power, whole design (sign-off, peak window of test=workload) | 212.44 mW (run51) | 214.04 mW (run53) |
 | die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) |
-| sign-off | SIGNOFF PASS (run50 and run62, run51 and run63) | SIGNOFF PASS (run52 and run64, run53 and run65) |
+| sign-off | SIGNOFF PASS (run50 and run66, run51 and run67) | SIGNOFF PASS (run52 and run68, run53 and run69) |
 
 The power figures count the busiest window of the bench (slice 0 at one header a cycle
 from both lanes, with timers lapsing and records flowing) and put the macros at the
@@ -123,9 +124,9 @@ The A0 RTL is frozen at commit 39080df, for the design with the second issue pat
 16 NAK tracker entries, and the B0 patch's RTL at b2fc98d. Since then the RTL changed only
 where synthesis does not see it: the read registers' fold cases are parallel instead of
 unique (0788705), and assertions were added, with one default arm written on one line
-(2241743, 6b55f5e, fc01f97, d740da0). The synthesised databases of both levels of A0 and
-B0 are the same byte for byte as those of the frozen RTL (run31, run40, run41, run43,
-run54 to run57 for fc01f97, and the synthesis ahead of run62 to run65 for d740da0). The first freeze was at e5b754d.
+(2241743, 6b55f5e, fc01f97, d740da0, 791db4a). The synthesised databases of both levels
+of A0 and B0 are the same byte for byte as those of the frozen RTL (run31, run40, run41,
+run43, run54 to run57 for fc01f97, and run62 to run69 for d740da0 and 791db4a). The first freeze was at e5b754d.
 
 | level | cells at synthesis (sign-off count) | die (um) | die area (um²) | core (um) |
 |---|---|---|---|---|
