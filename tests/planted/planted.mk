@@ -12,7 +12,7 @@ PLANTED_FAULTS := fold_onehot reg_state forward_select compare nak_forward event
 	lanes_raw_reset resp_raw_reset crossing_reset abandoned_ack lanes_sweep loop_boundary_early \
 	loop_boundary_duplicate stale_coalesce nak_pairing event_valid event_valid_nak event_header_forward \
 	event_nak_clear event_rearm_tag hold_late yield_clear record_count_reset nak_dropped reg_before_sweep \
-	armed_reset tracker_hit_ignored event_msn stale_coalesce_live
+	armed_reset tracker_hit_ignored event_msn stale_coalesce_live tracker_same_entry counter_sum
 
 planted_run_fold_onehot := +test=workload +seed=1
 planted_message_fold_onehot := more than one fold select
@@ -78,6 +78,10 @@ planted_message_event_msn := g_path[1].expected_msn
 planted_patch_stale_coalesce_live := stale_coalesce
 planted_run_stale_coalesce_live := +test=review +seed=7
 planted_message_stale_coalesce_live := g_path[1].event_live_write
+planted_run_tracker_same_entry := +test=workload +seed=1
+planted_message_tracker_same_entry := does not match the entries
+planted_run_counter_sum := +test=connections +seed=12
+planted_mismatch_counter_sum := STATUS slice 0 counter 4
 
 PLANTED_RTL_NAMES := gbn_pkg.sv $(filter-out gbn_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
 PLANTED_MODELS := $(sort $(wildcard macros/*.v)) tb/models/icg.sv
