@@ -584,7 +584,7 @@ to run48).
        add both increments. With the increments ORed, only test=connections failed.
      - low
      - V4 names test=connections alone.
-     - that fault planted by hand, which fails test=connections only (gbn_rx test
+     - planted fault ``counter_sum``, which fails test=connections (gbn_rx test
        plan, section Planted faults)
    * - K21
      - The coverage exclusion ``default: begin`` of gbn_reg_map also matched the
@@ -705,8 +705,9 @@ The second issue path was reviewed before its RTL was written.
      - The counters add both increments. The armed flop array takes two updates a cycle.
      - The counters: test=connections alone. With the two increments ORed, its STATUS
        check fails and the other eleven runs pass (gbn_rx test plan, section Planted
-       faults). The armed flop array: test=timers (armed flags of row neighbours) and an
-       assertion of one update a half.
+       faults). ``make planted`` runs that fault as ``counter_sum``. The armed flop
+       array: test=timers (armed flags of row neighbours) and an assertion of one
+       update a half.
    * - V5
      - A slice whose busy connections all share ``c[0]`` never pairs.
      - medium

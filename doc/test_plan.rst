@@ -397,7 +397,10 @@ entries alone. test=timers now makes the case on purpose. A gap on timer RAM 0 o
 1 is re-sent once a scan pass, so the time of its next re-send is known to a cycle, and
 48 gap-opening headers of timer RAM 1 are sent around it. The re-send must leave among
 their NAKs, each checked like every record. The port does not show that the two shared
-an issue cycle, so that rests on the coverage data (line 58 taken once, in A0 and in B0).
+an issue cycle, so that rests on the coverage data (line 58 taken once, in A0 and in B0)
+and on the planted fault ``tracker_same_entry``. With the event's entry made the header's,
+the tracker's free-count assertion fails in that case of test=timers and in A0's
+test=workload, while the records at the port still pass in both runs.
 The register map's default arm of the global registers (line 256 of the patched
 ``gbn_reg_map.sv``) is taken in B0 only by a write to the read-only ``TICK`` register
 (0x1003), since ``ECHO_THRESHOLD`` takes 0x1002, and test=registers now writes it. With
@@ -708,11 +711,12 @@ own, so the target fails unless the expected assertion is among those that fail 
 time of the first failure. A fault with a mismatch message must instead end its run with
 ``BENCH FAIL`` and print that mismatch, wherever it comes among the others. A fault can
 run the patch of another with a run of its own, as ``event_valid_nak`` runs that of
-``event_valid``. Every fault below was run by ``make planted`` at commit 791db4a, and all
-thirty-one failed as the table gives, in 30 minutes with two targets at a time of two
-threads each beside CI. With the testbench of b19e79b,
-``stale_coalesce``, ``nak_pairing`` and ``loop_boundary_early`` each end in ``BENCH PASS``
-and the target reports them as missed.
+``event_valid``. Every fault below was run by ``make planted`` at commit b4bf1d8, whose
+RTL and testbench are those of 791db4a, and all thirty-three failed as the table gives,
+in 29 minutes with two targets at a time of two threads each, beside a ``make signoff``.
+With the testbench of b19e79b, ``stale_coalesce``, ``nak_pairing`` and
+``loop_boundary_early`` each end in ``BENCH PASS`` and the target reports them as
+missed.
 
 .. list-table::
    :header-rows: 1
@@ -871,6 +875,19 @@ and the target reports them as missed.
      - test=review
      - ``event_live_write`` alone on the event path. An event of connection 200 of
        slice 3 wrote the state and built an ACK where the copy showed its timer stale
+   * - ``tracker_same_entry``: an event NAK beside a header's NAK takes the lowest free
+       entry, which the header takes too
+     - test=workload
+     - the tracker's free-count assertion alone, in slice 0, with a free count of 14
+       that the entries do not give. Run through test=timers instead (``+seed=1``), the
+       fault fails the same assertion alone, in slice 1 at the timed re-send. Both runs
+       end with ``BENCH PASS`` after their assertion errors, since the records at the
+       port are right
+   * - ``counter_sum``: a status counter adds the OR of its two increments, so two
+       operations that count in one cycle count once
+     - test=connections
+     - mismatch "NAK beside events: STATUS slice 0 counter 4 is 3919, expected 4012".
+       No assertion fails
 
 In the six state-table faults no other assertion of the RTL failed at or before the
 checker's first failure. The ``event_forward`` build was also run through test=timers
@@ -954,8 +971,9 @@ of them at that commit. The unmodified copy passes all twelve.
 Since commit d740da0 the first fault fails the tracker's re-send assertion (planted fault
 ``tracker_hit_ignored``) and the fourth fails ``expected_msn`` on the event path (planted
 fault ``event_msn``). Since commit 791db4a the second fails ``event_live_write`` (planted
-fault ``stale_coalesce_live``). The pairing limit is still caught by the testbench
-alone, and the adding of both counter increments rests on the checks of one run.
+fault ``stale_coalesce_live``). The pairing limit and the adding of both counter
+increments are still caught by the testbench alone, in one run each (planted faults
+``nak_pairing`` and ``counter_sum``).
 
 The checker's lines count in the sign-off coverage, and all of them are reached. On commit
 41ba82e the slice reaches 542 of 542 lines and 234 of 235 branches, and the top 844 of 844

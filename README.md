@@ -106,9 +106,12 @@ or thin:
   since the netlists of the gate-level runs hold none of them, and ``one_writer`` has
   fired on a planted fault only beside another assertion (the gbn_rx test plan, section
   Planted faults);
-- the bench shows the NAK tracker's take of two entries in one cycle only through the
-  records at the port and the coverage data, since the port does not show that the two
-  NAKs shared an issue cycle (the gbn_rx test plan, section Mutants and coverage).
+- the NAK tracker's take of two entries in one cycle is seen by the tracker's free-count
+  assertion and not at the port. With the event's entry made the header's, the records
+  at the port still pass (planted fault ``tracker_same_entry``, the gbn_rx test plan,
+  section Mutants and coverage);
+- the pairing limit and the adding of both status-counter increments are caught by the
+  testbench alone, each in one run (planted faults ``nak_pairing`` and ``counter_sum``).
 
 Two checks that the sign-off command does not make are the project's own. The B0 top of
 the first design had been signed off without its echo paths, because the A0-only case
