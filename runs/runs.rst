@@ -777,3 +777,47 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,602
      - "Re-send and MSN assertions, the slice tree script, and a sign-off against the lock"
+   * - run70
+     - gbn_slice
+     - 3e2b3b0
+     - clean-checkout make -j3 signoff; every database equal to run50's byte for byte; SIGNOFF PASS (+87.0 / +7.9 ps, 49.27 mW), lock compared, coverage 100% / 100%
+     - +87.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 3,273
+     - "A rebuild from a clean checkout of the present flow"
+   * - run71
+     - gbn_rx
+     - 3e2b3b0
+     - the same make; every database equal to run51's; SIGNOFF PASS (+70.1 / +8.9 ps, 212.44 mW), lock compared; own scripts pass (flat +24.7 / +7.9 ps)
+     - +70.1
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 markers
+     - 1,563
+     - "A rebuild from a clean checkout of the present flow"
+   * - run72
+     - gbn_slice (B0)
+     - 3e2b3b0
+     - the same make; every database equal to run52's; SIGNOFF PASS (+95.9 / +9.2 ps, 49.63 mW), lock compared, coverage 100% / 100%
+     - +97.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 markers
+     - 3,397
+     - "A rebuild from a clean checkout of the present flow"
+   * - run73
+     - gbn_rx (B0)
+     - 3e2b3b0
+     - the same make; databases equal to run53's through detailed routing; routed repair still running when recorded
+     - +83.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 markers
+     - 1,602
+     - "A rebuild from a clean checkout of the present flow"

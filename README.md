@@ -34,8 +34,13 @@ timing and power (run record "Three more assertions and a sign-off on the same
 layouts"). Two more assertions came at d740da0 and a third at 791db4a, and run62 to
 run65 and run66 to run69 signed the same databases off at those commits, with the locked
 limits compared in each run (run record "Re-send and MSN assertions, the slice tree
-script, and a sign-off against the lock"). Bench, mutant and coverage figures are those
-of run66 to run69.
+script, and a sign-off against the lock"). run70 to run72 then built the A0 slice, the
+A0 top and the B0 slice again from a clean checkout of 3e2b3b0, with the new clock tree
+script, and every database came out equal byte for byte to those of run50 to run52,
+with the same sign-off figures. The B0 top of that build (run73) was equal through
+detailed routing and not finished when recorded (run record "A rebuild from a clean
+checkout of the present flow"). Bench, mutant and coverage figures are those of run66
+to run69, and again of run70 to run72.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,7 +60,7 @@ of run66 to run69.
 | flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +46.7 / +9.2 ps B0 | run50 with run51, run52 with run53 |
 | combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run50 with run51, run52 with run53 |
 | SLVT share of all cells | at most 28% | 4.62% A0, 9.51% B0 | run50 with run51, run52 with run53 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53, again in run54 to run57, run58 to run61, run62 to run65 and run66 to run69 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53, again in run54 to run57, run58 to run61, run62 to run65, run66 to run69, and run70 to run72 for three levels |
 
 ### A0 and B0
 
@@ -89,7 +94,8 @@ top net into slice 3 read 329.5 ps of slew at ``u_slice3/hold7295/A`` against th
 320 ps limit. A trial synthesis that changed the slice netlist showed that the slice's
 clock tree script stopped (ODB-1200) when the two clock pins of one register file lay
 nearest to different register leaves. Since d740da0 the pins of a macro share the leaf of
-its first pin, which gives the trees of run50 and run52 again byte for byte. Still open
+its first pin, which gives the trees of run50 and run52 again byte for byte, also in the
+full build of run70 and run72. Still open
 or thin:
 
 - the frozen outline is held by ``die_area_um2`` goals in the sign-off configurations
