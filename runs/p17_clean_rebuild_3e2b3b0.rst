@@ -6,10 +6,12 @@ the RTL gained assertions that synthesis drops and the slice's clock tree script
 changed (d740da0), and those commits were signed off on the databases of run50 to run53
 without a rebuild. run70 to run73 are ``make -j3 signoff NUM_CORES=4`` on a fresh clone
 of 3e2b3b0 with an empty build folder, started at 09:03, with the locked limits in reach
-of the clone.
+of the clone. It ended at 15:27 (6 hours 24 minutes) with every step passed::
 
-Every database of the flow that was finished came out equal byte for byte to the one of
-run50 to run53, from synthesis through floorplan, scan stitch, placement, clock tree and routing to the
+  signoff: every step passed
+
+Every database of the flow came out equal byte for byte to the one of run50 to run53,
+from synthesis through floorplan, scan stitch, placement, clock tree and routing to the
 final database, netlist and DEF. The GDS and SPEF files differ only in the time stamp
 that they carry, and the synthesised netlist only in the path of its sources::
 
@@ -54,11 +56,11 @@ from synthesis, as it did on the clock tree stage alone.
      - 30 / 20 of 30 / 20, 100% / 100% (570 / 248)
    * - run73
      - gbn_rx (B0)
-     - 11:49 to the routed repair, not finished when this record was written
-     - not yet run
-     - 
-     - 
-     - 
+     - 11:49 to 14:12, sign-off to 15:05
+     - SIGNOFF PASS, 31 checks
+     - +81.0 / +9.7 ps
+     - 214.04 mW, 1.549%
+     - 30 / 20 of 30 / 20, 100% / 100% (876 / 380)
 
 Each sign-off run passed ``lock`` and ``record``, so every figure is the one in
 runs/signoff.csv within its tolerance::
@@ -74,12 +76,22 @@ The project's own scripts passed on A0 at 13:04 with the figures of run50 with r
   PASS  worst of each level: 1.940% (at most 3.0%)
   own checks passed: 18 checks and self-tests
 
-The B0 top (run73) came out equal to run53 through detailed routing (5_2_route.odb at
-12:39). Its routed repair, which took 64 minutes in run53, was still running at 14:05,
-so its sign-off and the own scripts on B0 are not part of this record.
+The B0 top is the one level whose layout has depended on the build order before (run53
+took its floorplan from run51 where run48 had taken it from run45). Here it took it from
+run71, equal to run51, and came out equal to run53 at every stage. The own scripts passed
+on B0 with the figures of run52 with run53, the case analysis and floorplan checks
+included::
 
-The levels took longer than in run50 to run53 (67 minutes against 57 for the A0 slice),
-because ``make planted`` and CI ran beside the make during its first 80 minutes.
+  func   SS           46.7         0.0      22.9        0.0  slew 0 pins over 320 ps (worst slack 1.5)  PASS
+  func   FF          256.5         0.0       9.2        0.0  slew 0 pins over 320 ps (worst slack 30.0)  PASS
+  PASS  worst of each level: 1.926% (at most 3.0%)
+  own checks passed: 18 checks and self-tests
+  PASS  func: 9 objects under case analysis, 0 driven by the netlist, 0 calls not read
+
+The make took 6 hours 24 minutes against 4 hours 44 minutes for run50 to run53. The A0
+slice took 67 minutes against 57, with ``make planted`` and CI beside it, and the B0
+top's routed repair about 90 minutes against 64, on the same input and with the same
+result.
 
 Since the databases are equal, the layout pictures are those of run44 (A0 slice), run46
 (B0 slice), run47 (A0 top, in the README) and run53 (B0 top):

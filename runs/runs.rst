@@ -813,7 +813,7 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
    * - run73
      - gbn_rx (B0)
      - 3e2b3b0
-     - the same make; databases equal to run53's through detailed routing; routed repair still running when recorded
+     - the same make; every database equal to run53's; SIGNOFF PASS (+81.0 / +9.7 ps, 214.04 mW), lock compared, coverage 100% / 100%; own scripts pass (flat +46.7 / +9.2 ps, worst slew 318.5 ps)
      - +83.2
      - 0
      - +9.7 (FF)

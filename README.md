@@ -34,13 +34,11 @@ timing and power (run record "Three more assertions and a sign-off on the same
 layouts"). Two more assertions came at d740da0 and a third at 791db4a, and run62 to
 run65 and run66 to run69 signed the same databases off at those commits, with the locked
 limits compared in each run (run record "Re-send and MSN assertions, the slice tree
-script, and a sign-off against the lock"). run70 to run72 then built the A0 slice, the
-A0 top and the B0 slice again from a clean checkout of 3e2b3b0, with the new clock tree
-script, and every database came out equal byte for byte to those of run50 to run52,
-with the same sign-off figures. The B0 top of that build (run73) was equal through
-detailed routing and not finished when recorded (run record "A rebuild from a clean
-checkout of the present flow"). Bench, mutant and coverage figures are those of run66
-to run69, and again of run70 to run72.
+script, and a sign-off against the lock"). run70 to run73 then built the whole design
+again from a clean checkout of 3e2b3b0, with the new clock tree script, and every
+database came out equal byte for byte to those of run50 to run53, with the same sign-off
+figures (run record "A rebuild from a clean checkout of the present flow"). Bench, mutant
+and coverage figures are those of run66 to run69, and again of run70 to run73.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,7 +58,7 @@ to run69, and again of run70 to run72.
 | flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +46.7 / +9.2 ps B0 | run50 with run51, run52 with run53 |
 | combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run50 with run51, run52 with run53 |
 | SLVT share of all cells | at most 28% | 4.62% A0, 9.51% B0 | run50 with run51, run52 with run53 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53, again in run54 to run57, run58 to run61, run62 to run65, run66 to run69, and run70 to run72 for three levels |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53, again in run54 to run57, run58 to run61, run62 to run65, run66 to run69 and run70 to run73 |
 
 ### A0 and B0
 
@@ -85,8 +83,8 @@ off on the whole of test=workload, which gave 202.15 mW (A0) and 202.97 mW (B0).
 ## State
 
 A0 and B0 are signed off. One ``make -j3 signoff`` from a clean checkout (run50 to
-run53) gave SIGNOFF PASS at all four levels, in identical outlines and pins, and the
-project's own scripts passed on both designs. The third layout removes the cells that
+run53, and again run70 to run73 at 3e2b3b0) gave SIGNOFF PASS at all four levels, in
+identical outlines and pins, and the project's own scripts passed on both designs. The third layout removes the cells that
 the scan stitch left driving nothing, gives the slices' ``scan_in`` pins the budget that
 the top delivers, and hands off one SDC for each sign-off mode. The B0 top carries one
 threshold swap from flat timing (eco/gbn_rx_flat_edits.txt), chosen on run48, where a
@@ -95,7 +93,7 @@ top net into slice 3 read 329.5 ps of slew at ``u_slice3/hold7295/A`` against th
 clock tree script stopped (ODB-1200) when the two clock pins of one register file lay
 nearest to different register leaves. Since d740da0 the pins of a macro share the leaf of
 its first pin, which gives the trees of run50 and run52 again byte for byte, also in the
-full build of run70 and run72. Still open
+full build of run70 to run73. Still open
 or thin:
 
 - the frozen outline is held by ``die_area_um2`` goals in the sign-off configurations
