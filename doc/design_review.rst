@@ -656,7 +656,8 @@ to run48).
        utilization and cited documents by file name alone. The pending list's
        ``die-area-goal`` row is a remark with no figure.
      - low
-     - The README cites documents by title. The pending list keeps ``die-area-goal``.
+     - The README cites documents by title. The outline is a locked limit of both levels,
+       so the pending list has no such row.
      - document only
 
 Review of the second issue path

@@ -128,8 +128,8 @@ with a core of 307.368 x 168.210 um, which the top's floorplan derives from the 
 width. The width puts the routed A0 slice at 51% of the core less the macros: run29
 routed the slice at 3,265.9 um² of standard cells in a core 63.666 um wide (48.9%), and
 51% at that area gives 61.776 um. run30, in the frozen outline, routed at 3,273.0 um²,
-51.1%. B0 keeps this outline, and both levels hold ``die_area_um2`` to it in their
-sign-off configurations.
+51.1%. B0 keeps this outline, and the locked limits hold ``die_area_um2`` to it at both
+levels.
 
 The first outline was frozen at commit e5b754d, 61.290 x 147.420 um for a slice of
 17,351 cells. The second issue path (see Issue) grows the slice to 22,157 cells at

@@ -55,8 +55,8 @@ reason = "no register is wider than 48 bits, and unused bits of a register are i
 
 [[allow]]
 what = "unread_input"
-names = ["lane0_data", "lane1_data"]
-reason = "header bits outside PSN, opcode position and acknowledge request, connection index and congestion mark are reserved and unread"
+names = ["lane0_data[24]", "lane0_data[26]", "lane0_data[27]", "lane0_data[28]", "lane0_data[29]", "lane0_data[30]", "lane0_data[43]", "lane0_data[44]", "lane0_data[45]", "lane0_data[46]", "lane0_data[47]", "lane0_data[49]", "lane0_data[50]", "lane0_data[51]", "lane0_data[52]", "lane0_data[53]", "lane0_data[54]", "lane0_data[55]", "lane0_data[56]", "lane0_data[57]", "lane0_data[58]", "lane0_data[59]", "lane0_data[60]", "lane0_data[61]", "lane0_data[62]", "lane0_data[63]", "lane0_data[64]", "lane0_data[65]", "lane0_data[66]", "lane0_data[67]", "lane0_data[68]", "lane0_data[69]", "lane0_data[70]", "lane0_data[71]", "lane0_data[72]", "lane0_data[73]", "lane0_data[74]", "lane0_data[75]", "lane0_data[76]", "lane0_data[77]", "lane0_data[78]", "lane0_data[79]", "lane0_data[80]", "lane0_data[81]", "lane0_data[82]", "lane0_data[83]", "lane0_data[84]", "lane0_data[85]", "lane0_data[86]", "lane0_data[87]", "lane0_data[88]", "lane0_data[89]", "lane0_data[90]", "lane0_data[91]", "lane0_data[92]", "lane0_data[93]", "lane0_data[94]", "lane0_data[95]", "lane1_data[24]", "lane1_data[26]", "lane1_data[27]", "lane1_data[28]", "lane1_data[29]", "lane1_data[30]", "lane1_data[43]", "lane1_data[44]", "lane1_data[45]", "lane1_data[46]", "lane1_data[47]", "lane1_data[49]", "lane1_data[50]", "lane1_data[51]", "lane1_data[52]", "lane1_data[53]", "lane1_data[54]", "lane1_data[55]", "lane1_data[56]", "lane1_data[57]", "lane1_data[58]", "lane1_data[59]", "lane1_data[60]", "lane1_data[61]", "lane1_data[62]", "lane1_data[63]", "lane1_data[64]", "lane1_data[65]", "lane1_data[66]", "lane1_data[67]", "lane1_data[68]", "lane1_data[69]", "lane1_data[70]", "lane1_data[71]", "lane1_data[72]", "lane1_data[73]", "lane1_data[74]", "lane1_data[75]", "lane1_data[76]", "lane1_data[77]", "lane1_data[78]", "lane1_data[79]", "lane1_data[80]", "lane1_data[81]", "lane1_data[82]", "lane1_data[83]", "lane1_data[84]", "lane1_data[85]", "lane1_data[86]", "lane1_data[87]", "lane1_data[88]", "lane1_data[89]", "lane1_data[90]", "lane1_data[91]", "lane1_data[92]", "lane1_data[93]", "lane1_data[94]", "lane1_data[95]"]
+reason = "header bit 24 (the first-packet bit of the message position, which no decision needs), the reserved opcode bits 30 to 26 and the reserved bits 47 to 43 and 95 to 49 are not read"
 
 # Coverage exclusions: code that no input reaches
 [[coverage.exclude]]
@@ -79,9 +79,3 @@ reason = "the access state resets to S_IDLE and every transition names one of th
 workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-
-# The outline frozen with the RTL (308.448 x 169.290 um), which A0, B0 and every later change keep
-[[goal]]
-figure = "die_area_um2"
-min = 52217.1
-max = 52217.2

@@ -91,3 +91,9 @@ max = 13
 [[goal]]
 figure = "bench_slice_headers_per_cycle_timers"
 min = 0.99
+
+# The outline frozen with the RTL (die 308.448 x 169.290 um), kept by A0, B0 and every later change
+[[goal]]
+figure = "die_area_um2"
+min = 52217.1
+max = 52217.2

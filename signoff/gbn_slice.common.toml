@@ -70,9 +70,3 @@ output_ns = [0.0, 0.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-
-# The outline frozen with the RTL (62.856 x 147.420 um), which A0, B0 and every later change keep
-[[goal]]
-figure = "die_area_um2"
-min = 9266.2
-max = 9266.3

@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# The outline frozen with the RTL (die 62.856 x 147.420 um), kept by A0, B0 and every later change
+[[goal]]
+figure = "die_area_um2"
+min = 9266.2
+max = 9266.3

@@ -96,8 +96,6 @@ its first pin, which gives the trees of run50 and run52 again byte for byte, als
 full build of run70 to run73. Still open
 or thin:
 
-- the frozen outline is held by ``die_area_um2`` goals in the sign-off configurations
-  of both levels, since the locked limits carry no such goal (signoff/pending);
 - B0's flat timing leaves 1.5 ps of slew margin, at 318.5 ps on the top buffer
   ``place5057`` (run52 with run53). An LVT swap of its driver ``_06368_`` reads
   290.6 ps there in a flat session, but the next pin, ``_06644_/A`` at 315.2 ps, is
@@ -143,8 +141,8 @@ run43, run54 to run57 for fc01f97, and run62 to run69 for d740da0 and 791db4a). 
 The flow's synthesis report counts 20,015 and 7,396, with the macro and slice instances.
 The slice's core width puts the routed slice at 51% of the core less the macros: run29
 routed it at 3,265.9 um² in a wider outline, and 51% at that area gives 61.776 um. The
-top's outline follows from the slice's width. Both levels hold ``die_area_um2`` to this
-outline in their sign-off configurations, and B0 keeps it.
+top's outline follows from the slice's width. The locked limits hold ``die_area_um2`` to
+this outline at both levels, and B0 keeps it.
 
 ## Building and testing
 
