@@ -5,7 +5,9 @@ gbn_rx interface
 gbn_rx takes packet headers on two valid/ready lanes, returns ACK and NAK records on one
 valid/ready response stream, and is programmed through a four-phase register port on
 its own clock. A transfer on a valid/ready port completes at a rising edge of its clock
-at which both ``valid`` and ``ready`` are 1. This document gives what is seen at the
+at which both ``valid`` and ``ready`` are 1. On the lanes, valid may fall and the header
+may change before a transfer, and only a transferred header is taken. On ``resp_``, valid
+and data hold until the transfer. This document gives what is seen at the
 ports of ``gbn_rx`` and of the hardened slice ``gbn_slice``, the field formats, the
 register map, and the outcome wherever requests can meet. How the unit works inside is
 explained in the gbn_rx specification.
@@ -587,7 +589,7 @@ Slice commands
    * - SETTINGS
      - ``[51:48]`` count, ``[55:52]`` timer, ``[47]`` enable. The settings are
        replaced. With enable 0 the connection is closed and its timer disarmed. With
-       enable 1 the open bit is left as it is.
+       enable 1 the open bit is left as it is. Every other field of the state is kept.
    * - READ_STATE
      - no write, ``ctl_rdata`` in the connection state format, taken from the
        forwarded state
@@ -626,7 +628,8 @@ counter, is acknowledged and changes nothing.
      - ``TICK_PRESCALE``
      - RW
      - 0x00FF
-     - ``[15:0]`` core cycles per tick minus 1
+     - ``[15:0]`` core cycles per tick minus 1. After a write the next tick comes within
+       the new value + 1 core cycles.
    * - 0x1001
      - ``TIMERS``
      - RW
@@ -681,7 +684,8 @@ The status counters are 32 bits wide and wrap.
    * - 5
      - NAK records
    * - 6
-     - NAKs deferred because the tracker was full
+     - NAK deferrals because the tracker was full, a NAK deferred again on its defer
+       event counted again
    * - 7
      - live timer events
 

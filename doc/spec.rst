@@ -17,7 +17,8 @@ headers to the slices, merges their records, adds the configuration of the conne
 A request/acknowledge register port programs the configuration and opens connections.
 
 The unit takes two headers per cycle across the slices and one header per cycle in any
-one slice, including the same connection back to back. That covers an 800G port at
+one slice, including the same connection back to back, while the records they build
+need no more than the one record a cycle of the response port. That covers an 800G port at
 minimum packet size. It is built in the ASAP7 PDK at 800 MHz.
 
 Here is a short example of normal operation. Connection 0x2A7 is opened with expected
@@ -388,7 +389,8 @@ an ACK is built when it reaches the coalescing count of the connection (a count 
 taken as 1) or when the opcode requests an acknowledgment. Building the ACK clears the
 pending count and disarms the timer. If no ACK is built and the pending count has just
 gone from 0 to 1, a coalescing timer is armed with the coalescing timer setting, unless
-that setting is 0. Later accepts in the same run leave the armed timer as it is.
+that setting is 0. With a setting of 0 the accept disarms any armed timer, such as a
+duplicate-hold timer. Later accepts in the same run leave the armed timer as it is.
 
 Early packet
 ------------
@@ -399,7 +401,7 @@ timer with the NAK retry interval and builds a NAK for the expected PSN. When th
 tracker is full, no NAK record is built. The timer is armed with the shorter defer
 interval instead, and the NAK goes out on that defer event (see NAK tracker). Either way
 this early packet is the one NAK decision of the gap, and a later early packet in the
-same gap is dropped silently.
+same gap is dropped silently. Duplicate answered is left as it is.
 
 For example, with expected PSN 0xFFFFFE, a header with PSN 0x000001 gives ``diff = 3``
 and is early. At the 2^23 boundary, ``diff = 2^23 - 1`` is early and ``diff = 2^23`` is
@@ -675,7 +677,8 @@ The timer is rearmed with the retry interval and no record is built. Back-pressu
 therefore cannot queue two NAKs for one gap. When the tracker is full, a new NAK is deferred. The
 gap is recorded in the state word, the timer is armed with the defer interval (2 ticks
 at reset) and the NAK goes out on that event, if an entry is free by then. Each deferral
-is counted in the NAKs-deferred counter.
+is counted in status counter 6, so a NAK deferred again on its defer event is counted
+again.
 
 Without back-pressure an entry is held from its take at edge 6 until the report of the
 sent NAK reaches the slice about six cycles later. Since records leave a slice at most
