@@ -25,6 +25,7 @@
     "rtl/gbn_slice.sv",
     "rtl/gbn_sync.sv",
     "rtl/gbn_reset_sync.sv",
+    "rtl/gbn_edge_sync.sv",
     "rtl/gbn_ram_2048x39.sv",
     "rtl/gbn_ram_256x128.sv",
     "rtl/gbn_lanes.sv",

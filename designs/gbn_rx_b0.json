@@ -25,6 +25,7 @@
     "build/b0/src/rtl/gbn_slice.sv",
     "build/b0/src/rtl/gbn_sync.sv",
     "build/b0/src/rtl/gbn_reset_sync.sv",
+    "build/b0/src/rtl/gbn_edge_sync.sv",
     "build/b0/src/rtl/gbn_ram_2048x39.sv",
     "build/b0/src/rtl/gbn_ram_256x128.sv",
     "build/b0/src/rtl/gbn_lanes.sv",

@@ -42,6 +42,7 @@
     "files": [
       "rtl/gbn_sync.sv",
       "rtl/gbn_reset_sync.sv",
+      "rtl/gbn_edge_sync.sv",
       "rtl/gbn_ram_2048x39.sv",
       "rtl/gbn_ram_256x128.sv",
       "rtl/gbn_lanes.sv",

@@ -42,6 +42,7 @@
     "files": [
       "build/b0/src/rtl/gbn_sync.sv",
       "build/b0/src/rtl/gbn_reset_sync.sv",
+      "build/b0/src/rtl/gbn_edge_sync.sv",
       "build/b0/src/rtl/gbn_ram_2048x39.sv",
       "build/b0/src/rtl/gbn_ram_256x128.sv",
       "build/b0/src/rtl/gbn_lanes.sv",

@@ -724,3 +724,44 @@ The second issue path was reviewed before its RTL was written.
      - The header loop's own path: +317.3 ps at placement (ideal clocks), +331.1 ps
        in run31 at SS, routed.
 
+
+Reset synchronisers
+===================
+
+The resets were worked through cycle by cycle once more, against the rule that no
+register reset may perform any access but the one that the core has sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - Write ``CONN[5]`` at PSN 100, send PSN 100 to 109, start a ``TICK`` read and
+       assert ``reg_rst_n`` in the cycle in which the register map samples it. The
+       request synchroniser was cleared asynchronously, so ``start`` fell inside the
+       cycle, and the access state could take it while the clock gate of the access
+       registers stayed shut. The old ``CONN[5]`` write was performed again, connection
+       5 reopened at PSN 100, and PSN 110 was counted as early and answered by a NAK.
+     - high
+     - The synchronised crossing reset passes two more flops without reset, so it
+       asserts on a ``core_clk`` edge. The request synchroniser has no reset, and its
+       output is ANDed with the retimed crossing reset.
+     - ``make check-reset-split`` forces each endpoint that samples a signal changing in
+       that cycle to its old or new value, in all 8 combinations.
+   * - W2
+     - ``core_rst_n`` asserting inside a cycle reached the flops of a slice's command
+       port at different edges. ``ctl_done`` could rise while part of ``ctl_rdata`` was
+       cleared, and the crossing, which ``core_rst_n`` does not reset, acknowledged the
+       read with that data.
+     - medium
+     - The synchronised core reset is retimed in the same way, so every core register
+       takes the assertion at the same edge. Lane ``ready`` and ``resp_valid`` are gated
+       by the raw reset, the synchroniser output and the retimed reset.
+     - No test splits the flops of a slice. test=reset_core and test=reset_min run the
+       synchronised core reset in mid-traffic and at its minimum length, and the planted
+       faults ``lanes_raw_reset`` and ``resp_raw_reset`` still fail them.

@@ -61,7 +61,8 @@ Levels, clocks and modes
      - LVT without limit, SLVT on at most 28% of the cells
    * - Resets
      - ``core_rst_n`` and ``reg_rst_n``, active low, asserted asynchronously and
-       released through a two-flop synchroniser in each domain
+       released through a two-flop synchroniser in each domain, then in ``core_clk``
+       retimed by two more flops so that they assert on an edge
    * - Parameter
      - ``NAK_TRACKER_ENTRIES`` of ``gbn_slice``, 16 to 48, set to 16
 
@@ -70,8 +71,10 @@ the slice and run40 for the top. The flow's synthesis report gives 20,015 and 7,
 because it also counts the macro instances, and at the top the slice instances.
 
 Every register resets synchronously from the synchronised reset of its domain,
-because no ASAP7 scan flop has an asynchronous reset. Only the synchroniser flops are
-reset asynchronously, and they are kept off the scan chains.
+because no ASAP7 scan flop has an asynchronous reset. Only the reset synchronisers
+and the ``reg_clk`` acknowledge synchroniser are reset asynchronously, and they are kept
+off the scan chains. The retiming flops and the request synchroniser have no reset and
+are scanned like the other flops.
 
 The macros have a typical timing view only. Their delays carry a 10% derate at all
 corners, and the figures that rest on them are estimates.
@@ -797,9 +800,24 @@ asserted. Because the registers reset synchronously, these three outputs are als
 ANDed with the raw reset of their domain, so that no transfer completes at the edge
 after the reset is asserted. That path is bounded by a maximum delay of 1.25 ns.
 
-The core end of the register crossing (request synchroniser, acknowledge flop and
-read-data register) is reset by ``reg_rst_n`` through a separate synchroniser in
-``core_clk``, not by ``core_rst_n``.
+In ``core_clk`` the output of each reset synchroniser passes two more flops without
+reset before it reaches any register, so the core reset and the crossing reset assert
+on a ``core_clk`` edge as well as release on one. Otherwise a reset that asserts inside
+a cycle could reach one register before an edge and another after it, and two registers
+that take one decision, such as the access state and the clock gate of the access
+registers, could disagree. Retimed, every register sees the assertion at the same edge. The first retiming flop
+is the one register that samples the asynchronous assertion, and the second resolves
+its metastability. The core registers are cleared at the third ``core_clk`` edge after
+the assertion. Until then lane ``ready`` and ``resp_valid`` are held low by the raw
+reset and by the synchroniser output, which stays low until two edges after the release,
+and the retimed reset holds them low for two edges more, after the registers behind them
+have been cleared.
+
+The core end of the register crossing (request synchroniser, acknowledge flop,
+``abandoned`` flag and read-data register) is reset by ``reg_rst_n`` through its own
+synchroniser and retiming flops in ``core_clk``, not by ``core_rst_n``. The request
+synchroniser has no reset. Its output is ANDed with the retimed crossing reset, and the
+requester keeps ``reg_req`` low while ``reg_rst_n`` is asserted.
 
 Core reset alone
 ----------------
@@ -820,10 +838,12 @@ reset and the sweep is done. A new access waits, unacknowledged, for the same po
 Register reset alone
 --------------------
 
-The register side and the core end of the crossing return to idle and ``reg_ack`` falls
-at once. An access that the core has already sampled is marked abandoned. It still
-takes effect in the core, but it sets no acknowledgment, and the core samples no new
-request until it has finished. Lane traffic and records carry on untouched.
+The register side returns to idle and ``reg_ack`` falls at once. The core end of the
+crossing follows at the third ``core_clk`` edge after the assertion reaches its
+synchroniser. An access that the core sampled before the crossing reset is marked
+abandoned. It still takes effect in the core, but it sets no acknowledgment, and the
+core samples no new request until it has finished. Lane traffic and records carry on
+untouched.
 
 Both resets
 -----------
@@ -843,22 +863,24 @@ that it resets.
 
 #. The assertion clears both stages of the core reset synchroniser at once, and the
    gated outputs (lane ``ready``, ``resp_valid``) fall at once. No edge is needed for
-   this.
-#. The registered ``ready`` and ``resp_valid`` must themselves be cleared by an edge
-   while the reset is still asserted. Otherwise the AND gate would open at release
-   while the register still holds 1 and the logic behind it is in reset. The assertion
-   reaches the flops through the clear of the synchroniser and its output net, and
-   this delay must stay below one period (1.25 ns, the bound set on the reset input).
-   The next edge comes at most one period later, which gives 1.25 + 1.25 = 2.5 ns. In
-   run51 with run50's slices, timed flat at SS, ``core_rst_n`` reaches the clear pins
-   of the synchroniser 114 ps after the port (812 ps inside the bound) and the outputs
-   of the gates on lane ``ready`` and ``resp_valid`` at most 182 ps after it. The
-   synchroniser's clear
-   to output arc is not a timed path through the flop, so the rest of the way, from its
-   output to the registers, is checked as an ordinary ``core_clk`` path.
-#. The pipeline needs only that one edge, because all registers reset in parallel.
-#. After release the synchroniser holds the reset for two more edges and the sweep runs
-   from there. That time is not part of the length that the driver must give.
+   this. The assertion reaches the clear pins and the gates within 1.25 ns, the bound
+   set on the reset input. The synchroniser's clear to output arc is not a timed path
+   through the flop, so the raw reset keeps its own term in the gates, where its path
+   is bounded.
+#. The synchroniser output stays low until the second edge after the release, however
+   short the pulse. The first retiming flop takes it at the next edge, the retimed reset
+   falls at the edge after, and every core register, the registered ``ready`` and
+   ``resp_valid`` among them, is cleared at the third edge.
+#. The gated outputs must stay low until those registers are cleared, or a port would
+   open while its register still holds 1. The retimed reset falls while the synchroniser
+   output is still low, and it rises two edges after it, so the ports open only after
+   the third edge, whatever the length of the pulse.
+#. The driver therefore has to give only the pulse that clears the synchroniser flops.
+   The 2 cycles of the interface cover it, and the skew between the clear pins and the
+   gates, with a wide margin.
+#. After release the synchroniser and the retiming flops hold the reset for four more
+   edges and the sweep runs from there. That time is not part of the length that the
+   driver must give.
 #. The register handshake adds nothing, because ``core_rst_n`` does not reset the core
    end of the crossing.
 
@@ -869,11 +891,15 @@ that it resets.
 #. The ``reg_clk`` acknowledge flop must be cleared by a ``reg_clk`` edge while the
    reset is asserted, for the same reason as ``ready``. That needs 1.25 + 5.0 =
    6.25 ns.
-#. The core end of the crossing (request synchroniser, acknowledge flop and read-data
-   register) must be idle, and an access in flight must be marked abandoned, before the
-   register side leaves reset and can sample it. Both happen at the first ``core_clk``
-   edge after the reset arrives, within 1.25 + 1.25 = 2.5 ns.
-#. The longer of steps 2 and 3 is 6.25 ns, and 2 cycles of ``reg_clk`` give 10 ns.
+#. The core end of the crossing must be idle, and an access in flight must be marked
+   abandoned, before the register side leaves reset and can send a new request. The
+   assertion reaches the core-side copy within one ``reg_clk`` period of the
+   ``reg_clk`` edge that launches it (the multicycle bound of the gbn_rx timing
+   constraints, input delay included). The retimed crossing reset falls two edges later,
+   which stops new sampling at once, and the acknowledge flop and the ``abandoned`` flag
+   take it at the third edge. That gives 5.0 + 3 x 1.25 = 8.75 ns. The copy holds the
+   reset for two edges after the release, so a shorter pulse would still reach them.
+#. The longer of steps 2 and 3 is 8.75 ns, and 2 cycles of ``reg_clk`` give 10 ns.
 
 We do not have to cover back-pressure. An access to a slice can wait for as long as
 ``resp_ready`` is held low, because the slice issues no command while its record queue

@@ -153,7 +153,7 @@ Runs
        the order offered. Every connection is closed by the reset, so each header is
        dropped, counted in its slice's STATUS and answered by no record.
      - passed, a ``CONFIG`` read takes 35 ``core_clk`` cycles (8 ``reg_clk``). 25 beats
-       offered in each round, the first taken 261 cycles after the release
+       offered in each round, the first taken 263 cycles after the release
    * - ``+test=reset_reg +seed=9``
      - ``reg_rst_n`` alone in mid-traffic, in each cycle of a register read and write,
        during a sampled open held by back-pressure (S3), and an access in the first
@@ -789,10 +789,12 @@ missed.
    * - ``gap_not_closed``: an accept keeps NAK outstanding
      - test=review
      - ``gap_state`` alone
-   * - ``lanes_raw_reset``: lane ``ready`` without the raw ``core_rst_n`` term
+   * - ``lanes_raw_reset``: lane ``ready`` without the raw ``core_rst_n`` and the
+       synchroniser output, gated by the retimed reset alone
      - test=reset_core
      - ``lanes_after_sweep``
-   * - ``resp_raw_reset``: ``resp_valid`` without the raw ``core_rst_n`` term
+   * - ``resp_raw_reset``: ``resp_valid`` without the raw ``core_rst_n`` and the
+       synchroniser output, gated by the retimed reset alone
      - test=reset_core
      - ``resp_after_sweep``
    * - ``crossing_reset``: the core end of the crossing reset by ``core_rst_n``
@@ -1018,6 +1020,37 @@ the unique cases of fa89321 stopped at time 0 in both test=reset_min runs tried:
 
   [0] %Error: gbn_tables.sv:272: Assertion failed in gbn_rx_tb.dut.u_slice0.u_tables: unique case, but multiple matches found for '1'h1'
 
+Register reset in the sampling cycle
+====================================
+
+A register reset that asserts just before the edge at which the register map samples
+an access must perform no access but that one. ``make check-reset-split`` runs its own
+testbench, tb/reset_split_tb.sv, which reaches inside the design and therefore is not
+part of the sign-off bench. It opens connection 5 at PSN 100 (``CONN[5]``, with a
+coalescing count of 0 in ``CONFIG[5]``), sends PSN 100 to 109 on lane 0, starts a
+``TICK`` read, and asserts ``reg_rst_n`` 0.1 ns before the edge at which the register
+map's ``start`` is 1. Each ``core_clk`` endpoint whose input can change between the
+assertion and that edge then takes its old or its new value at the edge: the enable of
+the access registers' clock gate and the access state (both fed by ``start``), the
+first retiming flop of the crossing reset, and the first stage of the request
+synchroniser (the requester drops ``reg_req`` with the reset). After the release, the
+run reads ``CONN[5]``, sends PSN 110 and compares the state, the records and the early
+packet counter with a pass of the same sequence without the reset. All 16 combinations
+must match it.
+
+In the design the register map's ``start`` changes only on an edge, so both endpoints
+that it feeds take the same value in every combination, and all 16 pass (15 s, with the
+model compiled). The self-test, ``make check-reset-split-selftest``, lets the request
+fall with the register side's asynchronously asserted reset (tb/reset_split_async.patch)
+and must fail. It fails in the four combinations in which the gate keeps its new value
+0 and the state its old value 1. The access registers still hold the earlier ``CONN[5]``
+write, which is performed again::
+
+  MISMATCH: CONN[5] holds expected PSN 100 after the register reset, read 0001000200000064, reference 000100020a00006e
+  MISMATCH: record after PSN 110 is not an ACK: NAK conn 5 psn 000064 msn 000200 peer 00a5a5 class 1 echo 0
+
+Both run in CI.
+
 Requirements
 ============
 
@@ -1074,6 +1107,9 @@ Requirements
    * - Each reset alone in mid-traffic, and an access in the first cycle after it ends
      - test=reset_core, test=reset_reg
      - passed
+   * - A register reset in the cycle that samples an access performs no other access
+     - ``make check-reset-split`` (section Register reset in the sampling cycle)
+     - passed, 16 of 16 combinations
    * - Resets at minimum length, alone and together, from a random start and in each
        cycle of a transfer between clocks
      - test=reset_min, test=reset_core, test=reset_reg

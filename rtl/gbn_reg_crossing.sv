@@ -20,18 +20,23 @@ module gbn_reg_crossing (
   input  logic [63:0] done_data
 );
 
+  logic        request_synced;
   logic        acknowledge_sync;
   logic [63:0] core_rdata;
   logic        core_rdata_clk;
   logic        reg_rdata_clk;
 
   // Core end, reset by reg_rst_n only
-  gbn_sync u_request_sync (
-    .clk   (core_clk),
-    .rst_n (crossing_rst_n),
-    .d     (reg_req),
-    .q     (request)
+  // The request synchroniser has no reset, and the requester keeps reg_req low while
+  // reg_rst_n is asserted. Gating it with the crossing reset, which changes only on
+  // core_clk edges, keeps every core_clk endpoint of the request in step.
+  gbn_edge_sync u_request_sync (
+    .clk (core_clk),
+    .d   (reg_req),
+    .q   (request_synced)
   );
+
+  assign request = request_synced && crossing_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!crossing_rst_n) begin

@@ -42,6 +42,8 @@ module gbn_rx
   logic                  core_reset_n;
   logic                  reg_reset_n;
   logic                  crossing_reset_n;
+  logic                  core_reset_async_n;
+  logic                  crossing_reset_async_n;
   // verilator lint_on SYNCASYNCNET
 
   logic                  lane_ready;
@@ -111,10 +113,18 @@ module gbn_rx
   logic [63:0]           access_data;
 
   // Reset synchronisers
+  // In core_clk each synchronised reset passes two more flops, so that it asserts on an
+  // edge and every register behind it takes the assertion at the same edge.
   gbn_reset_sync u_core_reset_sync (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .sync_rst_n (core_reset_n)
+    .sync_rst_n (core_reset_async_n)
+  );
+
+  gbn_edge_sync u_core_reset_retime (
+    .clk (core_clk),
+    .d   (core_reset_async_n),
+    .q   (core_reset_n)
   );
 
   gbn_reset_sync u_reg_reset_sync (
@@ -127,7 +137,13 @@ module gbn_rx
   gbn_reset_sync u_crossing_reset_sync (
     .clk        (core_clk),
     .rst_n      (reg_rst_n),
-    .sync_rst_n (crossing_reset_n)
+    .sync_rst_n (crossing_reset_async_n)
+  );
+
+  gbn_edge_sync u_crossing_reset_retime (
+    .clk (core_clk),
+    .d   (crossing_reset_async_n),
+    .q   (crossing_reset_n)
   );
 
   // Lanes and steering
@@ -155,9 +171,10 @@ module gbn_rx
     .hdr1_mark    (hdr1_mark)
   );
 
-  // The raw reset stops a transfer at the edge where reset asserts.
-  assign lane0_ready = lane_ready && core_rst_n;
-  assign lane1_ready = lane_ready && core_rst_n;
+  // The raw reset stops a transfer at the edge where reset asserts, and the synchronised
+  // resets keep the ports shut until the registers behind them have been reset.
+  assign lane0_ready = lane_ready && core_rst_n && core_reset_async_n && core_reset_n;
+  assign lane1_ready = lane_ready && core_rst_n && core_reset_async_n && core_reset_n;
 
   // Slices
   gbn_slice u_slice0 (
@@ -415,7 +432,7 @@ module gbn_rx
     .read_data  (bank_read_data[1])
   );
 
-  assign resp_valid = resp_valid_reg && core_rst_n;
+  assign resp_valid = resp_valid_reg && core_rst_n && core_reset_async_n && core_reset_n;
   assign resp_data = resp_word.record;
 
   gbn_nak_report u_nak_report (

@@ -64,6 +64,12 @@ signoff_step b0_top_function signoff/gbn_rx_b0.toml -j 3 -D slice_netlist=rtl/gb
   --out build/signoff/ci_b0_top_function &
 b0_top_function=$!
 
+# Register reset in the sampling cycle of an access, and the self-test of that check
+make_step reset_split check-reset-split
+report reset_split $?
+make_step reset_split_selftest check-reset-split-selftest
+report reset_split_selftest $?
+
 # Slice through global placement, its floorplan check, and its early checks
 make_step slice_flow flow-ci
 report slice_flow $?

@@ -26,7 +26,7 @@ reason = "the top's own flops are swapped for scan flops and stitched into the c
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronously asserted resets, released through a two-flop synchroniser in each domain"
+reason = "asynchronously asserted resets, released through a two-flop synchroniser in each domain; in core_clk both synchronised resets pass two more flops without reset, so that they assert on a clock edge"
 
 [[crossing]]
 scheme = "synchroniser"

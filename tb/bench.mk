@@ -89,3 +89,62 @@ bench-random-start: $(RANDOM_BUILD)/gbn_rx_tb
 		done; \
 	done; \
 	exit $$failed
+
+# Register reset inside the access sampling cycle
+# Every core_clk endpoint whose D changes between the reset and the next edge takes its old
+# or its new value at that edge, in all sixteen combinations, and the access before the cut
+# one must not be performed again. The self-test lets the request fall with the raw register
+# reset, which must fail where the access gate stays shut and the state takes the access.
+RESET_SPLIT_BUILD ?= build/reset_split
+RESET_SPLIT_RTL ?= rtl
+RESET_SPLIT_SOURCES = $(RESET_SPLIT_RTL)/gbn_pkg.sv \
+	$(filter-out $(RESET_SPLIT_RTL)/gbn_pkg.sv,$(sort $(wildcard $(RESET_SPLIT_RTL)/*.sv)))
+RESET_SPLIT_FLAGS = $(subst --top-module gbn_rx_tb,--top-module reset_split_tb,$(RANDOM_FLAGS))
+RESET_SPLIT_BAD = $(RESET_SPLIT_BUILD)/async_request
+RESET_SPLIT_PATCH ?= tb/reset_split_async.patch
+
+.PHONY: check-reset-split check-reset-split-selftest
+
+$(RESET_SPLIT_BUILD)/reset_split_tb: $(RESET_SPLIT_SOURCES) $(BENCH_MODELS) tb/gbn_tb_pkg.sv tb/reset_split_tb.sv \
+	tb/bench.mk
+	mkdir -p $(RESET_SPLIT_BUILD)
+	verilator $(RESET_SPLIT_FLAGS) --Mdir $(RESET_SPLIT_BUILD)/obj -o ../reset_split_tb \
+		$(BENCH_MODELS) $(RESET_SPLIT_SOURCES) tb/gbn_tb_pkg.sv tb/reset_split_tb.sv \
+		> $(RESET_SPLIT_BUILD)/build.log 2>&1 || (tail -40 $(RESET_SPLIT_BUILD)/build.log; exit 1)
+
+check-reset-split: $(RESET_SPLIT_BUILD)/reset_split_tb
+	@failed=0; \
+	for gate in old new; do for state in old new; do for reset in old new; do for request in old new; do \
+		choice="+gate=$$gate +state=$$state +reset=$$reset +request=$$request"; \
+		log=$(RESET_SPLIT_BUILD)/gate_$$gate.state_$$state.reset_$$reset.request_$$request.log; \
+		timeout 120 $(RESET_SPLIT_BUILD)/reset_split_tb +verilator+seed+1 +verilator+error+limit+20 $$choice \
+			> $$log 2>&1; \
+		code=$$?; \
+		if [ $$code -eq 0 ] && grep -qx 'RESET SPLIT PASS' $$log && ! grep -q -e 'RESET SPLIT FAIL' -e '%Error' $$log; then \
+			verdict=PASS; \
+		else \
+			verdict=FAIL; failed=1; \
+		fi; \
+		echo "$$verdict $$(grep -m1 '^gate ' $$log || echo "$$choice: no result, exit status $$code")"; \
+		if [ $$verdict = FAIL ]; then grep -m6 -e '^MISMATCH' -e '%Error' -e 'RESET SPLIT FAIL' $$log; fi; \
+	done; done; done; done; \
+	exit $$failed
+
+check-reset-split-selftest:
+	rm -rf $(RESET_SPLIT_BAD)
+	mkdir -p $(RESET_SPLIT_BAD)
+	cp -r rtl $(RESET_SPLIT_BAD)/rtl
+	patch -d $(RESET_SPLIT_BAD) -p1 --quiet < $(RESET_SPLIT_PATCH)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-split \
+		RESET_SPLIT_RTL=$(RESET_SPLIT_BAD)/rtl RESET_SPLIT_BUILD=$(RESET_SPLIT_BAD) \
+		> $(RESET_SPLIT_BAD)/check.log 2>&1; status=$$?; \
+	cat $(RESET_SPLIT_BAD)/check.log; \
+	if [ $$status -eq 0 ]; then echo "check-reset-split passed with the asynchronous request"; exit 1; fi; \
+	for reset in old new; do for request in old new; do \
+		log=$(RESET_SPLIT_BAD)/gate_new.state_old.reset_$$reset.request_$$request.log; \
+		if [ ! -f $$log ] || grep -qx 'RESET SPLIT PASS' $$log \
+			|| ! grep -q '^MISMATCH: CONN\[5\] holds expected PSN 100 after the register reset' $$log; then \
+			echo "$$log: no failure with CONN[5] back at PSN 100"; exit 1; \
+		fi; \
+	done; done; \
+	echo "check-reset-split fails with the asynchronous request, as it should"
