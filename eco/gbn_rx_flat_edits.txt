@@ -1,3 +1,5 @@
+# The build no longer reads this list. It belongs to the B0 top laid out at commit
+# 8b92362 (run53 and run73), whose cell names it gives.
 # Threshold swaps on the B0 top from flat timing (scripts/sta_checks.py flat-timing), one
 # "swap INSTANCE FROM TO" a line. The list names one layout's cells, so a new layout
 # starts it empty (run42's swap on _06366_ went with its layout).
