@@ -16,7 +16,10 @@ record is compared with the model. test=echo is the directed run of B0. The sign
 bench takes at most twelve runs, so in B0 it follows test=registers in one run
 (``+test=registers_echo +seed=5``), from a reset of its own.
 
-The twelve bench runs below take the plusargs given. All twelve pass in the sign-off of
+The testbench turns the assertions off at time 0 and on at the fourth ``core_clk`` edge
+of the first reset, when the retimed core reset has reached every register. From a
+random start the assertions would otherwise judge the state of the first two edges,
+before any reset has acted. The twelve bench runs below take the plusargs given. All twelve pass in the sign-off of
 the third layout at every level (runs run44 to run53, run records "Third layout: dead
 cells, the scan_in budget and hand-off SDCs" and "B0 flat-timing swap and a rebuild
 from a clean checkout"), on the RTL and testbench of commit 6b55f5e, which give the figures
@@ -848,7 +851,7 @@ missed.
        its queue after the release
      - test=reset_min
      - ``resp_after_sweep`` alone, through its sweep term. The record left with both
-       resets released, the sweep counter at 5 and no slice ready
+       resets released and no slice ready
    * - ``nak_dropped``: an early header that opens a gap builds no NAK record, while the
        gap and its NAK timer are set as usual
      - test=random
@@ -903,15 +906,12 @@ The lane assertion's raw-reset term fails on ``lanes_raw_reset`` and its sweep t
 ``lanes_sweep``, since test=reset_core offers headers through the reset and the sweep.
 The response assertion's raw-reset term fails on ``resp_raw_reset`` and its sweep term on
 ``record_count_reset``. That fault shows only when a record waits in a slice's record
-queue as the core reset comes, which happened in one of 24 runs of the fault build
-(test=reset_core and test=reset_min, seeds 1 to 12), seed 9 of test=reset_min, so the
-sweep term rests on that run. The values at the failure were read from a copy of the
-fault's RTL whose message prints them, which fails at the same time. The term for the
-synchronised reset cannot fail on its own in either assertion. The sweep counter is
-cleared at every edge at which the synchronised reset is low, and a raw reset of the
-specification's two cycles holds an edge, so the counter is already 0 whenever the raw
-reset is released and the synchronised one is not. The testbench's own check counts the
-256 cycles of the sweep from the raw release, not from the synchronised one.
+queue as the core reset comes. With the retimed core reset this happened in 7 of 48 runs
+of the fault build (test=reset_core and test=reset_min, seeds 1 to 24), and ``make
+planted`` runs seed 12 of test=reset_min, so the sweep term rests on such runs. The term
+for the synchronised reset cannot fail on its own in either assertion, because the
+retimed reset also gates lane ``ready`` and ``resp_valid``. The testbench's own check
+counts the 256 cycles of the sweep from the raw release, not from the synchronised one.
 
 ``reg_ack_abandoned`` follows the register map from its ports (configuration request and
 grant, slice command and ``ctl_done``). An access that is still in its decode cycle when

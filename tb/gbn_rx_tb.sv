@@ -4557,13 +4557,20 @@ module gbn_rx_tb;
     $display("test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns", test_name, seed, core_period, reg_period);
 
     // Both resets fall after time 0, so that the synchronisers see an asserting edge from
-    // whatever state the flops start in
+    // whatever state the flops start in. The retimed resets reach the registers at the
+    // third core_clk edge, so from a random start the assertions are judged only from the
+    // fourth.
+    $assertoff;
     #(1.0);
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     clocks_on = 1'b1;
 
     fork
+      begin
+        repeat (4) @(posedge core_clk);
+        $asserton;
+      end
       traffic_process();
       stall_process();
       background_process();

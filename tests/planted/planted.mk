@@ -63,7 +63,7 @@ planted_run_hold_late := +test=review +seed=1
 planted_message_hold_late := timer arm write lost
 planted_run_yield_clear := +test=review +seed=1
 planted_message_yield_clear := waited more than 16 cycles
-planted_run_record_count_reset := +test=reset_min +seed=9
+planted_run_record_count_reset := +test=reset_min +seed=12
 planted_message_record_count_reset := response transfer before the sweep
 planted_run_nak_dropped := +test=random +seed=2
 planted_message_nak_dropped := opened with neither a NAK record nor a deferred NAK
