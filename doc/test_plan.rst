@@ -19,7 +19,9 @@ bench takes at most twelve runs, so in B0 it follows test=registers in one run
 The testbench turns the assertions off at time 0 and on at the fourth ``core_clk`` edge
 of the first reset, when the retimed core reset has reached every register. From a
 random start the assertions would otherwise judge the state of the first two edges,
-before any reset has acted. The twelve bench runs below take the plusargs given. All twelve pass in the sign-off of
+before any reset has acted.
+
+The twelve bench runs below take the plusargs given. All twelve pass in the sign-off of
 the third layout at every level (runs run44 to run53, run records "Third layout: dead
 cells, the scan_in budget and hand-off SDCs" and "B0 flat-timing swap and a rebuild
 from a clean checkout"), on the RTL and testbench of commit 6b55f5e, which give the figures
