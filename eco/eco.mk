@@ -46,8 +46,12 @@ b0-top-synth-ci: b0-src
 b0-handoff-slice: gds-slice b0-src
 	$(B0_FLOW) gds-slice views-slice
 
+# The B0 top runs at a thread count of its own, since its routed repair reroutes the
+# whole top in each round. The count is fixed so that the build repeats.
+B0_TOP_CORES ?= 8
+
 b0-handoff-top: b0-handoff-slice handoff
-	$(B0_FLOW) gds-top views-top
+	$(B0_FLOW) gds-top views-top NUM_CORES=$(B0_TOP_CORES)
 
 b0-handoff: b0-handoff-top
 
