@@ -716,9 +716,9 @@ own, so the target fails unless the expected assertion is among those that fail 
 time of the first failure. A fault with a mismatch message must instead end its run with
 ``BENCH FAIL`` and print that mismatch, wherever it comes among the others. A fault can
 run the patch of another with a run of its own, as ``event_valid_nak`` runs that of
-``event_valid``. Every fault below was run by ``make planted`` at commit b4bf1d8, whose
-RTL and testbench are those of 791db4a, and all thirty-three failed as the table gives,
-in 29 minutes with two targets at a time of two threads each, beside a ``make signoff``.
+``event_valid``. Every fault below was run by ``make planted`` at commit b45706d, with
+the retimed resets, and all thirty-three failed as the table gives, in 37 minutes with
+two targets at a time of two threads each, beside the layout and sign-off runs.
 With the testbench of b19e79b, ``stale_coalesce``, ``nak_pairing`` and
 ``loop_boundary_early`` each end in ``BENCH PASS`` and the target reports them as
 missed.
