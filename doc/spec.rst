@@ -42,7 +42,7 @@ Levels, clocks and modes
    * - Item
      - Value
    * - Top level
-     - ``gbn_rx``, 7,389 cells at synthesis (estimate 10,000) and 3 macros, routed to M7
+     - ``gbn_rx``, 7,357 cells at synthesis (estimate 10,000) and 3 macros, routed to M7
    * - Hardened partition
      - ``gbn_slice``, instances ``u_slice0`` to ``u_slice3`` from one abstract, 20,007
        cells at synthesis and 8 macros each, routed to M5
@@ -66,9 +66,9 @@ Levels, clocks and modes
    * - Parameter
      - ``NAK_TRACKER_ENTRIES`` of ``gbn_slice``, 16 to 48, set to 16
 
-The cell counts are the sign-off's (``synth_cells``) for the frozen RTL, from run31 for
-the slice and run40 for the top. The flow's synthesis report gives 20,015 and 7,396,
-because it also counts the macro instances, and at the top the slice instances.
+The cell counts are the sign-off's (``synth_cells``), from run31 for the frozen slice RTL
+and run75 for the top with retimed resets. The flow's synthesis report gives 20,015 and
+7,364, because it also counts the macro instances, and at the top the slice instances.
 
 Every register resets synchronously from the synchronised reset of its domain,
 because no ASAP7 scan flop has an asynchronous reset. Only the reset synchronisers
@@ -979,11 +979,10 @@ Macro power is taken as 1.5 mW for each 128x64 and 256x128, 1.0 mW for each 256x
 
 The standard-cell power comes from the activity of the busiest window of the workload
 run, in which slice 0 takes one header a cycle from both lanes while timers lapse and
-records flow (gbn_rx test plan, section Runs). At TT the sign-off gave 49.27 mW for the
-slice, of which 42.26 mW is the macros' and 7.01 mW the standard cells' (run44 and
-run50), and 212.44 mW for the top, of which 4 x 49.27 mW is the slices' (run47 and
-run51). B0 gives 49.63 mW for the slice (run46 and run52) and 214.04 mW for the top
-(run48 and run53). The macro
+records flow (gbn_rx test plan, section Runs). At TT the sign-off gave 49.28 mW for the
+slice, of which 42.26 mW is the macros' and 7.02 mW the standard cells' (run74), and
+212.53 mW for the top, of which 4 x 49.28 mW is the slices' (run75). B0 gives 49.59 mW
+for the slice (run76) and 213.85 mW for the top (run77). The macro
 figures come from the macros' own Liberty views and the estimates above, so they are
 estimates.
 
@@ -1053,8 +1052,8 @@ prescale of 0 and the scan finds events at its full rate.
 
 A slice whose busy connections all share ``c[0]`` never pairs. Each event then takes an
 issue slot alone, as on one issue path. test=timers runs this case over the 256
-connections of timer RAM 0 of one slice and gives 0.8813 header per cycle in the
-sign-off runs of A0 (run50 and run51) and 0.8804 in those of B0 (run52 and run53).
+connections of timer RAM 0 of one slice and gives 0.8811 header per cycle in the
+sign-off runs of A0 (run74 and run75) and 0.8812 in those of B0 (run76 and run77).
 That is above the one-path figure, because the scan reads that RAM once every eight
 cycles.
 

@@ -21,12 +21,12 @@ of the first reset, when the retimed core reset has reached every register. From
 random start the assertions would otherwise judge the state of the first two edges,
 before any reset has acted.
 
-The twelve bench runs below take the plusargs given. All twelve pass in the sign-off of
-the third layout at every level (runs run44 to run53, run records "Third layout: dead
-cells, the scan_in budget and hand-off SDCs" and "B0 flat-timing swap and a rebuild
-from a clean checkout"), on the RTL and testbench of commit 6b55f5e, which give the figures
-of the Status column unless another commit is named. The sign-off and the physical
-checks of the Requirements table come from that record as well.
+The twelve bench runs below take the plusargs given. All twelve pass in the sign-off runs
+run74 to run77 at every level, on the RTL and testbench of commit 34713f2 (run record
+"Resets retimed into core_clk, and the tops laid out again"), and the sign-off and the
+physical checks of the Requirements table come from that record. The figures of the
+Status column come from the RTL and testbench of commit 6b55f5e unless another commit is
+named.
 
 The testbench picks connections by timer RAM, row and macro through its interleave
 functions. They follow the macro interleave under which a timer event issues beside a
@@ -363,8 +363,8 @@ Mutants and coverage
 ====================
 
 The sign-off tool's mutant and coverage checks pass at both levels of A0 and B0. The
-figures below are those of the sign-off runs run66 to run69, on the RTL and bench of
-commit 791db4a. The slice's draw is over the slice's modules only, and the bench tests
+figures below are those of the sign-off runs run74 to run77, on the RTL and bench of
+commit 34713f2. The slice's draw is over the slice's modules only, and the bench tests
 the slice where it stands in the top.
 
 .. list-table::
@@ -1095,8 +1095,8 @@ Requirements
      - passed
    * - One header per cycle per slice while timers lapse (at least 0.99)
      - test=timers (``slice_headers_per_cycle_timers``)
-     - passed, 1.0000 in run50 to run53. With every busy connection on one ``c[0]``,
-       0.8813 in A0 and 0.8804 in B0, which the specification states
+     - passed, 1.0000 in run74 to run77. With every busy connection on one ``c[0]``,
+       0.8811 in A0 and 0.8812 in B0, which the specification states
    * - NAK within 13 cycles of its header without contention
      - test=workload (``nak_latency_cycles``), test=connections beside timer events
      - passed
@@ -1121,25 +1121,26 @@ Requirements
      - passed
    * - Timing at SS with OCV, hold at SS and FF, both modes
      - sign-off timing at each level, flat timing
-     - passed, run44 to run53. B0's flat timing passed once the B0 top took one
-       threshold swap from flat timing (run49, run53)
+     - sign-off timing passed, run74 to run77. B0's flat timing passed (run76 with
+       run77). A0's flat setup and hold pass, and its slew fails at two slice pins,
+       368.8 ps at worst (run74 with run75, signoff/pending, item a0-flat-slew)
    * - Port budgets of the top and of the slice
      - sign-off timing at each level, flat timing
-     - passed, run44 to run53. Since the third layout the slice's ``scan_in`` budget
+     - passed, run74 to run77. Since the third layout the slice's ``scan_in`` budget
        (850 ps) covers the top's 625 ps and its wire to the pins
    * - SLVT on at most 28% of cells
      - the project's SLVT check
-     - passed, 4.62% in A0 and 9.51% in B0 (run44 to run53)
+     - passed, 4.08% in A0 and 10.24% in B0 (run74 to run77)
    * - Slices routed to M5, top to M7, channels of at most 10 um
      - floorplan check in CI, sign-off routing
-     - sign-off routing passed, run44 to run53
+     - sign-off routing passed, run74 to run77
    * - Static IR drop within 1% in the slice and 2% at the top
      - sign-off power grid and IR drop
-     - passed, run44 to run53, with 1.940% in A0 and 1.926% in B0 for the worst
+     - passed, run74 to run77, with 1.940% in A0 and 1.925% in B0 for the worst
        rails of both levels added, on the peak window of test=workload
    * - Utilization 51% for A0, at most 56% for B0
      - the project's utilization check
-     - passed, 51.10% in A0 and 53.03% in B0 (run44 and run50, run46 and run52)
+     - passed, 51.10% in A0 and 53.03% in B0 (run74, run76)
    * - Scan shift through every chain
      - scan shift simulation
      - passed, eleven chains in A0 and in B0
@@ -1153,7 +1154,7 @@ Requirements
    * - B0 in the A0 outlines, pins and macro positions
      - B0 sign-off (frozen check of ports, pins, pin order and outline) and the
        project's check of rows and macro places against A0
-     - passed, run52 and run53 (run22 and run23 for the first design)
+     - passed, run76 and run77 (run22 and run23 for the first design)
 
 Review findings
 ===============

@@ -821,3 +821,47 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,602
      - "A rebuild from a clean checkout of the present flow"
+   * - run74
+     - gbn_slice
+     - 34713f2
+     - built afresh from the frozen slice RTL, the figures of run50; first sign-off FAIL (gatesim 0 of 24, top RTL assertion at 2 ns from random starts), after the bench fix SIGNOFF PASS (+87.0 / +7.9 ps, 49.28 mW), lock compared, coverage 100% / 100%
+     - +87.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 3,273
+     - "Resets retimed into core_clk, and the tops laid out again"
+   * - run75
+     - gbn_rx
+     - 34713f2
+     - laid out again on the retimed resets, two rounds of routed repair; SIGNOFF PASS (+52.0 / +6.2 ps, 212.53 mW), lock compared, coverage 100% / 100%; own scripts pass but flat timing, whose slew fails at u_slice0/input2127/A (368.8 ps) and u_slice3/hold2384/A (320.03 ps); flat setup / hold +10.4 / +6.2 ps
+     - +53.1
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 markers
+     - 1,585
+     - "Resets retimed into core_clk, and the tops laid out again"
+   * - run76
+     - gbn_slice (B0)
+     - 34713f2
+     - built afresh from run74, the figures of run52; SIGNOFF PASS (+95.9 / +9.2 ps, 49.59 mW), lock compared, coverage 100% / 100%
+     - +97.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 markers
+     - 3,397
+     - "Resets retimed into core_clk, and the tops laid out again"
+   * - run77
+     - gbn_rx (B0)
+     - 34713f2
+     - laid out again from run75's floorplan at eight threads, one round of routed repair; SIGNOFF PASS (+54.3 / +8.3 ps, 213.85 mW), lock compared, coverage 100% / 100%; own scripts pass (flat +60.4 / +8.8 ps, worst slew 318.8 ps, IR 1.925%)
+     - +55.5
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 markers
+     - 1,569
+     - "Resets retimed into core_clk, and the tops laid out again"

@@ -11,7 +11,7 @@ base design. B0 adds the congestion-mark echo as an ECO in the same outlines and
 each slice counts the marked headers of a connection, returns the count in its next
 ACK, and forces an ACK once the count passes a programmed threshold.
 
-![routed A0 top of the third layout, run47 and run51](runs/images/top_run47_routed.png)
+![routed A0 top, run75](runs/images/top_run75_routed.png)
 
 The documents are in doc/: the gbn_rx specification (with B0 in its section B0), the
 gbn_rx interface document (ports and registers), the gbn_rx timing constraints, the
@@ -22,58 +22,50 @@ and a record of each run that decided something.
 
 The slice issues a timer event beside a header on a second issue path, so that it keeps
 one header per cycle while timers lapse (run record "Second issue path and the second
-freeze"). The figures below are those of run50 to run53, in which ``make -j3 signoff``
-built the third layout of that design from a clean checkout of 7d7d5ef and passed every
-step: the sign-off command at all four levels and the project's own scripts (run record
-"B0 flat-timing swap and a rebuild from a clean checkout"). The slices and the A0 top
-came out equal byte for byte to run44, run46 and run47 (run record "Third layout: dead
-cells, the scan_in budget and hand-off SDCs"). The RTL then gained three assertions,
-which synthesis does not keep, and the bench two cases. run54 to run57 (commit fc01f97)
-and run58 to run61 (commit 5b87e3c) signed the same databases off again with the same
-timing and power (run record "Three more assertions and a sign-off on the same
-layouts"). Two more assertions came at d740da0 and a third at 791db4a, and run62 to
-run65 and run66 to run69 signed the same databases off at those commits, with the locked
-limits compared in each run (run record "Re-send and MSN assertions, the slice tree
-script, and a sign-off against the lock"). run70 to run73 then built the whole design
-again from a clean checkout of 3e2b3b0, with the new clock tree script, and every
-database came out equal byte for byte to those of run50 to run53, with the same sign-off
-figures (run record "A rebuild from a clean checkout of the present flow"). Bench, mutant
-and coverage figures are those of run66 to run69, and again of run70 to run73.
+freeze"). In ``core_clk`` both resets pass two retiming flops after their synchronisers,
+so that they assert on a clock edge (the gbn_rx specification, section Resets). The
+figures below are those of run74 to run77 at commit 34713f2 (run record "Resets retimed
+into core_clk, and the tops laid out again"). The slices were built again from the frozen
+slice RTL and came out with the layout figures of run50 and run52. Both tops were laid
+out again on the retimed resets, in the frozen outlines, pins and macro places. Each
+level passed the sign-off command, and the project's own scripts passed on B0 and, but
+for flat timing's slew, on A0.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | run66 to run69, test=workload |
-| headers per cycle, one connection back to back | at least 0.99 | 1.0 | run66 to run69, test=workload |
-| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 on one issue path) | run66 to run69, test=timers |
-| the same with every busy connection on one ``c[0]`` | none, stated | 0.8813 (B0 0.8804) | run66 to run69, test=timers |
+| headers per cycle, both lanes (timers running) | at least 1.98 | 2.0 | run74 to run77, test=workload |
+| headers per cycle, one connection back to back | at least 0.99 | 1.0 | run74 to run77, test=workload |
+| headers per cycle in one slice while timers lapse | at least 0.99 | 1.0000 (0.7857 on one issue path) | run74 to run77, test=timers |
+| the same with every busy connection on one ``c[0]`` | none, stated | 0.8811 (B0 0.8812) | run74 to run77, test=timers |
 | longest wait for an ACK at that load (all / one ``c[0]``) | none, reported | 2315 / 2248 cycles | run51 and run59, test=timers |
-| NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | run66 to run69, test=workload / test=connections |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run67, run69 |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run66, run68 |
-| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% at each level of A0 and B0 (B0 99.9% / 99.5% and 100% / 99.6% before the two cases) | run66 to run69 (run56, run57) |
-| slice utilization (routed) | 51% at freeze, 56% ceiling | 51.10% A0, 53.03% B0 | run50, run52 |
-| setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run50 and run66, run52 and run68 |
-| header loop, worst register path into the loop register, SS | 0 | +330.8 ps A0, +303.2 ps B0 | run50, run52 |
-| setup / hold, top (sign-off) | 0 / 0 | +70.1 ps SS / +8.9 ps FF A0, +81.0 / +9.7 ps B0 | run51 and run67, run53 and run69 |
-| flat timing, func SS setup / FF hold | 0 / 0 | +24.7 / +7.9 ps A0, +46.7 / +9.2 ps B0 | run50 with run51, run52 with run53 |
-| combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.926% B0 | run50 with run51, run52 with run53 |
-| SLVT share of all cells | at most 28% | 4.62% A0, 9.51% B0 | run50 with run51, run52 with run53 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run50 to run53, again in run54 to run57, run58 to run61, run62 to run65, run66 to run69 and run70 to run73 |
+| NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | run74 to run77, test=workload / test=connections |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run75, run77 |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run74, run76 |
+| coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% at each level of A0 and B0 | run74 to run77 |
+| slice utilization (routed) | 51% at freeze, 56% ceiling | 51.10% A0, 53.03% B0 | run74, run76 |
+| setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run74, run76 |
+| header loop, worst register path into the loop register, SS | 0 | +330.8 ps A0, +303.2 ps B0 | run50, run52 (the same slice layouts as run74, run76) |
+| setup / hold, top (sign-off) | 0 / 0 | +52.0 ps SS / +6.2 ps FF A0, +54.3 / +8.3 ps B0 | run75, run77 |
+| flat timing, func SS setup / FF hold | 0 / 0 | +10.4 / +6.2 ps A0, +60.4 / +8.8 ps B0 | run74 with run75, run76 with run77 |
+| flat timing, slew at every pin of both levels | 320 ps | 368.8 ps A0 (open), 318.8 ps B0 | run74 with run75, run76 with run77 |
+| combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.925% B0 | run74 with run75, run76 with run77 |
+| SLVT share of all cells | at most 28% | 4.08% A0, 10.24% B0 | run74 with run75, run76 with run77 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run74 to run77 |
 
 ### A0 and B0
 
 | figure | A0 | B0 |
 |---|---|---|
 | slice cells at synthesis (sign-off count) | 20,007 | 20,596 |
-| slice standard-cell area (routed, flow) | 3,272.7 um² (run50) | 3,396.5 um² (run52) |
-| slice utilization | 51.10% (run50) | 53.03% (run52, at most 56%) |
+| slice standard-cell area (routed, flow) | 3,272.7 um² (run74) | 3,396.5 um² (run76) |
+| slice utilization | 51.10% (run74) | 53.03% (run76, at most 56%) |
 | slice worst setup (SS) / hold (FF), sign-off | +87.0 / +7.9 ps | +95.9 / +9.2 ps |
-| top cells at synthesis (sign-off count) | 7,389 | 7,447 |
-| top standard-cell area (routed, flow) | 1,563.3 um² (run51) | 1,602.2 um² (run53) |
-| top worst setup (SS) / hold (FF), sign-off | +70.1 / +8.9 ps | +81.0 / +9.7 ps |
-| power, whole design (sign-off, peak window of test=workload) | 212.44 mW (run51) | 214.04 mW (run53) |
+| top cells at synthesis (sign-off count) | 7,357 | 7,452 |
+| top standard-cell area (routed, flow) | 1,584.7 um² (run75) | 1,569.2 um² (run77) |
+| top worst setup (SS) / hold (FF), sign-off | +52.0 / +6.2 ps | +54.3 / +8.3 ps |
+| power, whole design (sign-off, peak window of test=workload) | 212.53 mW (run75) | 213.85 mW (run77) |
 | die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) |
-| sign-off | SIGNOFF PASS (run50 and run66, run51 and run67) | SIGNOFF PASS (run52 and run68, run53 and run69) |
+| sign-off | SIGNOFF PASS (run74, run75), flat timing's slew open | SIGNOFF PASS (run76, run77) |
 
 The power figures count the busiest window of the bench (slice 0 at one header a cycle
 from both lanes, with timers lapsing and records flowing) and put the macros at the
@@ -82,28 +74,32 @@ off on the whole of test=workload, which gave 202.15 mW (A0) and 202.97 mW (B0).
 
 ## State
 
-A0 and B0 are signed off. One ``make -j3 signoff`` from a clean checkout (run50 to
-run53, and again run70 to run73 at 3e2b3b0) gave SIGNOFF PASS at all four levels, in
-identical outlines and pins, and the project's own scripts passed on both designs. The third layout removes the cells that
-the scan stitch left driving nothing, gives the slices' ``scan_in`` pins the budget that
-the top delivers, and hands off one SDC for each sign-off mode. The B0 top carries one
-threshold swap from flat timing (eco/gbn_rx_flat_edits.txt), chosen on run48, where a
-top net into slice 3 read 329.5 ps of slew at ``u_slice3/hold7295/A`` against the
-320 ps limit. A trial synthesis that changed the slice netlist showed that the slice's
-clock tree script stopped (ODB-1200) when the two clock pins of one register file lay
-nearest to different register leaves. Since d740da0 the pins of a macro share the leaf of
-its first pin, which gives the trees of run50 and run52 again byte for byte, also in the
-full build of run70 to run73. Still open
-or thin:
+B0 is signed off, and A0 is not. run74 to run77 gave SIGNOFF PASS at all four levels, in
+identical outlines and pins. The project's own scripts passed on B0, and on A0 all but
+flat timing, whose slew limit fails at two slice input pins (signoff/pending, item
+a0-flat-slew). These runs were made stage by stage on a machine that held none of the earlier builds: the flow
+targets built each level, and each level's ``signoff run`` was started by hand with
+``--record``, in the order that ``make signoff`` gives. The last single ``make -j3
+signoff`` from a clean checkout was run70 to run73 at 3e2b3b0, before the resets were
+retimed. The B0 top's list of flat-timing swaps (eco/gbn_rx_flat_edits.txt) names a cell
+of the B0 top laid out at 8b92362 (run53, run73), where it applies. The build no longer
+reads it, and the B0 top of run77 needs none. Still open or thin:
 
-- B0's flat timing leaves 1.5 ps of slew margin, at 318.5 ps on the top buffer
-  ``place5057`` (run52 with run53). An LVT swap of its driver ``_06368_`` reads
-  290.6 ps there in a flat session, but the next pin, ``_06644_/A`` at 315.2 ps, is
-  driven by a slice output pin that the B0 top cannot change, so a swap would gain
-  3.3 ps and the layout was kept;
+- A0's flat timing reads 368.8 ps at ``u_slice0/input2127/A``, against 320 ps, on the
+  net from the top buffer ``wire3409`` (BUFx2) into slices 0 to 2, and 320.03 ps at
+  ``u_slice3/hold2384/A``. An SLVT swap of ``wire3409`` gives 344.5 ps and a BUFx4
+  296.8 ps, which needs a routed ECO of the A0 top and a new layout of the B0 top. An
+  LVT swap of ``_06297_`` clears the second pin (run record "Resets retimed into
+  core_clk, and the tops laid out again", section Flat timing);
+- B0's flat timing leaves 1.2 ps of slew margin, at 318.8 ps on the scan enable pin of
+  the clock gate ``u_reg_crossing.u_core_rdata_gate.u_icg`` at SS (run76 with run77);
 - the layout of a top repeats exactly only on one machine. On another, the record check
-  (25 ps of slack) can fail, as it did for run40 against run37, and the B0 top's list of
-  flat-timing edits names a cell of this layout;
+  (25 ps of slack) can fail, as it did for run40 against run37. The slices of run74 and
+  run76, built afresh on a machine that held none of the earlier builds, came out with
+  the area, wire length and slack of run50 and run52;
+- no test splits the flops of a slice at a core reset (design review, finding W2). The
+  testbench judges assertions only from the fourth ``core_clk`` edge of the first reset,
+  since the retimed reset holds any value before it;
 - the state table's checker and the other RTL assertions run only in RTL bench runs,
   since the netlists of the gate-level runs hold none of them, and ``one_writer`` has
   fired on a planted fault only beside another assertion (the gbn_rx test plan, section
@@ -126,19 +122,20 @@ hold as a table over its slew (the gbn_rx timing constraints, section Clocks and
 ## RTL freeze
 
 The A0 RTL is frozen at commit 39080df, for the design with the second issue path and
-16 NAK tracker entries, and the B0 patch's RTL at b2fc98d. Since then the RTL changed only
-where synthesis does not see it: the read registers' fold cases are parallel instead of
-unique (0788705), and assertions were added, with one default arm written on one line
-(2241743, 6b55f5e, fc01f97, d740da0, 791db4a). The synthesised databases of both levels
-of A0 and B0 are the same byte for byte as those of the frozen RTL (run31, run40, run41,
-run43, run54 to run57 for fc01f97, and run62 to run69 for d740da0 and 791db4a). The first freeze was at e5b754d.
+16 NAK tracker entries, and the B0 patch's RTL at b2fc98d. Since then the slice's RTL
+changed only where synthesis does not see it: the read registers' fold cases are
+parallel instead of unique (0788705), and assertions were added (2241743, 6b55f5e,
+fc01f97, d740da0, 791db4a). The top's RTL changed once more, at d867e1b, when both resets
+were retimed into ``core_clk`` (the gbn_rx specification, section Resets). That change
+adds the retiming flops to the top's netlist and leaves the slice's synthesis as it was.
+The first freeze was at e5b754d.
 
 | level | cells at synthesis (sign-off count) | die (um) | die area (um²) | core (um) |
 |---|---|---|---|---|
 | gbn_slice | 20,007 | 62.856 x 147.420 | 9,266.2 | 61.776 x 143.100 |
-| gbn_rx | 7,389 | 308.448 x 169.290 | 52,217.2 | 307.368 x 168.210 |
+| gbn_rx | 7,357 | 308.448 x 169.290 | 52,217.2 | 307.368 x 168.210 |
 
-The flow's synthesis report counts 20,015 and 7,396, with the macro and slice instances.
+The flow's synthesis report counts 20,015 and 7,364, with the macro and slice instances.
 The slice's core width puts the routed slice at 51% of the core less the macros: run29
 routed it at 3,265.9 um² in a wider outline, and 51% at that area gives 61.776 um. The
 top's outline follows from the slice's width. The locked limits hold ``die_area_um2`` to
