@@ -215,7 +215,8 @@ The project's own scripts on B0 passed, 18 checks and self-tests::
   PASS  worst of each level: 1.925% (at most 3.0%)
   own checks passed: 18 checks and self-tests
 
-On A0 every check and self-test passed but flat timing, with 1.940% of combined IR drop
+The case analysis check of B0's SDCs and the check of B0's rows and macro places against
+A0, with their self-tests, passed as well. On A0 every check and self-test passed but flat timing, with 1.940% of combined IR drop
 and 4.08% SLVT cells.
 
 What was not run
