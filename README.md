@@ -145,7 +145,8 @@ this outline at both levels, and B0 keeps it.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. It
 runs the sign-off tool's source checks (lock, design, bench, mutants, coverage) at both
-levels of A0 and of B0, the A0 slice through global placement with its floorplan and
+levels of A0 and of B0, the test of a register reset in the sampling cycle of an access
+with its self-test, the A0 slice through global placement with its floorplan and
 scan check, and the early constraint checks of both levels of A0 and B0. The B0 slice
 is placed in the floorplan of the placed A0 slice for the B0 top's early check, and the
 B0 netlists are checked for SDC case analysis on pins that they drive.
@@ -163,6 +164,7 @@ Verilator, Icarus Verilog, KLayout, and rumur from Debian's packages for `make m
 | `make -j3 signoff` | both levels of A0 and B0 to GDS, `signoff run` at each level, and the project's own scripts (hours, outside CI). Each step's status is kept in build/signoff_status |
 | `make bench` | every bench run locally with Verilator |
 | `make bench-random-start` | the reset and workload runs on the RTL from three random start states |
+| `make check-reset-split` | a register reset just before the edge that samples an access, with each endpoint of that edge taking its old or new value (16 runs); `make check-reset-split-selftest` must see it fail on a request that falls with the reset |
 | `make planted` | each planted fault of tests/planted against the assertion or bench check that must catch it |
 | `make model` | the Murphi models of the messages and of the slice pipeline |
 | `make cases` | regenerates tests/cases from the reference model |
