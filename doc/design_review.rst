@@ -751,8 +751,10 @@ register reset may perform any access but the one that the core has sampled.
      - The synchronised crossing reset passes two more flops without reset, so it
        asserts on a ``core_clk`` edge. The request synchroniser has no reset, and its
        output is ANDed with the retimed crossing reset.
-     - ``make check-reset-split`` forces each endpoint that samples a signal changing in
-       that cycle to its old or new value, in all 8 combinations.
+     - ``make check-reset-split`` lets each endpoint that samples a signal changing in
+       that cycle take its old or new value, in all 16 combinations, and all pass. Its
+       self-test, with the request falling at once, fails where the gate stays shut and
+       the state takes the access.
    * - W2
      - ``core_rst_n`` asserting inside a cycle reached the flops of a slice's command
        port at different edges. ``ctl_done`` could rise while part of ``ctl_rdata`` was
