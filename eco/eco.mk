@@ -22,12 +22,13 @@ b0-src:
 
 # Flow
 # Both levels start from the routed A0 databases, whose floorplan, grid and pins they keep.
-# The top reads the SDCs without A0's case analysis on rec_echo, which B0's slices drive.
+# The top reads the SDCs without A0's case analysis on rec_echo, which B0's slices drive,
+# and none of the A0 top's flat edits, which name A0's cells.
 # The slice repairs slew with a margin at global route, because one net of B0 (the
 # input queue's select, 95 loads) routed 25 ps over the limit without it (run20).
 B0_FLOW = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile BUILD_DIR=$(B0_DIR) RTL_DIR=$(B0_SRC)/rtl \
 	SLICE_START_DB=$(SLICE_DIR)/6_final.odb TOP_START_DB=$(TOP_DIR)/6_final.odb SLICE_SLEW_MARGIN=15 \
-	TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/gbn_rx_flow.sdc TOP_MODE_EXTRA_SDC=
+	TOP_FLOW_SDC=$(PROJECT_DIR)/constraints/gbn_rx_flow.sdc TOP_MODE_EXTRA_SDC= TOP_FLAT_EDITS=
 
 b0-synth: b0-src
 	$(B0_FLOW) synth-slice

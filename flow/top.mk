@@ -240,6 +240,14 @@ $(TOP_DIR)/5_4_swap.odb: $(TOP_DIR)/5_3_repair.odb $(TOP_STAMPS)/slew_swap
 	$(call run_stage,slew_swap.tcl,$(TOP_DIR)/5_4_swap_edits.txt,$(TOP_SWAP_ENV))
 	$(call run_stage,apply_edits.tcl,$@,$(TOP_SWAP_ENV))
 
+# Resizes from flat timing, legalized and routed again. With no resize listed the
+# database passes through unchanged.
+$(TOP_STAMPS)/flat_eco: flow-settings
+	$(call input_stamp,$@,$(FLOW_SCRIPTS)/flat_eco.tcl $(TOP_COMMON) $(TOP_FLAT_EDITS),$(TOP_SWAP_ENV))
+
+$(TOP_DIR)/5_5_flat_eco.odb: $(TOP_DIR)/5_4_swap.odb $(TOP_STAMPS)/flat_eco
+	$(call run_stage,flat_eco.tcl,$@,$(TOP_SWAP_ENV))
+
 # Fill, final database and reports
 final-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/reports/6_final.png
 
@@ -247,8 +255,8 @@ $(TOP_STAMPS)/final: flow-settings
 	$(call input_stamp,$@,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/stage_reports.tcl $(TOP_COMMON) \
 		$(TOP_SDC_FILES),$(TOP_ROUTE_ENV))
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_4_swap.odb $(TOP_STAMPS)/final
-	$(call run_stage,final.tcl,$(TOP_DIR)/6_final.odb,$(TOP_ROUTE_ENV) ROUTED_DB=5_4_swap.odb)
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_5_flat_eco.odb $(TOP_STAMPS)/final
+	$(call run_stage,final.tcl,$(TOP_DIR)/6_final.odb,$(TOP_ROUTE_ENV) ROUTED_DB=5_5_flat_eco.odb)
 
 $(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen BUILD_LEVEL_DIR=$(TOP_DIR)/ PICTURE_DB=6_final.odb PICTURE_FILE=$@ \

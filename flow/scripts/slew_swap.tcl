@@ -172,12 +172,13 @@ puts [format "worst input path after the swaps: %.1f ps at the slow corner" \
 # that feeds a long wire inside a slice looks faster here than in flat timing. Such
 # drivers are listed by hand in FLAT_EDITS, one "swap INSTANCE FROM TO" a line, each
 # from a flat timing run. A line that names another master than the routed one stops
-# the stage, since the list then belongs to another layout.
+# the stage, since the list then belongs to another layout. Resizes, which need new
+# sites and wires, are left to the flat ECO stage (flat_eco.tcl).
 if {[info exists ::env(FLAT_EDITS)] && $::env(FLAT_EDITS) ne ""} {
   set stream [open $::env(FLAT_EDITS) r]
   foreach line [split [read $stream] "\n"] {
     set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
+    if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] eq "resize"} {
       continue
     }
     if {[llength $line] != 4 || [lindex $line 0] ne "swap"} {
