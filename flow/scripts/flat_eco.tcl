@@ -42,7 +42,7 @@ if {[info exists ::env(FLAT_EDITS)] && $::env(FLAT_EDITS) ne ""} {
 if {[llength $resized] == 0} {
   puts "no resize listed, database passed on unchanged"
   write_db $::env(BUILD_LEVEL_DIR)/5_5_flat_eco.odb
-  return
+  exit
 }
 
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
