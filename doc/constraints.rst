@@ -119,10 +119,11 @@ levels too.
 The views still give a slice input the load of its first cells only, not the slice's
 wire behind the pin. A top net into slice pins therefore has more load, and slower
 edges, in flat timing than the top sees alone. On the B0 top of run42 that was 14 ps at
-one pin (321.8 ps flat against 307.5 ps). The list of flat-timing edits of the top
-(flow/gbn_rx/flat_edits.txt, read by A0 and B0) swaps such a driver to a faster flavour.
-It is empty for the layouts of run75 and run77. On the A0 top of run75 a flavour swap is
-not enough: the worst pin reads 368.8 ps flat, and 344.5 ps with the driver in SLVT.
+one pin (321.8 ps flat against 307.5 ps). The A0 top's list of flat-timing edits
+(flow/gbn_rx/flat_edits.txt) swaps such a driver to a faster flavour, or resizes it where
+a flavour is not enough, and the flat ECO stage then places the wider cell and routes the
+top again. On the A0 top of run75 one pin read 368.8 ps flat, 344.5 ps with its driver
+in SLVT and 297.1 ps with a BUFx4 (run78). The B0 top of run77 needs no edit.
 
 Port delays count from the mean clock arrival at the registers of the level. Each SDC
 sources ``/opt/signoff/sdc.tcl`` and takes its ``-clock`` and ``-reference_pin`` words

@@ -23,8 +23,9 @@ before any reset has acted.
 
 The twelve bench runs below take the plusargs given. All twelve pass in the sign-off runs
 run74 to run77 at every level, on the RTL and testbench of commit 34713f2 (run record
-"Resets retimed into core_clk, and the tops laid out again"), and the sign-off and the
-physical checks of the Requirements table come from that record. The figures of the
+"Resets retimed into core_clk, and the tops laid out again"), and again in run78 and
+run79, the tops' sign-off runs at b7d253d (run record "Flat ECO of the A0 top"). The
+sign-off and the physical checks of the Requirements table come from those records. The figures of the
 Status column come from the RTL and testbench of commit 6b55f5e unless another commit is
 named.
 
@@ -1121,9 +1122,9 @@ Requirements
      - passed
    * - Timing at SS with OCV, hold at SS and FF, both modes
      - sign-off timing at each level, flat timing
-     - sign-off timing passed, run74 to run77. B0's flat timing passed (run76 with
-       run77). A0's flat setup and hold pass, and its slew fails at two slice pins,
-       368.8 ps at worst (run74 with run75, signoff/pending, item a0-flat-slew)
+     - sign-off timing passed, run74, run76, run78 and run79. Flat timing passed, A0
+       with run74 and run78 (315.1 ps of slew at worst) and B0 with run76 and run77
+       (318.8 ps)
    * - Port budgets of the top and of the slice
      - sign-off timing at each level, flat timing
      - passed, run74 to run77. Since the third layout the slice's ``scan_in`` budget
@@ -1154,7 +1155,7 @@ Requirements
    * - B0 in the A0 outlines, pins and macro positions
      - B0 sign-off (frozen check of ports, pins, pin order and outline) and the
        project's check of rows and macro places against A0
-     - passed, run76 and run77 (run22 and run23 for the first design)
+     - passed, run76 and run79 (run22 and run23 for the first design)
 
 Review findings
 ===============

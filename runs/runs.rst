@@ -865,3 +865,25 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,569
      - "Resets retimed into core_clk, and the tops laid out again"
+   * - run78
+     - gbn_rx
+     - b7d253d
+     - flat ECO of run75: wire3409 resized to BUFx4 and _06297_ swapped to LVT, routed again; SIGNOFF PASS (+52.3 / +6.2 ps, 212.53 mW), coverage 100% / 100%; own scripts pass (flat +10.8 / +6.2 ps, worst slew 315.1 ps, IR 1.940%)
+     - +53.3
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 markers
+     - 1,585
+     - "Flat ECO of the A0 top"
+   * - run79
+     - gbn_rx (B0)
+     - 1e578cb
+     - built again from run78's floorplan at eight threads, the DEF and netlist of run77 byte for byte; SIGNOFF PASS (+54.3 / +8.3 ps, 213.85 mW), coverage 100% / 100%; own scripts pass (flat +60.4 / +8.8 ps, worst slew 318.8 ps, IR 1.925%)
+     - +55.5
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 markers
+     - 1,569
+     - "Flat ECO of the A0 top"

@@ -6,20 +6,20 @@ gbn_rx,bench_power_to_ns,81695.4
 gbn_rx,bench_slice_headers_per_cycle,1
 gbn_rx,bench_slice_headers_per_cycle_timers,1
 gbn_rx,bench_slice_headers_per_cycle_timers_unpaired,0.8811
-gbn_rx,cell_area_um2,1533.74
+gbn_rx,cell_area_um2,1533.77
 gbn_rx,core_area_um2,51702.4
 gbn_rx,die_area_um2,52217.2
 gbn_rx,excepted_endpoints,526
 gbn_rx,exceptions,18
-gbn_rx,hold_slack_ns,0.006246
+gbn_rx,hold_slack_ns,0.006247
 gbn_rx,max_delays_ns,1.25
 gbn_rx,multicycles,4
 gbn_rx,period_ns,1.25
 gbn_rx,power_mw,212.525
-gbn_rx,setup_slack_ns,0.052032
+gbn_rx,setup_slack_ns,0.05234
 gbn_rx,synth_cells,7357
 gbn_rx,timed_endpoints,10108
-gbn_rx,wire_length_um,196466
+gbn_rx,wire_length_um,196476
 gbn_rx-b0,bench_headers_per_cycle,2
 gbn_rx-b0,bench_nak_latency_cycles,10
 gbn_rx-b0,bench_power_from_ns,80750.4

@@ -11,7 +11,7 @@ base design. B0 adds the congestion-mark echo as an ECO in the same outlines and
 each slice counts the marked headers of a connection, returns the count in its next
 ACK, and forces an ACK once the count passes a programmed threshold.
 
-![routed A0 top, run75](runs/images/top_run75_routed.png)
+![routed A0 top, run78](runs/images/top_run78_routed.png)
 
 The documents are in doc/: the gbn_rx specification (with B0 in its section B0), the
 gbn_rx interface document (ports and registers), the gbn_rx timing constraints, the
@@ -25,11 +25,13 @@ one header per cycle while timers lapse (run record "Second issue path and the s
 freeze"). In ``core_clk`` both resets pass two retiming flops after their synchronisers,
 so that they assert on a clock edge (the gbn_rx specification, section Resets). The
 figures below are those of run74 to run77 at commit 34713f2 (run record "Resets retimed
-into core_clk, and the tops laid out again"). The slices were built again from the frozen
-slice RTL and came out with the layout figures of run50 and run52. Both tops were laid
-out again on the retimed resets, in the frozen outlines, pins and macro places. Each
-level passed the sign-off command, and the project's own scripts passed on B0 and, but
-for flat timing's slew, on A0.
+into core_clk, and the tops laid out again") and of run78 and run79 at b7d253d and 1e578cb
+(run record "Flat ECO of the A0 top"). The slices were built again from the frozen slice RTL and
+came out with the layout figures of run50 and run52. Both tops were laid out again on
+the retimed resets, in the frozen outlines, pins and macro places. The A0 top then took
+one wider buffer and one threshold swap from flat timing (run78), and the B0 top, whose
+floorplan stage reads the A0 top, was built again with the same layout as run77 (run79).
+Each level passed the sign-off command, and the project's own scripts passed on both.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,18 +41,18 @@ for flat timing's slew, on A0.
 | the same with every busy connection on one ``c[0]`` | none, stated | 0.8811 (B0 0.8812) | run74 to run77, test=timers |
 | longest wait for an ACK at that load (all / one ``c[0]``) | none, reported | 2315 / 2248 cycles | run51 and run59, test=timers |
 | NAK latency, quiet / beside timer events | at most 13 cycles | 10 / 12 | run74 to run77, test=workload / test=connections |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run75, run77 |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run78, run79 |
 | mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 20 (B0 30 / 20) | run74, run76 |
 | coverage, top and slice (lines / branches) | 90% / 90% | 100% / 100% at each level of A0 and B0 | run74 to run77 |
 | slice utilization (routed) | 51% at freeze, 56% ceiling | 51.10% A0, 53.03% B0 | run74, run76 |
 | setup / hold, slice (sign-off) | 0 / 0 | +87.0 ps SS / +7.9 ps FF A0, +95.9 / +9.2 ps B0 | run74, run76 |
 | header loop, worst register path into the loop register, SS | 0 | +330.8 ps A0, +303.2 ps B0 | run50, run52 (the same slice layouts as run74, run76) |
-| setup / hold, top (sign-off) | 0 / 0 | +52.0 ps SS / +6.2 ps FF A0, +54.3 / +8.3 ps B0 | run75, run77 |
-| flat timing, func SS setup / FF hold | 0 / 0 | +10.4 / +6.2 ps A0, +60.4 / +8.8 ps B0 | run74 with run75, run76 with run77 |
-| flat timing, slew at every pin of both levels | 320 ps | 368.8 ps A0 (open), 318.8 ps B0 | run74 with run75, run76 with run77 |
-| combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.925% B0 | run74 with run75, run76 with run77 |
-| SLVT share of all cells | at most 28% | 4.08% A0, 10.24% B0 | run74 with run75, run76 with run77 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run74 to run77 |
+| setup / hold, top (sign-off) | 0 / 0 | +52.3 ps SS / +6.2 ps FF A0, +54.3 / +8.3 ps B0 | run78, run79 |
+| flat timing, func SS setup / FF hold | 0 / 0 | +10.8 / +6.2 ps A0, +60.4 / +8.8 ps B0 | run74 with run78, run76 with run77 |
+| flat timing, slew at every pin of both levels | 320 ps | 315.1 ps A0, 318.8 ps B0 | run74 with run78, run76 with run77 |
+| combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.925% B0 | run74 with run78, run76 with run77 |
+| SLVT share of all cells | at most 28% | 4.08% A0, 10.24% B0 | run74 with run78, run76 with run77 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run74, run76, run78, run79 |
 
 ### A0 and B0
 
@@ -61,11 +63,11 @@ for flat timing's slew, on A0.
 | slice utilization | 51.10% (run74) | 53.03% (run76, at most 56%) |
 | slice worst setup (SS) / hold (FF), sign-off | +87.0 / +7.9 ps | +95.9 / +9.2 ps |
 | top cells at synthesis (sign-off count) | 7,357 | 7,452 |
-| top standard-cell area (routed, flow) | 1,584.7 um² (run75) | 1,569.2 um² (run77) |
-| top worst setup (SS) / hold (FF), sign-off | +52.0 / +6.2 ps | +54.3 / +8.3 ps |
-| power, whole design (sign-off, peak window of test=workload) | 212.53 mW (run75) | 213.85 mW (run77) |
+| top standard-cell area (routed, flow) | 1,584.7 um² (run78) | 1,569.2 um² (run77, run79) |
+| top worst setup (SS) / hold (FF), sign-off | +52.3 / +6.2 ps (run78) | +54.3 / +8.3 ps (run79) |
+| power, whole design (sign-off, peak window of test=workload) | 212.53 mW (run78) | 213.85 mW (run79) |
 | die area, slice / top | 9,266.2 / 52,217.2 um² | the same (frozen) |
-| sign-off | SIGNOFF PASS (run74, run75), flat timing's slew open | SIGNOFF PASS (run76, run77) |
+| sign-off | SIGNOFF PASS (run74, run78) | SIGNOFF PASS (run76, run79) |
 
 The power figures count the busiest window of the bench (slice 0 at one header a cycle
 from both lanes, with timers lapsing and records flowing) and put the macros at the
@@ -74,25 +76,23 @@ off on the whole of test=workload, which gave 202.15 mW (A0) and 202.97 mW (B0).
 
 ## State
 
-B0 is signed off, and A0 is not. run74 to run77 gave SIGNOFF PASS at all four levels, in
-identical outlines and pins. The project's own scripts passed on B0, and on A0 all but
-flat timing, whose slew limit fails at two slice input pins (signoff/pending, item
-a0-flat-slew). These runs were made stage by stage on a machine that held none of the earlier builds: the flow
-targets built each level, and each level's ``signoff run`` was started by hand with
-``--record``, in the order that ``make signoff`` gives. The last single ``make -j3
-signoff`` from a clean checkout was run70 to run73 at 3e2b3b0, before the resets were
-retimed. The B0 top's list of flat-timing swaps (eco/gbn_rx_flat_edits.txt) names a cell
-of the B0 top laid out at 8b92362 (run53, run73), where it applies. The build no longer
-reads it, and the B0 top of run77 needs none. Still open or thin:
+A0 and B0 are signed off. run74, run76, run78 and run79 gave SIGNOFF PASS at all four
+levels, in identical outlines and pins, and the project's own scripts passed on both.
+These runs were made stage by stage: the flow targets built each level, and each level's
+``signoff run`` was started by hand with ``--record``, in the order that ``make signoff``
+gives. The last single ``make -j3 signoff`` from a clean checkout was run70 to run73 at
+3e2b3b0, before the resets were retimed.
 
-- A0's flat timing reads 368.8 ps at ``u_slice0/input2127/A``, against 320 ps, on the
-  net from the top buffer ``wire3409`` (BUFx2) into slices 0 to 2, and 320.03 ps at
-  ``u_slice3/hold2384/A``. An SLVT swap of ``wire3409`` gives 344.5 ps and a BUFx4
-  296.8 ps, which needs a routed ECO of the A0 top and a new layout of the B0 top. An
-  LVT swap of ``_06297_`` clears the second pin (run record "Resets retimed into
-  core_clk, and the tops laid out again", section Flat timing);
-- B0's flat timing leaves 1.2 ps of slew margin, at 318.8 ps on the scan enable pin of
-  the clock gate ``u_reg_crossing.u_core_rdata_gate.u_icg`` at SS (run76 with run77);
+The A0 top's list of flat-timing edits (flow/gbn_rx/flat_edits.txt) resizes one buffer
+and swaps one inverter of the layout of run75, and the flat ECO stage places and routes
+them (run78). The B0 top reads no list. The B0 top's earlier list of swaps
+(eco/gbn_rx_flat_edits.txt) names a cell of the B0 top laid out at 8b92362 (run53,
+run73), where it applies. The build no longer reads it. Still open or thin:
+
+- flat timing leaves little slew margin: 4.9 ps in A0, at 315.1 ps on
+  ``u_slice3/hold2459/A`` at SS (run74 with run78), and 1.2 ps in B0, at 318.8 ps on the
+  scan enable pin of the clock gate ``u_reg_crossing.u_core_rdata_gate.u_icg`` at SS
+  (run76 with run77);
 - the layout of a top repeats exactly only on one machine. On another, the record check
   (25 ps of slack) can fail, as it did for run40 against run37. The slices of run74 and
   run76, built afresh on a machine that held none of the earlier builds, came out with
