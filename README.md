@@ -25,10 +25,10 @@ one header per cycle while timers lapse (run record "Second issue path and the s
 freeze"). In ``core_clk`` both resets pass two retiming flops after their synchronisers,
 so that they assert on a clock edge (the gbn_rx specification, section Resets). The
 figures below are those of run74 to run77 at commit 34713f2 (run record "Resets retimed
-into core_clk, and the tops laid out again") and of run78 and run79 at b7d253d and 1e578cb
-(run record "Flat ECO of the A0 top"). The slices were built again from the frozen slice RTL and
-came out with the layout figures of run50 and run52. Both tops were laid out again on
-the retimed resets, in the frozen outlines, pins and macro places. The A0 top then took
+into core_clk, and the tops laid out again") and of run78 and run79 at b7d253d and
+1e578cb (run record "Flat ECO of the A0 top"). The slices were built again from the
+frozen slice RTL and came out with the layout figures of run50 and run52. Both tops were
+laid out again on the retimed resets, in the frozen outlines, pins and macro places. The A0 top then took
 one wider buffer and one threshold swap from flat timing (run78), and the B0 top, whose
 floorplan stage reads the A0 top, was built again with the same layout as run77 (run79).
 Each level passed the sign-off command, and the project's own scripts passed on both.
