@@ -887,3 +887,47 @@ the clock tree is with ideal clocks. Area is placed standard-cell area.
      - 0 markers
      - 1,569
      - "Flat ECO of the A0 top"
+   * - run80
+     - gbn_slice
+     - 1fef6cd
+     - one make -j3 signoff from an empty build folder on a new machine, the figures of run74; SIGNOFF PASS (+87.0 / +7.9 ps, 49.28 mW), coverage 100% / 100%
+     - +87.1
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 markers
+     - 3,273
+     - "make signoff at 1fef6cd on a new machine"
+   * - run81
+     - gbn_rx
+     - 1fef6cd
+     - the same make, the figures of run78, two rounds of routed repair and the flat ECO; SIGNOFF PASS (+52.3 / +6.2 ps, 212.53 mW), coverage 100% / 100%; own scripts pass (flat +10.8 / +6.2 ps, worst slew 315.1 ps, IR 1.940%)
+     - +53.3
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 markers
+     - 1,585
+     - "make signoff at 1fef6cd on a new machine"
+   * - run82
+     - gbn_slice (B0)
+     - 1fef6cd
+     - the same make, the figures of run76; SIGNOFF PASS (+95.9 / +9.2 ps, 49.59 mW), coverage 100% / 100%
+     - +97.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 markers
+     - 3,397
+     - "make signoff at 1fef6cd on a new machine"
+   * - run83
+     - gbn_rx (B0)
+     - 1fef6cd
+     - the same make at eight threads, the figures of run79, one round of routed repair; SIGNOFF PASS (+54.3 / +8.3 ps, 213.85 mW), coverage 100% / 100%; own scripts pass (flat +60.4 / +8.8 ps, worst slew 318.8 ps, IR 1.925%); every step of the make passed
+     - +55.5
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 markers
+     - 1,569
+     - "make signoff at 1fef6cd on a new machine"

@@ -26,12 +26,12 @@ freeze"). In ``core_clk`` both resets pass two retiming flops after their synchr
 so that they assert on a clock edge (the gbn_rx specification, section Resets). The
 figures below are those of run74 to run77 at commit 34713f2 (run record "Resets retimed
 into core_clk, and the tops laid out again") and of run78 and run79 at b7d253d and
-1e578cb (run record "Flat ECO of the A0 top"). The slices were built again from the
-frozen slice RTL and came out with the layout figures of run50 and run52. Both tops were
-laid out again on the retimed resets, in the frozen outlines, pins and macro places. The A0 top then took
-one wider buffer and one threshold swap from flat timing (run78), and the B0 top, whose
-floorplan stage reads the A0 top, was built again with the same layout as run77 (run79).
-Each level passed the sign-off command, and the project's own scripts passed on both.
+1e578cb (run record "Flat ECO of the A0 top"). Both tops were laid out on the retimed
+resets in the frozen outlines, pins and macro places, and the A0 top then took one wider
+buffer and one threshold swap from flat timing (run78). One ``make -j3 signoff`` at
+1fef6cd on a new machine, from an empty build folder, rebuilt all four levels with the
+same figures and passed at every step (run80 to run83, run record "make signoff at
+1fef6cd on a new machine").
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,7 +52,7 @@ Each level passed the sign-off command, and the project's own scripts passed on 
 | flat timing, slew at every pin of both levels | 320 ps | 315.1 ps A0, 318.8 ps B0 | run74 with run78, run76 with run77 |
 | combined IR drop, worst rail of each level added | 3.0% | 1.940% A0, 1.925% B0 | run74 with run78, run76 with run77 |
 | SLVT share of all cells | at most 28% | 4.08% A0, 10.24% B0 | run74 with run78, run76 with run77 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run74, run76, run78, run79 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at all four levels | run74, run76, run78, run79; one make at run80 to run83 |
 
 ### A0 and B0
 
@@ -76,12 +76,10 @@ off on the whole of test=workload, which gave 202.15 mW (A0) and 202.97 mW (B0).
 
 ## State
 
-A0 and B0 are signed off. run74, run76, run78 and run79 gave SIGNOFF PASS at all four
-levels, in identical outlines and pins, and the project's own scripts passed on both.
-These runs were made stage by stage: the flow targets built each level, and each level's
-``signoff run`` was started by hand with ``--record``, in the order that ``make signoff``
-gives. The last single ``make -j3 signoff`` from a clean checkout was run70 to run73 at
-3e2b3b0, before the resets were retimed.
+A0 and B0 are signed off. One ``make -j3 signoff NUM_CORES=4`` at 1fef6cd, started on an
+empty build folder, gave SIGNOFF PASS at all four levels, in identical outlines and pins,
+and the project's own scripts passed on both (run80 to run83). Its figures equal those of
+run74, run76, run78 and run79, which were built stage by stage on an earlier machine.
 
 The A0 top's list of flat-timing edits (flow/gbn_rx/flat_edits.txt) resizes one buffer
 and swaps one inverter of the layout of run75, and the flat ECO stage places and routes
@@ -93,10 +91,8 @@ run73), where it applies. The build no longer reads it. Still open or thin:
   ``u_slice3/hold2459/A`` at SS (run74 with run78), and 1.2 ps in B0, at 318.8 ps on the
   scan enable pin of the clock gate ``u_reg_crossing.u_core_rdata_gate.u_icg`` at SS
   (run76 with run77);
-- the layout of a top repeats exactly only on one machine. On another, the record check
-  (25 ps of slack) can fail, as it did for run40 against run37. The slices of run74 and
-  run76, built afresh on a machine that held none of the earlier builds, came out with
-  the area, wire length and slack of run50 and run52;
+- a top's figures repeated across machines for run80 to run83, but not for run40 against
+  run37, where the record check (25 ps of slack) failed;
 - no test splits the flops of a slice at a core reset (design review, finding W2). The
   testbench judges assertions only from the fourth ``core_clk`` edge of the first reset,
   since the retimed reset holds any value before it;
